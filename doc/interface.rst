@@ -1,0 +1,618 @@
+Digby-RTU interface
+===================
+
+This is what is seen at the ports of ``rtu_top`` and ``rtu_tile`` and in the registers. Every port is sampled
+and driven at the rising edge of its clock. The bit layouts of rays, hits, requests, tags, nodes and leaf
+blocks are given in the plan (section Data formats), and the arithmetic that decides a hit in the plan
+(section Numerics). A result at the hit port is checked bit for bit against the model's brute-force closest
+hit over the whole scene.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 10 8 44
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - core reset, active low
+   * - ``csr_clk``
+     - in
+     - 1
+     -
+     - west
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``csr_rst_n``
+     - in
+     - 1
+     - ``csr_clk``
+     - west
+     - register port reset, active low
+   * - ``ray_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a ray is offered
+   * - ``ray_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - origin, direction, tmin and tmax
+   * - ``ray_tag``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - returned as ``hit_tag``
+   * - ``ray_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - the block takes the offered ray at this edge
+   * - ``hit_valid``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - a result is offered
+   * - ``hit_data``
+     - out
+     - 128
+     - ``clk``
+     - west
+     - t, triangle id, u and v
+   * - ``hit_tag``
+     - out
+     - 16
+     - ``clk``
+     - west
+     - the ray's tag
+   * - ``hit_ready``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the receiver takes the offered result at this edge
+   * - ``tex_in``
+     - in
+     - 576
+     - ``clk``
+     - west
+     - texture return bus, pass-through input
+   * - ``tex_out``
+     - out
+     - 576
+     - ``clk``
+     - east
+     - pass-through output
+   * - ``l1_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a beat request is offered
+   * - ``l1_req_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - beat address and tag
+   * - ``l1_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the L1 takes the offered request at this edge
+   * - ``l1_ret_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - a returned beat is present
+   * - ``l1_ret_data``
+     - in
+     - 256
+     - ``clk``
+     - east
+     - the beat
+   * - ``l1_ret_tag``
+     - in
+     - 16
+     - ``clk``
+     - east
+     - the request's tag, unchanged
+   * - ``csr_req``
+     - in
+     - 1
+     - ``csr_clk``
+     - west
+     - register access request (four-phase)
+   * - ``csr_write``
+     - in
+     - 1
+     - ``csr_clk``
+     - west
+     - 1 for a write
+   * - ``csr_addr``
+     - in
+     - 8
+     - ``csr_clk``
+     - west
+     - byte address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``csr_clk``
+     - west
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``csr_clk``
+     - west
+     - register access acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``csr_clk``
+     - west
+     - read data, valid while ``csr_ack`` is high
+   * - ``scan_enable``
+     - in
+     - 1
+     -
+     - west
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - west
+     - scan chain outputs (tied to 0 in the RTL and connected by scan insertion)
+
+Every output is driven from a register, except that ``ray_ready``, ``hit_valid`` and ``l1_req_valid`` may
+pass one AND with the synchronized core reset after their register. Port timing budgets are given in the
+plan (section Clocking).
+
+Transfers
+---------
+
+The ray, hit and L1 request ports are valid/ready ports. A transfer takes place at an edge at which valid
+and ready are both sampled high. Once valid is high, the data and tag hold and valid stays high until the
+transfer. Ready may change at any time and does not wait for valid. The block follows this rule on its
+outputs except in a core reset, which withdraws them (section Resets).
+
+* Ray port. The block takes at most one ray a cycle. A ray is invalid (see the plan, section Numerics) when a
+  field is a NaN, when the origin, the direction or tmin holds an infinity, or when the direction is zero
+  after the flush of subnormals. Such a ray is taken like any other, makes no fetch and returns a miss.
+  While ``CTRL[0]`` is 0, ``ray_ready`` is low.
+* Hit port. Every ray that is taken returns exactly one result, a hit or the miss encoding, with its tag.
+  Results come back in any order. The scheduler must keep the tags of rays inside the block distinct, and
+  results are matched to rays by tag alone.
+* L1 request port. Each request reads one 32-byte beat. A node is read as two requests and a leaf block as
+  three, and each request carries its own tag.
+* L1 return port. The L1 presents at most one beat a cycle with ``l1_ret_valid``, and the block never
+  refuses one. Every request that the L1 took gets exactly one return with the request's tag, in any order
+  and after any delay. The L1 must not return, after ``rst_n`` rises, a beat for a request that it took
+  before ``rst_n`` rose.
+* Pass-through. ``tex_out`` sampled at edge k equals ``tex_in`` sampled at edge k − 2, in every mode and
+  across every reset, because the two register stages have no reset and no logic between them.
+
+The L1 data that the block reads must not change while rays are inside, because the block keeps no
+coherence with it.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses with ``csr_addr[1:0]`` = 0. They live in the ``clk`` domain and are
+reset by ``rst_n``. A read of an unmapped address (including any address with ``csr_addr[1:0]`` nonzero)
+returns 0. A write to a read-only or unmapped address is ignored and is still acknowledged. Bits not listed
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 14 60
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x52545501
+     - identification
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000001
+     - [0] ray port enable, 0 holds ``ray_ready`` low
+   * - 0x08
+     - ROOT
+     - RW
+     - 0x00000000
+     - [31:6] BVH root byte address, [5:0] read 0
+   * - 0x0C
+     - STATUS
+     - RO
+     - N_TILES << 8
+     - [0] busy (a ray has been taken and its result not yet returned), [15:8] ``N_TILES``
+   * - 0x10
+     - RAYS
+     - RO
+     - 0
+     - rays taken at the ray port, wrapping
+   * - 0x14
+     - HITS
+     - RO
+     - 0
+     - results taken at the hit port, wrapping
+   * - 0x18
+     - BEATS
+     - RO
+     - 0
+     - beats received at the L1 return port, wrapping
+
+A counter read returns the value held at the ``clk`` edge at which the read is performed, before any
+increment at that edge.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The register port uses a four-phase handshake on ``csr_clk``.
+
+#. The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and only
+   while ``csr_ack`` is low.
+#. The block passes the request into the ``clk`` domain and performs the access at one ``clk`` edge. A write
+   takes effect at that edge. The block then raises ``csr_ack`` with ``csr_rdata`` valid.
+#. The requester drops ``csr_req``.
+#. The block drops ``csr_ack``. The requester may raise the next request once it has sampled ``csr_ack``
+   low.
+
+The inputs stay stable from the rise of ``csr_req`` until ``csr_ack`` is sampled high. ``csr_rdata`` is
+valid while ``csr_ack`` is high after a read, and its value after a write is not specified. An access takes a few ``csr_clk`` cycles (two
+synchronizers and the access edge), and its exact length is not specified.
+
+Resets
+------
+
+Both resets are active low and synchronous, and both clocks must run while either is held. At power-on both
+resets must be applied together, which clears every control register from any start state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - every tile, the spine, the registers and the ``clk`` side of the register port
+   * - ``csr_rst_n``
+     - 8 ``csr_clk`` cycles
+     - the ``csr_clk`` side of the register port
+
+The lengths are set by what each reset must clear. For ``rst_n`` that is the synchronizer (two edges), the
+reset register of every tile column (six), the tile's pin register (one), and one register access
+crossing, since a ``csr_clk`` period is 4.5 ``clk`` cycles and the done signal takes two
+``csr_clk`` edges to cross. That is about 20 edges, and 64 leaves a wide margin. For ``csr_rst_n`` it is the
+synchronizer (two edges), the request falling through the ``clk`` side, and the done signal falling back
+(two edges), which is six edges, and 8 leaves two spare.
+
+Core reset
+~~~~~~~~~~
+
+Edges are counted in ``clk`` from edge 1, the first edge that samples ``rst_n`` low. Edge R is the first edge
+that samples it high again. A port is low from edge n when the environment samples it low at edge n and at
+every later edge until the stated end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - behaviour
+   * - ``ray_ready``
+     - low from edge 3 through edge R + 14, and high at edge R + 15 when ``CTRL[0]`` is 1
+   * - ``hit_valid``
+     - low from edge 3 until a ray taken after the reset has its result
+   * - ``l1_req_valid``
+     - low from edge 3 until a ray taken after the reset makes a request, even if a request was offered and
+       not yet taken
+   * - ``l1_ret_valid``
+     - a beat sampled at edge 3 or later while the core is in reset is dropped
+   * - ``csr_ack``
+     - an access performed at or before edge 3 is acknowledged as usual, and any later access waits until
+       edge R + 14 (below)
+   * - ``tex_out``
+     - unaffected
+
+A core reset drops every ray inside the block without a result. Between edge 1 and edge 3 the outputs may
+still transfer, and such a transfer is part of the traffic that the reset discards. ``ray_ready`` rises only
+once every tile and the spine have left reset. The farthest tile column runs from edge R + 9 (two edges of
+synchronizer, six column registers and the tile's pin register). The release counter waits 12 edges after
+the synchronizer and the ray port register one more, which gives R + 15.
+
+The register port waits for the core. The ``clk`` side performs no access from edge 4 until it is ready
+again, and an access that is pending or arrives in that time is performed at edge R + 14, against the reset
+values, and acknowledged after it. A read then returns the reset value.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted in ``csr_clk`` from edge C1, the first that samples ``csr_rst_n`` low, and edge CR is the
+first that samples it high again. ``csr_ack`` is low from edge C4 until the next access. ``csr_req`` is not
+passed on from edge C3, and it is taken again from edge CR + 2. A request that is raised in the first cycle
+after the reset ends is therefore held by the requester and taken at edge CR + 2. A ``csr_rst_n`` alone
+changes no register and leaves the core running, with rays, hits and fetches going on as before.
+
+Which writes land
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - write
+     - outcome
+   * - ``rst_n`` alone
+     - performed at or before edge 3
+     - acknowledged, and the value is cleared to the reset value by edge 3
+   * - ``rst_n`` alone
+     - pending at edge 4 or raised during the reset
+     - performed at edge R + 14, lands, then acknowledged
+   * - ``rst_n`` alone
+     - raised after edge R + 14
+     - lands as usual
+   * - ``csr_rst_n`` alone
+     - already performed in the ``clk`` domain
+     - lands and stays, and its acknowledge may be lost
+   * - ``csr_rst_n`` alone
+     - not yet performed when the request is cut at edge C3
+     - does not land
+   * - both together
+     - any write before both have ended
+     - does not land or is cleared, and every register holds its reset value
+   * - both together
+     - the first write after both have ended
+     - lands at the first ``clk`` edge at which the core is ready, and is acknowledged after it
+
+A write lands whole or not at all. Since the requester cannot tell which applies to a write interrupted by
+``csr_rst_n``, it repeats that write after the reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - returns for one slot in any order
+     - Each beat lands by its tag (slot, kind, beat and leaf buffer) in the place reserved for it when the
+       request was issued. A node or leaf is complete when all its beats have landed, whatever their order
+       and however they interleave with other slots' beats. Between slots the order is free.
+   * - a leaf hit and a node's children for one slot in one cycle
+     - The closest-hit update happens first. Each child that would be pushed is compared with the extent as
+       updated in that cycle, and a child whose widened entry is beyond it is not pushed.
+   * - two results for one slot in one cycle
+     - Cannot happen. The leaf path delivers at most one triangle result a cycle, and a slot has at most one
+       leaf in flight.
+   * - equal t for one ray
+     - The hit with the smaller triangle id is kept, whatever the order in which the hits arrive.
+   * - several slots' nodes ready for the node tester in one cycle
+     - One starts and the others wait for the tester. The order is free, and the wait is not counted as
+       latency.
+   * - two leaves ready for the leaf path in one cycle
+     - One starts and the other waits. The order is free.
+   * - requests of several tiles in one cycle
+     - At each merge on the spine the inputs are served round robin, so no tile waits forever. The order
+       between requests at ``l1_req`` is free.
+   * - a write to ROOT in mid-traffic
+     - Each ray takes the ROOT value held at the edge at which the ray port takes it, and keeps it for every
+       restart. A ray taken after ``csr_ack`` of the write has risen uses the new root, a ray taken before
+       ``csr_req`` rose uses the old one, and a ray taken in between may use either.
+   * - a write of 0 to ``CTRL[0]`` while a ray is offered
+     - No ray is taken after ``csr_ack`` of the write has risen. A ray taken before that completes as usual.
+   * - a register access across each reset
+     - As stated under Resets. An access during a core reset waits until edge R + 14, and an access cut by a
+       ``csr_rst_n`` is repeated by the requester.
+   * - a counter read in the cycle of an increment
+     - The value before the increment is returned.
+   * - two results ready in one cycle at the hit collector
+     - Both are returned, one after the other. The order is free, and results are matched by tag.
+   * - an L1 beat during a core reset
+     - Dropped from edge 3. The L1 returns nothing after ``rst_n`` rises for a request taken before it rose.
+
+Tile ports
+----------
+
+All tile pins lie on the long edge that faces the spine. Every input and output is registered at the pin,
+and every port is on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset from the tile's column register
+   * - ``scan_enable``
+     - in
+     - 1
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains (``scan_out`` tied to 0 in the RTL and connected by scan insertion)
+   * - ``ray_in_valid``
+     - in
+     - 1
+     - one-cycle pulse, a ray for this tile, sent only while the top holds a slot credit for the tile
+   * - ``ray_in_data``
+     - in
+     - 378
+     - the ray after setup (below)
+   * - ``slot_free``
+     - out
+     - 1
+     - one-cycle pulse for each slot freed, returning a slot credit
+   * - ``req_valid``
+     - out
+     - 1
+     - one-cycle pulse for each request, sent only while the tile holds a request credit
+   * - ``req_data``
+     - out
+     - 64
+     - as ``l1_req_data``, with tag [15:12] = 0
+   * - ``req_credit``
+     - in
+     - 1
+     - one-cycle pulse, one request credit back
+   * - ``ret_valid``
+     - in
+     - 1
+     - one beat for this tile
+   * - ``ret_data``
+     - in
+     - 256
+     - the beat
+   * - ``ret_tag``
+     - in
+     - 12
+     - tag [11:0] of the request
+   * - ``hit_out_valid``
+     - out
+     - 1
+     - level, a finished ray's result is presented
+   * - ``hit_out_data``
+     - out
+     - 128
+     - result in the format of ``hit_data``
+   * - ``hit_out_tag``
+     - out
+     - 16
+     - the ray's tag
+   * - ``hit_out_ack``
+     - in
+     - 1
+     - one-cycle pulse, the presented result was taken
+
+.. list-table:: ``ray_in_data`` (378 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:0]
+     - origin x, y, z (FP32, flushed)
+   * - [191:96]
+     - inv_d x, y, z (rcp of each direction component)
+   * - [223:192]
+     - Sx
+   * - [255:224]
+     - Sy
+   * - [287:256]
+     - tmin
+   * - [319:288]
+     - tmax
+   * - [351:320]
+     - root byte address
+   * - [367:352]
+     - ray tag
+   * - [369:368], [371:370], [373:372]
+     - kx, ky, kz
+   * - [376:374]
+     - zero flags x, y, z
+   * - [377]
+     - invalid (the slot returns a miss at once and makes no fetch)
+
+Sz is inv_d[kz]. For an invalid ray only the tag and bit 377 are defined.
+
+Tile transfers
+~~~~~~~~~~~~~~
+
+* Slot credits. After reset the top holds four slot credits for each tile. A ``ray_in_valid`` pulse uses one
+  and a ``slot_free`` pulse returns one. A slot is freed once its result has been acknowledged.
+* Request credits. After reset the tile holds two request credits. Each ``req_valid`` pulse uses one and
+  each ``req_credit`` pulse returns one. The tile issues at most one request a cycle and has the landing
+  place of every request reserved before it issues it.
+* Returns. The top delivers at most one beat a cycle to a tile, and the tile never refuses one.
+* Results. ``hit_out_valid`` is held with its data and tag until the top acknowledges. If the ack pulse is
+  sampled at edge e, ``hit_out_valid`` is low at edge e + 2 and stays low at least until edge e + 3 before the
+  next result is presented. The top sends exactly one ack for each result and takes no new result from the
+  tile until it has sampled ``hit_out_valid`` low. When several slots have finished, the order in which
+  they are presented is free.
+
+Tile latency
+~~~~~~~~~~~~
+
+Both bounds count from the later of the cycle in which the last beat of the node or leaf is at the ``ret_``
+inputs and the first cycle in which the tester is free to start it, and hold with request credits
+available. The stage tables are in the plan (section Pipelines).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - path
+     - result
+     - aim
+     - bound
+   * - node
+     - ``req_valid`` of the first beat of the node's nearest hit child
+     - 14
+     - 16
+   * - triangle
+     - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with
+       ``hit_out_valid`` at most 2 cycles after the update
+     - 30
+     - 32
+
+Later triangles of a leaf follow at eight cycles each. The tile starts one node test every four cycles and
+one triangle test every eight.
+
+Tile reset
+~~~~~~~~~~
+
+The tile registers ``rst_n`` at its pin. From the second edge after it first samples ``rst_n`` low, the tile
+holds ``req_valid``, ``slot_free`` and ``hit_out_valid`` low and ignores ``ray_in_valid``, ``req_credit``,
+``ret_valid`` and ``hit_out_ack``. Its logic runs again from the edge after the one at which it first samples
+``rst_n`` high, with every slot free and two request credits, and the top's own slot credits for the tile
+return to four.

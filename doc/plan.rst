@@ -1,0 +1,883 @@
+Digby-RTU plan
+==============
+
+Digby-RTU is the traversal and intersection array of the ray-tracing core in one shader cluster. It takes
+rays from the cluster scheduler, walks a four-wide bounding volume hierarchy held in the cluster's L1,
+tests the triangles it reaches and returns one closest hit per ray. It is built on ASAP7 for 900 MHz at the
+slow corner (SS, 0.63 V, 100 C) and contains no macros, so every store is made of flip-flops.
+
+The design has two levels. ``rtu_tile`` holds four resident rays with their traversal state, a node tester
+and a leaf path (decompressor, shear and triangle tester). It is hardened once and placed ``N_TILES`` times.
+``rtu_top`` holds the per-ray setup, dispatch, fetch arbitration, return distribution, hit collection, the
+register port and a 576-bit pass-through for the texture unit. ``N_TILES`` is 12, and 14 or 16 are allowed
+because the tiles stand in two equal rows.
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+   * - ``clk`` (core, every tile and the spine)
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``csr_clk`` (register port), asynchronous to ``clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps in both modes. ``scan_enable`` is 0 in
+``func`` and 1 in ``shift``. Resets are active low and synchronous. ``rst_n`` belongs to ``clk`` and
+``csr_rst_n`` to ``csr_clk``, each through a two-flop synchronizer in its own domain, and both clocks must
+run while a reset is held. What is seen at the ports in normal operation and across resets is specified in
+doc/interface.rst.
+
+Units
+-----
+
+.. list-table:: Tile units
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - unit
+     - function
+     - rate
+     - latency
+   * - ray table
+     - four slots, each with its ray, extent, closest hit, short stack, restart trail and in-flight state
+     -
+     -
+   * - fetch
+     - node and leaf requests, one node landing buffer per slot, two pooled leaf landing buffers, request
+       credits, return decode by tag
+     - one request a cycle
+     -
+   * - node tester
+     - per-node base, 24 plane distances with outward rounding, child intervals and tests, four-way sort
+     - one node every 4 cycles
+     - 14 cycles (bound 16)
+   * - leaf decompressor
+     - 16-bit offsets to FP32 world positions, one vertex a cycle
+     -
+     -
+   * - shear
+     - vertex minus origin, then the shear by Sx, Sy and Sz, once per vertex of a leaf, into the vertex store
+     - one vertex a cycle
+     -
+   * - triangle tester
+     - exact edge functions, tie rule, det, T, pipelined reciprocal, t, u and v
+     - one triangle every 8 cycles
+     - 30 cycles (bound 32)
+   * - closest hit
+     - acceptance test and update of the slot's extent and hit
+     - one result a cycle
+     - 1 cycle
+
+.. list-table:: Top units, placed along the spine between the two rows of tiles
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - place
+     - function
+   * - register port
+     - west end
+     - four-phase handshake on ``csr_clk``, request and done synchronizers, registers in the ``clk`` domain
+   * - ray setup
+     - west end
+     - input flush, invalid-ray check, axis order, 1/d through one pipelined reciprocal shared by the three
+       axes, Sx and Sy, root capture
+   * - dispatch
+     - west to east
+     - four slot credits per tile, round robin over tiles with a credit, registered broadcast bus with a
+       valid per tile
+   * - fetch arbiter
+     - along the spine to the east end
+     - requests merged column by column toward the east, round robin at each merge, credits back to the
+       tiles, tile index inserted into the tag
+   * - return distributor
+     - east end to west
+     - input register at the east edge, registered broadcast with a valid per tile
+   * - hit collector
+     - along the spine to the west end
+     - hits merged column by column toward the west, one hit register per stage, acknowledge back to the tile
+   * - pass-through
+     - west and east edges
+     - two stages of 576 flops, no reset and no logic
+   * - reset
+     - west end and along the spine
+     - two-flop synchronizers per domain, a reset register per tile column, release counter
+
+Every bus along the spine is registered at least once every two tile columns.
+
+Pipelines
+---------
+
+The two latency bounds are defined at the tile's ports so that the tile testbench can measure them. Each
+counts from the later of two cycles, the one in which the last beat of the node or leaf is at the ``ret_``
+inputs and the first in which the tester is free to start it. A tester that starts one node every four
+cycles must queue a node that lands right behind another, and that wait is not latency. In the tables,
+cycle 0 is that later cycle, and cycle n is the cycle in which a stage's register holds its result, so the
+``ret_`` pin register is cycle 1.
+
+The tables below are the plan that the RTL is built to. They will be replaced by the stage tables read from
+the RTL once it is complete.
+
+Node path
+~~~~~~~~~
+
+A node result is the tile's request for the first beat of the node's nearest hit child, with a request
+credit available. The origin and exponents are in beat 0, so the node's base, step and widening are computed
+while beat 1 is still on its way and are written beside the slot's node buffer. The plane distances are then
+issued by axis, one axis of all four children a cycle, on eight narrow lanes.
+
+.. list-table:: Node path (plan), aim 14 cycles, bound 16
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - unit
+     - stage
+   * - 0
+     - pins
+     - last beat at the ``ret_`` inputs, node tester free
+   * - 1
+     - fetch
+     - ``ret_`` pin register
+   * - 2
+     - fetch
+     - tag decode, beat written into the slot's node buffer
+   * - 3
+     - node tester
+     - issue x: the eight x planes of the four children, step and base of x
+   * - 4
+     - node tester
+     - x products q × step, issue y
+   * - 5
+     - node tester
+     - x sums base + q × step ∓ w with outward rounding, y products, issue z
+   * - 6
+     - node tester
+     - x folded into the child intervals, y sums, z products
+   * - 7
+     - node tester
+     - y folded, z sums
+   * - 8
+     - node tester
+     - z folded, intervals complete
+   * - 9
+     - node tester
+     - child tests (type, entry against exit, exit against tmin, entry against the extent)
+   * - 10
+     - node tester
+     - six pairwise compares of the widened entries, ties by child index
+   * - 11
+     - node tester
+     - rank and ordered select of the hit children
+   * - 12
+     - ray table
+     - traversal step (trail index, next child, pushes with the same-cycle filter)
+   * - 13
+     - fetch
+     - request formed, landing place reserved, credit taken
+   * - 14
+     - fetch
+     - ``req_`` pin register, ``req_valid`` at the output
+
+The lanes work in a fixed point scaled to the node. Per node, base and step are converted once to integers
+in units of 2^(E-20), where 2^E is the power of two at or above the node's largest plane distance, and
+rounded outward. A plane distance is then an 8-by-20-bit product and one addition, with no alignment or
+normalization per plane. Folds, tests and the sort are integer compares, and only the entries that are
+pushed are converted back to FP32, rounded down, outside the path above.
+
+Returns may come in any order. When beat 0 is the last to arrive, the base is computed from the pin register
+while the beat is written, and the x sums wait one cycle for it. That case takes 15 cycles.
+
+Triangle path
+~~~~~~~~~~~~~
+
+A triangle result is the closest-hit update of the leaf's first triangle. The index triples are in beat 0, so
+the leaf path decompresses and shears the first triangle's three vertices (i0, i1, i2) before any other
+vertex. They go through the decompressor and the shear one a cycle, and i2, which arrives two cycles after
+i0, sets the path.
+
+.. list-table:: Triangle path (plan), aim 30 cycles, bound 32
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - unit
+     - stage
+   * - 0
+     - pins
+     - last leaf beat at the ``ret_`` inputs, leaf path free
+   * - 1
+     - fetch
+     - ``ret_`` pin register
+   * - 2
+     - fetch
+     - tag decode, beat written into the leaf buffer
+   * - 3
+     - leaf path
+     - start: header, first triple and the slot's origin and shear constants taken, i0 selected
+   * - 4 to 7
+     - decompressor
+     - i0 in cycles 4 and 5, i1 in 5 and 6, i2 in 6 and 7 (offset scaled and added to the anchor)
+   * - 8 to 13
+     - shear
+     - i2: v minus origin (8, 9), Sx and Sy products (10, 11), x' and y' (12, 13)
+   * - 14, 15
+     - triangle tester
+     - the four products of U and V on four arrays, W one cycle later
+   * - 16, 17
+     - triangle tester
+     - alignment and exact difference of U and V
+   * - 18, 19
+     - triangle tester
+     - U and V rounded to FP32 (W in 19, 20)
+   * - 20 to 23
+     - triangle tester
+     - det = (U + V) + W in two sums, edge tests and tie rule alongside
+   * - 24 to 27
+     - triangle tester
+     - reciprocal of det (T is complete in 26)
+   * - 28, 29
+     - triangle tester
+     - t, u and v products
+   * - 30
+     - closest hit
+     - acceptance and update of the slot's extent and hit
+
+Later triangles of a leaf follow at eight cycles each. When the update ends the ray, ``hit_out_valid`` rises
+at most two cycles after it.
+
+The reciprocal has the least margin in this table. We plan four stages for it (a seed from a table of the
+leading significand bits, one Newton-Raphson step on two narrow multipliers, and a remainder check that
+gives the correctly rounded result). Each stage beyond four adds a cycle, and six stages reach the bound.
+
+The triangle tester has four 24-by-24 significand arrays that serve every product of a triangle on a fixed
+schedule. One triangle takes 12 of the 32 product slots of its eight cycles (four for U and V, two for W,
+three for T and three for t, u and v). The z' product of each vertex runs in the free slots, because T needs
+z' only from cycle 21. A new leaf starts its first triangle only at an offset whose slots are free, which
+delays it by at most two cycles beyond the eight-cycle rate, and that wait counts as the tester being busy.
+The leaf path copies the triples, the triangle count and the base id at the start and releases the leaf
+buffer once the last vertex is decompressed.
+
+Cell budget
+-----------
+
+The estimates in the requirements are 27,000 cells a tile and 16,000 in the top. We derive the budget from
+the flops first, because storage is fixed by the function, and then from the arithmetic left after
+time-sharing it within the initiation intervals. The first synthesis is held to this table unit by unit.
+
+.. list-table:: Tile budget (estimate)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - unit
+     - flops
+     - logic cells
+     - cells
+   * - ray table (four slots of about 900 bits)
+     - 3,600
+     - 2,400
+     - 6,000
+   * - fetch (four 512-bit node buffers, two 768-bit leaf buffers, requests, decode)
+     - 3,750
+     - 2,500
+     - 6,250
+   * - node tester (base unit, eight narrow lanes, intervals, sort)
+     - 800
+     - 8,200
+     - 9,000
+   * - leaf decompressor (three lanes)
+     - 300
+     - 1,800
+     - 2,100
+   * - shear (three subtractors, two multipliers, two subtractors) and the 768-bit vertex store
+     - 1,350
+     - 11,100
+     - 12,450
+   * - triangle tester (four arrays, two exact-difference units, two adders, reciprocal)
+     - 1,800
+     - 23,600
+     - 25,400
+   * - closest hit
+     - 50
+     - 600
+     - 650
+   * - pin registers (about 840 bits)
+     - 840
+     - 100
+     - 940
+   * - clock gates, reset and control
+     - 50
+     - 150
+     - 200
+   * - total
+     - 12,540
+     - 50,450
+     - 62,990
+
+A slot holds its ray as it arrives from setup (372 bits with the root), the closest hit beyond the extent
+(96 bits), four stack entries of 68 bits (address, type, level, index, last flag and the widened entry), the
+trail of 24 records of three bits and about 80 bits of traversal state and addresses. The stack is a ring of
+four entries, so a push to a full stack overwrites the oldest entry with no shifting. The logic counts rest
+on an estimate of about 2,700 cells for a 24-by-24 array, 3,000 for an FP32 multiplier with its rounding and
+1,000 for an FP32 adder, at about 0.093 um² a logic cell on the LVT library.
+
+The tile therefore comes to about 63,000 cells, not 27,000. The flops alone are 12,540, which is 46% of the
+planned cell count and, at 4,570 um² as SDFHx1 scan flops, nearly all of the 4,800 um² of cells planned for
+the tile. Four node buffers where one was planned add 1,536 flops and a second leaf buffer 768, both needed
+for the latency bound and the sustained rate. The larger part of the correction is arithmetic. The rates and
+latencies need about nine 24-bit arrays and a dozen FP32 adders in a tile even when time-shared, and on ASAP7
+at this clock each array is a few thousand cells. The planned size is corrected to 63,000 cells a tile with
+this reason, and nothing is added or removed to reach a size. This stays under the synthesis cap of 81,000
+(1.5 times the tile's cell limit of 54,000). With 12 tiles, the smallest count allowed, the array comes to
+about 775,000 cells against the 340,000 in the requirements, so ``N_TILES`` stays at 12.
+
+.. list-table:: Top budget (estimate)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - unit
+     - flops
+     - logic cells
+     - cells
+   * - ray setup (reciprocal, one multiplier for Sx and Sy, checks)
+     - 600
+     - 8,500
+     - 9,100
+   * - register port and counters
+     - 300
+     - 800
+     - 1,100
+   * - dispatch (three bus stages of about 400 bits, credits)
+     - 1,300
+     - 500
+     - 1,800
+   * - fetch arbiter
+     - 800
+     - 1,000
+     - 1,800
+   * - return distributor (input register and three stages of 273 bits)
+     - 1,100
+     - 100
+     - 1,200
+   * - hit collector
+     - 600
+     - 1,800
+     - 2,400
+   * - pass-through
+     - 1,152
+     - 0
+     - 1,152
+   * - pin registers and reset
+     - 600
+     - 100
+     - 700
+   * - total
+     - 6,452
+     - 12,800
+     - 19,252
+
+The top comes to about 19,000 cells against 16,000 planned. The reciprocal and the multiplier of ray setup
+are the difference, and the top stays well under its synthesis cap of 48,000.
+
+Data formats
+------------
+
+FP32 is IEEE binary32 with the sign in bit 31. Every field is little-endian within its word (bit 0 is the
+least significant).
+
+.. list-table:: Ray (``ray_data``, 256 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0], [63:32], [95:64]
+     - origin x, y, z
+   * - [127:96], [159:128], [191:160]
+     - direction x, y, z
+   * - [223:192]
+     - tmin
+   * - [255:224]
+     - tmax
+
+.. list-table:: Hit (``hit_data``, 128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0]
+     - t
+   * - [63:32]
+     - triangle id
+   * - [95:64]
+     - u
+   * - [127:96]
+     - v
+
+A miss is t = 0x7F800000 (+inf), id = 0xFFFFFFFF and u = v = 0. ``ray_tag`` comes back unchanged as
+``hit_tag``.
+
+.. list-table:: Fetch request (``l1_req_data``, 64 bits) and tag
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - request [31:0]
+     - byte address of one 32-byte beat, [4:0] = 0
+   * - request [47:32]
+     - tag
+   * - request [63:48]
+     - 0
+   * - tag [15:12]
+     - tile index
+   * - tag [11:10]
+     - slot
+   * - tag [9]
+     - kind (0 node, 1 leaf)
+   * - tag [8:7]
+     - beat (0 to 2)
+   * - tag [6]
+     - leaf landing buffer (0 or 1), 0 for a node
+   * - tag [5:0]
+     - 0
+
+The L1 returns the tag unchanged on ``l1_ret_tag``. Inside the tile, ``req_data`` has the same layout with
+tag [15:12] = 0, and ``ret_tag`` is tag [11:0].
+
+A node is 64 bytes in two beats, 64-byte aligned. Beat 0 is the beat at byte offset 0.
+
+.. list-table:: Node beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0], [63:32], [95:64]
+     - node origin x, y, z (FP32)
+   * - [103:96], [111:104], [119:112]
+     - exponent x, y, z (int8, two's complement)
+   * - [127:120]
+     - 0
+   * - [128+32c +: 32], c = 0 to 3
+     - child c: [1:0] type (0 empty, 1 inner, 2 leaf, 3 empty), [4:2] = 0, [31:5] address bits [31:5]
+
+.. list-table:: Node beat 1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [48c +: 48], c = 0 to 3
+     - child c: [7:0] lo x, [15:8] hi x, [23:16] lo y, [31:24] hi y, [39:32] lo z, [47:40] hi z (unsigned q)
+   * - [255:192]
+     - 0
+
+A plane of axis a is the exact real number origin_a + q × 2^exponent_a. The builder picks q so that the
+planes enclose the child's decompressed vertices, rounding outward. Inner nodes are 64-byte aligned and leaf
+blocks 32-byte aligned.
+
+A leaf block is 96 bytes in three beats, viewed as one 768-bit vector B with beat k = B[256k +: 256].
+
+.. list-table:: Leaf block
+   :header-rows: 1
+
+   * - bits of B
+     - field
+   * - [31:0], [63:32], [95:64]
+     - anchor x, y, z (FP32)
+   * - [103:96]
+     - exponent (int8, two's complement)
+   * - [107:104]
+     - vertex count (1 to 8)
+   * - [111:108]
+     - triangle count (1 to 8)
+   * - [143:112]
+     - base triangle id
+   * - [144+9i +: 9], i = 0 to 7
+     - triangle i: [2:0] i0, [5:3] i1, [8:6] i2
+   * - [255:216]
+     - 0
+   * - [256+48j +: 48], j = 0 to 7
+     - vertex j: [15:0] x offset, [31:16] y offset, [47:32] z offset (int16, two's complement)
+   * - [767:640]
+     - 0
+
+Unused triangle and vertex fields are 0. Triangle i has id = base + i with a 32-bit wrap. The id 0xFFFFFFFF
+is reserved for the miss, and the builder never assigns it. The BVH is at most 24 levels deep below the
+root, which the restart trail relies on.
+
+Numerics
+--------
+
+The model and the RTL implement the definitions in this section bit for bit, except for the node test, which
+may be computed in any way that culls no more than the definition.
+
+Arithmetic
+~~~~~~~~~~
+
+Every FP32 operation reads a subnormal input as a zero of the same sign, rounds the exact result to 24
+significant bits with round to nearest even and an unbounded exponent, flushes a rounded magnitude below
+2^-126 to a zero of the result's sign, and turns a rounded magnitude at or above 2^128 into an infinity. An
+exact zero sum is +0 and every NaN result is 0x7FC00000. The operations are fadd, fsub, fmul and rcp(x), the
+correctly rounded 1/x, with rcp(±0) = ±inf and rcp(±inf) = ±0.
+
+Ray setup
+~~~~~~~~~
+
+Setup flushes every input field. kz is the index of the largest \|d\|, with ties going to the higher index
+(z before y before x). kx = (kz + 1) mod 3 and ky = (kx + 1) mod 3, and kx and ky are swapped if d[kz] is
+negative. inv_a = rcp(d_a) for each axis, Sz = inv_kz, Sx = fmul(d[kx], Sz) and Sy = fmul(d[ky], Sz). The zero
+flag of axis a is set when d_a is zero after the flush.
+
+A ray is invalid when any field is a NaN, when the origin, the direction or tmin holds an infinity, or when
+the direction is all zero after the flush. An invalid ray makes no fetch and returns a miss. tmax = +inf is
+a valid unbounded extent. A ray whose tmax is below its tmin or is -inf is valid and returns a miss.
+
+Results are not specified for rays whose computations leave the finite range, namely a nonzero direction
+component whose reciprocal flushes to zero (\|d_a\| of 2^126 or more) or a sheared vertex that overflows. The
+model flags such rays and scenes, and no test uses them.
+
+Decompression and shear
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A vertex coordinate is v_a = fadd(anchor_a, offset_a × 2^exponent), in which the product is exact unless it
+falls below 2^-126 in magnitude (zero) or overflows (infinity).
+
+The shear works on each decompressed vertex once, from world positions alone, so a vertex that two leaf
+blocks share gets one ray-space value. The builder must encode such a vertex to the same FP32 value in both
+blocks. With a = fsub(v, origin) per axis:
+
+* z' = fmul(Sz, a[kz])
+* x' = fsub(a[kx], fmul(Sx, a[kz]))
+* y' = fsub(a[ky], fmul(Sy, a[kz]))
+
+Triangle test
+~~~~~~~~~~~~~
+
+For a triangle (i0, i1, i2) with sheared vertices A, B and C, the edge functions are
+
+* U = Cx × By − Cy × Bx (edge B to C)
+* V = Ax × Cy − Ay × Cx (edge C to A)
+* W = Bx × Ay − By × Ax (edge A to B)
+
+Each is formed exactly and rounded once to FP32. The two products are exact 48-bit significands, and their
+difference is formed in a fixed-point adder of about 100 bits, in which a product that falls below the
+window contributes only a sticky bit. The sign is therefore exact, an exact zero is +0, and a tiny result is
+flushed like any other. An edge is computed from its two vertices alone in a fixed operand order, so two
+triangles that share it get exactly opposite values and no ray passes between them.
+
+det = fadd(fadd(U, V), W), and det = 0 is a miss. With s the sign of det, an edge value e of the edge from P
+to Q is inside when e is nonzero with sign s, or when e is zero and the edge is top-left. For the tie rule,
+dx and dy are the signs of Qx − Px and Qy − Py (exact compares of the FP32 values), both negated when s is
+negative, and the edge is top-left when dy > 0, or dy = 0 and dx < 0. A triangle is hit when all three edges
+are inside. Then
+
+* T = fadd(fadd(fmul(U, Az), fmul(V, Bz)), fmul(W, Cz))
+* r = rcp(det), t = fmul(T, r), u = fmul(V, r), v = fmul(W, r)
+
+A hit whose t is not finite is dropped.
+
+Closest hit
+~~~~~~~~~~~
+
+Each slot starts with best_t = tmax, best_id = 0xFFFFFFFF and u = v = 0. A hit is accepted when t ≥ tmin and
+either t < best_t, or t = best_t and id < best_id (IEEE compares, so −0 equals +0). Equal t keeps the smaller
+id, so the result does not depend on the order of traversal. A slot that ends with best_id = 0xFFFFFFFF
+returns the miss encoding.
+
+Node test
+~~~~~~~~~
+
+For each axis a whose zero flag is clear,
+
+* base_a = (node_origin_a − o_a) × inv_a and step_a = 2^exponent_a × inv_a (exact reals),
+* the distance of plane q is t(q) = base_a + q × step_a,
+* the near plane is lo when inv_a ≥ 0 and hi otherwise.
+
+One widening is computed per node,
+
+   w = 2^-16 × max over the unflagged axes of (\|base_a\| + 255 × \|step_a\|).
+
+A child's entry is the largest near distance minus w, and its exit the smallest far distance plus w. On a
+flagged axis a, the child stays in play when o_a lies within [plane_lo − w'_a, plane_hi + w'_a] with
+w'_a = 2^-16 × (\|node_origin_a\| + 255 × 2^exponent_a + \|o_a\|), and the axis then bounds nothing. Otherwise
+the child is culled. So no 0 × inf or inf − inf reaches a compare.
+
+A child is hit when its type is not empty, entry ≤ exit, exit ≥ tmin and entry ≤ best_t of the slot. Hit
+children are sorted by widened entry with ties going to the smaller child index. The entry that is stored on
+the stack and compared against the extent is the widened one. The RTL must compute an entry no larger and an
+exit no smaller than these, and so may round outward and use reduced precision. Hits at the ray port are
+compared bit for bit with the model's brute-force closest hit, and the node test's own values are not
+compared.
+
+Why the node test is widened
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The triangle tester does not see the exact ray. It decides a hit on sheared coordinates that carry the
+rounding of the shear and of 1/d, and it reports a t that carries the rounding of T, the reciprocal and the
+final product. A triangle inside a box can therefore be hit by a ray that misses the box by a rounding
+error, and its t can lie slightly before the box's entry (design review R1). The widening must cover these
+errors, expressed as distances along the ray.
+
+Let u = 2^-24 and, for one node, M = max over the unflagged axes of (\|base_a\| + 255 × \|step_a\|), so that
+w = 2^-16 × M = 256u × M. Every plane distance of the node satisfies \|t(q)\| ≤ M, and every vertex of a
+triangle below the node lies within the node's planes. The error terms, to first order in u, are:
+
+* Decompression adds nothing. The builder encloses the decompressed FP32 vertex itself, so its rounding is
+  already inside the planes. Its magnitude enters only through the bound \|v_a\| ≤ \|node_origin_a\| +
+  255 × 2^exponent_a used for flagged axes below.
+* 1/d. inv_a is within a relative u of 1/d_a, so every plane distance that the node test uses is within u × M
+  of the plane's distance along the exact ray.
+* Shear. z' is the vertex's distance along the dominant axis, which is a plane distance of axis kz, so
+  \|z'\| ≤ M(1 + 3u) and its three roundings (a, Sz and the product) add at most 3u × M. x' and y' carry at most
+  six roundings (the two subtractions from the origin, Sz, Sx or Sy, the product and the difference) of terms
+  no larger than \|d_kx\| × M, and an error δ in x' moves the crossing point by δ/\|d_kx\| along the ray, so each
+  adds at most about 6u × M.
+* Hit distance. T has three products and two sums, so its error is at most 3u × (\|U\|\|Az\| + \|V\|\|Bz\| +
+  \|W\|\|Cz\|) ≤ 3u × M × (\|U\| + \|V\| + \|W\|). For a hit, U, V and W have the sign of det or are zero, so
+  \|U\| + \|V\| + \|W\| = \|U + V + W\| ≤ (1 + 2u)\|det\| and T/det errs by at most about 3u × M. The single roundings
+  of U, V and W move the barycentric weights by a relative u, worth another u × M, and the reciprocal and the
+  product t = T × r add 2u × \|t\| ≤ 2u × M.
+
+The sum is below 25u × M. The widening of 256u × M covers it about ten times, and it still culls every box
+that the ray misses by more than 2^-16 of the node's scale, which loosens the culling by a negligible
+amount.
+
+The bound scales with M and not with t, because T is a weighted sum of the vertices' z' and a large triangle
+has vertices far from the point that is hit. In the floor case of the design review (S5), a floor triangle
+at y = 0 spans x and z from −1,000 to 1,000, and a ray from (0, 0.001, 0) along (0, −0.001, 1) hits it at
+t = 1. The dominant axis is z, the floor's vertices have z' = −1,000 and 1,000, and each rounding of T can be
+worth 2^-24 × 1,000 ≈ 6 × 10^-5 in t. A margin of 2^-16 relative to the entry distance is 1.5 × 10^-5 at t = 1,
+below a single such rounding, so a triangle in a neighbouring flat box could be culled or kept depending on
+order. The node that holds the floor has z planes at ±1,000, so M ≥ 1,000 and w ≥ 0.015, far above the error.
+
+On a flagged axis a (never kz), the ray keeps the coordinate o_a, and the tester sees x' = fsub(v_a, o_a)
+because Sx or Sy is zero. Its rounding is at most u(\|v_a\| + \|o_a\|) ≤ u(\|node_origin_a\| + 255 × 2^exponent_a +
+\|o_a\|), and w'_a is 256 times that.
+
+Traversal
+---------
+
+Each slot walks the tree on its own. A slot has at most one node and one leaf in flight, and the root, which
+is captured at the ray port handshake, is an inner node at level 0.
+
+Processing a node at level L gives its hit children h[0] to h[k−1] in sorted order. If the node is being
+revisited on a restart path, j is the index recorded for level L+1, otherwise j = 0. If j ≥ k the node is
+finished. Otherwise the slot goes to h[j], records {j, last = (j = k−1)} for level L+1, and pushes h[k−1]
+down to h[j+1], far to near. Each entry holds the address, type, level L+1, index i, last = (i = k−1) and the
+widened entry. An inner child is fetched and processed at level L+1. A leaf child is handed to the leaf path
+(waiting if the slot already has a leaf in flight), and the slot pops its next entry at once.
+
+A pop takes the top entry, records {index, last} for its level, ends the restart path at that level, and
+finishes the entry at once if its widened entry is beyond the slot's extent. The stack holds four entries,
+and a push to a full stack drops the bottom (oldest) entry. We drop the oldest and not the farthest, because
+a deeper node can push children farther away than older entries (design review R2).
+
+When the stack is empty, the slot looks for the deepest level l, from 1 to the current depth, whose record
+has last = 0. If there is none, the ray ends once its leaf (if any) is done. Otherwise the record of level l
+becomes {index + 1, last unknown} and the slot restarts from its own root, following the recorded indices of
+levels 1 to l. Levels deeper than l start at 0. A level whose recorded index is at or beyond its count of hit
+children is finished, is marked last = 1 and leads to another empty-stack step. This is the restart trail of
+"Restart Trail for Stackless BVH Traversal" (Laine, HPG 2010), widened to four children with one record of
+three bits per level. It works because the sort is stable (ties by child index), so the same node gives the
+same order on every restart. The trail has 24 records, one per level of the deepest tree allowed.
+
+When a leaf's closest-hit update and a node's children for the same slot land in one cycle, each push
+compares the child's widened entry with the extent as updated in that cycle, and a child beyond it is not
+pushed. The nearest child has already been requested by then, and it is finished by the pop rule if it is
+beyond the extent.
+
+When the ray ends, the slot presents t, id, u, v and the ray tag at ``hit_out_``, holds them until they are
+acknowledged and then frees the slot.
+
+Throughput
+----------
+
+The sustained rate is measured by the top testbench's workload run. Its L1 model is always ready and returns
+every beat exactly 24 cycles after its request. Every triangle of a fetched leaf is tested, so the testbench
+counts the tests from the leaf blocks it served. The rate is the tests over the cycles from the first ray
+accepted to the last hit returned, and it must be at least 0.5.
+
+The scene is generated by the model (``make cases``, case ``workload``). The mesh is a displaced height field
+of 40 by 40 quads (3,200 triangles) over ±20 units. Leaf blocks are grown greedily from shared vertices to at
+most eight vertices and eight triangles, and the tree is built by a four-wide binned SAH builder. The rays are
+384 primary rays of a 24-by-16 pinhole camera with a 44 degree field of view, from (1.5, 13, −31) toward
+(0, −3, 3), with tmax = 45 for every fifth ray and +inf for the others.
+
+The return port carries one beat a cycle and binds first. A node costs two beats and a leaf three, so with n
+nodes per leaf and m tests per leaf a test costs b = (2n + 3)/m beats, and 0.5 tests a cycle needs 0.5 × b
+beats a cycle. The port allows at most b = 2. We keep b at or below about 1.6, so that the port runs at 80% or
+less and the start and the tail of the run fit in the margin. Above that, the builder's leaf fill is raised
+first. The model's report for the scene (tests/cases/workload/report.txt, written by ``make cases``) gives
+1.45 beats a test with 3.3 nodes per leaf and 6.6 tests per leaf, so the port is busy 73% of the time at the
+required rate and limits the rate to about 0.69.
+
+The round trip of a fetch decides how many requests must be in flight. From ``req_valid`` at a tile's output
+to ``l1_req_valid`` at the east edge the request passes at most four registers (three merges and the output
+register), and from ``l1_ret_valid`` to the ``ret_`` inputs of the farthest tile the beat passes three (the
+input register and two broadcast stages). With the L1's 24 cycles the round trip is at most 31 cycles, and a
+node costs about 31 + 1 + 14 = 46 cycles of its slot's time from request to the next request.
+
+The landing buffers must hold every beat that is in flight.
+
+* Node buffers. A node buffer is reserved when the request is issued and freed when the node tester has
+  read the children, at cycle 12 of the node path, so it is held for about 31 + 1 + 12 = 44 cycles. With one
+  buffer per slot, a slot never waits for a buffer, and the tile can keep four nodes in flight. The array then
+  has room for 48 × 2 / 44 = 2.2 beats a cycle of node traffic, well above the port. With one pooled buffer
+  per tile, as first planned, a tile had one node in flight, the array at most 12 × 2 / 44 = 0.55 beats a
+  cycle of nodes, and this scene needs about 2 × 3.3 / 6.6 = 1.0 node beats a test, so the rate would stop
+  near 0.55 before any queueing. A slot waiting for the pooled buffer also missed the node bound (design
+  review S3).
+* Leaf buffers. A leaf buffer is held from the request through the landing (about 33 cycles) until the leaf
+  path has decompressed its last vertex (at most 11 cycles after it starts), so for about 44 cycles plus any
+  wait for the leaf path. Two per tile give room for 24 / 44 = 0.55 leaves a cycle. The required rate needs
+  0.5 / 6.6 = 0.08 leaves a cycle.
+* Request credits. A tile holds two credits, and a credit comes back two to four cycles after its request
+  leaves the tile, so a tile can issue about one request a cycle.
+
+The testers are far from their limits on this scene. Per tile, the node tester runs 243 nodes at four cycles
+(about 1,000 cycles) and the triangle tester 488 tests at eight cycles (about 3,900 cycles), against a run of
+at least 11,700 cycles at the required rate. The merges are round robin at each stage, so under a full port
+the western tiles get a smaller share of the request port. Dispatch sends new rays to tiles with free slots,
+so the load moves toward the tiles that are served faster, and the total rate follows the port. We expect a
+rate near 0.62, allowing 95% use of the port while it is busy and a tail of about one ray's traversal (about
+450 cycles). The workload run will give the measured figure.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 5:3 rectangle at 58% utilization, measured on the routed tile. From the budget above, the
+synthesized cell area is about 4,570 um² of scan flops and 4,690 um² of logic, 9,260 um² in total. Timing
+repair, the clock tree and scan add about 12%, so we plan for 10,370 um² placed and a core of
+10,370 / 0.58 = 17,900 um². A 5:3 rectangle of that area is 172.8 by 103.68 um (3,200 sites by 384 rows).
+
+All tile pins lie on one long edge, on M5 and M3, in the order of the spine's buses. There are about 880
+signal pins on 172.8 um, one in every four M5 tracks. Data flows away from the pin edge. The landing buffers,
+fetch and pin registers sit along the pins, the ray table in the middle, the node tester on one side and the
+decompressor, shear, triangle tester and closest hit on the other.
+
+Top
+~~~
+
+The top is a 3:1 rectangle. The north row is placed R0 with its pins facing south, the south row MX with its
+pins facing north, and the spine between them holds the top's logic.
+
+* Channels between tiles are 10 um, under the limit of 12 um. No signal needs them, because every tile pin
+  faces the spine, and they hold the tile halos, taps and filler.
+* Edge margins are 10 um on every side.
+* Width = 6 × 172.8 + 5 × 10 + 2 × 10 = 1,106.8 um, and height = 1,106.8 / 3 = 368.9 um.
+* The rows take 2 × 103.68 um, so the spine is 368.9 − 207.4 − 20 = 141.6 um tall.
+
+With 14 or 16 tiles the width grows by one column pitch (182.8 um) for each added pair, and the spine grows
+with it.
+
+West-edge and east-edge pins lie within the spine's span, on M4 and M6. The spine has 141.6 / 0.048 = 2,950
+M4 tracks and 141.6 / 0.064 = 2,210 M6 tracks. After the M6 straps (about 15%) about 4,830 horizontal tracks
+remain. The long buses need about 1,500 of them (576 pass-through, 273 return, about 390 dispatch, about 80
+merged request and credit, about 160 hit and acknowledge), which is 31%, and the top's own logic uses the
+rest.
+
+The pass-through registers sit at the edges. The first stage is within about 20 um of the ``tex_in`` pins on
+the west edge and the second within about 20 um of the ``tex_out`` pins on the east edge. The 576 wires
+between them cross the whole width (about 1,090 um) in one cycle, which we expect buffered M6 wire to cover in
+about half the period. The register at every two tile columns of the other spine buses is 365.6 um from the next.
+
+Clocking
+--------
+
+``clk`` enters the west edge at the spine's centre line. A buffered trunk with a double-width,
+double-spacing rule runs about 553 um east to the middle of the spine and feeds a fishbone along the spine's
+centre line with one tap per tile column. Each tile's clock pin is at the middle of its spine edge, so the
+north and south tiles of a column share their tap. The top balances its taps against the insertion delay in
+the tile's Liberty views, and flat timing across the hierarchy is the check. ``csr_clk`` has a local tree at
+the west end.
+
+Port budgets count from the mean clock arrival at the registers. The inside budget of a port is the period
+minus the outside share and the setup uncertainty.
+
+.. list-table:: Top port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside budget
+     - planned use
+     - margin
+   * - ``ray_*``
+     - 45%
+     - 578
+     - 190
+     - 388
+   * - ``l1_*``
+     - 50%
+     - 522
+     - 190
+     - 332
+   * - ``hit_*``
+     - 40%
+     - 634
+     - 190
+     - 444
+   * - ``tex_in``, ``tex_out``
+     - 55%
+     - 467
+     - 190
+     - 277
+   * - ``csr_*`` (of ``csr_clk``)
+     - 45%
+     - 2,600
+     - 190
+     - 2,410
+
+The planned use of an output is the register's arrival up to 30 ps after the mean, about 80 ps of clock to
+output, about 40 ps of wire from a register within 20 um of its pin, and about 40 ps for the port buffer into
+10 fF. An input uses the same with setup in place of clock to output and the arrival up to 30 ps before the
+mean. The registers on port paths must lie within the window that sign-off allows around the mean, so we take
+their clock from a branch near their edge (the trunk near the entry for the west edge and the east end of the
+fishbone for the east edge) and balance that branch to the mean. The second review found that ``tex_out``
+needed about 510 ps against 467 ps with its register at two thirds of the width, once the insertion delay was
+counted (S4). With the register at the edge the wire term falls from several hundred picoseconds to about 40.
+
+Inside the tile, every port is registered at the pin, and the tile's constraints leave 65% of the period to
+the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
+
+Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
+group, landing buffer, vertex store and tester stage group, with the test enable on ``scan_enable``.
+
+Power grid
+----------
+
+The tile grid has M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, and its supply pins on M6. Its
+static drop budget is 1.0% of the supply. The top has the same grid in the spine, and an M8 and M9 mesh over
+the whole die joined to the tiles' M6 pins through M7 vias. M8 and M9 carry no signal. The top's budget is
+2.0%, so the drops of the two levels add to 3%.
+
+The top is fed at the cluster's bump pattern and not along whole straps, because a grid fed over all its top
+straps shows almost no drop. Each bump is modelled as source points on the M9 straps under its pad. The
+current comes from the workload run's activity. The strap widths and pitches are sized by the static drop
+analysis of each level, and that analysis has not been run yet.
+
+Scan
+----
+
+Scan is full and is inserted by the project's own script after synthesis. Flops are swapped to SDFHx1 scan
+flops, which have QN only, so the chains invert, and stitched in order of placement. The tile has 8 chains of
+about 1,570 flops. The top has 16 chains, declared in the RTL with ``scan_out`` tied to 0 until the flow
+stitches them. Chains 0 to 11 each run through the 8 chains of one tile in series (about 12,600 flops),
+chains 12 to 14 hold the top's own ``clk`` flops, and chain 15 holds every ``csr_clk`` flop, so no chain
+crosses between the clocks. No chain ends on the first stage of a synchronizer. At 100 MHz a load of the
+longest chain takes about 126 us.
+
+The flow's constraints leave ``scan_enable`` free, so that shift paths get hold repair, because the timer
+passes no edge through an ICG whose test enable is held at 1. Sign-off's modes hold it by case analysis.
+
+Threshold voltage
+-----------------
+
+LVT is the default for flops, the clock tree and most logic. SLVT is used only where timing needs it, on the
+critical paths of the arrays, the exact-difference adders and the reciprocal, and is limited to 35% of each
+level's cells. RVT is allowed. The share is taken from the placed design by the flow's check script.
