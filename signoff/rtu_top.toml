@@ -1,0 +1,45 @@
+include = "signoff/rtu_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rtu_top/1_synth.v"
+odb = "build/rtu_top/6_final.odb"
+gds = "build/rtu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_top.shift.sdc"]
+
+[[macro]]
+name = "rtu_tile"
+lef = "build/rtu_tile/rtu_tile.lef"
+gds = "build/rtu_tile/6_final.gds"
+lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", typical = "build/rtu_tile/rtu_tile_typical.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["csr_req"]
+reason = "the register request is asynchronous to clk; the core side samples it through a two-flop synchronizer and reads address and data only while it is held"

@@ -1,0 +1,796 @@
+`timescale 1ns/1ps
+
+module rtu_tile_tb;
+
+  localparam int MEMORY_BEATS = 1 << 16;
+  localparam int MAX_RAYS = 16384;
+  localparam int NODE_BOUND = 16;
+  localparam int TRIANGLE_BOUND = 32;
+  localparam int HIT_DELAY = 2;           // hit_out_valid may rise this long after the closest-hit update
+  localparam int RESET_CYCLES = 64;
+  localparam int STALL_LIMIT = 20000;     // cycles without port activity while rays are inside
+  localparam int RUN_LIMIT = 4000000;
+  localparam int NEVER = 32'h7fffffff;
+
+  // CLOCK
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         scan_enable = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+  logic         ray_in_valid = 1'b0;
+  logic [377:0] ray_in_data = '0;
+  wire          slot_free;
+  wire          req_valid;
+  wire  [63:0]  req_data;
+  logic         req_credit = 1'b0;
+  logic         ret_valid = 1'b0;
+  logic [255:0] ret_data = '0;
+  logic [11:0]  ret_tag = '0;
+  wire          hit_out_valid;
+  wire  [127:0] hit_out_data;
+  wire  [15:0]  hit_out_tag;
+  logic         hit_out_ack = 1'b0;
+
+  rtu_tile dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ray_in_valid  (ray_in_valid),
+    .ray_in_data   (ray_in_data),
+    .slot_free     (slot_free),
+    .req_valid     (req_valid),
+    .req_data      (req_data),
+    .req_credit    (req_credit),
+    .ret_valid     (ret_valid),
+    .ret_data      (ret_data),
+    .ret_tag       (ret_tag),
+    .hit_out_valid (hit_out_valid),
+    .hit_out_data  (hit_out_data),
+    .hit_out_tag   (hit_out_tag),
+    .hit_out_ack   (hit_out_ack)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  string case_list = "";
+  int    seed = 1;
+  int    latency_min = 24;
+  int    latency_max = 24;
+  int    credit_delay_min = 1;
+  int    credit_delay_max = 1;
+  int    ack_delay_min = 1;
+  int    ack_delay_max = 1;
+  int    ray_gap_max = 0;
+  int    ray_limit = 0;
+  int    max_errors = 5;
+  bit    single_ray = 1'b0;
+  bit    shuffle_returns = 1'b0;
+  bit    idle_noise = 1'b0;
+  bit    measure_latency = 1'b0;
+
+  // RANDOM NUMBERS
+  // A private generator keeps the traffic independent of the simulator's own seeding.
+  logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random_word();
+    return value;
+  endfunction
+
+  // ERRORS
+  int errors = 0;
+  string current_case = "";
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR case %s cycle %0d: %s", current_case, edge_count, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  // CASE DATA
+  logic [255:0] memory [MEMORY_BEATS];
+  logic [31:0]  meta [16];
+  logic [377:0] tile_rays [MAX_RAYS];
+  logic [143:0] hits [MAX_RAYS];
+  int           ray_count = 0;
+  int           index_of_tag [int];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int handle;
+    int lines;
+    string text;
+    lines = 0;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() > 1 && text.getc(0) != "/" && text.getc(0) != "@")
+        lines++;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string folder;
+    int hit_lines;
+    loaded = 1'b0;
+    folder = {case_root, "/", name, "/"};
+    foreach (meta[i])
+      meta[i] = '0;
+    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "mem.hex"}) ||
+        !file_exists({folder, "tile_rays.hex"}) || !file_exists({folder, "hits.hex"})) begin
+      fail($sformatf("case folder %s is missing or incomplete", folder));
+      return;
+    end
+    for (int i = 0; i < MEMORY_BEATS; i++)
+      memory[i] = '0;
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "mem.hex"}, memory);
+    $readmemh({folder, "tile_rays.hex"}, tile_rays);
+    $readmemh({folder, "hits.hex"}, hits);
+    ray_count = int'(meta[1]);
+    hit_lines = count_lines({folder, "hits.hex"});
+    if (ray_count <= 0 || ray_count > MAX_RAYS || hit_lines != ray_count) begin
+      fail($sformatf("case %s: ray count %0d, hits.hex lines %0d", name, ray_count, hit_lines));
+      return;
+    end
+    index_of_tag.delete();
+    for (int i = 0; i < ray_count; i++) begin
+      if (tile_rays[i][367:352] != hits[i][143:128])
+        fail($sformatf("case %s ray %0d: tag %h in tile_rays.hex, %h in hits.hex", name, i,
+                       tile_rays[i][367:352], hits[i][143:128]));
+      if (index_of_tag.exists(int'(hits[i][143:128])))
+        fail($sformatf("case %s ray %0d: tag %h is not unique", name, i, hits[i][143:128]));
+      index_of_tag[int'(hits[i][143:128])] = i;
+    end
+    loaded = 1'b1;
+  endtask
+
+  // ENGINE STATE
+  int unsigned edge_count = 0;
+  bit          engine_on = 1'b0;
+  int          last_activity = 0;
+
+  // ray port
+  int ray_credits = 4;
+  int rays_to_send = 0;
+  int next_ray = 0;
+  int rays_sent = 0;
+  int hits_received = 0;
+  int gap_left = 0;
+  bit received [MAX_RAYS];
+  int send_edge [MAX_RAYS];
+  int active_slot = -1;
+
+  // request port and L1
+  typedef struct packed {
+    int          due;
+    logic [31:0] address;
+    logic [11:0] tag;
+  } l1_entry_t;
+
+  l1_entry_t l1_pending [$];
+  int        credit_due [$];
+  int        req_credits = 2;
+  int        requests_total = 0;
+  int        beats_total = 0;
+  logic [31:0] fetch_address [64];     // first-beat address per landing place
+  bit          fetch_open [64];
+
+  // hit port
+  bit           hit_held = 1'b0;
+  logic [143:0] hit_held_value;
+  int           ack_due = NEVER;
+  int           hit_ignore_until = 0;
+  int           ack_edge = 0;
+
+  // LATENCY MEASUREMENT
+  int node_tester_free = 0;
+  int leaf_tester_free = 0;
+  int node_worst = -1;
+  int triangle_worst = -1;
+  int node_samples = 0;
+  int node_skipped = 0;
+  int triangle_samples = 0;
+  int triangle_skipped = 0;
+  string node_worst_where = "";
+  string triangle_worst_where = "";
+
+  bit          node_pending [4];
+  int          node_start [4];
+  bit          node_spoiled [4];
+  logic [1:0]  node_child_type [4][4];
+  logic [31:0] node_child_address [4][4];
+  logic [1:0]  node_beats [4];
+  logic [255:0] node_first_beat [4];
+
+  logic [2:0]  leaf_beats [2];
+  logic [3:0]  leaf_triangles_in_buffer [2];
+  bit          leaf_measured [4];
+  bit          leaf_followed [4];
+  int          leaf_start [4];
+  int          leaf_triangles [4];
+  int          leaf_busy_until [4];
+
+  function automatic int max_of(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // beat sampled by the tile at this edge
+  task automatic note_return(input logic [11:0] tag, input logic [255:0] data);
+    int slot;
+    int buffer;
+    int beat;
+    slot = int'(tag[11:10]);
+    beat = int'(tag[8:7]);
+    buffer = int'(tag[6]);
+    if (tag[9] == 1'b0) begin
+      node_beats[slot][beat] = 1'b1;
+      if (beat == 0)
+        node_first_beat[slot] = data;
+      if (node_beats[slot] == 2'b11) begin
+        node_beats[slot] = 2'b00;
+        node_start[slot] = max_of(int'(edge_count), node_tester_free);
+        node_tester_free = node_start[slot] + 4;
+        node_pending[slot] = 1'b1;
+        node_spoiled[slot] = (req_credits == 0);
+        for (int c = 0; c < 4; c++) begin
+          node_child_type[slot][c] = node_first_beat[slot][128 + 32*c +: 2];
+          node_child_address[slot][c] = {node_first_beat[slot][128 + 32*c + 5 +: 27], 5'b0};
+        end
+      end
+    end else begin
+      leaf_beats[buffer][beat] = 1'b1;
+      if (beat == 0)
+        leaf_triangles_in_buffer[buffer] = data[111:108];
+      if (leaf_beats[buffer] == 3'b111) begin
+        leaf_beats[buffer] = 3'b000;
+        leaf_start[slot] = max_of(int'(edge_count), leaf_tester_free);
+        leaf_triangles[slot] = int'(leaf_triangles_in_buffer[buffer]);
+        leaf_tester_free = leaf_start[slot] + 8 * leaf_triangles[slot];
+        leaf_measured[slot] = 1'b1;
+        leaf_busy_until[slot] = leaf_start[slot] + TRIANGLE_BOUND + 8 * (leaf_triangles[slot] - 1) + HIT_DELAY;
+      end
+    end
+  endtask
+
+  // request sampled at this edge
+  task automatic note_request(input logic [31:0] address, input logic [15:0] tag);
+    int slot;
+    int latency;
+    bit is_child;
+    bit child_is_leaf;
+    slot = int'(tag[11:10]);
+    active_slot = slot;
+    for (int s = 0; s < 4; s++) begin
+      if (node_pending[s] && s != slot)
+        node_spoiled[s] = 1'b1;
+    end
+
+    // a ray ends on its leaf only if nothing but that leaf's own beats follows it
+    if (tag[9] == 1'b1 && tag[8:7] == 2'd0) begin
+      leaf_busy_until[slot] = NEVER;
+      leaf_measured[slot] = 1'b0;
+      leaf_followed[slot] = 1'b0;
+    end else if (tag[9] == 1'b0) begin
+      leaf_followed[slot] = 1'b1;
+    end
+
+    if (node_pending[slot]) begin
+      if (tag[8:7] != 2'd0) begin
+        node_spoiled[slot] = 1'b1;
+      end else begin
+        node_pending[slot] = 1'b0;
+        is_child = 1'b0;
+        child_is_leaf = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          if ((node_child_type[slot][c] == 2'd1 || node_child_type[slot][c] == 2'd2) &&
+              node_child_address[slot][c] == address) begin
+            is_child = 1'b1;
+            child_is_leaf = (node_child_type[slot][c] == 2'd2);
+          end
+        end
+        if (is_child) begin
+          latency = int'(edge_count) - node_start[slot];
+          if (node_spoiled[slot] || (child_is_leaf && leaf_busy_until[slot] > node_start[slot])) begin
+            node_skipped++;
+          end else begin
+            node_samples++;
+            if (latency > node_worst) begin
+              node_worst = latency;
+              node_worst_where = $sformatf("case %s, child %h requested at cycle %0d", current_case, address,
+                                           edge_count);
+            end
+            if (latency > NODE_BOUND)
+              $display("NOTE node latency %0d cycles: slot %0d, child at %h, cycle %0d", latency, slot,
+                       address, edge_count);
+          end
+        end
+      end
+    end
+  endtask
+
+  // hit first seen at this edge
+  task automatic note_hit_rise();
+    int latency;
+    if (!measure_latency || active_slot < 0)
+      return;
+    if (leaf_measured[active_slot] && !leaf_followed[active_slot]) begin
+      latency = int'(edge_count) - HIT_DELAY - leaf_start[active_slot] - 8 * (leaf_triangles[active_slot] - 1);
+      triangle_samples++;
+      if (latency > triangle_worst) begin
+        triangle_worst = latency;
+        triangle_worst_where = $sformatf("case %s, hit_out_valid at cycle %0d", current_case, edge_count);
+      end
+      if (latency > TRIANGLE_BOUND)
+        $display("NOTE triangle latency %0d cycles: slot %0d, last leaf beat at cycle %0d, %0d triangles, hit_out_valid at cycle %0d",
+                 latency, active_slot, leaf_start[active_slot], leaf_triangles[active_slot], edge_count);
+    end else begin
+      triangle_skipped++;
+    end
+  endtask
+
+  task automatic clear_measurement();
+    for (int s = 0; s < 4; s++) begin
+      node_pending[s] = 1'b0;
+      node_beats[s] = 2'b00;
+      leaf_measured[s] = 1'b0;
+      leaf_followed[s] = 1'b0;
+      leaf_busy_until[s] = 0;
+    end
+    leaf_beats[0] = 3'b000;
+    leaf_beats[1] = 3'b000;
+  endtask
+
+  // PORT CHECKS
+  function automatic int landing_key(input logic [15:0] tag);
+    if (tag[9])
+      return int'({1'b1, 2'b00, tag[6], tag[8:7]});
+    return int'({1'b0, tag[11:10], 1'b0, tag[8:7]});
+  endfunction
+
+  task automatic check_request();
+    logic [31:0] address;
+    logic [15:0] tag;
+    int slot;
+    int beat;
+    int key;
+    address = req_data[31:0];
+    tag = req_data[47:32];
+    slot = int'(tag[11:10]);
+    beat = int'(tag[8:7]);
+    requests_total++;
+    if (req_credits <= 0)
+      fail($sformatf("request %h tag %h issued with no request credit", address, tag));
+    req_credits--;
+    credit_due.push_back(int'(edge_count) + random_range(credit_delay_min, credit_delay_max));
+    if (req_data[63:48] != 16'h0 || tag[15:12] != 4'h0 || tag[5:0] != 6'h0 || address[4:0] != 5'h0)
+      fail($sformatf("request %h has a malformed address or tag", req_data));
+    if (tag[9] == 1'b0 && beat > 1)
+      fail($sformatf("node request with beat %0d, tag %h", beat, tag));
+    if (tag[9] == 1'b0 && tag[6] != 1'b0)
+      fail($sformatf("node request with a leaf buffer bit, tag %h", tag));
+    if (tag[9] == 1'b1 && beat > 2)
+      fail($sformatf("leaf request with beat %0d, tag %h", beat, tag));
+    if (tag[9] == 1'b0 && beat == 0 && address[5:0] != 6'h0)
+      fail($sformatf("node address %h is not 64-byte aligned", address));
+    if (rays_sent == hits_received && hit_held == 1'b0)
+      fail($sformatf("request %h tag %h with no ray inside", address, tag));
+
+    // one landing place per slot node buffer or pooled leaf buffer, until its beat is back
+    key = landing_key(tag);
+    if (fetch_open[key])
+      fail($sformatf("request tag %h issued again before its beat returned", tag));
+    fetch_open[key] = 1'b1;
+
+    // later beats follow the first beat's address
+    key = landing_key({tag[15:9], 2'b00, tag[6:0]});
+    if (beat == 0)
+      fetch_address[key] = address;
+    else if (fetch_address[key] + 32'(32 * beat) != address)
+      fail($sformatf("beat %0d of tag %h at %h, first beat at %h", beat, tag, address, fetch_address[key]));
+
+    if (32'(address[31:5]) >= MEMORY_BEATS)
+      fail($sformatf("request %h is outside the memory image", address));
+    l1_pending.push_back('{due: int'(edge_count) + random_range(latency_min, latency_max), address: address,
+                           tag: tag[11:0]});
+    if (measure_latency)
+      note_request(address, tag);
+  endtask
+
+  task automatic check_hit(input logic [143:0] value);
+    int index;
+    logic [127:0] expected;
+    if (!index_of_tag.exists(int'(value[143:128]))) begin
+      fail($sformatf("hit with unknown tag %h", value[143:128]));
+      return;
+    end
+    index = index_of_tag[int'(value[143:128])];
+    if (received[index]) begin
+      fail($sformatf("hit for ray %0d tag %h returned twice", index, value[143:128]));
+      return;
+    end
+    if (send_edge[index] < 0) begin
+      fail($sformatf("hit for ray %0d tag %h that was never sent", index, value[143:128]));
+      return;
+    end
+    received[index] = 1'b1;
+    hits_received++;
+    expected = hits[index][127:0];
+    if (value[127:0] !== expected)
+      fail($sformatf("ray %0d tag %h: hit t %h id %h u %h v %h, expected t %h id %h u %h v %h", index,
+                     value[143:128], value[31:0], value[63:32], value[95:64], value[127:96], expected[31:0],
+                     expected[63:32], expected[95:64], expected[127:96]));
+  endtask
+
+  // ENGINE
+  // Everything is sampled at the rising edge and the next inputs are driven with nonblocking assignments.
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    if (engine_on) begin
+
+      // beat that the tile samples now
+      if (ret_valid) begin
+        beats_total++;
+        fetch_open[landing_key({4'h0, ret_tag})] = 1'b0;
+        if (measure_latency)
+          note_return(ret_tag, ret_data);
+        last_activity = int'(edge_count);
+      end
+
+      // requests
+      if (req_valid) begin
+        check_request();
+        last_activity = int'(edge_count);
+      end
+      if (req_credit)
+        req_credits++;
+      if (req_credits > 2)
+        fail("request credits above two");
+      if (measure_latency && req_credits == 0) begin
+        for (int s = 0; s < 4; s++)
+          node_spoiled[s] = node_spoiled[s] | node_pending[s];
+      end
+
+      // slot credits
+      if (slot_free) begin
+        ray_credits++;
+        if (ray_credits > 4)
+          fail("slot_free with all four slots already free");
+      end
+
+      // hits
+      if (hit_out_ack)
+        ack_edge = int'(edge_count);
+      if (hit_held && int'(edge_count) <= ack_edge) begin
+        if (!hit_out_valid || {hit_out_tag, hit_out_data} !== hit_held_value)
+          fail($sformatf("hit_out changed before its ack: held %h, now valid %b %h", hit_held_value,
+                         hit_out_valid, {hit_out_tag, hit_out_data}));
+      end
+      if (hit_held && int'(edge_count) > ack_edge && ack_edge >= 0 && ack_due == NEVER)
+        hit_held = 1'b0;
+      if (hit_out_valid && !hit_held && int'(edge_count) > hit_ignore_until) begin
+        hit_held = 1'b1;
+        hit_held_value = {hit_out_tag, hit_out_data};
+        if (measure_latency)
+          note_hit_rise();
+        check_hit(hit_held_value);
+        ack_due = int'(edge_count) + random_range(ack_delay_min, ack_delay_max);
+        ack_edge = NEVER;
+        last_activity = int'(edge_count);
+      end
+
+      // next ray
+      ray_in_valid <= 1'b0;
+      ray_in_data <= idle_noise ? 378'({random_beat(), random_beat()}) : '0;
+      if (gap_left > 0) begin
+        gap_left--;
+      end else if (next_ray < rays_to_send && ray_credits > 0 &&
+                   (!single_ray || (rays_sent == hits_received && !hit_held))) begin
+        ray_in_valid <= 1'b1;
+        ray_in_data <= tile_rays[next_ray];
+        send_edge[next_ray] = int'(edge_count) + 1;
+        ray_credits--;
+        rays_sent++;
+        next_ray++;
+        gap_left = random_range(0, ray_gap_max);
+        if (single_ray) begin
+          active_slot = -1;
+          clear_measurement();
+        end
+      end
+
+      // next beat
+      ret_valid <= 1'b0;
+      ret_data <= idle_noise ? random_beat() : '0;
+      ret_tag <= idle_noise ? 12'(random_word()) : '0;
+      begin
+        int pick;
+        logic [31:0] coin;
+        pick = -1;
+        foreach (l1_pending[i]) begin
+          if (l1_pending[i].due <= int'(edge_count) + 1) begin
+            coin = random_word();
+            if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
+              pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          ret_valid <= 1'b1;
+          ret_data <= memory[16'(l1_pending[pick].address[31:5])];
+          ret_tag <= l1_pending[pick].tag;
+          l1_pending.delete(pick);
+        end
+      end
+
+      // next request credit
+      req_credit <= 1'b0;
+      if (credit_due.size() > 0 && credit_due[0] <= int'(edge_count) + 1) begin
+        req_credit <= 1'b1;
+        void'(credit_due.pop_front());
+      end
+
+      // next ack
+      hit_out_ack <= 1'b0;
+      if (ack_due != NEVER && ack_due <= int'(edge_count) + 1) begin
+        hit_out_ack <= 1'b1;
+        ack_due = NEVER;
+        hit_ignore_until = int'(edge_count) + 1 + HIT_DELAY;
+      end
+
+      // watchdog
+      if (rays_sent != hits_received && int'(edge_count) - last_activity > STALL_LIMIT) begin
+        $display("ERROR case %s cycle %0d: no progress for %0d cycles, %0d rays inside, %0d beats pending",
+                 current_case, edge_count, STALL_LIMIT, rays_sent - hits_received, l1_pending.size());
+        for (int i = 0; i < rays_to_send; i++) begin
+          if (send_edge[i] >= 0 && !received[i])
+            $display("  ray %0d tag %h sent at cycle %0d has no hit", i, hits[i][143:128], send_edge[i]);
+        end
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+    if (int'(edge_count) > RUN_LIMIT) begin
+      $display("BENCH FAIL: run limit of %0d cycles reached in case %s", RUN_LIMIT, current_case);
+      $finish;
+    end
+  end
+
+  // TEST SETTINGS
+  task automatic configure();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_root=%s", case_root));
+    random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+    case (test_name)
+      "latency": begin
+        case_list = "lat_node_tri,r4_late_vertices,r2_far_deep,deep_restart,r1_shared_edge,r1_coplanar,r5_axis_rays,workload";
+        latency_min = 2;
+        latency_max = 2;
+        single_ray = 1'b1;
+        measure_latency = 1'b1;
+        ray_limit = 64;
+      end
+      "r1": begin
+        case_list = "r1_shared_edge,r1_coplanar";
+        latency_min = 1;
+        latency_max = 40;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+      end
+      "r2": begin
+        case_list = "r2_far_deep";
+        latency_min = 1;
+        latency_max = 40;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+      end
+      "r4": begin
+        case_list = "r4_late_vertices";
+        latency_min = 1;
+        latency_max = 40;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+      end
+      "r5": begin
+        case_list = "r5_axis_rays";
+        latency_min = 1;
+        latency_max = 40;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+      end
+      "backpressure": begin
+        case_list = "r1_shared_edge,r2_far_deep,deep_restart,r5_axis_rays,workload";
+        latency_min = 1;
+        latency_max = 60;
+        credit_delay_min = 1;
+        credit_delay_max = 30;
+        ack_delay_min = 1;
+        ack_delay_max = 40;
+        ray_gap_max = 20;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 256;
+      end
+      "random": begin
+        case_list = "inf_tmax,invalid_rays,floor_large,tie_vertex,deep_restart,lat_node_tri,workload";
+        latency_min = 1;
+        latency_max = 100;
+        credit_delay_min = 1;
+        credit_delay_max = 6;
+        ack_delay_min = 1;
+        ack_delay_max = 8;
+        ray_gap_max = 3;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 256;
+      end
+      "workload": begin
+        case_list = "workload";
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("rays=%d", ray_limit));
+    void'($value$plusargs("latency_min=%d", latency_min));
+    void'($value$plusargs("latency_max=%d", latency_max));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    $display("test %s seed %0d period %0.3f ns cases %s", test_name, seed, period_ns, case_list);
+  endtask
+
+  // CASE RUN
+  task automatic run_case(input string name);
+    bit loaded;
+    int start_edge;
+    current_case = name;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+
+    rays_to_send = (ray_limit > 0 && ray_limit < ray_count) ? ray_limit : ray_count;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      received[i] = 1'b0;
+      send_edge[i] = -1;
+    end
+    foreach (fetch_open[i])
+      fetch_open[i] = 1'b0;
+    rays_sent = 0;
+    hits_received = 0;
+    next_ray = 0;
+    clear_measurement();
+    start_edge = int'(edge_count);
+    last_activity = int'(edge_count);
+    engine_on = 1'b1;
+
+    while (hits_received < rays_to_send)
+      @(posedge clk);
+
+    // every slot and credit comes back
+    while (hit_held || ack_due != NEVER)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (ray_credits != 4)
+      fail($sformatf("%0d slot credits after the case, expected 4", ray_credits));
+    while (credit_due.size() > 0 || l1_pending.size() > 0)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    if (req_credits != 2)
+      fail($sformatf("%0d request credits after the case, expected 2", req_credits));
+    if (hit_held || hit_out_valid)
+      fail("hit_out_valid still high after the last ray");
+    $display("case %s: %0d rays, %0d requests, %0d beats, %0d cycles", name, rays_to_send, requests_total,
+             beats_total, int'(edge_count) - start_edge);
+    requests_total = 0;
+    beats_total = 0;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string remaining;
+    string name;
+    int comma;
+
+    configure();
+
+    // reset at minimum length with idle inputs
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+    if (req_valid || hit_out_valid || slot_free)
+      fail("tile output active after reset with no ray");
+
+    remaining = case_list;
+    while (remaining.len() > 0) begin
+      comma = -1;
+      for (int i = 0; i < remaining.len(); i++) begin
+        if (comma < 0 && remaining.getc(i) == ",")
+          comma = i;
+      end
+      if (comma < 0) begin
+        name = remaining;
+        remaining = "";
+      end else begin
+        name = remaining.substr(0, comma - 1);
+        remaining = remaining.substr(comma + 1, remaining.len() - 1);
+      end
+      if (name.len() > 0)
+        run_case(name);
+    end
+    engine_on = 1'b0;
+    current_case = "all";
+
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", edge_count);
+    if (measure_latency) begin
+      $display("node latency: %0d samples, %0d skipped; triangle latency: %0d samples, %0d skipped",
+               node_samples, node_skipped, triangle_samples, triangle_skipped);
+      $display("FIGURE node_latency_cycles %0d", node_worst);
+      $display("FIGURE triangle_latency_cycles %0d", triangle_worst);
+      if (node_samples == 0 || triangle_samples == 0)
+        fail("latency run measured no node or no triangle");
+      if (node_worst > NODE_BOUND)
+        fail($sformatf("node latency %0d cycles, bound %0d, first at %s", node_worst, NODE_BOUND,
+                       node_worst_where));
+      if (triangle_worst > TRIANGLE_BOUND)
+        fail($sformatf("triangle latency %0d cycles, bound %0d, first at %s", triangle_worst, TRIANGLE_BOUND,
+                       triangle_worst_where));
+    end
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1456 @@
+`timescale 1ns/1ps
+
+module rtu_top_tb;
+
+  localparam int N_TILES = 12;            // the design's default, read back from STATUS
+  localparam int SLOTS = 4 * N_TILES;
+  localparam int MEMORY_BEATS = 1 << 16;
+  localparam int MAX_RAYS = 16384;
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CSR_RESET_CYCLES = 8;
+  localparam real CSR_PERIOD_NS = 5.0;
+  localparam int STALL_LIMIT = 30000;     // clk cycles without a hit while rays are inside
+  localparam int CSR_TIMEOUT = 400;       // csr_clk cycles for one handshake phase
+  localparam int RUN_LIMIT = 3000000;
+  localparam int NEVER = 32'h7fffffff;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CTRL = 8'h04;
+  localparam logic [7:0] ADDRESS_ROOT = 8'h08;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam logic [7:0] ADDRESS_RAYS = 8'h10;
+  localparam logic [7:0] ADDRESS_HITS = 8'h14;
+  localparam logic [7:0] ADDRESS_BEATS = 8'h18;
+  localparam logic [31:0] ID_VALUE = 32'h52545501;
+
+  // CLOCKS
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic csr_clk = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    #1.37;
+    forever begin
+      #(CSR_PERIOD_NS / 2.0) csr_clk = 1'b1;
+      #(CSR_PERIOD_NS / 2.0) csr_clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         csr_rst_n = 1'b0;
+  logic         ray_valid = 1'b0;
+  logic [255:0] ray_data = '0;
+  logic [15:0]  ray_tag = '0;
+  wire          ray_ready;
+  wire          hit_valid;
+  wire  [127:0] hit_data;
+  wire  [15:0]  hit_tag;
+  logic         hit_ready = 1'b0;
+  logic [575:0] tex_in = '0;
+  wire  [575:0] tex_out;
+  wire          l1_req_valid;
+  wire  [63:0]  l1_req_data;
+  logic         l1_req_ready = 1'b0;
+  logic         l1_ret_valid = 1'b0;
+  logic [255:0] l1_ret_data = '0;
+  logic [15:0]  l1_ret_tag = '0;
+  logic         csr_req = 1'b0;
+  logic         csr_write = 1'b0;
+  logic [7:0]   csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  wire          csr_ack;
+  wire  [31:0]  csr_rdata;
+  logic         scan_enable = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  rtu_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .csr_clk      (csr_clk),
+    .csr_rst_n    (csr_rst_n),
+    .ray_valid    (ray_valid),
+    .ray_data     (ray_data),
+    .ray_tag      (ray_tag),
+    .ray_ready    (ray_ready),
+    .hit_valid    (hit_valid),
+    .hit_data     (hit_data),
+    .hit_tag      (hit_tag),
+    .hit_ready    (hit_ready),
+    .tex_in       (tex_in),
+    .tex_out      (tex_out),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_data  (l1_req_data),
+    .l1_req_ready (l1_req_ready),
+    .l1_ret_valid (l1_ret_valid),
+    .l1_ret_data  (l1_ret_data),
+    .l1_ret_tag   (l1_ret_tag),
+    .csr_req      (csr_req),
+    .csr_write    (csr_write),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .scan_enable  (scan_enable),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  int    latency_min = 24;
+  int    latency_max = 24;
+  int    l1_ready_percent = 100;
+  int    hit_ready_percent = 100;
+  int    ray_gap_max = 0;
+  int    ray_limit = 0;
+  int    max_errors = 5;
+  bit    shuffle_returns = 1'b0;
+  bit    idle_noise = 1'b0;
+  bit    hit_hold_low = 1'b0;
+  bit    sender_pause = 1'b0;
+  bit    trace = 1'b0;
+
+  // RANDOM NUMBERS
+  // A private generator keeps the traffic independent of the simulator's own seeding.
+  logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random_word();
+    return value;
+  endfunction
+
+  // ERRORS
+  int errors = 0;
+  string phase = "start";
+  int unsigned edge_count = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s, cycle %0d (%0t): %s", phase, edge_count, $realtime, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  // SCENES
+  // A scene is one case folder placed somewhere in the L1 image. Every scene is laid out again from its
+  // root, so two cases can share one image and a case can be put at the ROOT reset value.
+  logic [255:0] image [MEMORY_BEATS];
+  logic [255:0] scratch [MEMORY_BEATS];
+  logic [31:0]  scratch_meta [16];
+  logic [271:0] load_rays [MAX_RAYS];
+  logic [143:0] load_hits [MAX_RAYS];
+  logic [271:0] scene_rays [2][MAX_RAYS];
+  logic [143:0] scene_hits [2][MAX_RAYS];
+  int           scene_count [2];
+  logic [31:0]  scene_root [2];
+  logic [31:0]  scene_tests [2];
+  logic [31:0]  scene_beats [2];
+  string        scene_name [2];
+  int           image_free = 0;          // first free byte address in the image
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int handle;
+    int lines;
+    string text;
+    lines = 0;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() > 1 && text.getc(0) != "/" && text.getc(0) != "@")
+        lines++;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic clear_image();
+    for (int i = 0; i < MEMORY_BEATS; i++)
+      image[i] = '0;
+    image_free = 0;
+  endtask
+
+  function automatic int align_up(int value, int alignment);
+    return (value + alignment - 1) / alignment * alignment;
+  endfunction
+
+  // copy a tree from scratch into the image at base, patching child addresses
+  task automatic place_tree(input logic [31:0] old_root, input int base, output logic [31:0] new_root,
+                            output bit placed);
+    int new_of_old [int];
+    int work_address [$];
+    bit work_leaf [$];
+    int next;
+    int old_address;
+    int new_address;
+    bit is_leaf;
+    logic [255:0] beat;
+    logic [1:0] child_type;
+    int child_old;
+    int child_new;
+
+    placed = 1'b0;
+    next = align_up(base, 64);
+    new_of_old[int'(old_root)] = next;
+    new_root = 32'(next);
+    next += 64;
+    work_address.push_back(int'(old_root));
+    work_leaf.push_back(1'b0);
+
+    while (work_address.size() > 0) begin
+      old_address = work_address.pop_front();
+      is_leaf = work_leaf.pop_front();
+      new_address = new_of_old[old_address];
+      if (old_address / 32 + 3 > MEMORY_BEATS || new_address / 32 + 3 > MEMORY_BEATS) begin
+        fail($sformatf("scene does not fit: %h placed at %h", old_address, new_address));
+        return;
+      end
+      if (is_leaf) begin
+        for (int k = 0; k < 3; k++)
+          image[new_address / 32 + k] = scratch[old_address / 32 + k];
+      end else begin
+        beat = scratch[old_address / 32];
+        for (int c = 0; c < 4; c++) begin
+          child_type = beat[128 + 32*c +: 2];
+          if (child_type == 2'd1 || child_type == 2'd2) begin
+            child_old = int'({beat[128 + 32*c + 5 +: 27], 5'b0});
+            if (!new_of_old.exists(child_old)) begin
+              next = align_up(next, (child_type == 2'd1) ? 64 : 32);
+              new_of_old[child_old] = next;
+              next += (child_type == 2'd1) ? 64 : 96;
+              work_address.push_back(child_old);
+              work_leaf.push_back(child_type == 2'd2);
+            end
+            child_new = new_of_old[child_old];
+            beat[128 + 32*c + 5 +: 27] = 27'(child_new / 32);
+          end
+        end
+        image[new_address / 32] = beat;
+        image[new_address / 32 + 1] = scratch[old_address / 32 + 1];
+      end
+    end
+    image_free = next;
+    placed = 1'b1;
+  endtask
+
+  task automatic load_scene(input int slot, input string name, input int base, output bit loaded);
+    string folder;
+    int hit_lines;
+    bit placed;
+    loaded = 1'b0;
+    folder = {case_root, "/", name, "/"};
+    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "mem.hex"}) ||
+        !file_exists({folder, "rays.hex"}) || !file_exists({folder, "hits.hex"})) begin
+      fail($sformatf("case folder %s is missing or incomplete", folder));
+      return;
+    end
+    foreach (scratch_meta[i])
+      scratch_meta[i] = '0;
+    for (int i = 0; i < MEMORY_BEATS; i++)
+      scratch[i] = '0;
+    $readmemh({folder, "meta.hex"}, scratch_meta);
+    $readmemh({folder, "mem.hex"}, scratch);
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      load_rays[i] = '0;
+      load_hits[i] = '0;
+    end
+    $readmemh({folder, "rays.hex"}, load_rays);
+    $readmemh({folder, "hits.hex"}, load_hits);
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      scene_rays[slot][i] = load_rays[i];
+      scene_hits[slot][i] = load_hits[i];
+    end
+    scene_count[slot] = int'(scratch_meta[1]);
+    scene_tests[slot] = scratch_meta[2];
+    scene_beats[slot] = scratch_meta[3];
+    scene_name[slot] = name;
+    hit_lines = count_lines({folder, "hits.hex"});
+    if (scene_count[slot] <= 0 || scene_count[slot] > MAX_RAYS || hit_lines != scene_count[slot]) begin
+      fail($sformatf("case %s: ray count %0d, hits.hex lines %0d", name, scene_count[slot], hit_lines));
+      return;
+    end
+    for (int i = 0; i < scene_count[slot]; i++) begin
+      if (scene_rays[slot][i][271:256] != scene_hits[slot][i][143:128])
+        fail($sformatf("case %s ray %0d: tag %h in rays.hex, %h in hits.hex", name, i,
+                       scene_rays[slot][i][271:256], scene_hits[slot][i][143:128]));
+    end
+    place_tree(scratch_meta[0], base, scene_root[slot], placed);
+    if (!placed)
+      return;
+    $display("scene %0d: case %s, %0d rays, root %h placed at %h, image ends at %h", slot, name,
+             scene_count[slot], scratch_meta[0], scene_root[slot], image_free);
+    loaded = 1'b1;
+  endtask
+
+  // ENGINE STATE
+  bit          engine_on = 1'b0;
+
+  // core reset as seen at the pins
+  int  core_low_edges = 0;
+  int  core_release_edge = -1;
+  int  core_resets = 0;
+  real core_edge3_time = -1.0;
+  int  l1_generation = 0;
+  int  ready_after_reset = -1;
+  bit  core_releasing = 1'b0;
+  bit  waiting_ready = 1'b0;
+
+  // ray port
+  int          send_queue [$];
+  bit          presenting = 1'b0;
+  int          presented_ray = 0;
+  int          gap_left = 0;
+  int          tag_sequence = 1;
+  int          owner_of_tag [int];
+  int          accepted_total = 0;
+  int          accepted_since_reset = 0;
+  int          hits_total = 0;
+  int          hits_since_reset = 0;
+  int          first_accept_edge = -1;
+  int          last_hit_edge = -1;
+  int          last_hit_activity = 0;
+  int          ready_low_run = 0;
+  int          dropped_rays = 0;
+  bit          returned [2][MAX_RAYS];
+
+  // L1
+  typedef struct packed {
+    int          due;
+    int          issued;
+    int          generation;
+    logic [31:0] address;
+    logic [15:0] tag;
+  } l1_entry_t;
+
+  l1_entry_t l1_pending [$];
+  bit        landing_open [int];
+  int        requests_total = 0;
+  int        beats_since_reset = 0;
+  int        stale_beats = 0;
+  longint    triangle_tests = 0;
+  longint    leaf_fetches = 0;
+  longint    beats_served = 0;
+
+  function automatic int ray_id(int scene, int index);
+    return scene * MAX_RAYS + index;
+  endfunction
+
+  function automatic int landing_key(input logic [15:0] tag);
+    if (tag[9])
+      return int'({tag[15:12], 1'b1, 2'b00, tag[6], tag[8:7]});
+    return int'({tag[15:12], 1'b0, tag[11:10], 1'b0, tag[8:7]});
+  endfunction
+
+  task automatic enqueue_scene(input int scene, input int first, input int count);
+    for (int i = first; i < first + count && i < scene_count[scene]; i++)
+      send_queue.push_back(ray_id(scene, i));
+  endtask
+
+  function automatic logic [15:0] next_tag();
+    logic [15:0] tag;
+    do begin
+      tag = 16'(tag_sequence * 40503);
+      tag_sequence++;
+    end while (owner_of_tag.exists(int'(tag)));
+    return tag;
+  endfunction
+
+  // rays that a core reset dropped go back to the front of the queue
+  task automatic drop_rays();
+    int dropped [$];
+    foreach (owner_of_tag[tag])
+      dropped.push_back(owner_of_tag[tag]);
+    dropped.sort();
+    for (int i = dropped.size() - 1; i >= 0; i--)
+      send_queue.push_front(dropped[i]);
+    dropped_rays += dropped.size();
+    owner_of_tag.delete();
+  endtask
+
+  task automatic check_hit();
+    int id;
+    int scene;
+    int index;
+    logic [127:0] expected;
+    if (!owner_of_tag.exists(int'(hit_tag))) begin
+      fail($sformatf("hit with tag %h that is not inside (data %h)", hit_tag, hit_data));
+      return;
+    end
+    id = owner_of_tag[int'(hit_tag)];
+    owner_of_tag.delete(int'(hit_tag));
+    scene = id / MAX_RAYS;
+    index = id % MAX_RAYS;
+    if (returned[scene][index])
+      fail($sformatf("ray %0d of %s returned twice", index, scene_name[scene]));
+    returned[scene][index] = 1'b1;
+    expected = scene_hits[scene][index][127:0];
+    if (hit_data !== expected)
+      fail($sformatf("%s ray %0d tag %h: hit t %h id %h u %h v %h, expected t %h id %h u %h v %h",
+                     scene_name[scene], index, hit_tag, hit_data[31:0], hit_data[63:32], hit_data[95:64],
+                     hit_data[127:96], expected[31:0], expected[63:32], expected[95:64], expected[127:96]));
+  endtask
+
+  task automatic check_request();
+    logic [31:0] address;
+    logic [15:0] tag;
+    int key;
+    address = l1_req_data[31:0];
+    tag = l1_req_data[47:32];
+    requests_total++;
+    if (l1_req_data[63:48] != 16'h0 || tag[5:0] != 6'h0 || address[4:0] != 5'h0)
+      fail($sformatf("malformed request %h", l1_req_data));
+    if (int'(tag[15:12]) >= N_TILES)
+      fail($sformatf("request %h names tile %0d", l1_req_data, tag[15:12]));
+    if ((tag[9] == 1'b0 && (tag[8:7] > 2'd1 || tag[6])) || (tag[9] == 1'b1 && tag[8:7] > 2'd2))
+      fail($sformatf("request %h has an impossible kind and beat", l1_req_data));
+    if (tag[9] == 1'b0 && tag[8:7] == 2'd0 && address[5:0] != 6'h0)
+      fail($sformatf("node request %h is not 64-byte aligned", l1_req_data));
+    if (int'(address) >= image_free || int'(address) < 0)
+      fail($sformatf("request %h is outside the scenes", l1_req_data));
+    if (owner_of_tag.size() == 0)
+      fail($sformatf("request %h with no ray inside", l1_req_data));
+    key = landing_key(tag);
+    if (landing_open.exists(key))
+      fail($sformatf("request %h reuses a landing place whose beat has not returned", l1_req_data));
+    landing_open[key] = 1'b1;
+    if (trace)
+      $display("cycle %0d: request %h tag %h", edge_count, address, tag);
+    l1_pending.push_back('{due: int'(edge_count) + random_range(latency_min, latency_max),
+                           issued: int'(edge_count), generation: l1_generation, address: address, tag: tag});
+  endtask
+
+  // ENGINE
+  // Everything is sampled at the rising edge and the next inputs are driven with nonblocking assignments.
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+
+    // core reset at the pin
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges == 3) begin
+        core_edge3_time = $realtime;
+        l1_generation++;
+        landing_open.delete();
+        if (engine_on)
+          drop_rays();
+        accepted_since_reset = 0;
+        hits_since_reset = 0;
+        beats_since_reset = 0;
+      end
+    end else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      core_releasing = 1'b0;
+      core_release_edge = int'(edge_count);
+      core_resets++;
+      waiting_ready = 1'b1;
+
+      // the L1 returns nothing, after the rise, for a request issued before it
+      if (l1_ret_valid)
+        fail("the L1 model returned a beat with rst_n high for a request issued before the rise");
+      for (int i = l1_pending.size() - 1; i >= 0; i--) begin
+        if (l1_pending[i].issued < int'(edge_count))
+          l1_pending.delete(i);
+      end
+    end
+    if (waiting_ready && ray_ready) begin
+      waiting_ready = 1'b0;
+      ready_after_reset = int'(edge_count) - core_release_edge;
+    end
+
+    if (engine_on) begin
+
+      // ray handshake
+      if (ray_valid && ray_ready) begin
+        if (trace)
+          $display("cycle %0d: ray %h tag %h accepted", edge_count, ray_data, ray_tag);
+        owner_of_tag[int'(ray_tag)] = presented_ray;
+        presenting = 1'b0;
+        accepted_total++;
+        accepted_since_reset++;
+        if (first_accept_edge < 0)
+          first_accept_edge = int'(edge_count);
+        gap_left = random_range(0, ray_gap_max);
+      end
+      ready_low_run = (ray_valid && !ray_ready) ? ready_low_run + 1 : 0;
+
+      // hit handshake
+      if (hit_valid && hit_ready) begin
+        if (trace)
+          $display("cycle %0d: hit %h tag %h", edge_count, hit_data, hit_tag);
+        check_hit();
+        hits_total++;
+        hits_since_reset++;
+        last_hit_edge = int'(edge_count);
+        last_hit_activity = int'(edge_count);
+      end
+
+      // request handshake
+      if (l1_req_valid && l1_req_ready)
+        check_request();
+
+      // beat sampled now
+      if (l1_ret_valid) begin
+        if (core_low_edges >= 3)
+          stale_beats++;
+        if (core_low_edges == 0)
+          beats_since_reset++;
+      end
+
+      // next ray
+      if (!presenting) begin
+        ray_valid <= 1'b0;
+        ray_data <= idle_noise ? random_beat() : '0;
+        ray_tag <= idle_noise ? 16'(random_word()) : '0;
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (!sender_pause && send_queue.size() > 0) begin
+          presented_ray = send_queue.pop_front();
+          presenting = 1'b1;
+          ray_valid <= 1'b1;
+          ray_data <= scene_rays[presented_ray / MAX_RAYS][presented_ray % MAX_RAYS][255:0];
+          ray_tag <= next_tag();
+        end
+      end
+
+      // next hit ready
+      hit_ready <= !hit_hold_low && random_percent(hit_ready_percent);
+
+      // next request ready
+      l1_req_ready <= random_percent(l1_ready_percent);
+
+      // next beat
+      l1_ret_valid <= 1'b0;
+      l1_ret_data <= idle_noise ? random_beat() : '0;
+      l1_ret_tag <= idle_noise ? 16'(random_word()) : '0;
+      begin
+        int pick;
+        logic [31:0] coin;
+        pick = -1;
+        if (core_releasing) begin
+          for (int i = l1_pending.size() - 1; i >= 0; i--) begin
+            if (l1_pending[i].generation != l1_generation)
+              l1_pending.delete(i);
+          end
+        end
+        foreach (l1_pending[i]) begin
+          if (l1_pending[i].due <= int'(edge_count) + 1) begin
+            coin = random_word();
+            if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
+              pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          l1_ret_valid <= 1'b1;
+          l1_ret_data <= image[16'(l1_pending[pick].address[31:5])];
+          l1_ret_tag <= l1_pending[pick].tag;
+          beats_served++;
+          if (l1_pending[pick].tag[9] && l1_pending[pick].tag[8:7] == 2'd0) begin
+            leaf_fetches++;
+            triangle_tests += longint'(image[16'(l1_pending[pick].address[31:5])][111:108]);
+          end
+          if (l1_pending[pick].generation == l1_generation)
+            landing_open.delete(landing_key(l1_pending[pick].tag));
+          l1_pending.delete(pick);
+        end
+      end
+
+      // watchdog
+      if (owner_of_tag.size() > 0 && int'(edge_count) - last_hit_activity > STALL_LIMIT) begin
+        $display("ERROR %s, cycle %0d: no hit for %0d cycles with %0d rays inside, %0d beats pending",
+                 phase, edge_count, STALL_LIMIT, owner_of_tag.size(), l1_pending.size());
+        foreach (owner_of_tag[tag])
+          $display("  tag %h: %s ray %0d", tag, scene_name[owner_of_tag[tag] / MAX_RAYS],
+                   owner_of_tag[tag] % MAX_RAYS);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+      if (owner_of_tag.size() == 0)
+        last_hit_activity = int'(edge_count);
+    end else begin
+      ray_valid <= 1'b0;
+      hit_ready <= 1'b0;
+      l1_req_ready <= 1'b0;
+      l1_ret_valid <= 1'b0;
+    end
+
+    // pass-through data, every cycle from time zero
+    for (int i = 0; i < 18; i++)
+      tex_in[32*i +: 32] <= random_word();
+
+    if (int'(edge_count) > RUN_LIMIT) begin
+      $display("BENCH FAIL: run limit of %0d cycles reached in %s", RUN_LIMIT, phase);
+      $finish;
+    end
+  end
+
+  // PORT RULES
+  // From the third edge that samples rst_n low until the last one, the core ports are quiet.
+  property core_ports_quiet;
+    @(posedge clk) (edge_count >= 3 && !$past(rst_n, 1) && !$past(rst_n, 2)) |->
+      (!ray_ready && !hit_valid && !l1_req_valid);
+  endproperty
+  assert property (core_ports_quiet)
+    else fail($sformatf("ray_ready %b hit_valid %b l1_req_valid %b during core reset", ray_ready, hit_valid,
+                        l1_req_valid));
+
+  property hit_held;
+    @(posedge clk) (edge_count >= 3 && rst_n && hit_valid && !hit_ready) |=>
+      (!rst_n || (hit_valid && $stable(hit_data) && $stable(hit_tag)));
+  endproperty
+  assert property (hit_held)
+    else fail("hit_valid dropped or hit_data changed before hit_ready");
+
+  property request_held;
+    @(posedge clk) (edge_count >= 3 && rst_n && l1_req_valid && !l1_req_ready) |=>
+      (!rst_n || (l1_req_valid && $stable(l1_req_data)));
+  endproperty
+  assert property (request_held)
+    else fail("l1_req_valid dropped or l1_req_data changed before l1_req_ready");
+
+  property pass_through_two_stages;
+    @(posedge clk) (edge_count >= 4) |-> (tex_out == $past(tex_in, 2));
+  endproperty
+  assert property (pass_through_two_stages)
+    else fail("tex_out is not tex_in delayed by two edges");
+
+  property csr_ack_needs_request;
+    @(posedge csr_clk) disable iff (!csr_rst_n) $rose(csr_ack) |-> csr_req;
+  endproperty
+  assert property (csr_ack_needs_request)
+    else fail("csr_ack rose with csr_req low");
+
+  // A core reset may take an acknowledge back, since the access then completes after the core leaves reset.
+  property csr_ack_held;
+    @(posedge csr_clk) disable iff (!csr_rst_n) (csr_ack && csr_req) |=> (csr_ack || !csr_rst_n || !rst_n);
+  endproperty
+  assert property (csr_ack_held)
+    else fail("csr_ack fell while csr_req was high");
+
+  int unsigned csr_edge_count = 0;
+  always @(posedge csr_clk)
+    csr_edge_count = csr_edge_count + 1;
+
+  property csr_quiet_in_reset;
+    @(posedge csr_clk) (csr_edge_count >= 3 && !$past(csr_rst_n, 1) && !$past(csr_rst_n, 2)) |-> !csr_ack;
+  endproperty
+  assert property (csr_quiet_in_reset)
+    else fail("csr_ack high during csr_rst_n");
+
+  // No register access completes while the core is in reset. An access done before the reset took hold
+  // (edge 3) may still raise csr_ack through the done synchronizer and the ack register, three csr_clk
+  // edges later. The rise is seen here one edge after the edge that set it.
+  function automatic bit after_reset_took_hold(real seen_time);
+    return seen_time - CSR_PERIOD_NS > core_edge3_time + 3.0 * CSR_PERIOD_NS;
+  endfunction
+
+  bit csr_ack_before = 1'b0;
+  always @(posedge csr_clk) begin
+    if (csr_ack && !csr_ack_before && !rst_n && core_low_edges >= 3 && after_reset_took_hold($realtime))
+      fail($sformatf("csr_ack rose while the core was in reset, edge 3 at %0t", core_edge3_time));
+    csr_ack_before = csr_ack;
+  end
+
+  // REGISTER ACCESS
+  int  csr_handshake_cycles = 0;
+  real csr_request_time = 0.0;
+  real csr_ack_time = 0.0;
+
+  // Four-phase access from the csr_clk side. A csr_rst_n abandons it, as a requester in that domain would.
+  // An immediate access is called at a csr_clk edge and raises csr_req in the cycle that follows it.
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            input bit immediate, output logic [31:0] read_data, output bit completed);
+    int cycles;
+    completed = 1'b0;
+    read_data = '0;
+    if (!immediate) begin
+      @(posedge csr_clk);
+      if (!csr_rst_n)
+        return;
+    end
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+    csr_request_time = $realtime;
+    cycles = 0;
+    do begin
+      @(posedge csr_clk);
+      cycles++;
+      if (!csr_rst_n) begin
+        csr_req <= 1'b0;
+        return;
+      end
+      if (cycles > CSR_TIMEOUT) begin
+        fail($sformatf("no csr_ack for access to %h", address));
+        csr_req <= 1'b0;
+        return;
+      end
+    end while (!csr_ack);
+    csr_ack_time = $realtime;
+    read_data = csr_rdata;
+    csr_req <= 1'b0;
+    csr_write <= 1'b0;
+    csr_wdata <= random_word();
+    do begin
+      @(posedge csr_clk);
+      cycles++;
+      if (!csr_rst_n) begin
+        completed = 1'b1;
+        return;
+      end
+      if (cycles > 2 * CSR_TIMEOUT) begin
+        fail($sformatf("csr_ack stays high after access to %h", address));
+        return;
+      end
+    end while (csr_ack);
+    csr_handshake_cycles = cycles;
+    completed = 1'b1;
+  endtask
+
+  task automatic csr_write_checked(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    csr_access(1'b1, address, data, 1'b0, unused, completed);
+    if (!completed)
+      fail($sformatf("write of %h to %h did not complete", data, address));
+  endtask
+
+  task automatic csr_read_checked(input logic [7:0] address, input logic [31:0] expected,
+                                  input logic [31:0] mask);
+    logic [31:0] value;
+    bit completed;
+    csr_access(1'b0, address, '0, 1'b0, value, completed);
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+    else if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  task automatic csr_read(input logic [7:0] address, output logic [31:0] value);
+    bit completed;
+    csr_access(1'b0, address, '0, 1'b0, value, completed);
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  // RESETS
+  // The L1 model stops its stale beats two edges before the rise, so that none is sampled with rst_n high.
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (cycles - 2) @(posedge clk);
+    core_releasing = 1'b1;
+    repeat (2) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic csr_reset_pulse(input int cycles);
+    @(posedge csr_clk);
+    csr_rst_n <= 1'b0;
+    repeat (cycles) @(posedge csr_clk);
+    csr_rst_n <= 1'b1;
+  endtask
+
+  // SEQUENCE HELPERS
+  task automatic wait_drained(input string what);
+    int start;
+    start = int'(edge_count);
+    while (send_queue.size() > 0 || presenting || owner_of_tag.size() > 0) begin
+      @(posedge clk);
+      if (int'(edge_count) - start > RUN_LIMIT) begin
+        fail($sformatf("%s did not drain", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_l1_idle();
+    while (l1_pending.size() > 0)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic check_all_returned(input int scene, input int count);
+    int missing;
+    missing = 0;
+    for (int i = 0; i < count && i < scene_count[scene]; i++) begin
+      if (!returned[scene][i])
+        missing++;
+    end
+    if (missing > 0)
+      fail($sformatf("%0d rays of %s have no hit", missing, scene_name[scene]));
+  endtask
+
+  task automatic clear_returned();
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < MAX_RAYS; i++)
+        returned[s][i] = 1'b0;
+  endtask
+
+  function automatic int rays_of(int scene);
+    return (ray_limit > 0 && ray_limit < scene_count[scene]) ? ray_limit : scene_count[scene];
+  endfunction
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    fork
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      repeat (CSR_RESET_CYCLES) @(posedge csr_clk);
+    join
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge csr_clk);
+    csr_rst_n <= 1'b1;
+    engine_on = 1'b1;
+  endtask
+
+  // check the counters against what the ports carried since the last core reset
+  task automatic check_counters();
+    logic [31:0] value;
+    wait_l1_idle();
+    csr_read(ADDRESS_RAYS, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("RAYS reads %0d, %0d rays accepted", value, accepted_since_reset));
+    csr_read(ADDRESS_HITS, value);
+    if (value != 32'(hits_since_reset))
+      fail($sformatf("HITS reads %0d, %0d hits returned", value, hits_since_reset));
+    csr_read(ADDRESS_BEATS, value);
+    if (value != 32'(beats_since_reset))
+      fail($sformatf("BEATS reads %0d, %0d beats returned", value, beats_since_reset));
+    csr_read_checked(ADDRESS_STATUS, {16'h0, 8'(N_TILES), 8'h00}, 32'h0000ff01);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    bit loaded;
+    real rate;
+    int cycles;
+    phase = "workload";
+    clear_image();
+    load_scene(0, "workload", 32'h4000, loaded);
+    if (!loaded)
+      return;
+    csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+    csr_read_checked(ADDRESS_ROOT, scene_root[0], 32'hffffffff);
+    triangle_tests = 0;
+    leaf_fetches = 0;
+    beats_served = 0;
+    enqueue_scene(0, 0, rays_of(0));
+    wait_drained("workload");
+    check_all_returned(0, rays_of(0));
+    cycles = last_hit_edge - first_accept_edge;
+    rate = (cycles > 0) ? real'(triangle_tests) / real'(cycles) : 0.0;
+    $display("workload: %0d rays, %0d leaf fetches, %0d triangle tests, %0d beats served, %0d cycles",
+             rays_of(0), leaf_fetches, triangle_tests, beats_served, cycles);
+    $display("workload: model counts %0d triangle tests and %0d beats for all %0d rays", scene_tests[0],
+             scene_beats[0], scene_count[0]);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE triangle_tests_per_cycle %0.4f", rate);
+    if (rate < 0.5)
+      $display("NOTE triangle tests per cycle %0.4f is below 0.5", rate);
+    check_counters();
+  endtask
+
+  task automatic test_cases(input string list);
+    string remaining;
+    string name;
+    int comma;
+    bit loaded;
+    remaining = list;
+    while (remaining.len() > 0) begin
+      comma = -1;
+      for (int i = 0; i < remaining.len(); i++) begin
+        if (comma < 0 && remaining.getc(i) == ",")
+          comma = i;
+      end
+      if (comma < 0) begin
+        name = remaining;
+        remaining = "";
+      end else begin
+        name = remaining.substr(0, comma - 1);
+        remaining = remaining.substr(comma + 1, remaining.len() - 1);
+      end
+      if (name.len() == 0)
+        continue;
+      phase = name;
+      wait_l1_idle();
+      clear_image();
+      clear_returned();
+      load_scene(0, name, 32'h1000 + int'(random_word() % 64) * 64, loaded);
+      if (!loaded)
+        continue;
+      csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+      enqueue_scene(0, 0, rays_of(0));
+      wait_drained(name);
+      check_all_returned(0, rays_of(0));
+      $display("case %s: %0d rays returned, %0d requests so far", name, rays_of(0), requests_total);
+    end
+  endtask
+
+  // Two scenes share the image. ROOT is switched while the array is full of rays of the other scene, with
+  // hit_ready held low so that no slot frees and no ray is accepted during the write.
+  int parked [$];
+
+  // the rays of the new scene replace the waiting ones, which are parked
+  task automatic switch_root(input int scene);
+    logic [31:0] value;
+    int waiting [$];
+    sender_pause = 1'b1;
+    while (presenting)
+      @(posedge clk);
+    hit_hold_low = 1'b1;
+    waiting = send_queue;
+    send_queue = parked;
+    parked = waiting;
+    repeat (2) @(posedge clk);
+    $display("root switch to %s at cycle %0d with %0d rays inside", scene_name[scene], edge_count,
+             owner_of_tag.size());
+    if (presenting)
+      fail("a ray is presented during the root write");
+    csr_write_checked(ADDRESS_ROOT, scene_root[scene]);
+    csr_read(ADDRESS_ROOT, value);
+    if (value != scene_root[scene])
+      fail($sformatf("ROOT reads %h after writing %h", value, scene_root[scene]));
+    hit_hold_low = 1'b0;
+    sender_pause = 1'b0;
+  endtask
+
+  task automatic test_root_switch(input string first, input string second);
+    bit loaded;
+    int wait_cycles;
+    phase = "root switch";
+    clear_image();
+    clear_returned();
+    load_scene(0, first, 0, loaded);
+    if (!loaded)
+      return;
+    load_scene(1, second, image_free + 4096, loaded);
+    if (!loaded)
+      return;
+    csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+
+    // fill the array with the first scene
+    enqueue_scene(0, 0, rays_of(0));
+    wait_cycles = 0;
+    while ((ready_low_run < 8 || owner_of_tag.size() < SLOTS) && wait_cycles < 20000 && send_queue.size() > 0) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (ready_low_run < 8)
+      fail("the array never filled before the root write");
+    if (owner_of_tag.size() < SLOTS)
+      fail($sformatf("only %0d rays inside at the root write, %0d slots", owner_of_tag.size(), SLOTS));
+    parked.delete();
+    for (int i = 0; i < rays_of(1); i++)
+      parked.push_back(ray_id(1, i));
+    switch_root(1);
+
+    // back to the first scene while the second one's rays are inside
+    while (send_queue.size() > 0 || presenting)
+      @(posedge clk);
+    switch_root(0);
+    if (parked.size() != 0)
+      fail("rays left behind at the second root write");
+    wait_drained("root switch");
+    check_all_returned(0, rays_of(0));
+    check_all_returned(1, rays_of(1));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    bit loaded;
+    int held;
+    phase = "registers";
+
+    // reset values and read-only fields
+    csr_read_checked(ADDRESS_ID, ID_VALUE, 32'hffffffff);
+    csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
+    csr_read_checked(ADDRESS_ROOT, 32'h0, 32'hffffffff);
+    csr_read_checked(ADDRESS_STATUS, {16'h0, 8'(N_TILES), 8'h00}, 32'h0000ff01);
+    csr_read_checked(ADDRESS_RAYS, 32'h0, 32'hffffffff);
+    csr_read_checked(ADDRESS_HITS, 32'h0, 32'hffffffff);
+    csr_read_checked(ADDRESS_BEATS, 32'h0, 32'hffffffff);
+    for (int a = 'h1C; a < 256; a += 4) begin
+      if (a < 8'h40 || a > 8'hF0)
+        csr_read_checked(8'(a), 32'h0, 32'hffffffff);
+    end
+
+    // writes to read-only and unmapped addresses are acknowledged and change nothing
+    csr_write_checked(ADDRESS_ID, 32'h0);
+    csr_write_checked(ADDRESS_STATUS, 32'hffffffff);
+    csr_write_checked(ADDRESS_RAYS, 32'h12345678);
+    csr_write_checked(ADDRESS_HITS, 32'h12345678);
+    csr_write_checked(ADDRESS_BEATS, 32'h12345678);
+    csr_write_checked(8'h20, 32'hffffffff);
+    csr_write_checked(8'hFC, 32'hffffffff);
+    csr_read_checked(ADDRESS_ID, ID_VALUE, 32'hffffffff);
+    csr_read_checked(ADDRESS_RAYS, 32'h0, 32'hffffffff);
+    csr_read_checked(8'h20, 32'h0, 32'hffffffff);
+    csr_read_checked(8'hFC, 32'h0, 32'hffffffff);
+    csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
+    csr_read_checked(ADDRESS_ROOT, 32'h0, 32'hffffffff);
+
+    // ROOT holds bits 31 to 6
+    for (int i = 0; i < 8; i++) begin
+      value = (i == 0) ? 32'hffffffff : (i == 1) ? 32'h0000003f : random_word();
+      csr_write_checked(ADDRESS_ROOT, value);
+      csr_read_checked(ADDRESS_ROOT, value & 32'hffffffc0, 32'hffffffff);
+    end
+
+    // traffic with the ray port switched off and on
+    clear_image();
+    clear_returned();
+    load_scene(0, "r1_shared_edge", 32'h800, loaded);
+    if (!loaded)
+      return;
+    csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+    csr_write_checked(ADDRESS_CTRL, 32'h0);
+    csr_read_checked(ADDRESS_CTRL, 32'h0, 32'h1);
+    enqueue_scene(0, 0, rays_of(0));
+    held = 0;
+    repeat (300) begin
+      @(posedge clk);
+      if (ray_ready)
+        held++;
+    end
+    if (held > 0 || accepted_total > 0)
+      fail($sformatf("ray_ready high %0d cycles with CTRL[0] = 0", held));
+    hit_hold_low = 1'b1;
+    csr_write_checked(ADDRESS_CTRL, 32'h1);
+    while (accepted_total == 0)
+      @(posedge clk);
+    csr_read_checked(ADDRESS_STATUS, 32'h1, 32'h1);
+    hit_hold_low = 1'b0;
+    wait_drained("registers");
+    check_all_returned(0, rays_of(0));
+    check_counters();
+  endtask
+
+  // rst_n alone in mid-traffic, with L1 returns slower than the reset
+  task automatic test_reset_core(input int resets);
+    bit loaded;
+    logic [31:0] value;
+    bit completed;
+    phase = "core reset";
+    clear_image();
+    clear_returned();
+    load_scene(0, "workload", 0, loaded);
+    if (!loaded)
+      return;
+    if (scene_root[0] != 32'h0)
+      fail("scene not placed at the ROOT reset value");
+    enqueue_scene(0, 0, rays_of(0));
+
+    for (int r = 0; r < resets; r++) begin
+      phase = $sformatf("core reset %0d", r);
+      repeat (random_range(150, 700)) @(posedge clk);
+      if (hits_since_reset == 0)
+        repeat (400) @(posedge clk);
+
+      // a read of HITS is waiting when the reset arrives and completes against the reset value
+      fork
+        begin
+          repeat (random_range(0, 6)) @(posedge csr_clk);
+          csr_access(1'b0, ADDRESS_HITS, '0, 1'b0, value, completed);
+        end
+        begin
+          repeat (random_range(2, 12)) @(posedge clk);
+          $display("%s: rst_n low at cycle %0d with %0d rays inside, %0d beats pending", phase, edge_count,
+                   owner_of_tag.size(), l1_pending.size());
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      if (!completed)
+        fail("HITS read across the core reset did not complete");
+      else if (after_reset_took_hold(csr_ack_time) && value != 32'h0)
+        fail($sformatf("HITS read across the core reset returned %0d, reset value 0", value));
+
+      // an access in the first cycle after the reset: the ray port is already presenting
+      csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
+      csr_read_checked(ADDRESS_ROOT, 32'h0, 32'hffffffff);
+      while (waiting_ready)
+        @(posedge clk);
+      $display("%s: ray_ready %0d cycles after the first edge with rst_n high", phase, ready_after_reset);
+    end
+    phase = "core reset drain";
+    wait_drained("core reset");
+    check_all_returned(0, rays_of(0));
+    check_counters();
+    $display("core resets: %0d rays dropped and sent again, %0d stale beats arrived during reset",
+             dropped_rays, stale_beats);
+    if (stale_beats == 0)
+      fail("no stale beat arrived during a core reset");
+    if (dropped_rays == 0)
+      fail("no ray was inside at a core reset");
+  endtask
+
+  // first access after csr_rst_n, raised in the cycle after the reset ends
+  task automatic access_after_csr_reset(input int step);
+    logic [31:0] value;
+    bit completed;
+    if (step % 2 == 0) begin
+      csr_access(1'b0, ADDRESS_ID, '0, 1'b1, value, completed);
+      if (!completed || value != ID_VALUE)
+        fail($sformatf("first read after csr_rst_n: completed %b, ID %h", completed, value));
+    end else begin
+      csr_access(1'b1, ADDRESS_CTRL, 32'h1, 1'b1, value, completed);
+      if (!completed)
+        fail("first write after csr_rst_n did not complete");
+      csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
+    end
+  endtask
+
+  // csr_rst_n alone, started in each csr_clk cycle of a ROOT write, with the core carrying rays
+  task automatic test_reset_csr();
+    bit loaded;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit completed;
+    int length;
+    phase = "csr reset";
+    clear_image();
+    clear_returned();
+    load_scene(0, "workload", 0, loaded);
+    if (!loaded)
+      return;
+    length = csr_handshake_cycles;
+    enqueue_scene(0, 0, rays_of(0));
+
+    for (int k = 0; k <= length + 2; k++) begin
+      phase = $sformatf("csr reset at cycle %0d of a write", k);
+      repeat (random_range(20, 60)) @(posedge clk);
+      written = (random_word() | 32'h40) & 32'hffffffc0;
+
+      // no ray is accepted while ROOT may hold the other value
+      sender_pause = 1'b1;
+      while (presenting)
+        @(posedge clk);
+      fork
+        csr_access(1'b1, ADDRESS_ROOT, written, 1'b0, value, completed);
+        begin
+          @(posedge csr_clk);
+          repeat (k) @(posedge csr_clk);
+          csr_reset_pulse(CSR_RESET_CYCLES);
+          access_after_csr_reset(k);
+        end
+      join
+
+      csr_read(ADDRESS_ROOT, value);
+      if (value != 32'h0 && value != written)
+        fail($sformatf("ROOT reads %h after an interrupted write of %h over 0", value, written));
+      $display("%s: write %s", phase, (value == written) ? "landed" : "did not land");
+      csr_write_checked(ADDRESS_ROOT, 32'h0);
+      csr_read_checked(ADDRESS_ROOT, 32'h0, 32'hffffffff);
+      sender_pause = 1'b0;
+    end
+    phase = "csr reset drain";
+    wait_drained("csr reset");
+    check_all_returned(0, rays_of(0));
+    if (dropped_rays != 0 || core_resets != 1)
+      fail("a csr_rst_n alone disturbed the core");
+    check_counters();
+  endtask
+
+  // rst_n and csr_rst_n together, started in each csr_clk cycle of a ROOT write, in mid-traffic
+  task automatic test_reset_both(input int steps);
+    bit loaded;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit completed;
+    int length;
+    int step;
+    phase = "both resets";
+    clear_image();
+    clear_returned();
+    load_scene(0, "workload", 0, loaded);
+    if (!loaded)
+      return;
+    length = csr_handshake_cycles;
+    if (steps <= 0)
+      steps = length + 3;
+    enqueue_scene(0, 0, rays_of(0));
+
+    for (int k = 0; k < steps; k++) begin
+      step = k % (length + 3);
+      phase = $sformatf("both resets at cycle %0d of a write", step);
+      repeat (random_range(60, 200)) @(posedge clk);
+      written = (random_word() | 32'h40) & 32'hffffffc0;
+      sender_pause = 1'b1;
+      while (presenting)
+        @(posedge clk);
+      fork
+        csr_access(1'b1, ADDRESS_ROOT, written, 1'b0, value, completed);
+        begin
+          @(posedge csr_clk);
+          repeat (step) @(posedge csr_clk);
+          $display("%s: resets at cycle %0d with %0d rays inside", phase, edge_count, owner_of_tag.size());
+          sender_pause = 1'b0;
+
+          // csr_rst_n ends first, so its first access waits for the core
+          fork
+            core_reset_pulse(CORE_RESET_CYCLES);
+            begin
+              csr_reset_pulse(CSR_RESET_CYCLES);
+              access_after_csr_reset(k);
+            end
+          join
+        end
+      join
+
+      // the write was abandoned or cleared by the core reset
+      csr_read(ADDRESS_ROOT, value);
+      if (value != 32'h0) begin
+        fail($sformatf("ROOT reads %h after both resets during a write of %h", value, written));
+        sender_pause = 1'b1;
+        while (presenting)
+          @(posedge clk);
+        csr_write_checked(ADDRESS_ROOT, 32'h0);
+        sender_pause = 1'b0;
+      end
+      while (waiting_ready)
+        @(posedge clk);
+    end
+    phase = "both resets drain";
+    wait_drained("both resets");
+    check_all_returned(0, rays_of(0));
+    check_counters();
+  endtask
+
+  // rst_n alone, started in each clk cycle of a ROOT write, with the port idle
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] written;
+    bit completed;
+    int length;
+    real request_time;
+    phase = "core reset sweep";
+    csr_write_checked(ADDRESS_ROOT, 32'h0);
+    length = csr_handshake_cycles * 5 + 4;
+    for (int k = 0; k <= length; k++) begin
+      phase = $sformatf("core reset at clk cycle %0d of a write", k);
+      written = (random_word() | 32'h40) & 32'hffffffc0;
+      fork
+        begin
+          csr_access(1'b1, ADDRESS_ROOT, written, 1'b0, value, completed);
+          request_time = csr_request_time;
+        end
+        begin
+          @(posedge csr_clk);
+          @(posedge clk);
+          repeat (k) @(posedge clk);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      if (!completed)
+        fail("ROOT write across the core reset did not complete");
+      if (k % 4 == 0)
+        csr_read_checked(ADDRESS_ID, ID_VALUE, 32'hffffffff);
+      csr_read(ADDRESS_ROOT, value);
+      if (csr_ack_time < core_edge3_time - 1.0 * period_ns) begin
+        if (value != 32'h0)
+          fail($sformatf("ROOT reads %h, the write finished before the reset cleared it", value));
+      end else if (request_time > core_edge3_time) begin
+        if (value != written)
+          fail($sformatf("ROOT reads %h, the write of %h was requested during the reset", value, written));
+      end else if (value != 32'h0 && value != written) begin
+        fail($sformatf("ROOT reads %h after a core reset and a write of %h", value, written));
+      end
+      while (waiting_ready)
+        @(posedge clk);
+    end
+  endtask
+
+  // TEST SETTINGS
+  task automatic configure();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_root=%s", case_root));
+    random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+    case (test_name)
+      "workload": begin
+      end
+      "directed": begin
+        latency_min = 1;
+        latency_max = 40;
+        l1_ready_percent = 70;
+        hit_ready_percent = 60;
+        ray_gap_max = 4;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+      end
+      "stress": begin
+        latency_min = 1;
+        latency_max = 150;
+        l1_ready_percent = 60;
+        hit_ready_percent = 50;
+        ray_gap_max = 2;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 96;
+      end
+      "root_switch": begin
+        latency_min = 20;
+        latency_max = 80;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 120;
+      end
+      "registers": begin
+        latency_min = 5;
+        latency_max = 40;
+        hit_ready_percent = 80;
+        idle_noise = 1'b1;
+      end
+      "reset_core": begin
+        latency_min = 100;
+        latency_max = 100;
+        l1_ready_percent = 90;
+        hit_ready_percent = 90;
+        idle_noise = 1'b1;
+        ray_limit = 96;
+      end
+      "reset_csr", "reset_both": begin
+        latency_min = 10;
+        latency_max = 100;
+        l1_ready_percent = 90;
+        hit_ready_percent = 90;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 96;
+      end
+      "reset_sweep": begin
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    void'($value$plusargs("rays=%d", ray_limit));
+    void'($value$plusargs("latency_min=%d", latency_min));
+    void'($value$plusargs("latency_max=%d", latency_max));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
+    $display("test %s seed %0d clk %0.3f ns csr_clk %0.1f ns", test_name, seed, period_ns, CSR_PERIOD_NS);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string cases;
+    string first;
+    string second;
+    int resets;
+
+    configure();
+    power_on();
+
+    // first access right after the power-on reset, then one that measures the handshake
+    begin
+      logic [31:0] value;
+      bit completed;
+      csr_access(1'b0, ADDRESS_ID, '0, 1'b1, value, completed);
+      if (!completed || value != ID_VALUE)
+        fail($sformatf("first read after power-on: completed %b, ID %h", completed, value));
+    end
+    csr_read_checked(ADDRESS_ID, ID_VALUE, 32'hffffffff);
+    $display("register handshake: %0d csr_clk cycles", csr_handshake_cycles);
+
+    case (test_name)
+      "workload":
+        test_workload();
+      "directed": begin
+        cases = {"r1_shared_edge,r1_coplanar,r2_far_deep,r4_late_vertices,r5_axis_rays,inf_tmax,invalid_rays,",
+                 "floor_large,tie_vertex,deep_restart,lat_node_tri"};
+        void'($value$plusargs("cases=%s", cases));
+        test_cases(cases);
+      end
+      "stress": begin
+        cases = "workload";
+        void'($value$plusargs("cases=%s", cases));
+        test_cases(cases);
+      end
+      "root_switch": begin
+        first = "workload";
+        second = "deep_restart";
+        void'($value$plusargs("first=%s", first));
+        void'($value$plusargs("second=%s", second));
+        test_root_switch(first, second);
+      end
+      "registers":
+        test_registers();
+      "reset_core": begin
+        resets = 4;
+        void'($value$plusargs("resets=%d", resets));
+        test_reset_core(resets);
+      end
+      "reset_csr":
+        test_reset_csr();
+      "reset_both": begin
+        resets = 0;
+        void'($value$plusargs("resets=%d", resets));
+        test_reset_both(resets);
+      end
+      "reset_sweep":
+        test_reset_sweep();
+      default: ;
+    endcase
+
+    wait_l1_idle();
+    phase = "end";
+    $display("%0d clk cycles, %0d rays accepted, %0d hits", edge_count, accepted_total, hits_total);
+    if (ready_after_reset >= 0)
+      $display("ray_ready rose %0d cycles after the last core reset", ready_after_reset);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
