@@ -54,8 +54,6 @@ module rtu_fetch (
   reg [26:0] buffer_addr_q  [0:1];
   reg [1:0]  buffer_sent_q  [0:1];
   reg [2:0]  buffer_have_q  [0:1];
-  reg        active_q;
-  reg [1:0]  active_slot_q;
 
   wire [1:0] leaf_pending;
   assign leaf_pending[0] = (buffer_state_q[0] == BUFFER_FILL) & (buffer_sent_q[0] != 2'd3);
@@ -249,19 +247,31 @@ module rtu_fetch (
   endgenerate
 
   // LEAF PATH START
-  wire [1:0] buffer_full;
-  assign buffer_full[0] = (buffer_state_q[0] == BUFFER_FILL) & (buffer_have_q[0] == 3'b111);
-  assign buffer_full[1] = (buffer_state_q[1] == BUFFER_FILL) & (buffer_have_q[1] == 3'b111);
+  // The buffer to start is chosen a cycle ahead, from the beat being written, so that the
+  // block select leaves a register and start_valid is only qualified by start_ready.
+  wire [1:0] buffer_full_next;
+  assign buffer_full_next[0] = (buffer_state_q[0] == BUFFER_FILL) & ((buffer_have_q[0] | leaf_beat_write[2:0]) == 3'b111);
+  assign buffer_full_next[1] = (buffer_state_q[1] == BUFFER_FILL) & ((buffer_have_q[1] | leaf_beat_write[5:3]) == 3'b111);
 
   reg  prefer_q;
-  wire start_buffer = buffer_full[prefer_q] ? prefer_q : ~prefer_q;
-  wire held         = (buffer_state_q[0] == BUFFER_ACTIVE) | (buffer_state_q[1] == BUFFER_ACTIVE);
-  wire start        = (buffer_full != 2'd0) & ~held & leaf_start_ready;
+  reg  pending_q;
+  reg  select_q;
+  reg  [1:0] select_slot_q;
+  wire held  = (buffer_state_q[0] == BUFFER_ACTIVE) | (buffer_state_q[1] == BUFFER_ACTIVE);
+  wire start = pending_q & leaf_start_ready;
+
+  wire [1:0] candidates = buffer_full_next & ~((start ? 2'b01 : 2'b00) << select_q);
+  wire       next_buffer = candidates[prefer_q] ? prefer_q : ~prefer_q;
+  wire       held_next  = (held & ~leaf_block_release) | start;
 
   assign leaf_start_valid = start;
-  assign leaf_start_slot  = buffer_slot_q[start_buffer];
-  assign leaf_select      = start ? start_buffer : active_q;
-  assign leaf_select_slot = start ? buffer_slot_q[start_buffer] : active_slot_q;
+  assign leaf_start_slot  = select_slot_q;
+  assign leaf_select      = select_q;
+  // The ray operands stay on the started leaf's slot until the next start, because the
+  // leaf path reads them after it has released the block.
+  reg  [1:0] ray_slot_q;
+
+  assign leaf_select_slot = start ? select_slot_q : ray_slot_q;
 
   integer b;
 
@@ -273,9 +283,11 @@ module rtu_fetch (
       buffer_sent_q[1]  <= 2'd0;
       buffer_have_q[0]  <= 3'd0;
       buffer_have_q[1]  <= 3'd0;
-      active_q          <= 1'b0;
-      active_slot_q     <= 2'd0;
       prefer_q          <= 1'b0;
+      pending_q         <= 1'b0;
+      select_q          <= 1'b0;
+      select_slot_q     <= 2'd0;
+      ray_slot_q        <= 2'd0;
     end else begin
       for (b = 0; b < 2; b = b + 1) begin
         buffer_have_q[b] <= buffer_have_q[b] | leaf_beat_write[3*b +: 3];
@@ -286,15 +298,23 @@ module rtu_fetch (
           buffer_sent_q[b]  <= 2'd0;
           buffer_have_q[b]  <= 3'd0;
         end
-        if (start & (start_buffer == b[0]))
-          buffer_state_q[b] <= leaf_block_release ? BUFFER_FREE : BUFFER_ACTIVE;
-        if (leaf_block_release & (active_q == b[0]) & (buffer_state_q[b] == BUFFER_ACTIVE))
+        if (start & (select_q == b[0]))
+          buffer_state_q[b] <= BUFFER_ACTIVE;
+        if (leaf_block_release & (buffer_state_q[b] == BUFFER_ACTIVE))
           buffer_state_q[b] <= BUFFER_FREE;
       end
       if (start) begin
-        active_q      <= start_buffer;
-        active_slot_q <= buffer_slot_q[start_buffer];
-        prefer_q      <= ~start_buffer;
+        prefer_q   <= ~select_q;
+        ray_slot_q <= select_slot_q;
+      end
+      if (held_next) begin
+        pending_q <= 1'b0;
+      end else begin
+        pending_q <= (candidates != 2'd0);
+        if (candidates != 2'd0) begin
+          select_q      <= next_buffer;
+          select_slot_q <= buffer_slot_q[next_buffer];
+        end
       end
     end
   end

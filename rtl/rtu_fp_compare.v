@@ -1,9 +1,8 @@
-// FP32 compare with subnormals read as zero, -0 equal to +0 and NaN unordered.
+// FP32 compare with subnormals read as zero, -0 equal to +0 and NaN unordered (neither output set).
 module rtu_fp_compare (
   input  [31:0] in_a,
   input  [31:0] in_b,
   output        out_less,
-  output        out_equal,
   output        out_greater
 );
 
@@ -25,7 +24,6 @@ module rtu_fp_compare (
                    | (~sign_a & ~sign_b & magnitude_less)
                    | (sign_a & sign_b & ~magnitude_less & ~magnitude_equal);
 
-  assign out_equal = ordered & equal;
   assign out_less = ordered & less;
   assign out_greater = ordered & ~less & ~equal;
 

@@ -19,7 +19,7 @@ module rtu_leaf_offset (
     .all_zero (all_zero)
   );
 
-  wire [15:0] normal = magnitude << zeros;
+  wire [14:0] normal = magnitude[14:0] << zeros;
 
   // The product is exact, so only the range is checked: 2^-126 is flushed below, 2^128 saturates.
   wire [9:0]  biased = {{2{exponent[7]}}, exponent} + 10'd142 - {6'd0, zeros};
@@ -29,6 +29,6 @@ module rtu_leaf_offset (
   assign value = all_zero ? 32'd0
                : underflow ? {sign, 31'd0}
                : overflow ? {sign, 8'hff, 23'd0}
-               : {sign, biased[7:0], normal[14:0], 8'd0};
+               : {sign, biased[7:0], normal, 8'd0};
 
 endmodule

@@ -429,12 +429,12 @@ module rtu_leaf_path (
   wire [11:0] direction_0;
   wire [11:0] direction_1;
 
-  rtu_fp_compare u_compare_ux (.in_a (x_b), .in_b (x_c), .out_less (direction_now[3]), .out_equal (), .out_greater (direction_now[2]));
-  rtu_fp_compare u_compare_uy (.in_a (y_b), .in_b (y_c), .out_less (direction_now[1]), .out_equal (), .out_greater (direction_now[0]));
-  rtu_fp_compare u_compare_vx (.in_a (x_c), .in_b (x_a), .out_less (direction_now[7]), .out_equal (), .out_greater (direction_now[6]));
-  rtu_fp_compare u_compare_vy (.in_a (y_c), .in_b (y_a), .out_less (direction_now[5]), .out_equal (), .out_greater (direction_now[4]));
-  rtu_fp_compare u_compare_wx (.in_a (x_a), .in_b (x_b), .out_less (direction_now[11]), .out_equal (), .out_greater (direction_now[10]));
-  rtu_fp_compare u_compare_wy (.in_a (y_a), .in_b (y_b), .out_less (direction_now[9]), .out_equal (), .out_greater (direction_now[8]));
+  rtu_fp_compare u_compare_ux (.in_a (x_b), .in_b (x_c), .out_less (direction_now[3]), .out_greater (direction_now[2]));
+  rtu_fp_compare u_compare_uy (.in_a (y_b), .in_b (y_c), .out_less (direction_now[1]), .out_greater (direction_now[0]));
+  rtu_fp_compare u_compare_vx (.in_a (x_c), .in_b (x_a), .out_less (direction_now[7]), .out_greater (direction_now[6]));
+  rtu_fp_compare u_compare_vy (.in_a (y_c), .in_b (y_a), .out_less (direction_now[5]), .out_greater (direction_now[4]));
+  rtu_fp_compare u_compare_wx (.in_a (x_a), .in_b (x_b), .out_less (direction_now[11]), .out_greater (direction_now[10]));
+  rtu_fp_compare u_compare_wy (.in_a (y_a), .in_b (y_b), .out_less (direction_now[9]), .out_greater (direction_now[8]));
 
   rtu_leaf_hold #(.WIDTH(12)) u_direction_0 (
     .clk (clk), .scan_enable (scan_enable), .load (age[9]), .d (direction_now), .q (direction_0)
@@ -447,22 +447,25 @@ module rtu_leaf_path (
   // The determinant leaves adder 3 at t = 19 and is judged with the three edge functions.
   wire        det_negative = fa3_out[31];
   wire        det_zero = (fa3_out[30:23] == 8'd0);
+  wire        zero_u = (hold_u[30:23] == 8'd0);
+  wire        zero_v = (hold_v1[30:23] == 8'd0);
+  wire        zero_w = (hold_w1[30:23] == 8'd0);
   wire        inside_u;
   wire        inside_v;
   wire        inside_w;
 
   rtu_leaf_tie u_tie_u (
-    .edge_value (hold_u), .det_negative (det_negative),
+    .edge_negative (hold_u[31]), .edge_zero (zero_u), .det_negative (det_negative),
     .x_rises (direction_1[3]), .x_falls (direction_1[2]), .y_rises (direction_1[1]), .y_falls (direction_1[0]),
     .out_inside (inside_u)
   );
   rtu_leaf_tie u_tie_v (
-    .edge_value (hold_v1), .det_negative (det_negative),
+    .edge_negative (hold_v1[31]), .edge_zero (zero_v), .det_negative (det_negative),
     .x_rises (direction_1[7]), .x_falls (direction_1[6]), .y_rises (direction_1[5]), .y_falls (direction_1[4]),
     .out_inside (inside_v)
   );
   rtu_leaf_tie u_tie_w (
-    .edge_value (hold_w1), .det_negative (det_negative),
+    .edge_negative (hold_w1[31]), .edge_zero (zero_w), .det_negative (det_negative),
     .x_rises (direction_1[11]), .x_falls (direction_1[10]), .y_rises (direction_1[9]), .y_falls (direction_1[8]),
     .out_inside (inside_w)
   );

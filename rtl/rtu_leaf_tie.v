@@ -1,6 +1,7 @@
 // Edge inside test with the top-left rule for a zero edge function.
 module rtu_leaf_tie (
-  input  [31:0] edge_value,
+  input         edge_negative,
+  input         edge_zero,
   input         det_negative,
   input         x_rises,       // Qx > Px
   input         x_falls,       // Qx < Px
@@ -10,12 +11,11 @@ module rtu_leaf_tie (
 );
 
   // A negative determinant mirrors the edge direction before the top-left test.
-  wire edge_zero = (edge_value[30:23] == 8'd0);
   wire up = det_negative ? y_falls : y_rises;
   wire flat = ~y_rises & ~y_falls;
   wire left = det_negative ? x_rises : x_falls;
   wire top_left = up | (flat & left);
 
-  assign out_inside = edge_zero ? top_left : (edge_value[31] == det_negative);
+  assign out_inside = edge_zero ? top_left : (edge_negative == det_negative);
 
 endmodule

@@ -3,6 +3,8 @@ module rtu_node_decide (
   input           clk,
   input           rst_n,
 
+  input           early_valid,
+  input  [1:0]    early_slot,
   input           result_valid,
   input  [1:0]    result_slot,
   input  [3:0]    result_hit,
@@ -98,10 +100,11 @@ module rtu_node_decide (
   end
 
   // SAME-CYCLE FILTER
-  // A triangle hit for this slot in this cycle shortens the extent that the children are
-  // compared with. The filter does not wait for the closest-hit decision: a hit at or
-  // after tmin but not closer than the extent is no shorter than the extent itself, so
-  // a child beyond it is culled by the extent compare anyway.
+  // The slot's extent is selected a cycle early, while the node is still in the sort
+  // stage, and a triangle hit for the slot in that cycle is kept beside it. A hit in the
+  // decision cycle itself shortens the extent too. Neither waits for the closest-hit
+  // decision: a hit at or after tmin that is not closer than the extent is no shorter
+  // than the extent itself, so a child beyond it is culled by the extent compare anyway.
   wire [3:0]  result_hot = 4'd1 << result_slot;
   wire [15:0] best_t;
   wire [15:0] tmin;
@@ -109,20 +112,38 @@ module rtu_node_decide (
   rtu_select #(.WIDTH(32), .COUNT(4)) extent_select (
     .data   ({slot_best_t[127:112], slot_tmin[127:112], slot_best_t[95:80], slot_tmin[95:80],
               slot_best_t[63:48], slot_tmin[63:48], slot_best_t[31:16], slot_tmin[31:16]}),
-    .select (result_hot),
+    .select (4'd1 << early_slot),
     .result ({best_t, tmin})
   );
 
+  wire early_hit = leaf_valid & leaf_hit & (leaf_slot == early_slot)
+                 & (order_key(leaf_t[31:16]) > order_key(tmin));
+
+  reg [15:0] best_t_q;
+  reg [15:0] tmin_q;
+  reg [15:0] early_t_q;
+  reg        early_hit_q;
+
+  always @(posedge clk) begin
+    if (early_valid) begin
+      best_t_q    <= best_t;
+      tmin_q      <= tmin;
+      early_t_q   <= leaf_t[31:16];
+      early_hit_q <= early_hit;
+    end
+  end
+
   wire same_cycle = leaf_valid & leaf_hit & (leaf_slot == result_slot)
-                  & (order_key(leaf_t[31:16]) > order_key(tmin));
+                  & (order_key(leaf_t[31:16]) > order_key(tmin_q));
 
   reg  [3:0]  in_extent;
   reg  [3:0]  pass;
 
   always @(*) begin
     for (c = 0; c < 4; c = c + 1) begin
-      in_extent[c] = (order_key(result_entry[16*c +: 16]) <= order_key(best_t))
-                & ~(same_cycle & (order_key(result_entry[16*c +: 16]) > order_key(leaf_t[31:16])));
+      in_extent[c] = (order_key(result_entry[16*c +: 16]) <= order_key(best_t_q))
+                   & ~(early_hit_q & (order_key(result_entry[16*c +: 16]) > order_key(early_t_q)))
+                   & ~(same_cycle & (order_key(result_entry[16*c +: 16]) > order_key(leaf_t[31:16])));
     end
     for (p = 0; p < 4; p = p + 1) begin
       pass[p] = |(position[p] & in_extent);
@@ -144,6 +165,7 @@ module rtu_node_decide (
     .select (result_hot),
     .result (level)
   );
+
   wire [3:0] go_child   = position[next_index];
   reg  [1:0]  go_type;
   reg  [26:0] go_addr;
@@ -162,25 +184,50 @@ module rtu_node_decide (
     end
   end
 
-  wire go   = pass[next_index];
+  // The nearest remaining child is known from registers, so only its own extent compare
+  // lies on the path to the request port.
+  wire go   = |(go_child & in_extent);
   wire last = (next_index == 2'd3) | ~pass[next_index + 2'd1];
-
-  assign decide_valid = result_valid ? (4'd1 << result_slot) : 4'd0;
-  assign decide_go    = go;
-  assign decide_leaf  = (go_type == 2'd2);
-  assign decide_addr  = go_addr;
-  assign decide_entry = go_entry;
-  assign decide_last  = last;
 
   assign bypass_valid = result_valid & go & (go_type == 2'd1);
   assign bypass_slot  = result_slot;
   assign bypass_addr  = go_addr;
 
-  // PUSH, ONE CYCLE LATER
-  reg       push_q;
-  reg [3:0] pass_q;
-  reg [1:0] index_q;
-  reg [4:0] level_q;
+  // PUSH AND SLOT UPDATE, ONE CYCLE LATER
+  reg        push_q;
+  reg        decided_q;
+  reg [3:0]  pass_q;
+  reg [1:0]  index_q;
+  reg [4:0]  level_q;
+  reg        go_q;
+  reg        leaf_q;
+  reg [26:0] addr_q;
+  reg [15:0] entry_q;
+  reg        last_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      decided_q <= 1'b0;
+    else
+      decided_q <= result_valid;
+  end
+
+  always @(posedge clk) begin
+    if (result_valid) begin
+      go_q    <= go;
+      leaf_q  <= (go_type == 2'd2);
+      addr_q  <= go_addr;
+      entry_q <= go_entry;
+      last_q  <= last;
+    end
+  end
+
+  assign decide_valid = decided_q ? (4'd1 << push_slot_q) : 4'd0;
+  assign decide_go    = go_q;
+  assign decide_leaf  = leaf_q;
+  assign decide_addr  = addr_q;
+  assign decide_entry = entry_q;
+  assign decide_last  = last_q;
 
   always @(posedge clk) begin
     if (!rst_n)

@@ -165,7 +165,8 @@ module rtu_node_slab (
     .gated_clk   (fold_clk)
   );
 
-  // The widening is applied once, when the last axis is folded.
+  // The widening is applied once, when the last axis is folded, to both candidates
+  // beside the compare.
   reg  [111:0] entry_q;
   reg  [111:0] exit_q;
   reg  [3:0]   cull_q;
@@ -173,6 +174,10 @@ module rtu_node_slab (
   reg  [27:0]  far_distance;
   reg  [27:0]  entry_prev;
   reg  [27:0]  exit_prev;
+  reg  [27:0]  near_widened;
+  reg  [27:0]  entry_widened;
+  reg  [27:0]  far_widened;
+  reg  [27:0]  exit_widened;
   reg          near_later;
   reg          far_sooner;
   reg  [111:0] entry_next;
@@ -188,8 +193,12 @@ module rtu_node_slab (
       exit_prev     = (m_axis == 2'd0) ? FIXED_MAX : exit_q[28*c +: 28];
       near_later    = ~m_flagged & ($signed(near_distance) > $signed(entry_prev));
       far_sooner    = ~m_flagged & ($signed(far_distance) < $signed(exit_prev));
-      entry_next[28*c +: 28] = (near_later ? near_distance : entry_prev) - (last_axis ? WIDEN : 28'd0);
-      exit_next[28*c +: 28]  = (far_sooner ? far_distance : exit_prev) + (last_axis ? WIDEN : 28'd0);
+      near_widened  = near_distance - (last_axis ? WIDEN : 28'd0);
+      entry_widened = entry_prev - (last_axis ? WIDEN : 28'd0);
+      far_widened   = far_distance + (last_axis ? WIDEN : 28'd0);
+      exit_widened  = exit_prev + (last_axis ? WIDEN : 28'd0);
+      entry_next[28*c +: 28] = near_later ? near_widened : entry_widened;
+      exit_next[28*c +: 28]  = far_sooner ? far_widened : exit_widened;
       cull_next[c] = ((m_axis != 2'd0) & cull_q[c])
                    | (m_flagged & ($signed(near_distance) > $signed(WIDEN)))
                    | (m_flagged & ($signed(far_distance) < $signed(-WIDEN)));

@@ -1,4 +1,4 @@
-// Child hit tests, ranks by entry distance and entry conversion to FP32.
+// Child hit tests, ranks by entry distance and entry conversion to the upper half of FP32.
 module rtu_node_sort (
   input          clk,
   input          rst_n,

@@ -7,12 +7,16 @@ module rtu_node_tester (
   input  [3:0]    node_ready,
   output [3:0]    node_taken,
   input  [1711:0] nodes,
+  input  [3:0]    frame_write,
+  input  [39:0]   frame_arriving,
 
   input  [383:0]  ray_origin,
   input  [383:0]  ray_inv_dir,
   input  [11:0]   ray_zero,
   input  [127:0]  ray_tmin,
 
+  output          early_valid,
+  output [1:0]    early_slot,
   output          result_valid,
   output [1:0]    result_slot,
   output [3:0]    result_hit,
@@ -69,13 +73,18 @@ module rtu_node_tester (
   end
 
   // BASE OPERANDS
-  // Exactly one of start_q[2:0] is set while the base unit takes an axis, and it names the axis.
-  wire       base_valid = start_q[0] | start_q[1] | start_q[2];
-  wire [1:0] base_axis  = start_q[0] ? 2'd0 : (start_q[1] ? 2'd1 : 2'd2);
-  wire [1:0] base_slot  = start_q[0] ? slot_q[0] : (start_q[1] ? slot_q[1] : slot_q[2]);
-  wire [3:0] base_slot_hot = 4'd1 << base_slot;
+  // Operands are selected and registered a cycle ahead of the base unit. Axis x of a node
+  // is selected in the cycle its last beat is written, so its origin and exponent come
+  // straight from the return register when that beat is the first one.
+  wire [3:0] pick_hot  = 4'd1 << pick;
+  wire [3:0] slot0_hot = 4'd1 << slot_q[0];
+  wire [3:0] slot1_hot = 4'd1 << slot_q[1];
+  wire       operand_valid = start | start_q[0] | start_q[1];
+  wire [3:0] operand_slot  = start ? pick_hot : (start_q[0] ? slot0_hot : slot1_hot);
+  wire [2:0] operand_axis  = start ? 3'b001 : (start_q[0] ? 3'b010 : 3'b100);
+  wire       bypass_frame  = start & |(frame_write & pick_hot);
 
-  wire [11:0]  base_select;
+  wire [11:0]  operand_select;
   wire [383:0] node_origin_all;
   wire [95:0]  node_exponent_all;
   wire [383:0] ray_origin_all;
@@ -84,9 +93,9 @@ module rtu_node_tester (
   genvar gs;
   genvar ga;
   generate
-    for (gs = 0; gs < 4; gs = gs + 1) begin : base_slots
-      for (ga = 0; ga < 3; ga = ga + 1) begin : base_axes
-        assign base_select[3*gs+ga]                 = base_slot_hot[gs] & start_q[ga];
+    for (gs = 0; gs < 4; gs = gs + 1) begin : operand_slots
+      for (ga = 0; ga < 3; ga = ga + 1) begin : operand_axes
+        assign operand_select[3*gs+ga]              = operand_slot[gs] & operand_axis[ga];
         assign node_origin_all[32*(3*gs+ga) +: 32]  = nodes[428*gs + 32*ga +: 32];
         assign node_exponent_all[8*(3*gs+ga) +: 8]  = nodes[428*gs + 96 + 8*ga +: 8];
         assign ray_origin_all[32*(3*gs+ga) +: 32]   = ray_origin[96*gs + 32*ga +: 32];
@@ -95,36 +104,64 @@ module rtu_node_tester (
     end
   endgenerate
 
-  wire [31:0] node_origin;
-  wire [7:0]  node_exponent;
-  wire [31:0] origin;
-  wire [31:0] inv_dir;
+  wire [39:0] frame_stored;
+  wire [31:0] origin_selected;
+  wire [31:0] inv_dir_selected;
 
-  rtu_select #(.WIDTH(32), .COUNT(12)) node_origin_select (
-    .data   (node_origin_all),
-    .select (base_select),
-    .result (node_origin)
-  );
-
-  rtu_select #(.WIDTH(8), .COUNT(12)) node_exponent_select (
-    .data   (node_exponent_all),
-    .select (base_select),
-    .result (node_exponent)
+  rtu_select #(.WIDTH(40), .COUNT(12)) frame_select (
+    .data   ({node_exponent_all[95:88], node_origin_all[383:352], node_exponent_all[87:80], node_origin_all[351:320],
+              node_exponent_all[79:72], node_origin_all[319:288], node_exponent_all[71:64], node_origin_all[287:256],
+              node_exponent_all[63:56], node_origin_all[255:224], node_exponent_all[55:48], node_origin_all[223:192],
+              node_exponent_all[47:40], node_origin_all[191:160], node_exponent_all[39:32], node_origin_all[159:128],
+              node_exponent_all[31:24], node_origin_all[127:96], node_exponent_all[23:16], node_origin_all[95:64],
+              node_exponent_all[15:8], node_origin_all[63:32], node_exponent_all[7:0], node_origin_all[31:0]}),
+    .select (operand_select),
+    .result (frame_stored)
   );
 
   rtu_select #(.WIDTH(32), .COUNT(12)) ray_origin_select (
     .data   (ray_origin_all),
-    .select (base_select),
-    .result (origin)
+    .select (operand_select),
+    .result (origin_selected)
   );
 
   rtu_select #(.WIDTH(32), .COUNT(12)) inv_dir_select (
     .data   (inv_dir_all),
-    .select (base_select),
-    .result (inv_dir)
+    .select (operand_select),
+    .result (inv_dir_selected)
   );
 
-  wire flagged = |(base_select & {ray_zero[11:9], ray_zero[8:6], ray_zero[5:3], ray_zero[2:0]});
+  wire flag_selected = |(operand_select & {ray_zero[11:9], ray_zero[8:6], ray_zero[5:3], ray_zero[2:0]});
+
+  wire operand_clk;
+
+  rtu_clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  reg [39:0] frame_q;
+  reg [31:0] origin_q;
+  reg [31:0] inv_dir_q;
+  reg        flagged_q;
+
+  always @(posedge operand_clk) begin
+    frame_q   <= bypass_frame ? frame_arriving : frame_stored;
+    origin_q  <= origin_selected;
+    inv_dir_q <= inv_dir_selected;
+    flagged_q <= flag_selected;
+  end
+
+  wire       base_valid = start_q[0] | start_q[1] | start_q[2];
+  wire [1:0] base_axis  = start_q[0] ? 2'd0 : (start_q[1] ? 2'd1 : 2'd2);
+
+  wire [31:0] node_origin   = frame_q[31:0];
+  wire [7:0]  node_exponent = frame_q[39:32];
+  wire [31:0] origin        = origin_q;
+  wire [31:0] inv_dir       = inv_dir_q;
+  wire        flagged       = flagged_q;
 
   wire        base_out_valid;
   wire [1:0]  base_out_axis;
@@ -272,6 +309,8 @@ module rtu_node_tester (
     .out_entry   (result_entry)
   );
 
+  assign early_valid = slab_valid;
+  assign early_slot  = slot_q[10];
   assign result_slot = slot_q[11];
 
 endmodule

@@ -182,7 +182,15 @@ module rtu_ray_slot (
     end
   endfunction
 
-  wire top_beyond = order_key(top_distance) > order_key(best_t_q[31:16]);
+  // The compare of the top entry is registered every cycle. A pop uses it only when the
+  // stack did not change in the cycle before. A compare against an older extent is still
+  // safe, because a ray's extent only shrinks, so an outdated result can only keep an entry.
+  reg  top_beyond;
+  reg  stack_moved_q;
+
+  always @(posedge clk) begin
+    top_beyond <= order_key(top_distance) > order_key(best_t_q[31:16]);
+  end
 
   // A leaf waits while the slot's previous leaf is tested, and that leaf can shorten the
   // extent. The waiting leaf is compared again before it is fetched.
@@ -228,7 +236,7 @@ module rtu_ray_slot (
   reg [26:0] leaf_addr_q;
 
   wire deciding   = (state_q == NODE) & decide_valid;
-  wire popping    = (state_q == POP) & (count_q != 3'd0);
+  wire popping    = (state_q == POP) & (count_q != 3'd0) & ~stack_moved_q;
   wire restarting = (state_q == RESTART) & any_open;
 
   // Trail write port: one level a cycle.
@@ -278,6 +286,13 @@ module rtu_ray_slot (
   end
 
   // TRAVERSAL CONTROL
+  always @(posedge clk) begin
+    if (!rst_n)
+      stack_moved_q <= 1'b0;
+    else
+      stack_moved_q <= push_valid | popping;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state_q      <= FREE;
@@ -350,7 +365,7 @@ module rtu_ray_slot (
         POP: begin
           if (count_q == 3'd0) begin
             state_q <= RESTART;
-          end else begin
+          end else if (!stack_moved_q) begin
             top_q     <= top_q - 2'd1;
             count_q   <= count_q - 3'd1;
             depth_q   <= top_level;

@@ -300,13 +300,16 @@ module rtu_rcp #(
       wire              clk_state;
       wire              clk_fields;
       wire              clk_out;
-      wire [STATE-1:0]  chain [0:STEPS_PER_STAGE];
-
-      assign chain[0] = in_valid ? initial_state : state;
+      wire [STATE-1:0]  chain_in = in_valid ? initial_state : state;
 
       genvar m;
       for (m = 1; m <= STEPS_PER_STAGE; m = m + 1) begin : g_step
-        assign chain[m] = full_step(chain[m - 1]);
+        wire [STATE-1:0] after;
+        if (m == 1) begin : g_first
+          assign after = full_step(chain_in);
+        end else begin : g_next
+          assign after = full_step(g_step[m - 1].after);
+        end
       end
 
       wire iterate = in_valid | (|phase[CYCLES-2:0]);
@@ -338,7 +341,7 @@ module rtu_rcp #(
       end
 
       always @(posedge clk_state) begin
-        state <= chain[STEPS_PER_STAGE];
+        state <= g_step[STEPS_PER_STAGE].after;
       end
 
       always @(posedge clk_fields) begin
@@ -347,8 +350,8 @@ module rtu_rcp #(
 
       // In the last phase the first step of the chain is step 13.
       always @(posedge clk_out) begin
-        result_r <= round_result(chain[1][129:103], chain[1][102:76], chain[1][75:50], chain[1][49:24],
-                                 fields[7:0], fields[10:8], fields[11]);
+        result_r <= round_result(g_step[1].after[129:103], g_step[1].after[102:76], g_step[1].after[75:50],
+                                 g_step[1].after[49:24], fields[7:0], fields[10:8], fields[11]);
       end
 
       assign out_valid = valid_out;

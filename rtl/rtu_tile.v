@@ -248,6 +248,8 @@ module rtu_tile (
   endgenerate
 
   // NODE TESTER
+  wire         node_early_valid;
+  wire [1:0]   node_early_slot;
   wire         node_result_valid;
   wire [1:0]   node_result_slot;
   wire [3:0]   node_result_hit;
@@ -260,11 +262,15 @@ module rtu_tile (
     .scan_enable  (scan_enable),
     .node_ready   (node_ready),
     .node_taken   (node_taken),
-    .nodes        (nodes),
+    .nodes          (nodes),
+    .frame_write    ({node_beat_write[6], node_beat_write[4], node_beat_write[2], node_beat_write[0]}),
+    .frame_arriving ({ret_data_q[103:96], ret_data_q[31:0]}),
     .ray_origin   (slot_origin),
     .ray_inv_dir  (slot_inv_dir),
     .ray_zero     (slot_zero),
     .ray_tmin     (slot_tmin),
+    .early_valid  (node_early_valid),
+    .early_slot   (node_early_slot),
     .result_valid (node_result_valid),
     .result_slot  (node_result_slot),
     .result_hit   (node_result_hit),
@@ -291,6 +297,8 @@ module rtu_tile (
   rtu_node_decide node_decide (
     .clk              (clk),
     .rst_n            (reset_n),
+    .early_valid      (node_early_valid),
+    .early_slot       (node_early_slot),
     .result_valid     (node_result_valid),
     .result_slot      (node_result_slot),
     .result_hit       (node_result_hit),
