@@ -30,7 +30,7 @@ module rtu_fetch (
   input          leaf_start_ready,
   output         leaf_start_valid,
   output [1:0]   leaf_start_slot,
-  output         leaf_select,
+  output [1:0]   leaf_select,
   output [1:0]   leaf_select_slot,
   input          leaf_block_release
 );
@@ -104,7 +104,7 @@ module rtu_fetch (
   end
 
   reg        req_valid_q;
-  reg [63:0] req_data_q;
+  reg [63:0] req_data_n_q;                // held inverted, see the tile's pin registers
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -115,11 +115,11 @@ module rtu_fetch (
 
   always @(posedge clk) begin
     if (issue)
-      req_data_q <= {16'd0, 4'd0, issue_tag, issue_addr, 5'd0};
+      req_data_n_q <= ~{16'd0, 4'd0, issue_tag, issue_addr, 5'd0};
   end
 
   assign req_valid = req_valid_q;
-  assign req_data  = req_data_q;
+  assign req_data  = ~req_data_n_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -256,6 +256,7 @@ module rtu_fetch (
   reg  prefer_q;
   reg  pending_q;
   reg  select_q;
+  reg  [1:0] select_hot_q;
   reg  [1:0] select_slot_q;
   wire held  = (buffer_state_q[0] == BUFFER_ACTIVE) | (buffer_state_q[1] == BUFFER_ACTIVE);
   wire start = pending_q & leaf_start_ready;
@@ -266,7 +267,7 @@ module rtu_fetch (
 
   assign leaf_start_valid = start;
   assign leaf_start_slot  = select_slot_q;
-  assign leaf_select      = select_q;
+  assign leaf_select      = select_hot_q;
   // The ray operands stay on the started leaf's slot until the next start, because the
   // leaf path reads them after it has released the block.
   reg  [1:0] ray_slot_q;
@@ -286,6 +287,7 @@ module rtu_fetch (
       prefer_q          <= 1'b0;
       pending_q         <= 1'b0;
       select_q          <= 1'b0;
+      select_hot_q      <= 2'b01;
       select_slot_q     <= 2'd0;
       ray_slot_q        <= 2'd0;
     end else begin
@@ -313,6 +315,7 @@ module rtu_fetch (
         pending_q <= (candidates != 2'd0);
         if (candidates != 2'd0) begin
           select_q      <= next_buffer;
+          select_hot_q  <= next_buffer ? 2'b10 : 2'b01;
           select_slot_q <= buffer_slot_q[next_buffer];
         end
       end

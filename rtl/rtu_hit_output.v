@@ -4,6 +4,13 @@ module rtu_hit_output (
   input          rst_n,
 
   input  [3:0]   done,
+  input  [3:0]   ending,
+  input  [1:0]   ending_slot,
+  input  [3:0]   update,
+  input  [31:0]  result_t,
+  input  [31:0]  result_id,
+  input  [31:0]  result_u,
+  input  [31:0]  result_v,
   input  [127:0] slot_best_t,
   input  [127:0] slot_best_id,
   input  [127:0] slot_best_u,
@@ -12,7 +19,6 @@ module rtu_hit_output (
   input  [63:0]  slot_tag,
 
   input          ack,
-  output [3:0]   picked,
   output [3:0]   freed,
 
   output         hit_valid,
@@ -21,20 +27,22 @@ module rtu_hit_output (
   output         slot_free
 );
 
-  reg [1:0] pick;
-  reg       pick_valid;
+  // A slot that ends in this cycle can only be the leaf result's slot, so the choice
+  // between slots comes from registers and only the valid bit waits for the end test.
+  reg [1:0] first_done;
   integer   s;
 
   always @(*) begin
-    pick       = 2'd0;
-    pick_valid = 1'b0;
+    first_done = 2'd0;
     for (s = 3; s >= 0; s = s - 1) begin
-      if (done[s]) begin
-        pick       = s[1:0];
-        pick_valid = 1'b1;
-      end
+      if (done[s])
+        first_done = s[1:0];
     end
   end
+
+  wire [1:0] pick       = (done != 4'd0) ? first_done : ending_slot;
+  wire       pick_valid = (done != 4'd0) | (ending != 4'd0);
+  wire [3:0] pick_hot   = 4'd1 << pick;
 
   reg        valid_q;
   reg [1:0]  slot_q;
@@ -57,45 +65,56 @@ module rtu_hit_output (
   end
 
   // RESULT REGISTERS
-  // A ray without an accepted hit returns the miss encoding.
-  wire [579:0] fields_all;
-  wire [144:0] fields;
+  // A ray that ends in this cycle takes its last result when that result updates the
+  // closest hit, and a ray without an accepted hit returns the miss encoding. The choice
+  // is one select, so that the late update only drives its select lines. The registers
+  // load in every cycle in which no result is presented.
+  wire [511:0] fields_all;
+  wire [127:0] fields;
 
   genvar g;
   generate
     for (g = 0; g < 4; g = g + 1) begin : slot_fields
-      assign fields_all[145*g +: 145] = {slot_best_found[g], slot_tag[16*g +: 16],
-                                         slot_best_v[32*g +: 32], slot_best_u[32*g +: 32],
+      assign fields_all[128*g +: 128] = {slot_best_v[32*g +: 32], slot_best_u[32*g +: 32],
                                          slot_best_id[32*g +: 32], slot_best_t[32*g +: 32]};
     end
   endgenerate
 
-  rtu_select #(.WIDTH(145), .COUNT(4)) fields_select (
-    .data   (fields_all),
-    .select (4'd1 << pick),
+  wire [3:0] kept        = pick_hot & ~update;
+  wire       take_result = |(pick_hot & update);
+  wire [3:0] take_slot   = kept & slot_best_found;
+  wire       take_miss   = |(kept & ~slot_best_found);
+
+  rtu_select #(.WIDTH(128), .COUNT(6)) fields_select (
+    .data   ({32'd0, 32'd0, 32'hFFFFFFFF, 32'h7F800000, result_v, result_u, result_id, result_t, fields_all}),
+    .select ({take_miss, take_result, take_slot}),
     .result (fields)
   );
 
-  wire        found = fields[144];
-  reg [127:0] data_q;
-  reg [15:0]  tag_q;
+  wire [15:0] tag_value;
+
+  rtu_select #(.WIDTH(16), .COUNT(4)) tag_select (
+    .data   ({slot_tag[63:48], slot_tag[47:32], slot_tag[31:16], slot_tag[15:0]}),
+    .select (pick_hot),
+    .result (tag_value)
+  );
+
+  // The result is held inverted, because the kit's scan flop has only an inverted output.
+  reg [127:0] data_n_q;
+  reg [15:0]  tag_n_q;
 
   always @(posedge clk) begin
-    if (present) begin
-      slot_q         <= pick;
-      data_q[31:0]   <= found ? fields[31:0] : 32'h7F800000;
-      data_q[63:32]  <= found ? fields[63:32] : 32'hFFFFFFFF;
-      data_q[95:64]  <= found ? fields[95:64] : 32'd0;
-      data_q[127:96] <= found ? fields[127:96] : 32'd0;
-      tag_q          <= fields[143:128];
+    if (!valid_q) begin
+      slot_q   <= pick;
+      data_n_q <= ~fields;
+      tag_n_q  <= ~tag_value;
     end
   end
 
-  assign picked    = present ? (4'd1 << pick) : 4'd0;
   assign freed     = taken ? (4'd1 << slot_q) : 4'd0;
   assign hit_valid = valid_q;
-  assign hit_data  = data_q;
-  assign hit_tag   = tag_q;
+  assign hit_data  = ~data_n_q;
+  assign hit_tag   = ~tag_n_q;
   assign slot_free = free_q;
 
 endmodule

@@ -3,14 +3,14 @@ module rtu_leaf_buffer (
   input          clk,
   input          scan_enable,
   input  [2:0]   beat_write,
-  input  [255:0] beat_data,
+  input  [255:0] beat_data_n,
   output [767:0] block
 );
 
   wire [2:0] beat_clk;
-  reg  [215:0] header_q;
-  reg  [255:0] vertex_low_q;
-  reg  [255:0] vertex_high_q;
+  reg  [215:0] header_n_q;
+  reg  [255:0] vertex_low_n_q;
+  reg  [255:0] vertex_high_n_q;
 
   genvar k;
   generate
@@ -24,19 +24,20 @@ module rtu_leaf_buffer (
     end
   endgenerate
 
-  // Bits [255:216] of the first beat are zero by format and are not stored.
+  // Beats are held inverted, see the tile's pin registers. Bits [255:216] of the first
+  // beat are zero by format and are not stored.
   always @(posedge beat_clk[0]) begin
-    header_q <= beat_data[215:0];
+    header_n_q <= beat_data_n[215:0];
   end
 
   always @(posedge beat_clk[1]) begin
-    vertex_low_q <= beat_data;
+    vertex_low_n_q <= beat_data_n;
   end
 
   always @(posedge beat_clk[2]) begin
-    vertex_high_q <= beat_data;
+    vertex_high_n_q <= beat_data_n;
   end
 
-  assign block = {vertex_high_q, vertex_low_q, 40'd0, header_q};
+  assign block = {~vertex_high_n_q, ~vertex_low_n_q, 40'd0, ~header_n_q};
 
 endmodule

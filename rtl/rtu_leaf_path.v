@@ -79,9 +79,6 @@ module rtu_leaf_path (
     end
   end
 
-  // The block, origin, shear and axes are read up to t = 6 of a leaf's last triangle.
-  assign block_release = age[7] & info_last_0;
-
   // TRIANGLE RECORD
   // Slot, id and last flag move down a chain every eight cycles until the result leaves.
   wire [31:0] launch_id = start_block[143:112] + {29'd0, launch_index};
@@ -91,6 +88,9 @@ module rtu_leaf_path (
   wire [34:0] info_2;
   wire [34:0] info_3;
   wire        info_last_0 = info_0[34];
+
+  // The block, origin, shear and axes are read up to t = 6 of a leaf's last triangle.
+  assign block_release = age[7] & info_last_0;
 
   rtu_leaf_hold #(.WIDTH(35)) u_info_0 (
     .clk (clk), .scan_enable (scan_enable), .load (launch),

@@ -3,7 +3,7 @@ module rtu_node_buffer (
   input          clk,
   input          scan_enable,
   input  [1:0]   beat_write,
-  input  [255:0] beat_data,
+  input  [255:0] beat_data_n,
   output [427:0] node
 );
 
@@ -17,15 +17,16 @@ module rtu_node_buffer (
     .gated_clk   (beat0_clk)
   );
 
-  reg [119:0] frame_q;
-  reg [115:0] children_q;
+  // Beats are held inverted, see the tile's pin registers.
+  reg [119:0] frame_n_q;
+  reg [115:0] children_n_q;
   integer c;
 
   always @(posedge beat0_clk) begin
-    frame_q <= beat_data[119:0];
+    frame_n_q <= beat_data_n[119:0];
     for (c = 0; c < 4; c = c + 1) begin
-      children_q[29*c +: 2]  <= beat_data[128+32*c +: 2];
-      children_q[29*c+2 +: 27] <= beat_data[128+32*c+5 +: 27];
+      children_n_q[29*c +: 2]    <= beat_data_n[128+32*c +: 2];
+      children_n_q[29*c+2 +: 27] <= beat_data_n[128+32*c+5 +: 27];
     end
   end
 
@@ -39,12 +40,12 @@ module rtu_node_buffer (
     .gated_clk   (beat1_clk)
   );
 
-  reg [191:0] planes_q;
+  reg [191:0] planes_n_q;
 
   always @(posedge beat1_clk) begin
-    planes_q <= beat_data[191:0];
+    planes_n_q <= beat_data_n[191:0];
   end
 
-  assign node = {planes_q, children_q, frame_q};
+  assign node = ~{planes_n_q, children_n_q, frame_n_q};
 
 endmodule

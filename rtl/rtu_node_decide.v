@@ -29,7 +29,7 @@ module rtu_node_decide (
   output          decide_go,
   output          decide_leaf,
   output [26:0]   decide_addr,
-  output [15:0]   decide_entry,
+  output [15:0]   decide_key,
   output          decide_last,
 
   output          bypass_valid,
@@ -38,7 +38,7 @@ module rtu_node_decide (
 
   output [3:0]    push_valid,
   output [3:0]    push_write,
-  output [207:0]  push_data,
+  output [207:0]  push_data_n,
   output [1:0]    push_top,
   output [2:0]    push_count
 );
@@ -136,14 +136,16 @@ module rtu_node_decide (
   wire same_cycle = leaf_valid & leaf_hit & (leaf_slot == result_slot)
                   & (order_key(leaf_t[31:16]) > order_key(tmin_q));
 
+  reg  [15:0] entry_key [0:3];
   reg  [3:0]  in_extent;
   reg  [3:0]  pass;
 
   always @(*) begin
     for (c = 0; c < 4; c = c + 1) begin
-      in_extent[c] = (order_key(result_entry[16*c +: 16]) <= order_key(best_t_q))
-                   & ~(early_hit_q & (order_key(result_entry[16*c +: 16]) > order_key(early_t_q)))
-                   & ~(same_cycle & (order_key(result_entry[16*c +: 16]) > order_key(leaf_t[31:16])));
+      entry_key[c] = order_key(result_entry[16*c +: 16]);
+      in_extent[c] = (entry_key[c] <= order_key(best_t_q))
+                   & ~(early_hit_q & (entry_key[c] > order_key(early_t_q)))
+                   & ~(same_cycle & (entry_key[c] > order_key(leaf_t[31:16])));
     end
     for (p = 0; p < 4; p = p + 1) begin
       pass[p] = |(position[p] & in_extent);
@@ -169,17 +171,17 @@ module rtu_node_decide (
   wire [3:0] go_child   = position[next_index];
   reg  [1:0]  go_type;
   reg  [26:0] go_addr;
-  reg  [15:0] go_entry;
+  reg  [15:0] go_key;
 
   always @(*) begin
     go_type  = 2'd0;
     go_addr  = 27'd0;
-    go_entry = 16'd0;
+    go_key = 16'd0;
     for (c = 0; c < 4; c = c + 1) begin
       if (go_child[c]) begin
         go_type  = child_type[c];
         go_addr  = child_addr[c];
-        go_entry = result_entry[16*c +: 16];
+        go_key = entry_key[c];
       end
     end
   end
@@ -202,7 +204,7 @@ module rtu_node_decide (
   reg        go_q;
   reg        leaf_q;
   reg [26:0] addr_q;
-  reg [15:0] entry_q;
+  reg [15:0] key_q;
   reg        last_q;
 
   always @(posedge clk) begin
@@ -217,7 +219,7 @@ module rtu_node_decide (
       go_q    <= go;
       leaf_q  <= (go_type == 2'd2);
       addr_q  <= go_addr;
-      entry_q <= go_entry;
+      key_q <= go_key;
       last_q  <= last;
     end
   end
@@ -226,7 +228,7 @@ module rtu_node_decide (
   assign decide_go    = go_q;
   assign decide_leaf  = leaf_q;
   assign decide_addr  = addr_q;
-  assign decide_entry = entry_q;
+  assign decide_key   = key_q;
   assign decide_last  = last_q;
 
   always @(posedge clk) begin
@@ -270,7 +272,7 @@ module rtu_node_decide (
   reg [1:0]   offset;
   reg [1:0]   slot_position;
   reg [3:0]   chosen;
-  reg [15:0]  chosen_entry;
+  reg [15:0]  chosen_key;
   reg         chosen_leaf;
   reg [26:0]  chosen_addr;
   integer     e;
@@ -282,17 +284,17 @@ module rtu_node_decide (
       slot_position = index_q + 2'd1 + offset;
       write[e]      = push_q & ({1'b0, offset} < push_number);
       chosen        = position[slot_position];
-      chosen_entry  = 16'd0;
+      chosen_key  = 16'd0;
       chosen_leaf   = 1'b0;
       chosen_addr   = 27'd0;
       for (c = 0; c < 4; c = c + 1) begin
         if (chosen[c]) begin
-          chosen_entry = result_entry[16*c +: 16];
+          chosen_key = entry_key[c];
           chosen_leaf  = (child_type[c] == 2'd2);
           chosen_addr  = child_addr[c];
         end
       end
-      data[52*e +: 52] = {chosen_entry,
+      data[52*e +: 52] = {chosen_key,
                           (slot_position == 2'd3) | ~pass_q[slot_position + 2'd1],
                           slot_position,
                           level_q,
@@ -303,7 +305,7 @@ module rtu_node_decide (
 
   assign push_valid = push_q ? (4'd1 << push_slot_q) : 4'd0;
   assign push_write = write;
-  assign push_data  = data;
+  assign push_data_n = ~data;
   assign push_top   = top + push_number[1:0];
   assign push_count = (count_sum > 4'd4) ? 3'd4 : count_sum[2:0];
 

@@ -63,11 +63,21 @@ module rtu_tile (
     ret_tag_q  <= ret_tag;
   end
 
+  // The kit's scan flop has only an inverted output. Wide registers that are loaded from
+  // another register take its complement and are read out inverted again, so that
+  // neither register needs an inverter on every bit.
+  wire [255:0] ret_data_n = ~ret_data_q;
+  wire [377:0] ray_data_n = ~ray_data_q;
+
   // RAY TABLE
   wire [3:0]   slot_is_free;
   wire [3:0]   slot_load;
   wire [3:0]   slot_update;
   wire [3:0]   slot_leaf_done;
+  wire [3:0]   slot_leaf_culled;
+  wire [63:0]  slot_extent;
+  wire [319:0] slot_waiting_key;
+  wire [19:0]  slot_waiting_live;
   wire [3:0]   slot_decide;
   wire [3:0]   slot_push;
   wire [3:0]   slot_node_load;
@@ -76,7 +86,7 @@ module rtu_tile (
   wire [107:0] slot_leaf_addr;
   wire [3:0]   slot_leaf_grant;
   wire [3:0]   slot_done;
-  wire [3:0]   slot_picked;
+  wire [3:0]   slot_ending;
   wire [3:0]   slot_freed;
   wire [383:0] slot_origin;
   wire [383:0] slot_inv_dir;
@@ -109,13 +119,17 @@ module rtu_tile (
   wire [31:0] leaf_result_v;
   wire [31:0] leaf_result_id;
   wire        leaf_result_last;
+  wire [31:0] leaf_result_t_n  = ~leaf_result_t;
+  wire [31:0] leaf_result_id_n = ~leaf_result_id;
+  wire [31:0] leaf_result_u_n  = ~leaf_result_u;
+  wire [31:0] leaf_result_v_n  = ~leaf_result_v;
 
   wire        decide_go;
   wire        decide_leaf;
   wire [26:0] decide_addr;
-  wire [15:0] decide_entry;
+  wire [15:0] decide_key;
   wire        decide_last;
-  wire [207:0] push_data;
+  wire [207:0] push_data_n;
   wire [3:0]  push_write;
   wire [1:0]  push_top;
   wire [2:0]  push_count;
@@ -128,22 +142,23 @@ module rtu_tile (
         .rst_n        (reset_n),
         .scan_enable  (scan_enable),
         .load         (slot_load[s]),
-        .ray_data     (ray_data_q),
+        .ray_data_n   (ray_data_n),
         .hit_update   (slot_update[s]),
-        .hit_t        (leaf_result_t),
-        .hit_id       (leaf_result_id),
-        .hit_u        (leaf_result_u),
-        .hit_v        (leaf_result_v),
+        .hit_t_n      (leaf_result_t_n),
+        .hit_id_n     (leaf_result_id_n),
+        .hit_u_n      (leaf_result_u_n),
+        .hit_v_n      (leaf_result_v_n),
         .leaf_done    (slot_leaf_done[s]),
+        .leaf_culled  (slot_leaf_culled[s]),
         .decide_valid (slot_decide[s]),
         .decide_go    (decide_go),
         .decide_leaf  (decide_leaf),
         .decide_addr  (decide_addr),
-        .decide_entry (decide_entry),
+        .decide_key   (decide_key),
         .decide_last  (decide_last),
         .push_valid   (slot_push[s]),
         .push_write   (push_write),
-        .push_data    (push_data),
+        .push_data_n  (push_data_n),
         .push_top     (push_top),
         .push_count   (push_count),
         .node_load    (slot_node_load[s]),
@@ -153,7 +168,7 @@ module rtu_tile (
         .leaf_grant   (slot_leaf_grant[s]),
         .free         (slot_is_free[s]),
         .done         (slot_done[s]),
-        .picked       (slot_picked[s]),
+        .ending       (slot_ending[s]),
         .freed        (slot_freed[s]),
         .origin       (slot_origin[96*s +: 96]),
         .inv_dir      (slot_inv_dir[96*s +: 96]),
@@ -168,6 +183,9 @@ module rtu_tile (
         .best_u       (slot_best_u[32*s +: 32]),
         .best_v       (slot_best_v[32*s +: 32]),
         .best_found   (slot_best_found[s]),
+        .extent       (slot_extent[16*s +: 16]),
+        .waiting_key  (slot_waiting_key[80*s +: 80]),
+        .waiting_live (slot_waiting_live[5*s +: 5]),
         .next_index   (slot_next_index[2*s +: 2]),
         .level        (slot_level[5*s +: 5]),
         .stack_top    (slot_stack_top[2*s +: 2]),
@@ -187,7 +205,7 @@ module rtu_tile (
   wire        leaf_start_ready;
   wire        leaf_start_valid;
   wire [1:0]  leaf_start_slot;
-  wire        leaf_select;
+  wire [1:0]  leaf_select;
   wire [1:0]  leaf_select_slot;
   wire        leaf_block_release;
 
@@ -227,7 +245,7 @@ module rtu_tile (
         .clk         (clk),
         .scan_enable (scan_enable),
         .beat_write  (node_beat_write[2*s +: 2]),
-        .beat_data   (ret_data_q),
+        .beat_data_n (ret_data_n),
         .node        (nodes[428*s +: 428])
       );
     end
@@ -241,7 +259,7 @@ module rtu_tile (
         .clk         (clk),
         .scan_enable (scan_enable),
         .beat_write  (leaf_beat_write[3*s +: 3]),
-        .beat_data   (ret_data_q),
+        .beat_data_n (ret_data_n),
         .block       (blocks[768*s +: 768])
       );
     end
@@ -289,8 +307,12 @@ module rtu_tile (
     .slot_tmin    (slot_tmin),
     .slot_best_t  (slot_best_t),
     .slot_best_id (slot_best_id),
+    .slot_extent       (slot_extent),
+    .slot_waiting_key  (slot_waiting_key),
+    .slot_waiting_live (slot_waiting_live),
     .update       (slot_update),
-    .leaf_done    (slot_leaf_done)
+    .leaf_done    (slot_leaf_done),
+    .leaf_culled  (slot_leaf_culled)
   );
 
   // NODE DECISION
@@ -319,14 +341,14 @@ module rtu_tile (
     .decide_go        (decide_go),
     .decide_leaf      (decide_leaf),
     .decide_addr      (decide_addr),
-    .decide_entry     (decide_entry),
+    .decide_key       (decide_key),
     .decide_last      (decide_last),
     .bypass_valid     (bypass_valid),
     .bypass_slot      (bypass_slot),
     .bypass_addr      (bypass_addr),
     .push_valid       (slot_push),
     .push_write       (push_write),
-    .push_data        (push_data),
+    .push_data_n      (push_data_n),
     .push_top         (push_top),
     .push_count       (push_count)
   );
@@ -357,7 +379,13 @@ module rtu_tile (
   wire [5:0]  leaf_axes    = leaf_ray[261:256];
   wire [31:0] leaf_shear_z = (leaf_axes[5:4] == 2'd0) ? leaf_inv_dir[31:0] :
                              ((leaf_axes[5:4] == 2'd1) ? leaf_inv_dir[63:32] : leaf_inv_dir[95:64]);
-  wire [767:0] leaf_block  = leaf_select ? blocks[1535:768] : blocks[767:0];
+  wire [767:0] leaf_block;
+
+  rtu_select #(.WIDTH(768), .COUNT(2)) leaf_block_select (
+    .data   (blocks),
+    .select (leaf_select),
+    .result (leaf_block)
+  );
 
   rtu_leaf_path leaf_path (
     .clk           (clk),
@@ -386,6 +414,13 @@ module rtu_tile (
     .clk             (clk),
     .rst_n           (reset_n),
     .done            (slot_done),
+    .ending          (slot_ending),
+    .ending_slot     (leaf_result_slot),
+    .update          (slot_update),
+    .result_t        (leaf_result_t),
+    .result_id       (leaf_result_id),
+    .result_u        (leaf_result_u),
+    .result_v        (leaf_result_v),
     .slot_best_t     (slot_best_t),
     .slot_best_id    (slot_best_id),
     .slot_best_u     (slot_best_u),
@@ -393,7 +428,6 @@ module rtu_tile (
     .slot_best_found (slot_best_found),
     .slot_tag        (slot_tag),
     .ack             (ack_q),
-    .picked          (slot_picked),
     .freed           (slot_freed),
     .hit_valid       (hit_out_valid),
     .hit_data        (hit_out_data),

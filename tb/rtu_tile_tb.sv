@@ -47,25 +47,52 @@ module rtu_tile_tb;
   wire  [15:0]  hit_out_tag;
   logic         hit_out_ack = 1'b0;
 
+  // INPUT PINS
+  // Every input reaches the DUT a little after the edge that drove it. A flop then never samples an input
+  // in the time step in which the bench changes it, whatever order the simulator runs the two in.
+  localparam real INPUT_DELAY_NS = 0.1;
+
+  wire          rst_n_pin;
+  wire          scan_enable_pin;
+  wire  [7:0]   scan_in_pin;
+  wire          ray_in_valid_pin;
+  wire  [377:0] ray_in_data_pin;
+  wire          req_credit_pin;
+  wire          ret_valid_pin;
+  wire  [255:0] ret_data_pin;
+  wire  [11:0]  ret_tag_pin;
+  wire          hit_out_ack_pin;
+
+  assign #(INPUT_DELAY_NS) rst_n_pin = rst_n;
+  assign #(INPUT_DELAY_NS) scan_enable_pin = scan_enable;
+  assign #(INPUT_DELAY_NS) scan_in_pin = scan_in;
+  assign #(INPUT_DELAY_NS) ray_in_valid_pin = ray_in_valid;
+  assign #(INPUT_DELAY_NS) ray_in_data_pin = ray_in_data;
+  assign #(INPUT_DELAY_NS) req_credit_pin = req_credit;
+  assign #(INPUT_DELAY_NS) ret_valid_pin = ret_valid;
+  assign #(INPUT_DELAY_NS) ret_data_pin = ret_data;
+  assign #(INPUT_DELAY_NS) ret_tag_pin = ret_tag;
+  assign #(INPUT_DELAY_NS) hit_out_ack_pin = hit_out_ack;
+
   rtu_tile dut (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_enable   (scan_enable),
-    .scan_in       (scan_in),
+    .rst_n         (rst_n_pin),
+    .scan_enable   (scan_enable_pin),
+    .scan_in       (scan_in_pin),
     .scan_out      (scan_out),
-    .ray_in_valid  (ray_in_valid),
-    .ray_in_data   (ray_in_data),
+    .ray_in_valid  (ray_in_valid_pin),
+    .ray_in_data   (ray_in_data_pin),
     .slot_free     (slot_free),
     .req_valid     (req_valid),
     .req_data      (req_data),
-    .req_credit    (req_credit),
-    .ret_valid     (ret_valid),
-    .ret_data      (ret_data),
-    .ret_tag       (ret_tag),
+    .req_credit    (req_credit_pin),
+    .ret_valid     (ret_valid_pin),
+    .ret_data      (ret_data_pin),
+    .ret_tag       (ret_tag_pin),
     .hit_out_valid (hit_out_valid),
     .hit_out_data  (hit_out_data),
     .hit_out_tag   (hit_out_tag),
-    .hit_out_ack   (hit_out_ack)
+    .hit_out_ack   (hit_out_ack_pin)
   );
 
   // RUN SETTINGS
@@ -86,6 +113,9 @@ module rtu_tile_tb;
   bit    shuffle_returns = 1'b0;
   bit    idle_noise = 1'b0;
   bit    measure_latency = 1'b0;
+  bit    tight = 1'b0;
+  bit    park_rotate = 1'b0;
+  int    park_count = 0;
 
   // RANDOM NUMBERS
   // A private generator keeps the traffic independent of the simulator's own seeding.
@@ -131,6 +161,7 @@ module rtu_tile_tb;
   logic [143:0] hits [MAX_RAYS];
   int           ray_count = 0;
   int           index_of_tag [int];
+  logic [31:0]  window = '0;             // address bits 31 to 21 of the case in the L1
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -181,6 +212,9 @@ module rtu_tile_tb;
       fail($sformatf("case %s: ray count %0d, hits.hex lines %0d", name, ray_count, hit_lines));
       return;
     end
+    move_to_window();
+    if (tight)
+      tighten_extents();
     index_of_tag.delete();
     for (int i = 0; i < ray_count; i++) begin
       if (tile_rays[i][367:352] != hits[i][143:128])
@@ -191,6 +225,70 @@ module rtu_tile_tb;
       index_of_tag[int'(hits[i][143:128])] = i;
     end
     loaded = 1'b1;
+  endtask
+
+  // The case is moved to a random 2 MB window of the address space, so that every address bit of the
+  // root, the child pointers and the requests carries both values over the runs.
+  task automatic move_to_window();
+    bit visited [int];
+    int work [$];
+    int node;
+    logic [255:0] beat;
+    logic [1:0] child_type;
+    int child;
+    window = random_word() & 32'hffe00000;
+    work.push_back(int'(meta[0]) / 32);
+    visited[int'(meta[0]) / 32] = 1'b1;
+    while (work.size() > 0) begin
+      node = work.pop_front();
+      beat = memory[node];
+      for (int c = 0; c < 4; c++) begin
+        child_type = beat[128 + 32*c +: 2];
+        if (child_type == 2'd1 || child_type == 2'd2) begin
+          child = int'(beat[128 + 32*c + 5 +: 16]);
+          if (beat[128 + 32*c + 21 +: 11] != 11'd0)
+            fail($sformatf("child pointer %h of node %h is outside the case's 2 MB", beat[128 + 32*c + 5 +: 27],
+                           node * 32));
+          beat[128 + 32*c + 21 +: 11] = window[31:21];
+          if (child_type == 2'd1 && !visited.exists(child)) begin
+            visited[child] = 1'b1;
+            work.push_back(child);
+          end
+        end
+      end
+      memory[node] = beat;
+    end
+    for (int i = 0; i < ray_count; i++)
+      tile_rays[i][351:320] = tile_rays[i][351:320] | window;
+  endtask
+
+  // Each ray's tmin and tmax are moved toward its expected hit. Any tmin up to t and any tmax above t
+  // keeps the same closest hit, and the nodes are then culled against an extent close to the hit.
+  function automatic logic [31:0] random_between(input logic [31:0] low, input logic [31:0] high);
+    if (high <= low)
+      return low;
+    return low + random_word() % (high - low + 1);
+  endfunction
+
+  task automatic tighten_extents();
+    logic [31:0] t;
+    logic [31:0] tmin;
+    logic [31:0] tmax;
+    logic [31:0] low;
+    for (int i = 0; i < ray_count; i++) begin
+      t = hits[i][31:0];
+      tmin = tile_rays[i][287:256];
+      tmax = tile_rays[i][319:288];
+      if (tile_rays[i][377] || t[31] || t[30:23] == 8'hff || tmax[31])
+        continue;
+      low = (t < 32'h00800000) ? 32'h00800000 : t + 32'd1;
+      if (low <= tmax)
+        tile_rays[i][319:288] = (random_word() % 2 == 0) ? low : random_between(low, tmax);
+      if (tmin[31])
+        tmin = 32'h0;
+      if (tmin <= t)
+        tile_rays[i][287:256] = (random_word() % 2 == 0) ? t : random_between(tmin, t);
+    end
   endtask
 
   // ENGINE STATE
@@ -207,7 +305,16 @@ module rtu_tile_tb;
   int gap_left = 0;
   bit received [MAX_RAYS];
   int send_edge [MAX_RAYS];
+  int send_order [MAX_RAYS];
+  bit parked_ray [MAX_RAYS];
   int active_slot = -1;
+  bit measuring = 1'b0;
+
+  // Parked rays fill the lowest slots first and get no beats until the other rays of the case are done,
+  // so that those run in the higher slots.
+  int park_now = 0;
+  bit parking = 1'b0;
+  int parked_requests = 0;
 
   // request port and L1
   typedef struct packed {
@@ -360,7 +467,7 @@ module rtu_tile_tb;
   // hit first seen at this edge
   task automatic note_hit_rise();
     int latency;
-    if (!measure_latency || active_slot < 0)
+    if (active_slot < 0)
       return;
     if (leaf_measured[active_slot] && !leaf_followed[active_slot]) begin
       latency = int'(edge_count) - HIT_DELAY - leaf_start[active_slot] - 8 * (leaf_triangles[active_slot] - 1);
@@ -437,11 +544,13 @@ module rtu_tile_tb;
     else if (fetch_address[key] + 32'(32 * beat) != address)
       fail($sformatf("beat %0d of tag %h at %h, first beat at %h", beat, tag, address, fetch_address[key]));
 
-    if (32'(address[31:5]) >= MEMORY_BEATS)
-      fail($sformatf("request %h is outside the memory image", address));
+    if (address[31:21] != window[31:21])
+      fail($sformatf("request %h is outside the case's window at %h", address, window));
     l1_pending.push_back('{due: int'(edge_count) + random_range(latency_min, latency_max), address: address,
                            tag: tag[11:0]});
-    if (measure_latency)
+    if (parking && slot < park_now)
+      parked_requests++;
+    else if (measuring)
       note_request(address, tag);
   endtask
 
@@ -480,7 +589,7 @@ module rtu_tile_tb;
       if (ret_valid) begin
         beats_total++;
         fetch_open[landing_key({4'h0, ret_tag})] = 1'b0;
-        if (measure_latency)
+        if (measuring)
           note_return(ret_tag, ret_data);
         last_activity = int'(edge_count);
       end
@@ -494,7 +603,7 @@ module rtu_tile_tb;
         req_credits++;
       if (req_credits > 2)
         fail("request credits above two");
-      if (measure_latency && req_credits == 0) begin
+      if (measuring && req_credits == 0) begin
         for (int s = 0; s < 4; s++)
           node_spoiled[s] = node_spoiled[s] | node_pending[s];
       end
@@ -519,7 +628,7 @@ module rtu_tile_tb;
       if (hit_out_valid && !hit_held && int'(edge_count) > hit_ignore_until) begin
         hit_held = 1'b1;
         hit_held_value = {hit_out_tag, hit_out_data};
-        if (measure_latency)
+        if (measuring)
           note_hit_rise();
         check_hit(hit_held_value);
         ack_due = int'(edge_count) + random_range(ack_delay_min, ack_delay_max);
@@ -533,15 +642,17 @@ module rtu_tile_tb;
       if (gap_left > 0) begin
         gap_left--;
       end else if (next_ray < rays_to_send && ray_credits > 0 &&
-                   (!single_ray || (rays_sent == hits_received && !hit_held))) begin
+                   (next_ray < park_now ||
+                    (parked_requests == 2 * park_now &&
+                     (!single_ray || (rays_sent - hits_received == park_now && !hit_held))))) begin
         ray_in_valid <= 1'b1;
-        ray_in_data <= tile_rays[next_ray];
-        send_edge[next_ray] = int'(edge_count) + 1;
+        ray_in_data <= tile_rays[send_order[next_ray]];
+        send_edge[send_order[next_ray]] = int'(edge_count) + 1;
         ray_credits--;
         rays_sent++;
         next_ray++;
-        gap_left = random_range(0, ray_gap_max);
-        if (single_ray) begin
+        gap_left = (next_ray < park_now) ? 0 : random_range(0, ray_gap_max);
+        if (single_ray && next_ray > park_now) begin
           active_slot = -1;
           clear_measurement();
         end
@@ -555,8 +666,12 @@ module rtu_tile_tb;
         int pick;
         logic [31:0] coin;
         pick = -1;
+        if (parking && hits_received == rays_to_send - park_now) begin
+          parking = 1'b0;
+          measuring = 1'b0;
+        end
         foreach (l1_pending[i]) begin
-          if (l1_pending[i].due <= int'(edge_count) + 1) begin
+          if (l1_pending[i].due <= int'(edge_count) + 1 && !(parking && int'(l1_pending[i].tag[11:10]) < park_now)) begin
             coin = random_word();
             if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
               pick = i;
@@ -564,7 +679,7 @@ module rtu_tile_tb;
         end
         if (pick >= 0) begin
           ret_valid <= 1'b1;
-          ret_data <= memory[16'(l1_pending[pick].address[31:5])];
+          ret_data <= memory[l1_pending[pick].address[20:5]];
           ret_tag <= l1_pending[pick].tag;
           l1_pending.delete(pick);
         end
@@ -681,16 +796,23 @@ module rtu_tile_tb;
     endcase
     void'($value$plusargs("cases=%s", case_list));
     void'($value$plusargs("rays=%d", ray_limit));
+    void'($value$plusargs("park=%d", park_count));
+    if ($test$plusargs("park_rotate"))
+      park_rotate = 1'b1;
+    if ($test$plusargs("tight"))
+      tight = 1'b1;
     void'($value$plusargs("latency_min=%d", latency_min));
     void'($value$plusargs("latency_max=%d", latency_max));
     void'($value$plusargs("max_errors=%d", max_errors));
-    $display("test %s seed %0d period %0.3f ns cases %s", test_name, seed, period_ns, case_list);
+    $display("test %s seed %0d period %0.3f ns cases %s%s%s", test_name, seed, period_ns, case_list,
+             tight ? ", tight extents" : "", park_rotate ? ", parked slots rotate" : "");
   endtask
 
   // CASE RUN
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input int park);
     bit loaded;
     int start_edge;
+    int next;
     current_case = name;
     load_case(name, loaded);
     if (!loaded)
@@ -701,6 +823,27 @@ module rtu_tile_tb;
       received[i] = 1'b0;
       send_edge[i] = -1;
     end
+
+    // the first valid rays are parked, and the others follow in their order
+    park_now = 0;
+    for (int i = 0; i < rays_to_send; i++) begin
+      parked_ray[i] = 1'b0;
+      if (!tile_rays[i][377] && park_now < park && park_now < rays_to_send - 1) begin
+        parked_ray[i] = 1'b1;
+        send_order[park_now] = i;
+        park_now++;
+      end
+    end
+    next = park_now;
+    for (int i = 0; i < rays_to_send; i++) begin
+      if (!parked_ray[i]) begin
+        send_order[next] = i;
+        next++;
+      end
+    end
+    parking = (park_now > 0);
+    parked_requests = 0;
+    measuring = measure_latency;
     foreach (fetch_open[i])
       fetch_open[i] = 1'b0;
     rays_sent = 0;
@@ -727,8 +870,8 @@ module rtu_tile_tb;
       fail($sformatf("%0d request credits after the case, expected 2", req_credits));
     if (hit_held || hit_out_valid)
       fail("hit_out_valid still high after the last ray");
-    $display("case %s: %0d rays, %0d requests, %0d beats, %0d cycles", name, rays_to_send, requests_total,
-             beats_total, int'(edge_count) - start_edge);
+    $display("case %s: %0d rays, %0d parked, %0d requests, %0d beats, %0d cycles", name, rays_to_send, park_now,
+             requests_total, beats_total, int'(edge_count) - start_edge);
     requests_total = 0;
     beats_total = 0;
   endtask
@@ -738,6 +881,7 @@ module rtu_tile_tb;
     string remaining;
     string name;
     int comma;
+    int case_number;
 
     configure();
 
@@ -750,6 +894,7 @@ module rtu_tile_tb;
       fail("tile output active after reset with no ray");
 
     remaining = case_list;
+    case_number = 0;
     while (remaining.len() > 0) begin
       comma = -1;
       for (int i = 0; i < remaining.len(); i++) begin
@@ -763,8 +908,10 @@ module rtu_tile_tb;
         name = remaining.substr(0, comma - 1);
         remaining = remaining.substr(comma + 1, remaining.len() - 1);
       end
-      if (name.len() > 0)
-        run_case(name);
+      if (name.len() > 0) begin
+        run_case(name, park_rotate ? (case_number + seed) % 4 : park_count);
+        case_number++;
+      end
     end
     engine_on = 1'b0;
     current_case = "all";

@@ -78,35 +78,76 @@ module rtu_top_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+  // INPUT PINS
+  // Every input reaches the DUT a little after the edge that drove it. A flop then never samples an input
+  // in the time step in which the bench changes it, whatever order the simulator runs the two in.
+  localparam real INPUT_DELAY_NS = 0.1;
+
+  wire          rst_n_pin;
+  wire          csr_rst_n_pin;
+  wire          ray_valid_pin;
+  wire  [255:0] ray_data_pin;
+  wire  [15:0]  ray_tag_pin;
+  wire          hit_ready_pin;
+  wire  [575:0] tex_in_pin;
+  wire          l1_req_ready_pin;
+  wire          l1_ret_valid_pin;
+  wire  [255:0] l1_ret_data_pin;
+  wire  [15:0]  l1_ret_tag_pin;
+  wire          csr_req_pin;
+  wire          csr_write_pin;
+  wire  [7:0]   csr_addr_pin;
+  wire  [31:0]  csr_wdata_pin;
+  wire          scan_enable_pin;
+  wire  [15:0]  scan_in_pin;
+
+  assign #(INPUT_DELAY_NS) rst_n_pin = rst_n;
+  assign #(INPUT_DELAY_NS) csr_rst_n_pin = csr_rst_n;
+  assign #(INPUT_DELAY_NS) ray_valid_pin = ray_valid;
+  assign #(INPUT_DELAY_NS) ray_data_pin = ray_data;
+  assign #(INPUT_DELAY_NS) ray_tag_pin = ray_tag;
+  assign #(INPUT_DELAY_NS) hit_ready_pin = hit_ready;
+  assign #(INPUT_DELAY_NS) tex_in_pin = tex_in;
+  assign #(INPUT_DELAY_NS) l1_req_ready_pin = l1_req_ready;
+  assign #(INPUT_DELAY_NS) l1_ret_valid_pin = l1_ret_valid;
+  assign #(INPUT_DELAY_NS) l1_ret_data_pin = l1_ret_data;
+  assign #(INPUT_DELAY_NS) l1_ret_tag_pin = l1_ret_tag;
+  assign #(INPUT_DELAY_NS) csr_req_pin = csr_req;
+  assign #(INPUT_DELAY_NS) csr_write_pin = csr_write;
+  assign #(INPUT_DELAY_NS) csr_addr_pin = csr_addr;
+  assign #(INPUT_DELAY_NS) csr_wdata_pin = csr_wdata;
+  assign #(INPUT_DELAY_NS) scan_enable_pin = scan_enable;
+  assign #(INPUT_DELAY_NS) scan_in_pin = scan_in;
+
   rtu_top dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_pin),
     .csr_clk      (csr_clk),
-    .csr_rst_n    (csr_rst_n),
-    .ray_valid    (ray_valid),
-    .ray_data     (ray_data),
-    .ray_tag      (ray_tag),
+    .csr_rst_n    (csr_rst_n_pin),
+    .ray_valid    (ray_valid_pin),
+    .ray_data     (ray_data_pin),
+    .ray_tag      (ray_tag_pin),
     .ray_ready    (ray_ready),
     .hit_valid    (hit_valid),
     .hit_data     (hit_data),
     .hit_tag      (hit_tag),
-    .hit_ready    (hit_ready),
-    .tex_in       (tex_in),
+    .hit_ready    (hit_ready_pin),
+    .tex_in       (tex_in_pin),
     .tex_out      (tex_out),
     .l1_req_valid (l1_req_valid),
     .l1_req_data  (l1_req_data),
-    .l1_req_ready (l1_req_ready),
-    .l1_ret_valid (l1_ret_valid),
-    .l1_ret_data  (l1_ret_data),
-    .l1_ret_tag   (l1_ret_tag),
-    .csr_req      (csr_req),
-    .csr_write    (csr_write),
-    .csr_addr     (csr_addr),
-    .csr_wdata    (csr_wdata),
+    .l1_req_ready (l1_req_ready_pin),
+    .l1_ret_valid (l1_ret_valid_pin),
+    .l1_ret_data  (l1_ret_data_pin),
+    .l1_ret_tag   (l1_ret_tag_pin),
+    .csr_req      (csr_req_pin),
+    .csr_write    (csr_write_pin),
+    .csr_addr     (csr_addr_pin),
+    .csr_wdata    (csr_wdata_pin),
     .csr_ack      (csr_ack),
     .csr_rdata    (csr_rdata),
-    .scan_enable  (scan_enable),
-    .scan_in      (scan_in),
+    .scan_enable  (scan_enable_pin),
+    .scan_in      (scan_in_pin),
     .scan_out     (scan_out)
   );
 
@@ -126,6 +167,7 @@ module rtu_top_tb;
   bit    hit_hold_low = 1'b0;
   bit    sender_pause = 1'b0;
   bit    trace = 1'b0;
+  bit    tight = 1'b0;
 
   // RANDOM NUMBERS
   // A private generator keeps the traffic independent of the simulator's own seeding.
@@ -185,6 +227,7 @@ module rtu_top_tb;
   logic [31:0]  scene_beats [2];
   string        scene_name [2];
   int           image_free = 0;          // first free byte address in the image
+  logic [31:0]  window = '0;             // address bits 31 to 21 of the image in the L1
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -239,7 +282,7 @@ module rtu_top_tb;
     placed = 1'b0;
     next = align_up(base, 64);
     new_of_old[int'(old_root)] = next;
-    new_root = 32'(next);
+    new_root = 32'(next) | window;
     next += 64;
     work_address.push_back(int'(old_root));
     work_leaf.push_back(1'b0);
@@ -269,7 +312,7 @@ module rtu_top_tb;
               work_leaf.push_back(child_type == 2'd2);
             end
             child_new = new_of_old[child_old];
-            beat[128 + 32*c + 5 +: 27] = 27'(child_new / 32);
+            beat[128 + 32*c + 5 +: 27] = 27'(child_new / 32) | window[31:5];
           end
         end
         image[new_address / 32] = beat;
@@ -278,6 +321,35 @@ module rtu_top_tb;
     end
     image_free = next;
     placed = 1'b1;
+  endtask
+
+  // Each ray's tmin and tmax are moved toward its expected hit. Any tmin up to t and any tmax above t
+  // keeps the same closest hit, and the nodes are then culled against an extent close to the hit.
+  function automatic logic [31:0] random_between(input logic [31:0] low, input logic [31:0] high);
+    if (high <= low)
+      return low;
+    return low + random_word() % (high - low + 1);
+  endfunction
+
+  task automatic tighten_extents(input int slot);
+    logic [31:0] t;
+    logic [31:0] tmin;
+    logic [31:0] tmax;
+    logic [31:0] low;
+    for (int i = 0; i < scene_count[slot]; i++) begin
+      t = scene_hits[slot][i][31:0];
+      tmin = scene_rays[slot][i][223:192];
+      tmax = scene_rays[slot][i][255:224];
+      if (t[31] || t[30:23] == 8'hff || tmax[31])
+        continue;
+      low = (t < 32'h00800000) ? 32'h00800000 : t + 32'd1;
+      if (low <= tmax)
+        scene_rays[slot][i][255:224] = random_percent(50) ? low : random_between(low, tmax);
+      if (tmin[31])
+        tmin = 32'h0;
+      if (tmin <= t)
+        scene_rays[slot][i][223:192] = random_percent(50) ? t : random_between(tmin, t);
+    end
   endtask
 
   task automatic load_scene(input int slot, input string name, input int base, output bit loaded);
@@ -308,6 +380,8 @@ module rtu_top_tb;
       scene_hits[slot][i] = load_hits[i];
     end
     scene_count[slot] = int'(scratch_meta[1]);
+    if (tight)
+      tighten_extents(slot);
     scene_tests[slot] = scratch_meta[2];
     scene_beats[slot] = scratch_meta[3];
     scene_name[slot] = name;
@@ -452,8 +526,8 @@ module rtu_top_tb;
       fail($sformatf("request %h has an impossible kind and beat", l1_req_data));
     if (tag[9] == 1'b0 && tag[8:7] == 2'd0 && address[5:0] != 6'h0)
       fail($sformatf("node request %h is not 64-byte aligned", l1_req_data));
-    if (int'(address) >= image_free || int'(address) < 0)
-      fail($sformatf("request %h is outside the scenes", l1_req_data));
+    if (address[31:21] != window[31:21] || int'(address[20:0]) >= image_free)
+      fail($sformatf("request %h is outside the scenes, window %h", l1_req_data, window));
     if (owner_of_tag.size() == 0)
       fail($sformatf("request %h with no ray inside", l1_req_data));
     key = landing_key(tag);
@@ -472,7 +546,7 @@ module rtu_top_tb;
     edge_count = edge_count + 1;
 
     // core reset at the pin
-    if (!rst_n) begin
+    if (!rst_n_pin) begin
       core_low_edges++;
       if (core_low_edges == 3) begin
         core_edge3_time = $realtime;
@@ -588,12 +662,12 @@ module rtu_top_tb;
         end
         if (pick >= 0) begin
           l1_ret_valid <= 1'b1;
-          l1_ret_data <= image[16'(l1_pending[pick].address[31:5])];
+          l1_ret_data <= image[l1_pending[pick].address[20:5]];
           l1_ret_tag <= l1_pending[pick].tag;
           beats_served++;
           if (l1_pending[pick].tag[9] && l1_pending[pick].tag[8:7] == 2'd0) begin
             leaf_fetches++;
-            triangle_tests += longint'(image[16'(l1_pending[pick].address[31:5])][111:108]);
+            triangle_tests += longint'(image[l1_pending[pick].address[20:5]][111:108]);
           end
           if (l1_pending[pick].generation == l1_generation)
             landing_open.delete(landing_key(l1_pending[pick].tag));
@@ -633,7 +707,7 @@ module rtu_top_tb;
   // PORT RULES
   // From the third edge that samples rst_n low until the last one, the core ports are quiet.
   property core_ports_quiet;
-    @(posedge clk) (edge_count >= 3 && !$past(rst_n, 1) && !$past(rst_n, 2)) |->
+    @(posedge clk) (edge_count >= 3 && !$past(rst_n_pin, 1) && !$past(rst_n_pin, 2)) |->
       (!ray_ready && !hit_valid && !l1_req_valid);
   endproperty
   assert property (core_ports_quiet)
@@ -641,34 +715,34 @@ module rtu_top_tb;
                         l1_req_valid));
 
   property hit_held;
-    @(posedge clk) (edge_count >= 3 && rst_n && hit_valid && !hit_ready) |=>
-      (!rst_n || (hit_valid && $stable(hit_data) && $stable(hit_tag)));
+    @(posedge clk) (edge_count >= 3 && rst_n_pin && hit_valid && !hit_ready_pin) |=>
+      (!rst_n_pin || (hit_valid && $stable(hit_data) && $stable(hit_tag)));
   endproperty
   assert property (hit_held)
     else fail("hit_valid dropped or hit_data changed before hit_ready");
 
   property request_held;
-    @(posedge clk) (edge_count >= 3 && rst_n && l1_req_valid && !l1_req_ready) |=>
-      (!rst_n || (l1_req_valid && $stable(l1_req_data)));
+    @(posedge clk) (edge_count >= 3 && rst_n_pin && l1_req_valid && !l1_req_ready_pin) |=>
+      (!rst_n_pin || (l1_req_valid && $stable(l1_req_data)));
   endproperty
   assert property (request_held)
     else fail("l1_req_valid dropped or l1_req_data changed before l1_req_ready");
 
   property pass_through_two_stages;
-    @(posedge clk) (edge_count >= 4) |-> (tex_out == $past(tex_in, 2));
+    @(posedge clk) (edge_count >= 4) |-> (tex_out == $past(tex_in_pin, 2));
   endproperty
   assert property (pass_through_two_stages)
     else fail("tex_out is not tex_in delayed by two edges");
 
   property csr_ack_needs_request;
-    @(posedge csr_clk) disable iff (!csr_rst_n) $rose(csr_ack) |-> csr_req;
+    @(posedge csr_clk) disable iff (!csr_rst_n_pin) $rose(csr_ack) |-> csr_req_pin;
   endproperty
   assert property (csr_ack_needs_request)
     else fail("csr_ack rose with csr_req low");
 
   // A core reset may take an acknowledge back, since the access then completes after the core leaves reset.
   property csr_ack_held;
-    @(posedge csr_clk) disable iff (!csr_rst_n) (csr_ack && csr_req) |=> (csr_ack || !csr_rst_n || !rst_n);
+    @(posedge csr_clk) disable iff (!csr_rst_n_pin) (csr_ack && csr_req_pin) |=> (csr_ack || !csr_rst_n_pin || !rst_n_pin);
   endproperty
   assert property (csr_ack_held)
     else fail("csr_ack fell while csr_req was high");
@@ -677,8 +751,10 @@ module rtu_top_tb;
   always @(posedge csr_clk)
     csr_edge_count = csr_edge_count + 1;
 
+  // csr_ack is low from the fourth edge that samples csr_rst_n low
   property csr_quiet_in_reset;
-    @(posedge csr_clk) (csr_edge_count >= 3 && !$past(csr_rst_n, 1) && !$past(csr_rst_n, 2)) |-> !csr_ack;
+    @(posedge csr_clk) (csr_edge_count >= 4 && !$past(csr_rst_n_pin, 1) && !$past(csr_rst_n_pin, 2) &&
+                        !$past(csr_rst_n_pin, 3)) |-> !csr_ack;
   endproperty
   assert property (csr_quiet_in_reset)
     else fail("csr_ack high during csr_rst_n");
@@ -692,7 +768,7 @@ module rtu_top_tb;
 
   bit csr_ack_before = 1'b0;
   always @(posedge csr_clk) begin
-    if (csr_ack && !csr_ack_before && !rst_n && core_low_edges >= 3 && after_reset_took_hold($realtime))
+    if (csr_ack && !csr_ack_before && !rst_n_pin && core_low_edges >= 3 && after_reset_took_hold($realtime))
       fail($sformatf("csr_ack rose while the core was in reset, edge 3 at %0t", core_edge3_time));
     csr_ack_before = csr_ack;
   end
@@ -711,7 +787,7 @@ module rtu_top_tb;
     read_data = '0;
     if (!immediate) begin
       @(posedge csr_clk);
-      if (!csr_rst_n)
+      if (!csr_rst_n_pin)
         return;
     end
     csr_req <= 1'b1;
@@ -723,7 +799,7 @@ module rtu_top_tb;
     do begin
       @(posedge csr_clk);
       cycles++;
-      if (!csr_rst_n) begin
+      if (!csr_rst_n_pin) begin
         csr_req <= 1'b0;
         return;
       end
@@ -741,7 +817,7 @@ module rtu_top_tb;
     do begin
       @(posedge csr_clk);
       cycles++;
-      if (!csr_rst_n) begin
+      if (!csr_rst_n_pin) begin
         completed = 1'b1;
         return;
       end
@@ -1377,7 +1453,13 @@ module rtu_top_tb;
     void'($value$plusargs("latency_max=%d", latency_max));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
-    $display("test %s seed %0d clk %0.3f ns csr_clk %0.1f ns", test_name, seed, period_ns, CSR_PERIOD_NS);
+    tight = $test$plusargs("tight");
+
+    // the reset tests keep their scene at the ROOT reset value
+    if (test_name.substr(0, 5) != "reset_")
+      window = random_word() & 32'hffe00000;
+    $display("test %s seed %0d clk %0.3f ns csr_clk %0.1f ns, image at %h%s", test_name, seed, period_ns,
+             CSR_PERIOD_NS, window, tight ? ", tight extents" : "");
   endtask
 
   // SEQUENCE
