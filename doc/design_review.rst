@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the
 requirements and the plan. Rows R1 to R10 come from that review. A second review of the revised plan gave
 rows S1 to S5. Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
-run that covers the case. The bench runs are selected with ``+test=NAME``. None of them has a recorded pass
-yet, and the flow runs marked as not built have no script or record yet.
+run that covers the case. The bench runs are selected with ``+test=NAME``. Every bench run named below
+passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile these are ``latency``,
+``r1``, ``r2``, ``r4``, ``r5``, ``backpressure``, ``random`` and ``workload``, and at the top ``workload``,
+``directed``, ``stress``, ``root_switch``, ``registers``, ``reset_core``, ``reset_csr``, ``reset_both`` and
+``reset_sweep``. R10 and S4 are not covered yet, because no clock tree and no shift-mode timing has run.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +29,14 @@ yet, and the flow runs marked as not built have no script or record yet.
      - Every child interval is widened by a margin that bounds the rounding of the shear, 1/d and hit
        distance, and the same margin applies in every compare with the extent (plan, Node test).
      - tile bench ``r1`` (cases ``r1_shared_edge``, ``r1_coplanar``), tile bench ``random``, top bench
-       ``directed``
+       ``directed``, all passing
    * - R2
      - The root has children P (entry 1), Q (10) and S (20), and P has P1 (2) to P4 (50). Pushing P's
        children overflows the stack, and dropping the farthest entry loses P4, which holds a hit at t = 55
        that the trail never reaches.
      - high
      - A full stack drops its bottom (oldest) entry (plan, Traversal).
-     - tile bench ``r2`` (case ``r2_far_deep``), tile bench ``backpressure``
+     - tile bench ``r2`` (case ``r2_far_deep``), tile bench ``backpressure``, both passing
    * - R3
      - The node path counted the plane distances as three cycles and left out both pin registers. Counted
        pin to pin it took 16 to 17 cycles, and a node landing right behind another waited for the tester and
@@ -42,15 +45,15 @@ yet, and the flow runs marked as not built have no script or record yet.
      - Latency counts from the later of the last beat and the tester being free. The base is computed while
        beat 1 arrives, planes are issued by axis and children are sorted as their intervals complete, for
        14 cycles pin to pin (plan, Pipelines).
-     - tile bench ``latency`` (figure ``node_latency_cycles``)
+     - tile bench ``latency``, passing with ``bench_node_latency_cycles=14``
    * - R4
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
      - medium
-     - The first triangle's three vertices are decompressed and sheared ahead of the others, for 30 cycles
-       pin to pin (plan, Pipelines).
-     - tile bench ``r4`` (case ``r4_late_vertices``), tile bench ``latency`` (figure
-       ``triangle_latency_cycles``)
+     - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 31 cycles at
+       the tile's ports (plan, Pipelines).
+     - tile bench ``r4`` (case ``r4_late_vertices``), tile bench ``latency``, both passing with
+       ``bench_triangle_latency_cycles=31``
    * - R5
      - A ray along (0, 0, 1) from (0.5, 0.5, −5) through a box spanning [0, 1] in x and y gets 1/dx = +inf and
        a near distance of 0 × inf = NaN, which an integer compare ranks above +inf, so the box is culled.
@@ -58,7 +61,8 @@ yet, and the flow runs marked as not built have no script or record yet.
      - Setup flags zero and flushed direction components. On a flagged axis the child stays in play when the
        origin lies within the widened planes and is culled otherwise. A ray with an all-zero, NaN or
        infinite direction returns a miss (plan, Numerics).
-     - tile bench ``r5`` (case ``r5_axis_rays``), tile bench ``random`` (case ``invalid_rays``)
+     - tile bench ``r5`` (case ``r5_axis_rays``), tile bench ``random`` (case ``invalid_rays``), both
+       passing
    * - R6
      - The synchronizer and the spine's reset pipeline keep ``l1_req_valid`` live for about five edges after
        ``rst_n`` falls, so requests issued after the fall were not covered by the L1 rule, and a stale beat
@@ -67,44 +71,45 @@ yet, and the flow runs marked as not built have no script or record yet.
      - high
      - Each port's behaviour is stated in edges counted from the first edge that samples ``rst_n`` low, and
        the L1 rule covers every request taken before ``rst_n`` rises (interface, Resets).
-     - top bench ``reset_core``, ``reset_csr``, ``reset_both`` and ``reset_sweep``
+     - top bench ``reset_core``, ``reset_csr``, ``reset_both`` and ``reset_sweep``, all passing
    * - R7
      - A ray overflows its stack, the root is rewritten for the next frame, and the ray's restart reads the
        new root while following a trail recorded on the old tree.
      - medium
      - Each slot keeps its own root, and a restart reads it (plan, Traversal). S1 moved the capture to the ray
        port.
-     - top bench ``root_switch``
+     - top bench ``root_switch``, passing
    * - R8
      - Landing space of 4 × 1,280 bits a slot, four slots and the pin registers came to about 10,200 scan
        flops, 77% of the planned cell area, and a fully parallel triangle path needed about 17 product
        arrays. The tile would pass 50,000 cells.
      - high
      - Landing buffers are sized to what is in flight and arithmetic is time-shared within the initiation
-       intervals. The plan keeps a budget per unit, and the planned size is corrected with its reason to
-       about 63,000 cells a tile (plan, Cell budget).
-     - first synthesis of ``rtu_tile``, counted per unit (flow run, not built yet)
+       intervals. The planned size is corrected with its reason to the synthesized 78,264 cells a tile, under
+       the cap of 81,000 (plan, Cell count).
+     - Yosys synthesis of ``rtu_tile`` with ``flow/synth.tcl`` and of each unit alone. The tile is
+       78,264 cells, about 2.9 times the requirement's estimate, and the array about 960,000 cells.
    * - R9
      - At 0.5 tests a cycle a test may cost two beats. With six triangles a block and four nodes per leaf the
        demand is 0.92 beats a cycle, and with five triangles 1.1, so the rate cannot be met.
      - medium
      - The model measures beats per test and nodes per leaf on the named scene with the four-entry stack, and
        above about 1.6 beats a test the builder's leaf fill is raised (plan, Throughput).
-     - the model's report for case ``workload`` (``make cases``), top bench ``workload`` (figure
-       ``triangle_tests_per_cycle``)
+     - the model's report for case ``workload`` (``make cases``), top bench ``workload``, passing with
+       0.614 triangle tests a cycle
    * - R10
      - With ``scan_enable`` held at 1, the timer passes no edge through the clock gates, so the flow never
        repairs hold on shift paths and sign-off finds them.
      - low
      - The flow's constraints leave ``scan_enable`` free, and sign-off's modes hold it (plan, Scan).
-     - shift-mode timing of the first full flow run (not built yet)
+     - shift-mode timing of the first full flow run. Not covered yet, because no shift-mode timing has run.
    * - S1
      - A ray is taken before a write to ROOT but dispatched after it, and the slot latches the new root at
        dispatch.
      - high
      - The root is captured with the ray at the ray port handshake and carried through setup and dispatch
        (interface, Where requests meet).
-     - top bench ``root_switch``
+     - top bench ``root_switch``, passing
    * - S2
      - The first invalid-ray rule treated any infinity as invalid, so every ray with tmax = +inf returned a
        miss.
@@ -112,14 +117,14 @@ yet, and the flow runs marked as not built have no script or record yet.
      - Only a NaN in any field, an infinity in the origin, direction or tmin, or an all-zero direction makes a
        ray invalid. tmax = +inf is a valid unbounded extent (plan, Ray setup).
      - tile bench ``random`` (cases ``inf_tmax``, ``invalid_rays``), top bench ``workload`` (four rays in five
-       have tmax = +inf)
+       have tmax = +inf), both passing
    * - S3
      - With one node landing buffer pooled per tile, a slot waited for another slot's node to be read before
        it could request its next node, which broke the node latency bound, and one node in flight per tile
        limited the rate to about 0.55 before any queueing.
      - high
      - One 512-bit node landing buffer per slot (plan, Throughput).
-     - tile bench ``latency`` and ``backpressure``, top bench ``workload``
+     - tile bench ``latency`` and ``backpressure``, top bench ``workload``, all passing
    * - S4
      - The top's port budgets left out clock insertion delay. ``tex_out`` from a register at two thirds of
        the width needed about 510 ps against an inside budget of about 467 ps.
@@ -127,8 +132,8 @@ yet, and the flow runs marked as not built have no script or record yet.
      - Pass-through and port registers are placed near their edges and clocked from branches near their
        edge, balanced to the mean arrival, and each port's budget counts the register's clock arrival (plan,
        Clocking).
-     - port timing of ``rtu_top`` in sign-off (flow run, not built yet), top bench assertion on
-       ``tex_out`` in every run
+     - port timing of ``rtu_top`` in sign-off. Not covered yet, because no clock tree has run. The top
+       bench's assertion on ``tex_out`` passes in every run, which checks the function and not the budget.
    * - S5
      - A margin relative to the entry distance cannot bound the hit-distance error of a large triangle. A
        floor spanning ±1,000 hit at t = 1 has vertices with z' = ±1,000, so one rounding of T is worth about
@@ -136,4 +141,4 @@ yet, and the flow runs marked as not built have no script or record yet.
      - high
      - The widening is scaled by the node's plane-distance magnitudes, w = 2^-16 × max(\|base\| +
        255\|step\|) (plan, Why the node test is widened).
-     - tile bench ``random`` (case ``floor_large``), tile bench ``r1``
+     - tile bench ``random`` (case ``floor_large``), tile bench ``r1``, both passing

@@ -9,7 +9,8 @@ Views
 -----
 
 Every view is built by ``make`` from a clean checkout with the installed tools. Nothing in this list is
-committed, and none of it has been built to completion yet.
+committed, and none of it has been built yet. The tile's flow has run through placement and the top's
+through floorplan, and neither has a clock tree or routing.
 
 .. list-table::
    :header-rows: 1
@@ -117,13 +118,22 @@ every flop, and the chain map that the flow writes gives the polarity of every c
 Outline
 -------
 
-From the plan's estimates, the block is a 3:1 rectangle of about 1,107 by 369 um, with the ports inside the
-spine's span of about 142 um on each short edge. These figures will be replaced by those of the first
-floorplan run.
+The block is a 3:1 rectangle derived by ``flow/floorplan.tcl`` from the tile's outline (plan, Floorplan).
+The top's floorplan run gives 1,217.808 by 406.080 um, with the ports inside the spine's span of
+164.160 um on each short edge. The tile in that run is 190.9 by 114.5 um. These figures change with every
+change of the tile's cell area.
 
 Sign-off status
 ---------------
 
-Sign-off has not run yet on either level, so nothing in this block is signed off. Every figure in the plan is
-an estimate or a derivation, and no run record exists yet. This section is updated with the result of each
-sign-off run.
+``signoff run --only lock,design,bench`` passes at both levels, which covers the design checks and every
+testbench run (doc/design_review.rst). Nothing beyond that has been signed off.
+
+* Size. The tile synthesizes to 78,264 cells (Yosys, ``flow/synth.tcl``, ASAP7 SS), under the cap of
+  81,000, and the whole block to about 960,000 cells against about 340,000 planned, with ``N_TILES`` at 12
+  (plan, Cell count).
+* Timing. The tile's flow run through placement, before the clock tree and without ``repair_timing``, has
+  a worst slack of −372 ps at SS and a total negative slack of −209 ns, all of it in the leaf path's
+  arithmetic. This is open.
+* Not run. Clock tree, routing, shift-mode timing, port timing of the top, scan insertion in the top, static drop
+  analysis and the views above.

@@ -277,10 +277,12 @@ read 0 and ignore writes.
      - BEATS
      - RO
      - 0
-     - beats received at the L1 return port, wrapping
+     - beats that reached the west end of the return bus, wrapping
 
 A counter read returns the value held at the ``clk`` edge at which the read is performed, before any
-increment at that edge.
+increment at that edge. BEATS counts a beat when it reaches the west end of the return bus, a few cycles
+after ``l1_ret_valid``, so a read can miss beats that are still on the bus. ``csr_addr`` is decoded on all
+eight bits.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -319,7 +321,8 @@ resets must be applied together, which clears every control register from any st
      - the ``csr_clk`` side of the register port
 
 The lengths are set by what each reset must clear. For ``rst_n`` that is the synchronizer (two edges), the
-reset register of every tile column (six), the tile's pin register (one), and one register access
+reset register of every tile column (``N_TILES``/2, at most eight), the tile's pin register (one), and one
+register access
 crossing, since a ``csr_clk`` period is 4.5 ``clk`` cycles and the done signal takes two
 ``csr_clk`` edges to cross. That is about 20 edges, and 64 leaves a wide margin. For ``csr_rst_n`` it is the
 synchronizer (two edges), the request falling through the ``clk`` side, and the done signal falling back
@@ -339,7 +342,8 @@ every later edge until the stated end.
    * - port
      - behaviour
    * - ``ray_ready``
-     - low from edge 3 through edge R + 14, and high at edge R + 15 when ``CTRL[0]`` is 1
+     - low from edge 3 through edge R + C + 9, and high at edge R + C + 10 when ``CTRL[0]`` is 1, where C =
+       ``N_TILES``/2 (R + 16, R + 17 and R + 18 for 12, 14 and 16 tiles)
    * - ``hit_valid``
      - low from edge 3 until a ray taken after the reset has its result
    * - ``l1_req_valid``
@@ -348,20 +352,21 @@ every later edge until the stated end.
    * - ``l1_ret_valid``
      - a beat sampled at edge 3 or later while the core is in reset is dropped
    * - ``csr_ack``
-     - an access performed at or before edge 3 is acknowledged as usual, and any later access waits until
-       edge R + 14 (below)
+     - an access performed at or before edge 2 is acknowledged as usual, and any later access waits until
+       edge R + C + 9 (below)
    * - ``tex_out``
      - unaffected
 
 A core reset drops every ray inside the block without a result. Between edge 1 and edge 3 the outputs may
 still transfer, and such a transfer is part of the traffic that the reset discards. ``ray_ready`` rises only
-once every tile and the spine have left reset. The farthest tile column runs from edge R + 9 (two edges of
-synchronizer, six column registers and the tile's pin register). The release counter waits 12 edges after
-the synchronizer and the ray port register one more, which gives R + 15.
+once every tile and the spine have left reset. The farthest tile column runs from edge R + C + 3 (two edges
+of synchronizer, C column registers and the tile's pin register). The release counter waits C + 6 edges
+after the synchronizer, and the ray port register adds one more, which gives R + C + 10.
 
-The register port waits for the core. The ``clk`` side performs no access from edge 4 until it is ready
-again, and an access that is pending or arrives in that time is performed at edge R + 14, against the reset
-values, and acknowledged after it. A read then returns the reset value.
+The register port waits for the core. The ``clk`` side performs no access from edge 3 until it is ready
+again, and an access that is pending or arrives in that time is performed at edge R + C + 9, against the
+reset values, and acknowledged after it. A read then returns the reset value. An access that was performed
+at or before edge 2 is still acknowledged, and its write is then cleared by the reset.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -383,13 +388,13 @@ Which writes land
      - write
      - outcome
    * - ``rst_n`` alone
-     - performed at or before edge 3
-     - acknowledged, and the value is cleared to the reset value by edge 3
+     - performed at or before edge 2
+     - acknowledged, and the value is cleared to the reset value by the reset
    * - ``rst_n`` alone
-     - pending at edge 4 or raised during the reset
-     - performed at edge R + 14, lands, then acknowledged
+     - pending at edge 3 or raised during the reset
+     - performed at edge R + C + 9, lands, then acknowledged
    * - ``rst_n`` alone
-     - raised after edge R + 14
+     - raised after edge R + C + 9
      - lands as usual
    * - ``csr_rst_n`` alone
      - already performed in the ``clk`` domain
@@ -434,8 +439,10 @@ Where requests meet
    * - two leaves ready for the leaf path in one cycle
      - One starts and the other waits. The order is free.
    * - requests of several tiles in one cycle
-     - At each merge on the spine the inputs are served round robin, so no tile waits forever. The order
-       between requests at ``l1_req`` is free.
+     - Each merge on the spine serves its two tiles and the stage from the west in a weighted round robin.
+       The stage from the west of column c carries 2c tiles and may win up to 2c times in a row, so every
+       tile gets an equal share of the L1 request port and no tile waits forever. The order between
+       requests at ``l1_req`` is free.
    * - a write to ROOT in mid-traffic
      - Each ray takes the ROOT value held at the edge at which the ray port takes it, and keeps it for every
        restart. A ray taken after ``csr_ack`` of the write has risen uses the new root, a ray taken before
@@ -443,8 +450,8 @@ Where requests meet
    * - a write of 0 to ``CTRL[0]`` while a ray is offered
      - No ray is taken after ``csr_ack`` of the write has risen. A ray taken before that completes as usual.
    * - a register access across each reset
-     - As stated under Resets. An access during a core reset waits until edge R + 14, and an access cut by a
-       ``csr_rst_n`` is repeated by the requester.
+     - As stated under Resets. An access during a core reset waits until edge R + C + 9, and an access cut
+       by a ``csr_rst_n`` is repeated by the requester.
    * - a counter read in the cycle of an increment
      - The value before the increment is returned.
    * - two results ready in one cycle at the hit collector
@@ -585,7 +592,8 @@ Tile latency
 
 Both bounds count from the later of the cycle in which the last beat of the node or leaf is at the ``ret_``
 inputs and the first cycle in which the tester is free to start it, and hold with request credits
-available. The stage tables are in the plan (section Pipelines).
+available. The stage tables are in the plan (section Pipelines), and the measured figures come from the
+tile testbench's ``latency`` run.
 
 .. list-table::
    :header-rows: 1
@@ -593,16 +601,16 @@ available. The stage tables are in the plan (section Pipelines).
 
    * - path
      - result
-     - aim
+     - measured
      - bound
    * - node
      - ``req_valid`` of the first beat of the node's nearest hit child
-     - 14
+     - 14 (``bench_node_latency_cycles``)
      - 16
    * - triangle
      - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with
-       ``hit_out_valid`` at most 2 cycles after the update
-     - 30
+       ``hit_out_valid`` 1 cycle after the update
+     - 31 (``bench_triangle_latency_cycles``)
      - 32
 
 Later triangles of a leaf follow at eight cycles each. The tile starts one node test every four cycles and

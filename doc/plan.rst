@@ -52,21 +52,14 @@ Units
      - one request a cycle
      -
    * - node tester
-     - per-node base, 24 plane distances with outward rounding, child intervals and tests, four-way sort
+     - base unit, per-node fixed-point plane distances, child intervals and tests, ranks, decide
      - one node every 4 cycles
      - 14 cycles (bound 16)
-   * - leaf decompressor
-     - 16-bit offsets to FP32 world positions, one vertex a cycle
-     -
-     -
-   * - shear
-     - vertex minus origin, then the shear by Sx, Sy and Sz, once per vertex of a leaf, into the vertex store
-     - one vertex a cycle
-     -
-   * - triangle tester
-     - exact edge functions, tie rule, det, T, pipelined reciprocal, t, u and v
+   * - leaf path
+     - offset conversion and decompression, shear of the triangle's three vertices, exact edge functions,
+       tie rule, det, T, reciprocal, t, u and v
      - one triangle every 8 cycles
-     - 30 cycles (bound 32)
+     - 31 cycles at the tile's ports (bound 32)
    * - closest hit
      - acceptance test and update of the slot's extent and hit
      - one result a cycle
@@ -85,15 +78,15 @@ Units
    * - ray setup
      - west end
      - input flush, invalid-ray check, axis order, 1/d through one pipelined reciprocal shared by the three
-       axes, Sx and Sy, root capture
+       axes, Sx and Sy, root capture, a queue of two rays waiting for dispatch
    * - dispatch
      - west to east
      - four slot credits per tile, round robin over tiles with a credit, registered broadcast bus with a
        valid per tile
    * - fetch arbiter
      - along the spine to the east end
-     - requests merged column by column toward the east, round robin at each merge, credits back to the
-       tiles, tile index inserted into the tag
+     - requests merged column by column toward the east, weighted round robin at each merge, credits back
+       to the tiles, tile index inserted into the tag
    * - return distributor
      - east end to west
      - input register at the east edge, registered broadcast with a valid per tile
@@ -116,21 +109,16 @@ The two latency bounds are defined at the tile's ports so that the tile testbenc
 counts from the later of two cycles, the one in which the last beat of the node or leaf is at the ``ret_``
 inputs and the first in which the tester is free to start it. A tester that starts one node every four
 cycles must queue a node that lands right behind another, and that wait is not latency. In the tables,
-cycle 0 is that later cycle, and cycle n is the cycle in which a stage's register holds its result, so the
-``ret_`` pin register is cycle 1.
-
-The tables below are the plan that the RTL is built to. They will be replaced by the stage tables read from
-the RTL once it is complete.
+cycle 0 is that later cycle, and cycle n is the cycle in which a stage works on the item. The tables are
+read from the RTL, and the figures are measured by the tile testbench's ``latency`` run.
 
 Node path
 ~~~~~~~~~
 
 A node result is the tile's request for the first beat of the node's nearest hit child, with a request
-credit available. The origin and exponents are in beat 0, so the node's base, step and widening are computed
-while beat 1 is still on its way and are written beside the slot's node buffer. The plane distances are then
-issued by axis, one axis of all four children a cycle, on eight narrow lanes.
+credit available. The run measures 14 cycles pin to pin (``bench_node_latency_cycles=14``, bound 16).
 
-.. list-table:: Node path (plan), aim 14 cycles, bound 16
+.. list-table:: Node path as built
    :header-rows: 1
    :widths: 10 20 70
 
@@ -139,249 +127,178 @@ issued by axis, one axis of all four children a cycle, on eight narrow lanes.
      - stage
    * - 0
      - pins
-     - last beat at the ``ret_`` inputs, node tester free
+     - last beat at the ``ret_`` pins
    * - 1
-     - fetch
-     - ``ret_`` pin register
-   * - 2
-     - fetch
-     - tag decode, beat written into the slot's node buffer
-   * - 3
+     - fetch, node tester
+     - pin register to the landing buffer write, tester start decision, operands of axis x registered
+       (beat 0 is taken from the return register when it is the last beat)
+   * - 2 to 6
      - node tester
-     - issue x: the eight x planes of the four children, step and base of x
-   * - 4
-     - node tester
-     - x products q × step, issue y
-   * - 5
-     - node tester
-     - x sums base + q × step ∓ w with outward rounding, y products, issue z
-   * - 6
-     - node tester
-     - x folded into the child intervals, y sums, z products
+     - base unit, one axis a cycle (align, add with leading-zero count, normalize and node scale, partial
+       products, product)
    * - 7
      - node tester
-     - y folded, z sums
+     - shift stage for axis x
    * - 8
      - node tester
-     - z folded, intervals complete
-   * - 9
+     - multiply-add for axis x
+   * - 9, 10, 11
      - node tester
-     - child tests (type, entry against exit, exit against tmin, entry against the extent)
-   * - 10
-     - node tester
-     - six pairwise compares of the widened entries, ties by child index
-   * - 11
-     - node tester
-     - rank and ordered select of the hit children
+     - fold of axes x, y and z into the child intervals
    * - 12
-     - ray table
-     - traversal step (trail index, next child, pushes with the same-cycle filter)
+     - node tester
+     - hit tests, ranks, conversion of the entries
    * - 13
-     - fetch
-     - request formed, landing place reserved, credit taken
+     - node tester, ray table
+     - decide with the same-cycle filter, into the request register
    * - 14
      - fetch
-     - ``req_`` pin register, ``req_valid`` at the output
+     - ``req_valid`` at the pin
 
-The lanes work in a fixed point scaled to the node. Per node, base and step are converted once to integers
-in units of 2^(E-20), where 2^E is the power of two at or above the node's largest plane distance, and
-rounded outward. A plane distance is then an 8-by-20-bit product and one addition, with no alignment or
-normalization per plane. Folds, tests and the sort are integer compares, and only the entries that are
-pushed are converted back to FP32, rounded down, outside the path above.
+Beat 0 may arrive first or last, and the count is the same in both cases because the last beat is taken
+from the return register.
 
-Returns may come in any order. When beat 0 is the last to arrive, the base is computed from the pin register
-while the beat is written, and the x sums wait one cycle for it. That case takes 15 cycles.
+The node tester works in a fixed point of its own for each node. A common scale E is found from the
+exponent bounds of the node, and every plane distance is a 28-bit fixed-point value with its LSB at
+2^(E-26). The widening is 2^(E-15), which is 2 to 8 times the margin w of the definition (section Node
+test) and covers every truncation error of the fixed point. A zero-flagged axis goes through the same path
+with 1/d = 1.0 and a scale of its own. Entries are stored and compared as BF16 (the upper half of FP32),
+rounded down, and a negative entry is stored as -inf, so every compare against the extent is conservative.
 
 Triangle path
 ~~~~~~~~~~~~~
 
-A triangle result is the closest-hit update of the leaf's first triangle. The index triples are in beat 0, so
-the leaf path decompresses and shears the first triangle's three vertices (i0, i1, i2) before any other
-vertex. They go through the decompressor and the shear one a cycle, and i2, which arrives two cycles after
-i0, sets the path.
+A triangle result is the closest-hit update of the leaf's first triangle. The run measures 31 cycles at the
+tile's ports (``bench_triangle_latency_cycles=31``, bound 32). The pin register and the landing buffer take
+2 cycles, and the leaf path delivers its result 30 cycles after ``start_valid``. When the update ends the
+ray, ``hit_out_valid`` rises 1 cycle after it.
 
-.. list-table:: Triangle path (plan), aim 30 cycles, bound 32
+.. list-table:: Leaf path as built, 30 cycles from ``start_valid``
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 40 20 40
 
-   * - cycle
-     - unit
-     - stage
-   * - 0
-     - pins
-     - last leaf beat at the ``ret_`` inputs, leaf path free
-   * - 1
-     - fetch
-     - ``ret_`` pin register
-   * - 2
-     - fetch
-     - tag decode, beat written into the leaf buffer
-   * - 3
-     - leaf path
-     - start: header, first triple and the slot's origin and shear constants taken, i0 selected
-   * - 4 to 7
-     - decompressor
-     - i0 in cycles 4 and 5, i1 in 5 and 6, i2 in 6 and 7 (offset scaled and added to the anchor)
-   * - 8 to 13
-     - shear
-     - i2: v minus origin (8, 9), Sx and Sy products (10, 11), x' and y' (12, 13)
-   * - 14, 15
-     - triangle tester
-     - the four products of U and V on four arrays, W one cycle later
-   * - 16, 17
-     - triangle tester
-     - alignment and exact difference of U and V
-   * - 18, 19
-     - triangle tester
-     - U and V rounded to FP32 (W in 19, 20)
-   * - 20 to 23
-     - triangle tester
-     - det = (U + V) + W in two sums, edge tests and tie rule alongside
-   * - 24 to 27
-     - triangle tester
-     - reciprocal of det (T is complete in 26)
-   * - 28, 29
-     - triangle tester
-     - t, u and v products
-   * - 30
-     - closest hit
-     - acceptance and update of the slot's extent and hit
+   * - stage
+     - cycles
+     - units
+   * - offset conversion
+     - 1
+     - offset converters
+   * - decompression add
+     - 2
+     - adders
+   * - subtraction of the origin
+     - 2
+     - adders
+   * - shear product
+     - 2, plus 1
+     - three multipliers
+   * - final subtraction (x' and y')
+     - 2
+     - adders
+   * - edge products
+     - 2
+     - multipliers
+   * - exact difference (U, V, W)
+     - 3, plus 2
+     - one exact-difference unit for the three edges
+   * - two determinant adds
+     - 4
+     - adders
+   * - reciprocal of det
+     - 7
+     - shared reciprocal
+   * - t, u and v products
+     - 2, plus 1
+     - multipliers, held one cycle for a free one
 
-Later triangles of a leaf follow at eight cycles each. When the update ends the ray, ``hit_out_valid`` rises
-at most two cycles after it.
+The reciprocal cannot run beside T, because it needs the rounded determinant, so it sits on the critical
+path with all seven of its cycles.
 
-The reciprocal has the least margin in this table. We plan four stages for it (a seed from a table of the
-leading significand bits, one Newton-Raphson step on two narrow multipliers, and a remainder check that
-gives the correctly rounded result). Each stage beyond four adds a cycle, and six stages reach the bound.
+The leaf path has four FP32 adders, three multipliers (which serve both the rounded products and the exact
+products of the edge functions), one exact-difference unit and one shared reciprocal. Every triangle runs
+the same fixed timetable of eight cycles, and triangles launched eight cycles apart never meet on a unit.
+Each triangle shears its own three vertices, and there is no vertex store. With a fixed timetable a store
+would only save power, and it would cost about 770 flops plus read multiplexers.
 
-The triangle tester has four 24-by-24 significand arrays that serve every product of a triangle on a fixed
-schedule. One triangle takes 12 of the 32 product slots of its eight cycles (four for U and V, two for W,
-three for T and three for t, u and v). The z' product of each vertex runs in the free slots, because T needs
-z' only from cycle 21. A new leaf starts its first triangle only at an offset whose slots are free, which
-delays it by at most two cycles beyond the eight-cycle rate, and that wait counts as the tester being busy.
-The leaf path copies the triples, the triangle count and the base id at the start and releases the leaf
-buffer once the last vertex is decompressed.
+Cell count
+----------
 
-Cell budget
------------
+The estimates in the requirements are 27,000 cells a tile and 16,000 in the top. The figures below are from
+Yosys synthesis with ``flow/synth.tcl`` on the ASAP7 SS library. The tile totals are from the synthesis of
+the whole tile, and the per-unit figures from a synthesis of each unit alone, so they do not add up exactly.
 
-The estimates in the requirements are 27,000 cells a tile and 16,000 in the top. We derive the budget from
-the flops first, because storage is fixed by the function, and then from the arithmetic left after
-time-sharing it within the initiation intervals. The first synthesis is held to this table unit by unit.
-
-.. list-table:: Tile budget (estimate)
+.. list-table:: Tile
    :header-rows: 1
-   :widths: 40 15 15 15
+   :widths: 60 20
 
    * - unit
-     - flops
-     - logic cells
      - cells
-   * - ray table (four slots of about 900 bits)
-     - 3,600
-     - 2,400
-     - 6,000
-   * - fetch (four 512-bit node buffers, two 768-bit leaf buffers, requests, decode)
-     - 3,750
-     - 2,500
-     - 6,250
-   * - node tester (base unit, eight narrow lanes, intervals, sort)
-     - 800
-     - 8,200
-     - 9,000
-   * - leaf decompressor (three lanes)
-     - 300
-     - 1,800
-     - 2,100
-   * - shear (three subtractors, two multipliers, two subtractors) and the 768-bit vertex store
-     - 1,350
-     - 11,100
-     - 12,450
-   * - triangle tester (four arrays, two exact-difference units, two adders, reciprocal)
-     - 1,800
-     - 23,600
-     - 25,400
+   * - ``rtu_tile`` (about 11,800 flops)
+     - 78,264
+   * - control, in unit synthesis
+     - about 39,100
+   * - ray slots (4 × 2,233)
+     - 8,932
+   * - node landing buffers (4 × 430)
+     - 1,720
+   * - leaf landing buffers (2 × 731)
+     - 1,462
+   * - fetch
+     - 1,435
+   * - node tester (slab 8,062, base 3,856, sort 2,546, decide 2,748)
+     - 16,360
    * - closest hit
-     - 50
-     - 600
-     - 650
-   * - pin registers (about 840 bits)
-     - 840
-     - 100
-     - 940
-   * - clock gates, reset and control
-     - 50
-     - 150
-     - 200
-   * - total
-     - 12,540
-     - 50,450
-     - 62,990
+     - 1,646
+   * - hit output
+     - 1,052
+   * - leaf path, in unit synthesis
+     - about 32,500
+   * - FP32 adders (4 × 2,005)
+     - 8,020
+   * - multipliers (3 × 3,071)
+     - 9,213
+   * - exact-difference unit
+     - 2,367
+   * - reciprocal
+     - 1,278
+   * - leaf path's own logic
+     - 4,916
+   * - holding registers
+     - about 2,100
 
-A slot holds its ray as it arrives from setup (372 bits with the root), the closest hit beyond the extent
-(96 bits), four stack entries of 68 bits (address, type, level, index, last flag and the widened entry), the
-trail of 24 records of three bits and about 80 bits of traversal state and addresses. The stack is a ring of
-four entries, so a push to a full stack overwrites the oldest entry with no shifting. The logic counts rest
-on an estimate of about 2,700 cells for a 24-by-24 array, 3,000 for an FP32 multiplier with its rounding and
-1,000 for an FP32 adder, at about 0.093 um² a logic cell on the LVT library.
-
-The tile therefore comes to about 63,000 cells, not 27,000. The flops alone are 12,540, which is 46% of the
-planned cell count and, at 4,570 um² as SDFHx1 scan flops, nearly all of the 4,800 um² of cells planned for
-the tile. Four node buffers where one was planned add 1,536 flops and a second leaf buffer 768, both needed
-for the latency bound and the sustained rate. The larger part of the correction is arithmetic. The rates and
-latencies need about nine 24-bit arrays and a dozen FP32 adders in a tile even when time-shared, and on ASAP7
-at this clock each array is a few thousand cells. The planned size is corrected to 63,000 cells a tile with
-this reason, and nothing is added or removed to reach a size. This stays under the synthesis cap of 81,000
-(1.5 times the tile's cell limit of 54,000). With 12 tiles, the smallest count allowed, the array comes to
-about 775,000 cells against the 340,000 in the requirements, so ``N_TILES`` stays at 12.
-
-.. list-table:: Top budget (estimate)
+.. list-table:: Top, with the tile as a black box
    :header-rows: 1
-   :widths: 40 15 15 15
+   :widths: 60 20
 
    * - unit
-     - flops
-     - logic cells
      - cells
-   * - ray setup (reciprocal, one multiplier for Sx and Sy, checks)
-     - 600
-     - 8,500
-     - 9,100
-   * - register port and counters
-     - 300
-     - 800
-     - 1,100
-   * - dispatch (three bus stages of about 400 bits, credits)
-     - 1,300
-     - 500
-     - 1,800
+   * - ``rtu_top`` without the tiles
+     - about 23,400
+   * - ray setup (reciprocal 4,275, multiplier 2,971)
+     - 11,119
    * - fetch arbiter
-     - 800
-     - 1,000
-     - 1,800
-   * - return distributor (input register and three stages of 273 bits)
-     - 1,100
-     - 100
-     - 1,200
+     - 4,123
    * - hit collector
-     - 600
-     - 1,800
-     - 2,400
+     - 3,590
+   * - dispatch
+     - 1,605
    * - pass-through
      - 1,152
-     - 0
-     - 1,152
-   * - pin registers and reset
-     - 600
-     - 100
-     - 700
-   * - total
-     - 6,452
-     - 12,800
-     - 19,252
+   * - register port
+     - 917
+   * - return distributor
+     - 845
 
-The top comes to about 19,000 cells against 16,000 planned. The reciprocal and the multiplier of ray setup
-are the difference, and the top stays well under its synthesis cap of 48,000.
+The tile is about 2.9 times the estimate of 27,000 cells. The arithmetic of a 30-cycle triangle path and a
+node test every four cycles cannot be time-shared further within the latency bounds, and the two testers
+alone are about 49,000 cells. The flops are about 11,800 and not the 8,500 first planned, because there is
+one node landing buffer per slot (after the second review), two leaf landing buffers and the pipeline
+registers of both testers. Nothing was added or removed to reach a size. The tile stays under the synthesis
+cap of 1.5 × 54,000 = 81,000 cells, with little margin.
+
+``N_TILES`` stays at 12, the smallest count allowed. The whole array is about 12 × 78,000 + 23,000 =
+960,000 cells, against about 340,000 in the requirements. The top is about 23,400 cells against 16,000
+estimated, most of the difference being the reciprocal and the multiplier of ray setup.
 
 Data formats
 ------------
@@ -722,7 +639,7 @@ node costs about 31 + 1 + 14 = 46 cycles of its slot's time from request to the 
 The landing buffers must hold every beat that is in flight.
 
 * Node buffers. A node buffer is reserved when the request is issued and freed when the node tester has
-  read the children, at cycle 12 of the node path, so it is held for about 31 + 1 + 12 = 44 cycles. With one
+  read the children, so it is held for about 31 + 1 + 12 = 44 cycles. With one
   buffer per slot, a slot never waits for a buffer, and the tile can keep four nodes in flight. The array then
   has room for 48 × 2 / 44 = 2.2 beats a cycle of node traffic, well above the port. With one pooled buffer
   per tile, as first planned, a tile had one node in flight, the array at most 12 × 2 / 44 = 0.55 beats a
@@ -730,19 +647,22 @@ The landing buffers must hold every beat that is in flight.
   near 0.55 before any queueing. A slot waiting for the pooled buffer also missed the node bound (design
   review S3).
 * Leaf buffers. A leaf buffer is held from the request through the landing (about 33 cycles) until the leaf
-  path has decompressed its last vertex (at most 11 cycles after it starts), so for about 44 cycles plus any
-  wait for the leaf path. Two per tile give room for 24 / 44 = 0.55 leaves a cycle. The required rate needs
-  0.5 / 6.6 = 0.08 leaves a cycle.
+  path has read the vertices of the leaf's last triangle, 6 cycles after that triangle starts, because every
+  triangle shears its own vertices. A leaf of 6.6 triangles holds its buffer for about 33 + 8 × 5.6 + 7 = 85
+  cycles plus any wait for the leaf path. Two per tile give room for 24 / 85 = 0.28 leaves a cycle. The
+  required rate needs 0.5 / 6.6 = 0.08 leaves a cycle.
 * Request credits. A tile holds two credits, and a credit comes back two to four cycles after its request
   leaves the tile, so a tile can issue about one request a cycle.
 
 The testers are far from their limits on this scene. Per tile, the node tester runs 243 nodes at four cycles
 (about 1,000 cycles) and the triangle tester 488 tests at eight cycles (about 3,900 cycles), against a run of
-at least 11,700 cycles at the required rate. The merges are round robin at each stage, so under a full port
-the western tiles get a smaller share of the request port. Dispatch sends new rays to tiles with free slots,
-so the load moves toward the tiles that are served faster, and the total rate follows the port. We expect a
-rate near 0.62, allowing 95% use of the port while it is busy and a tail of about one ray's traversal (about
-450 cycles). The workload run will give the measured figure.
+at least 11,700 cycles at the required rate. Each merge is a weighted round robin, in which the stage from
+the west of column c carries 2c tiles and may win up to 2c times in a row, so every tile gets an equal
+share of the request port when it is full. Dispatch sends new rays to tiles with free slots.
+
+The top testbench's ``workload`` run measures 0.614 triangle tests a cycle (bound 0.5) over
+``bench_cycles`` = 9,881. The RTL tests more triangles than the model (6,644 against 5,851), because a pop
+compares its entry against an extent that a leaf still in flight has not yet shortened.
 
 Floorplan
 ---------
@@ -750,47 +670,52 @@ Floorplan
 Tile
 ~~~~
 
-The tile is a 5:3 rectangle at 58% utilization, measured on the routed tile. From the budget above, the
-synthesized cell area is about 4,570 um² of scan flops and 4,690 um² of logic, 9,260 um² in total. Timing
-repair, the clock tree and scan add about 12%, so we plan for 10,370 um² placed and a core of
-10,370 / 0.58 = 17,900 um². A 5:3 rectangle of that area is 172.8 by 103.68 um (3,200 sites by 384 rows).
+The tile is a 5:3 rectangle, and its outline is derived by ``flow/floorplan.tcl`` from the synthesized cell
+area. The core area is (cell area + scan swap) × (1 + ``TILE_GROWTH``) / ``TILE_UTILIZATION``, with
+``TILE_GROWTH`` = 0.10 for repair buffers, clones and the clock tree and ``TILE_UTILIZATION`` = 0.58. The
+flow run of the tile through placement gives an outline of 190.9 by 114.5 um, a planned utilization of
+0.525 before repair and 55% after placement repair (``report_design_area``).
 
-All tile pins lie on one long edge, on M5 and M3, in the order of the spine's buses. There are about 880
-signal pins on 172.8 um, one in every four M5 tracks. Data flows away from the pin edge. The landing buffers,
-fetch and pin registers sit along the pins, the ray table in the middle, the node tester on one side and the
-decompressor, shear, triangle tester and closest hit on the other.
+Every tile pin lies on the south edge, on M5 and M3, in the order of the spine's buses, with ``clk`` at the
+middle of the edge. There are about 880 signal pins on 190.9 um. Data flows away from the pin edge.
 
 Top
 ~~~
 
-The top is a 3:1 rectangle. The north row is placed R0 with its pins facing south, the south row MX with its
-pins facing north, and the spine between them holds the top's logic.
+The top is a 3:1 rectangle, also derived by ``flow/floorplan.tcl``, from the tile's outline. Column c holds
+tile 2c in the north row, placed R0 with its pins facing south, and tile 2c + 1 in the south row, placed MX
+with its pins facing north. The spine between the rows holds the top's logic. With tile width w_t, tile
+height h_t, N_TILES/2 = C columns, channel ``TILE_CHANNEL_UM`` = 12 and margin ``TOP_MARGIN_UM`` = 6, each
+snapped up to the placement grid:
 
-* Channels between tiles are 10 um, under the limit of 12 um. No signal needs them, because every tile pin
-  faces the spine, and they hold the tile halos, taps and filler.
-* Edge margins are 10 um on every side.
-* Width = 6 × 172.8 + 5 × 10 + 2 × 10 = 1,106.8 um, and height = 1,106.8 / 3 = 368.9 um.
-* The rows take 2 × 103.68 um, so the spine is 368.9 − 207.4 − 20 = 141.6 um tall.
+* width = C × w_t + (C − 1) × 12 + 2 × 6,
+* height = width / 3,
+* spine = height − 2 × (6 + h_t).
 
-With 14 or 16 tiles the width grows by one column pitch (182.8 um) for each added pair, and the spine grows
-with it.
+The top's floorplan run gives 1,217.808 by 406.080 um with a spine 164.160 um tall. Each column is placed on
+the 0.432 um grid, rounding down, so the gaps between columns in that run are 12.096 um and, between the
+last two columns, 11.664 um. The first exceeds the 12 um limit on channels by one grid step, and the
+placement must round the pitch rather than each position to stay within it. No signal needs the channels,
+because every tile pin faces the spine, and they hold the tile halos, taps and filler.
 
-West-edge and east-edge pins lie within the spine's span, on M4 and M6. The spine has 141.6 / 0.048 = 2,950
-M4 tracks and 141.6 / 0.064 = 2,210 M6 tracks. After the M6 straps (about 15%) about 4,830 horizontal tracks
-remain. The long buses need about 1,500 of them (576 pass-through, 273 return, about 390 dispatch, about 80
-merged request and credit, about 160 hit and acknowledge), which is 31%, and the top's own logic uses the
-rest.
+West-edge and east-edge pins lie within the spine's span, on M4 and M6. The pass-through registers sit at
+the edges, the first stage near the ``tex_in`` pins on the west edge and the second near the ``tex_out`` pins
+on the east edge, so the 576 wires between them cross the whole width in one cycle. The register at every
+two tile columns of the other spine buses is about 406 um from the next.
 
-The pass-through registers sit at the edges. The first stage is within about 20 um of the ``tex_in`` pins on
-the west edge and the second within about 20 um of the ``tex_out`` pins on the east edge. The 576 wires
-between them cross the whole width (about 1,090 um) in one cycle, which we expect buffered M6 wire to cover in
-about half the period. The register at every two tile columns of the other spine buses is 365.6 um from the next.
+Timing
+~~~~~~
+
+The flow run of the tile through placement, before the clock tree and without ``repair_timing``, has a worst
+slack of −372 ps at SS and a total negative slack of −209 ns. Every one of the 400 worst endpoints is in the
+leaf path's arithmetic (the multipliers, the adders and the offset conversion), whose wide carry-propagate
+adders are mapped to ripple carry. The control units meet timing. This is open and is being worked on.
 
 Clocking
 --------
 
 ``clk`` enters the west edge at the spine's centre line. A buffered trunk with a double-width,
-double-spacing rule runs about 553 um east to the middle of the spine and feeds a fishbone along the spine's
+double-spacing rule runs east to the middle of the spine and feeds a fishbone along the spine's
 centre line with one tap per tile column. Each tile's clock pin is at the middle of its spine edge, so the
 north and south tiles of a column share their tap. The top balances its taps against the insertion delay in
 the tile's Liberty views, and flat timing across the hierarchy is the check. ``csr_clk`` has a local tree at
@@ -846,7 +771,7 @@ Inside the tile, every port is registered at the pin, and the tile's constraints
 the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
 
 Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
-group, landing buffer, vertex store and tester stage group, with the test enable on ``scan_enable``.
+group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
 
 Power grid
 ----------
@@ -865,12 +790,12 @@ Scan
 ----
 
 Scan is full and is inserted by the project's own script after synthesis. Flops are swapped to SDFHx1 scan
-flops, which have QN only, so the chains invert, and stitched in order of placement. The tile has 8 chains of
-about 1,570 flops. The top has 16 chains, declared in the RTL with ``scan_out`` tied to 0 until the flow
-stitches them. Chains 0 to 11 each run through the 8 chains of one tile in series (about 12,600 flops),
+flops, which have QN only, so the chains invert, and stitched in order of placement. The tile has 8 chains, and the
+tile's flow run through placement stitches 1,437 or 1,438 flops into each (11,501 in all). The top has 16
+chains, declared in the RTL with ``scan_out`` tied to 0 until the flow stitches them. Chains 0 to 11 each run through the 8 chains of one tile in series (about 11,500 flops),
 chains 12 to 14 hold the top's own ``clk`` flops, and chain 15 holds every ``csr_clk`` flop, so no chain
 crosses between the clocks. No chain ends on the first stage of a synchronizer. At 100 MHz a load of the
-longest chain takes about 126 us.
+longest chain takes about 115 us.
 
 The flow's constraints leave ``scan_enable`` free, so that shift paths get hold repair, because the timer
 passes no edge through an ICG whose test enable is held at 1. Sign-off's modes hold it by case analysis.

@@ -21,11 +21,12 @@ modes = ["func"]
 input_pct = [0, 65]
 output_pct = [0, 65]
 
+# In shift mode every port keeps the same 65% share of the 10 ns period.
 [[timing.port]]
-name = ["scan_*"]
+name = ["*"]
 modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 65]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = ["*"]

@@ -21,11 +21,42 @@ lef = "build/rtu_tile/rtu_tile.lef"
 gds = "build/rtu_tile/6_final.gds"
 lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", typical = "build/rtu_tile/rtu_tile_typical.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
 
+# Scan ports get half the period in both modes. In shift mode the other
+# ports keep their functional shares of the 10 ns period.
 [[timing.port]]
 name = ["scan_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["ray_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["l1_*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["tex_*"]
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
 
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -1,0 +1,14 @@
+# Placement and repair time the functional mode with scan_enable free, so that
+# shift paths through the scan muxes and the clock gates' test enable get hold
+# repair. Sign-off holds scan_enable by case analysis in each mode.
+set scan_enable_free 1
+source constraints/rtu_tile.func.sdc
+
+# scan_enable changes only between shift and capture, and the chains shift at
+# the 10 ns shift clock, so paths from scan_enable and scan_in and to scan_out
+# get the nine clk cycles of one shift period for setup and keep their
+# same-edge hold check.
+set_multicycle_path -setup 9 -from [get_ports {scan_enable scan_in[*]}]
+set_multicycle_path -hold 8 -from [get_ports {scan_enable scan_in[*]}]
+set_multicycle_path -setup 9 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 8 -to [get_ports {scan_out[*]}]

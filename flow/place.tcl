@@ -1,0 +1,61 @@
+source flow/common.tcl
+
+read_db $out_dir/3_pdn.odb
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FILE)
+
+# PARASITIC ESTIMATES
+# Clock nets are estimated on M5, whose resistance is well below the
+# platform's average wire.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$design eq "rtu_tile"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set ::env(SCAN_CHAINS) $::env(TILE_SCAN_CHAINS)
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set ::env(SCAN_CHAINS) $::env(TOP_SCAN_CHAINS)
+}
+check_constraints $out_dir/4_place_check_setup.txt
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# SCAN FLOPS
+set scan_step swap
+source flow/scan.tcl
+estimate_parasitics -placement
+
+# CLONING
+# Fanout is counted before the chains add SE and SI and before repair_design
+# hides it behind buffer trees. Copies join the chains like any other flop.
+source flow/clone.tcl
+
+# SCAN CHAINS
+set scan_step stitch
+source flow/scan.tcl
+estimate_parasitics -placement
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports
+repair_design
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out_dir/4_place_setup.rpt
+report_checks -path_delay min -digits 1 > $out_dir/4_place_hold.rpt
+write_db $out_dir/4_place.odb

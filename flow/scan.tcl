@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+if {$scan_step eq "swap"} {
+
+  # SCAN FLOPS
+  # SDFHx1 keeps DFFHQN's D, CLK and QN and adds SE and SI. QN is the only
+  # output, so each chain inverts at every stage.
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx[0-9]+_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
+    set scan_master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+    set inst_name [$inst getName]
+    lassign [$inst getLocation] x y
+    set orientation [$inst getOrient]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $inst_name]
+    $scan_flop setLocation $x $y
+    $scan_flop setOrient $orientation
+    $scan_flop setPlacementStatus PLACED
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    lappend flops $scan_flop
+  }
+  puts "scan: [llength $flops] flops swapped to SDFHx1"
+
+} else {
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  # CLOCK DOMAINS
+  # csr_clk registers get chains of their own, one per 1,000 flops or part.
+  set domain {}
+  foreach clock_name {clk csr_clk} {
+    if {[llength [get_clocks -quiet $clock_name]] == 0} continue
+    foreach inst [all_registers -clock $clock_name] {
+      dict set domain [get_full_name $inst] $clock_name
+    }
+  }
+  set groups [dict create clk {} csr_clk {}]
+  foreach flop $flops {
+    set name [$flop getName]
+    set clock_name clk
+    if {[dict exists $domain $name]} {
+      set clock_name [dict get $domain $name]
+    }
+    dict lappend groups $clock_name $flop
+  }
+
+  set scan_ins [lsort -dictionary [lmap port [get_ports -quiet scan_in*] {get_full_name $port}]]
+  set scan_outs [lsort -dictionary [lmap port [get_ports -quiet scan_out*] {get_full_name $port}]]
+  set chain_count [llength $scan_ins]
+  if {$chain_count != $::env(SCAN_CHAINS) || [llength $scan_outs] != $chain_count} {
+    error "scan: $chain_count scan_in and [llength $scan_outs] scan_out ports, $::env(SCAN_CHAINS) chains expected"
+  }
+  set csr_flops [llength [dict get $groups csr_clk]]
+  set csr_chains [expr {$csr_flops == 0 ? 0 : ($csr_flops + 999) / 1000}]
+  set chain_plan [list clk [expr {$chain_count - $csr_chains}] csr_clk $csr_chains]
+
+  # Synchronizer first stages, named by synthesis.
+  set sync_first {}
+  set channel [open $out_dir/sync_first.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      dict set sync_first [string trim $line] 1
+    }
+  }
+  close $channel
+
+  # CHAIN ORDER
+  # Flops are walked in a serpentine over horizontal bands and cut into chains
+  # of equal length, so each chain covers one compact region.
+  proc serpentine {flops bands} {
+    set die [[ord::get_db_block] getDieArea]
+    set band_height [expr {double([$die yMax] - [$die yMin]) / $bands}]
+    set keyed {}
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set band [expr {int(($y - [$die yMin]) / $band_height)}]
+      set key [expr {$band % 2 == 0 ? $x : -$x}]
+      lappend keyed [list $band $key $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  }
+
+  set scan_enable [[$block findBTerm scan_enable] getNet]
+  set chain_index 0
+  set chain_report {}
+  foreach {clock_name chains} $chain_plan {
+    if {$chains == 0} continue
+    set ordered [serpentine [dict get $groups $clock_name] [expr {2 * $chains}]]
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $total / $chains}]
+      set last [expr {($chain + 1) * $total / $chains - 1}]
+      set members [lrange $ordered $first $last]
+
+      # No chain may end on a synchronizer's first stage, whose capture is not
+      # reliable at the end of shift.
+      set end [expr {[llength $members] - 1}]
+      while {$end > 0 && [dict exists $sync_first [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-1] $end-1 [lindex $members end]]
+        incr end -1
+      }
+
+      set scan_in [[$block findBTerm [lindex $scan_ins $chain_index]] getNet]
+      set previous $scan_in
+      foreach flop $members {
+        [$flop findITerm SE] connect $scan_enable
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "scan_net_[$flop getName]"]
+          [$flop findITerm QN] connect $previous
+        }
+      }
+
+      # scan_out is tied low in the RTL: its tie cell goes and the port joins
+      # the chain's last QN.
+      set port [$block findBTerm [lindex $scan_outs $chain_index]]
+      set tied [$port getNet]
+      $port disconnect
+      if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+          set inst [$iterm getInst]
+          if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+          odb::dbNet_destroy $tied
+        }
+      }
+      $port connect $previous
+      lappend chain_report [format "chain %2d %-8s %5d flops" $chain_index $clock_name [llength $members]]
+      incr chain_index
+    }
+  }
+  puts [join $chain_report \n]
+  set channel [open $out_dir/scan_chains.txt w]
+  puts $channel [join $chain_report \n]
+  close $channel
+
+}
