@@ -27,3 +27,26 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/rtu_top.toml --only lock,design,bench
+
+# CONTINUOUS INTEGRATION
+# The test command of the README. Function at both levels and the tile's flow
+# through placement run side by side; the early checks and the floorplan and
+# scan check follow on the placed tile.
+CI_OUT := build/ci
+.PHONY: ci-function-tile ci-function-top ci-flow-tile ci-early
+test: check-cases
+	$(MAKE) -j3 ci-function-tile ci-function-top ci-flow-tile
+	$(MAKE) ci-early check-floorplan check-floorplan-bad
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/rtu_tile.toml -j 4 --only lock,design,bench,coverage,mutants
+
+ci-function-top:
+	$(SIGNOFF) run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants
+
+ci-flow-tile:
+	$(MAKE) THREADS=4 rtu_tile-place rtu_top-synth
+
+ci-early:
+	$(SIGNOFF) run signoff/rtu_tile.toml --early build/rtu_tile/4_place.odb
+	$(SIGNOFF) run signoff/rtu_top.toml --early build/rtu_top/1_synth.v

@@ -79,7 +79,10 @@
       "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_csr +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=directed +seed=9 +tight",
+      "+test=stress +seed=10 +tight",
+      "+test=share +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,7 +57,10 @@
       "+test=r5 +seed=4",
       "+test=backpressure +seed=5",
       "+test=random +seed=6",
-      "+test=workload"
+      "+test=workload",
+      "+test=latency +park_rotate +seed=2",
+      "+test=random +seed=7 +tight +park_rotate",
+      "+test=backpressure +seed=8 +tight +park_rotate"
     ],
     "timescale": "1ns/1ps"
   },

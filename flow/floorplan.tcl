@@ -151,11 +151,14 @@ if {$design eq "rtu_tile"} {
   # TILES
   # Column c holds tiles 2c (north, R0) and 2c+1 (south, MX), so both face the
   # spine and share the column's clock tap.
-  set pitch [expr {$tile_w + $channel}]
+  # The column pitch is rounded down to the placement grid as a whole, so no
+  # channel grows past its limit by the rounding of one column's position.
+  set pitch [expr {floor(($tile_w + $channel) / $x_grid + 1e-9) * $x_grid}]
+  set first_x [expr {floor($margin / $x_grid) * $x_grid}]
   set index 0
   foreach tile $tiles {
     set column [expr {$index / 2}]
-    set x [expr {floor(($margin + $column * $pitch) / $x_grid) * $x_grid}]
+    set x [expr {$first_x + $column * $pitch}]
     if {$index % 2 == 0} {
       set y [expr {$height - $spine_low}]
       set orientation R0

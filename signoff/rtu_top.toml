@@ -74,3 +74,7 @@ reason = "outside reset pins, each through a two-flop synchronizer in its own do
 scheme = "synchroniser"
 from = ["csr_req"]
 reason = "the register request is asynchronous to clk; the core side samples it through a two-flop synchronizer and reads address and data only while it is held"
+
+[[mutants.keep]]
+module = "rtu_tile"
+reason = "the tile is a hardened block with its own bench and mutant check in signoff/rtu_tile.toml"

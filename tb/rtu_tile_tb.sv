@@ -310,6 +310,45 @@ module rtu_tile_tb;
   int active_slot = -1;
   bit measuring = 1'b0;
 
+  // core resets in mid-traffic
+  int resets_per_case = 0;
+  bit in_reset = 1'b0;
+  int reset_low_edges = 0;
+  bit quiet_until_ray = 1'b0;
+  int resend [$];
+  int resend_ray;
+  int dropped_rays = 0;
+
+  // The tile takes no transfer while it is in reset. Every ray without a result is dropped and sent again
+  // after the reset, and the L1 returns nothing for a request taken before it.
+  task automatic core_reset();
+    in_reset = 1'b1;
+    @(posedge clk);
+    rst_n = 1'b0;
+    $display("case %s cycle %0d: rst_n low with %0d rays inside, %0d beats pending", current_case, edge_count,
+             rays_sent - hits_received, l1_pending.size());
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n = 1'b1;
+    l1_pending.delete();
+    credit_due.delete();
+    foreach (fetch_open[i])
+      fetch_open[i] = 1'b0;
+    req_credits = 2;
+    ray_credits = 4;
+    hit_held = 1'b0;
+    ack_due = NEVER;
+    gap_left = 0;
+    for (int i = 0; i < rays_to_send; i++) begin
+      if (send_edge[i] >= 0 && !received[i]) begin
+        resend.push_back(i);
+        dropped_rays++;
+      end
+    end
+    rays_sent = hits_received;
+    quiet_until_ray = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
   // Parked rays fill the lowest slots first and get no beats until the other rays of the case are done,
   // so that those run in the higher slots.
   int park_now = 0;
@@ -585,6 +624,20 @@ module rtu_tile_tb;
     edge_count = edge_count + 1;
     if (engine_on) begin
 
+      // core reset as the tile samples it
+      if (!rst_n_pin)
+        reset_low_edges++;
+      else
+        reset_low_edges = 0;
+      if (reset_low_edges == 1) begin
+        hit_held = 1'b0;
+        ack_due = NEVER;
+        ack_edge = 0;
+      end
+      if ((reset_low_edges >= 4 || quiet_until_ray) && (req_valid || hit_out_valid || slot_free))
+        fail($sformatf("req_valid %b hit_out_valid %b slot_free %b %s", req_valid, hit_out_valid, slot_free,
+                       quiet_until_ray ? "after the reset and before a ray" : "during reset"));
+
       // beat that the tile samples now
       if (ret_valid) begin
         beats_total++;
@@ -625,7 +678,7 @@ module rtu_tile_tb;
       end
       if (hit_held && int'(edge_count) > ack_edge && ack_edge >= 0 && ack_due == NEVER)
         hit_held = 1'b0;
-      if (hit_out_valid && !hit_held && int'(edge_count) > hit_ignore_until) begin
+      if (hit_out_valid && !hit_held && int'(edge_count) > hit_ignore_until && reset_low_edges == 0) begin
         hit_held = 1'b1;
         hit_held_value = {hit_out_tag, hit_out_data};
         if (measuring)
@@ -636,68 +689,87 @@ module rtu_tile_tb;
         last_activity = int'(edge_count);
       end
 
-      // next ray
-      ray_in_valid <= 1'b0;
-      ray_in_data <= idle_noise ? 378'({random_beat(), random_beat()}) : '0;
-      if (gap_left > 0) begin
-        gap_left--;
-      end else if (next_ray < rays_to_send && ray_credits > 0 &&
-                   (next_ray < park_now ||
-                    (parked_requests == 2 * park_now &&
-                     (!single_ray || (rays_sent - hits_received == park_now && !hit_held))))) begin
-        ray_in_valid <= 1'b1;
-        ray_in_data <= tile_rays[send_order[next_ray]];
-        send_edge[send_order[next_ray]] = int'(edge_count) + 1;
-        ray_credits--;
-        rays_sent++;
-        next_ray++;
-        gap_left = (next_ray < park_now) ? 0 : random_range(0, ray_gap_max);
-        if (single_ray && next_ray > park_now) begin
-          active_slot = -1;
-          clear_measurement();
-        end
-      end
+      // inputs are quiet while the tile is in reset
+      if (in_reset) begin
+        ray_in_valid <= 1'b0;
+        ret_valid <= 1'b0;
+        req_credit <= 1'b0;
+        hit_out_ack <= 1'b0;
+      end else begin
 
-      // next beat
-      ret_valid <= 1'b0;
-      ret_data <= idle_noise ? random_beat() : '0;
-      ret_tag <= idle_noise ? 12'(random_word()) : '0;
-      begin
-        int pick;
-        logic [31:0] coin;
-        pick = -1;
-        if (parking && hits_received == rays_to_send - park_now) begin
-          parking = 1'b0;
-          measuring = 1'b0;
-        end
-        foreach (l1_pending[i]) begin
-          if (l1_pending[i].due <= int'(edge_count) + 1 && !(parking && int'(l1_pending[i].tag[11:10]) < park_now)) begin
-            coin = random_word();
-            if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
-              pick = i;
+        // next ray
+        ray_in_valid <= 1'b0;
+        ray_in_data <= idle_noise ? 378'({random_beat(), random_beat()}) : '0;
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (resend.size() > 0 && ray_credits > 0) begin
+          resend_ray = resend.pop_front();
+          ray_in_valid <= 1'b1;
+          ray_in_data <= tile_rays[resend_ray];
+          send_edge[resend_ray] = int'(edge_count) + 1;
+          ray_credits--;
+          rays_sent++;
+          quiet_until_ray = 1'b0;
+          gap_left = random_range(0, ray_gap_max);
+        end else if (next_ray < rays_to_send && ray_credits > 0 &&
+                     (next_ray < park_now ||
+                      (parked_requests == 2 * park_now &&
+                       (!single_ray || (rays_sent - hits_received == park_now && !hit_held))))) begin
+          ray_in_valid <= 1'b1;
+          ray_in_data <= tile_rays[send_order[next_ray]];
+          send_edge[send_order[next_ray]] = int'(edge_count) + 1;
+          ray_credits--;
+          rays_sent++;
+          next_ray++;
+          quiet_until_ray = 1'b0;
+          gap_left = (next_ray < park_now) ? 0 : random_range(0, ray_gap_max);
+          if (single_ray && next_ray > park_now) begin
+            active_slot = -1;
+            clear_measurement();
           end
         end
-        if (pick >= 0) begin
-          ret_valid <= 1'b1;
-          ret_data <= memory[l1_pending[pick].address[20:5]];
-          ret_tag <= l1_pending[pick].tag;
-          l1_pending.delete(pick);
+
+        // next beat
+        ret_valid <= 1'b0;
+        ret_data <= idle_noise ? random_beat() : '0;
+        ret_tag <= idle_noise ? 12'(random_word()) : '0;
+        begin
+          int pick;
+          logic [31:0] coin;
+          pick = -1;
+          if (parking && hits_received == rays_to_send - park_now) begin
+            parking = 1'b0;
+            measuring = 1'b0;
+          end
+          foreach (l1_pending[i]) begin
+            if (l1_pending[i].due <= int'(edge_count) + 1 && !(parking && int'(l1_pending[i].tag[11:10]) < park_now)) begin
+              coin = random_word();
+              if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
+                pick = i;
+            end
+          end
+          if (pick >= 0) begin
+            ret_valid <= 1'b1;
+            ret_data <= memory[l1_pending[pick].address[20:5]];
+            ret_tag <= l1_pending[pick].tag;
+            l1_pending.delete(pick);
+          end
         end
-      end
 
-      // next request credit
-      req_credit <= 1'b0;
-      if (credit_due.size() > 0 && credit_due[0] <= int'(edge_count) + 1) begin
-        req_credit <= 1'b1;
-        void'(credit_due.pop_front());
-      end
+        // next request credit
+        req_credit <= 1'b0;
+        if (credit_due.size() > 0 && credit_due[0] <= int'(edge_count) + 1) begin
+          req_credit <= 1'b1;
+          void'(credit_due.pop_front());
+        end
 
-      // next ack
-      hit_out_ack <= 1'b0;
-      if (ack_due != NEVER && ack_due <= int'(edge_count) + 1) begin
-        hit_out_ack <= 1'b1;
-        ack_due = NEVER;
-        hit_ignore_until = int'(edge_count) + 1 + HIT_DELAY;
+        // next ack
+        hit_out_ack <= 1'b0;
+        if (ack_due != NEVER && ack_due <= int'(edge_count) + 1) begin
+          hit_out_ack <= 1'b1;
+          ack_due = NEVER;
+          hit_ignore_until = int'(edge_count) + 1 + HIT_DELAY;
+        end
       end
 
       // watchdog
@@ -790,6 +862,20 @@ module rtu_tile_tb;
       "workload": begin
         case_list = "workload";
       end
+      "reset": begin
+        case_list = "r2_far_deep,deep_restart,r1_shared_edge,workload";
+        latency_min = 1;
+        latency_max = 60;
+        credit_delay_min = 1;
+        credit_delay_max = 10;
+        ack_delay_min = 1;
+        ack_delay_max = 10;
+        ray_gap_max = 3;
+        shuffle_returns = 1'b1;
+        idle_noise = 1'b1;
+        ray_limit = 96;
+        resets_per_case = 3;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -844,6 +930,7 @@ module rtu_tile_tb;
     parking = (park_now > 0);
     parked_requests = 0;
     measuring = measure_latency;
+    resend.delete();
     foreach (fetch_open[i])
       fetch_open[i] = 1'b0;
     rays_sent = 0;
@@ -854,7 +941,18 @@ module rtu_tile_tb;
     last_activity = int'(edge_count);
     engine_on = 1'b1;
 
-    while (hits_received < rays_to_send)
+    fork
+      begin
+        for (int r = 0; r < resets_per_case; r++) begin
+          repeat (random_range(100, 1200)) @(posedge clk);
+          if (hits_received >= rays_to_send || current_case != name)
+            break;
+          core_reset();
+        end
+      end
+    join_none
+
+    while (hits_received < rays_to_send || in_reset)
       @(posedge clk);
 
     // every slot and credit comes back
@@ -933,6 +1031,11 @@ module rtu_tile_tb;
                        triangle_worst_where));
     end
 
+    if (resets_per_case > 0) begin
+      $display("%0d rays dropped by core resets and sent again", dropped_rays);
+      if (dropped_rays == 0)
+        fail("no ray was inside at a core reset");
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

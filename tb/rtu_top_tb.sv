@@ -165,6 +165,7 @@ module rtu_top_tb;
   bit    shuffle_returns = 1'b0;
   bit    idle_noise = 1'b0;
   bit    hit_hold_low = 1'b0;
+  bit    l1_hold_low = 1'b0;
   bit    sender_pause = 1'b0;
   bit    trace = 1'b0;
   bit    tight = 1'b0;
@@ -511,6 +512,10 @@ module rtu_top_tb;
                      hit_data[127:96], expected[31:0], expected[63:32], expected[95:64], expected[127:96]));
   endtask
 
+  // SHARE OF THE REQUEST PORT
+  bit share_counting = 1'b0;
+  int share_count [16];
+
   task automatic check_request();
     logic [31:0] address;
     logic [15:0] tag;
@@ -518,6 +523,8 @@ module rtu_top_tb;
     address = l1_req_data[31:0];
     tag = l1_req_data[47:32];
     requests_total++;
+    if (share_counting)
+      share_count[int'(tag[15:12])]++;
     if (l1_req_data[63:48] != 16'h0 || tag[5:0] != 6'h0 || address[4:0] != 5'h0)
       fail($sformatf("malformed request %h", l1_req_data));
     if (int'(tag[15:12]) >= N_TILES)
@@ -580,6 +587,11 @@ module rtu_top_tb;
 
     if (engine_on) begin
 
+      // after a core reset, nothing is requested or returned before a ray is taken
+      if (core_resets > 0 && core_low_edges == 0 && accepted_since_reset == 0 && (l1_req_valid || hit_valid))
+        fail($sformatf("l1_req_valid %b hit_valid %b after the core reset and before a ray was taken", l1_req_valid,
+                       hit_valid));
+
       // ray handshake
       if (ray_valid && ray_ready) begin
         if (trace)
@@ -637,7 +649,7 @@ module rtu_top_tb;
       hit_ready <= !hit_hold_low && random_percent(hit_ready_percent);
 
       // next request ready
-      l1_req_ready <= random_percent(l1_ready_percent);
+      l1_req_ready <= !l1_hold_low && random_percent(l1_ready_percent);
 
       // next beat
       l1_ret_valid <= 1'b0;
@@ -1011,6 +1023,45 @@ module rtu_top_tb;
     end
   endtask
 
+  // The L1 takes a request in one cycle of four, so every tile has requests waiting and the merges alone
+  // decide who is served. Each tile must then get an equal share of the port.
+  task automatic test_share(input int rounds);
+    bit loaded;
+    int low;
+    int high;
+    phase = "share";
+    clear_image();
+    clear_returned();
+    load_scene(0, "workload", 32'h2000, loaded);
+    if (!loaded)
+      return;
+    csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+    enqueue_scene(0, 0, rays_of(0));
+    while (requests_total < 400)
+      @(posedge clk);
+    foreach (share_count[i])
+      share_count[i] = 0;
+    share_counting = 1'b1;
+    while (requests_total < 400 + rounds * N_TILES)
+      @(posedge clk);
+    share_counting = 1'b0;
+    l1_ready_percent = 100;
+    low = rounds;
+    high = rounds;
+    for (int i = 0; i < N_TILES; i++) begin
+      low = (share_count[i] < low) ? share_count[i] : low;
+      high = (share_count[i] > high) ? share_count[i] : high;
+    end
+    $display("share: %0d requests per tile expected, %0d to %0d seen", rounds, low, high);
+    for (int i = 0; i < N_TILES; i++) begin
+      if (share_count[i] < rounds - 2 || share_count[i] > rounds + 2)
+        fail($sformatf("tile %0d made %0d of %0d requests, an equal share is %0d", i, share_count[i],
+                       rounds * N_TILES, rounds));
+    end
+    wait_drained("share");
+    check_all_returned(0, rays_of(0));
+  endtask
+
   // Two scenes share the image. ROOT is switched while the array is full of rays of the other scene, with
   // hit_ready held low so that no slot frees and no ray is accepted during the write.
   int parked [$];
@@ -1179,9 +1230,18 @@ module rtu_top_tb;
         end
         begin
           repeat (random_range(2, 12)) @(posedge clk);
+
+          // every other reset finds the request queues and hit registers of the spine full
+          if (r % 2 == 1) begin
+            l1_hold_low = 1'b1;
+            hit_hold_low = 1'b1;
+            repeat (random_range(40, 80)) @(posedge clk);
+          end
           $display("%s: rst_n low at cycle %0d with %0d rays inside, %0d beats pending", phase, edge_count,
                    owner_of_tag.size(), l1_pending.size());
           core_reset_pulse(CORE_RESET_CYCLES);
+          l1_hold_low = 1'b0;
+          hit_hold_low = 1'b0;
         end
       join
       if (!completed)
@@ -1444,6 +1504,10 @@ module rtu_top_tb;
       end
       "reset_sweep": begin
       end
+      "share": begin
+        l1_ready_percent = 25;
+        ray_limit = 144;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1520,6 +1584,8 @@ module rtu_top_tb;
       end
       "reset_sweep":
         test_reset_sweep();
+      "share":
+        test_share(40);
       default: ;
     endcase
 
