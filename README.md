@@ -13,7 +13,8 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 ## Targets and results
 
-Figures are from commit dfec8e1 (RTL) with the flow of a1551d0, in the runs named.
+Figures are from commit dfec8e1 (RTL) with the flow of a1551d0, in the runs named, and from `make test` at
+7683737 for coverage and mutants.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -22,6 +23,8 @@ Figures are from commit dfec8e1 (RTL) with the flow of a1551d0, in the runs name
 | triangle latency at the tile ports | 32 cycles | 31 | tile bench `test=latency` | met |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.614 | top bench `test=workload` | met |
 | bit-exact hits against the model | every case | every case | both benches, all runs | met |
+| coverage, lines and branches | 90% | tile 97.5% and 96.5%, top 99.6% and 99.6% | `make test` at 7683737 | met |
+| mutants caught, all and control | 85% and 70% | tile 90% and 75%, top 90% and 90% | `make test` at 7683737 | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 78,264 | r01 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | about 23,400 | r01 | met |
 | tile outline | 5:3 at 58% | 190.9 x 114.5 um, 55% after placement | r02 | routed figure not yet measured |
