@@ -36,7 +36,7 @@ CI_OUT := build/ci
 .PHONY: ci-function-tile ci-function-top ci-flow-tile ci-early
 test: check-cases
 	$(MAKE) -j3 ci-function-tile ci-function-top ci-flow-tile
-	$(MAKE) ci-early check-floorplan check-floorplan-bad
+	$(MAKE) PLACE_SETUP_REPAIR=0 ci-early check-floorplan check-floorplan-bad
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j 4 --only lock,design,bench,coverage,mutants
@@ -45,7 +45,7 @@ ci-function-top:
 	$(SIGNOFF) run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants
 
 ci-flow-tile:
-	$(MAKE) THREADS=4 rtu_tile-place rtu_top-synth
+	$(MAKE) THREADS=4 PLACE_SETUP_REPAIR=0 rtu_tile-place rtu_top-synth
 
 ci-early:
 	$(SIGNOFF) run signoff/rtu_tile.toml --early build/rtu_tile/4_place.odb

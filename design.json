@@ -10,6 +10,8 @@
     "rtl/rtu_fetch_arbiter.v",
     "rtl/rtu_fetch_merge.v",
     "rtl/rtu_fp_add.v",
+    "rtl/rtu_fp_carry_out.v",
+    "rtl/rtu_fp_carry_tree.v",
     "rtl/rtu_fp_compare.v",
     "rtl/rtu_fp_cross.v",
     "rtl/rtu_fp_leading_zeros.v",
@@ -18,7 +20,6 @@
     "rtl/rtu_hit_merge.v",
     "rtl/rtu_hit_output.v",
     "rtl/rtu_leaf_buffer.v",
-    "rtl/rtu_leaf_hold.v",
     "rtl/rtu_leaf_offset.v",
     "rtl/rtu_leaf_path.v",
     "rtl/rtu_leaf_tie.v",

@@ -5,13 +5,14 @@
     "rtl/rtu_closest_hit.v",
     "rtl/rtu_fetch.v",
     "rtl/rtu_fp_add.v",
+    "rtl/rtu_fp_carry_out.v",
+    "rtl/rtu_fp_carry_tree.v",
     "rtl/rtu_fp_compare.v",
     "rtl/rtu_fp_cross.v",
     "rtl/rtu_fp_leading_zeros.v",
     "rtl/rtu_fp_mul.v",
     "rtl/rtu_hit_output.v",
     "rtl/rtu_leaf_buffer.v",
-    "rtl/rtu_leaf_hold.v",
     "rtl/rtu_leaf_offset.v",
     "rtl/rtu_leaf_path.v",
     "rtl/rtu_leaf_tie.v",
@@ -60,7 +61,8 @@
       "+test=workload",
       "+test=latency +park_rotate +seed=2",
       "+test=random +seed=7 +tight +park_rotate",
-      "+test=backpressure +seed=8 +tight +park_rotate"
+      "+test=backpressure +seed=8 +tight +park_rotate",
+      "+test=reset +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

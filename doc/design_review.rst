@@ -50,10 +50,10 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
      - medium
-     - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 31 cycles at
+     - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 32 cycles at
        the tile's ports (plan, Pipelines).
      - tile bench ``r4`` (case ``r4_late_vertices``), tile bench ``latency``, both passing with
-       ``bench_triangle_latency_cycles=31``
+       ``bench_triangle_latency_cycles=32``
    * - R5
      - A ray along (0, 0, 1) from (0.5, 0.5, −5) through a box spanning [0, 1] in x and y gets 1/dx = +inf and
        a near distance of 0 × inf = NaN, which an integer compare ranks above +inf, so the box is culled.
@@ -85,10 +85,10 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
        arrays. The tile would pass 50,000 cells.
      - high
      - Landing buffers are sized to what is in flight and arithmetic is time-shared within the initiation
-       intervals. The planned size is corrected with its reason to the synthesized 78,264 cells a tile, under
-       the cap of 81,000 (plan, Cell count).
+       intervals. The planned size is corrected with its reason to the synthesized 75,749 cells a tile (run r04),
+       under the cap of 81,000 (plan, Cell count).
      - Yosys synthesis of ``rtu_tile`` with ``flow/synth.tcl`` and of each unit alone. The tile is
-       78,264 cells, about 2.9 times the requirement's estimate, and the array about 960,000 cells.
+       75,749 cells, about 2.8 times the requirement's estimate, and the array about 937,000 cells.
    * - R9
      - At 0.5 tests a cycle a test may cost two beats. With six triangles a block and four nodes per leaf the
        demand is 0.92 beats a cycle, and with five triangles 1.1, so the rate cannot be met.

@@ -129,8 +129,8 @@ Sign-off status
 ``signoff run --only lock,design,bench`` passes at both levels, which covers the design checks and every
 testbench run (doc/design_review.rst). Nothing beyond that has been signed off.
 
-* Size. The tile synthesizes to 78,264 cells (Yosys, ``flow/synth.tcl``, ASAP7 SS), under the cap of
-  81,000, and the whole block to about 960,000 cells against about 340,000 planned, with ``N_TILES`` at 12
+* Size. The tile synthesizes to 75,749 cells (run r04) (Yosys, ``flow/synth.tcl``, ASAP7 SS), under the cap of
+  81,000, and the whole block to about 937,000 cells against about 340,000 planned, with ``N_TILES`` at 12
   (plan, Cell count).
 * Timing. The tile's flow run through placement, before the clock tree and without ``repair_timing``, has
   a worst slack of −372 ps at SS and a total negative slack of −209 ns, all of it in the leaf path's

@@ -610,7 +610,7 @@ tile testbench's ``latency`` run.
    * - triangle
      - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with
        ``hit_out_valid`` 1 cycle after the update
-     - 31 (``bench_triangle_latency_cycles``)
+     - 32 (``bench_triangle_latency_cycles``)
      - 32
 
 Later triangles of a leaf follow at eight cycles each. The tile starts one node test every four cycles and

@@ -59,7 +59,7 @@ Units
      - offset conversion and decompression, shear of the triangle's three vertices, exact edge functions,
        tie rule, det, T, reciprocal, t, u and v
      - one triangle every 8 cycles
-     - 31 cycles at the tile's ports (bound 32)
+     - 32 cycles at the tile's ports (bound 32)
    * - closest hit
      - acceptance test and update of the slot's extent and hit
      - one result a cycle
@@ -168,18 +168,27 @@ rounded down, and a negative entry is stored as -inf, so every compare against t
 Triangle path
 ~~~~~~~~~~~~~
 
-A triangle result is the closest-hit update of the leaf's first triangle. The run measures 31 cycles at the
-tile's ports (``bench_triangle_latency_cycles=31``, bound 32). The pin register and the landing buffer take
-2 cycles, and the leaf path delivers its result 30 cycles after ``start_valid``. When the update ends the
+A triangle result is the closest-hit update of the leaf's first triangle. The run measures 32 cycles at the
+tile's ports (``bench_triangle_latency_cycles=32``, bound 32). The pin register and the landing buffer take
+2 cycles, and the leaf path delivers its result 31 cycles after ``start_valid``. When the update ends the
 ray, ``hit_out_valid`` rises 1 cycle after it.
 
-.. list-table:: Leaf path as built, 30 cycles from ``start_valid``
+A block's first triangle launches in the cycle after the start handshake, as every later triangle of the
+block does. Every launch then reads its vertex picks and axes from registers. In the placed tile of run r04
+the path from the ready flag through the vertex multiplexers into the offset converters was 326 ps short
+when the first launch shared the handshake's cycle. The extra cycle uses the last cycle of margin to the
+bound, and the workload rate moved from 0.6136 to 0.6142 triangle tests a cycle.
+
+.. list-table:: Leaf path as built, 31 cycles from ``start_valid``
    :header-rows: 1
    :widths: 40 20 40
 
    * - stage
      - cycles
      - units
+   * - launch
+     - 1
+     - start handshake, picks and axes registered
    * - offset conversion
      - 1
      - offset converters
@@ -226,6 +235,9 @@ Cell count
 The estimates in the requirements are 27,000 cells a tile and 16,000 in the top. The figures below are from
 Yosys synthesis with ``flow/synth.tcl`` on the ASAP7 SS library. The tile totals are from the synthesis of
 the whole tile, and the per-unit figures from a synthesis of each unit alone, so they do not add up exactly.
+The totals are from run r04. The per-unit figures are from run r01, before the leaf path and ray setup got
+their parallel-prefix adders, which took the tile from 78,264 to 75,749 cells and the top from about 23,400
+to about 28,500.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -233,8 +245,8 @@ the whole tile, and the per-unit figures from a synthesis of each unit alone, so
 
    * - unit
      - cells
-   * - ``rtu_tile`` (about 11,800 flops)
-     - 78,264
+   * - ``rtu_tile`` (11,527 flops)
+     - 75,749
    * - control, in unit synthesis
      - about 39,100
    * - ray slots (4 × 2,233)
@@ -273,7 +285,7 @@ the whole tile, and the per-unit figures from a synthesis of each unit alone, so
    * - unit
      - cells
    * - ``rtu_top`` without the tiles
-     - about 23,400
+     - about 28,500
    * - ray setup (reciprocal 4,275, multiplier 2,971)
      - 11,119
    * - fetch arbiter
@@ -291,14 +303,14 @@ the whole tile, and the per-unit figures from a synthesis of each unit alone, so
 
 The tile is about 2.9 times the estimate of 27,000 cells. The arithmetic of a 30-cycle triangle path and a
 node test every four cycles cannot be time-shared further within the latency bounds, and the two testers
-alone are about 49,000 cells. The flops are about 11,800 and not the 8,500 first planned, because there is
+alone are about 49,000 cells. The flops are about 11,500 and not the 8,500 first planned, because there is
 one node landing buffer per slot (after the second review), two leaf landing buffers and the pipeline
 registers of both testers. Nothing was added or removed to reach a size. The tile stays under the synthesis
 cap of 1.5 × 54,000 = 81,000 cells, with little margin.
 
-``N_TILES`` stays at 12, the smallest count allowed. The whole array is about 12 × 78,000 + 23,000 =
-960,000 cells, against about 340,000 in the requirements. The top is about 23,400 cells against 16,000
-estimated, most of the difference being the reciprocal and the multiplier of ray setup.
+``N_TILES`` stays at 12, the smallest count allowed. The whole array is about 12 × 75,700 + 28,500 =
+937,000 cells, against about 340,000 in the requirements. The top is about 28,500 cells against 16,000
+estimated, most of the difference being the pipelined reciprocal and the multiplier of ray setup.
 
 Data formats
 ------------

@@ -29,6 +29,7 @@ TILE_SCAN_CHAINS ?= 8
 TOP_SCAN_CHAINS ?= 16
 CLONE_FANOUT ?= 16
 CLONE_WINDOW ?= 0.10
+PLACE_SETUP_REPAIR ?= 1
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -41,14 +42,18 @@ rtu_top_BLOCKS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef
 rtu_tile_VIEWS :=
 rtu_top_VIEWS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib $(FLOW_BUILD)/rtu_tile/rtu_tile_fast.lib
 rtu_tile_TYPICAL_VIEW := $(FLOW_BUILD)/rtu_tile/rtu_tile_typical.lib
+rtu_tile_LATENCY :=
+rtu_top_LATENCY := $(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt
 
 FLOW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_GROWTH=$(TILE_GROWTH) TILE_ASPECT=$(TILE_ASPECT) \
   TILE_CHANNEL_UM=$(TILE_CHANNEL_UM) TOP_MARGIN_UM=$(TOP_MARGIN_UM) N_TILES=$(N_TILES) \
   PLACE_DENSITY=$(PLACE_DENSITY) TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
-  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) CLONE_FANOUT=$(CLONE_FANOUT) CLONE_WINDOW=$(CLONE_WINDOW)
+  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) CLONE_FANOUT=$(CLONE_FANOUT) CLONE_WINDOW=$(CLONE_WINDOW) \
+  PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR)
 
-FLOW_ENV = env FLOW_HOME=$(FLOW_HOME) LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(THREADS) $(FLOW_SETTINGS)
+FLOW_ENV = env FLOW_HOME=$(FLOW_HOME) LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(THREADS) $(FLOW_SETTINGS) \
+  TILE_LATENCY_FILE=$(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt
 
 .PHONY: flow-force flow-libs
 flow-force:
@@ -64,6 +69,15 @@ $(FLOW_LIB_STAMP):
 	  case $$lib in *.gz) gzip -dc $$lib > $(FLOW_LIB_DIR)/$$name ;; *) cp $$lib $(FLOW_LIB_DIR)/$$name ;; esac; \
 	done
 	@touch $@
+
+# GDS
+# KLayout's technology is generated at run time for each level. Its LEF paths
+# count from the folder of the DEF that it reads.
+KLAYOUT ?= klayout
+FLOW_CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+rtu_tile_GDS :=
+rtu_top_GDS := $(FLOW_BUILD)/rtu_tile/6_final.gds
 
 # STAGES
 # Each stage has a stamp of its inputs' sha256 and of its settings. A stamp is
@@ -91,8 +105,8 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	  $$(YOSYS) -c flow/synth.tcl > $$($(1)_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
 
-$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_VIEWS) flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/1_synth.v $$($(1)_VIEWS) flow/common.tcl flow/floorplan.tcl \
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKS) flow-force | $$($(1)_VIEWS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKS) flow/common.tcl flow/floorplan.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
@@ -116,6 +130,63 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/place.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/4_place.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/4_place.log
+
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts: $$($(1)_DIR)/5_cts.odb
+$(1)-route: $$($(1)_DIR)/6_route.odb
+$(1)-eco: $$($(1)_DIR)/6_eco.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb
+$(1)-gds: $$($(1)_DIR)/6_final.gds
+
+$$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow/common.tcl flow/cts.tcl \
+	  flow/gate_balance.tcl flow/trunk.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
+	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/cts.tcl > $$($(1)_DIR)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/5_cts.log; exit 1; }
+	@flow/check_log.sh $$($(1)_DIR)/logs/5_cts.log
+
+$$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/route.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
+	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/route.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_route.log; exit 1; }
+	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
+
+$$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
+	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/eco.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
+	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_eco.odb flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_eco.odb flow/common.tcl flow/final.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/final.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_final.log; exit 1; }
+	@flow/check_log.sh $$($(1)_DIR)/logs/6_final.log
+
+$$($(1)_DIR)/klayout.lyt: $$($(1)_BLOCKS)
+	@mkdir -p $$(@D)
+	$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$@ --lef-files $$(FLOW_CELL_LEFS) $$($(1)_BLOCKS) --reference-dir $$(@D) \
+	  --map-files $$(wildcard $$(PLATFORM_DIR)/*map)
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/klayout.lyt $$($(1)_GDS)
+	$$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/6_final.def \
+	  -rd in_files="$$(FLOW_CELL_GDS) $$($(1)_GDS)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= -rd allow_empty= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_gds.log; rm -f $$@; exit 1; }
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -124,11 +195,15 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # The top reads the tile as a block: its outline, pins and supply pins, and a
 # timing view per corner, each written in a session of its own.
 
-$(FLOW_BUILD)/rtu_tile/rtu_tile_%.lib: $(FLOW_BUILD)/rtu_tile/4_place.odb flow/abstract.tcl constraints/rtu_tile.func.sdc
-	$(rtu_tile_ENV) FLOW_CORNERS=$* $(OPENROAD) -exit -no_init flow/abstract.tcl > $(FLOW_BUILD)/rtu_tile/logs/abstract_$*.log 2>&1 \
+# ABSTRACT_STAGE is 6_final for hand-off. 4_place or 5_cts lets the top start
+# before the tile is routed.
+ABSTRACT_STAGE ?= 6_final
+$(FLOW_BUILD)/rtu_tile/rtu_tile_%.lib: $(FLOW_BUILD)/rtu_tile/$(ABSTRACT_STAGE).odb flow/abstract.tcl constraints/rtu_tile.func.sdc
+	$(rtu_tile_ENV) FLOW_CORNERS=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -exit -no_init flow/abstract.tcl > $(FLOW_BUILD)/rtu_tile/logs/abstract_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/rtu_tile/logs/abstract_$*.log; exit 1; }
 
 $(FLOW_BUILD)/rtu_tile/rtu_tile.lef: $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib
+$(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt: $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib
 
 # FLOORPLAN AND SCAN CHECK
 # check-floorplan holds the placed tile to its targets. check-floorplan-bad

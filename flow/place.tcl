@@ -44,6 +44,20 @@ repair_design
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+report_checks -path_delay max -digits 1 -group_path_count 20 -endpoint_path_count 1 > $out_dir/4_place_unrepaired.rpt
+write_db $out_dir/4_place_unrepaired.odb
+
+# SETUP REPAIR
+# Only the worst path of each endpoint is repaired here, with 20 ps for what
+# legalization takes back, so that the pass stays short. TNS is repaired
+# after the clock tree.
+# CI places without it, since it checks constraints and supplies only.
+if {$::env(PLACE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 20 -repair_tns 0
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,4 @@
+import math
 from fractions import Fraction
 
 import fp32
@@ -517,6 +518,205 @@ def leaf_rounding():
     return scene.Case("leaf_rounding", tree, rays, base=0xD000, first_id=0xFFFFFF00)
 
 
+# RESTARTS AT EVERY MIDDLE LEVEL
+
+def deep_middle(levels=24, copies=4):
+    # the chain of deep_restart with far leaves pushed at levels 4 to 13, so that every level from 5 to
+    # 14 holds dropped entries that only a restart reaches; each ray is sent four times, so that
+    # every slot runs it
+    pushing = tuple(range(4, 14))
+    hits = {(4, 1): -0.75, (6, 2): -0.6, (7, 0): -0.45, (7, 2): -0.3, (8, 1): -0.15, (8, 2): 0.0, (9, 0): 0.15,
+            (10, 2): 0.3, (12, 1): 0.45, (13, 0): 0.6}
+    subtree = block(slab_pair(1, 2))
+    for level in range(levels - 1, -1, -1):
+        children = [subtree]
+        if level in pushing:
+            for i in range(3):
+                z0 = 100 + 40 * (levels - level) + 10 * i
+                triangles = slab_pair(z0, z0 + 1)
+                if (level, i) in hits:
+                    y = hits[(level, i)]
+                    triangles = triangles + [((-0.15, y - 0.05, z0 + 0.5), (0.15, y - 0.05, z0 + 0.5),
+                                              (0, y + 0.1, z0 + 0.5))]
+                children.append(block(triangles))
+        subtree = node(*children)
+    tags = Tags(0x1E00)
+    rays = []
+    for y in sorted(hits.values()):
+        for _ in range(copies):
+            rays.append(ray((0, y, 0), (0, 0, 1), tags()))
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("deep_middle", subtree, rays, base=0x20000, first_id=0xC00, expect_ids=expect)
+
+
+# RAYS GRAZING CHILD BOX FACES
+
+def box_graze(copies=4):
+    # four walls in planes of constant x, stacked in z; with the node's z step of 0.5 the tops of
+    # children 1 and 3 and the bottom of child 2 lie inside odd quantization steps, so rays parallel
+    # to the x axis cross those children only in their outermost step
+    spans = [(0.0, 30.25), (31.0, 60.25), (61.75, 90.5), (91.5, 100.25)]
+    walls = []
+    for c, (bottom, top) in enumerate(spans):
+        x = 0.5 + 0.25 * c
+        walls.append(block([((x, -1, bottom), (x, 1, bottom), (x, 1, top)),
+                            ((x, -1, bottom), (x, 1, top), (x, -1, top))]))
+    tree = node(*walls)
+    tags = Tags(0x1F00)
+    rays = []
+    for bottom, top in spans:
+        # inside the outermost steps, on both faces of each wall, and just above the top
+        for z in (top - 0.125, bottom + 0.125, top, bottom, top + 0.0625):
+            for _ in range(copies):
+                rays.append(ray((-3, 0.25, z), (1, 0, 0), tags()))
+            rays.append(ray((4, -0.5, z), (-1, 0, 0), tags()))
+            rays.append(ray((-3, 0.25, z - 3 * 2 ** -12), (1, 0.03125, 2 ** -12), tags()))
+    return scene.Case("box_graze", tree, rays, base=0x24000, first_id=0xD00)
+
+
+# EDGE FUNCTIONS NEAR ZERO
+
+def edge_cancel(per_edge=8):
+    # pairs of triangles sharing the edge a-b, rotated so that the shared edge is W, V and U in turn;
+    # the rays pass through points of that edge, so one edge function of the hit triangle is a few
+    # units of the last place of its products
+    a, b, c, d = (-1, -0.5, 5), (1.25, 0.75, 5.5), (0.25, 2, 6), (0.5, -2, 4.5)
+    leaves = []
+    edges = []
+    for turn in range(3):
+        shift = (4 * turn - 4, 0.5 * turn, 0.25 * turn)
+        p = [tuple(v[i] + shift[i] for i in range(3)) for v in (a, b, c, d)]
+        first = (p[0], p[1], p[2])
+        second = (p[1], p[0], p[3])
+        leaves.append(block([first[turn:] + first[:turn], second[turn:] + second[:turn]]))
+        edges.append((p[0], p[1]))
+    tree = node(*leaves)
+    tags = Tags(0x2000)
+    rays = []
+    tilted = (0.1015625 * math.pi / 3, -0.0703125 * math.e / 2.5, 1.0)
+    for start, end in edges:
+        for k in range(per_edge):
+            s = (k + 0.5 + 0.1 * math.sqrt(k + 2)) / (per_edge + 1)
+            target = [start[i] + s * (end[i] - start[i]) for i in range(3)]
+            rays.append(ray((target[0], target[1], 0), (0, 0, 1), tags()))
+            rays.append(ray([target[i] - 5 * tilted[i] for i in range(3)], tilted, tags()))
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("edge_cancel", tree, rays, base=0x28000, first_id=0xE00, expect_ids=expect)
+
+
+# RECIPROCAL ROUNDING
+
+def rcp_round():
+    # right triangles with legs p and q units of 2^-11 seen along z, so that det is exactly -p q 2^-22;
+    # for these p q the radix-4 recurrence of the reciprocal ends with a carry-save residual whose
+    # sum and carry bits differ in every place from 14 to 25, so the rounding rests on the carry
+    # from the low bits of the residual
+    pairs = [(2057, 6139), (2079, 4042), (2100, 4388), (2163, 3918), (2200, 7491), (2265, 6802), (2276, 5318),
+             (2301, 3848)]
+    leaves = []
+    rays = []
+    tags = Tags(0x2100)
+    for k, (p, q) in enumerate(pairs):
+        x0 = -2.0 + 6 * (k % 4)
+        y0 = -2.0 + 6 * (k // 4)
+        anchor = (bits(x0), bits(y0), bits(4.0 + k))
+        leaves.append(bvh.encoded_block(anchor, -11, [(0, 0, 0), (p, 0, 0), (0, q, 0)], [(0, 1, 2)]))
+        for inset_x, inset_y in ((1, 1), (3, 2)):
+            rays.append(ray((x0 + inset_x / 2048, y0 + inset_y / 2048, 0), (0, 0, 1), tags()))
+    tree = node(node(*leaves[:4]), node(*leaves[4:]))
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("rcp_round", tree, rays, base=0x2C000, first_id=0x1000, expect_ids=expect)
+
+
+# LEAF EXPONENTS AT THE ENDS OF THEIR RANGE
+
+def leaf_range():
+    # exponent -128: offsets below 4 flush and the others vanish beside the anchor, so the block
+    # collapses to its anchor and its triangles are degenerate
+    collapsed = bvh.encoded_block(
+        (bits(0.5), bits(0.25), bits(3.0)), -128,
+        [(0, 0, 0), (1, 0, 0), (0, 1, 0), (0, 0, 1), (-1, -1, -1), (2, 3, -2), (32767, -32768, 4), (1, 1, 1)],
+        [(0, 1, 2), (1, 3, 2), (4, 5, 6), (0, 6, 3), (7, 1, 3)])
+    # exponent -127 on a zero anchor: vertices near 2^-126, whose edge products flush
+    flushed = bvh.encoded_block(
+        (fp32.POS_ZERO, fp32.POS_ZERO, bits(5.0)), -127,
+        [(0, 0, 0), (2, 0, 0), (0, 2, 0), (3, -5, 0), (-4, 4, 0)],
+        [(0, 1, 2), (1, 3, 2), (4, 0, 2)])
+    # small and large exponents that still give finite edge functions, and the extreme offsets
+    small = bvh.encoded_block(
+        (fp32.POS_ZERO, fp32.POS_ZERO, bits(2.0)), -60,
+        [(-30000, -30000, 0), (30000, -30000, 0), (0, 30000, 0)],
+        [(0, 1, 2)])
+    large = bvh.encoded_block(
+        (bits(2.0 ** 56), fp32.POS_ZERO, bits(1.0)), 40,
+        [(-30000, -30000, 0), (30000, -30000, 0), (0, 30000, 0)],
+        [(0, 1, 2)])
+    extreme = bvh.encoded_block(
+        (bits(-3.0), bits(-3.0), bits(7.0)), -20,
+        [(-32768, -32768, 0), (32767, -32768, -32768), (0, 32767, 32767)],
+        [(0, 1, 2)])
+    wall = block(quad(-4, 4, -4, 4, 9))
+    tree = node(node(collapsed, flushed, small), node(large), node(extreme, wall))
+    tags = Tags(0x2200)
+    rays = [
+        ray((0.5, 0.25, 0), (0, 0, 1), tags()),
+        ray((-2, 0.25, 3), (1, 0, 0), tags()),
+        ray((0.5, 0.25, 6), (0, 0, -1), tags()),
+        ray((0, 0, 0), (0, 0, 1), tags()),
+        ray((2.0 ** -47, -(2.0 ** -48), 0), (0, 0, 1), tags()),
+        ray((2.0 ** 56 + 7 * 2.0 ** 40, 5 * 2.0 ** 40, 0), (0, 0, 1), tags()),
+        ray((-3, -3, 0), (0, 0, 1), tags()),
+        ray((-3 + 2 ** -8, -3 - 2 ** -9, 0), (0, 0, 1), tags()),
+    ]
+    expect = {0: "hit", 1: "miss", 2: "miss", 3: "hit", 4: "hit", 5: "hit", 6: "hit", 7: "hit"}
+    return scene.Case("leaf_range", tree, rays, base=0x30000, first_id=0x1100, expect_ids=expect)
+
+
+# NEGATIVE TMIN AND EMPTY EXTENTS
+
+def tmin_edges():
+    # a floor behind the origin at z = -3, a wall at z = 5 and, beside them, a triangle through the
+    # origin of its rays
+    behind = block(quad(-1, 1, -1, 1, -3))
+    wall = block(quad(-2, 2, -2, 2, 5))
+    through = block([((3, -1, 0), (5, -1, 0), (4, 1, 0))])
+    tree = node(behind, wall, through)
+    tags = Tags(0x2300)
+    rays = []
+    expect = {}
+
+    def add(origin, direction, tmin, tmax, wanted):
+        expect[len(rays)] = wanted
+        rays.append(ray(origin, direction, tags(), tmin=tmin, tmax=tmax))
+
+    up = (0, 0, 1)
+    down = (0, 0, -1)
+    middle = (0.25, 0.125, 0)
+    add(middle, up, -10, INF, "hit")
+    add(middle, up, -3, INF, "hit")
+    add(middle, up, -2.999, INF, "hit")
+    add(middle, up, 5, 5, "hit")
+    add(middle, up, -3, -3, "hit")
+    add(middle, up, 4, 4, "miss")
+    add(middle, up, 5, 4, "miss")
+    add(middle, up, -1, -0.0, "miss")
+    add(middle, up, -5, -0.0, "hit")
+    add(middle, up, -10, -3, "hit")
+    add(middle, up, -10, -3.001, "miss")
+    add(middle, down, -10, INF, "hit")
+    add(middle, down, -5, -5, "hit")
+    add(middle, (0.0625, -0.03125, 1), -4, INF, "hit")
+    on_plane = (4, 0, 0)
+    add(on_plane, up, 0.0, INF, "hit")
+    add(on_plane, up, -0.0, INF, "hit")
+    add(on_plane, down, 0.0, INF, "hit")
+    add(on_plane, up, 2 ** -20, INF, "miss")
+    add(on_plane, up, -(2 ** -20), 0.0, "hit")
+    add(on_plane, (0.125, 0.0625, 1), 0.0, 0.0, "hit")
+    return scene.Case("tmin_edges", tree, rays, base=0x34000, first_id=0x1200, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
-            invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri()]
+            invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
+            deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges()]

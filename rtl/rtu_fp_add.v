@@ -29,7 +29,7 @@ module rtu_fp_add (
   // ORDER BY EXPONENT
   // With equal exponents the order is left to the near path, which forms both differences.
   wire [8:0]  distance_ab = {1'b0, exponent_a} - {1'b0, exponent_b};
-  wire [8:0]  distance_ba = {1'b0, exponent_b} - {1'b0, exponent_a};
+  wire [7:0]  distance_ba = exponent_b - exponent_a;
   wire        swap = distance_ab[8];
   wire [7:0]  distance = swap ? distance_ba[7:0] : distance_ab[7:0];
   wire [23:0] big = swap ? mantissa_b : mantissa_a;
@@ -71,17 +71,32 @@ module rtu_fp_add (
   wire [26:0] shifted = {lesser, 3'b000} >> distance;
   wire        sticky = ~lesser_zero & (distance > ({3'b000, trailing} + 8'd3));
   wire [26:0] small_s0 = {shifted[26:1], shifted[0] | sticky};
-  wire [24:0] big_plus_s0 = {1'b0, big} + 25'd1;
+  wire [26:0] addend_s0 = effective_subtract ? ~small_s0 : small_s0;   // complemented ahead of the add
 
   // NEAR PATH
   // Exponents equal or one apart with a subtraction: the difference is exact and only needs
-  // normalizing. The far path takes the one-apart case when no leading bit cancels.
+  // normalizing. The far path takes the one-apart case when no leading bit cancels. One compound
+  // adder gives big + ~lesser and one more; the first inverted is lesser - big.
   wire [24:0] near_big = {big, 1'b0};
   wire [24:0] near_lesser = distance[0] ? {1'b0, lesser} : {lesser, 1'b0};
-  wire [25:0] near_forward = {1'b0, near_big} - {1'b0, near_lesser};
-  wire [24:0] near_backward = near_lesser - near_big;
+  wire [25:0] near_a = {1'b0, near_big};
+  wire [25:0] near_b = ~{1'b0, near_lesser};
+  wire [24:0] near_generate = near_a[24:0] & near_b[24:0];
+  wire [25:0] near_propagate = near_a ^ near_b;
+  wire [24:0] near_generate_group;
+  wire [24:0] near_propagate_group;
+
+  rtu_fp_carry_tree #(.WIDTH(25), .LEVELS(5), .PROPAGATE(1)) u_near_tree (
+    .generate_in     (near_generate),
+    .propagate_in    (near_propagate[24:0]),
+    .group_generate  (near_generate_group),
+    .group_propagate (near_propagate_group)
+  );
+
+  wire [24:0] near_minus_one = near_propagate[24:0] ^ {near_generate_group[23:0], 1'b0};
+  wire [25:0] near_forward = near_propagate ^ {near_generate_group | near_propagate_group, 1'b1};
   wire        near_negative = near_forward[25];
-  wire [24:0] near_s0 = near_negative ? near_backward : near_forward[24:0];
+  wire [24:0] near_s0 = near_negative ? ~near_minus_one : near_forward[24:0];
   wire        distance_small = (distance[7:1] == 7'd0);
   wire        use_near_s0 = effective_subtract & distance_small & (~distance[0] | ~near_s0[24]);
   wire        near_sign_s0 = near_negative ? ~sign_big : sign_big;
@@ -95,9 +110,8 @@ module rtu_fp_add (
   // STAGE 1 REGISTERS
   wire        clk_s1;
   reg         valid_s1;
-  reg  [26:0] small_s1;
+  reg  [26:0] addend_s1;
   reg  [23:0] big_s1;
-  reg  [24:0] big_plus_s1;
   reg  [7:0]  exponent_s1;
   reg         sign_s1;
   reg         subtract_s1;
@@ -121,9 +135,8 @@ module rtu_fp_add (
   end
 
   always @(posedge clk_s1) begin
-    small_s1 <= small_s0;
+    addend_s1 <= addend_s0;
     big_s1 <= big;
-    big_plus_s1 <= big_plus_s0;
     exponent_s1 <= exponent_s0;
     sign_s1 <= sign_big;
     subtract_s1 <= effective_subtract;
@@ -137,21 +150,43 @@ module rtu_fp_add (
   end
 
   // FAR PATH SUMS
-  // Two adders run side by side, each with the half-unit injection of one rounding position.
-  // The carry-in goes through an extra low bit so that each stays a two-operand adder.
-  wire [28:0] addend = subtract_s1 ? ~{2'b00, small_s1} : {2'b00, small_s1};
-  wire [28:0] base_half = {2'b00, big_s1, 3'b100};
-  wire [28:0] base_other = subtract_s1 ? {2'b00, big_s1, 3'b010} : {1'b0, big_plus_s1, 3'b000};
-  wire [29:0] sum_half_wide = {base_half, 1'b1} + {addend, subtract_s1};
-  wire [29:0] sum_other_wide = {base_other, 1'b1} + {addend, subtract_s1};
-  wire [28:0] sum_half = sum_half_wide[29:1];
-  wire [28:0] sum_other = sum_other_wide[29:1];
+  // Two sums run side by side, each with the half-unit injection of one rounding position: the
+  // half sum injects 4, the other 2 (subtraction) or 8 (addition). They differ only in their low
+  // three bits and in the carry those give, so one compound adder over bits 28..3 serves both.
+  wire [28:0] addend = {subtract_s1, subtract_s1, addend_s1};
+  wire [25:0] upper_big = {2'b00, big_s1};
+  wire [24:0] upper_generate = upper_big[24:0] & addend[27:3];
+  wire [25:0] upper_propagate = upper_big ^ addend[28:3];
+  wire [24:0] upper_generate_group;
+  wire [24:0] upper_propagate_group;
+
+  rtu_fp_carry_tree #(.WIDTH(25), .LEVELS(5), .PROPAGATE(1)) u_far_tree (
+    .generate_in     (upper_generate),
+    .propagate_in    (upper_propagate[24:0]),
+    .group_generate  (upper_generate_group),
+    .group_propagate (upper_propagate_group)
+  );
+
+  wire [25:0] upper_plain = upper_propagate ^ {upper_generate_group, 1'b0};
+  wire [25:0] upper_next = upper_propagate ^ {upper_generate_group | upper_propagate_group, 1'b1};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3:0]  low_half = 4'd4 + {1'b0, addend[2:0]} + {3'd0, subtract_s1};
+  wire [3:0]  low_other = 4'd3 + {1'b0, addend[2:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [24:0] upper_half = low_half[3] ? upper_next[24:0] : upper_plain[24:0];
+  wire [27:3] sum_half = upper_half[24:0];
+  wire [28:2] sum_other = subtract_s1 ? {low_other[3] ? upper_next : upper_plain, low_other[2]}
+                                      : {upper_next, addend[2]};
   wire [3:0]  low_plain = addend[3:0] + {3'b000, subtract_s1} + {big_s1[0], 3'b000};
 
   // FAR PATH ROUNDING
   // The plain sum is only needed for its leading bits, which the injected sum gives except
   // near a power of two, and for its low bits, added separately.
-  wire        half_low_zero = (sum_half[25:2] == 24'd0);
+  // Bits 25..3 of the half sum are zero when every propagate bit equals the OR of the operand
+  // bits below it (the carry-in at bit 3), so the test needs no carry chain.
+  wire [21:0] upper_any = upper_big[21:0] | addend[24:3];
+  wire [22:0] upper_zero_bit = ~(upper_propagate[22:0] ^ {upper_any[21:0], low_half[3]});
+  wire        half_low_zero = ~low_half[2] & (&upper_zero_bit);
   wire        carry_case = ~subtract_s1 & sum_half[27];
   wire        shift_case = subtract_s1 & ~sum_half[27] & (~sum_half[26] | half_low_zero);
   reg  [22:0] far_fraction_raw;
@@ -174,9 +209,39 @@ module rtu_fp_add (
     end
   end
 
-  wire [9:0]  far_exponent = {2'b00, exponent_s1} + {8'd0, far_adjust} - 10'd1;
-  wire        far_overflow = (far_exponent >= 10'd255);
-  wire        far_underflow = (far_exponent == 10'd0);
+  // The four exponents and their range checks are ready before the sums.
+  wire [9:0]  exponent_minus_1 = {2'b00, exponent_s1} - 10'd1;
+  wire [9:0]  exponent_plus_1 = {2'b00, exponent_s1} + 10'd1;
+  wire [9:0]  exponent_plus_2 = {2'b00, exponent_s1} + 10'd2;
+  reg  [7:0]  far_exponent;
+  reg         far_overflow;
+  reg         far_underflow;
+
+  always @(*) begin
+    case (far_adjust)
+      2'd0: begin
+        far_exponent = exponent_minus_1[7:0];
+        far_overflow = (exponent_minus_1 >= 10'd255);
+        far_underflow = (exponent_minus_1 == 10'd0);
+      end
+      2'd1: begin
+        far_exponent = exponent_s1;
+        far_overflow = (exponent_s1 == 8'd255);
+        far_underflow = (exponent_s1 == 8'd0);
+      end
+      2'd2: begin
+        far_exponent = exponent_plus_1[7:0];
+        far_overflow = (exponent_plus_1 >= 10'd255);
+        far_underflow = 1'b0;
+      end
+      default: begin
+        far_exponent = exponent_plus_2[7:0];
+        far_overflow = (exponent_plus_2 >= 10'd255);
+        far_underflow = 1'b0;
+      end
+    endcase
+  end
+
   wire [22:0] far_fraction = {far_fraction_raw[22:1], far_fraction_raw[0] & ~far_tie};
 
   // NEAR PATH NORMALIZATION
@@ -216,13 +281,13 @@ module rtu_fp_add (
     end else if (far_underflow) begin
       sum_next = {sign_s1, 31'd0};
     end else begin
-      sum_next = {sign_s1, far_exponent[7:0], far_fraction};
+      sum_next = {sign_s1, far_exponent, far_fraction};
     end
   end
 
   // STAGE 2 REGISTERS
   wire        clk_s2;
-  reg  [31:0] sum_s2;
+  reg  [31:0] sum_inverted_s2;   // complement, so the kit flop's inverted output drives the port
 
   rtu_clock_gate u_gate_s2 (
     .clk         (clk),
@@ -232,9 +297,9 @@ module rtu_fp_add (
   );
 
   always @(posedge clk_s2) begin
-    sum_s2 <= sum_next;
+    sum_inverted_s2 <= ~sum_next;
   end
 
-  assign out_sum = sum_s2;
+  assign out_sum = ~sum_inverted_s2;
 
 endmodule

@@ -25,15 +25,38 @@ module rtu_fp_cross (
   wire        overflow_2 = in_second[62];
 
   // ORDER BY MAGNITUDE
-  // Exponents lie in -125..382, so adding 128 gives an unsigned key.
+  // Exponents lie in -125..382. Flipping the sign bit orders them as unsigned numbers, and a zero
+  // product orders below every other, so the keys are compared unmasked. The compare is the carry
+  // out of key_2 + ~key_1.
+  wire [56:0] key_1 = {~exponent_1[9], exponent_1[8:0], mantissa_1[46:0]};
+  wire [56:0] key_2 = {~exponent_2[9], exponent_2[8:0], mantissa_2[46:0]};
+  wire        key_greater;
+
+  rtu_fp_carry_out #(.WIDTH(57), .LEVELS(6)) u_key_compare (
+    .generate_in  (key_2 & ~key_1),
+    .propagate_in (key_2 ^ ~key_1),
+    .carry        (key_greater)
+  );
+
+  wire        swap = ~zero_2 & (zero_1 | key_greater);
+
+  // One compound adder gives exponent_1 + ~exponent_2 and one more, the two distances.
+  wire [8:0]  distance_generate = exponent_1[8:0] & ~exponent_2[8:0];
+  wire [9:0]  distance_propagate = exponent_1 ^ ~exponent_2;
+  wire [8:0]  distance_generate_group;
+  wire [8:0]  distance_propagate_group;
+
+  rtu_fp_carry_tree #(.WIDTH(9), .LEVELS(4), .PROPAGATE(1)) u_distance_tree (
+    .generate_in     (distance_generate[8:0]),
+    .propagate_in    (distance_propagate[8:0]),
+    .group_generate  (distance_generate_group),
+    .group_propagate (distance_propagate_group)
+  );
+
+  wire [9:0]  distance_21 = ~(distance_propagate ^ {distance_generate_group, 1'b0});
+  wire [9:0]  distance_12 = distance_propagate ^ {distance_generate_group | distance_propagate_group, 1'b1};
   wire [9:0]  biased_1 = exponent_1 + 10'd128;
   wire [9:0]  biased_2 = exponent_2 + 10'd128;
-  wire [56:0] key_1 = zero_1 ? 57'd0 : {biased_1, mantissa_1[46:0]};
-  wire [56:0] key_2 = zero_2 ? 57'd0 : {biased_2, mantissa_2[46:0]};
-  wire        swap = (key_2 > key_1);
-  wire [9:0]  distance_12 = biased_1 - biased_2;
-  wire [9:0]  distance_21 = biased_2 - biased_1;
-
   wire [47:0] big_s0 = swap ? mantissa_2 : mantissa_1;
   wire [47:0] lesser = swap ? (zero_1 ? 48'd0 : mantissa_1) : (zero_2 ? 48'd0 : mantissa_2);
   wire [9:0]  distance = (swap ? distance_21 : distance_12);
@@ -43,28 +66,19 @@ module rtu_fp_cross (
   wire        both_zero_s0 = zero_1 & zero_2;
 
   // ALIGNMENT
-  // The sticky bit comes from the trailing zeros of the smaller product.
-  function [47:0] bit_reverse;
-    input [47:0] value;
-    integer i;
-    begin
-      for (i = 0; i < 48; i = i + 1) begin
-        bit_reverse[i] = value[47 - i];
-      end
-    end
-  endfunction
-
-  wire [5:0]  trailing;
-  wire        lesser_zero;
-
-  rtu_fp_leading_zeros #(.WIDTH(64), .COUNT_BITS(6)) u_trailing (
-    .value    ({bit_reverse(lesser), 16'd0}),
-    .count    (trailing),
-    .all_zero (lesser_zero)
-  );
-
+  // The sticky bit is the OR of the bits shifted out, masked by the distance, which is ready
+  // before the smaller product is chosen.
   wire [48:0] shifted = {lesser, 1'b0} >> distance;
-  wire        sticky = ~lesser_zero & (distance > ({4'd0, trailing} + 10'd1));
+  wire [47:0] lost_mask;
+
+  genvar i;
+  generate
+    for (i = 0; i < 48; i = i + 1) begin : g_lost
+      assign lost_mask[i] = (distance > (i + 1));
+    end
+  endgenerate
+
+  wire        sticky = |(lesser & lost_mask);
   wire [48:0] small_s0 = {shifted[48:1], shifted[0] | sticky};
 
   // SPECIAL PRODUCTS
@@ -113,9 +127,22 @@ module rtu_fp_cross (
   end
 
   // EXACT SUM
+  // Prefix adder, with the carry-in for the two's complement folded into bit 0.
+  wire [49:0] augend = {1'b0, big_s1, 1'b0};
   wire [49:0] addend = subtract_s1 ? ~{1'b0, small_s1} : {1'b0, small_s1};
-  wire [50:0] total_wide = {1'b0, big_s1, 1'b0, 1'b1} + {addend, subtract_s1};
-  wire [49:0] total_s1 = total_wide[50:1];
+  wire [49:0] sum_propagate = augend ^ addend;
+  wire [48:0] sum_generate = (augend[48:0] & addend[48:0]) | {48'd0, sum_propagate[0] & subtract_s1};
+  wire [48:0] sum_carries;
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtu_fp_carry_tree #(.WIDTH(49), .LEVELS(6), .PROPAGATE(0)) u_sum_tree (
+    .generate_in     (sum_generate),
+    .propagate_in    (sum_propagate[48:0]),
+    .group_generate  (sum_carries),
+    .group_propagate ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire [49:0] total_s1 = sum_propagate ^ {sum_carries, subtract_s1};
   wire [5:0]  zeros_s1;
   wire        total_zero;
 
@@ -162,18 +189,49 @@ module rtu_fp_cross (
   end
 
   // NORMALIZE AND ROUND
-  wire [49:0] normal = total_s2 << zeros_s2;
+  // The sticky mask and both exponents come from the registered count, beside the shifter.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [49:0] normal = total_s2 << zeros_s2;        // bits 24..0 enter through the sticky mask
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [24:0] sticky_mask;
+
+  generate
+    for (i = 0; i < 25; i = i + 1) begin : g_sticky
+      assign sticky_mask[i] = ({4'd0, zeros_s2} <= (24 - i));
+    end
+  endgenerate
+
+  wire        sticky_bit = |(total_s2[24:0] & sticky_mask);
+  wire [23:0] mantissa = normal[49:26];
   wire        round_bit = normal[25];
-  wire        sticky_bit = (normal[24:0] != 25'd0);
   wire        increment = round_bit & (sticky_bit | normal[26]);
-  wire [24:0] rounded = {1'b0, normal[49:26]} + {24'd0, increment};
-  wire [22:0] fraction = rounded[24] ? rounded[23:1] : rounded[22:0];
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [23:0] mantissa_ones;                        // bit 22 is not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtu_fp_carry_tree #(.WIDTH(24), .LEVELS(5), .PROPAGATE(0)) u_increment_tree (
+    .generate_in     ({23'd0, mantissa[0]}),
+    .propagate_in    (mantissa),
+    .group_generate  (mantissa_ones),
+    .group_propagate ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire [22:0] mantissa_up = mantissa[22:0] ^ {mantissa_ones[21:0], 1'b1};
+  wire        carry_out = increment & mantissa_ones[23];
+  wire [22:0] fraction = carry_out ? 23'd0 : (increment ? mantissa_up : mantissa[22:0]);
 
   // The key exponent is biased by 128 more than FP32, and the window starts one bit above
   // the product's leading bit.
-  wire [10:0] exponent_final = {1'b0, exponent_s2} - {5'd0, zeros_s2} + {10'd0, rounded[24]} - 11'd127;
-  wire        overflow = ~exponent_final[10] & (exponent_final[9:0] >= 10'd255);
-  wire        underflow = exponent_final[10] | (exponent_final == 11'd0);
+  wire [10:0] exponent_base = {1'b0, exponent_s2} - {5'd0, zeros_s2} - 11'd127;
+  wire [10:0] exponent_next = {1'b0, exponent_s2} - {5'd0, zeros_s2} - 11'd126;
+  wire        overflow_base = ~exponent_base[10] & (exponent_base[9:0] >= 10'd255);
+  wire        overflow_next = ~exponent_next[10] & (exponent_next[9:0] >= 10'd255);
+  wire        underflow_base = exponent_base[10] | (exponent_base == 11'd0);
+  wire        underflow_next = exponent_next[10] | (exponent_next == 11'd0);
+  wire [7:0]  exponent_final = carry_out ? exponent_next[7:0] : exponent_base[7:0];
+  wire        overflow = carry_out ? overflow_next : overflow_base;
+  wire        underflow = carry_out ? underflow_next : underflow_base;
   wire        exact_zero = both_zero_s2 | total_zero_s2;
 
   reg  [31:0] difference_s2;
@@ -190,7 +248,7 @@ module rtu_fp_cross (
     end else if (underflow) begin
       difference_s2 = {sign_s2, 31'd0};
     end else begin
-      difference_s2 = {sign_s2, exponent_final[7:0], fraction};
+      difference_s2 = {sign_s2, exponent_final, fraction};
     end
   end
 

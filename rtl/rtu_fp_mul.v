@@ -21,8 +21,10 @@ module rtu_fp_mul (
   wire        nan_b = special_b & (in_b[22:0] != 23'd0);
   wire        inf_a = special_a & (in_a[22:0] == 23'd0);
   wire        inf_b = special_b & (in_b[22:0] == 23'd0);
-  wire [23:0] mantissa_a = zero_a ? 24'd0 : {1'b1, in_a[22:0]};
-  wire [23:0] mantissa_b = zero_b ? 24'd0 : {1'b1, in_b[22:0]};
+  // A zero operand keeps its fraction bits: the zero flag decides both results, and leaving the
+  // significand ungated keeps the zero test off every partial product.
+  wire [23:0] mantissa_a = {~zero_a, in_a[22:0]};
+  wire [23:0] mantissa_b = {~zero_b, in_b[22:0]};
 
   wire        nan_s0 = nan_a | nan_b | (inf_a & zero_b) | (inf_b & zero_a);
   wire        inf_s0 = (inf_a | inf_b) & ~nan_s0;
@@ -39,7 +41,12 @@ module rtu_fp_mul (
   genvar j;
   generate
     for (j = 0; j < 12; j = j + 1) begin : g_booth
-      wire        low = (j == 0) ? 1'b0 : multiplier[2*j-1];
+      wire        low;
+      if (j == 0) begin : g_low_first
+        assign low = 1'b0;
+      end else begin : g_low_rest
+        assign low = multiplier[2*j-1];
+      end
       wire        mid = multiplier[2*j];
       wire        high = multiplier[2*j+1];
       wire        one = mid ^ low;
@@ -120,42 +127,84 @@ module rtu_fp_mul (
     exact_s1 <= in_exact;
   end
 
-  // FINAL ADDITION
-  // The low 22 bits only give a carry and a sticky bit. The high part is added three times,
-  // with 0, 2 and 4 injected through a half-adder row, so that the rounding increment needs no
-  // second carry chain. Carries enter through an extra low bit to keep two-operand adders.
-  wire [22:0] low_sum = {1'b0, sum_s1[21:0]} + {1'b0, carry_s1[21:0]};
-  wire        low_carry = low_sum[22];
-  wire        low_sticky = (low_sum[21:0] != 22'd0);
-  wire [25:0] high_sum = sum_s1[47:22];
-  wire [25:0] high_carry = carry_s1[47:22];
-  wire [25:0] two_sum = high_sum ^ high_carry ^ 26'd2;
-  wire [25:0] two_carry = {(high_sum[24:0] & high_carry[24:0]) | ({25'd2} & (high_sum[24:0] | high_carry[24:0])), 1'b0};
-  wire [25:0] four_sum = high_sum ^ high_carry ^ 26'd4;
-  wire [25:0] four_carry = {(high_sum[24:0] & high_carry[24:0]) | ({25'd4} & (high_sum[24:0] | high_carry[24:0])), 1'b0};
-  wire [26:0] plain_wide = {high_sum, 1'b1} + {high_carry, low_carry};
-  wire [26:0] two_wide = {two_sum, 1'b1} + {two_carry, low_carry};
-  wire [26:0] four_wide = {four_sum, 1'b1} + {four_carry, low_carry};
-  wire [25:0] high_plain = plain_wide[26:1];
-  wire [25:0] high_two = two_wide[26:1];
-  wire [25:0] high_four = four_wide[26:1];
+  // LOW HALF
+  // Bits 23..0 of the product, with their carry into the high half.
+  wire [23:0] low_generate = sum_s1[23:0] & carry_s1[23:0];
+  wire [23:0] low_propagate = sum_s1[23:0] ^ carry_s1[23:0];
+  wire [23:0] low_carries;
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtu_fp_carry_tree #(.WIDTH(24), .LEVELS(5), .PROPAGATE(0)) u_low_tree (
+    .generate_in     (low_generate),
+    .propagate_in    (low_propagate),
+    .group_generate  (low_carries),
+    .group_propagate ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire [23:0] low = low_propagate ^ {low_carries[22:0], 1'b0};
+  wire        low_carry = low_carries[23];
+
+  // A two-operand sum is zero below bit i exactly when every propagate bit equals the OR of the
+  // two operand bits below it, so the sticky bits need no carry chain.
+  wire [21:0] low_any = sum_s1[21:0] | carry_s1[21:0];
+  wire [22:0] low_zero_bit = ~(low_propagate[22:0] ^ {low_any, 1'b0});
+  wire        low_zero_22 = &low_zero_bit[21:0];     // product bits 21..0 are zero
+  wire        low_zero_23 = low_zero_22 & low_zero_bit[22];
+
+  // HIGH HALF
+  // A half-adder row leaves the second operand with a zero low bit, so the high half and the
+  // high half plus one both come from one compound adder over bits 47..25.
+  wire [23:0] high_half_sum = sum_s1[47:24] ^ carry_s1[47:24];
+  wire [23:1] high_half_carry = sum_s1[46:24] & carry_s1[46:24];
+  wire        high_bit_0 = high_half_sum[0] ^ low_carry;
+  wire        high_carry_1 = high_half_sum[0] & low_carry;
+  wire [21:0] upper_generate = high_half_sum[22:1] & high_half_carry[22:1];
+  wire [22:0] upper_propagate = high_half_sum[23:1] ^ high_half_carry[23:1];
+  wire [21:0] upper_generate_group;
+  wire [21:0] upper_propagate_group;
+
+  rtu_fp_carry_tree #(.WIDTH(22), .LEVELS(5), .PROPAGATE(1)) u_upper_tree (
+    .generate_in     (upper_generate),
+    .propagate_in    (upper_propagate[21:0]),
+    .group_generate  (upper_generate_group),
+    .group_propagate (upper_propagate_group)
+  );
+
+  wire [22:0] upper_plain = upper_propagate ^ {upper_generate_group, 1'b0};
+  wire [22:0] upper_next = upper_propagate ^ {upper_generate_group | upper_propagate_group, 1'b1};
+  wire [22:0] upper = high_carry_1 ? upper_next : upper_plain;
+  wire [23:0] high = {upper, high_bit_0};                               // product bits 47..24
+  wire [23:0] high_up = high_bit_0 ? {upper_next, 1'b0} : {upper, 1'b1};   // high plus one
+  wire        top = high[23];
 
   // ROUNDING
-  // The carry-save rows wrap modulo 2^48, so a carry out of the rounding increment is found from
-  // the plain sum rather than from the injected sums.
-  wire        top = high_plain[25];
-  wire        round_bit = top ? high_plain[1] : high_plain[0];
-  wire        sticky = top ? (high_plain[0] | low_sticky) : low_sticky;
-  wire        lsb = top ? high_plain[2] : high_plain[1];
-  wire        increment = round_bit & (sticky | lsb);
-  wire [25:0] high_up = top ? high_four : high_two;
-  wire [25:0] high_rounded = increment ? high_up : high_plain;
-  wire        carry_out = increment & (top ? (high_plain[25:2] == 24'hffffff) : (high_plain[24:1] == 24'hffffff));
-  wire [22:0] fraction = carry_out ? 23'd0 : (top ? high_rounded[24:2] : high_rounded[23:1]);
+  // With the leading bit at 47 the kept bits are high; otherwise they are high[22:0] and bit 23.
+  wire        increment_top = low[23] & (~low_zero_23 | high[0]);
+  wire [22:0] rounded_top = increment_top ? high_up[22:0] : high[22:0];
+  wire        carry_top = increment_top & ~high_up[23];
+  wire        increment_low = low[22] & (~low_zero_22 | low[23]);
+  wire [22:0] kept_low = {high[21:0], low[23]};
+  wire [22:0] kept_low_up = low[23] ? {high_up[21:0], 1'b0} : {high[21:0], 1'b1};
+  wire [22:0] rounded_low = increment_low ? kept_low_up : kept_low;
+  wire        carry_low = increment_low & low[23] & high_up[23];
+  wire [22:0] fraction = top ? rounded_top : rounded_low;
+  wire        carry_out = top ? carry_top : carry_low;
 
-  wire [9:0]  exponent_final = exponent_s1 + {9'd0, top} + {9'd0, carry_out};
-  wire        overflow = ~exponent_final[9] & (exponent_final[8:0] >= 9'd255);
-  wire        underflow = exponent_final[9] | (exponent_final == 10'd0);
+  // EXPONENT
+  // The three possible exponents and their range checks are ready before the sum.
+  wire [9:0]  exponent_plus_1 = exponent_s1 + 10'd1;
+  wire [9:0]  exponent_plus_2 = exponent_s1 + 10'd2;
+  wire        overflow_0 = ~exponent_s1[9] & (exponent_s1[8:0] >= 9'd255);
+  wire        overflow_1 = ~exponent_plus_1[9] & (exponent_plus_1[8:0] >= 9'd255);
+  wire        overflow_2 = ~exponent_plus_2[9] & (exponent_plus_2[8:0] >= 9'd255);
+  wire        underflow_0 = exponent_s1[9] | (exponent_s1 == 10'd0);
+  wire        underflow_1 = exponent_plus_1[9] | (exponent_plus_1 == 10'd0);
+  wire        underflow_2 = exponent_plus_2[9] | (exponent_plus_2 == 10'd0);
+  wire        step_1 = top ^ carry_out;
+  wire        step_2 = top & carry_out;
+  wire [7:0]  exponent_final = step_2 ? exponent_plus_2[7:0] : (step_1 ? exponent_plus_1[7:0] : exponent_s1[7:0]);
+  wire        overflow = step_2 ? overflow_2 : (step_1 ? overflow_1 : overflow_0);
+  wire        underflow = step_2 ? underflow_2 : (step_1 ? underflow_1 : underflow_0);
 
   reg  [31:0] rounded;
 
@@ -167,14 +216,14 @@ module rtu_fp_mul (
     end else if (zero_s1 | underflow) begin
       rounded = {sign_s1, 31'd0};
     end else begin
-      rounded = {sign_s1, exponent_final[7:0], fraction};
+      rounded = {sign_s1, exponent_final, fraction};
     end
   end
 
   // EXACT PRODUCT
-  wire [47:0] product = {high_plain[25:0], low_sum[21:0]};
+  wire [47:0] product = {high, low};
   wire [47:0] product_normal = top ? product : {product[46:0], 1'b0};
-  wire [9:0]  exponent_normal = exponent_s1 + {9'd0, top};
+  wire [9:0]  exponent_normal = top ? exponent_plus_1 : exponent_s1;
   wire        product_overflow = overflow & ~nan_s1 & ~inf_s1 & ~zero_s1;
   wire [62:0] exact = {product_overflow, nan_s1, inf_s1, zero_s1, sign_s1, exponent_normal, product_normal};
 

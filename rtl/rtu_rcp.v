@@ -2,7 +2,7 @@
 module rtu_rcp #(
   parameter STEPS_PER_STAGE = 2,                                    // radix-4 steps per clock cycle
   parameter SHARED = 0,                                             // 1: one set of steps reused
-  parameter LATENCY = (12 + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE + 1  // out_valid follows in_valid by this
+  parameter LATENCY = (12 + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE + 1 + SHARED  // out_valid after in_valid
 ) (
   input         clk,
   input         scan_enable,
@@ -20,7 +20,7 @@ module rtu_rcp #(
   // LATENCY cycles after in_valid falls, which the caller holds low during its reset.
   // With SHARED = 1 the steps of one cycle are built once and iterate on one state register, so a
   // new operand may only follow the previous one after LATENCY cycles; STEPS_PER_STAGE must then
-  // divide 12.
+  // divide 12. Step 13 and the residual sign then take a cycle of their own before the rounding.
   localparam STEPS = 13;
   localparam STAGES = LATENCY - 1;      // stage registers; the last step and rounding feed the output
   localparam STATE = 27 + 27 + 26 + 26 + 24;
@@ -50,7 +50,9 @@ module rtu_rcp #(
     end
   endfunction
 
-  // One step: returns {digit one-hot {+2,+1,0,-1,-2}, sum[26:0], carry[26:0]}.
+  // One step: returns {digit one-hot {+2,+1,0,-1,-2}, sum[26:0], carry[26:0]}. The top two bits of
+  // the residual are shifted out by the step.
+  /* verilator lint_off UNUSEDSIGNAL */
   function [58:0] srt_step;
     input [26:0] sum;
     input [26:0] carry;
@@ -93,7 +95,10 @@ module rtu_rcp #(
     end
   endfunction
 
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Quotient digits are converted on the fly into Q and Q minus one unit.
+  /* verilator lint_off UNUSEDSIGNAL */
   function [51:0] convert;
     input [25:0] quotient;
     input [25:0] quotient_minus;
@@ -108,42 +113,7 @@ module rtu_rcp #(
       endcase
     end
   endfunction
-
-  // ROUNDING
-  // Step 13 has run. Both the quotient and the quotient minus one unit are rounded while the
-  // residual sign is found.
-  function [31:0] round_result;
-    input [26:0] sum;
-    input [26:0] carry;
-    input [25:0] quotient;
-    input [25:0] quotient_minus;
-    input [7:0]  exponent;
-    input [2:0]  operand_class;    // {nan, infinite, zero}
-    input        sign;
-    reg   [26:0] residual;
-    reg   [25:0] floor_quotient;
-    reg   [24:0] rounded;
-    reg          carry_out;
-    reg   [8:0]  exponent_out;
-    begin
-      residual = sum + carry;
-      floor_quotient = residual[26] ? quotient_minus : quotient;
-      rounded = {1'b0, floor_quotient[24:1]} + {24'd0, floor_quotient[0]};
-      carry_out = rounded[24] | floor_quotient[25];
-      exponent_out = 9'd253 - {1'b0, exponent} + {8'd0, carry_out};
-      if (operand_class[2]) begin
-        round_result = 32'h7fc00000;
-      end else if (operand_class[1]) begin
-        round_result = {sign, 31'd0};
-      end else if (operand_class[0]) begin
-        round_result = {sign, 8'hff, 23'd0};
-      end else if (exponent_out[8] | (exponent_out == 9'd0)) begin
-        round_result = {sign, 31'd0};
-      end else begin
-        round_result = {sign, exponent_out[7:0], carry_out ? 23'd0 : rounded[22:0]};
-      end
-    end
-  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // One step with its quotient conversion: {sum, carry, quotient, quotient minus one, divisor}.
   function [STATE-1:0] full_step;
@@ -160,134 +130,69 @@ module rtu_rcp #(
   wire [STATE-1:0] initial_state = {3'b000, 24'h400000, 27'd0, 26'd0, 26'd0, 1'b1, in_operand[22:0]};
   wire [11:0]      operand_fields = {in_operand[31], nan_in, inf_in, zero_in, exponent_in};
 
+  // State after step 12 and the operand fields, from either form below.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [STATE-1:0] last_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [11:0]      last_fields;
+  wire             last_valid;
+
   generate
     if (SHARED == 0) begin : g_pipelined
       // PIPELINE
-      // Steps 1..12 fill the stages, STEPS_PER_STAGE at a time, and each stage register holds the state
-      // after its last step. Step 13 runs with the rounding in front of the output register.
-      reg  [26:0] sum_r [1:STAGES];
-      reg  [26:0] carry_r [1:STAGES];
-      reg  [25:0] quotient_r [1:STAGES];
-      reg  [25:0] quotient_minus_r [1:STAGES];
-      reg  [23:0] divisor_r [1:STAGES];
-      reg  [7:0]  exponent_r [1:STAGES];
-      reg  [2:0]  class_r [1:STAGES];     // {nan, infinite, zero}
-      reg         sign_r [1:STAGES];
-      reg  [STAGES:1] valid_r;
+      // Steps 1..12 fill the stages, STEPS_PER_STAGE at a time, and each stage register holds the
+      // state after its last step.
+      reg  [STATE-1:0] state_r [1:STAGES];
+      reg  [11:0]      fields_r [1:STAGES];
+      reg  [STAGES:1]  valid_r;
+      wire [STATE-1:0] state_w [0:STEPS-1] /* verilator split_var */;
 
-      wire [26:0] sum_w [0:STEPS];
-      wire [26:0] carry_w [0:STEPS];
-      wire [25:0] quotient_w [0:STEPS];
-      wire [25:0] quotient_minus_w [0:STEPS];
-      wire [23:0] divisor_w [0:STEPS];
-
-      assign sum_w[0] = {3'b000, 24'h400000};
-      assign carry_w[0] = 27'd0;
-      assign quotient_w[0] = 26'd0;
-      assign quotient_minus_w[0] = 26'd0;
-      assign divisor_w[0] = {1'b1, in_operand[22:0]};
+      assign state_w[0] = initial_state;
 
       genvar k;
-        for (k = 1; k <= STEPS; k = k + 1) begin : g_step
-          // Inputs come from the previous step, or from the stage register at a stage boundary.
-          wire [26:0] sum_in;
-          wire [26:0] carry_in;
-          wire [25:0] quotient_in;
-          wire [25:0] quotient_minus_in;
-          wire [23:0] divisor_in;
-          if (k == STEPS) begin : g_last
-            assign sum_in = sum_r[STAGES];
-            assign carry_in = carry_r[STAGES];
-            assign quotient_in = quotient_r[STAGES];
-            assign quotient_minus_in = quotient_minus_r[STAGES];
-            assign divisor_in = divisor_r[STAGES];
-          end else if (((k - 1) % STEPS_PER_STAGE == 0) && (k > 1)) begin : g_registered
-            assign sum_in = sum_r[(k - 1) / STEPS_PER_STAGE];
-            assign carry_in = carry_r[(k - 1) / STEPS_PER_STAGE];
-            assign quotient_in = quotient_r[(k - 1) / STEPS_PER_STAGE];
-            assign quotient_minus_in = quotient_minus_r[(k - 1) / STEPS_PER_STAGE];
-            assign divisor_in = divisor_r[(k - 1) / STEPS_PER_STAGE];
-          end else begin : g_chained
-            assign sum_in = sum_w[k - 1];
-            assign carry_in = carry_w[k - 1];
-            assign quotient_in = quotient_w[k - 1];
-            assign quotient_minus_in = quotient_minus_w[k - 1];
-            assign divisor_in = divisor_w[k - 1];
-          end
-          wire [58:0] step = srt_step(sum_in, carry_in, divisor_in);
-          wire [51:0] converted = convert(quotient_in, quotient_minus_in, step[58:54]);
-          assign sum_w[k] = step[53:27];
-          assign carry_w[k] = step[26:0];
-          assign quotient_w[k] = converted[51:26];
-          assign quotient_minus_w[k] = converted[25:0];
-          assign divisor_w[k] = divisor_in;
+      for (k = 1; k < STEPS; k = k + 1) begin : g_step
+        // Inputs come from the previous step, or from the stage register at a stage boundary.
+        if (((k - 1) % STEPS_PER_STAGE == 0) && (k > 1)) begin : g_registered
+          assign state_w[k] = full_step(state_r[(k - 1) / STEPS_PER_STAGE]);
+        end else begin : g_chained
+          assign state_w[k] = full_step(state_w[k - 1]);
         end
+      end
 
       genvar s;
-        for (s = 1; s <= STAGES; s = s + 1) begin : g_stage
-          wire clk_stage;
-          wire enable;
-          if (s == 1) begin : g_first
-            assign enable = in_valid;
-          end else begin : g_later
-            assign enable = valid_r[s - 1];
-          end
-
-          rtu_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (enable),
-            .test_enable (scan_enable),
-            .gated_clk   (clk_stage)
-          );
-
-          always @(posedge clk) begin
-            valid_r[s] <= enable;
-          end
-
-          always @(posedge clk_stage) begin
-            sum_r[s] <= sum_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
-            carry_r[s] <= carry_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
-            quotient_r[s] <= quotient_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
-            quotient_minus_r[s] <= quotient_minus_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
-            divisor_r[s] <= divisor_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
-            if (s == 1) begin
-              exponent_r[s] <= exponent_in;
-              class_r[s] <= {nan_in, inf_in, zero_in};
-              sign_r[s] <= in_operand[31];
-            end else begin
-              exponent_r[s] <= exponent_r[s - 1];
-              class_r[s] <= class_r[s - 1];
-              sign_r[s] <= sign_r[s - 1];
-            end
-          end
+      for (s = 1; s <= STAGES; s = s + 1) begin : g_stage
+        wire clk_stage;
+        wire enable;
+        if (s == 1) begin : g_first
+          assign enable = in_valid;
+        end else begin : g_later
+          assign enable = valid_r[s - 1];
         end
 
-      wire [31:0] result = round_result(sum_w[STEPS], carry_w[STEPS], quotient_w[STEPS],
-                                        quotient_minus_w[STEPS], exponent_r[STAGES], class_r[STAGES],
-                                        sign_r[STAGES]);
+        rtu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (enable),
+          .test_enable (scan_enable),
+          .gated_clk   (clk_stage)
+        );
 
-      // OUTPUT REGISTER
-      wire        clk_out;
-      reg         valid_out;
-      reg  [31:0] result_r;
+        always @(posedge clk) begin
+          valid_r[s] <= enable;
+        end
 
-      rtu_clock_gate u_gate_out (
-        .clk         (clk),
-        .enable      (valid_r[STAGES]),
-        .test_enable (scan_enable),
-        .gated_clk   (clk_out)
-      );
-
-      always @(posedge clk) begin
-        valid_out <= valid_r[STAGES];
+        always @(posedge clk_stage) begin
+          state_r[s] <= state_w[(s * STEPS_PER_STAGE > STEPS - 1) ? STEPS - 1 : s * STEPS_PER_STAGE];
+          if (s == 1) begin
+            fields_r[s] <= operand_fields;
+          end else begin
+            fields_r[s] <= fields_r[s - 1];
+          end
+        end
       end
 
-      always @(posedge clk_out) begin
-        result_r <= result;
-      end
-
-      assign out_valid = valid_out;
-      assign out_result = result_r;
+      assign last_state = state_r[STAGES];
+      assign last_fields = fields_r[STAGES];
+      assign last_valid = valid_r[STAGES];
     end else begin : g_shared
       // STATE
       // phase[j] is set while the state holds the result of (j + 1) * STEPS_PER_STAGE steps.
@@ -295,12 +200,11 @@ module rtu_rcp #(
       reg  [CYCLES-1:0] phase;
       reg  [STATE-1:0]  state;
       reg  [11:0]       fields;
-      reg  [31:0]       result_r;
-      reg               valid_out;
       wire              clk_state;
       wire              clk_fields;
-      wire              clk_out;
-      wire [STATE-1:0]  chain_in = in_valid ? initial_state : state;
+      // The state goes back to the initial residual and quotient whenever it is not iterating or
+      // held for the rounding, so a new operand only replaces the divisor.
+      wire [STATE-1:0]  chain_in = {state[STATE-1:24], in_valid ? initial_state[23:0] : state[23:0]};
 
       genvar m;
       for (m = 1; m <= STEPS_PER_STAGE; m = m + 1) begin : g_step
@@ -316,7 +220,7 @@ module rtu_rcp #(
 
       rtu_clock_gate u_gate_state (
         .clk         (clk),
-        .enable      (iterate),
+        .enable      (~phase[CYCLES-1]),
         .test_enable (scan_enable),
         .gated_clk   (clk_state)
       );
@@ -328,35 +232,230 @@ module rtu_rcp #(
         .gated_clk   (clk_fields)
       );
 
-      rtu_clock_gate u_gate_out (
-        .clk         (clk),
-        .enable      (phase[CYCLES-1]),
-        .test_enable (scan_enable),
-        .gated_clk   (clk_out)
-      );
-
       always @(posedge clk) begin
         phase <= {phase[CYCLES-2:0], in_valid};
-        valid_out <= phase[CYCLES-1];
       end
 
       always @(posedge clk_state) begin
-        state <= g_step[STEPS_PER_STAGE].after;
+        state <= iterate ? g_step[STEPS_PER_STAGE].after : initial_state;
       end
 
       always @(posedge clk_fields) begin
         fields <= operand_fields;
       end
 
-      // In the last phase the first step of the chain is step 13.
-      always @(posedge clk_out) begin
-        result_r <= round_result(g_step[1].after[129:103], g_step[1].after[102:76], g_step[1].after[75:50],
-                                 g_step[1].after[49:24], fields[7:0], fields[10:8], fields[11]);
-      end
-
-      assign out_valid = valid_out;
-      assign out_result = result_r;
+      // In the last phase no new operand can arrive, so step 13 reads the state directly.
+      assign last_state = state;
+      assign last_fields = fields;
+      assign last_valid = phase[CYCLES-1];
     end
   endgenerate
+
+  // STEP 13
+  wire [26:0] last_sum = last_state[129:103];
+  wire [26:0] last_carry = last_state[102:76];
+  wire [23:0] last_quotient = last_state[73:50];
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [23:0] last_quotient_minus = last_state[47:24];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [23:0] last_divisor = last_state[23:0];
+  wire [58:0] final_step = srt_step(last_sum, last_carry, last_divisor);
+  wire [4:0]  final_digit = final_step[58:54];
+  wire [26:0] residual_sum = final_step[53:27];
+  wire [26:0] residual_carry = final_step[26:0];
+
+  // RESIDUAL SIGN
+  wire [25:0] residual_generate = residual_sum[25:0] & residual_carry[25:0];
+  wire [25:0] residual_propagate = residual_sum[25:0] ^ residual_carry[25:0];
+  wire        residual_carry_26;
+
+  rtu_fp_carry_out #(.WIDTH(26), .LEVELS(5)) u_residual_sign (
+    .generate_in  (residual_generate),
+    .propagate_in (residual_propagate),
+    .carry        (residual_carry_26)
+  );
+
+  wire        residual_negative = residual_sum[26] ^ residual_carry[26] ^ residual_carry_26;
+
+  wire [4:0]  round_digit;
+  wire        round_negative;
+  wire        round_valid;
+
+  generate
+    if (SHARED == 0) begin : g_round_direct
+      assign round_digit = final_digit;
+      assign round_negative = residual_negative;
+      assign round_valid = last_valid;
+    end else begin : g_round_registered
+      wire        clk_sign;
+      reg  [4:0]  digit_r;
+      reg         negative_r;
+      reg         valid_r;
+
+      rtu_clock_gate u_gate_sign (
+        .clk         (clk),
+        .enable      (last_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_sign)
+      );
+
+      always @(posedge clk) begin
+        valid_r <= last_valid;
+      end
+
+      always @(posedge clk_sign) begin
+        digit_r <= final_digit;
+        negative_r <= residual_negative;
+      end
+
+      assign round_digit = digit_r;
+      assign round_negative = negative_r;
+      assign round_valid = valid_r;
+    end
+  endgenerate
+
+  // ROUNDING
+  // The floor of the quotient is {X, b1, b0} with X the high part of Q or of Q minus one unit,
+  // chosen by the last digit and the residual sign. Rounding adds b0 at b1, so only X + 1 is
+  // needed, and it is formed from the state while step 13 runs. Q minus one plus one is Q.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [22:0] quotient_low_ones;
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtu_fp_carry_tree #(.WIDTH(23), .LEVELS(5), .PROPAGATE(0)) u_increment_tree (
+    .generate_in     ({22'd0, last_quotient[0]}),
+    .propagate_in    (last_quotient[22:0]),
+    .group_generate  (quotient_low_ones),
+    .group_propagate ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire [21:0] quotient_up = last_quotient[21:0] ^ {quotient_low_ones[20:0], 1'b1};
+  wire        quotient_ones = quotient_low_ones[22];
+  wire        quotient_minus_ones = (last_quotient[22:0] == 23'd0);
+  reg         take_minus_plain;          // X from Q minus one when the residual is not negative
+  reg         take_minus_negative;       // X from Q minus one when the residual is negative
+  reg  [1:0]  low_plain;
+  reg  [1:0]  low_negative;
+
+  always @(*) begin
+    case (round_digit)
+      5'b10000: begin
+        take_minus_plain = 1'b0;
+        low_plain = 2'd2;
+        take_minus_negative = 1'b0;
+        low_negative = 2'd1;
+      end
+      5'b01000: begin
+        take_minus_plain = 1'b0;
+        low_plain = 2'd1;
+        take_minus_negative = 1'b0;
+        low_negative = 2'd0;
+      end
+      5'b00100: begin
+        take_minus_plain = 1'b0;
+        low_plain = 2'd0;
+        take_minus_negative = 1'b1;
+        low_negative = 2'd3;
+      end
+      5'b00010: begin
+        take_minus_plain = 1'b1;
+        low_plain = 2'd3;
+        take_minus_negative = 1'b1;
+        low_negative = 2'd2;
+      end
+      default: begin
+        take_minus_plain = 1'b1;
+        low_plain = 2'd2;
+        take_minus_negative = 1'b1;
+        low_negative = 2'd1;
+      end
+    endcase
+  end
+
+  // Result packing for one choice of X and the two low bits. Bit 22 of X is never kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function [31:0] pack_result;
+    input        take_minus;
+    input [1:0]  low_bits;
+    input [23:0] floor_high;
+    input [23:0] floor_high_minus;
+    input [21:0] floor_high_up;
+    input        floor_high_ones;
+    input        floor_high_minus_ones;
+    input [11:0] fields;                 // {sign, nan, infinite, zero, exponent}
+    reg          high_top;
+    reg   [21:0] high_part;
+    reg   [21:0] high_up;
+    reg          high_ones;
+    reg          round_up;
+    reg   [22:0] rounded;
+    reg          carry_out;
+    reg   [8:0]  exponent_out;
+    begin
+      high_top = take_minus ? floor_high_minus[23] : floor_high[23];
+      high_part = take_minus ? floor_high_minus[21:0] : floor_high[21:0];
+      high_up = take_minus ? floor_high[21:0] : floor_high_up;
+      high_ones = take_minus ? floor_high_minus_ones : floor_high_ones;
+      round_up = low_bits[1] & low_bits[0];
+      rounded = round_up ? {high_up, 1'b0} : {high_part, low_bits[1] | low_bits[0]};
+      carry_out = (round_up & high_ones) | high_top;
+      exponent_out = (carry_out ? 9'd254 : 9'd253) - {1'b0, fields[7:0]};
+      if (fields[10]) begin
+        pack_result = 32'h7fc00000;
+      end else if (fields[9]) begin
+        pack_result = {fields[11], 31'd0};
+      end else if (fields[8]) begin
+        pack_result = {fields[11], 8'hff, 23'd0};
+      end else if (exponent_out[8] | (exponent_out == 9'd0)) begin
+        pack_result = {fields[11], 31'd0};
+      end else begin
+        pack_result = {fields[11], exponent_out[7:0], carry_out ? 23'd0 : rounded};
+      end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [31:0] result;
+
+  generate
+    if (SHARED == 0) begin : g_pack_both
+      // Both packings are formed from the digit while the residual sign is found, which then picks
+      // one of them.
+      wire [31:0] result_plain = pack_result(take_minus_plain, low_plain, last_quotient, last_quotient_minus,
+                                             quotient_up, quotient_ones, quotient_minus_ones, last_fields);
+      wire [31:0] result_negative = pack_result(take_minus_negative, low_negative, last_quotient,
+                                                last_quotient_minus, quotient_up, quotient_ones,
+                                                quotient_minus_ones, last_fields);
+      assign result = round_negative ? result_negative : result_plain;
+    end else begin : g_pack_one
+      assign result = pack_result(round_negative ? take_minus_negative : take_minus_plain,
+                                  round_negative ? low_negative : low_plain, last_quotient, last_quotient_minus,
+                                  quotient_up, quotient_ones, quotient_minus_ones, last_fields);
+    end
+  endgenerate
+
+  // OUTPUT REGISTER
+  wire        clk_out;
+  reg         valid_out;
+  reg  [31:0] result_r;
+
+  rtu_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (round_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_out)
+  );
+
+  always @(posedge clk) begin
+    valid_out <= round_valid;
+  end
+
+  always @(posedge clk_out) begin
+    result_r <= result;
+  end
+
+  assign out_valid = valid_out;
+  assign out_result = result_r;
 
 endmodule

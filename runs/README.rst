@@ -48,5 +48,15 @@ and DRC have no figure before the clock tree and routing.
      - not run
      - not run
      - 1,217.8 x 406.1 um, 55% of the spine
+   * - r04
+     - rtu_tile
+     - this commit
+     - detailed placement
+     - -31.3
+     - -4.2
+     - -0.4
+     - not run
+     - not run
+     - 11,606 um², 55%, 187.9 x 112.9 um
 
-Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst.
+Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst.

@@ -329,6 +329,9 @@ module rtu_tile_tb;
              rays_sent - hits_received, l1_pending.size());
     repeat (RESET_CYCLES) @(posedge clk);
     rst_n = 1'b1;
+
+    // the first ray is sampled in the cycle after the edge that first samples rst_n high
+    @(posedge clk);
     l1_pending.delete();
     credit_due.delete();
     foreach (fetch_open[i])
@@ -742,7 +745,8 @@ module rtu_tile_tb;
             measuring = 1'b0;
           end
           foreach (l1_pending[i]) begin
-            if (l1_pending[i].due <= int'(edge_count) + 1 && !(parking && int'(l1_pending[i].tag[11:10]) < park_now)) begin
+            if (l1_pending[i].due <= int'(edge_count) + 1 &&
+                !(parking && int'(l1_pending[i].tag[11:10]) < park_now)) begin
               coin = random_word();
               if (pick < 0 || (shuffle_returns ? coin[0] : l1_pending[i].due < l1_pending[pick].due))
                 pick = i;
@@ -835,6 +839,7 @@ module rtu_tile_tb;
       end
       "backpressure": begin
         case_list = "r1_shared_edge,r2_far_deep,deep_restart,r5_axis_rays,workload";
+        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,tmin_edges"};
         latency_min = 1;
         latency_max = 60;
         credit_delay_min = 1;
@@ -848,6 +853,7 @@ module rtu_tile_tb;
       end
       "random": begin
         case_list = "inf_tmax,invalid_rays,floor_large,tie_vertex,deep_restart,lat_node_tri,workload";
+        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges"};
         latency_min = 1;
         latency_max = 100;
         credit_delay_min = 1;

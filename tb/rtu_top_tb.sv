@@ -589,8 +589,8 @@ module rtu_top_tb;
 
       // after a core reset, nothing is requested or returned before a ray is taken
       if (core_resets > 0 && core_low_edges == 0 && accepted_since_reset == 0 && (l1_req_valid || hit_valid))
-        fail($sformatf("l1_req_valid %b hit_valid %b after the core reset and before a ray was taken", l1_req_valid,
-                       hit_valid));
+        fail($sformatf("l1_req_valid %b hit_valid %b after the core reset and before a ray was taken",
+                       l1_req_valid, hit_valid));
 
       // ray handshake
       if (ray_valid && ray_ready) begin
@@ -754,7 +754,8 @@ module rtu_top_tb;
 
   // A core reset may take an acknowledge back, since the access then completes after the core leaves reset.
   property csr_ack_held;
-    @(posedge csr_clk) disable iff (!csr_rst_n_pin) (csr_ack && csr_req_pin) |=> (csr_ack || !csr_rst_n_pin || !rst_n_pin);
+    @(posedge csr_clk) disable iff (!csr_rst_n_pin)
+      (csr_ack && csr_req_pin) |=> (csr_ack || !csr_rst_n_pin || !rst_n_pin);
   endproperty
   assert property (csr_ack_held)
     else fail("csr_ack fell while csr_req was high");
@@ -1552,7 +1553,8 @@ module rtu_top_tb;
         test_workload();
       "directed": begin
         cases = {"r1_shared_edge,r1_coplanar,r2_far_deep,r4_late_vertices,r5_axis_rays,inf_tmax,invalid_rays,",
-                 "floor_large,tie_vertex,deep_restart,lat_node_tri"};
+                 "floor_large,tie_vertex,deep_restart,lat_node_tri,",
+                 "deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges"};
         void'($value$plusargs("cases=%s", cases));
         test_cases(cases);
       end

@@ -1,0 +1,73 @@
+source flow/common.tcl
+
+read_db $out_dir/4_place.odb
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FILE)
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$design eq "rtu_tile"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# CLOCK TREE
+# BUFx12 at the root and BUFx4 to BUFx12 in the tree keep the clock-pin slew
+# within 60 ps at the typical corner.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+if {$design eq "rtu_top"} {
+  source flow/trunk.tcl
+} else {
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
+}
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+write_db $out_dir/5_cts_tree.odb
+
+# GATED BRANCH BALANCE
+# The tree builder puts the clock gates on a tree of their own and balances it
+# against the ungated registers at the gates' clock pins, without the subtree
+# below each gate. Delay buffers go ahead of the ungated register tree until
+# its registers' mean arrival meets that of the gated registers.
+if {$design eq "rtu_tile"} {
+  source flow/gate_balance.tcl
+}
+report_clock_latency -digits 1 > $out_dir/5_cts_latency.rpt
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival at the registers, which
+# exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# Setup repair works on the worst fifth of the failing endpoints, which keeps
+# the pass within minutes. Hold is repaired at both corners with 12 ps over
+# the 8 ps uncertainty, for the routed parasitics and the flat-timing
+# difference.
+repair_timing -setup -setup_margin 15 -repair_tns 20
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out_dir/5_cts_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $out_dir/5_cts_hold.rpt
+write_db $out_dir/5_cts.odb

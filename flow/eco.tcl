@@ -1,0 +1,84 @@
+source flow/common.tcl
+
+read_db $out_dir/6_route.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$design eq "rtu_tile"} {
+  set top_layer M6
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# EXTRACTED TIMING
+# The routing stage's SPEF, since extraction in this session would drop the
+# router's patches.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Every cell that is there now is locked, so only new and resized cells move
+# in legalization. Fillers go first and come back after.
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 5 -repair_tns 50
+repair_timing -hold -hold_margin 5
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ROUTE AGAIN
+# The nets of every new or resized cell lose their wires and are routed again
+# from incremental guides.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -guide_file $out_dir/6_eco.guide
+detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_supplies
+check_antennas -report_file $out_dir/6_eco_antennas.rpt
+write_db $out_dir/6_eco.odb

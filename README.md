@@ -13,23 +13,23 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 ## Targets and results
 
-Figures are from commit dfec8e1 (RTL) with the flow of a1551d0, in the runs named, and from `make test` at
-7683737 for coverage and mutants.
+Figures are from the commit that adds run r04 (RTL and flow), in the runs named, and from `make test` on that
+commit for coverage and mutants. The top's placed figure is from r03 (commit dfec8e1).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.111 ns at SS | tile -372 ps, top -242 ps worst slack after placement | r02, r03 | open |
+| clock | 1.111 ns at SS | tile -31.3 ps worst slack after placement (target for placement: -56 ps); top -242 ps | r04, r03 | placed tile met, sign-off open |
 | node latency at the tile ports | 16 cycles | 14 | tile bench `test=latency` | met |
-| triangle latency at the tile ports | 32 cycles | 31 | tile bench `test=latency` | met |
+| triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency` | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.614 | top bench `test=workload` | met |
 | bit-exact hits against the model | every case | every case | both benches, all runs | met |
-| coverage, lines and branches | 90% | tile 97.5% and 96.5%, top 99.6% and 99.6% | `make test` at 7683737 | met |
-| mutants caught, all and control | 85% and 70% | tile 90% and 75%, top 90% and 90% | `make test` at 7683737 | met |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 78,264 | r01 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | about 23,400 | r01 | met |
-| tile outline | 5:3 at 58% | 190.9 x 114.5 um, 55% after placement | r02 | routed figure not yet measured |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.6% and 99.0% | `make test` | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% and 75%, top 90% and 90% | `make test` | met |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 75,749 | r04 | under the cap, over the plan |
+| top cells (synthesis cap 48,000) | 32,000 planned | about 28,500 | r04 synthesis | met |
+| tile outline | 5:3 at 58% | 187.9 x 112.9 um, 55% after placement | r04 | routed figure not yet measured |
 | top outline, channels | 3:1, channels at most 12 um | 1,217.8 x 406.1 um, channels 12.096 um | r03 | channels open |
-| scan chains | tile 8, top 16 | 8 and 16 (15 `clk`, 1 `csr_clk`) | r02, r03 | stitched, shift not simulated |
+| scan chains | tile 8, top 16 | 8 and 16 (15 `clk`, 1 `csr_clk`) | r04, r03 | stitched, shift not simulated |
 | SLVT share | at most 35% | not measured | | open |
 | static IR drop | tile 1.0%, top 2.0% | not run | | open |
 | routing, DRC, LVS, hold, shift timing | sign-off | not run | | open |
@@ -45,11 +45,11 @@ its cases, the RTL of both levels at full size, both testbenches with every run 
 the sustained rate, constraints for `func` and `shift`, and the flow through detailed placement at both levels.
 
 Open:
-- Setup timing at 900 MHz. The misses are in the arithmetic's wide adders (leaf path and ray setup), which
-  map to ripple carry.
-- The tile is 78,264 cells against 27,000 estimated, so the array is about 960,000 cells against 340,000
+- Setup timing at 900 MHz after the clock tree and at sign-off. The placed tile meets the placement target
+  (run r04). The top was last placed before the prefix adders (run r03, -242 ps in ray setup's reciprocal).
+- The tile is 75,749 cells against 27,000 estimated, so the array is about 940,000 cells against 340,000
   (doc/plan.rst, Cell count, gives the reason). `N_TILES` stays at 12.
-- Two channels of the top's floorplan are 12.096 um against 12 um.
+- Two channels of the top's floorplan were 12.096 um against 12 um in r03.
 - Clock trees, routing, GDS, views, the full sign-off run, the scan shift simulation, the four-state reset
   simulation, flat timing, Vt mix and register fanout on the routed tile.
 
