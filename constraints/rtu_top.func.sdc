@@ -63,6 +63,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_enable scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# With scan_enable held at 0 every scan mux selects D, so scan_in never reaches
+# a register and scan_out is read only in shift mode. Their setup checks in
+# this mode time no transfer, and both keep their hold checks. Chains 0 to 11
+# run 1.1 mm to the farthest tile column, which the shift period covers.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # core reset
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

@@ -726,12 +726,30 @@ adders are mapped to ripple carry. The control units meet timing. This is open a
 Clocking
 --------
 
-``clk`` enters the west edge at the spine's centre line. A buffered trunk with a double-width,
-double-spacing rule runs east to the middle of the spine and feeds a fishbone along the spine's
-centre line with one tap per tile column. Each tile's clock pin is at the middle of its spine edge, so the
-north and south tiles of a column share their tap. The top balances its taps against the insertion delay in
-the tile's Liberty views, and flat timing across the hierarchy is the check. ``csr_clk`` has a local tree at
-the west end.
+Tile
+~~~~
+
+The tile's tree is built by OpenROAD's tree builder from the clock pin at the middle of the spine edge, with
+BUFx4 to BUFx12 buffers and the clock wires estimated on M5 (``flow/cts.tcl``). The tile has 96 clock gates.
+The builder balances the gates against each other at their clock pins and not at the registers below them,
+so the mean arrivals of the gates' register groups lay 256 to 339 ps apart in run r05. A script of our own
+(``flow/gate_balance.tcl``) then puts delay buffers ahead of each early group's gate until every group lies
+within about 18 ps of the latest. That brought the mean insertion delay to about 400 ps at SS, which the
+top's trunk allows for.
+
+Top
+~~~
+
+``clk`` enters the west edge at the spine's centre line. The tiles leave the tree builder's clock net, which
+is built for the top's own registers alone and balanced group by group as in the tile. A script
+(``flow/trunk.tcl``) then lays a repeated trunk from the port to a hub at the middle of the die, and a
+fishbone with one arm buffer in each half and one tap per tile column on the spine's centre line. Each tile's
+clock pin is at the middle of its spine edge, so the north and south tiles of a column share their tap. The
+register tree hangs from the hub through its own feed buffer. The script reads the tile's insertion delay from
+the tile's timing-view session (``rtu_tile_latency_slow.txt``) and puts delay buffers ahead of the earlier
+branch at the hub, and ahead of each early tap, until the tiles' registers and the top's meet within one
+small stage. Flat timing across the hierarchy is the check. ``csr_clk`` has a tree of its own from the
+builder.
 
 Port budgets count from the mean clock arrival at the registers. The inside budget of a port is the period
 minus the outside share and the setup uncertainty.
@@ -803,7 +821,7 @@ Scan
 
 Scan is full and is inserted by the project's own script after synthesis. Flops are swapped to SDFHx1 scan
 flops, which have QN only, so the chains invert, and stitched in order of placement. The tile has 8 chains, and the
-tile's flow run through placement stitches 1,437 or 1,438 flops into each (11,501 in all). The top has 16
+tile's placement (run r04) stitches 1,440 or 1,441 flops into each (11,527 in all). The top has 16
 chains, declared in the RTL with ``scan_out`` tied to 0 until the flow stitches them. Chains 0 to 11 each run through the 8 chains of one tile in series (about 11,500 flops),
 chains 12 to 14 hold the top's own ``clk`` flops, and chain 15 holds every ``csr_clk`` flop, so no chain
 crosses between the clocks. No chain ends on the first stage of a synchronizer. At 100 MHz a load of the

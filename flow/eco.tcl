@@ -30,12 +30,20 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
+
+# DEAD CELLS
+# Databases stitched before the scan step swept its own leftovers still hold
+# the buffers and ties of the old scan_out nets.
+source flow/sweep.tcl
+sweep_dead_cells
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 5 -repair_tns 50
-repair_timing -hold -hold_margin 5
+if {$::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin 5 -repair_tns 50
+  repair_timing -hold -hold_margin 5
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -31,6 +31,10 @@ CLONE_FANOUT ?= 16
 CLONE_WINDOW ?= 0.10
 PLACE_SETUP_REPAIR ?= 1
 
+# ECO
+# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill.
+ECO_REPAIR ?= 1
+
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
 rtu_tile_BLACKBOXES :=
@@ -124,7 +128,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_DIR)/sync_first.txt flow/common.tcl flow/place.tcl \
-	  flow/scan.tcl flow/clone.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/place.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
@@ -140,7 +144,7 @@ $(1)-gds: $$($(1)_DIR)/6_final.gds
 
 $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow/common.tcl flow/cts.tcl \
-	  flow/gate_balance.tcl flow/trunk.tcl \
+	  flow/clock_balance.tcl flow/gate_balance.tcl flow/trunk.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
@@ -158,11 +162,11 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
 
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$(ECO_REPAIR)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/eco.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) $$(OPENROAD) -exit -no_init flow/eco.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 

@@ -18,6 +18,10 @@ if {$design eq "rtu_tile"} {
 }
 check_constraints $out_dir/4_place_check_setup.txt
 
+# SCAN PORTS
+set scan_step ports
+source flow/scan.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -16,19 +16,24 @@ if {$design eq "rtu_tile"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # GLOBAL ROUTE
-# M2 carries the cells' pin access and the rails' vias, so it keeps half of
-# its tracks back. The layers above keep a quarter, as the kit's own setting.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3-$top_layer 0.25
-global_route -guide_file $out_dir/6_route.guide -congestion_iterations 100 \
+# M2 carries the cells' pin access and the rails' vias, so it keeps 30% of its
+# tracks back, and the layers above 15%. With the kit's 25% on every layer the
+# tile used a third of its resources but still overflowed by about a hundred
+# edges at the pin edge after a hundred iterations (run r05), so global routing
+# may end with that overflow and the detailed router takes it.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$top_layer 0.15
+global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $out_dir/6_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Setup repair here takes the worst path of each endpoint only, since a pass
+# over every endpoint of the tile had not finished after 20 minutes (run r05).
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 0
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

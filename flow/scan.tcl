@@ -1,7 +1,51 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-if {$scan_step eq "swap"} {
+if {$scan_step eq "ports"} {
+
+  # PORTS
+  # A chain that the RTL runs through hardened blocks keeps its ports. The
+  # others are stitched later. The ports are sorted before placement adds any
+  # buffer to them.
+  proc block_pin_on {net} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set all_ins [lsort -dictionary [lmap port [get_ports -quiet scan_in*] {get_full_name $port}]]
+  set all_outs [lsort -dictionary [lmap port [get_ports -quiet scan_out*] {get_full_name $port}]]
+  set scan_ins {}
+  set scan_outs {}
+  set block_chains 0
+  foreach name $all_ins {
+    if {[block_pin_on [[$block findBTerm $name] getNet]]} {
+      incr block_chains
+    } else {
+      lappend scan_ins $name
+    }
+  }
+  foreach name $all_outs {
+    if {![block_pin_on [[$block findBTerm $name] getNet]]} {
+      lappend scan_outs $name
+    }
+  }
+  set chain_count [llength $scan_ins]
+  set ::scan_free_ins $scan_ins
+  set ::scan_free_outs $scan_outs
+  if {[llength $all_ins] != $::env(SCAN_CHAINS) || [llength $all_outs] != $::env(SCAN_CHAINS)
+      || [llength $scan_outs] != $chain_count} {
+    error "scan: [llength $all_ins] scan_in and [llength $all_outs] scan_out ports, $::env(SCAN_CHAINS) chains expected,\
+      $chain_count and [llength $scan_outs] free"
+  }
+  puts "scan: $block_chains chains run through blocks, $chain_count to stitch"
+
+} elseif {$scan_step eq "swap"} {
 
   # SCAN FLOPS
   # SDFHx1 keeps DFFHQN's D, CLK and QN and adds SE and SI. QN is the only
@@ -60,12 +104,9 @@ if {$scan_step eq "swap"} {
     dict lappend groups $clock_name $flop
   }
 
-  set scan_ins [lsort -dictionary [lmap port [get_ports -quiet scan_in*] {get_full_name $port}]]
-  set scan_outs [lsort -dictionary [lmap port [get_ports -quiet scan_out*] {get_full_name $port}]]
+  set scan_ins $::scan_free_ins
+  set scan_outs $::scan_free_outs
   set chain_count [llength $scan_ins]
-  if {$chain_count != $::env(SCAN_CHAINS) || [llength $scan_outs] != $chain_count} {
-    error "scan: $chain_count scan_in and [llength $scan_outs] scan_out ports, $::env(SCAN_CHAINS) chains expected"
-  }
   set csr_flops [llength [dict get $groups csr_clk]]
   set csr_chains [expr {$csr_flops == 0 ? 0 : ($csr_flops + 999) / 1000}]
   set chain_plan [list clk [expr {$chain_count - $csr_chains}] csr_clk $csr_chains]
@@ -83,13 +124,21 @@ if {$scan_step eq "swap"} {
   # CHAIN ORDER
   # Flops are walked in a serpentine over horizontal bands and cut into chains
   # of equal length, so each chain covers one compact region.
+  # Bands span the flops' own extent, so that a chain covers about one band
+  # pair and starts and ends near the west edge, where the scan ports are.
   proc serpentine {flops bands} {
-    set die [[ord::get_db_block] getDieArea]
-    set band_height [expr {double([$die yMax] - [$die yMin]) / $bands}]
+    set low inf
+    set high -inf
+    foreach flop $flops {
+      set y [lindex [$flop getLocation] 1]
+      set low [expr {min($low, $y)}]
+      set high [expr {max($high, $y)}]
+    }
+    set band_height [expr {max(1.0, double($high - $low + 1) / $bands)}]
     set keyed {}
     foreach flop $flops {
       lassign [$flop getLocation] x y
-      set band [expr {int(($y - [$die yMin]) / $band_height)}]
+      set band [expr {min($bands - 1, int(($y - $low) / $band_height))}]
       set key [expr {$band % 2 == 0 ? $x : -$x}]
       lappend keyed [list $band $key $flop]
     }
@@ -145,10 +194,13 @@ if {$scan_step eq "swap"} {
         }
       }
       $port connect $previous
-      lappend chain_report [format "chain %2d %-8s %5d flops" $chain_index $clock_name [llength $members]]
+      regexp {\[([0-9]+)\]} [lindex $scan_ins $chain_index] -> port_index
+      lappend chain_report [format "chain %2d %-8s %5d flops" $port_index $clock_name [llength $members]]
       incr chain_index
     }
   }
+  source flow/sweep.tcl
+  sweep_dead_cells
   puts [join $chain_report \n]
   set channel [open $out_dir/scan_chains.txt w]
   puts $channel [join $chain_report \n]

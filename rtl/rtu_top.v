@@ -271,16 +271,17 @@ module rtu_top #(
 
   // TILES
   // Tile t sits in column t/2, north row for even t and south row for odd t.
+  // Top chain t runs through the tile's eight chains in series.
+  wire [8*N_TILES-1:0] tile_scan_out;
+
   generate
     for (tile = 0; tile < N_TILES; tile = tile + 1) begin : g_tile
       rtu_tile u_tile (
         .clk           (clk),
         .rst_n         (column_rst_n[tile/2]),
         .scan_enable   (scan_enable),
-        .scan_in       (8'd0),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .scan_out      (),
-        /* verilator lint_on PINCONNECTEMPTY */
+        .scan_in       ({tile_scan_out[8*tile +: 7], scan_in[tile]}),
+        .scan_out      (tile_scan_out[8*tile +: 8]),
         .ray_in_valid  (dispatch_valid[N_TILES*(tile/4) + tile]),
         .ray_in_data   (dispatch_data[378*(tile/4) +: 378]),
         .slot_free     (tile_slot_free[tile]),
@@ -299,7 +300,15 @@ module rtu_top #(
   endgenerate
 
   // SCAN
-  // Chains are stitched by the flow, so the RTL leaves the scan ports open.
-  assign scan_out = 16'd0;
+  // The chains above the tiles' hold the top's own flops, which the flow
+  // stitches, so the RTL leaves those ports open. Up to 14 tiles leave one clk
+  // chain and one csr_clk chain.
+  generate
+    for (tile = 0; tile < N_TILES; tile = tile + 1) begin : g_tile_scan
+      assign scan_out[tile] = tile_scan_out[8*tile + 7];
+    end
+  endgenerate
+
+  assign scan_out[15:N_TILES] = {(16 - N_TILES){1'b0}};
 
 endmodule

@@ -36,12 +36,15 @@ set height [um [$die dy]]
 set design [$block getName]
 
 # OUTLINE AND UTILIZATION
+# Fillers and decaps (CORE SPACER) fill the rows after routing and are not
+# counted as cell area.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set block_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set block_area [expr {$block_area + $area}]
@@ -53,33 +56,64 @@ foreach inst [$block getInsts] {
 if {$design eq "rtu_tile"} {
   set utilization [expr {$cell_area / $core_area}]
   set tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 0.05}]
-  expect {abs($utilization - 0.58) <= $tolerance} [format "utilization %.3f within 0.58 +- %.2f" $utilization $tolerance]
+  expect {abs($utilization - 0.58) <= $tolerance} [format "utilization %.3f within 0.58 +- %.3f" $utilization $tolerance]
+  puts [format "FIGURE tile_utilization %.3f" $utilization]
   expect {abs($width / $height - 5.0 / 3.0) <= 0.02} [format "aspect %.3f is 5:3" [expr {$width / $height}]]
 } else {
   expect {abs($width / $height - 3.0) <= 0.02} [format "aspect %.3f is 3:1" [expr {$width / $height}]]
 }
 
 # PINS
+# Tile pins lie on the south edge, which faces the spine in both rows. Top
+# ports of the ray, hit, register and texture input interfaces lie on the west
+# edge, the L1 ports and the texture output on the east edge, and the others on
+# either.
 set signal_layers [expr {$design eq "rtu_tile" ? {M3 M5} : {M4 M6}}]
+set west_ports {ray_* hit_* csr_* tex_in*}
+set east_ports {l1_* tex_out*}
 set misplaced {}
+set unplaced {}
+set wrong_edge {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set boxes {}
   foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$design eq "rtu_tile"} {
-        set on_edge [expr {[$box yMin] == [$die yMin]}]
-      } else {
-        set on_edge [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[llength $boxes] == 0} {
+    lappend unplaced $name
+  }
+  foreach box $boxes {
+    set layer [[$box getTechLayer] getName]
+    set west [expr {[$box xMin] == [$die xMin]}]
+    set east [expr {[$box xMax] == [$die xMax]}]
+    if {$design eq "rtu_tile"} {
+      set on_edge [expr {[$box yMin] == [$die yMin]}]
+    } else {
+      set on_edge [expr {$west || $east}]
+      foreach pattern $west_ports {
+        if {[string match $pattern $name] && !$west} {
+          lappend wrong_edge "$name not west"
+        }
       }
-      if {!$on_edge || $layer ni $signal_layers} {
-        lappend misplaced "[$bterm getName] $layer"
+      foreach pattern $east_ports {
+        if {[string match $pattern $name] && !$east} {
+          lappend wrong_edge "$name not east"
+        }
       }
+    }
+    if {!$on_edge || $layer ni $signal_layers} {
+      lappend misplaced "$name $layer"
     }
   }
 }
 set where [expr {$design eq "rtu_tile" ? "the south edge" : "the west and east edges"}]
+expect {[llength $unplaced] == 0} "every signal pin placed ([llength $unplaced] unplaced: [lrange $unplaced 0 4])"
 expect {[llength $misplaced] == 0} "signal pins on $where on $signal_layers ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+if {$design ne "rtu_tile"} {
+  expect {[llength $wrong_edge] == 0} "ports on the edge of their interface ([llength $wrong_edge] on the wrong edge: [lrange $wrong_edge 0 4])"
+}
 
 # ROUTING LAYERS
 set top_layer [expr {$design eq "rtu_tile" ? "M6" : "M7"}]
@@ -168,8 +202,13 @@ foreach bterm [$block getBTerms] {
 expect {$complete == $expected_chains} "$complete complete scan chains, $expected_chains expected"
 expect {$plain_flops == 0 && $chained == $scan_flops} "every flop on a chain ($chained of $scan_flops scan flops, $plain_flops plain)"
 
+# scripts/design_figures.tcl sources this check and adds its own figures
+# before it exits.
 if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] failed"
-  exit 1
+  if {![info exists floorplan_check_continue]} {
+    exit 1
+  }
+} else {
+  puts "check_floorplan: all passed"
 }
-puts "check_floorplan: all passed"
