@@ -228,3 +228,17 @@ design-figures-bad:
 	  > $(FIGURES_RUN)/bad/rtu_top_move.log 2>&1
 	! $(FIGURES_TOP_ENV) FIGURES_ODB=$(FIGURES_RUN)/bad/rtu_top.odb $(FIGURES_OPENROAD) > $(FIGURES_RUN)/bad/rtu_top_figures.log 2>&1
 	grep '^FAIL  ports on the edge of their interface' $(FIGURES_RUN)/bad/rtu_top_figures.log
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the tile's views from its routed
+# database, the sign-off command at both levels and the project's own checks
+# on the routed netlists. Each step stops the run when it fails.
+SIGNOFF_OUT ?= build/signoff
+signoff:
+	$(MAKE) rtu_tile-gds
+	$(MAKE) rtu_tile-views
+	$(MAKE) rtu_top-gds
+	$(SIGNOFF) run signoff/rtu_tile.toml -j 8 --out $(SIGNOFF_OUT)/rtu_tile
+	$(SIGNOFF) run signoff/rtu_top.toml -j 8 --out $(SIGNOFF_OUT)/rtu_top
+	$(MAKE) GATE_STAGE=6_final scan-shift reset-sim
+	$(MAKE) FIGURES_STAGE=6_final flat-timing design-figures

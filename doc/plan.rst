@@ -718,10 +718,12 @@ two tile columns of the other spine buses is about 406 um from the next.
 Timing
 ~~~~~~
 
-The flow run of the tile through placement, before the clock tree and without ``repair_timing``, has a worst
-slack of −372 ps at SS and a total negative slack of −209 ns. Every one of the 400 worst endpoints is in the
-leaf path's arithmetic (the multipliers, the adders and the offset conversion), whose wide carry-propagate
-adders are mapped to ripple carry. The control units meet timing. This is open and is being worked on.
+The placed tile has a worst slack of −31.3 ps at SS (run r04), within the −56 ps allowed at placement, after
+the wide adders became parallel-prefix trees and a block's first triangle moved one cycle after the start
+handshake. After the clock tree the worst slack is −85 ps (run r05). The tree's insertion delay of about
+400 ps, with 5% OCV on the part that registers of different clock gates do not share, costs both setup and
+hold, and hold repair inserted about 10,000 buffers. The top's clock reaches about 1.1 ns because it must
+meet the tiles' 400 ps after about 600 ps of repeated wire (run r06). Timing at sign-off is open.
 
 Clocking
 --------

@@ -64,7 +64,8 @@ check_placement -verbose
 
 # ROUTE AGAIN
 # The nets of every new or resized cell lose their wires and are routed again
-# from incremental guides.
+# from incremental guides. The sweep alone removes cells and nets and needs no
+# new wire.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -82,7 +83,9 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -guide_file $out_dir/6_eco.guide
-detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1
+}
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

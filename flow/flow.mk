@@ -114,7 +114,7 @@ $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKS) flow-forc
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/floorplan.tcl > $$($(1)_DIR)/logs/2_floorplan.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/floorplan.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/2_floorplan.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/2_floorplan.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/2_floorplan.log
 
@@ -122,7 +122,7 @@ $$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/2_floorplan.odb flow/common.tcl flow/pdn.tcl -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/pdn.tcl > $$($(1)_DIR)/logs/3_pdn.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/pdn.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/3_pdn.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/3_pdn.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/3_pdn.log
 
@@ -131,7 +131,7 @@ $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb flow-force
 	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/place.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/place.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/4_place.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/4_place.log
 
@@ -148,7 +148,7 @@ $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENC
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/cts.tcl > $$($(1)_DIR)/logs/5_cts.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/cts.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/5_cts.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/5_cts.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/5_cts.log
 
@@ -157,7 +157,7 @@ $$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb flow-force
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/route.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/route.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_route.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
 
@@ -166,7 +166,7 @@ $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$(ECO_REPAIR)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) $$(OPENROAD) -exit -no_init flow/eco.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 
@@ -175,7 +175,7 @@ $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_eco.odb flow-force
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$($(1)_ENV) $$(OPENROAD) -exit -no_init flow/final.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_final.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_final.log
 

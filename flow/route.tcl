@@ -34,12 +34,18 @@ report_worst_slack -min -digits 1
 # over every endpoint of the tile had not finished after 20 minutes (run r05).
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 0
-repair_timing -hold -hold_margin 10
+# Hold repair stops at the buffer limit rather than failing the stage, and
+# what it leaves is in the reports below.
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
+  puts "route: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -guide_file $out_dir/6_route.guide \
+global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
   -congestion_report_file $out_dir/6_congestion_repair.rpt
+
+write_db $out_dir/6_global_route.odb
 
 # ANTENNAS
 repair_antennas -ratio_margin 30
@@ -47,7 +53,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1 -drc_report_iter_step 10
+  -verbose 1 -drc_report_iter_step 10
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -132,6 +132,58 @@ set csr_net [[$block findBTerm csr_clk] getNet]
 lappend tree_nets [$csr_net getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -apply_ndr none
+
+# A gated net that the builder left without a tree (a gate copied by timing
+# repair, with 372 registers, in run r06) gets one in a second pass.
+set bare {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] <= 33} continue
+  set buffered 0
+  foreach iterm [$gated getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    lappend bare [$gated getName]
+  }
+}
+# A second call of the builder stops at its characterization (CTS-0065), so
+# such a net gets one level of BUFx8 leaf buffers, one for each 24 sinks in x
+# order, at their centroid.
+puts "trunk: [llength $bare] gated nets without a tree: $bare"
+foreach name $bare {
+  set gated [$block findNet $name]
+  set keyed {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list $x $y $iterm]
+    }
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [expr {([llength $keyed] + 23) / 24}]
+  for {set leaf 0} {$leaf < $count} {incr leaf} {
+    set members [lrange $keyed [expr {$leaf * 24}] [expr {$leaf * 24 + 23}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set leaf_net [add_clock_net ${name}_leaf_$leaf]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    add_buffer ${name}_leaf_buf_$leaf BUFx8_ASAP7_75t_L [expr {$sum_x / [llength $members] / double($dbu)}] \
+      [expr {$sum_y / [llength $members] / double($dbu)}] $gated $leaf_net
+  }
+  puts "trunk: $name gets $count leaf buffers"
+}
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

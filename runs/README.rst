@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the clock at
-1.111 ns, ideal clocks and placement parasitics, from the flow's own reports (``4_place.log``). Hold, overflow
-and DRC have no figure before the clock tree and routing.
+One row a run that decided something. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with the clock at
+1.111 ns and hold at the fast corner, from the flow's own reports: ideal clocks and placement parasitics up
+to placement, propagated clocks after the tree, global-route parasitics at global route. Hold, overflow and
+DRC have no figure before the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ and DRC have no figure before the clock tree and routing.
      - 1,217.8 x 406.1 um, 55% of the spine
    * - r04
      - rtu_tile
-     - this commit
+     - 19f1b4b
      - detailed placement
      - -31.3
      - -4.2
@@ -58,5 +59,26 @@ and DRC have no figure before the clock tree and routing.
      - not run
      - not run
      - 11,606 um², 55%, 187.9 x 112.9 um
+   * - r05
+     - rtu_tile
+     - 730180a (tree balanced with the one-buffer version)
+     - clock tree, global route
+     - -85.5 (tree), -107.3 (global route)
+     - -26.2 (tree)
+     - -29.8 (tree), -51.8 (global route)
+     - 110 edges, allowed
+     - see record
+     - 12,720 um², 60%
+   * - r06
+     - rtu_top
+     - 730180a
+     - detailed placement, clock tree
+     - -22.9 (placed), -312 in ``clk`` (tree)
+     - -11.6 (placed)
+     - -0.3 (placed), -298 (tree)
+     - 0 at global route
+     - see record
+     - 1,204.8 x 401.8 um, 56%
 
-Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst.
+Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
+r05_tile_route.rst, r06_top_clock.rst.

@@ -153,11 +153,16 @@ foreach inst [$block getInsts] {
 }
 # The next stage of a chain behind a net, looking through buffers: a scan
 # flop, "end" at a scan_out port, or "" when the chain is broken.
+# A block's scan_in pin is a stage too, given as {block INST INDEX}, and the
+# chain goes on from the block's scan_out pin of the same index.
 proc next_stage {net depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
       return $inst
+    }
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      return [list block $inst $index]
     }
   }
   foreach port [$net getBTerms] {
@@ -165,12 +170,12 @@ proc next_stage {net depth} {
       return end
     }
   }
-  if {$depth > 8} {
+  if {$depth > 64} {
     return ""
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         set found [next_stage $output [expr {$depth + 1}]]
@@ -189,12 +194,20 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set stage [next_stage [$bterm getNet] 0]
   set length 0
-  while {$stage ne "" && $stage ne "end" && $length <= $scan_flops} {
-    incr length
-    set output [[$stage findITerm QN] getNet]
+  set passes 0
+  while {$stage ne "" && $stage ne "end" && $length <= $scan_flops && $passes <= 1000} {
+    if {[llength $stage] == 3} {
+      lassign $stage kind inst index
+      incr passes
+      set output [[$inst findITerm "scan_out\[$index\]"] getNet]
+    } else {
+      incr length
+      set output [[$stage findITerm QN] getNet]
+    }
     set stage [expr {$output eq "NULL" ? "" : [next_stage $output 0]}]
   }
-  if {$stage eq "end" && $length > 0} {
+  if {[info exists ::env(CHECK_VERBOSE)]} { puts "chain [$bterm getName]: $length flops, $passes block chains, end [expr {$stage eq "end"}]" }
+  if {$stage eq "end" && ($length > 0 || $passes > 0)} {
     incr complete
     incr chained $length
   }

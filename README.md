@@ -7,18 +7,19 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Placed top: two rows of six tiles around the spine](runs/r03_top_place.png)
+![Placed top: two rows of six tiles around the spine](runs/r06_top_place.png)
 
-*Placed top, run r03 (tiles grey, registers of the spine coloured by unit).*
+*Placed top, run r06 (tiles grey, registers of the spine coloured by unit).*
 
 ## Targets and results
 
-Figures are from the commit that adds run r04 (RTL and flow), in the runs named, and from `make test` on that
-commit for coverage and mutants. The top's placed figure is from r03 (commit dfec8e1).
+RTL and flow are from commit 730180a, and the figures from the runs named (runs/README.rst). Coverage and
+mutants are from `make test` on commit 19f1b4b, whose tile RTL is unchanged since.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.111 ns at SS | tile -31.3 ps worst slack after placement (target for placement: -56 ps); top -242 ps | r04, r03 | placed tile met, sign-off open |
+| clock, tile | 1.111 ns at SS | placed -31.3 ps (placement target -56 ps); after the clock tree -85.5 ps setup, -29.8 ps hold | r04, r05 | open |
+| clock, top | 1.111 ns at SS | placed -22.9 ps; after the clock tree -312 ps setup in `clk`, -298 ps hold | r06 | open |
 | node latency at the tile ports | 16 cycles | 14 | tile bench `test=latency` | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency` | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.614 | top bench `test=workload` | met |
@@ -26,32 +27,40 @@ commit for coverage and mutants. The top's placed figure is from r03 (commit dfe
 | coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.6% and 99.0% | `make test` | met |
 | mutants caught, all and control | 85% and 70% | tile 96.7% and 75%, top 90% and 90% | `make test` | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 75,749 | r04 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | about 28,500 | r04 synthesis | met |
-| tile outline | 5:3 at 58% | 187.9 x 112.9 um, 55% after placement | r04 | routed figure not yet measured |
-| top outline, channels | 3:1, channels at most 12 um | 1,217.8 x 406.1 um, channels 12.096 um | r03 | channels open |
-| scan chains | tile 8, top 16 | 8 and 16 (15 `clk`, 1 `csr_clk`) | r04, r03 | stitched, shift not simulated |
-| SLVT share | at most 35% | not measured | | open |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,430 | r06 | met |
+| tile outline | 5:3 at 58% | 187.9 x 112.9 um; 55% placed, 60% after the clock tree | r04, r05 | met at placement |
+| top outline, channels | 3:1, channels at most 12 um | 1,204.8 x 401.8 um, channels 11.664 um | r06 | met |
+| scan chains | tile 8, top 16 | tile 8; top 12 through the tiles, 3 `clk`, 1 `csr_clk` | r04, r06 | top shift simulated on the placed top |
+| SLVT share | at most 35% | placed: tile 5.0%, top 9.1% of cells | `make design-figures` on r04, r06 | met at placement |
+| register fanout on near-critical paths | 16 | placed tile: 4 registers at 17 or 18 | `make design-figures` on r04 | open |
 | static IR drop | tile 1.0%, top 2.0% | not run | | open |
-| routing, DRC, LVS, hold, shift timing | sign-off | not run | | open |
+| routing, DRC, LVS, shift timing | sign-off | not run | | open |
 
-The design is not signed off. `signoff run` has passed lock, design and bench at both levels, and the early
-checks (constraints, exceptions, taps) on both placed databases. The clock tree, routing, GDS and the full
-sign-off run have not been done yet.
+The design is not signed off. `signoff run` has passed lock, design, bench, coverage and mutants at both
+levels, and the early checks on the placed tile and the top's netlist. Routing, GDS and the full sign-off
+run have not finished.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model and
 its cases, the RTL of both levels at full size, both testbenches with every run passing, the latency bounds,
-the sustained rate, constraints for `func` and `shift`, and the flow through detailed placement at both levels.
+the sustained rate, constraints for `func` and `shift`, the flow through detailed placement at both levels
+with the placed-timing target met at the tile, the clock tree stages of both levels, and the project's own
+checks (scan shift through every chain, the four-state reset simulation, flat timing, design figures).
 
 Open:
-- Setup timing at 900 MHz after the clock tree and at sign-off. The placed tile meets the placement target
-  (run r04). The top was last placed before the prefix adders (run r03, -242 ps in ray setup's reciprocal).
-- The tile is 75,749 cells against 27,000 estimated, so the array is about 940,000 cells against 340,000
+- Setup and hold at 900 MHz after the clock tree at both levels (runs r05 and r06). The tile's tree has about
+  400 ps of insertion, and the top's about 1.1 ns, so OCV on the unshared part costs both setup and hold.
+- Routing, GDS, views from the routed tile, and the full sign-off run at both levels. `make signoff` has not
+  been run from a clean checkout.
+- RTL freeze is not declared.
+- The tile is 75,749 cells against 27,000 estimated, so the array is about 937,000 cells against 340,000
   (doc/plan.rst, Cell count, gives the reason). `N_TILES` stays at 12.
-- Two channels of the top's floorplan were 12.096 um against 12 um in r03.
-- Clock trees, routing, GDS, views, the full sign-off run, the scan shift simulation, the four-state reset
-  simulation, flat timing, Vt mix and register fanout on the routed tile.
+- The top's pass-through registers are not fenced to the edges (review finding S4): `tex_in` into
+  `u_pass_west` misses by 312 ps after the clock tree.
+- `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
+  R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
+- The items in signoff/pending.
 
 ## Tools
 
@@ -66,8 +75,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check |
 | `make cases` | regenerates tests/cases from the model |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
+| `make rtu_tile-cts`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before |
+| `make rtu_tile-views` | the tile's LEF and one Liberty view a corner, from `ABSTRACT_STAGE` (default `6_final`) |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
+| `make scan-shift`, `make reset-sim` | scan shift through every chain and the four-state reset simulation, on the netlists of `GATE_STAGE` |
+| `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
+| `make signoff` | both levels to GDS from the checkout, then the sign-off command and the own checks (hours; not yet run through) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
