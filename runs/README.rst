@@ -62,7 +62,7 @@ DRC have no figure before the clock tree and routing.
    * - r05
      - rtu_tile
      - 730180a (tree balanced with the one-buffer version)
-     - clock tree, global route
+     - clock tree, global route; detailed route started (55,158 violations after iteration 0), not ended
      - -85.5 (tree), -107.3 (global route)
      - -26.2 (tree)
      - -29.8 (tree), -51.8 (global route)
@@ -72,7 +72,7 @@ DRC have no figure before the clock tree and routing.
    * - r06
      - rtu_top
      - 730180a
-     - detailed placement, clock tree
+     - detailed placement, clock tree, global route
      - -22.9 (placed), -312 in ``clk`` (tree)
      - -11.6 (placed)
      - -0.3 (placed), -298 (tree)

@@ -71,3 +71,19 @@ timing repair at global route then stopped at the incremental global route, whic
 overflow (``GRT-0116``), so that call also allows it now. The run that continues to detailed routing has
 electrical repair only at global route (``route_b``, the stage script with the two ``repair_timing`` calls
 taken out), so its timing is the tree's timing on routed wires.
+
+Detailed route
+--------------
+
+The ``route_b`` run reached detailed routing after 6 minutes of pin access::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 55158.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The first iteration took 14 minutes on 8 threads, and the run had not ended when these records were written,
+so there is no routed database, GDS, DRC count or extracted timing for the tile yet, and no views from a
+routed tile. The ECO stage (dead-cell sweep, then timing repair) and the final stage have not run on it.
+
+Not run: detailed routing to the end, the ECO and final stages, GDS, sign-off, flat timing and the scan
+shift simulation on a routed netlist.

@@ -58,3 +58,13 @@ The first full tree stage ended with::
 Insertion near 1.1 ns is set by the tile's 401 ps and about 600 ps of repeated wire from the west port
 across half the die, so every clock-gate enable on the top loses the difference between its gate's clock pin
 and the launching registers.
+
+Routing
+-------
+
+The top's global route used 13.4% of its resources with no overflow. With global-route parasitics the
+worst setup slack is -1,012 ps (the flow SDC's free ``scan_enable`` into the register port's synchronizer)
+and the worst hold slack -304 ps. Hold repair at global route was still running when these records were
+written, so detailed routing has not started at the top.
+This run uses a copy of the routing stage from before its last two fixes (the incremental global route
+allowing overflow and the detailed router's layer options), edited in place to drop the layer options.

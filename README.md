@@ -13,8 +13,8 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 ## Targets and results
 
-RTL and flow are from commit 730180a, and the figures from the runs named (runs/README.rst). Coverage and
-mutants are from `make test` on commit 19f1b4b, whose tile RTL is unchanged since.
+RTL is from commit 730180a and the flow from 9cb4302, and the figures are from the runs named
+(runs/README.rst). Coverage and mutants are from `make test` on the tree of commit 730180a.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -34,11 +34,12 @@ mutants are from `make test` on commit 19f1b4b, whose tile RTL is unchanged sinc
 | SLVT share | at most 35% | placed: tile 5.0%, top 9.1% of cells | `make design-figures` on r04, r06 | met at placement |
 | register fanout on near-critical paths | 16 | placed tile: 4 registers at 17 or 18 | `make design-figures` on r04 | open |
 | static IR drop | tile 1.0%, top 2.0% | not run | | open |
-| routing, DRC, LVS, shift timing | sign-off | not run | | open |
+| routing, DRC, LVS, shift timing | sign-off | tile in detailed routing, top at global route; not measured | r05, r06 | open |
 
 The design is not signed off. `signoff run` has passed lock, design, bench, coverage and mutants at both
-levels, and the early checks on the placed tile and the top's netlist. Routing, GDS and the full sign-off
-run have not finished.
+levels, and the early checks on the placed tile and the top's netlist. Detailed routing of the tile had
+started and the top was globally routed when these figures were taken. There is no GDS and no full sign-off
+run yet.
 
 ## What is closed and what is open
 
