@@ -230,15 +230,16 @@ design-figures-bad:
 	grep '^FAIL  ports on the edge of their interface' $(FIGURES_RUN)/bad/rtu_top_figures.log
 
 # SIGN-OFF
-# Both levels from the checkout to GDS, the tile's views from its routed
-# database, the sign-off command at both levels and the project's own checks
-# on the routed netlists. Each step stops the run when it fails.
+# Both levels from the checkout to GDS and their hand-off views, then the
+# sign-off command at both levels and the project's own checks on the routed
+# netlists. A failed build stops the run. Every check runs, and any that fails
+# fails the target at the end.
 SIGNOFF_OUT ?= build/signoff
 signoff:
-	$(MAKE) rtu_tile-gds
-	$(MAKE) rtu_tile-views
-	$(MAKE) rtu_top-gds
-	$(SIGNOFF) run signoff/rtu_tile.toml -j 8 --out $(SIGNOFF_OUT)/rtu_tile
-	$(SIGNOFF) run signoff/rtu_top.toml -j 8 --out $(SIGNOFF_OUT)/rtu_top
-	$(MAKE) GATE_STAGE=6_final scan-shift reset-sim
-	$(MAKE) FIGURES_STAGE=6_final flat-timing design-figures
+	$(MAKE) handoff
+	status=0; \
+	$(SIGNOFF) run signoff/rtu_tile.toml -j 8 --out $(SIGNOFF_OUT)/rtu_tile || status=1; \
+	$(SIGNOFF) run signoff/rtu_top.toml -j 8 --out $(SIGNOFF_OUT)/rtu_top || status=1; \
+	$(MAKE) -k GATE_STAGE=6_final scan-shift reset-sim || status=1; \
+	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures || status=1; \
+	exit $$status

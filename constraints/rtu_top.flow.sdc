@@ -12,3 +12,9 @@ set_multicycle_path -setup 9 -from [get_ports {scan_enable scan_in[*]}]
 set_multicycle_path -hold 8 -from [get_ports {scan_enable scan_in[*]}]
 set_multicycle_path -setup 9 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 8 -to [get_ports {scan_out[*]}]
+
+# The csr_clk flops take scan_enable at their scan muxes. It is a clk port,
+# and the crossing bound would time it against one clk period, although it
+# changes only between shift and capture. Shift mode times those flops at the
+# 10 ns shift clock, and their hold checks stay.
+set_false_path -setup -from [get_ports scan_enable] -to [get_clocks csr_clk]

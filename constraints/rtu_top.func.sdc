@@ -21,7 +21,9 @@ if {![info exists scan_enable_free]} {
 }
 
 # PORT LOADING
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # PORT BUDGETS ON CLK
@@ -71,10 +73,12 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # core reset
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # rst_n is asynchronous to clk and enters a two-flop synchronizer, so its first
 # stage gets a one-period bound instead of a setup check, and no hold check.
+# Its delay counts from the clock's edge and not from the mean arrival, since
+# the bound ignores clock latency only at the capturing register.
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 
@@ -89,9 +93,10 @@ set_output_delay {*}$csr_outside -max $csr_budget [get_ports {csr_ack csr_rdata[
 set_output_delay {*}$csr_outside -min 0.0 [get_ports {csr_ack csr_rdata[*]}]
 
 # register port reset
-set_input_delay {*}$csr_outside -max 0.0 [get_ports csr_rst_n]
-set_input_delay {*}$csr_outside -min 0.0 [get_ports csr_rst_n]
-# csr_rst_n is asynchronous to csr_clk and enters a two-flop synchronizer.
+# csr_rst_n is asynchronous to csr_clk and enters a two-flop synchronizer,
+# bounded like rst_n.
+set_input_delay -clock csr_clk -max 0.0 [get_ports csr_rst_n]
+set_input_delay -clock csr_clk -min 0.0 [get_ports csr_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports csr_rst_n] $csr_period
 set_false_path -hold -from [get_ports csr_rst_n]
 

@@ -63,8 +63,8 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # core reset
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 # rst_n is asynchronous to clk and enters a two-flop synchronizer, so its first
 # stage gets a one-period bound instead of a setup check, and no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
@@ -81,8 +81,8 @@ set_output_delay {*}$csr_outside -max $csr_budget [get_ports {csr_ack csr_rdata[
 set_output_delay {*}$csr_outside -min 0.0 [get_ports {csr_ack csr_rdata[*]}]
 
 # register port reset
-set_input_delay {*}$csr_outside -max 0.0 [get_ports csr_rst_n]
-set_input_delay {*}$csr_outside -min 0.0 [get_ports csr_rst_n]
+set_input_delay -clock csr_clk -max 0.0 [get_ports csr_rst_n]
+set_input_delay -clock csr_clk -min 0.0 [get_ports csr_rst_n]
 # csr_rst_n is asynchronous to csr_clk and enters a two-flop synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports csr_rst_n] $csr_period
 set_false_path -hold -from [get_ports csr_rst_n]

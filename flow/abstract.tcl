@@ -6,10 +6,10 @@ if {[llength $corners] != 1} {
 set stage $::env(ABSTRACT_STAGE)
 read_db $out_dir/$stage.odb
 
-# The tile's outline, signal pins and M6 supply pins, with every routing
-# layer blocked over the tile.
+# The outline, signal pins and supply pins, with every routing layer blocked
+# over the block.
 if {$corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/rtu_tile.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
 
 # TIMING VIEW
@@ -19,11 +19,11 @@ set timing_view 1
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$stage eq "4_place"} {
-  read_sdc constraints/rtu_tile.func.sdc
+  read_sdc constraints/$design.func.sdc
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
-  read_sdc constraints/rtu_tile.func.sdc
+  read_sdc constraints/$design.func.sdc
   set_propagated_clock [all_clocks]
   if {$stage eq "6_final"} {
     read_spef $out_dir/6_final.spef
@@ -31,11 +31,11 @@ if {$stage eq "4_place"} {
     estimate_parasitics -placement
   }
 }
-write_timing_model -library_name rtu_tile_$corners $out_dir/rtu_tile_$corners.lib
+write_timing_model -library_name ${design}_$corners $out_dir/${design}_$corners.lib
 
 # INSERTION DELAY
-# The mean clock arrival at the tile's registers, which the top's trunk
-# balances against its own registers.
-set channel [open $out_dir/rtu_tile_latency_$corners.txt w]
+# The mean clock arrival at the registers, which the top's trunk balances
+# against its own registers.
+set channel [open $out_dir/${design}_latency_$corners.txt w]
 puts $channel [format %.1f [mean_clock_arrival clk]]
 close $channel

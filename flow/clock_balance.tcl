@@ -75,7 +75,10 @@ proc delay_ahead {inst pin_name master} {
 # before the latest gets delay buffers ahead of its head in each round.
 proc balance_groups {groups heads offsets rounds} {
   global delay_count
-  set delay_count 0
+  if {![info exists delay_count]} {
+    set delay_count 0
+  }
+  set first $delay_count
   for {set round 0} {$round < $rounds} {incr round} {
     sta::worst_slack_cmd max
     set means {}
@@ -94,8 +97,10 @@ proc balance_groups {groups heads offsets rounds} {
     if {$round == 0} {
       set median [lindex $sorted [expr {[llength $sorted] / 2}]]
       set latest [tcl::mathfunc::max {*}[lmap mean $sorted {expr {$mean <= $median + 350.0 ? $mean : $median}}]]
+      set left_out {}
       dict for {group mean} $means {
         if {$mean > $latest} {
+          lappend left_out $group
           puts [format "clock balance: group %s at %.1f ps is left out, %.1f after the median" $group $mean [expr {$mean - $median}]]
         }
       }
@@ -125,6 +130,13 @@ proc balance_groups {groups heads offsets rounds} {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "clock balance: $delay_count delay buffers"
-  return [expr {$latest - $earliest}]
+  puts "clock balance: [expr {$delay_count - $first}] delay buffers"
+  # The spread counts the late side too, left-out groups apart.
+  set last $earliest
+  dict for {group mean} $means {
+    if {$group ni $left_out} {
+      set last [expr {max($last, $mean)}]
+    }
+  }
+  return [expr {max($latest, $last) - $earliest}]
 }

@@ -14,12 +14,14 @@ if {$design eq "rtu_tile"} {
 
 # CLOCK TREE
 # BUFx12 at the root and BUFx4 to BUFx12 in the tree keep the clock-pin slew
-# within 60 ps at the typical corner.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# within 60 ps at the typical corner. The tile's tree is SLVT, which took its
+# register groups from 256-339 ps to 224-291 ps before the balance.
 if {$design eq "rtu_top"} {
+  set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   source flow/trunk.tcl
 } else {
-  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
 }
 set_propagated_clock [all_clocks]
@@ -51,14 +53,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-# Setup repair works on the worst fifth of the failing endpoints, which keeps
-# the pass within minutes. Hold is repaired at both corners with 12 ps over
-# the 8 ps uncertainty, for the routed parasitics and the flat-timing
-# difference.
-repair_timing -setup -setup_margin 15 -repair_tns 20
+# Setup repair works on the worst fifth of the failing endpoints and clones no
+# gate, since a copied clock gate leaves its registers without a tree. Hold is
+# repaired at both corners with 5 ps over the 8 ps uncertainty for the
+# flat-timing difference. A 12 ps margin doubled the tile's hold endpoints,
+# most of them the scan inputs of neighbouring flops.
+repair_timing -setup -setup_margin 15 -repair_tns 20 -skip_gate_cloning
 # Hold repair stops at the buffer limit rather than failing the stage, and
 # what it leaves is in the reports below.
-if {[catch {repair_timing -hold -hold_margin 12} message]} {
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "cts: hold repair stopped: $message"
 }
 detailed_placement

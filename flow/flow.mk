@@ -42,6 +42,8 @@ rtu_tile_PARAMS :=
 rtu_top_BLACKBOXES := rtu_tile
 rtu_top_PARAMS := N_TILES $(N_TILES)
 rtu_tile_BLOCKS :=
+rtu_tile_PLACE_FILES :=
+rtu_top_PLACE_FILES := flow/fence.tcl
 rtu_top_BLOCKS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef
 rtu_tile_VIEWS :=
 rtu_top_VIEWS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib $(FLOW_BUILD)/rtu_tile/rtu_tile_fast.lib
@@ -128,15 +130,16 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_DIR)/sync_first.txt flow/common.tcl flow/place.tcl \
-	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl $$($(1)_PLACE_FILES) constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	$$($(1)_ENV) FLOW_STAGE=flow/place.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/4_place.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/4_place.log
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: $$($(1)_DIR)/5_cts.odb
+$(1)-groute: $$($(1)_DIR)/6_global_route.odb
 $(1)-route: $$($(1)_DIR)/6_route.odb
 $(1)-eco: $$($(1)_DIR)/6_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb
@@ -152,8 +155,17 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	  || { tail -20 $$($(1)_DIR)/logs/5_cts.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/5_cts.log
 
-$$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/route.tcl \
+$$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/groute.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+
+$$($(1)_DIR)/6_global_route.odb: $$($(1)_DIR)/6_groute.stamp
+	$$($(1)_ENV) FLOW_STAGE=flow/groute.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_groute.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_groute.log; exit 1; }
+	@flow/check_log.sh $$($(1)_DIR)/logs/6_groute.log
+
+$$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/6_global_route.odb flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_global_route.odb flow/common.tcl flow/route.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
@@ -178,6 +190,8 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$($(1)_ENV) FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_final.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_final.log
+
+$$(addprefix $$($(1)_DIR)/6_final.,def v spef sdc): $$($(1)_DIR)/6_final.odb
 
 $$($(1)_DIR)/klayout.lyt: $$($(1)_BLOCKS)
 	@mkdir -p $$(@D)
@@ -222,3 +236,17 @@ check-floorplan-bad: $(FLOW_BUILD)/rtu_tile/2_floorplan.odb
 
 .PHONY: rtu_tile-views
 rtu_tile-views: $(rtu_top_VIEWS) $(rtu_tile_TYPICAL_VIEW)
+
+# HAND-OFF VIEWS
+# The top's own abstract and timing views, from its routed database with the
+# tiles' views of the same corner.
+$(FLOW_BUILD)/rtu_top/rtu_top_%.lib: $(FLOW_BUILD)/rtu_top/6_final.odb $(FLOW_BUILD)/rtu_tile/rtu_tile_%.lib flow/abstract.tcl constraints/rtu_top.func.sdc
+	$(rtu_top_ENV) FLOW_CORNERS=$* ABSTRACT_STAGE=6_final $(OPENROAD) -exit -no_init flow/abstract.tcl > $(FLOW_BUILD)/rtu_top/logs/abstract_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/rtu_top/logs/abstract_$*.log; exit 1; }
+
+$(FLOW_BUILD)/rtu_top/rtu_top.lef: $(FLOW_BUILD)/rtu_top/rtu_top_slow.lib
+
+HANDOFF_FILES := $(foreach level,$(FLOW_LEVELS),$(addprefix $(FLOW_BUILD)/$(level)/,6_final.gds 6_final.v \
+  6_final.spef 6_final.sdc $(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typical.lib))
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)

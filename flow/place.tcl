@@ -22,6 +22,16 @@ check_constraints $out_dir/4_place_check_setup.txt
 set scan_step ports
 source flow/scan.tcl
 
+# PASS-THROUGH FENCES
+# Left free, the placer put both stages of the texture bus side by side in the
+# middle of the die, 650 um from the tex_in pins (run r07). Each stage is
+# fenced to its own edge of the spine, so that the bus crosses the die between
+# the two registers.
+if {$design eq "rtu_top"} {
+  set fence_depth_um 14.0
+  source flow/fence.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -83,9 +83,10 @@ set hub_net [repeated_link $clock_net $port_x $hub_x $spine_y clk_trunk]
 
 # FISHBONE
 # From the hub a repeated rib runs to each column along the spine's centre
-# line. There a tap drives the column's north and south tiles, and a feed
-# drives the column's own registers and clock gates, whose tree the tree
-# builder makes. The ribs differ in length, and the balance below evens them.
+# line. There a tap drives the column's north and south tiles, and a head
+# drives the column's own sinks through two feeds, one for its registers and
+# one for its clock gates, whose trees the tree builder makes. The ribs differ
+# in length, and the balance below evens them.
 set heads {}
 set groups {}
 set offsets {}
@@ -105,13 +106,30 @@ foreach key $column_keys {
   }
   dict set groups tiles_$column $pins
   dict set heads tiles_$column [list $feed A]
-  if {[dict exists $column_sinks $column]} {
-    set column_net [add_clock_net clk_column_$column]
-    add_buffer clk_column_feed_$column BUFx12f_ASAP7_75t_L $x [expr {$spine_y - 1.08}] $rib_net $column_net
-    foreach iterm [dict get $column_sinks $column] {
-      $iterm connect $column_net
+  if {![dict exists $column_sinks $column]} continue
+
+  # The gates get a feed apart from the registers, so that a delay for the
+  # registers does not also move every gated group of the column.
+  set node_net [add_clock_net clk_column_node_$column]
+  add_buffer clk_column_head_$column BUFx12f_ASAP7_75t_L $x [expr {$spine_y - 1.08}] $rib_net $node_net
+  set feed_nets {}
+  foreach iterm [dict get $column_sinks $column] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set kind gates
+      set feed_name clk_gate_feed_$column
+      set offset 3.24
+    } else {
+      set kind column
+      set feed_name clk_column_feed_$column
+      set offset 2.16
     }
-    lappend column_nets $column_net
+    if {![dict exists $feed_nets $kind]} {
+      set net [add_clock_net clk_${kind}_$column]
+      add_buffer $feed_name BUFx12f_ASAP7_75t_L $x [expr {$spine_y - $offset}] $node_net $net
+      dict set feed_nets $kind $net
+      lappend column_nets $net
+    }
+    $iterm connect [dict get $feed_nets $kind]
   }
 }
 detailed_placement
@@ -133,8 +151,8 @@ lappend tree_nets [$csr_net getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -apply_ndr none
 
-# A gated net that the builder left without a tree (a gate copied by timing
-# repair, with 372 registers, in run r06) gets one in a second pass.
+# A gated net that the builder left without a tree (a gate that the builder
+# itself copied, with 372 registers, in run r06) gets one in a second pass.
 set bare {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -193,9 +211,8 @@ write_db $out_dir/5_cts_tree.odb
 # BALANCE
 # The tiles' registers see the tap arrival plus the tile's own insertion
 # delay, which the tile's timing view session writes. Register groups hang
-# from a clock gate or from their column's feed. Every group, tiles included,
-# is brought within about 10 ps of the latest by delay buffers ahead of its
-# gate or feed.
+# from a clock gate or from their column's register feed. Every group, tiles
+# included, is brought within about 10 ps of the latest by delay buffers.
 set channel [open $::env(TILE_LATENCY_FILE)]
 set tile_insertion [string trim [read $channel]]
 close $channel
@@ -235,5 +252,88 @@ for {set column 0} {$column < $column_count} {incr column} {
     }
   }
 }
-set spread [balance_groups $groups $heads $offsets 16]
-puts [format "trunk: groups within %.1f ps" $spread]
+
+# Every group hangs below its column's head. The early groups of each column
+# are first brought to that column's latest by delay ahead of their own feed
+# or gate, and then the columns and the tile taps to the latest of all by
+# delay ahead of the heads, which a column's groups share. One pass over
+# nested groups delays a gated group twice, through its column's feed and its
+# own gate, and in run r06 the gated groups ended 225 to 390 ps late.
+proc column_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {^clk_column_head_([0-9]+)$} [$driver getName] -> column]} {
+      return $column
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "trunk: no column head above [[$iterm getInst] getName]"
+}
+
+# balance_groups numbers its delay buffers from 1 on every call, so those of
+# a column are renamed before the next call.
+proc rename_delay_buffers {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_balance_buf_([0-9]+)$} [$inst getName] -> index]} {
+      [[$inst findITerm Y] getNet] rename ${prefix}_$index
+      $inst rename ${prefix}_buf_$index
+    }
+  }
+}
+
+set column_groups {}
+dict for {group pins} $groups {
+  if {![string match tiles_* $group]} {
+    dict set column_groups [column_of [sta::sta_to_db_pin [lindex $pins 0]]] $group $pins
+  }
+}
+foreach column [lsort -integer [dict keys $column_groups]] {
+  set members [dict get $column_groups $column]
+  puts "trunk: column $column, [dict size $members] groups"
+  balance_groups $members $heads {} 16
+  rename_delay_buffers clk_trim_$column
+}
+
+set shared_groups {}
+set shared_heads {}
+for {set column 0} {$column < $column_count} {incr column} {
+  dict set shared_groups tiles_$column [dict get $groups tiles_$column]
+  dict set shared_heads tiles_$column [dict get $heads tiles_$column]
+}
+dict for {column members} $column_groups {
+  dict set shared_groups column_$column [concat {*}[dict values $members]]
+  dict set shared_heads column_$column [list [$block findInst clk_column_head_$column] A]
+}
+balance_groups $shared_groups $shared_heads $offsets 16
+
+# The balance reports only the early side, so the spread is measured here
+# over every group, late ones included.
+sta::worst_slack_cmd max
+set means {}
+dict for {group pins} $groups {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [slow_arrival $pin]}]
+  }
+  set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+  dict set means $group [expr {$sum / [llength $pins] + $offset}]
+}
+set sorted [lsort -real -stride 2 -index 1 $means]
+puts [format "trunk: group means from %.1f ps (%s) to %.1f ps (%s)" [lindex $sorted 1] [lindex $sorted 0] \
+  [lindex $sorted end] [lindex $sorted end-1]]

@@ -1,0 +1,53 @@
+source flow/common.tcl
+
+read_db $out_dir/5_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$design eq "rtu_tile"} {
+  set top_layer M6
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# GLOBAL ROUTE
+# M2 carries the cells' pin access and the rails' vias, so it keeps 30% of its
+# tracks back, and the layers above 15%. With the kit's 25% on every layer the
+# tile used a third of its resources but still overflowed by about a hundred
+# edges at the pin edge after a hundred iterations (run r05), so global routing
+# may end with that overflow and the detailed router takes it.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$top_layer 0.15
+global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $out_dir/6_congestion.rpt -verbose
+
+# REPAIR AT GLOBAL ROUTE
+# Only electrical repair here. Timing repair at global route took 15 minutes
+# for the tile's setup and did not end in 45 for its hold (run r05), so timing
+# is repaired in the ECO stage on extracted parasitics.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
+  -congestion_report_file $out_dir/6_congestion_repair.rpt
+
+# ANTENNAS
+# The repair needs the global routes of this session.
+repair_antennas -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+write_db $out_dir/6_global_route.odb
