@@ -835,6 +835,35 @@ passes no edge through an ICG whose test enable is held at 1. Sign-off's modes h
 Threshold voltage
 -----------------
 
-LVT is the default for flops, the clock tree and most logic. SLVT is used only where timing needs it, on the
+LVT is the default for flops, the top's clock tree and most logic. The tile's clock tree is SLVT (run r08). SLVT is used only where timing needs it, on the
 critical paths of the arrays, the exact-difference adders and the reciprocal, and is limited to 35% of each
 level's cells. RVT is allowed. The share is taken from the placed design by the flow's check script.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 730180a. The runs after it (r05 to r10) called for no RTL change: what they
+left open lies in the clock trees, the floorplan, the constraints and routing, and each fix went into the
+flow. A change to the RTL from here on needs a written reason and a new pass of the benches, coverage and
+mutants at both levels.
+
+The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
+of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (mm²)
+     - core (um)
+   * - ``rtu_tile``
+     - 188.784 × 113.940
+     - 0.02151
+     - 187.920 × 112.860
+   * - ``rtu_top``
+     - 1,204.848 × 401.760
+     - 0.48406
+     - 1,203.984 × 400.680
+
+The top's die holds the twelve tiles, so the array takes 0.484 mm² in all.

@@ -89,11 +89,18 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -guide_file $out_dir/6_eco.guide
 if {[dict size $nets] > 0} {
-  detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
 }
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each Vt has its own implant, so every flavour of filler is offered.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_supplies
 check_antennas -report_file $out_dir/6_eco_antennas.rpt

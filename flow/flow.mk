@@ -31,6 +31,10 @@ CLONE_FANOUT ?= 16
 CLONE_WINDOW ?= 0.10
 PLACE_SETUP_REPAIR ?= 1
 
+# ROUTING
+# The router's own limit is 64 iterations.
+ROUTE_END_ITER ?= 64
+
 # ECO
 # ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill.
 ECO_REPAIR ?= 1
@@ -166,19 +170,20 @@ $$($(1)_DIR)/6_global_route.odb: $$($(1)_DIR)/6_groute.stamp
 
 $$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/6_global_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_global_route.odb flow/common.tcl flow/route.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
-	$$($(1)_ENV) FLOW_STAGE=flow/route.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
+	$$($(1)_ENV) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/route.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_route.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
 
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$(ECO_REPAIR)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$(ECO_REPAIR) \
+	  ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 

@@ -40,11 +40,6 @@ global_route -start_incremental
 global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
   -congestion_report_file $out_dir/6_congestion_repair.rpt
 
-# ANTENNAS
-# The repair needs the global routes of this session.
-repair_antennas -ratio_margin 30
-check_placement -verbose
-
 estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max -digits 1

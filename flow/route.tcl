@@ -16,23 +16,34 @@ if {$design eq "rtu_tile"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # DETAILED ROUTE
+# ROUTE_END_ITER caps the router's iterations. The tile's route fell only from
+# 20,079 to 17,487 violations in iterations 3 to 7, at 15 minutes each
+# (run r09), and a capped route still gives every later check its figure.
+file delete $out_dir/6_route_drc.rpt
 detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log \
-  -verbose 1 -drc_report_iter_step 10
-
-# ANTENNAS AFTER ROUTING
-# Diodes from one more repair round, and the changed nets routed again.
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < 2} {
-  repair_antennas -ratio_margin 30
-  check_placement -verbose
-  detailed_route -output_drc $out_dir/6_route_drc.rpt -verbose 1
-  incr antenna_round
+  -verbose 1 -drc_report_iter_step 10 -droute_end_iter $::env(ROUTE_END_ITER)
+# The router writes no report for a clean route.
+set route_violations 0
+if {[file exists $out_dir/6_route_drc.rpt]} {
+  set channel [open $out_dir/6_route_drc.rpt]
+  set route_violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
 }
+puts "route: $route_violations violations after detailed routing"
+write_db $out_dir/6_detail_route.odb
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each Vt has its own implant, so every flavour of filler is offered.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_supplies
+# The kit has no antenna diode cell (GRT-0246), so antennas are only checked.
 check_antennas -report_file $out_dir/6_antennas.rpt
 
 write_db $out_dir/6_route.odb
