@@ -8,7 +8,7 @@ run that covers the case. The bench runs are selected with ``+test=NAME``. Every
 passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile these are ``latency``,
 ``r1``, ``r2``, ``r4``, ``r5``, ``backpressure``, ``random`` and ``workload``, and at the top ``workload``,
 ``directed``, ``stress``, ``root_switch``, ``registers``, ``reset_core``, ``reset_csr``, ``reset_both`` and
-``reset_sweep``. R10 and S4 are not covered yet, because no clock tree and no shift-mode timing has run.
+``reset_sweep``. R10 and S4 are covered by the routed runs r09 and r10.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,8 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - Latency counts from the later of the last beat and the tester being free. The base is computed while
        beat 1 arrives, planes are issued by axis and children are sorted as their intervals complete, for
        14 cycles pin to pin (plan, Pipelines).
-     - tile bench ``latency``, passing with ``bench_node_latency_cycles=14``
+     - tile bench ``latency``, passing with ``bench_node_latency_cycles=14``, and the same run on the routed
+       tile's netlist in sign-off's gatesim check (r09), passing
    * - R4
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
@@ -53,7 +54,7 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 32 cycles at
        the tile's ports (plan, Pipelines).
      - tile bench ``r4`` (case ``r4_late_vertices``), tile bench ``latency``, both passing with
-       ``bench_triangle_latency_cycles=32``
+       ``bench_triangle_latency_cycles=32``, on the RTL and on the routed tile's netlist (r09)
    * - R5
      - A ray along (0, 0, 1) from (0.5, 0.5, −5) through a box spanning [0, 1] in x and y gets 1/dx = +inf and
        a near distance of 0 × inf = NaN, which an integer compare ranks above +inf, so the box is culled.
@@ -71,7 +72,8 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - high
      - Each port's behaviour is stated in edges counted from the first edge that samples ``rst_n`` low, and
        the L1 rule covers every request taken before ``rst_n`` rises (interface, Resets).
-     - top bench ``reset_core``, ``reset_csr``, ``reset_both`` and ``reset_sweep``, all passing
+     - top bench ``reset_core``, ``reset_csr``, ``reset_both`` and ``reset_sweep``, all passing, and the
+       top's gatesim check on its routed netlist (r10), passing
    * - R7
      - A ray overflows its stack, the root is rewritten for the next frame, and the ray's restart reads the
        new root while following a trail recorded on the old tree.
@@ -102,7 +104,8 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
        repairs hold on shift paths and sign-off finds them.
      - low
      - The flow's constraints leave ``scan_enable`` free, and sign-off's modes hold it (plan, Scan).
-     - shift-mode timing of the first full flow run. Not covered yet, because no shift-mode timing has run.
+     - shift-mode timing of the routed tile's sign-off run (r09): setup passes at every corner, and hold misses
+       by 60.8 ps at a scan input of the capped route, with no repair after routing (signoff/pending).
    * - S1
      - A ray is taken before a write to ROOT but dispatched after it, and the slot latches the new root at
        dispatch.
@@ -132,8 +135,9 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - Pass-through and port registers are placed near their edges and clocked from branches near their
        edge, balanced to the mean arrival, and each port's budget counts the register's clock arrival (plan,
        Clocking).
-     - port timing of ``rtu_top`` in sign-off. Not covered yet, because no clock tree has run. The top
-       bench's assertion on ``tex_out`` passes in every run, which checks the function and not the budget.
+     - the pass-through stages are fenced to their edges (run r07), and port timing of the routed top is in
+       its sign-off run (r10). The top bench's assertion on ``tex_out`` checks the function and not the
+       budget.
    * - S5
      - A margin relative to the entry distance cannot bound the hit-distance error of a large triangle. A
        floor spanning ±1,000 hit at t = 1 has vertices with z' = ±1,000, so one rounding of T is worth about

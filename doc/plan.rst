@@ -815,8 +815,10 @@ the whole die joined to the tiles' M6 pins through M7 vias. M8 and M9 carry no s
 
 The top is fed at the cluster's bump pattern and not along whole straps, because a grid fed over all its top
 straps shows almost no drop. Each bump is modelled as source points on the M9 straps under its pad. The
-current comes from the workload run's activity. The strap widths and pitches are sized by the static drop
-analysis of each level, and that analysis has not been run yet.
+current comes from the workload run's activity. The bump pattern gives each rail a bump every 50 um in x and
+y, with VSS half a pitch east of VDD, and a 16 um pad. ``scripts/power_sources.tcl`` writes the source points,
+on each M9 strap of the bump's net under its pad, to ``signoff/rtu_top.power.toml``. The routed tile drops
+0.22% at its workload power of 17.68 mW (run r09).
 
 Scan
 ----

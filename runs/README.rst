@@ -79,6 +79,47 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - see record
      - 1,204.8 x 401.8 um, 56%
+   * - r07
+     - rtu_top
+     - b6a3831
+     - detailed placement, clock tree
+     - -28.3 (placed), -19.5 (tree)
+     - -0.18 (placed), -0.19 (tree)
+     - -105.7 (placed), -82.0 (tree)
+     - not run
+     - not run
+     - 267,072 um², 55%
+   * - r08
+     - rtu_tile
+     - b6a3831 (tree stage only, from r04's placement)
+     - clock tree
+     - -68.7
+     - -12.8
+     - +3.0
+     - not run
+     - not run
+     - 12,560 um², 59%
+   * - r09
+     - rtu_tile
+     - b711e63 (r05's tree and global route)
+     - detailed route capped at 3 iterations, ECO without repair, final, GDS, views, sign-off
+     - -240.7 (sign-off)
+     - -99.4 (sign-off)
+     - -60.8 (sign-off, SS)
+     - 110 edges at global route (r05)
+     - 24,818 router violations, 154 opens
+     - 12,652 um² cells, 60%
+   * - r10
+     - rtu_top
+     - b711e63 (r07's tree)
+     - global and detailed route, ECO without repair, final, GDS, sign-off
+     - -230.6 (final stage)
+     - -26.2 (final stage)
+     - -84.7 (final stage), -52.5 at FF (sign-off)
+     - 94 edges at global route
+     - 6 router violations
+     - 267,111 um², 55%
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
-r05_tile_route.rst, r06_top_clock.rst.
+r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
+r10_top_route.rst.

@@ -41,3 +41,73 @@ Capped route
 ``flow/route.tcl`` now takes ``ROUTE_END_ITER`` (default 64), and skips the antenna round on a route that
 still has violations. The tile was routed again with ``ROUTE_END_ITER=2``, so that every later stage and
 check has a figure, with the violations listed in signoff/pending.
+
+The capped route::
+
+    iteration 0: 55,158    iteration 1: 26,488    iteration 2: 27,205
+    route: 24818 violations after detailed routing
+    Design area 12732 um^2 60% utilization.
+    worst slack max -241.1
+    worst slack min -62.3
+
+Its first run stopped in the fill with ``DPL-0050`` (no fillers for the RVT rows), after the router, so the
+route was run a third time with fillers and decaps of all three Vt and a database saved after the router
+(``6_detail_route.odb``).
+
+ECO, final stage, GDS and views
+-------------------------------
+
+``make -o build/rtu_tile/6_route.odb ECO_REPAIR=0 ROUTE_END_ITER=2 rtu_tile-final``, then ``rtu_tile-gds``
+and ``rtu_tile-views`` (one session a corner). Timing repair after routing would have rerouted on a database
+with 25,000 violations and was left out, so the ECO stage only swept 128 dead cells and filled.
+
+::
+
+    sweep: 128 dead cells removed
+    worst slack max -240.7      ret_valid_q -> node_tester.origin[16] (SS)
+    tns max -99492.2
+    worst slack min -62.3
+
+The worst path runs through 20 gates from ``ret_valid_q`` with several detours of the capped route; the same
+logic met placement at -31.3 ps (r04). The routed tile's mean insertion delay is 406.4 ps at SS, 238.3 ps at
+FF and 300.0 ps at TT, against the 401.0 ps that the top's trunk was balanced to.
+
+Sign-off
+--------
+
+``signoff run signoff/rtu_tile.toml -j 8`` (18 minutes)::
+
+    SIGNOFF FAIL rtu_tile (not signed off): 18 passed; failed: rtl, structure, routing, drc, lvs,
+      parasitics, clocks, electrical, record; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - 154 open nets, 26,560 rule markers
+   * - drc, lvs
+     - spacing and cut rules on M2 to V5; 468 shorts and 154 opens
+   * - parasitics
+     - 154 of 92,431 loaded nets without full parasitics (the opens)
+   * - electrical, clocks
+     - 147 pins over the slew limit at SS; clock-pin slew 141 ps at TT on 20 pins
+   * - slack
+     - setup -240.7 ps at SS (1,036 endpoints, 99.35 ns), hold -60.8 ps at SS (381 endpoints)
+   * - structure
+     - 31 constant outputs and 12 unread inputs not listed; listed since with their reasons in
+       ``signoff/rtu_tile.toml``, and ``--only structure`` then passes
+   * - rtl
+     - 31 outputs and 514 registers differ from the RTL over random cycles (not analysed)
+   * - record
+     - no row in runs/signoff.csv
+   * - passed
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv, crossings, placement, grid, power
+       (17.68 mW), ir (0.22% drop),
+       corners, sdc, constrained, exceptions, goals
+
+The project's own checks on the routed netlist: the scan shift simulation passes on all 8 chains (1,440 or
+1,441 flops each), the four-state reset simulation passes, and ``make FIGURES_STAGE=6_final design-figures``
+passes (utilization 0.600, SLVT 7.0% of cells, at most 3 loads on a near-critical register). Flat timing was
+killed for memory on the routed netlists (below, r10).

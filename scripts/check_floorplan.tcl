@@ -123,9 +123,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [odb::dbWire_getLayers $wire] {
-    if {[$layer getRoutingLevel] > [$limit getRoutingLevel]} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$limit getRoutingLevel]} {
       incr above
+      break
     }
   }
 }

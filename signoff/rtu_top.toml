@@ -1,4 +1,4 @@
-include = "signoff/rtu_top.limits.toml"
+include = ["signoff/rtu_top.limits.toml", "signoff/rtu_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -78,3 +78,56 @@ reason = "the register request is asynchronous to clk; the core side samples it 
 [[mutants.keep]]
 module = "rtu_tile"
 reason = "the tile is a hardened block with its own bench and mutant check in signoff/rtu_tile.toml"
+
+# Request fields that are 0 by the request layout: the beat address is 32-byte
+# aligned, tag [5:0] is 0 and [63:48] is 0.
+[[allow]]
+what = "constant_output"
+names = [
+  "l1_req_data[0]", "l1_req_data[1]", "l1_req_data[2]", "l1_req_data[3]", "l1_req_data[4]", "l1_req_data[32]", "l1_req_data[33]", "l1_req_data[34]",
+  "l1_req_data[35]", "l1_req_data[36]", "l1_req_data[37]", "l1_req_data[48]", "l1_req_data[49]", "l1_req_data[50]", "l1_req_data[51]", "l1_req_data[52]",
+  "l1_req_data[53]", "l1_req_data[54]", "l1_req_data[55]", "l1_req_data[56]", "l1_req_data[57]", "l1_req_data[58]", "l1_req_data[59]", "l1_req_data[60]",
+  "l1_req_data[61]", "l1_req_data[62]", "l1_req_data[63]",
+]
+reason = "fields of l1_req_data that the request layout fixes at 0 (doc/plan.rst, Data formats)"
+
+# CTRL and ROOT store csr_wdata [31:6] and [0], and the returned tag's low six
+# bits are the request's zero bits.
+[[allow]]
+what = "unread_input"
+names = [
+  "csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "l1_ret_tag[0]", "l1_ret_tag[1]", "l1_ret_tag[2]",
+  "l1_ret_tag[3]", "l1_ret_tag[4]", "l1_ret_tag[5]",
+]
+reason = "register write bits [5:1], which no register stores, and tag bits [5:0], which are 0 in every request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request", "u_csr.done"]
+reason = "the register port's four-phase handshake: the request into clk and the done back into csr_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.address_hold", "u_csr.write_hold", "u_csr.wdata_hold"]
+to = ["u_csr.ray_enable", "u_csr.root_address", "u_csr.read_data"]
+reason = "held stable while the request is high, and read on clk only in the cycle that the synchronized request issues the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data"]
+to = ["u_csr.csr_rdata"]
+reason = "stable from the clk-side done until the request drops, and taken on csr_clk only after the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_sync_csr.rst_n_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the csr_clk scan chain drives scan_out, which carries data only in shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chains, whose scan muxes take it only in shift mode"
