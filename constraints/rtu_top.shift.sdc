@@ -56,11 +56,20 @@ set_input_delay {*}$outside -max $l1_budget [get_ports {l1_req_ready l1_ret_vali
 set_input_delay {*}$outside -min 0.0 [get_ports {l1_req_ready l1_ret_valid l1_ret_data[*] l1_ret_tag[*]}]
 
 # scan ports, 50%
+# The csr_clk flops have the last chain to themselves (flow/scan.tcl stitches
+# it after the clk chains), so its ports count from csr_clk, below.
+set csr_chain 15
+set clk_scan_ins {}
+set clk_scan_outs {}
+for {set chain 0} {$chain < $csr_chain} {incr chain} {
+  lappend clk_scan_ins "scan_in\[$chain\]"
+  lappend clk_scan_outs "scan_out\[$chain\]"
+}
 set scan_budget [expr {0.50 * $clk_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports $clk_scan_ins]
+set_input_delay {*}$outside -min 0.0 [get_ports $clk_scan_ins]
+set_output_delay {*}$outside -max $scan_budget [get_ports $clk_scan_outs]
+set_output_delay {*}$outside -min 0.0 [get_ports $clk_scan_outs]
 
 # core reset
 set_input_delay -clock clk -max 0.0 [get_ports rst_n]
@@ -79,6 +88,13 @@ set_input_delay {*}$csr_outside -max $csr_budget [get_ports {csr_req csr_write c
 set_input_delay {*}$csr_outside -min 0.0 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set_output_delay {*}$csr_outside -max $csr_budget [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$csr_outside -min 0.0 [get_ports {csr_ack csr_rdata[*]}]
+
+# csr_clk scan chain, 50%
+set csr_scan_budget [expr {0.50 * $csr_period}]
+set_input_delay {*}$csr_outside -max $csr_scan_budget [get_ports "scan_in\[$csr_chain\]"]
+set_input_delay {*}$csr_outside -min 0.0 [get_ports "scan_in\[$csr_chain\]"]
+set_output_delay {*}$csr_outside -max $csr_scan_budget [get_ports "scan_out\[$csr_chain\]"]
+set_output_delay {*}$csr_outside -min 0.0 [get_ports "scan_out\[$csr_chain\]"]
 
 # register port reset
 set_input_delay -clock csr_clk -max 0.0 [get_ports csr_rst_n]

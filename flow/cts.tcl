@@ -61,9 +61,14 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 15 -repair_tns 20 -skip_gate_cloning
 # Hold repair stops at the buffer limit rather than failing the stage, and
 # what it leaves is in the reports below.
+# It may use the kit's delay cells, which the *xp* pattern bars elsewhere:
+# HB4xp67 gives 2.6 times the delay of BUFx2 at FF in 1.4 times its area, and
+# r09's 9,994 hold buffers were all BUFx2.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "cts: hold repair stopped: $message"
 }
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_connect

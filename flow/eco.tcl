@@ -42,12 +42,18 @@ foreach inst [$block getInsts] {
 }
 # Setup repair takes the worst path of each endpoint, which keeps a pass over
 # the routed tile within half an hour, and clones no gate, since a cloned
-# clock gate leaves its registers off the tree.
+# clock gate leaves its registers off the tree. On the routed tile the repair
+# stops at its first move, with or without buffering, since the incremental
+# global route has no routes for the routed nets (RSZ-0074, run r11), so
+# ECO_REPAIR is off by default.
 if {$::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+  repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning -skip_buffering
+  # Delay cells for hold, as in the tree stage
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   if {[catch {repair_timing -hold -hold_margin 5} message]} {
     puts "eco: hold repair stopped: $message"
   }
+  set_dont_use $dont_use_cells
 }
 set changed {}
 foreach inst [$block getInsts] {

@@ -36,8 +36,10 @@ PLACE_SETUP_REPAIR ?= 1
 ROUTE_END_ITER ?= 64
 
 # ECO
-# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill.
-ECO_REPAIR ?= 1
+# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill. Timing
+# repair on the routed tile stops with RSZ-0074 (run r11), so it is off until
+# that is mended.
+ECO_REPAIR ?= 0
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top

@@ -33,7 +33,9 @@ if {$design eq "rtu_top"} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability-driven placement inflates cells where the estimated routing
+# demand exceeds the tracks.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

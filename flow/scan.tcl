@@ -126,23 +126,53 @@ if {$scan_step eq "ports"} {
   # of equal length, so each chain covers one compact region.
   # Bands span the flops' own extent, so that a chain covers about one band
   # pair and starts and ends near the west edge, where the scan ports are.
-  proc serpentine {flops bands} {
+  proc serpentine {points bands} {
     set low inf
     set high -inf
-    foreach flop $flops {
-      set y [lindex [$flop getLocation] 1]
+    foreach point $points {
+      set y [lindex $point 2]
       set low [expr {min($low, $y)}]
       set high [expr {max($high, $y)}]
     }
     set band_height [expr {max(1.0, double($high - $low + 1) / $bands)}]
     set keyed {}
-    foreach flop $flops {
-      lassign [$flop getLocation] x y
+    foreach point $points {
+      lassign $point item x y
       set band [expr {min($bands - 1, int(($y - $low) / $band_height))}]
       set key [expr {$band % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $band $key $flop]
+      lappend keyed [list $band $key $item]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  }
+
+  # Flops that share a clock net stay together in a chain. Neighbours behind
+  # different clock gates see the whole tree's OCV on their QN to SI hold
+  # check, and such pairs were most of the tile's hold buffers (run r08).
+  # Groups are walked in the serpentine order of their centres, and each
+  # group's flops in a serpentine of their own.
+  proc clock_grouped {flops bands} {
+    set members [dict create]
+    foreach flop $flops {
+      dict lappend members [[[$flop findITerm CLK] getNet] getName] [list $flop {*}[$flop getLocation]]
+    }
+    set centres {}
+    dict for {net points} $members {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set count [llength $points]
+      lappend centres [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set ordered {}
+    foreach net [serpentine $centres $bands] {
+      set points [dict get $members $net]
+      set group_bands [expr {max(1, int(round(sqrt([llength $points]) / 3.0)))}]
+      lappend ordered {*}[serpentine $points $group_bands]
+    }
+    return $ordered
   }
 
   set scan_enable [[$block findBTerm scan_enable] getNet]
@@ -150,7 +180,7 @@ if {$scan_step eq "ports"} {
   set chain_report {}
   foreach {clock_name chains} $chain_plan {
     if {$chains == 0} continue
-    set ordered [serpentine [dict get $groups $clock_name] [expr {2 * $chains}]]
+    set ordered [clock_grouped [dict get $groups $clock_name] [expr {2 * $chains}]]
     set total [llength $ordered]
     for {set chain 0} {$chain < $chains} {incr chain} {
       set first [expr {$chain * $total / $chains}]

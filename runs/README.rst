@@ -119,7 +119,17 @@ DRC have no figure before the clock tree and routing.
      - 94 edges at global route
      - 6 router violations
      - 267,111 um², 55%
+   * - r11
+     - rtu_tile
+     - this record's commit (stamps of the stages refreshed, see record)
+     - placement, clock tree, global and detailed route, ECO without repair, final, GDS, views, sign-off
+     - -79.9 (tree), -116.5 (global route), -130.1 (routed)
+     - -19.0 (tree), -55.0 (routed)
+     - +5.0 (tree), -8.8 (routed)
+     - 0 at global route
+     - 0 router violations
+     - 12,023 um², 57%
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
-r10_top_route.rst.
+r10_top_route.rst, r11_tile_route.rst.

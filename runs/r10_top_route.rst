@@ -120,3 +120,22 @@ clocks,sdc,constrained,exceptions,ir,levels,goals,record``) gave: sdc and except
 clock-pin slew, 172.6 ps at TT on 17 of 7,800 pins; constrained fails because the functional SDC's setup
 false path from ``scan_in`` also removes the ``clk`` to ``csr_clk`` bound on the path from ``scan_in[15]``
 into ``u_csr.request``. The drop analysis of that run had not reported when these records were written.
+
+Crossings and constraints, rerun on the same database
+-----------------------------------------------------
+
+The crossing check had failed on 60 first stages behind ``csr_req``. ``csr_req`` has an input delay on
+``csr_clk`` and is sampled on ``csr_clk`` (doc/interface.rst), so it is no asynchronous input, and the
+``[[crossing]]`` entry that named it was wrong. The register port's real crossings, ``u_csr.request`` and
+``u_csr.done`` through their synchronizers and the held fields as qualified data, were already listed.
+The entry is gone, and no RTL change was needed.
+
+The last top chain holds only ``csr_clk`` flops, so ``scan_in[15]`` and ``scan_out[15]`` now count from
+``csr_clk`` in both modes. The path from ``scan_in[15]`` into ``u_csr.request`` is then a ``csr_clk`` path
+under the setup false path of the scan inputs, and no crossing loses its bound. The ``other`` entry from
+``u_reset_sync_csr.rst_n_out`` to ``scan_out`` then matched no crossing and went too.
+
+``signoff run signoff/rtu_top.toml --only crossings,sdc,constrained,exceptions`` on this database passed
+sdc and exceptions, and constrained failed only on its stale pending row. Crossings failed there on the
+``other`` entry, and ``--only crossings`` without it failed only on its stale pending row. Both rows are gone
+from signoff/pending.

@@ -179,7 +179,7 @@ proc next_stage {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         set found [next_stage $output [expr {$depth + 1}]]

@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 # of a scan flop or a scan_in pin of a block, and the scan_out port that it
 # reaches. A block's scan_in[k] continues at its scan_out[k]. A scan net can
 # share a buffer tree with functional loads, so the next stage is searched
-# breadth first through every buffer below the net.
+# breadth first through every buffer below the net, the HB delay cells of
+# hold repair included.
 proc walk_chain {name} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $name] getNet]
@@ -42,7 +43,7 @@ proc walk_chain {name} {
             set next [[$inst findITerm QN] getNet]
           } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
             set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-          } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
+          } elseif {$pin eq "A" && [regexp {^(BUF|HB[0-9])} [$master getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
               lappend below $output

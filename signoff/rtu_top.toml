@@ -70,11 +70,6 @@ from = ["rst_n", "csr_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each through a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["csr_req"]
-reason = "the register request is asynchronous to clk; the core side samples it through a two-flop synchronizer and reads address and data only while it is held"
-
 [[mutants.keep]]
 module = "rtu_tile"
 reason = "the tile is a hardened block with its own bench and mutant check in signoff/rtu_tile.toml"
@@ -117,13 +112,6 @@ scheme = "qualified"
 from = ["u_csr.read_data"]
 to = ["u_csr.csr_rdata"]
 reason = "stable from the clk-side done until the request drops, and taken on csr_clk only after the synchronized done"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reset_sync_csr.rst_n_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the csr_clk scan chain drives scan_out, which carries data only in shift mode"
 
 [[crossing]]
 scheme = "other"

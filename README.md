@@ -13,14 +13,16 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 ## Targets and results
 
-RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The routed figures are from the flow of commit
-b711e63 and the sign-off runs recorded in runs/r09_tile_route.rst and runs/r10_top_route.rst; the run of each
-figure is named (runs/README.rst). Coverage and mutants are from `make test`, with RTL and benches unchanged
-since commit 730180a.
+RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The tile's routed figures are from run r11
+(runs/r11_tile_route.rst), made with the flow of the commit that adds that record. The top's routed figures
+are from run r10 (runs/r10_top_route.rst), made with the flow of commit b711e63 and the earlier tile of run
+r09, and the top has not yet been placed again on the tile of r11. The run of each figure is named
+(runs/README.rst). Coverage and mutants are from `make test`, with RTL and benches unchanged since commit
+730180a.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | routed, no repair after routing: setup -240.7 ps, hold -60.8 ps (r05's tree); tree of r08 before routing: -68.7 ps, hold +3.0 ps | r09, r08 | open |
+| clock, tile | 1.111 ns at SS | routed, no repair after routing: setup -130.1 ps, hold -3.2 ps at FF (sign-off); after the tree -79.9 ps, hold +5.0 ps | r11 | open |
 | clock, top | 1.111 ns at SS | routed, no repair after routing: setup -230.6 ps (`u_pass_west` to `u_pass_east`), hold -52.5 ps at FF; after the tree -19.5 ps, hold -82.0 ps | r10, r07 | open |
 | node latency at the tile ports | 16 cycles | 14 | tile bench `test=latency` | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency` | met, no margin |
@@ -28,43 +30,45 @@ since commit 730180a.
 | bit-exact hits against the model | every case | every case | both benches, all runs | met |
 | coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.6% and 99.0% | `make test` | met |
 | mutants caught, all and control | 85% and 70% | tile 96.7% and 75%, top 90% and 90% | `make test` | met |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 74,746 synthesized (sign-off count) | r09 | under the cap, over the plan |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 74,746 synthesized (sign-off count), 82,651 after global route | r11 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,430 | r06 | met |
-| tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 60.0% routed | r09 | met |
+| tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 57% routed | r11 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die, channels 11.664 um | r07 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains and all 16 routed top chains (12 through the tiles) | r09, r10 | met |
-| SLVT share | at most 35% | routed: tile 7.0%, top 6.9% of cells | `make design-figures` on r09, r10 | met |
-| register fanout on near-critical paths | 16 | routed tile: at most 3 loads | `make design-figures` on r09 | met |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.22% at the workload power of 17.68 mW; top not measured yet | r09 | tile met, top open |
-| routing and DRC | clean | tile: 24,818 router violations after a route capped at 3 iterations; top: 6 | r09, r10 | open |
+| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains (r11) and all 16 routed top chains, 12 through the tiles (r10) | r11, r10 | met |
+| SLVT share | at most 35% | routed: tile 8.6%, top 6.9% of cells | `make design-figures` on r11, r10 | met |
+| register fanout on near-critical paths | 16 | routed tile: at most 13 loads | `make design-figures` on r11 | met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.21% at the workload power of 17.35 mW; top not measured yet | r11 | tile met, top open |
+| routing and DRC | clean | tile: 0 router violations, sign-off routing and LVS pass; top: 6 router violations | r11, r10 | tile routing met, top open |
 
-The design is not signed off. The tile's whole `signoff run` ends in FAIL (routing, DRC, LVS, parasitics,
-electrical, clocks, RTL comparison and record fail, slack is open), every miss listed in signoff/pending. Both
-whole runs of the top were killed by the kernel for memory after the corners check (the run's own process at
-44 and 47 GB on this 47 GB machine), so its routing, LVS and DRC checks never reported. These stand open in
+The design is not signed off. The tile's whole `signoff run` of r11 passes routing, LVS, parasitics and
+clocks, which failed in r09, and fails on slew and slack with no timing repair after routing, every miss
+listed in signoff/pending. Timing repair on the routed tile stops with `RSZ-0074` at its first move. Both whole
+runs of the top were killed by the kernel for memory after the corners check (the run's own process at 44 and
+47 GB on this 47 GB machine), so its routing, LVS and DRC checks never reported. These stand open in
 signoff/pending as `tool:` rows, with the router's own count of 6 violations in their place, and the checks
-that finished are in runs/r10_top_route.rst.
+that finished are in runs/r10_top_route.rst. On r10's database the top's crossings, sdc, constrained and
+exceptions checks pass with the configuration and constraints of this commit (`signoff run --only`).
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL of both levels at full size (frozen),
 both testbenches with every run passing, the latency bounds, the sustained rate, constraints for `func` and
 `shift`, the whole flow from synthesis to GDS and hand-off views at both levels (`make handoff`), the tile's
-and the top's clock trees, the pass-through fences, and the project's own checks (scan shift through every
-chain, the four-state reset simulation, flat timing, design figures), of which scan shift, reset simulation and
-design figures pass on the routed netlists of both levels.
+and the top's clock trees, the pass-through fences, the tile's clean route (r11), the register port's
+crossings, and the project's own checks (scan shift through every chain, the four-state reset simulation,
+flat timing, design figures), of which scan shift, reset simulation and design figures pass on the routed
+netlists of both levels.
 
 Open:
-- The tile does not route clean at 60% utilization on M2 to M6. Its route was capped at 3 iterations so that
-  every later check has a figure (run r09).
-- Timing at 900 MHz after routing at both levels. No timing repair ran after routing, and the routed tile has
-  r05's tree, not r08's.
-- The register port loads its hold registers with `csr_req` as the enable ahead of its synchronizer, which the
-  crossing check rejects. The fix is an RTL change after freeze.
+- Timing at 900 MHz after routing at both levels. Timing repair on the routed database stops with
+  `RSZ-0074` (run r11), so `ECO_REPAIR` is 0 by default.
+- The top on the tile of r11: its floorplan, tree and route are from r10, on the earlier tile, and its
+  `macros` check fails on the older tile abstract.
 - The top's IR drop is measured only from the bump pattern of `signoff/rtu_top.power.toml`, generated by
   `scripts/power_sources.tcl`, which the repeated run is the first to use.
-- `make signoff` has not been run from a clean checkout; the routed databases of r09 and r10 come from stages
-  rerun one by one with `make -o` (the records say which).
+- `make signoff` has not been run from a clean checkout. The tile of r11 was built in a scratch folder
+  with the scripts of this commit, the placement script aside, whose only difference was an unused
+  option, and its stage stamps were then written again (runs/r11_tile_route.rst).
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
   R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
