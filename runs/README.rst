@@ -129,7 +129,18 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 router violations
      - 12,023 um², 57%
+   * - r12
+     - rtu_top
+     - 2b8a364 (on the tile of r11)
+     - detailed placement, clock tree, global route
+     - -37.5 (placed), -43.8 (tree), -287.4 (global route)
+     - -0.45 (placed), -9.2 (tree), -105.6 (global route)
+     - -32.6 (placed), -70.3 (tree), -69.8 (global route)
+     - 0 at global route
+     - not run
+     - 267,665 um², 55%
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
-r10_top_route.rst, r11_tile_route.rst.
+r10_top_route.rst, r11_tile_route.rst,
+r12_top_groute.rst.
