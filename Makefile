@@ -232,14 +232,25 @@ design-figures-bad:
 # SIGN-OFF
 # Both levels from the checkout to GDS and their hand-off views, then the
 # sign-off command at both levels and the project's own checks on the routed
-# netlists. A failed build stops the run. Every check runs, and any that fails
-# fails the target at the end.
+# netlists. The tile's sign-off run starts once the tile's hand-off views are
+# written, beside the top's build. Each run records its figures in
+# runs/signoff.csv. A failed build stops its level. Every check runs, and any
+# that fails fails the target at the end.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
+TILE_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_tile/%,$(HANDOFF_FILES))
+TOP_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_top/%,$(HANDOFF_FILES))
+.PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) handoff
 	status=0; \
-	$(SIGNOFF) run signoff/rtu_tile.toml -j 8 --out $(SIGNOFF_OUT)/rtu_tile || status=1; \
-	$(SIGNOFF) run signoff/rtu_top.toml -j 8 --out $(SIGNOFF_OUT)/rtu_top || status=1; \
+	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
 	$(MAKE) -k GATE_STAGE=6_final scan-shift reset-sim || status=1; \
 	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures || status=1; \
 	exit $$status
+
+signoff-tile: $(TILE_HANDOFF_FILES)
+	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile
+
+signoff-top: $(TOP_HANDOFF_FILES)
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top

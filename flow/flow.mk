@@ -32,8 +32,10 @@ CLONE_WINDOW ?= 0.10
 PLACE_SETUP_REPAIR ?= 1
 
 # ROUTING
-# The router's own limit is 64 iterations.
-ROUTE_END_ITER ?= 64
+# The router's own limit is 64 iterations. The top's routing of run r10 held
+# 6 violations from iteration 6 to 12, at about 2 minutes an iteration, and
+# the tile's of run r11 ended clean after 8 iterations: 20 bounds a stuck run.
+ROUTE_END_ITER ?= 20
 
 # ECO
 # ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill. Timing
