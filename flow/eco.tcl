@@ -26,9 +26,16 @@ report_worst_slack -min -digits 1
 
 # REPAIR
 # Every cell that is there now is locked, so only new and resized cells move
-# in legalization. Fillers go first and come back after.
+# in legalization. Fillers go first and come back after. Repair builds the
+# trees of the nets it changes from global routes, so every net is routed
+# globally again first: with only the incremental start it stopped at its
+# first move (RSZ-0074, run r11), and with none it crashed in the router's
+# callback. The routed nets keep their extracted parasitics.
 set block [ord::get_db_block]
 remove_fillers
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$top_layer 0.15
+global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
 
 # DEAD CELLS
@@ -41,29 +48,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 # Setup repair takes the worst path of each endpoint, which keeps a pass over
-# the routed tile within half an hour, and clones no gate, since a cloned
-# clock gate leaves its registers off the tree. On the routed tile the repair
-# stops at its first move, with or without buffering, since the incremental
-# global route has no routes for the routed nets (RSZ-0074, run r11), so
-# ECO_REPAIR is off by default.
+# the routed tile within an hour, and clones no gate, since a cloned clock
+# gate leaves its registers off the tree. repair_design ahead of it left the
+# global routes of the nets it changed behind, and repair then stopped again
+# with RSZ-0074 (run r14), so slew is not repaired here.
 if {$::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning -skip_buffering
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/6_route.spef
+  }
+  repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+  report_worst_slack -max -digits 1
+
   # Delay cells for hold, as in the tree stage
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   if {[catch {repair_timing -hold -hold_margin 5} message]} {
     puts "eco: hold repair stopped: $message"
   }
   set_dont_use $dont_use_cells
+  report_worst_slack -min -digits 1
 }
+
+# A swap between Vt flavours keeps the cell's footprint and pins, so such a
+# cell keeps its place and its wires.
 set changed {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old_master [dict get $before $name]
+  if {$old_master ne $master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    if {$old_base ne $base} {
+      lappend changed $inst
+      continue
+    }
+    incr vt_swaps
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "eco: $vt_swaps Vt swaps"
 puts "eco: [llength $changed] new or resized cells"
 detailed_placement
 foreach inst [$block getInsts] {
@@ -93,7 +124,7 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -guide_file $out_dir/6_eco.guide
+global_route -end_incremental -guide_file $out_dir/6_eco.guide -allow_congestion
 if {[dict size $nets] > 0} {
   detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
 }

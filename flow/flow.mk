@@ -37,11 +37,24 @@ PLACE_SETUP_REPAIR ?= 1
 # the tile's of run r11 ended clean after 8 iterations: 20 bounds a stuck run.
 ROUTE_END_ITER ?= 20
 
+# GLOBAL ROUTE
+# GRT_RESISTANCE_AWARE=1 weighs each net's resistance in layer assignment and
+# gives the tenth of the nets with the worst slack precedence. On the top's
+# tree of run r12 it took global-route setup from -287.4 to -149.7 ps (run r14);
+# on the tile's tree of run r11 from -116.5 to -112.9 ps, and that tile's
+# detailed route was not run to its end, so the tile keeps the routing of r11.
+rtu_tile_GRT_RESISTANCE_AWARE ?= 0
+rtu_top_GRT_RESISTANCE_AWARE ?= 1
+
 # ECO
-# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill. Timing
-# repair on the routed tile stops with RSZ-0074 (run r11), so it is off until
-# that is mended.
-ECO_REPAIR ?= 0
+# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill. On the
+# routed tile of run r11 the repair took extracted setup from -130.1 to
+# -98.3 ps and its hold to +0.1 ps, and routed clean (run r14). On the
+# routed top of run r14 it took the flow's worst setup from -161.9 to -189.0 ps
+# before the reroute, and its extracted figure was not read, so the top keeps
+# 0 until it is.
+rtu_tile_ECO_REPAIR ?= 1
+rtu_top_ECO_REPAIR ?= 0
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -165,10 +178,11 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/groute.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) \
+	  GRT_RESISTANCE_AWARE=$$($(1)_GRT_RESISTANCE_AWARE)
 
 $$($(1)_DIR)/6_global_route.odb: $$($(1)_DIR)/6_groute.stamp
-	$$($(1)_ENV) FLOW_STAGE=flow/groute.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_groute.log 2>&1 \
+	$$($(1)_ENV) GRT_RESISTANCE_AWARE=$$($(1)_GRT_RESISTANCE_AWARE) FLOW_STAGE=flow/groute.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_groute.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_groute.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_groute.log
 
@@ -183,11 +197,11 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$(ECO_REPAIR) \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
 	  ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$(ECO_REPAIR) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 

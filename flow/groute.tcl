@@ -23,8 +23,18 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # may end with that overflow and the detailed router takes it.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3-$top_layer 0.15
+# With GRT_RESISTANCE_AWARE, layer assignment weighs each net's resistance,
+# and the tenth of the nets with the worst slack take precedence in the
+# congestion iterations. Without both, the top's 1.2 mm spine nets stayed on M2 to M4 with M7 at 0.01% of its
+# tracks, and setup fell from -43.8 ps after the tree to -287.4 ps (run r12).
+# With them M6 carries 17% of its tracks (2.8% before), and the same tree reads
+# -149.7 ps at global route (run r14).
+set grt_args {}
+if {$::env(GRT_RESISTANCE_AWARE)} {
+  set grt_args {-resistance_aware -critical_nets_percentage 10}
+}
 global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $out_dir/6_congestion.rpt -verbose
+  {*}$grt_args -congestion_report_file $out_dir/6_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
 # Only electrical repair here. Timing repair at global route took 15 minutes
