@@ -139,8 +139,29 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - not run
      - 267,665 um², 55%
+   * - r13
+     - both
+     - e48dd04, clean checkout
+     - tile to sign-off; top to detailed route, stopped with the machine in its ECO stage
+     - tile -130.1 (routed), -130.1 (sign-off); top -288.1 (global route), -233.3 (routed)
+     - tile -55.0 (routed); top -30.4 (routed)
+     - tile -8.8 (routed), -3.2 at FF (sign-off); top -81.4 (routed)
+     - 0 at global route
+     - 0 router violations at both levels
+     - as r11 and r12
+   * - r14
+     - both
+     - scratch, from r11 and r12 (options in 5589201)
+     - top: resistance-aware global route, detailed route, ECO with repair; tile: same global route, ECO
+       with repair on r11's route
+     - top -149.7 (global route), -161.9 (routed); tile -112.9 (global route), -98.3 (after ECO)
+     - top -25.2 (global route), -8.4 (routed); tile -43.7 (after ECO)
+     - top -39.8 (global route), -12.9 (routed); tile +0.1 (after ECO)
+     - 0 at global route
+     - 0 router violations (top route and both ECOs)
+     - 267,785 um², 56% (top)
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
 r10_top_route.rst, r11_tile_route.rst,
-r12_top_groute.rst.
+r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst.
