@@ -37,6 +37,7 @@ CI_OUT := build/ci
 test: check-cases
 	$(MAKE) -j3 ci-function-tile ci-function-top ci-flow-tile
 	$(MAKE) PLACE_SETUP_REPAIR=0 ci-early check-floorplan check-floorplan-bad
+	$(MAKE) MITER_STAGE=1_synth rtl-miter rtl-miter-bad
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j 4 --only lock,design,bench,coverage,mutants
@@ -241,12 +242,28 @@ SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
 TILE_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_tile/%,$(HANDOFF_FILES))
 TOP_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_top/%,$(HANDOFF_FILES))
+
+# RTL AGAINST NETLIST
+# The sign-off's rtl check does not pair fetch.select_hot_q[1] with
+# fetch.select_q, into which synthesis merged it (signoff/pending). rtl-miter
+# proves the tile's netlist against its RTL with the pairings listed in
+# scripts/rtl_miter.pairs, and rtl-miter-bad passes only if it reports a
+# difference on a netlist with one gate changed.
+MITER_STAGE ?= 6_final
+.PHONY: rtl-miter rtl-miter-bad
+rtl-miter: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
+	scripts/rtl_miter.sh $<
+
+rtl-miter-bad: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
+	scripts/rtl_miter.sh --bad $<; test $$? -eq 1
+
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
 	$(MAKE) -k GATE_STAGE=6_final scan-shift reset-sim || status=1; \
 	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures || status=1; \
+	$(MAKE) -k MITER_STAGE=6_final rtl-miter rtl-miter-bad || status=1; \
 	exit $$status
 
 signoff-tile: $(TILE_HANDOFF_FILES)
