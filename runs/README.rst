@@ -160,8 +160,21 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 router violations (top route and both ECOs)
      - 267,785 um², 56% (top)
+   * - r15
+     - both
+     - 5589201, clean checkout
+     - both levels to GDS, views and sign-off runs (see record for the checks that reported)
+     - tile -116.5 (global route), -98.3 (sign-off); top -125.7 (global route), -123.0 (sign-off)
+     - tile -43.7 (sign-off); top -3.55 (sign-off)
+     - tile met (sign-off); top -48.9 at FF, -56.4 at SS (sign-off)
+     - 0 at global route
+     - 0 router violations at both levels
+     - tile 12,055 um², 57%; top 267,695 um², 55%
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
 r10_top_route.rst, r11_tile_route.rst,
-r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst.
+r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
+r15_clean_signoff.rst.
+
+runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.

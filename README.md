@@ -7,78 +7,81 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Routed top: two rows of six tiles around the spine](runs/r10_top_route.png)
+![Routed top: two rows of six tiles around the spine](runs/r15_top_route.png)
 
-*Routed top, run r10 (tiles grey, registers of the spine coloured by unit, pass-through fences at both ends).*
+*Routed top, run r15 (tiles grey, registers of the spine coloured by unit, pass-through fences at both ends).*
 
 ## Targets and results
 
-RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The tile's routed figures are from run r11
-(runs/r11_tile_route.rst), made with the flow of the commit that adds that record. The top's routed figures
-are from run r10 (runs/r10_top_route.rst), made with the flow of commit b711e63 and the earlier tile of run
-r09, and the top has not yet been placed again on the tile of r11. The run of each figure is named
-(runs/README.rst). Coverage and mutants are from `make test`, with RTL and benches unchanged since commit
-730180a.
+RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The routed figures of both levels are from run
+r15 (runs/r15_clean_signoff.rst), `make THREADS=10 signoff` from a clean checkout of commit 5589201, whose
+flow this commit keeps. The run of each figure is named (runs/README.rst). Coverage and mutants are from
+`make test`, with RTL and benches unchanged since commit 730180a.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | routed, no repair after routing: setup -130.1 ps, hold -3.2 ps at FF (sign-off); after the tree -79.9 ps, hold +5.0 ps | r11 | open |
-| clock, top | 1.111 ns at SS | routed, no repair after routing: setup -230.6 ps (`u_pass_west` to `u_pass_east`), hold -52.5 ps at FF; after the tree -19.5 ps, hold -82.0 ps | r10, r07 | open |
+| clock, tile | 1.111 ns at SS | routed and repaired in the ECO stage: setup -98.3 ps (1,120 endpoints), hold met (sign-off) | r15 | open |
+| clock, top | 1.111 ns at SS | routed, no repair after routing: setup -123.0 ps (`u_pass_west` to `u_pass_east`, 174 endpoints), hold -48.9 ps at FF and -56.4 ps at SS on input ports (sign-off) | r15 | open |
 | node latency at the tile ports | 16 cycles | 14 | tile bench `test=latency` | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency` | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.614 | top bench `test=workload` | met |
 | bit-exact hits against the model | every case | every case | both benches, all runs | met |
 | coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.6% and 99.0% | `make test` | met |
 | mutants caught, all and control | 85% and 70% | tile 96.7% and 75%, top 90% and 90% | `make test` | met |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 74,746 synthesized (sign-off count), 82,651 after global route | r11 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | 28,430 | r06 | met |
-| tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 57% routed | r11 | met |
-| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die, channels 11.664 um | r07 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains (r11) and all 16 routed top chains, 12 through the tiles (r10) | r11, r10 | met |
-| SLVT share | at most 35% | routed: tile 8.6%, top 6.9% of cells | `make design-figures` on r11, r10 | met |
-| register fanout on near-critical paths | 16 | routed tile: at most 13 loads | `make design-figures` on r11 | met |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.21% at the workload power of 17.35 mW; top not measured yet | r11 | tile met, top open |
-| routing and DRC | clean | tile: 0 router violations, sign-off routing and LVS pass; top: 6 router violations | r11, r10 | tile routing met, top open |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 74,746 synthesized (sign-off count) | r15 | under the cap, over the plan |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,172 (sign-off count) | r15 | met |
+| tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 57% routed | r15 | met |
+| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die, channels 11.664 um; 55% routed | r15 | met |
+| slew | 320 ps | tile 153 pins over at SS (worst 375 ps), top 293 (worst 611 ps) | r15 | open |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.21% at the workload power of 17.44 mW; top 2.68% on VDD and 2.32% on VSS at 245.6 mW, from the bump pattern of `signoff/rtu_top.power.toml` | r15 | tile met, top open |
+| routing, LVS, DRC | clean | tile: 0 router violations, sign-off routing, LVS and DRC pass; top: 0 router violations, sign-off routing, LVS and DRC pass | r15 | met |
+| RTL against netlist | every point | tile: `scripts/rtl_miter.sh` proves 11,811 points of the final netlist | r15 | met |
 
-The design is not signed off. The tile's whole `signoff run` of r11 passes routing, LVS, parasitics and
-clocks, which failed in r09, and fails on slew and slack with no timing repair after routing, every miss
-listed in signoff/pending. The clean run r13 repeated these tile figures exactly. Both whole
-runs of the top were killed by the kernel for memory after the corners check (the run's own process at 44 and
-47 GB on this 47 GB machine), so its routing, LVS and DRC checks never reported. These stand open in
-signoff/pending, and the checks that finished are in runs/r10_top_route.rst. On r10's database the top's crossings, sdc, constrained and
-exceptions checks pass with the configuration and constraints of this commit (`signoff run --only`).
+The project's own checks on r15's routed netlists (scan shift, reset simulation, flat timing and design
+figures) follow the two sign-off runs in `make signoff`, and had not ended when this commit was written, so
+this table keeps no figure of theirs. Their last figures are in runs/r11_tile_route.rst and
+runs/r10_top_route.rst.
+
+The design is not signed off. The tile's whole `signoff run` in r15 ended `SIGNOFF OPEN` with 23 checks
+passed and rtl, slack and electrical open, every miss listed in signoff/pending. The top's whole run, the first
+to finish on this machine, took 2 h 6 min and ended `SIGNOFF FAIL` on its IR drop (2.68% against 2%) and on
+three pending rows that no longer failed (macros, routing, LVS), which are gone now. Its DRC, LVS, routing,
+crossings and constraints checks pass, and slack, slew, clocks, levels and rtl stay open.
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL of both levels at full size (frozen),
 both testbenches with every run passing, the latency bounds, the sustained rate, constraints for `func` and
-`shift`, the whole flow from synthesis to GDS and hand-off views at both levels (`make handoff`), the tile's
-and the top's clock trees, the pass-through fences, the tile's clean route (r11), the register port's
-crossings, and the project's own checks (scan shift through every chain, the four-state reset simulation,
-flat timing, design figures), of which scan shift, reset simulation and design figures pass on the routed
-netlists of both levels.
+`shift`, the whole flow from synthesis to GDS and hand-off views at both levels (`make handoff`), `make
+signoff` from a clean checkout through both levels' sign-off runs (r15), the tile's and the top's clock
+trees, the pass-through fences, clean routes at both levels, timing repair on the routed tile, the register
+port's crossings, and the project's own checks (scan shift through every chain, the four-state reset
+simulation, flat timing, design figures, the RTL-against-netlist proof of the tile).
 
 Open:
-- Timing at 900 MHz after routing at both levels. The ECO stage now routes every net globally before
-  repair, which mends `RSZ-0074`: on the routed tile of r11 it gave -98.3 ps setup and +0.1 ps hold in the
-  flow's report (run r14), not yet signed off. Slew is not repaired after routing (`RSZ-0074` again with
-  `repair_design`). The top keeps `ECO_REPAIR` at 0 until its repaired figure has been extracted.
-- The top on the tile of r11: its routed figures are from r10, on the earlier tile, and its `macros` check
-  fails on the older tile abstract. Run r12 took it through global route on the new tile with no overflow,
-  but at -287.4 ps, with almost nothing on M7 (runs/r12_top_groute.rst).
-- The top's IR drop is measured only from the bump pattern of `signoff/rtu_top.power.toml`, generated by
-  `scripts/power_sources.tcl`, which the repeated run is the first to use.
-- `make signoff` from a clean checkout (run r13, commit e48dd04) took the tile through its sign-off run and
-  the top through detailed routing with 0 router violations, and stopped with the machine in the top's ECO
-  stage, so the top's sign-off run and the own checks on the routed netlists did not run
-  (runs/r13_clean_signoff.rst).
+- Timing at 900 MHz after routing at both levels. The tile's ECO repair took it from -130.1 to -98.3 ps.
+  The top's worst paths cross the die between the two pass-through registers, whose capture clock arrives
+  123 ps before the launch clock: the column taps at the two ends need balancing against each other. The
+  top's ECO stage repairs nothing yet (`rtu_top_ECO_REPAIR` 0), so its input-port hold misses stand.
+- Slew after routing at both levels. `repair_design` on the routed database stops with `RSZ-0074`
+  (run r14).
+- The top's IR drop (2.68% on VDD against 2%) from the bump pattern of `signoff/rtu_top.power.toml`.
+- The top's clock port skew (74.2 ps against 55.6 ps on one register) and one clock pin at 61.2 ps
+  against 60 ps at TT.
+- The `rtl` check at both levels: the tile's merged register is a `tool:` row, and `make rtl-miter` stands
+  in for it (see below). The constant request bits and the top's unread dispatch field are listed with their
+  causes.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
   R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
-- `signoff run` could not finish the top on this machine (memory, above). A retry of only its routing, LVS
-  and DRC checks with signoff 1.6d stayed near 8 GB. Its routing check found the router's 6 markers, all at
-  the west edge of `g_tile[0]`, and its DRC had not reported when these notes were written.
 - The items in signoff/pending.
+
+The sign-off's `rtl` check does not pair `fetch.select_hot_q[1]` with `fetch.select_q`, into which
+synthesis merged it, and so reports the 513 registers that read it. `make rtl-miter` proves the tile's
+netlist against its RTL with that pairing and the other merges, renames, constants and one-hot codes of
+synthesis listed in scripts/rtl_miter.pairs, and `make rtl-miter-bad` shows it failing on a netlist with one
+gate changed. Both run in CI on the synthesized netlist. Each pairing is proved to hold from one cycle to
+the next, not from reset, so the proof assumes matching start states.
 
 ## Tools
 
@@ -90,7 +93,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 
 | command | does |
 |---|---|
-| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check |
+| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check, and the RTL-against-netlist proof on the synthesized tile |
 | `make cases` | regenerates tests/cases from the model |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router, `rtu_tile_ECO_REPAIR=0` (likewise `rtu_top_`) leaves the ECO stage to the sweep and fill, `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing |
@@ -98,9 +101,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain and the four-state reset simulation, on the netlists of `GATE_STAGE` |
+| `make rtl-miter`, `make rtl-miter-bad` | the tile's netlist at `MITER_STAGE` proved against its RTL, and the same check on a changed netlist |
 | `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
-| `make signoff` | both levels to GDS and their hand-off views from the checkout, then the sign-off command and the own checks (hours: run r13 had reached the top's ECO stage after 3 h 15 min at `THREADS=10`) |
+| `make signoff` | both levels to GDS and their hand-off views from the checkout, then the sign-off command and the own checks (about five hours at `THREADS=10`, run r15) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
