@@ -125,9 +125,6 @@ most of it (993 windows)::
        parasitics, corners, constrained, exceptions, sdc
      - passed
 
-The own checks on the routed netlists had started when this record was written, and their figures are
-not in it.
-
 The worst setup path runs from ``u_pass_west.data_out[562]`` to ``u_pass_east.data_out[562]`` through
 eleven buffers, 1.08 ns of data path. Its launch clock arrives at 0.964 ns through column 0's tap and its
 capture clock at 0.841 ns through column 5's, so the 123 ps of skew is the whole miss. The two pass-through
@@ -138,3 +135,26 @@ input delay of 0 ps, which the top's ECO stage would repair with delay cells if 
 .. image:: r15_top_route.png
 
 *Top of r15, routed.*
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the routed netlists, from 02:12 to 02:55::
+
+    scan_shift: 8 chains passed, 1601 shifts at 10.0 ns                      (tile)
+    scan_shift: 16 chains passed, 11687 shifts at 10.0 ns                    (top, 12 through the tiles)
+    reset_sim: passed, 3 control outputs known for 200 cycles after the resets  (tile, data 0 and X)
+    reset_sim: passed, 4 control outputs known for 200 cycles after the resets  (top, data 0 and X)
+    flat_timing: 1053914 cells, 58315 in the top and 82957 in each tile
+    FIGURE flat_setup_slack_slow_ps -206.7       FIGURE flat_setup_tns_slow_ns -544.568
+    FIGURE flat_hold_slack_slow_ps -48.1         FIGURE flat_hold_slack_fast_ps -33.8
+    FIGURE flat_tile_port_setup_slack_slow_ps -206.7   FIGURE flat_tile_port_hold_slack_fast_ps -7.5
+    FIGURE tile_utilization 0.568
+    FIGURE rtu_tile_slvt_cells_pct 10.78         FIGURE rtu_top_slvt_cells_pct 7.22
+    FAIL  near-critical registers drive at most 16 loads (4 over: leaf_path.axes_pick[1], [3], [7], leaf_path.launch)
+
+Flat timing's worst path runs from ``g_dispatch[2].u_stage.data_out[34]`` into tile 11's ``ray_data_q[34]``,
+launched at 968.5 ps and captured at 835.8 ps into the tree, so the same column-to-column skew as the
+pass-through path costs 133 ps there. The top's sign-off run, which times each tile by its Liberty view, did
+not see it. The repair on the tile moved the near-critical window (within 12.8 ps of the worst slack), and
+four registers with 17 to 20 loads now fall in it. Both stay open.

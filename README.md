@@ -32,15 +32,22 @@ flow this commit keeps. The run of each figure is named (runs/README.rst). Cover
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,172 (sign-off count) | r15 | met |
 | tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 57% routed | r15 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die, channels 11.664 um; 55% routed | r15 | met |
+| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains and all 16 routed top chains, 12 through the tiles | r15 (`make scan-shift`) | met |
+| SLVT share | at most 35% | routed: tile 10.8%, top 7.2% of cells | r15 (`make design-figures`) | met |
+| register fanout on near-critical paths | 16 | routed tile: 4 registers with 17 to 20 loads; top at most 6 | r15 (`make design-figures`) | tile open, top met |
 | slew | 320 ps | tile 153 pins over at SS (worst 375 ps), top 293 (worst 611 ps) | r15 | open |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.21% at the workload power of 17.44 mW; top 2.68% on VDD and 2.32% on VSS at 245.6 mW, from the bump pattern of `signoff/rtu_top.power.toml` | r15 | tile met, top open |
 | routing, LVS, DRC | clean | tile: 0 router violations, sign-off routing, LVS and DRC pass; top: 0 router violations, sign-off routing, LVS and DRC pass | r15 | met |
+| flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`) | open |
 | RTL against netlist | every point | tile: `scripts/rtl_miter.sh` proves 11,811 points of the final netlist | r15 | met |
 
-The project's own checks on r15's routed netlists (scan shift, reset simulation, flat timing and design
-figures) follow the two sign-off runs in `make signoff`, and had not ended when this commit was written, so
-this table keeps no figure of theirs. Their last figures are in runs/r11_tile_route.rst and
-runs/r10_top_route.rst.
+The project's own checks ran on r15's routed netlists at the end of `make signoff`. Scan shift passed
+through all 8 tile chains (11,527 flops) and all 16 top chains, 12 of them through the tiles, and the
+four-state reset simulation passed at both levels with data inputs at 0 and at X. Flat timing, with the
+twelve tiles flat and each with its SPEF, read setup -206.7 ps at slow on the path from `g_dispatch[2]` into
+tile 11, whose capture clock arrives 133 ps before the launch clock, and hold -48.1 ps at slow and
+-33.8 ps at fast. Design figures failed on register fanout, since the repaired tile has four near-critical
+registers with 17 to 20 loads (`leaf_path.launch`, `leaf_path.axes_pick[1]`, `[3]`, `[7]`).
 
 The design is not signed off. The tile's whole `signoff run` in r15 ended `SIGNOFF OPEN` with 23 checks
 passed and rtl, slack and electrical open, every miss listed in signoff/pending. The top's whole run, the first
@@ -68,6 +75,8 @@ Open:
 - The top's IR drop (2.68% on VDD against 2%) from the bump pattern of `signoff/rtu_top.power.toml`.
 - The top's clock port skew (74.2 ps against 55.6 ps on one register) and one clock pin at 61.2 ps
   against 60 ps at TT.
+- Register fanout on the repaired tile's near-critical paths (four registers over 16 loads), and flat
+  timing across the hierarchy (-206.7 ps at the tiles' ports, the dispatch stage to the far tile).
 - The `rtl` check at both levels: the tile's merged register is a `tool:` row, and `make rtl-miter` stands
   in for it (see below). The constant request bits and the top's unread dispatch field are listed with their
   causes.
