@@ -844,7 +844,7 @@ level's cells. RVT is allowed. The share is taken from the placed design by the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 730180a. The runs after it (r05 to r10) called for no RTL change: what they
+The RTL is frozen at commit 730180a. The runs after it (r05 to r15) called for no RTL change: what they
 left open lies in the clock trees, the floorplan, the constraints and routing, and each fix went into the
 flow. A change to the RTL from here on needs a written reason and a new pass of the benches, coverage and
 mutants at both levels.
