@@ -2,7 +2,9 @@ r15: make signoff from a clean checkout
 =======================================
 
 We ran ``make THREADS=10 signoff`` in a fresh worktree of commit 5589201 with an empty build folder,
-started at 20:35. Nothing was copied in. That commit takes the tile's ECO stage through timing repair on
+started at 20:35. Nothing was copied in. That worktree lies outside the project's folder, so both sign-off
+runs found no lock to compare (``lock`` not applicable). ``signoff run --only lock`` in the project's
+checkout passed at both levels afterwards. That commit takes the tile's ECO stage through timing repair on
 the routed database and the top's global route through resistance-aware layer assignment (run r14). The
 tile's sign-off run went beside the top's build at 4 cores. Scratch work on the machine was kept to two
 small Yosys runs of at most 2 GB.
