@@ -28,3 +28,7 @@ max = 16
 [[goal]]
 figure = "bench_triangle_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 21600

@@ -65,3 +65,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_triangle_tests_per_cycle"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 485000
