@@ -58,6 +58,7 @@ if {$scan_step eq "ports"} {
     set inst_name [$inst getName]
     lassign [$inst getLocation] x y
     set orientation [$inst getOrient]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -67,6 +68,11 @@ if {$scan_step eq "ports"} {
     $scan_flop setLocation $x $y
     $scan_flop setOrient $orientation
     $scan_flop setPlacementStatus PLACED
+
+    # A fenced flop keeps its fence, or detailed placement pushes it out.
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_flop findITerm $pin] connect $net
