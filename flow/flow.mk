@@ -257,6 +257,36 @@ check-floorplan: $(FLOW_BUILD)/rtu_tile/4_place.odb
 check-floorplan-bad: $(FLOW_BUILD)/rtu_tile/2_floorplan.odb
 	! env FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# check-floorplan-top holds the top's database at CHECK_TOP_STAGE to its
+# targets. Before placement (2_floorplan, 3_pdn) the cell locations, chains,
+# fences and routing layer limit are named as not judged. check-floorplan-top-bad
+# passes only if the check fails on a copy of that database with one tile
+# moved 3 um east, on its channel and column items, and on the floorplan
+# database, which has no power grid.
+CHECK_TOP_STAGE ?= 4_place
+CHECK_TOP_ODB := $(FLOW_BUILD)/rtu_top/$(CHECK_TOP_STAGE).odb
+CHECK_TOP_DIR := $(FLOW_BUILD)/check_floorplan/$(CHECK_TOP_STAGE)
+CHECK_TOP = env FLOW_HOME=$(FLOW_HOME) N_TILES=$(N_TILES) \
+  CHECK_PLACED=$(if $(filter 2_floorplan 3_pdn,$(CHECK_TOP_STAGE)),0,1) \
+  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top: $(CHECK_TOP_ODB)
+	@mkdir -p $(CHECK_TOP_DIR)
+	CHECK_ODB=$< $(CHECK_TOP) > $(CHECK_TOP_DIR)/rtu_top.log 2>&1; status=$$?; \
+	  grep '^pass\|^FAIL\|^FIGURE\|^note\|^check_floorplan\|^Error' $(CHECK_TOP_DIR)/rtu_top.log; exit $$status
+
+check-floorplan-top-bad: $(CHECK_TOP_ODB) $(FLOW_BUILD)/rtu_top/2_floorplan.odb
+	@mkdir -p $(CHECK_TOP_DIR)
+	env MOVE_ODB=$< MOVE_OUT=$(CHECK_TOP_DIR)/rtu_top_moved.odb $(OPENROAD) -exit -no_init scripts/move_tile.tcl \
+	  > $(CHECK_TOP_DIR)/move_tile.log 2>&1 || { tail -20 $(CHECK_TOP_DIR)/move_tile.log; exit 1; }
+	grep '^move_tile: ' $(CHECK_TOP_DIR)/move_tile.log
+	! CHECK_ODB=$(CHECK_TOP_DIR)/rtu_top_moved.odb $(CHECK_TOP) > $(CHECK_TOP_DIR)/rtu_top_moved.log 2>&1
+	grep '^FAIL  [0-9]* channels of' $(CHECK_TOP_DIR)/rtu_top_moved.log
+	grep '^FAIL  column c holds' $(CHECK_TOP_DIR)/rtu_top_moved.log
+	! CHECK_ODB=$(FLOW_BUILD)/rtu_top/2_floorplan.odb $(CHECK_TOP) > $(CHECK_TOP_DIR)/rtu_top_floorplan.log 2>&1
+	grep '^FAIL  supply straps on M8 and M9' $(CHECK_TOP_DIR)/rtu_top_floorplan.log
+	rm -f $(CHECK_TOP_DIR)/rtu_top_moved.odb
+
 .PHONY: rtu_tile-views
 rtu_tile-views: $(rtu_top_VIEWS) $(rtu_tile_TYPICAL_VIEW)
 
