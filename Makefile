@@ -31,12 +31,15 @@ bench-top:
 # CONTINUOUS INTEGRATION
 # The test command of the README. Function at both levels and the tile's flow
 # through placement run side by side; the early checks and the floorplan and
-# scan check follow on the placed tile.
+# scan check follow on the placed tile. The top's floorplan and power grid are
+# built on the placed tile's views, about a minute at 4 threads, so that its
+# floorplan check runs too. Its placement (45 minutes) is left to make signoff.
 CI_OUT := build/ci
 .PHONY: ci-function-tile ci-function-top ci-flow-tile ci-early
 test: check-cases
 	$(MAKE) -j3 ci-function-tile ci-function-top ci-flow-tile
-	$(MAKE) PLACE_SETUP_REPAIR=0 ci-early check-floorplan check-floorplan-bad
+	$(MAKE) PLACE_SETUP_REPAIR=0 ABSTRACT_STAGE=4_place CHECK_TOP_STAGE=3_pdn ci-early \
+	  check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad
 	$(MAKE) MITER_STAGE=1_synth rtl-miter rtl-miter-bad
 
 ci-function-tile:
@@ -46,7 +49,7 @@ ci-function-top:
 	$(SIGNOFF) run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants
 
 ci-flow-tile:
-	$(MAKE) THREADS=4 PLACE_SETUP_REPAIR=0 rtu_tile-place rtu_top-synth
+	$(MAKE) THREADS=4 PLACE_SETUP_REPAIR=0 ABSTRACT_STAGE=4_place rtu_tile-place rtu_top-pdn
 
 ci-early:
 	$(SIGNOFF) run signoff/rtu_tile.toml --early build/rtu_tile/4_place.odb

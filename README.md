@@ -102,7 +102,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 
 | command | does |
 |---|---|
-| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check, and the RTL-against-netlist proof on the synthesized tile |
+| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement), and the RTL-against-netlist proof on the synthesized tile |
 | `make cases` | regenerates tests/cases from the model |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router, `rtu_tile_ECO_REPAIR=0` (likewise `rtu_top_`) leaves the ECO stage to the sweep and fill, `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing |
