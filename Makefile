@@ -234,15 +234,14 @@ design-figures-bad:
 	grep '^FAIL  ports on the edge of their interface' $(FIGURES_RUN)/bad/rtu_top_figures.log
 
 # SIGN-OFF
-# Both levels from the checkout to GDS and their hand-off views, then the
-# sign-off command at both levels and the project's own checks on the routed
-# netlists. The tile's sign-off run starts once the tile's hand-off views are
-# written, beside the top's build. Each run records its figures in
-# runs/signoff.csv. A failed build stops its level. Every check runs, and any
-# that fails fails the target at the end.
+# Both levels from the checkout to GDS and their hand-off views, the sign-off
+# command at both levels and the project's own checks on the routed netlists.
+# Each run records its figures in runs/signoff.csv. A failed build stops its
+# level. Every check runs, and any that fails fails the target at the end.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_TILE_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_OWN_THREADS ?= 3
 TILE_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_tile/%,$(HANDOFF_FILES))
 TOP_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_top/%,$(HANDOFF_FILES))
 
@@ -260,17 +259,30 @@ rtl-miter: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
 rtl-miter-bad: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
 	scripts/rtl_miter.sh --bad $<; test $$? -eq 1
 
-.PHONY: signoff signoff-tile signoff-top
+# In run r15 the own checks followed the top's sign-off run, and the target
+# took 6 h 20 min at THREADS=10. The top's run took 2 h 6 min at 6 cores and
+# under 12 GB, 110 minutes of it in DRC windows of one core each, so it gets 12
+# cores. The own checks run one at a time beside the sign-off runs on the other
+# 3 cores: the tile's gate-level checks beside the top's build, the rest beside
+# the top's run. Flat timing (about 27 GB) gets a raised OOM score, so that the
+# kernel stops it and not the sign-off run if memory runs out (run r10). The
+# tile's checks build nothing, so no two makes hash the same stamps at once.
+SIGNOFF_OWN_FLAGS = -j1 -k GATE_STAGE=6_final FIGURES_STAGE=6_final MITER_STAGE=6_final \
+  CHECK_TOP_STAGE=6_final FIGURES_THREADS=$(SIGNOFF_OWN_THREADS)
+
+.PHONY: signoff signoff-tile signoff-top signoff-own-tile signoff-own-top
 signoff:
-	status=0; \
-	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
-	$(MAKE) -k GATE_STAGE=6_final scan-shift reset-sim || status=1; \
-	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures || status=1; \
-	$(MAKE) -k MITER_STAGE=6_final rtl-miter rtl-miter-bad || status=1; \
-	exit $$status
+	$(MAKE) -j4 -k signoff-tile signoff-own-tile signoff-top signoff-own-top
 
 signoff-tile: $(TILE_HANDOFF_FILES)
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile
 
 signoff-top: $(TOP_HANDOFF_FILES)
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top
+
+signoff-own-tile: $(TILE_HANDOFF_FILES)
+	$(MAKE) $(SIGNOFF_OWN_FLAGS) scan-shift-rtu_tile reset-sim-rtu_tile
+
+signoff-own-top: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+	$(MAKE) $(SIGNOFF_OWN_FLAGS) STA='choom -n 500 -- $(STA)' scan-shift-rtu_top reset-sim-rtu_top flat-timing design-figures \
+	  rtl-miter rtl-miter-bad check-floorplan-top check-floorplan-top-bad

@@ -113,7 +113,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make rtl-miter`, `make rtl-miter-bad` | the tile's netlist at `MITER_STAGE` proved against its RTL, and the same check on a changed netlist |
 | `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
-| `make signoff` | both levels to GDS and their hand-off views from the checkout, then the sign-off command and the own checks (about five hours at `THREADS=10`, run r15) |
+| `make signoff` | both levels to GDS and their hand-off views from the checkout, the sign-off command at both levels and the own checks beside it (6 h 20 min at `THREADS=10` in run r15, with the checks after the top's run; about 4 h 45 min estimated from r15's stage times for the present schedule, not yet run) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
