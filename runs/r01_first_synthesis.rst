@@ -1,7 +1,7 @@
 r01: first synthesis of the tile
 ================================
 
-``make FLOW_BUILD=build/lead build/lead/rtu_tile/1_synth.v`` (flow/synth.tcl, ASAP7 SS, LVT first) on the
+``make FLOW_BUILD=build/work build/work/rtu_tile/1_synth.v`` (flow/synth.tcl, ASAP7 SS, LVT first) on the
 RTL at 5910cab gave 84,607 cells for ``rtu_tile``, over the synthesis cap of 1.5 x 54,000 = 81,000. The
 flops map to ``DFFHQNx1``, which has only an inverted output, so every register that is loaded from another
 register had its own inverter (about 6,400 inverters against 11,800 flops). A 768-bit select of the leaf

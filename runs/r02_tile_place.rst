@@ -1,7 +1,7 @@
 r02: tile through placement
 ===========================
 
-``make FLOW_BUILD=build/lead THREADS=6 build/lead/rtu_top/4_place.odb`` rebuilt the tile from dfec8e1 and
+``make FLOW_BUILD=build/work THREADS=6 build/work/rtu_top/4_place.odb`` rebuilt the tile from dfec8e1 and
 placed it (13 minutes for placement on 6 threads). Floorplan log::
 
     tile 190.944 x 114.480 um, planned utilization 0.525
