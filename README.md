@@ -102,18 +102,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 
 | command | does |
 |---|---|
-| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check, and the RTL-against-netlist proof on the synthesized tile |
+| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement), and the RTL-against-netlist proof on the synthesized tile |
 | `make cases` | regenerates tests/cases from the model |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router, `rtu_tile_ECO_REPAIR=0` (likewise `rtu_top_`) leaves the ECO stage to the sweep and fill, `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing |
 | `make rtu_tile-views` | the tile's LEF and one Liberty view a corner, from `ABSTRACT_STAGE` (default `6_final`) |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels |
-| `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-top` | hold the placed tile, and the top at `CHECK_TOP_STAGE` (default `4_place`), to their floorplan and scan targets; `check-floorplan-bad` and `check-floorplan-top-bad` show the checks failing on bad inputs |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain and the four-state reset simulation, on the netlists of `GATE_STAGE` |
 | `make rtl-miter`, `make rtl-miter-bad` | the tile's netlist at `MITER_STAGE` proved against its RTL, and the same check on a changed netlist |
 | `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
-| `make signoff` | both levels to GDS and their hand-off views from the checkout, then the sign-off command and the own checks (about five hours at `THREADS=10`, run r15) |
+| `make signoff` | both levels to GDS and their hand-off views from the checkout, the sign-off command at both levels and the own checks beside it (6 h 20 min at `THREADS=10` in run r15, with the checks after the top's run; about 4 h 45 min estimated from r15's stage times for the present schedule, not yet run) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
