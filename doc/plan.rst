@@ -869,3 +869,27 @@ of that commit:
      - 1,203.984 × 400.680
 
 The top's die holds the twelve tiles, so the array takes 0.484 mm² in all.
+
+Top changes after r15
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``rtl`` check of the top failed in run r15 (as in r10) on its random runs, at the tile pins
+that carry the zero bits below the root address:
+
+.. code-block:: text
+
+   random  72 differences from the RTL in 64 random runs of 20000 cycles: g_tile[9].u_tile/ray_in_data[320]
+           in cycle 0, g_tile[9].u_tile/ray_in_data[321] in cycle 0, ... and 67 more
+   undecided registers u_dispatch.dispatch_data[320] ... [325]
+   undecided registers g_dispatch[1].u_stage.data_out[320] ... [325], g_dispatch[2].u_stage.data_out[320] ... [325]
+
+Bits [325:320] of ``ray_in_data`` are 0 by format, and they rode through the three dispatch data registers,
+which have no reset. Synthesis keeps those 18 flops with D tied low, because the constant comes from the
+setup through the module boundary, while the check's read of the RTL folds them to 0. The netlist's flops
+then start from any value and differ at the tile pins in the first cycle. The setup's queue head and the
+dispatch bus now carry only the 372 live bits, and the top ties the six bits to 0 at each tile's
+``ray_in_data``, so no register without reset holds a constant on that path. No tile reads the bits.
+
+The top's bench passes every run with the workload unchanged (9,872 cycles, 0.6142 triangle tests a cycle).
+Synthesis has 7,782 registers against 7,800 and 26,851 cells without buffers and ties against 26,903. The
+sign-off count with them is 28,180 against 28,172, because the 72 constant tile pin bits each get a tie cell.

@@ -8,7 +8,7 @@ module rtu_dispatch #(
 
   // queue head
   input  wire               head_valid,
-  input  wire [377:0]       head_data,
+  input  wire [371:0]       head_data,
   output wire               head_take,
 
   // slot credits from the tiles
@@ -16,7 +16,7 @@ module rtu_dispatch #(
 
   // first bus stage
   output wire [N_TILES-1:0] dispatch_valid,
-  output wire [377:0]       dispatch_data
+  output wire [371:0]       dispatch_data
 );
 
   // CREDITS
@@ -90,7 +90,7 @@ module rtu_dispatch #(
 
   // FIRST BUS STAGE
   reg [N_TILES-1:0] valid_hold;
-  reg [377:0]       data_hold;
+  reg [371:0]       data_hold;
   wire              data_clk;
 
   rtu_clock_gate u_data_gate (

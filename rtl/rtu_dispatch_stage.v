@@ -8,13 +8,13 @@ module rtu_dispatch_stage #(
 
   // eastward dispatch bus
   input  wire [VALID_WIDTH-1:0] valid_in,
-  input  wire [377:0]           data_in,
+  input  wire [371:0]           data_in,
   output wire [VALID_WIDTH-1:0] valid_out,
-  output wire [377:0]           data_out
+  output wire [371:0]           data_out
 );
 
   reg [VALID_WIDTH-1:0] valid_hold;
-  reg [377:0]           data_hold;
+  reg [371:0]           data_hold;
   wire                  data_clk;
 
   rtu_clock_gate u_data_gate (

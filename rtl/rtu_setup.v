@@ -18,7 +18,7 @@ module rtu_setup #(
 
   // queue head
   output wire         head_valid,
-  output wire [377:0] head_data,
+  output wire [371:0] head_data,
   input  wire         head_take
 );
 
@@ -495,12 +495,12 @@ module rtu_setup #(
   end
 
   // QUEUE HEAD
+  // The head leaves out the six zero bits below the root address, which the
+  // top adds at the tile ports.
   wire [211:0] head_fixed = entry_fixed[212*head_pointer +: 212];
 
   assign head_valid = entry_ready[head_pointer];
-  assign head_data = {head_fixed[211:186],
-                      head_fixed[185:160], 6'd0,
-                      head_fixed[159:96],
+  assign head_data = {head_fixed[211:96],
                       entry_sy[32*head_pointer +: 32],
                       entry_sx[32*head_pointer +: 32],
                       entry_inv[96*head_pointer +: 96],

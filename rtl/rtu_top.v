@@ -136,7 +136,7 @@ module rtu_top #(
 
   // RAY SETUP
   wire         head_valid;
-  wire [377:0] head_data;
+  wire [371:0] head_data;
   wire         head_take;
 
   rtu_setup u_setup (
@@ -157,9 +157,11 @@ module rtu_top #(
 
   // DISPATCH
   // Pair p of columns (tiles 4p to 4p+3) reads bus stage p. Stage 0 is the
-  // dispatch register at the west end.
+  // dispatch register at the west end. The bus carries the ray without the
+  // six zero bits below the root address, so that no data register without
+  // reset holds a constant. They are added at each tile's ray_in_data.
   wire [N_TILES*PAIRS-1:0] dispatch_valid;
-  wire [378*PAIRS-1:0]     dispatch_data;
+  wire [372*PAIRS-1:0]     dispatch_data;
   wire [N_TILES-1:0]       tile_slot_free;
 
   genvar pair;
@@ -176,7 +178,7 @@ module rtu_top #(
     .head_take      (head_take),
     .slot_free      (tile_slot_free),
     .dispatch_valid (dispatch_valid[N_TILES-1:0]),
-    .dispatch_data  (dispatch_data[377:0])
+    .dispatch_data  (dispatch_data[371:0])
   );
 
   generate
@@ -188,9 +190,9 @@ module rtu_top #(
         .rst_n       (column_rst_n[2*pair]),
         .scan_enable (scan_enable),
         .valid_in    (dispatch_valid[N_TILES*(pair-1) + 4*pair +: N_TILES - 4*pair]),
-        .data_in     (dispatch_data[378*(pair-1) +: 378]),
+        .data_in     (dispatch_data[372*(pair-1) +: 372]),
         .valid_out   (dispatch_valid[N_TILES*pair + 4*pair +: N_TILES - 4*pair]),
-        .data_out    (dispatch_data[378*pair +: 378])
+        .data_out    (dispatch_data[372*pair +: 372])
       );
 
       assign dispatch_valid[N_TILES*pair +: 4*pair] = {(4*pair){1'b0}};
@@ -276,6 +278,8 @@ module rtu_top #(
 
   generate
     for (tile = 0; tile < N_TILES; tile = tile + 1) begin : g_tile
+      wire [371:0] ray_bus = dispatch_data[372*(tile/4) +: 372];
+
       rtu_tile u_tile (
         .clk           (clk),
         .rst_n         (column_rst_n[tile/2]),
@@ -283,7 +287,7 @@ module rtu_top #(
         .scan_in       ({tile_scan_out[8*tile +: 7], scan_in[tile]}),
         .scan_out      (tile_scan_out[8*tile +: 8]),
         .ray_in_valid  (dispatch_valid[N_TILES*(tile/4) + tile]),
-        .ray_in_data   (dispatch_data[378*(tile/4) +: 378]),
+        .ray_in_data   ({ray_bus[371:320], 6'd0, ray_bus[319:0]}),
         .slot_free     (tile_slot_free[tile]),
         .req_valid     (tile_req_valid[tile]),
         .req_data      (tile_req_data[64*tile +: 64]),
