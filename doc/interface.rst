@@ -299,7 +299,11 @@ The register port uses a four-phase handshake on ``csr_clk``.
 
 The inputs stay stable from the rise of ``csr_req`` until ``csr_ack`` is sampled high. ``csr_rdata`` is
 valid while ``csr_ack`` is high after a read, and its value after a write is not specified. An access takes a few ``csr_clk`` cycles (two
-synchronizers and the access edge), and its exact length is not specified.
+synchronizers and the access edge). With both clocks at their specified periods and the core ready, a
+request that is taken at ``csr_clk`` edge K (the first edge that samples ``csr_req`` high) is performed at
+the third ``clk`` edge after edge K, and ``csr_ack`` is sampled high at edge K + 4. That count assumes each
+synchronizer flop settles at the edge that samples its input, as in RTL simulation. In silicon each
+crossing can take one edge more, so a requester waits for ``csr_ack`` and does not count edges.
 
 Resets
 ------
@@ -342,8 +346,8 @@ every later edge until the stated end.
    * - port
      - behaviour
    * - ``ray_ready``
-     - low from edge 3 through edge R + C + 9, and high at edge R + C + 10 when ``CTRL[0]`` is 1, where C =
-       ``N_TILES``/2 (R + 16, R + 17 and R + 18 for 12, 14 and 16 tiles)
+     - low from edge 3 through edge R + C + 8, and high at edge R + C + 9 when ``CTRL[0]`` is 1, where C =
+       ``N_TILES``/2 (R + 15, R + 16 and R + 17 for 12, 14 and 16 tiles)
    * - ``hit_valid``
      - low from edge 3 until a ray taken after the reset has its result
    * - ``l1_req_valid``
@@ -353,18 +357,20 @@ every later edge until the stated end.
      - a beat sampled at edge 3 or later while the core is in reset is dropped
    * - ``csr_ack``
      - an access performed at or before edge 2 is acknowledged as usual, and any later access waits until
-       edge R + C + 9 (below)
+       edge R + C + 8 (below)
    * - ``tex_out``
      - unaffected
 
 A core reset drops every ray inside the block without a result. Between edge 1 and edge 3 the outputs may
 still transfer, and such a transfer is part of the traffic that the reset discards. ``ray_ready`` rises only
 once every tile and the spine have left reset. The farthest tile column runs from edge R + C + 3 (two edges
-of synchronizer, C column registers and the tile's pin register). The release counter waits C + 6 edges
-after the synchronizer, and the ray port register adds one more, which gives R + C + 10.
+of synchronizer, C column registers and the tile's pin register). The release counter counts C + 6 edges
+from edge R + 2, the first at which the synchronized reset is high, so the core is ready from edge
+R + C + 8. The ray port register adds one edge, which gives R + C + 9, six edges after the farthest tile
+runs.
 
 The register port waits for the core. The ``clk`` side performs no access from edge 3 until it is ready
-again, and an access that is pending or arrives in that time is performed at edge R + C + 9, against the
+again, and an access that is pending or arrives in that time is performed at edge R + C + 8, against the
 reset values, and acknowledged after it. A read then returns the reset value. An access that was performed
 at or before edge 2 is still acknowledged, and its write is then cleared by the reset.
 
@@ -392,9 +398,9 @@ Which writes land
      - acknowledged, and the value is cleared to the reset value by the reset
    * - ``rst_n`` alone
      - pending at edge 3 or raised during the reset
-     - performed at edge R + C + 9, lands, then acknowledged
+     - performed at edge R + C + 8, lands, then acknowledged
    * - ``rst_n`` alone
-     - raised after edge R + C + 9
+     - raised after edge R + C + 8
      - lands as usual
    * - ``csr_rst_n`` alone
      - already performed in the ``clk`` domain
@@ -411,6 +417,60 @@ Which writes land
 
 A write lands whole or not at all. Since the requester cannot tell which applies to a write interrupted by
 ``csr_rst_n``, it repeats that write after the reset.
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for every port, the first edge at which a transfer can take place after each reset, so
+that a testbench can check it exactly. ``clk`` edges are counted as under Core reset and ``csr_clk`` edges as
+under Register port reset, and C = ``N_TILES``/2. A is the edge at which the first ray after the core reset
+is taken. Both resets together means that both are held at the same time, each for at least its minimum
+length, and released in either order. The register port's edges assume the clocks and synchronizers of the
+register handshake above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - port
+     - ``rst_n`` alone
+     - ``csr_rst_n`` alone
+     - both together
+   * - ray (``ray_valid``, ``ray_ready``)
+     - ``ray_ready`` is first high at edge R + C + 9 when ``CTRL[0]`` is 1, so A is R + C + 9 at the
+       earliest (R + 15 for 12 tiles)
+     - not affected
+     - as for ``rst_n`` alone
+   * - hit (``hit_valid``, ``hit_ready``)
+     - the first result is presented at edge A + 22 when the ray taken at A is invalid, so at
+       R + C + 31 at the earliest. A valid ray's result follows its fetches.
+     - not affected
+     - as for ``rst_n`` alone
+   * - L1 request (``l1_req_valid``, ``l1_req_ready``)
+     - the first request is presented at edge A + C + 23 when the ray taken at A is valid (tile 0 asks for
+       the first beat of the root node), so at R + 2C + 32 at the earliest. An invalid ray makes none.
+     - not affected
+     - as for ``rst_n`` alone
+   * - L1 return (``l1_ret_valid``)
+     - a beat sampled at edge R + C + 2 or later reaches its tile after the tile runs. The first beat
+       that the L1 may return answers the first request and is sampled at the edge after that request's
+       transfer at the earliest, R + 2C + 33.
+     - not affected
+     - as for ``rst_n`` alone
+   * - register port (``csr_req``, ``csr_ack``)
+     - ``csr_req`` is taken as usual. An access pending at edge 3 or raised later is performed at the
+       later of ``clk`` edge R + C + 8 and the third ``clk`` edge after the ``csr_clk`` edge that takes
+       it, and ``csr_ack`` is first sampled high at the fourth ``csr_clk`` edge after the access.
+     - ``csr_req`` is first taken at edge CR + 2 and performed at the third ``clk`` edge after it, and
+       ``csr_ack`` is first sampled high at edge CR + 6.
+     - ``csr_req`` is first taken at edge CR + 2 and performed at the later of ``clk`` edge R + C + 8 and
+       the third ``clk`` edge after edge CR + 2, and ``csr_ack`` is first sampled high at the fourth
+       ``csr_clk`` edge after the access.
+
+Every unit behind a port runs by the edge of the port's first transfer. The setup, the dispatch register,
+the registers and the L1 input register run from edge R + 2. The fetch merge and hit merge of column c run
+from edge R + c + 3, as do the dispatch and return stages that serve columns c and c + 1 (c even), and the
+tiles of column c run from edge R + c + 4.
 
 Where requests meet
 -------------------
@@ -450,7 +510,7 @@ Where requests meet
    * - a write of 0 to ``CTRL[0]`` while a ray is offered
      - No ray is taken after ``csr_ack`` of the write has risen. A ray taken before that completes as usual.
    * - a register access across each reset
-     - As stated under Resets. An access during a core reset waits until edge R + C + 9, and an access cut
+     - As stated under Resets. An access during a core reset waits until edge R + C + 8, and an access cut
        by a ``csr_rst_n`` is repeated by the requester.
    * - a counter read in the cycle of an increment
      - The value before the increment is returned.

@@ -893,3 +893,11 @@ dispatch bus now carry only the 372 live bits, and the top ties the six bits to 
 The top's bench passes every run with the workload unchanged (9,872 cycles, 0.6142 triangle tests a cycle).
 Synthesis has 7,782 registers against 7,800 and 26,851 cells without buffers and ties against 26,903. The
 sign-off count with them is 28,180 against 28,172, because the 72 constant tile pin bits each get a tie cell.
+
+The edge at which ``ray_ready`` rises after a core reset was traced through the synchronizer, the column
+reset registers, the tiles' pin registers and the release counter, and the top bench's reset runs measure
+R + 15 at 12 tiles. The RTL raises it at edge R + C + 9, six edges after the farthest tile runs, so no port
+takes a transfer while the logic behind it is in reset. The interface had counted the release counter one
+edge long and given R + C + 10, and R + C + 9 for the delayed register access, which the RTL performs at
+R + C + 8. The interface now gives the RTL's edges and a table of the first transfer at every port after
+each reset, and the RTL is unchanged.

@@ -81,8 +81,8 @@ Open:
   in for it (see below). The constant request bits and the top's unread dispatch field are listed with their
   causes.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
-  R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
+- The top bench prints the edge at which `ray_ready` rises after a core reset (R + 15, as doc/interface.rst
+  now states) but does not check it, nor the other first-transfer edges of the interface's reset section.
 - The items in signoff/pending.
 
 The sign-off's `rtl` check does not pair `fetch.select_hot_q[1]` with `fetch.select_q`, into which
