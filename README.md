@@ -16,7 +16,8 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The routed figures of both levels are from run
 r15 (runs/r15_clean_signoff.rst), `make THREADS=10 signoff` from a clean checkout of commit 5589201, whose
 flow this commit keeps. The run of each figure is named (runs/README.rst). Coverage and mutants are from
-`make test`, with RTL and benches unchanged since commit 730180a.
+`make test` at commit 730180a. The top's RTL changed after r15 (doc/plan.rst, RTL freeze), and the top's
+coverage and mutants, measured again on the change, gave the same figures.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -77,9 +78,10 @@ Open:
   against 60 ps at TT.
 - Register fanout on the repaired tile's near-critical paths (four registers over 16 loads), and flat
   timing across the hierarchy (-206.7 ps at the tiles' ports, the dispatch stage to the far tile).
-- The `rtl` check at both levels: the tile's merged register is a `tool:` row, and `make rtl-miter` stands
-  in for it (see below). The constant request bits and the top's unread dispatch field are listed with their
-  causes.
+- The `rtl` check of the tile: the tile's merged register is a `tool:` row, and `make rtl-miter` stands
+  in for it (see below). The constant request bits are listed with their cause. The top's check failed in
+  r15 on the unread dispatch field. It passes on the synthesized netlist of the change that removed the
+  field from the dispatch registers, and has not been run on a routed top since.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - The top bench prints the edge at which `ray_ready` rises after a core reset (R + 15, as doc/interface.rst
   now states) but does not check it, nor the other first-transfer edges of the interface's reset section.
