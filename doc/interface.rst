@@ -447,8 +447,8 @@ register handshake above.
      - not affected
      - as for ``rst_n`` alone
    * - L1 request (``l1_req_valid``, ``l1_req_ready``)
-     - the first request is presented at edge A + C + 23 when the ray taken at A is valid (tile 0 asks for
-       the first beat of the root node), so at R + 2C + 32 at the earliest. An invalid ray makes none.
+     - the first request is presented at edge A + C + 23 when the ray taken at A is valid (tile 0's first
+       request for the root node), so at R + 2C + 32 at the earliest. An invalid ray makes none.
      - not affected
      - as for ``rst_n`` alone
    * - L1 return (``l1_ret_valid``)
