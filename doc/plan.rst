@@ -869,3 +869,42 @@ of that commit:
      - 1,203.984 × 400.680
 
 The top's die holds the twelve tiles, so the array takes 0.484 mm² in all.
+
+Top changes after r15
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``rtl`` check of the top failed in run r15 (as in r10) on its random runs, at the tile pins
+that carry the zero bits below the root address:
+
+.. code-block:: text
+
+   random  72 differences from the RTL in 64 random runs of 20000 cycles: g_tile[9].u_tile/ray_in_data[320]
+           in cycle 0, g_tile[9].u_tile/ray_in_data[321] in cycle 0, ... and 67 more
+   undecided registers u_dispatch.dispatch_data[320] ... [325]
+   undecided registers g_dispatch[1].u_stage.data_out[320] ... [325], g_dispatch[2].u_stage.data_out[320] ... [325]
+
+Bits [325:320] of ``ray_in_data`` are 0 by format, and they rode through the three dispatch data registers,
+which have no reset. Synthesis keeps those 18 flops with D tied low, because the constant comes from the
+setup through the module boundary, while the check's read of the RTL folds them to 0. The netlist's flops
+then start from any value and differ at the tile pins in the first cycle. The setup's queue head and the
+dispatch bus now carry only the 372 live bits, and the top ties the six bits to 0 at each tile's
+``ray_in_data``, so no register without reset holds a constant on that path. No tile reads the bits.
+
+The top's bench passes every run with the workload unchanged (9,872 cycles, 0.6142 triangle tests a cycle).
+Coverage (99.6% of lines, 99.0% of branches) and mutants (90% of all and 90% of control mutants caught, the
+same five survivors as in r15) are unchanged, from ``signoff run signoff/rtu_top.toml --only
+design,bench,coverage,mutants``. The change touches no file of the tile, whose bench reads only its own.
+Synthesis has 7,782 registers against 7,800 and 26,851 cells without buffers and ties against 26,903. The
+sign-off count with them is 28,180 against 28,172, because the 72 constant tile pin bits each get a tie cell.
+The sign-off's ``rtl`` check, run from a copy of ``signoff/rtu_top.toml`` whose ``files.odb`` is the
+floorplan database of this synthesis, passes every item, with 0 differences in its 64 random runs and 19
+undecided points against 37. The ``rtu_top:rtl`` row is therefore gone from signoff/pending. The check has
+not yet been run on a routed top with the change.
+
+The edge at which ``ray_ready`` rises after a core reset was traced through the synchronizer, the column
+reset registers, the tiles' pin registers and the release counter, and the top bench's reset runs measure
+R + 15 at 12 tiles. The RTL raises it at edge R + C + 9, six edges after the farthest tile runs, so no port
+takes a transfer while the logic behind it is in reset. The interface had counted the release counter one
+edge long and given R + C + 10, and R + C + 9 for the delayed register access, which the RTL performs at
+R + C + 8. The interface now gives the RTL's edges and a table of the first transfer at every port after
+each reset, and the RTL is unchanged.
