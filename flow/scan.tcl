@@ -100,15 +100,23 @@ if {$scan_step eq "ports"} {
       dict set domain [get_full_name $inst] $clock_name
     }
   }
+  # The database escapes the brackets of a bus index and the timer does not,
+  # so the names are compared without escapes. A flop of neither clock stops
+  # the stitch, since it would be chained blind.
   set groups [dict create clk {} csr_clk {}]
+  set unclocked {}
   foreach flop $flops {
-    set name [$flop getName]
-    set clock_name clk
-    if {[dict exists $domain $name]} {
-      set clock_name [dict get $domain $name]
+    set name [string map {\\ {}} [$flop getName]]
+    if {![dict exists $domain $name]} {
+      lappend unclocked $name
+      continue
     }
-    dict lappend groups $clock_name $flop
+    dict lappend groups [dict get $domain $name] $flop
   }
+  if {[llength $unclocked] > 0} {
+    error "scan: [llength $unclocked] flops on no clock, first [lindex $unclocked 0]"
+  }
+  puts "scan: [llength [dict get $groups clk]] clk flops, [llength [dict get $groups csr_clk]] csr_clk flops"
 
   set scan_ins $::scan_free_ins
   set scan_outs $::scan_free_outs
