@@ -269,7 +269,85 @@ $(FLOW_BUILD)/rtu_top/rtu_top_%.lib: $(FLOW_BUILD)/rtu_top/6_final.odb $(FLOW_BU
 
 $(FLOW_BUILD)/rtu_top/rtu_top.lef: $(FLOW_BUILD)/rtu_top/rtu_top_slow.lib
 
-HANDOFF_FILES := $(foreach level,$(FLOW_LEVELS),$(addprefix $(FLOW_BUILD)/$(level)/,6_final.gds 6_final.v \
-  6_final.spef 6_final.sdc $(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typical.lib))
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
+# MODE CONSTRAINTS
+# One session a level and mode, on the routed database with its SPEF at all
+# three corners, so that the port delays name the register nearest the routed
+# tree's mean arrival at each.
+rtu_tile_HANDOFF_BLOCK_VIEWS :=
+rtu_top_HANDOFF_BLOCK_VIEWS := $(rtu_top_VIEWS) $(rtu_tile_TYPICAL_VIEW)
+define handoff_level
+$(FLOW_BUILD)/$(1)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.spef constraints/$(1).%.sdc \
+    flow/mode_sdc.tcl flow/common.tcl $$($(1)_HANDOFF_BLOCK_VIEWS)
+	$$($(1)_ENV) FLOW_CORNERS="slow typical fast" HANDOFF_MODE=$$* HANDOFF_SDC=$$@ $$(OPENROAD) -exit -no_init flow/mode_sdc.tcl > $(FLOW_BUILD)/$(1)/logs/mode_$$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/mode_$$*.log; rm -f $$@; exit 1; }
+	@grep '^mode_sdc: ' $(FLOW_BUILD)/$(1)/logs/mode_$$*.log
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# SCAN CHAINS
+# Each chain traced from its scan_in port on the routed database. The top's
+# chains through the tiles take the cell order of the tile's own description.
+rtu_tile_SCAN_MAP_INPUTS :=
+rtu_tile_SCAN_MAP_ENV :=
+rtu_top_SCAN_MAP_INPUTS := $(rtu_top_BLOCKS) $(FLOW_BUILD)/rtu_tile/rtu_tile_scan.stil
+rtu_top_SCAN_MAP_ENV := BLOCK_LEFS="$(rtu_top_BLOCKS)" BLOCK_STIL=$(FLOW_BUILD)/rtu_tile/rtu_tile_scan.stil
+define scan_map_level
+$(FLOW_BUILD)/$(1)/$(1)_scan.stil: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/scan_chains.txt \
+    scripts/scan_map.tcl scripts/chain_walk.tcl $$($(1)_SCAN_MAP_INPUTS)
+	env FLOW_HOME=$$(FLOW_HOME) SCAN_ODB=$(FLOW_BUILD)/$(1)/6_final.odb SCAN_RECORD=$(FLOW_BUILD)/$(1)/scan_chains.txt \
+	  SCAN_STIL=$$@ SCAN_SUMMARY=$(FLOW_BUILD)/$(1)/$(1)_scan_chains.txt $$($(1)_SCAN_MAP_ENV) \
+	  $$(OPENROAD) -exit -no_init scripts/scan_map.tcl > $(FLOW_BUILD)/$(1)/logs/scan_map.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/scan_map.log; rm -f $$@ $(FLOW_BUILD)/$(1)/$(1)_scan_chains.txt; exit 1; }
+	@grep '^scan_map: ' $(FLOW_BUILD)/$(1)/logs/scan_map.log
+
+$(FLOW_BUILD)/$(1)/$(1)_scan_chains.txt: $(FLOW_BUILD)/$(1)/$(1)_scan.stil ;
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call scan_map_level,$(level))))
+
+# ASSEMBLY AND CHECK
+# Every view goes to $(HANDOFF_DIR)/LEVEL under the level's name, and
+# scripts/check_handoff.sh then fails on any view that is missing, empty or
+# not of its kind. The kit's extraction rules hold one RC corner, so one SPEF
+# serves the slow, typical and fast timing; the hand-off stops here if the
+# rules ever give more.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+handoff_views = 6_final.gds:$(1).gds $(1).lef:$(1).lef 6_final.v:$(1).v 6_final.spef:$(1).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc:$(1)_$(mode).sdc) \
+  $(1)_scan.stil:$(1)_scan.stil $(1)_scan_chains.txt:$(1)_scan_chains.txt
+HANDOFF_PAIRS := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)/,$(call handoff_views,$(level))))
+HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))))
+
+.PHONY: handoff handoff-bad
+handoff: $(HANDOFF_FILES) scripts/check_handoff.sh
+	test "$$(grep -c '^DensityModel' $(HANDOFF_RULES))" -eq 1
+	rm -rf $(HANDOFF_DIR)
+	$(foreach level,$(FLOW_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level);)
+	@$(foreach pair,$(HANDOFF_PAIRS),cp $(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))) \
+	  $(HANDOFF_DIR)/$(dir $(pair))$(lastword $(subst :, ,$(pair))) &&) true
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	scripts/check_handoff.sh $(HANDOFF_DIR) $(FLOW_LEVELS)
+
+# Passes only if the check fails on a copy of the hand-off with one view
+# removed and one emptied, and names both.
+HANDOFF_BAD_DIR := $(FLOW_BUILD)/handoff_bad
+handoff-bad:
+	test -d $(HANDOFF_DIR)/rtu_tile
+	rm -rf $(HANDOFF_BAD_DIR) && cp -al $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
+	rm $(HANDOFF_BAD_DIR)/rtu_tile/rtu_tile_typical.lib $(HANDOFF_BAD_DIR)/rtu_top/rtu_top_shift.sdc
+	touch $(HANDOFF_BAD_DIR)/rtu_top/rtu_top_shift.sdc
+	! scripts/check_handoff.sh $(HANDOFF_BAD_DIR) $(FLOW_LEVELS) > $(HANDOFF_BAD_DIR).log 2>&1
+	cat $(HANDOFF_BAD_DIR).log
+	grep -q 'FAIL rtu_tile/rtu_tile_typical.lib: missing' $(HANDOFF_BAD_DIR).log
+	grep -q 'FAIL rtu_top/rtu_top_shift.sdc: empty' $(HANDOFF_BAD_DIR).log
+
+# PIN TABLES
+# doc/pins.rst holds the integration notes' pin tables, generated from the
+# abstracts of the run named by PIN_TABLE_RUN (make PIN_TABLE_RUN=r15 pin-tables).
+.PHONY: pin-tables
+pin-tables: $(FLOW_BUILD)/rtu_top/rtu_top.lef $(FLOW_BUILD)/rtu_tile/rtu_tile.lef
+	test -n "$(PIN_TABLE_RUN)"
+	$(PYTHON) scripts/pin_table.py --run $(PIN_TABLE_RUN) --out doc/pins.rst $^
