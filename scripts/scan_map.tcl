@@ -116,11 +116,11 @@ foreach index $indices {
         error "scan_map: [stage_name $iterm] has no chain $bit in the block's description"
       }
       set prefix [plain [$inst getName]]
+      set domain [source_port [$inst findITerm [dict get $block_clocks $bit]]]
       foreach cell [dict get $block_cells $bit] {
         lappend cells "$prefix/$cell"
+        lappend domains $domain
       }
-      set clock_pin [$inst findITerm [dict get $block_clocks $bit]]
-      lappend domains [source_port $clock_pin]
     } else {
       set enable [source_port [$inst findITerm SE]]
       if {$enable ne {scan_enable 0}} {
@@ -130,13 +130,27 @@ foreach index $indices {
       lappend domains [source_port [$inst findITerm CLK]]
     }
   }
-  set domains [lsort -unique $domains]
-  if {[llength $domains] != 1} {
-    lappend faults "chain $index has cells on [llength $domains] clocks: $domains"
+
+  # A chain that changes clock is described as it stands, with the cell at
+  # which each clock begins, and reported, since no lockup latch holds the
+  # data across the change.
+  set segments {}
+  set previous ""
+  set position 0
+  foreach domain $domains {
+    incr position
+    if {$domain ne $previous} {
+      lappend segments [list $position {*}$domain]
+      set previous $domain
+    }
   }
-  lassign [lindex $domains 0] clock inverted
-  lappend chains [dict create index $index cells $cells clock $clock \
-    edge [expr {$inverted ? "fall" : "rise"}]]
+  set clocks [lsort -unique [lmap segment $segments {lindex $segment 1}]]
+  set edges [lsort -unique [lmap segment $segments {expr {[lindex $segment 2] ? "fall" : "rise"}}]]
+  if {[llength $segments] > 1} {
+    set changes [lmap segment [lrange $segments 1 end] {format "%s from cell %d" [lindex $segment 1] [lindex $segment 0]}]
+    puts "scan_map: warning: chain $index changes clock without a lockup latch, [join $changes {, }]"
+  }
+  lappend chains [dict create index $index cells $cells clocks $clocks edges $edges segments $segments]
 }
 
 # The stitching record of placement, where it exists, must give the same lengths.
@@ -172,7 +186,7 @@ puts $channel "  Source \"$source\";"
 puts $channel "}"
 puts $channel ""
 puts $channel "Signals {"
-foreach clock [lsort -unique [lmap chain $chains {dict get $chain clock}]] {
+foreach clock [lsort -unique [concat {*}[lmap chain $chains {dict get $chain clocks}]]] {
   puts $channel "  \"$clock\" In;"
 }
 puts $channel "  \"scan_enable\" In;"
@@ -192,7 +206,7 @@ foreach chain $chains {
   puts $channel "    ScanIn \"scan_in\[$index\]\";"
   puts $channel "    ScanOut \"scan_out\[$index\]\";"
   puts $channel "    ScanEnable \"scan_enable\";"
-  puts $channel "    ScanMasterClock \"[dict get $chain clock]\";"
+  puts $channel "    ScanMasterClock [join [lmap clock [dict get $chain clocks] {format {"%s"} $clock}]];"
   puts $channel "    ScanInversion [expr {$length % 2}];"
   puts $channel "    ScanCells"
   set mark ""
@@ -211,16 +225,28 @@ set channel [open $::env(SCAN_SUMMARY) w]
 puts $channel "# $source"
 puts $channel "# Cell order in [file tail $::env(SCAN_STIL)]. Stage k of a chain holds the bit shifted in at scan_in"
 puts $channel "# inverted k-1 times, and scan_out gives it inverted 'length' times. scan_enable is 1 to shift."
-puts $channel [format "%-6s %-13s %-14s %-12s %-8s %-5s %7s %-9s %s" chain scan_in scan_out enable clock edge length inversion "first and last cell"]
+puts $channel [format "%-6s %-13s %-14s %-12s %-12s %-5s %7s %-9s %s" chain scan_in scan_out enable clock edge length inversion "first and last cell"]
 set total 0
+set notes {}
 foreach chain $chains {
   set index [dict get $chain index]
   set cells [dict get $chain cells]
   set length [llength $cells]
   incr total $length
-  puts $channel [format "%-6d %-13s %-14s %-12s %-8s %-5s %7d %-9d %s ... %s" $index "scan_in\[$index\]" \
-    "scan_out\[$index\]" scan_enable [dict get $chain clock] [dict get $chain edge] $length [expr {$length % 2}] \
-    [lindex $cells 0] [lindex $cells end]]
+  puts $channel [format "%-6d %-13s %-14s %-12s %-12s %-5s %7d %-9d %s ... %s" $index "scan_in\[$index\]" \
+    "scan_out\[$index\]" scan_enable [join [dict get $chain clocks] +] [join [dict get $chain edges] +] $length \
+    [expr {$length % 2}] [lindex $cells 0] [lindex $cells end]]
+  set segments [dict get $chain segments]
+  if {[llength $segments] > 1} {
+    set parts {}
+    foreach segment $segments next [concat [lrange $segments 1 end] [list [list [expr {$length + 1}]]]] {
+      lappend parts [format "%s on cells %d to %d" [lindex $segment 1] [lindex $segment 0] [expr {[lindex $next 0] - 1}]]
+    }
+    lappend notes "# chain $index changes clock without a lockup latch: [join $parts {, }]"
+  }
+}
+foreach note $notes {
+  puts $channel $note
 }
 close $channel
 puts "scan_map: $design [llength $chains] chains, $total cells, written to $::env(SCAN_STIL)"
