@@ -1,38 +1,96 @@
 Integration notes
 =================
 
-Digby-RTU is integrated as one hard block, ``rtu_top``, with ``N_TILES`` = 12 copies of the hardened
-``rtu_tile`` inside it. The chip sees only the top's ports. The function at those ports is specified in
-doc/interface.rst and the design in doc/plan.rst.
+Digby-RTU is integrated as one hard block, ``rtu_top``, which holds ``N_TILES`` = 12 placed copies of the
+hardened ``rtu_tile``. The chip connects only to the top's ports. Their function, the register map and the
+behaviour across resets are specified in "Digby-RTU interface", and the design in "Digby-RTU plan".
 
-Views
------
+The block is not signed off (Open items). Every figure below names the run that made it. The figures of run
+r15 come from ``make signoff`` on a clean checkout (runs/r15_clean_signoff.rst) and from ``make handoff`` on
+that run's routed databases. The top's clock tree, its power grid and its timing are still open, so the
+insertion delays, the drop figures and the slack will change. Each of them stands in a table with a run
+column, and the pin tables are generated, so that a later run replaces them without other edits.
 
-Every view is built by ``make`` from a clean checkout with the installed tools. Nothing in this list is
-committed, and none of it has been built yet. The tile's flow has run through placement and the top's
-through floorplan, and neither has a clock tree or routing.
+Outline
+-------
+
+The outline is derived by ``flow/floorplan.tcl`` from the tile's cell area ("Digby-RTU plan", Floorplan),
+so it changes with every change of the tile. Both levels have their origin at the lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
 
-   * - view
-     - contents
-   * - GDS
-     - ``rtu_top`` with the tiles merged in
-   * - LEF
-     - outline, pins on the west and east edges on M4 and M6, supply pins, obstructions up to M9
-   * - Liberty
-     - one view per corner (slow, fast and typical), each written in a session with that corner alone
-   * - netlist
-     - scan-inserted Verilog of the top and of the tile
-   * - SPEF
-     - extracted parasitics per corner for the top and for the tile
-   * - SDC
-     - one file per mode (``func`` and ``shift``)
+   * - level
+     - die (um)
+     - signal layers
+     - supply pins
+     - blocked in the abstract
+     - run
+   * - ``rtu_top``
+     - 1,204.848 x 401.760
+     - M1 to M7
+     - ``VDD``, ``VSS``, fed on the M9 straps (the abstract lists the whole grid, M1 to M9)
+     - M1 to M9 over the whole outline
+     - r15
+   * - ``rtu_tile``
+     - 188.784 x 113.940
+     - M1 to M6
+     - ``VDD``, ``VSS`` on M6 straps
+     - M1 to M6 over the whole outline
+     - r15
 
-Clocks and resets
------------------
+The chip routes no signal over the block. Inside the top, tile ``2c`` of column ``c`` is placed R0 in the
+north row and tile ``2c + 1`` MX in the south row, so every tile's pin edge faces the spine between the rows.
+
+Pins
+----
+
+Every top pin lies on the west or east edge, inside the spine's span, and alternates between M4 and M6 from
+bit to bit. The west edge carries the ray port, the hit return, the register port, resets, scan, both clocks
+and ``tex_in``. The east edge carries the L1 ports and ``tex_out``. Within a bus the bits ascend from south
+to north. ``clk`` sits among the ``tex_in`` pins at the spine's centre line. Positions are measured from the
+lower left corner along the edge. The tile's pins are listed as well, for a reader of the tile's own views.
+
+.. include:: pins.rst
+
+Supply and static drop
+----------------------
+
+``VDD`` and ``VSS`` are fed from the cluster's bumps onto the top's M9 straps. Each rail has a bump every
+50 um in x and y, starting at (25, 25) um for ``VDD``, with ``VSS`` 25 um east of ``VDD``, and a 16 um pad.
+That gives 192 bumps a rail over the outline. ``scripts/power_sources.tcl`` turns the pattern into the feed
+points of ``signoff/rtu_top.power.toml``, on the M9 straps under each pad, and sign-off computes the drop
+from those points. A different bump pattern on the chip needs that file rewritten and the drop analysed
+again.
+
+The 3% static drop limit of each rail is shared between the levels, since their drops add at the tile's
+cells. The top takes 2.0% from the bumps to the tile's M6 pins and to its own cells, and the tile 1.0% from
+its pins to its cells. The drop is computed at TT (0.70 V) with the power of the top testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget
+     - drop
+     - power
+     - run
+   * - ``rtu_tile``
+     - 1.0%
+     - 0.21% (1.48 mV)
+     - 17.44 mW (0.25 mW leakage)
+     - r15, met
+   * - ``rtu_top``
+     - 2.0%
+     - ``VDD`` 2.68% (18.8 mV at ``g_tile[3]``), ``VSS`` 2.32% (16.3 mV at ``g_tile[8]``)
+     - 245.6 mW, of which 209.3 mW in the twelve tiles
+     - r15, open
+
+The top's drop is over its budget. The bumps over the tile rows need a closer pitch or the straps above the
+tiles need to be wider (Open items).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -40,100 +98,339 @@ Clocks and resets
    * - port
      - ``func``
      - ``shift``
-     - note
+     - enters
+     - tree
    * - ``clk``
      - 1.111 ns
      - 10 ns
-     - enters at the middle of the west edge
+     - west edge, on the spine's centre line (M4)
+     - repeated trunk to a hub at the middle of the die, one tap a tile column, a built tree for the top's
+       own registers
    * - ``csr_clk``
-     - 5.0 ns
+     - 5.0 ns, asynchronous to ``clk``
      - 10 ns
-     - asynchronous to ``clk``, local tree at the west end
-   * - ``rst_n``
-     - at least 64 ``clk`` cycles
-     -
-     - synchronous, ``clk`` must run during reset
-   * - ``csr_rst_n``
-     - at least 8 ``csr_clk`` cycles
-     -
-     - synchronous, ``csr_clk`` must run during reset
+     - west edge (M4)
+     - its own built tree, at the west end of the spine
 
-Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Both resets are synchronized inside the
-block, so they may be driven from any source that holds them for the minimum length. At power-on both must
-be applied together. ``scan_enable`` is 0 in ``func`` and 1 in ``shift``.
+The block was closed with an ideal edge at each clock port, 3% setup uncertainty, 8 ps hold uncertainty and
+5% on-chip variation (derates of 0.95 and 1.05). The insertion delay is the mean clock arrival at the
+registers, measured on the routed database with its extracted parasitics. The
+tile's registers inside the top are balanced to the top's own by the trunk ("Digby-RTU plan", Clocking).
+
+.. list-table:: Insertion delay from the clock port (ps)
+   :header-rows: 1
+
+   * - clock and registers
+     - port
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk``, the top's registers
+     - ideal edge
+     - 869.0
+     - 681.7
+     - 572.4
+     - r15
+   * - ``clk``, the top's registers
+     - behind ``BUFx4``
+     - 893.3
+     - 695.7
+     - 581.5
+     - r15
+   * - ``csr_clk``, the top's registers
+     - behind ``BUFx4``
+     - 68.0
+     - 50.3
+     - 40.1
+     - r15
+   * - ``clk`` of ``rtu_tile``, from the tile's pin
+     - ideal edge
+     - 269.6
+     - 206.6
+     - 171.5
+     - r15
+
+The ideal-edge figures come from the timing-view sessions of ``flow/abstract.tcl``, one corner each, whose
+constraints have no driving cell. The others come from the ``func`` sessions of ``flow/mode_sdc.tcl``, whose
+constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds about 24 ps
+at SS.
+
+The Liberty views count every arc from the clock port, so they carry the insertion delay. A chip that
+balances its own registers against the block treats ``clk`` as a sink with the insertion delay of the
+corner as its pin delay. The port budgets below count from the mean arrival and not from the port, so a
+change of the block's tree moves the port timing by the change in its insertion delay.
 
 Port budgets
 ------------
 
-Budgets are the outside share of the period, counted from the mean clock arrival at the block's port
-registers, with a minimum delay of 0. Every port is modelled with a ``BUFx4_ASAP7_75t_L`` driver and every
-output with a 10 fF load.
+Each budget is the outside share of the period, counted from the mean clock arrival at the block's
+registers. The written SDC of each mode names a register whose arrival lies nearest that mean at all three
+corners, as ``-reference_pin``. The minimum delay outside is 0 ps on every port. Every input is modelled
+with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 
-.. list-table::
+.. list-table:: Outside share of the period
    :header-rows: 1
 
    * - ports
      - edge
-     - outside share (``func``)
+     - ``func``
+     - ``shift``
    * - ``ray_valid``, ``ray_data``, ``ray_tag``, ``ray_ready``
      - west
-     - 45% of ``clk``
+     - 45% of ``clk`` (500.0 ps)
+     - 45% of 10 ns
    * - ``hit_valid``, ``hit_data``, ``hit_tag``, ``hit_ready``
      - west
-     - 40% of ``clk``
-   * - ``tex_in``
-     - west
-     - 55% of ``clk``
-   * - ``tex_out``
-     - east
-     - 55% of ``clk``
+     - 40% of ``clk`` (444.4 ps)
+     - 40% of 10 ns
+   * - ``tex_in``, ``tex_out``
+     - west, east
+     - 55% of ``clk`` (611.1 ps)
+     - 55% of 10 ns
    * - ``l1_req_*``, ``l1_ret_*``
      - east
-     - 50% of ``clk``
+     - 50% of ``clk`` (555.5 ps)
+     - 50% of 10 ns
    * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``
      - west
-     - 45% of ``csr_clk``
-   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - 45% of ``csr_clk`` (2,250 ps)
+     - 45% of 10 ns
+   * - ``scan_in``, ``scan_out``
      - west
-     - 50% of the 10 ns shift period, in ``shift``
+     - hold only, since with ``scan_enable`` at 0 no scan mux selects ``scan_in`` and ``scan_out`` is read
+       only in ``shift``
+     - 50% of 10 ns, chain 15 of ``csr_clk``, the others of ``clk``
+   * - ``scan_enable``
+     - west
+     - constant 0
+     - constant 1
+   * - ``rst_n``, ``csr_rst_n``
+     - west
+     - one period of their own clock to the synchronizer's first stage, no hold check
+     - the same at 10 ns
 
-``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges, through two register stages owned by this
-block. Its registers sit at the west and east edges.
+``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
+``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
-Power
------
+The routed top of r15 misses hold on three input buses by up to 56.4 ps at SS and 48.9 ps at FF (Open
+items). Until that is repaired inside the block, the chip must hold ``l1_ret_tag``, ``tex_in`` and
+``csr_wdata`` for at least 57 ps after the mean clock arrival.
 
-The supply pins are ``VDD`` and ``VSS``. The block has an M8 and M9 mesh over the whole outline, and it is
-fed at the cluster's bump pattern. The static drop budget is 2.0% of the supply in the top and 1.0% in each
-tile, 3% in all. M8 and M9 carry no signal, top-level signals route up to M7, and the tiles use M1 to M6.
+Resets
+------
+
+``rst_n`` resets the core and ``csr_rst_n`` the ``csr_clk`` side of the register port. Both are active low and
+synchronous, and each enters a two-flop synchronizer of its own clock, so either may come from any source.
+Both clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clock
+   * - ``rst_n``
+     - 64 cycles
+     - ``clk``
+   * - ``csr_rst_n``
+     - 8 cycles
+     - ``csr_clk``
+
+At power-on both resets are applied together, with both clocks running, for at least their minimum lengths.
+After the release of ``rst_n`` the block raises ``ray_ready`` once every tile and the spine have left reset. Either reset may also be applied alone later. What each does at the ports,
+edge by edge, is specified in "Digby-RTU interface", sections Resets, Core reset and Register port reset.
 
 Scan
 ----
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``, shifted at 100 MHz with ``scan_enable`` at 1.
-Chains 0 to 11 each pass through the 8 chains of one tile, chains 12 to 14 hold the top's other ``clk``
-flops, and chain 15 holds the ``csr_clk`` flops. The scan flops have only an inverting output, so the data inverts at
-every flop, and the chain map that the flow writes gives the polarity of every cell.
+Scan is full, with SDFHx1 flops, which have only an inverting output. ``shift`` mode holds ``scan_enable`` at
+1 and runs ``clk`` and ``csr_clk`` at 10 ns as separate tester clocks. ``func`` holds it at 0. The block has
+16 chains, each on ``scan_in[n]`` and ``scan_out[n]``. The hand-off's chain table and STIL file give the
+cells of each chain in shift order, traced on the routed database.
 
-Outline
--------
+.. list-table::
+   :header-rows: 1
 
-The block is a 3:1 rectangle derived by ``flow/floorplan.tcl`` from the tile's outline (plan, Floorplan).
-The top's floorplan run gives 1,217.808 by 406.080 um, with the ports inside the spine's span of
-164.160 um on each short edge. The tile in that run is 190.9 by 114.5 um. These figures change with every
-change of the tile's cell area.
+   * - chains
+     - clock
+     - cells each
+     - contents
+     - run
+   * - 0 to 11
+     - ``clk``
+     - 11,527
+     - the 8 chains of tile n in series (1,440 and seven of 1,441)
+     - r15
+   * - 12, 14
+     - ``clk``
+     - 2,597, 2,598
+     - the top's own ``clk`` flops
+     - r15
+   * - 13
+     - ``clk``, then ``csr_clk`` on cells 1,654 to 1,720, then ``clk``
+     - 2,598
+     - the top's own ``clk`` flops and 67 ``csr_clk`` flops of the register port
+     - r15
+   * - 15
+     - ``csr_clk``
+     - 7
+     - the other ``csr_clk`` flops
+     - r15
 
-Sign-off status
----------------
+A load of the longest chain takes 11,527 shifts, 115.3 us at 100 MHz. The data inverts at every cell, so
+stage k of a chain holds the bit shifted in inverted k − 1 times, and ``scan_out`` gives it inverted once for
+each cell of the chain. We ran a shift simulation through every chain of both routed netlists (``make
+scan-shift``, run r15). No test patterns are part of the hand-off.
 
-``signoff run --only lock,design,bench`` passes at both levels, which covers the design checks and every
-testbench run (doc/design_review.rst). Nothing beyond that has been signed off.
+Chain 13 of r15 is not what "Digby-RTU plan", Scan, gives. The stitching took the ``csr_clk`` flops whose names carry a bus
+index for ``clk`` flops, so the address, write data and read data registers of the register port sit inside
+a ``clk`` chain, with no lockup latch at either change of clock (Open items). The shift constraints check no
+hold between the two clocks, and the shift simulation has no delays, so neither shows it. With both clocks
+pulsed together, cell 1,721 takes its clock about 0.8 ns after cell 1,720 at SS (the insertion delays
+above), so it would capture the bit that cell 1,720 has just launched. A delay of ``csr_clk`` at the tester
+meets hold at both changes only within about one clock-to-output of the difference of the two insertion
+delays, which is 0.83 ns at SS and 0.55 ns at FF in ``shift``, so no single delay serves every corner.
+These are estimates from the mean arrivals, not a timed check. Until the chain is stitched again, chain 13
+cannot be relied on.
 
-* Size. The tile synthesizes to 75,749 cells (run r04) (Yosys, ``flow/synth.tcl``, ASAP7 SS), under the cap of
-  81,000, and the whole block to about 937,000 cells against about 340,000 planned, with ``N_TILES`` at 12
-  (plan, Cell count).
-* Timing. The tile's flow run through placement, before the clock tree and without ``repair_timing``, has
-  a worst slack of −372 ps at SS and a total negative slack of −209 ns, all of it in the leaf path's
-  arithmetic. This is open.
-* Not run. Clock tree, routing, shift-mode timing, port timing of the top, scan insertion in the top, static drop
-  analysis and the views above.
+Views
+-----
+
+``make handoff`` writes every view from the committed scripts and the routed databases
+(``build/LEVEL/6_final.odb``) into ``build/handoff/LEVEL``, with ``SHA256SUMS`` over them, and
+``scripts/check_handoff.sh`` then fails on any view that is missing, empty or not of its kind. ``make
+handoff-bad`` shows that check failing on a copy with one view removed and one emptied. Nothing in the list
+is committed. Times are in ps and capacitances in fF, the units of the kit's Liberty, and the written SDC files
+carry no ``set_units``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - view
+     - file
+     - made by
+   * - GDS
+     - ``LEVEL.gds``
+     - KLayout's DEF-to-stream from the final DEF, with the kit's cell GDS; the top's has the tile's merged in
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/abstract.tcl``, on the final database
+   * - timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` in ``flow/abstract.tcl``, one session a corner with only that corner's Liberty
+       loaded (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), on the final database with its SPEF and
+       propagated clocks, from the ``func`` constraints without driving cells, because the tool counts the
+       clock port's driving cell into every arc. The top's view reads the tile's view of the same corner
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog`` in ``flow/final.tcl`` after the ECO stage, with the scan chains stitched. The top's
+       netlist instantiates ``rtu_tile``, which the tile's netlist defines
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``extract_parasitics`` in ``flow/final.tcl`` with the kit's extraction rules
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` in ``flow/mode_sdc.tcl``, one session a mode, after reading the mode's file from
+       ``constraints/`` on the final database with its SPEF at all three corners and propagated clocks
+   * - scan chains
+     - ``LEVEL_scan.stil``, ``LEVEL_scan_chains.txt``
+     - ``scripts/scan_map.tcl``, which traces each chain from its ``scan_in`` port on the final database.
+       STIL scan structures (ports, ``scan_enable``, clock, length, inversion and the cells from scan-in to
+       scan-out, with ``!`` for the inversion after each cell), and a table of the chains. The top's chains
+       through the tiles list the tile's cells under each instance's name
+
+The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF. ``make handoff`` stops if
+the rules ever hold more. On r15 the flow's SPEF of each level equals, apart from its date line, the SS, TT
+and FF files that sign-off extracted for itself.
+
+The timing views model the ``func`` mode only. A capture at 10 ns with ``scan_enable`` at 0 times the paths
+of ``func`` with a longer period, so the ``func`` views cover it, and shift is timed by the ``shift``
+constraints inside the block.
+
+Threshold voltage and power
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LVT
+     - RVT
+     - SLVT (limit 35%)
+     - workload power at TT
+     - run
+   * - ``rtu_tile``
+     - 87.0%
+     - 2.2%
+     - 10.8%
+     - 17.44 mW
+     - r15
+   * - ``rtu_top``, own cells
+     - 78.4%
+     - 14.4%
+     - 7.2%
+     - 36.3 mW
+     - r15
+
+Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
+is sign-off's, from the activity of the top testbench's workload run, and the top's own figure is its total
+less the twelve tiles.
+
+Open items
+----------
+
+The block is not signed off. The tile's sign-off of run r15 ended OPEN and the top's FAIL. Every row below
+stands in signoff/pending with its figure, except the register fanout and the reset release, which the
+README lists as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - item
+     - figure
+     - run
+   * - tile setup
+     - −98.3 ps at SS on 1,120 endpoints after the ECO repair, hold met at every corner
+     - r15
+   * - tile slew
+     - 153 pins over the 320 ps limit at SS (worst 375 ps)
+     - r15
+   * - tile register fanout
+     - four near-critical registers drive 17 to 20 loads against 16
+     - r15
+   * - tile ``rtl`` check
+     - constant ``req_data`` bits and a merged register that the check does not pair, proved equal by
+       ``make rtl-miter``
+     - r15
+   * - top setup
+     - −123.0 ps at SS between the two pass-through registers, from 123 ps of skew between the end taps
+     - r15
+   * - top hold
+     - −56.4 ps at SS and −48.9 ps at FF on ``l1_ret_tag``, ``tex_in`` and ``csr_wdata`` into their first
+       registers
+     - r15
+   * - top slew
+     - 293 pins over the 320 ps limit at SS (worst 611 ps)
+     - r15
+   * - top clocks
+     - port skew 74.2 ps against 55.6 ps on one port register, and one clock pin at 61.2 ps against 60 ps at TT
+     - r15
+   * - top drop
+     - ``VDD`` 2.68% and ``VSS`` 2.32% against 2.0%
+     - r15
+   * - top ``rtl`` check
+     - the tiles' unread ``ray_in_data[325:320]`` held in registers without reset
+     - r15
+   * - flat timing
+     - setup −206.7 ps at SS from the dispatch stage into the far tile, hold −48.1 ps at SS and −33.8 ps at FF
+     - r15
+   * - scan chain 13
+     - 67 ``csr_clk`` flops inside a ``clk`` chain, without lockup latches (Scan)
+     - r15
+   * - reset release
+     - ``ray_ready`` rises at edge R + 15 against R + 16 in "Digby-RTU interface", Core reset, and the bench
+       does not check it
+     - r15
