@@ -672,9 +672,64 @@ at least 11,700 cycles at the required rate. Each merge is a weighted round robi
 the west of column c carries 2c tiles and may win up to 2c times in a row, so every tile gets an equal
 share of the request port when it is full. Dispatch sends new rays to tiles with free slots.
 
-The top testbench's ``workload`` run measures 0.614 triangle tests a cycle (bound 0.5) over
-``bench_cycles`` = 9,881. The RTL tests more triangles than the model (6,644 against 5,851), because a pop
-compares its entry against an extent that a leaf still in flight has not yet shortened.
+The top testbench's ``workload`` run measures 0.614 triangle tests a cycle (bound 0.5), 6,063 tests in
+9,872 cycles, in the sign-off run of r15. The RTL tests more triangles than the model (6,063 against 5,851),
+because a pop compares its entry against an extent that a leaf still in flight has not yet shortened.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is Python 3, with NumPy for a fast candidate filter ahead of the brute
+force. It holds the FP32 arithmetic of the testers, bit-exact with rounding to nearest even (``fp32.py``),
+the node and leaf-block formats and the tree builder (``bvh.py``), the node tester, the watertight triangle
+tester and the short-stack traversal with its restart trail (``rtu.py``), and the scenes (``scene.py``,
+``workload.py``, ``directed.py``). It has no notion of cycles. It gives the hit that each ray must return
+and the traffic that its traversal makes.
+
+``make cases`` runs ``model/gen_cases.py --out tests/cases``, which writes one folder a case with the
+memory image (``mem.hex``), the rays at the top's port and at a tile's port (``rays.hex``,
+``tile_rays.hex``), the root and ray count (``meta.hex``) and the expected hits (``hits.hex``), and for the
+workload scene a report of its traffic (``report.txt``). Each ray is checked twice. Its expected hit comes
+from a brute-force closest hit over every triangle of the image, and the model's traversal must reach the
+same hit. A mismatch is listed and the command fails. Both testbenches load these files and compare every
+hit bit for bit. ``make check-cases``, part of ``make test``, writes the cases again into ``build/cases`` and
+fails on any difference from the committed ones. ``make model-selftest`` holds the arithmetic to NumPy's
+FP32, checks the traversal against brute force on random rays through every case scene, and writes the
+cases again without the candidate filter that speeds up the brute force. On the commit that added this
+section, ``make check-cases`` took 4 s and found no difference, and ``make model-selftest`` took 49 s, with
+0 failures in 812,350 arithmetic checks, 0 mismatches in 300 random rays through each of the 19 case scenes,
+and no difference in the cases written without the filter.
+
+.. list-table:: The model on the workload scene
+   :header-rows: 1
+
+   * - figure
+     - value
+     - made by
+   * - triangle tests
+     - 5,851
+     - ``make check-cases`` (report.txt)
+   * - beats at the return port
+     - 8,510
+     - ``make check-cases`` (report.txt)
+   * - beats per triangle test
+     - 1.454
+     - ``make check-cases`` (report.txt)
+   * - nodes per leaf
+     - 3.281 (2,920 nodes, 890 leaves)
+     - ``make check-cases`` (report.txt)
+   * - triangle tests a cycle, at most
+     - 0.688
+     - one beat a cycle over 1.454 beats a test
+   * - triangle tests a cycle, measured
+     - 0.614
+     - top testbench ``test=workload``, sign-off run of r15
+   * - mismatches against brute force
+     - 0 of 384 rays
+     - ``make check-cases`` (report.txt)
+
+The model itself gives no rate a cycle, since it is not timed. Its bound of 0.688 is what the return port
+allows, and the testbench measures the rate of the RTL against it.
 
 Floorplan
 ---------
