@@ -83,6 +83,10 @@ Open:
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
   R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
+- Scan chain 13 of the routed top holds 67 `csr_clk` flops of the register port between `clk` flops, with no
+  lockup latch, because `flow/scan.tcl` took every `csr_clk` flop whose name has a bus index for a `clk`
+  flop. `make handoff` traces it (doc/integration.rst, Scan), and the shift simulation, which has no delays,
+  passes it.
 - The items in signoff/pending.
 
 The sign-off's `rtl` check does not pair `fetch.select_hot_q[1]` with `fetch.select_q`, into which
@@ -103,11 +107,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | command | does |
 |---|---|
 | `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement, early checks, floorplan and scan check, and the RTL-against-netlist proof on the synthesized tile |
-| `make cases` | regenerates tests/cases from the model |
+| `make cases` | regenerates tests/cases from the model (doc/plan.rst, Reference model); `make check-cases` compares them, `make model-selftest` checks the model itself |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router, `rtu_tile_ECO_REPAIR=0` (likewise `rtu_top_`) leaves the ECO stage to the sweep and fill, `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing |
 | `make rtu_tile-views` | the tile's LEF and one Liberty view a corner, from `ABSTRACT_STAGE` (default `6_final`) |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, and the scan chains (STIL and a table), then a check that fails on any view missing, empty or not of its kind (doc/integration.rst, Views) |
+| `make handoff-bad` | the same check on a copy of the hand-off with one view removed and one emptied, which passes only if the check fails on both |
+| `make PIN_TABLE_RUN=rNN pin-tables` | regenerates the pin tables of the integration notes (doc/pins.rst) from the abstracts |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain and the four-state reset simulation, on the netlists of `GATE_STAGE` |
 | `make rtl-miter`, `make rtl-miter-bad` | the tile's netlist at `MITER_STAGE` proved against its RTL, and the same check on a changed netlist |
