@@ -341,6 +341,11 @@ carry no ``set_units``.
        scan-out, with ``!`` for the inversion after each cell), and a table of the chains. The top's chains
        through the tiles list the tile's cells under each instance's name
 
+Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
+slack of sign-off at both levels (−98.3 ps at the tile, −123.0 ps at the top). The top's hold reads
+−55.1 ps against sign-off's −56.4 ps. The written file names one reference register, chosen over all three
+corners at once, and we did not trace the 1.3 ps further.
+
 The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF. ``make handoff`` stops if
 the rules ever hold more. On r15 the flow's SPEF of each level equals, apart from its date line, the SS, TT
 and FF files that sign-off extracted for itself.

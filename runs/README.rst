@@ -175,6 +175,6 @@ Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_til
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
 r10_top_route.rst, r11_tile_route.rst,
 r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
-r15_clean_signoff.rst.
+r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15).
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
