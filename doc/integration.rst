@@ -45,8 +45,8 @@ north row and tile ``2c + 1`` MX in the south row, so every tile's pin edge face
 Pins
 ----
 
-Every top pin lies on the west or east edge, inside the spine's span, and alternates between M4 and M6 from
-bit to bit. The west edge carries the ray port, the hit return, the register port, resets, scan, both clocks
+Every top pin lies on the west or east edge, inside the spine's span. Along each edge the pins alternate
+between M4 and M6, except where an M6 supply strap meets the edge, which only M4 pins pass. The west edge carries the ray port, the hit return, the register port, resets, scan, both clocks
 and ``tex_in``. The east edge carries the L1 ports and ``tex_out``. Within a bus the bits ascend from south
 to north. ``clk`` sits among the ``tex_in`` pins at the spine's centre line. Positions are measured from the
 lower left corner along the edge. The tile's pins are listed as well, for a reader of the tile's own views.
