@@ -112,8 +112,8 @@ Clocks
      - west edge (M4)
      - its own built tree, at the west end of the spine
 
-The block was closed with an ideal edge at each clock port, 3% setup uncertainty, 8 ps hold uncertainty and
-5% on-chip variation (derates of 0.95 and 1.05). The insertion delay is the mean clock arrival at the
+The block was closed with each clock port driven by ``BUFx4_ASAP7_75t_L`` from an ideal edge, 3% setup
+uncertainty, 8 ps hold uncertainty and 5% on-chip variation (derates of 0.95 and 1.05). The insertion delay is the mean clock arrival at the
 registers, measured on the routed database with its extracted parasitics. The
 tile's registers inside the top are balanced to the top's own by the trunk ("Digby-RTU plan", Clocking).
 
