@@ -306,40 +306,64 @@ carry no ``set_units``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 12 20 12 14 14 28
 
    * - view
      - file
+     - stage
+     - corner
+     - constraints
      - made by
    * - GDS
      - ``LEVEL.gds``
-     - KLayout's DEF-to-stream from the final DEF, with the kit's cell GDS; the top's has the tile's merged in
+     - final DEF
+     - none
+     - none
+     - KLayout's DEF-to-stream with the kit's cell GDS. The top's has the tile's merged in
    * - abstract
      - ``LEVEL.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/abstract.tcl``, on the final database
+     - 6_final
+     - none
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/abstract.tcl``
    * - timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - ``write_timing_model`` in ``flow/abstract.tcl``, one session a corner with only that corner's Liberty
-       loaded (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), on the final database with its SPEF and
-       propagated clocks, from the ``func`` constraints without driving cells, because the tool counts the
-       clock port's driving cell into every arc. The top's view reads the tile's view of the same corner
+     - 6_final with its SPEF
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, one a session
+     - ``func`` without driving cells, propagated clocks
+     - ``write_timing_model`` in ``flow/abstract.tcl``, with only that corner's Liberty loaded. The top's
+       view reads the tile's view of the same corner
    * - netlist
      - ``LEVEL.v``
-     - ``write_verilog`` in ``flow/final.tcl`` after the ECO stage, with the scan chains stitched. The top's
-       netlist instantiates ``rtu_tile``, which the tile's netlist defines
+     - 6_final, after the ECO stage
+     - none
+     - none
+     - ``write_verilog`` in ``flow/final.tcl``, scan chains stitched. The top's netlist instantiates
+       ``rtu_tile``, which the tile's netlist defines
    * - parasitics
      - ``LEVEL.spef``
+     - 6_final
+     - the kit's one RC corner
+     - none
      - ``extract_parasitics`` in ``flow/final.tcl`` with the kit's extraction rules
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - ``write_sdc`` in ``flow/mode_sdc.tcl``, one session a mode, after reading the mode's file from
-       ``constraints/`` on the final database with its SPEF at all three corners and propagated clocks
+     - 6_final with its SPEF
+     - SS, TT and FF in one session
+     - the mode's file in ``constraints/``, propagated clocks
+     - ``write_sdc`` in ``flow/mode_sdc.tcl``, one session a mode
    * - scan chains
      - ``LEVEL_scan.stil``, ``LEVEL_scan_chains.txt``
-     - ``scripts/scan_map.tcl``, which traces each chain from its ``scan_in`` port on the final database.
-       STIL scan structures (ports, ``scan_enable``, clock, length, inversion and the cells from scan-in to
-       scan-out, with ``!`` for the inversion after each cell), and a table of the chains. The top's chains
-       through the tiles list the tile's cells under each instance's name
+     - 6_final
+     - none
+     - none
+     - ``scripts/scan_map.tcl``, which traces each chain from its ``scan_in`` port. STIL scan structures
+       (ports, ``scan_enable``, clock, length, inversion and the cells from scan-in to scan-out, with ``!``
+       for the inversion after each cell) and a table of the chains. The top's chains through the tiles
+       list the tile's cells under each instance's name
+
+The timing views leave out driving cells because ``write_timing_model`` counts the clock port's driving
+cell into every arc.
 
 Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
 slack of sign-off at both levels (−98.3 ps at the tile, −123.0 ps at the top). The top's hold reads
