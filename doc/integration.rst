@@ -7,9 +7,10 @@ behaviour across resets are specified in "Digby-RTU interface", and the design i
 
 The block is not signed off (Open items). Every figure below names the run that made it. The figures of run
 r15 come from ``make signoff`` on a clean checkout (runs/r15_clean_signoff.rst) and from ``make handoff`` on
-that run's routed databases. The top's clock tree, its power grid and its timing are still open, so the
-insertion delays, the drop figures and the slack will change. Each of them stands in a table with a run
-column, and the pin tables are generated, so that a later run replaces them without other edits.
+that run's routed databases (runs/r15_handoff.rst). The top's clock tree, its power grid and its timing are
+still open, so the insertion delays, the drop figures and the slack will change. Each of them stands in a
+table with a run column, and the pin tables are generated, so that a later run replaces them without other
+edits.
 
 Outline
 -------
