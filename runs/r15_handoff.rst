@@ -39,7 +39,9 @@ Findings
   ``flow/scan.tcl`` looks each flop's clock up by its database name, whose brackets are escaped, among the
   names that the timer returns, which are not, so each ``csr_clk`` flop with a bus index was stitched as a
   ``clk`` flop. The shift constraints have no hold check between the clocks and the shift simulation no
-  delays, so neither showed it. It stands in signoff/pending (``scan_map``).
+  delays, so neither showed it. On r15's placed top the timer lists 74 ``csr_clk`` registers, and that
+  lookup finds 7 of them by database name and all 74 by the name without escapes. It stands in
+  signoff/pending (``scan_map``).
 
 Not run
 -------
