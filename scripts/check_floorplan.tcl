@@ -426,14 +426,42 @@ if {$placed} {
     return ""
   }
 
+  # The clock port behind a net, through buffers, inverters and clock gates.
+  proc clock_root {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+      foreach port [$net getBTerms] {
+        return [$port getName]
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        foreach pin {A CLK} {
+          set input [$inst findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+        if {$next eq "NULL"} {
+          return [$inst getName]
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+
   set complete 0
   set chained 0
+  set mixed {}
   set tile_chains [dict create]
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set stage [next_stage [$bterm getNet] 0]
     set length 0
     set passes 0
+    set clocks [dict create]
     while {$stage ne "" && $stage ne "end" && $length <= $scan_flops && $passes <= 1000} {
       if {[llength $stage] == 3} {
         lassign $stage kind inst index
@@ -442,11 +470,15 @@ if {$placed} {
         set output [[$inst findITerm "scan_out\[$index\]"] getNet]
       } else {
         incr length
+        dict set clocks [clock_root [[$stage findITerm CLK] getNet]] 1
         set output [[$stage findITerm QN] getNet]
       }
       set stage [expr {$output eq "NULL" ? "" : [next_stage $output 0]}]
     }
     if {[info exists ::env(CHECK_VERBOSE)]} { puts "chain [$bterm getName]: $length flops, $passes block chains, end [expr {$stage eq "end"}]" }
+    if {[dict size $clocks] > 1} {
+      lappend mixed "[$bterm getName] ([join [dict keys $clocks] {, }])"
+    }
     if {$stage eq "end" && ($length > 0 || $passes > 0)} {
       incr complete
       incr chained $length
@@ -454,6 +486,7 @@ if {$placed} {
   }
   expect {$complete == $expected_chains} "$complete complete scan chains, $expected_chains expected"
   expect {$plain_flops == 0 && $chained == $scan_flops} "every flop on a chain ($chained of $scan_flops scan flops, $plain_flops plain)"
+  expect {[llength $mixed] == 0} "every chain on one clock ([llength $mixed] mixed: [join $mixed {; }])"
 
   # Each chain of each tile lies on exactly one top chain.
   if {$design ne "rtu_tile"} {
