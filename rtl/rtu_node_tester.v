@@ -7,8 +7,6 @@ module rtu_node_tester (
   input  [3:0]    node_ready,
   output [3:0]    node_taken,
   input  [1711:0] nodes,
-  input  [3:0]    frame_write,
-  input  [39:0]   frame_arriving,
 
   input  [383:0]  ray_origin,
   input  [383:0]  ray_inv_dir,
@@ -25,13 +23,17 @@ module rtu_node_tester (
 );
 
   // ISSUE
-  // start_q[k] marks the node started k cycles ago. Axis a of that node is in the base
-  // unit's first stage at k = a and in the slab unit's shift stage at k = a + 5.
+  // A node is picked in the cycle its last beat is written and starts in the next one, so
+  // that start and the operand selects come from registers. start_q[k] marks the node
+  // started k cycles ago. Axis a of that node is in the base unit's first stage at k = a
+  // and in the slab unit's shift stage at k = a + 5.
+  reg        picked_q;
+  reg [1:0]  picked_slot_q;
   reg [9:0]  start_q;
   reg [1:0]  slot_q [0:11];
   reg [1:0]  pointer_q;
 
-  wire can_start = ~(start_q[0] | start_q[1] | start_q[2]);
+  wire can_pick = ~(picked_q | start_q[0] | start_q[1]);
 
   reg [1:0] pick;
   reg       pick_valid;
@@ -50,39 +52,43 @@ module rtu_node_tester (
     end
   end
 
-  wire start = can_start & pick_valid;
+  wire take = can_pick & pick_valid;
 
-  assign node_taken = start ? (4'd1 << pick) : 4'd0;
+  assign node_taken = take ? (4'd1 << pick) : 4'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      picked_q  <= 1'b0;
       start_q   <= 10'd0;
       pointer_q <= 2'd0;
     end else begin
-      start_q <= {start_q[8:0], start};
-      if (start)
+      picked_q <= take;
+      start_q  <= {start_q[8:0], picked_q};
+      if (take)
         pointer_q <= pick + 2'd1;
     end
   end
 
+  wire       start      = picked_q;
+  wire [1:0] start_slot = picked_slot_q;
+
   always @(posedge clk) begin
-    slot_q[0] <= pick;
+    picked_slot_q <= pick;
+    slot_q[0]     <= start_slot;
     for (i = 1; i < 12; i = i + 1) begin
       slot_q[i] <= slot_q[i-1];
     end
   end
 
   // BASE OPERANDS
-  // Operands are selected and registered a cycle ahead of the base unit. Axis x of a node
-  // is selected in the cycle its last beat is written, so its origin and exponent come
-  // straight from the return register when that beat is the first one.
-  wire [3:0] pick_hot  = 4'd1 << pick;
+  // Operands are selected and registered a cycle ahead of the base unit. The node's beats
+  // are in its landing buffer by the cycle it starts.
+  wire [3:0] start_hot = 4'd1 << start_slot;
   wire [3:0] slot0_hot = 4'd1 << slot_q[0];
   wire [3:0] slot1_hot = 4'd1 << slot_q[1];
   wire       operand_valid = start | start_q[0] | start_q[1];
-  wire [3:0] operand_slot  = start ? pick_hot : (start_q[0] ? slot0_hot : slot1_hot);
+  wire [3:0] operand_slot  = start ? start_hot : (start_q[0] ? slot0_hot : slot1_hot);
   wire [2:0] operand_axis  = start ? 3'b001 : (start_q[0] ? 3'b010 : 3'b100);
-  wire       bypass_frame  = start & |(frame_write & pick_hot);
 
   wire [11:0]  operand_select;
   wire [383:0] node_origin_all;
@@ -148,7 +154,7 @@ module rtu_node_tester (
   reg        flagged_q;
 
   always @(posedge operand_clk) begin
-    frame_q   <= bypass_frame ? frame_arriving : frame_stored;
+    frame_q   <= frame_stored;
     origin_q  <= origin_selected;
     inv_dir_q <= inv_dir_selected;
     flagged_q <= flag_selected;
