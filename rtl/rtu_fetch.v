@@ -88,23 +88,26 @@ module rtu_fetch (
   wire issue         = issue_bypass | issue_pending;
 
   reg  [26:0] issue_addr;
-  reg  [11:0] issue_tag;
+  reg  [5:0]  issue_tag;                 // tag bits [11:6], the low six are 0
 
   always @(*) begin
     if (bypass_valid) begin
       issue_addr = bypass_addr;
-      issue_tag  = {bypass_slot, 1'b0, 2'd0, 1'b0, 6'd0};
+      issue_tag  = {bypass_slot, 1'b0, 2'd0, 1'b0};
     end else if (chosen < 3'd4) begin
       issue_addr = {node_addr_q[chosen[1:0]][26:1], node_beat_q[chosen[1:0]]};
-      issue_tag  = {chosen[1:0], 1'b0, 1'b0, node_beat_q[chosen[1:0]], 1'b0, 6'd0};
+      issue_tag  = {chosen[1:0], 1'b0, 1'b0, node_beat_q[chosen[1:0]], 1'b0};
     end else begin
       issue_addr = buffer_addr_q[chosen[0]] + {25'd0, buffer_sent_q[chosen[0]]};
-      issue_tag  = {buffer_slot_q[chosen[0]], 1'b1, buffer_sent_q[chosen[0]], chosen[0], 6'd0};
+      issue_tag  = {buffer_slot_q[chosen[0]], 1'b1, buffer_sent_q[chosen[0]], chosen[0]};
     end
   end
 
+  // Only the address and the upper tag bits are registered. The other request bits are 0
+  // by the request layout and leave the tile as constants.
   reg        req_valid_q;
-  reg [63:0] req_data_n_q;                // held inverted, see the tile's pin registers
+  reg [26:0] req_addr_n_q;                // held inverted, see the tile's pin registers
+  reg [5:0]  req_tag_n_q;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -114,12 +117,14 @@ module rtu_fetch (
   end
 
   always @(posedge clk) begin
-    if (issue)
-      req_data_n_q <= ~{16'd0, 4'd0, issue_tag, issue_addr, 5'd0};
+    if (issue) begin
+      req_addr_n_q <= ~issue_addr;
+      req_tag_n_q  <= ~issue_tag;
+    end
   end
 
   assign req_valid = req_valid_q;
-  assign req_data  = ~req_data_n_q;
+  assign req_data  = {20'd0, ~req_tag_n_q, 6'd0, ~req_addr_n_q, 5'd0};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -253,10 +258,12 @@ module rtu_fetch (
   assign buffer_full_next[0] = (buffer_state_q[0] == BUFFER_FILL) & ((buffer_have_q[0] | leaf_beat_write[2:0]) == 3'b111);
   assign buffer_full_next[1] = (buffer_state_q[1] == BUFFER_FILL) & ((buffer_have_q[1] | leaf_beat_write[5:3]) == 3'b111);
 
+  // The block select takes buffer 1 from select_q and buffer 0 from select_n_q, so that
+  // each register drives one half of the select's loads.
   reg  prefer_q;
   reg  pending_q;
   reg  select_q;
-  reg  [1:0] select_hot_q;
+  reg  select_n_q;
   reg  [1:0] select_slot_q;
   wire held  = (buffer_state_q[0] == BUFFER_ACTIVE) | (buffer_state_q[1] == BUFFER_ACTIVE);
   wire start = pending_q & leaf_start_ready;
@@ -267,7 +274,7 @@ module rtu_fetch (
 
   assign leaf_start_valid = start;
   assign leaf_start_slot  = select_slot_q;
-  assign leaf_select      = select_hot_q;
+  assign leaf_select      = {select_q, select_n_q};
   // The ray operands stay on the started leaf's slot until the next start, because the
   // leaf path reads them after it has released the block.
   reg  [1:0] ray_slot_q;
@@ -287,7 +294,7 @@ module rtu_fetch (
       prefer_q          <= 1'b0;
       pending_q         <= 1'b0;
       select_q          <= 1'b0;
-      select_hot_q      <= 2'b01;
+      select_n_q        <= 1'b1;
       select_slot_q     <= 2'd0;
       ray_slot_q        <= 2'd0;
     end else begin
@@ -315,7 +322,7 @@ module rtu_fetch (
         pending_q <= (candidates != 2'd0);
         if (candidates != 2'd0) begin
           select_q      <= next_buffer;
-          select_hot_q  <= next_buffer ? 2'b10 : 2'b01;
+          select_n_q    <= ~next_buffer;
           select_slot_q <= buffer_slot_q[next_buffer];
         end
       end
