@@ -316,22 +316,9 @@ module rtu_rcp #(
 
   // ROUNDING
   // The floor of the quotient is {X, b1, b0} with X the high part of Q or of Q minus one unit,
-  // chosen by the last digit and the residual sign. Rounding adds b0 at b1, so only X + 1 is
-  // needed, and it is formed from the state while step 13 runs. Q minus one plus one is Q.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [22:0] quotient_low_ones;
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off PINCONNECTEMPTY */
-  rtu_fp_carry_tree #(.WIDTH(23), .LEVELS(5), .PROPAGATE(0)) u_increment_tree (
-    .generate_in     ({22'd0, last_quotient[0]}),
-    .propagate_in    (last_quotient[22:0]),
-    .group_generate  (quotient_low_ones),
-    .group_propagate ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  wire [21:0] quotient_up = last_quotient[21:0] ^ {quotient_low_ones[20:0], 1'b1};
-  wire        quotient_ones = quotient_low_ones[22];
+  // chosen by the last digit and the residual sign. Rounding adds b0 at b1, and it rounds up
+  // only when both low bits are set, which the digit table gives only with X from Q minus one.
+  // Q minus one plus one is Q, so no incrementer is needed.
   wire        quotient_minus_ones = (last_quotient[22:0] == 23'd0);
   reg         take_minus_plain;          // X from Q minus one when the residual is not negative
   reg         take_minus_negative;       // X from Q minus one when the residual is negative
@@ -380,14 +367,10 @@ module rtu_rcp #(
     input [1:0]  low_bits;
     input [23:0] floor_high;
     input [23:0] floor_high_minus;
-    input [21:0] floor_high_up;
-    input        floor_high_ones;
     input        floor_high_minus_ones;
     input [11:0] fields;                 // {sign, nan, infinite, zero, exponent}
     reg          high_top;
     reg   [21:0] high_part;
-    reg   [21:0] high_up;
-    reg          high_ones;
     reg          round_up;
     reg   [22:0] rounded;
     reg          carry_out;
@@ -395,11 +378,9 @@ module rtu_rcp #(
     begin
       high_top = take_minus ? floor_high_minus[23] : floor_high[23];
       high_part = take_minus ? floor_high_minus[21:0] : floor_high[21:0];
-      high_up = take_minus ? floor_high[21:0] : floor_high_up;
-      high_ones = take_minus ? floor_high_minus_ones : floor_high_ones;
       round_up = low_bits[1] & low_bits[0];
-      rounded = round_up ? {high_up, 1'b0} : {high_part, low_bits[1] | low_bits[0]};
-      carry_out = (round_up & high_ones) | high_top;
+      rounded = round_up ? {floor_high[21:0], 1'b0} : {high_part, low_bits[1] | low_bits[0]};
+      carry_out = (round_up & floor_high_minus_ones) | high_top;
       exponent_out = (carry_out ? 9'd254 : 9'd253) - {1'b0, fields[7:0]};
       if (fields[10]) begin
         pack_result = 32'h7fc00000;
@@ -423,15 +404,14 @@ module rtu_rcp #(
       // Both packings are formed from the digit while the residual sign is found, which then picks
       // one of them.
       wire [31:0] result_plain = pack_result(take_minus_plain, low_plain, last_quotient, last_quotient_minus,
-                                             quotient_up, quotient_ones, quotient_minus_ones, last_fields);
+                                             quotient_minus_ones, last_fields);
       wire [31:0] result_negative = pack_result(take_minus_negative, low_negative, last_quotient,
-                                                last_quotient_minus, quotient_up, quotient_ones,
-                                                quotient_minus_ones, last_fields);
+                                                last_quotient_minus, quotient_minus_ones, last_fields);
       assign result = round_negative ? result_negative : result_plain;
     end else begin : g_pack_one
       assign result = pack_result(round_negative ? take_minus_negative : take_minus_plain,
                                   round_negative ? low_negative : low_plain, last_quotient, last_quotient_minus,
-                                  quotient_up, quotient_ones, quotient_minus_ones, last_fields);
+                                  quotient_minus_ones, last_fields);
     end
   endgenerate
 
