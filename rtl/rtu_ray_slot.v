@@ -225,6 +225,7 @@ module rtu_ray_slot (
 
   reg  [23:0] open_level;
   reg  [4:0]  deepest_open;
+  reg  [1:0]  deepest_index;
   reg         any_open;
   integer l;
 
@@ -235,18 +236,30 @@ module rtu_ray_slot (
     end
   end
 
+  // Records are read by level compare, so that no read falls outside levels 1 to 24.
   always @(*) begin
-    deepest_open = 5'd0;
-    any_open     = 1'b0;
+    deepest_open  = 5'd0;
+    deepest_index = 2'd0;
+    any_open      = 1'b0;
     for (l = 1; l <= 24; l = l + 1) begin
       if (open_level[l-1]) begin
-        deepest_open = l[4:0];
-        any_open     = 1'b1;
+        deepest_open  = l[4:0];
+        deepest_index = trail_index[l];
+        any_open      = 1'b1;
       end
     end
   end
 
   wire [4:0] child_level = level_q + 5'd1;
+  reg  [1:0] child_index;
+
+  always @(*) begin
+    child_index = 2'd0;
+    for (l = 1; l <= 24; l = l + 1) begin
+      if (child_level == l[4:0])
+        child_index = trail_index[l];
+    end
+  end
 
   // TRAVERSAL END AFTER THE STACK
   // Stack levels never decrease from bottom to top, so popping every entry leaves the
@@ -313,7 +326,7 @@ module rtu_ray_slot (
     if (restarting) begin
       trail_write       = 1'b1;
       trail_write_level = deepest_open;
-      trail_write_index = trail_index[deepest_open] + 2'd1;
+      trail_write_index = deepest_index + 2'd1;
       trail_write_last  = 1'b0;
     end
   end
@@ -356,7 +369,7 @@ module rtu_ray_slot (
       next_index_q <= 2'd0;
     end else begin
       if (level_q < restart_q)
-        next_index_q <= trail_index[child_level];
+        next_index_q <= child_index;
       else
         next_index_q <= 2'd0;
 
