@@ -44,23 +44,32 @@ module rtu_hit_output (
   wire       pick_valid = (done != 4'd0) | (ending != 4'd0);
   wire [3:0] pick_hot   = 4'd1 << pick;
 
-  reg        valid_q;
+  // The port register drives only the pin and the handshake. The result registers load
+  // on a copy of opposite polarity, which synthesis keeps apart, so that their 146 enables
+  // stay off the port path.
+  reg        valid_n_q;                  // held inverted, so the flop's output drives the pin
+  reg        busy_q;
   reg [1:0]  slot_q;
   reg        free_q;
 
-  wire present = pick_valid & ~valid_q;
-  wire taken   = valid_q & ack;
+  wire valid   = ~valid_n_q;
+  wire present = pick_valid & ~valid;
+  wire taken   = valid & ack;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      free_q  <= 1'b0;
+      valid_n_q <= 1'b1;
+      busy_q    <= 1'b0;
+      free_q    <= 1'b0;
     end else begin
       free_q <= taken;
-      if (taken)
-        valid_q <= 1'b0;
-      else if (present)
-        valid_q <= 1'b1;
+      if (taken) begin
+        valid_n_q <= 1'b1;
+        busy_q    <= 1'b0;
+      end else if (present) begin
+        valid_n_q <= 1'b0;
+        busy_q    <= 1'b1;
+      end
     end
   end
 
@@ -104,7 +113,7 @@ module rtu_hit_output (
   reg [15:0]  tag_n_q;
 
   always @(posedge clk) begin
-    if (!valid_q) begin
+    if (!busy_q) begin
       slot_q   <= pick;
       data_n_q <= ~fields;
       tag_n_q  <= ~tag_value;
@@ -112,7 +121,7 @@ module rtu_hit_output (
   end
 
   assign freed     = taken ? (4'd1 << slot_q) : 4'd0;
-  assign hit_valid = valid_q;
+  assign hit_valid = valid;
   assign hit_data  = ~data_n_q;
   assign hit_tag   = ~tag_n_q;
   assign slot_free = free_q;
