@@ -44,9 +44,9 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - high
      - Latency counts from the later of the last beat and the tester being free. The base is computed while
        beat 1 arrives, planes are issued by axis and children are sorted as their intervals complete, for
-       14 cycles pin to pin (plan, Pipelines).
-     - tile bench ``latency``, passing with ``bench_node_latency_cycles=14``, and the same run on the routed
-       tile's netlist in sign-off's gatesim check (r09), passing
+       14 cycles pin to pin, and 15 since the tester's pick is registered for timing (plan, Pipelines).
+     - tile bench ``latency``, passing with ``bench_node_latency_cycles=15``; the same run on the routed
+       tile's netlist in sign-off's gatesim check passed at 14 cycles (r09) and has not run on the 15-cycle RTL
    * - R4
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
@@ -98,7 +98,7 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - The model measures beats per test and nodes per leaf on the named scene with the four-entry stack, and
        above about 1.6 beats a test the builder's leaf fill is raised (plan, Throughput).
      - the model's report for case ``workload`` (``make cases``), top bench ``workload``, passing with
-       0.614 triangle tests a cycle
+       0.610 triangle tests a cycle
    * - R10
      - With ``scan_enable`` held at 1, the timer passes no edge through the clock gates, so the flow never
        repairs hold on shift paths and sign-off finds them.

@@ -605,7 +605,7 @@ tile testbench's ``latency`` run.
      - bound
    * - node
      - ``req_valid`` of the first beat of the node's nearest hit child
-     - 14 (``bench_node_latency_cycles``)
+     - 15 (``bench_node_latency_cycles``)
      - 16
    * - triangle
      - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with

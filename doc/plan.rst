@@ -54,7 +54,7 @@ Units
    * - node tester
      - base unit, per-node fixed-point plane distances, child intervals and tests, ranks, decide
      - one node every 4 cycles
-     - 14 cycles (bound 16)
+     - 15 cycles (bound 16)
    * - leaf path
      - offset conversion and decompression, shear of the triangle's three vertices, exact edge functions,
        tie rule, det, T, reciprocal, t, u and v
@@ -116,7 +116,7 @@ Node path
 ~~~~~~~~~
 
 A node result is the tile's request for the first beat of the node's nearest hit child, with a request
-credit available. The run measures 14 cycles pin to pin (``bench_node_latency_cycles=14``, bound 16).
+credit available. The run measures 15 cycles pin to pin (``bench_node_latency_cycles=15``, bound 16).
 
 .. list-table:: Node path as built
    :header-rows: 1
@@ -130,33 +130,36 @@ credit available. The run measures 14 cycles pin to pin (``bench_node_latency_cy
      - last beat at the ``ret_`` pins
    * - 1
      - fetch, node tester
-     - pin register to the landing buffer write, tester start decision, operands of axis x registered
-       (beat 0 is taken from the return register when it is the last beat)
-   * - 2 to 6
+     - pin register to the landing buffer write, tester pick into the pick register
+   * - 2
+     - node tester
+     - start from the pick register, operands of axis x read from the landing buffer and registered
+   * - 3 to 7
      - node tester
      - base unit, one axis a cycle (align, add with leading-zero count, normalize and node scale, partial
        products, product)
-   * - 7
-     - node tester
-     - shift stage for axis x
    * - 8
      - node tester
+     - shift stage for axis x
+   * - 9
+     - node tester
      - multiply-add for axis x
-   * - 9, 10, 11
+   * - 10, 11, 12
      - node tester
      - fold of axes x, y and z into the child intervals
-   * - 12
+   * - 13
      - node tester
      - hit tests, ranks, conversion of the entries
-   * - 13
+   * - 14
      - node tester, ray table
      - decide with the same-cycle filter, into the request register
-   * - 14
+   * - 15
      - fetch
      - ``req_valid`` at the pin
 
-Beat 0 may arrive first or last, and the count is the same in both cases because the last beat is taken
-from the return register.
+Beat 0 may arrive first or last, and the count is the same in both cases because both beats are in the
+landing buffer when the node starts. The pick is registered so that the tester's start and its operand
+selects come from registers and not from the return register's valid (section RTL freeze).
 
 The node tester works in a fixed point of its own for each node. A common scale E is found from the
 exponent bounds of the node, and every plane distance is a 28-bit fixed-point value with its LSB at
@@ -646,17 +649,17 @@ The round trip of a fetch decides how many requests must be in flight. From ``re
 to ``l1_req_valid`` at the east edge the request passes at most four registers (three merges and the output
 register), and from ``l1_ret_valid`` to the ``ret_`` inputs of the farthest tile the beat passes three (the
 input register and two broadcast stages). With the L1's 24 cycles the round trip is at most 31 cycles, and a
-node costs about 31 + 1 + 14 = 46 cycles of its slot's time from request to the next request.
+node costs about 31 + 1 + 15 = 47 cycles of its slot's time from request to the next request.
 
 The landing buffers must hold every beat that is in flight.
 
 * Node buffers. A node buffer is reserved when the request is issued and freed when the node tester has
-  read the children, so it is held for about 31 + 1 + 12 = 44 cycles. With one
+  read the children, so it is held for about 31 + 1 + 13 = 45 cycles. With one
   buffer per slot, a slot never waits for a buffer, and the tile can keep four nodes in flight. The array then
-  has room for 48 × 2 / 44 = 2.2 beats a cycle of node traffic, well above the port. With one pooled buffer
-  per tile, as first planned, a tile had one node in flight, the array at most 12 × 2 / 44 = 0.55 beats a
+  has room for 48 × 2 / 45 = 2.1 beats a cycle of node traffic, well above the port. With one pooled buffer
+  per tile, as first planned, a tile had one node in flight, the array at most 12 × 2 / 45 = 0.53 beats a
   cycle of nodes, and this scene needs about 2 × 3.3 / 6.6 = 1.0 node beats a test, so the rate would stop
-  near 0.55 before any queueing. A slot waiting for the pooled buffer also missed the node bound (design
+  near 0.53 before any queueing. A slot waiting for the pooled buffer also missed the node bound (design
   review S3).
 * Leaf buffers. A leaf buffer is held from the request through the landing (about 33 cycles) until the leaf
   path has read the vertices of the leaf's last triangle, 6 cycles after that triangle starts, because every
@@ -672,9 +675,10 @@ at least 11,700 cycles at the required rate. Each merge is a weighted round robi
 the west of column c carries 2c tiles and may win up to 2c times in a row, so every tile gets an equal
 share of the request port when it is full. Dispatch sends new rays to tiles with free slots.
 
-The top testbench's ``workload`` run measures 0.614 triangle tests a cycle (bound 0.5) over
-``bench_cycles`` = 9,881. The RTL tests more triangles than the model (6,644 against 5,851), because a pop
-compares its entry against an extent that a leaf still in flight has not yet shortened.
+The top testbench's ``workload`` run measures 0.610 triangle tests a cycle (bound 0.5) over
+``bench_cycles`` = 9,939, with the 15-cycle node path. The RTL tests more triangles than the model (6,063
+against 5,851), because a pop compares its entry against an extent that a leaf still in flight has not yet
+shortened.
 
 Floorplan
 ---------
@@ -848,6 +852,43 @@ The RTL is frozen at commit 730180a. The runs after it (r05 to r15) called for n
 left open lies in the clock trees, the floorplan, the constraints and routing, and each fix went into the
 flow. A change to the RTL from here on needs a written reason and a new pass of the benches, coverage and
 mutants at both levels.
+
+After run r15 the tile's RTL changed once, in one synthesis (run r16, runs/r16_tile_retime.rst). Each change
+and the report line that called for it:
+
+* Node tester pick. The worst path of the routed tile ran from the return register's valid through the
+  landing buffer write, the tester's round-robin pick, ``start``, the operand select and the 12-way selects
+  into the tester's operand registers, 18 to 20 gates:
+
+  ::
+
+      Startpoint: ret_valid_q$_SDFF_PN0_
+      Endpoint: node_tester.origin[0]$_DFF_P_
+              -98.3   slack (VIOLATED)                     (r15, after the ECO repair)
+
+  The pick is now registered, and the node starts from that register in the next cycle, so the start, the
+  operand selects and the enable of the operand clock gate come from registers. Both beats are in the
+  landing buffer by then, and the bypass of the first beat from the return register is gone. The node
+  latency rises from 14 to 15 cycles (bound 16), and the tester still starts one node every four cycles.
+  The triangle path is unchanged at 32 of 32 cycles.
+* Hit port register. ``hit_out_valid`` missed its output budget in r15's sign-off
+  (``slack max output setup -0.026069 hit_out_valid hit_output.hit_valid``). The port register also drove
+  the load enable of the 146 result registers, so the pin hung behind an inverter and a buffer shared with
+  20 other loads. The result registers now load on a register of their own (``busy_q``), and the port
+  register is held inverted, so that the flop's output drives the pin. The two registers have opposite
+  polarity, so synthesis keeps them apart.
+* Request register. The sign-off ``rtl`` check reported ``31 of 211 outputs differ from the RTL:
+  req_data[0], ...``, bits that the request register held without reset and only ever loaded with 0. Only
+  the address and tag bits [11:6] are registered now, and the other bits are constant 0.
+* Block select. The ``rtl`` check reported ``513 of 11604 registers' next states differ``, all of them
+  readers of ``fetch.select_hot_q[1]``, which held the value of ``fetch.select_q`` and was merged into it by
+  synthesis. The duplicate is removed. Its complement (``select_n_q``) stays, because it drives the other
+  half of the 768-bit block select.
+* Reciprocal rounding. The incrementer that formed Q + 1 in ``rtu_rcp`` was never selected: the digit table
+  rounds up only with X taken from Q minus one, and Q minus one plus one is Q. It is removed.
+* Trail reads. Yosys reported ``Wire rtu_ray_slot.\trail_index[0] [1] is used but has no driver``, since a
+  read addressed by a 5-bit level could fall outside levels 1 to 24. Both trail reads now compare the level
+  with each record, so every read is driven, and a level outside the range reads 0.
 
 The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
 of that commit:
