@@ -40,7 +40,6 @@ test: check-cases
 	$(MAKE) -j3 ci-function-tile ci-function-top ci-flow-tile
 	$(MAKE) PLACE_SETUP_REPAIR=0 ABSTRACT_STAGE=4_place CHECK_TOP_STAGE=3_pdn ci-early \
 	  check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad
-	$(MAKE) MITER_STAGE=1_synth rtl-miter rtl-miter-bad
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j 4 --only lock,design,bench,coverage,mutants
@@ -245,20 +244,6 @@ SIGNOFF_OWN_THREADS ?= 3
 TILE_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_tile/%,$(HANDOFF_FILES))
 TOP_HANDOFF_FILES := $(filter $(FLOW_BUILD)/rtu_top/%,$(HANDOFF_FILES))
 
-# RTL AGAINST NETLIST
-# The sign-off's rtl check does not pair fetch.select_hot_q[1] with
-# fetch.select_q, into which synthesis merged it (signoff/pending). rtl-miter
-# proves the tile's netlist against its RTL with the pairings listed in
-# scripts/rtl_miter.pairs, and rtl-miter-bad passes only if it reports a
-# difference on a netlist with one gate changed.
-MITER_STAGE ?= 6_final
-.PHONY: rtl-miter rtl-miter-bad
-rtl-miter: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
-	scripts/rtl_miter.sh $<
-
-rtl-miter-bad: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
-	scripts/rtl_miter.sh --bad $<; test $$? -eq 1
-
 # In run r15 the own checks followed the top's sign-off run, and the target
 # took 6 h 20 min at THREADS=10. The top's run took 2 h 6 min at 6 cores and
 # under 12 GB, 110 minutes of it in DRC windows of one core each, so it gets 12
@@ -267,7 +252,7 @@ rtl-miter-bad: $(FLOW_BUILD)/rtu_tile/$(MITER_STAGE).v
 # the top's run. Flat timing (about 27 GB) gets a raised OOM score, so that the
 # kernel stops it and not the sign-off run if memory runs out (run r10). The
 # tile's checks build nothing, so no two makes hash the same stamps at once.
-SIGNOFF_OWN_FLAGS = -j1 -k GATE_STAGE=6_final FIGURES_STAGE=6_final MITER_STAGE=6_final \
+SIGNOFF_OWN_FLAGS = -j1 -k GATE_STAGE=6_final FIGURES_STAGE=6_final \
   CHECK_TOP_STAGE=6_final FIGURES_THREADS=$(SIGNOFF_OWN_THREADS)
 
 .PHONY: signoff signoff-tile signoff-top signoff-own-tile signoff-own-top
@@ -285,4 +270,4 @@ signoff-own-tile: $(TILE_HANDOFF_FILES)
 
 signoff-own-top: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	$(MAKE) $(SIGNOFF_OWN_FLAGS) STA='choom -n 500 -- $(STA)' scan-shift-rtu_top reset-sim-rtu_top flat-timing design-figures \
-	  rtl-miter rtl-miter-bad check-floorplan-top check-floorplan-top-bad
+	  check-floorplan-top check-floorplan-top-bad

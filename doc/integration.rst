@@ -432,9 +432,9 @@ README lists as open.
      - four near-critical registers drive 17 to 20 loads against 16
      - r15
    * - tile ``rtl`` check
-     - constant ``req_data`` bits and a merged register that the check does not pair, proved equal by
-       ``make rtl-miter``
-     - r15
+     - constant ``req_data`` bits and a merged register that the check did not pair; both were removed
+       from the RTL, and the check passes on the placed tile of the new RTL
+     - r15, r16
    * - top setup
      - −123.0 ps at SS between the two pass-through registers, from 123 ps of skew between the end taps
      - r15

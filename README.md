@@ -40,7 +40,7 @@ coverage and mutants, measured again on the change, gave the same figures.
 | static IR drop | tile 1.0%, top 2.0% | tile 0.21% at the workload power of 17.44 mW; top 2.68% on VDD and 2.32% on VSS at 245.6 mW, from the bump pattern of `signoff/rtu_top.power.toml` | r15 | tile met, top open |
 | routing, LVS, DRC | clean | tile: 0 router violations, sign-off routing, LVS and DRC pass; top: 0 router violations, sign-off routing, LVS and DRC pass | r15 | met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`) | open |
-| RTL against netlist | every point | tile: `scripts/rtl_miter.sh` proves 11,811 points of the final netlist | r15 | met |
+| RTL against netlist | every point | sign-off `rtl` check: tile passes on the placed tile of the new RTL (211 outputs, 11,578 registers, 0 differences), top on its synthesized netlist | r16 | met before routing |
 
 The project's own checks ran on r15's routed netlists at the end of `make signoff`. Scan shift passed
 through all 8 tile chains (11,527 flops) and all 16 top chains, 12 of them through the tiles, and the
@@ -78,10 +78,10 @@ Open:
   against 60 ps at TT.
 - Register fanout on the repaired tile's near-critical paths (four registers over 16 loads), and flat
   timing across the hierarchy (-206.7 ps at the tiles' ports, the dispatch stage to the far tile).
-- The `rtl` check of the tile: the tile's merged register is a `tool:` row, and `make rtl-miter` stands
-  in for it (see below). The constant request bits are listed with their cause. The top's check failed in
-  r15 on the unread dispatch field. It passes on the synthesized netlist of the change that removed the
-  field from the dispatch registers, and has not been run on a routed top since.
+- The `rtl` check at both levels failed in r15, on constant request bits and a duplicate register that
+  synthesis merged in the tile, and on constant bits in unreset dispatch registers at the top. The RTL no
+  longer holds any of them. The tile's check passes on the placed tile of the new RTL (run r16), the top's on
+  its synthesized netlist; neither has been run on a routed database since.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - The top bench prints the edge at which `ray_ready` rises after a core reset (R + 15, as doc/interface.rst
   now states) but does not check it, nor the other first-transfer edges of the interface's reset section.
@@ -90,13 +90,6 @@ Open:
   flop. The stitch now compares unescaped names and stops on a flop of no clock; the top has not been
   placed again since. `make handoff` traces the chains (doc/integration.rst, Scan).
 - The items in signoff/pending.
-
-The sign-off's `rtl` check does not pair `fetch.select_hot_q[1]` with `fetch.select_q`, into which
-synthesis merged it, and so reports the 513 registers that read it. `make rtl-miter` proves the tile's
-netlist against its RTL with that pairing and the other merges, renames, constants and one-hot codes of
-synthesis listed in scripts/rtl_miter.pairs, and `make rtl-miter-bad` shows it failing on a netlist with one
-gate changed. Both run in CI on the synthesized netlist. Each pairing is proved to hold from one cycle to
-the next, not from reset, so the proof assumes matching start states.
 
 ## Tools
 
@@ -108,7 +101,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 
 | command | does |
 |---|---|
-| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement), and the RTL-against-netlist proof on the synthesized tile |
+| `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement) |
 | `make cases` | regenerates tests/cases from the model (doc/plan.rst, Reference model); `make check-cases` compares them, `make model-selftest` checks the model itself |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router, `rtu_tile_ECO_REPAIR=0` (likewise `rtu_top_`) leaves the ECO stage to the sweep and fill, `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing |
@@ -118,7 +111,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make PIN_TABLE_RUN=rNN pin-tables` | regenerates the pin tables of the integration notes (doc/pins.rst) from the abstracts |
 | `make check-floorplan`, `make check-floorplan-top` | hold the placed tile, and the top at `CHECK_TOP_STAGE` (default `4_place`), to their floorplan and scan targets; `check-floorplan-bad` and `check-floorplan-top-bad` show the checks failing on bad inputs |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain and the four-state reset simulation, on the netlists of `GATE_STAGE` |
-| `make rtl-miter`, `make rtl-miter-bad` | the tile's netlist at `MITER_STAGE` proved against its RTL, and the same check on a changed netlist |
 | `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
 | `make signoff` | both levels to GDS and their hand-off views from the checkout, the sign-off command at both levels and the own checks beside it (6 h 20 min at `THREADS=10` in run r15, with the checks after the top's run; about 4 h 45 min estimated from r15's stage times for the present schedule, not yet run) |
