@@ -4,6 +4,9 @@ module rtu_top_tb;
 
   localparam int N_TILES = 12;            // the design's default, read back from STATUS
   localparam int SLOTS = 4 * N_TILES;
+  localparam int COLUMNS = N_TILES / 2;   // C of the reset timing
+  localparam int READY_AFTER = COLUMNS + 10;  // ray_ready first high at edge R + C + 10
+  localparam int ACCESS_AFTER = COLUMNS + 9;  // a waiting register access is performed at edge R + C + 9
   localparam int MEMORY_BEATS = 1 << 16;
   localparam int MAX_RAYS = 16384;
   localparam int CORE_RESET_CYCLES = 64;
@@ -212,6 +215,15 @@ module rtu_top_tb;
     end
   endtask
 
+  // A port that moves at the wrong edge after a reset fails the run at its end, so that one early or late
+  // edge at every reset does not stop the other checks.
+  int edge_misses = 0;
+
+  task automatic miss(input string message);
+    edge_misses++;
+    $display("ERROR %s, cycle %0d (%0t): %s", phase, edge_count, $realtime, message);
+  endtask
+
   // SCENES
   // A scene is one case folder placed somewhere in the L1 image. Every scene is laid out again from its
   // root, so two cases can share one image and a case can be put at the ROOT reset value.
@@ -417,6 +429,18 @@ module rtu_top_tb;
   bit  core_releasing = 1'b0;
   bit  waiting_ready = 1'b0;
 
+  // From edge 2 of a core reset until edge R + C + 9, a register access raised at the pins is not yet
+  // performed and must wait for the core.
+  bit  core_wait = 1'b0;
+  int  core_wait_generation = 0;
+  real core_access_time = -1.0;
+
+  // every request after a core reset must lie in the copy of the scene that ROOT names (-1: not checked)
+  int  root_copy = -1;
+  int  copy_low [2];
+  int  copy_high [2];
+  int  core_transfers = 0;
+
   // ray port
   int          send_queue [$];
   bit          presenting = 1'b0;
@@ -537,6 +561,10 @@ module rtu_top_tb;
       fail($sformatf("request %h is outside the scenes, window %h", l1_req_data, window));
     if (owner_of_tag.size() == 0)
       fail($sformatf("request %h with no ray inside", l1_req_data));
+    if (root_copy >= 0 &&
+        (int'(address[20:0]) < copy_low[root_copy] || int'(address[20:0]) >= copy_high[root_copy]))
+      fail($sformatf("request %h outside the copy of the scene at %h that ROOT held when its ray was taken",
+                     l1_req_data, copy_low[root_copy]));
     key = landing_key(tag);
     if (landing_open.exists(key))
       fail($sformatf("request %h reuses a landing place whose beat has not returned", l1_req_data));
@@ -555,6 +583,10 @@ module rtu_top_tb;
     // core reset at the pin
     if (!rst_n_pin) begin
       core_low_edges++;
+      if (core_low_edges == 2) begin
+        core_wait = 1'b1;
+        core_wait_generation++;
+      end
       if (core_low_edges == 3) begin
         core_edge3_time = $realtime;
         l1_generation++;
@@ -585,12 +617,29 @@ module rtu_top_tb;
       ready_after_reset = int'(edge_count) - core_release_edge;
     end
 
-    if (engine_on) begin
+    // PORTS AFTER A CORE RESET
+    // ray_ready is low through edge R + C + 9 and high at R + C + 10, since CTRL[0] is 1 after every
+    // reset of this bench. Edges up to R are checked by core_ports_quiet.
+    if (core_release_edge >= 0 && core_low_edges == 0) begin
+      int after;
+      after = int'(edge_count) - core_release_edge;
+      if (after >= 1 && after < READY_AFTER && ray_ready)
+        miss($sformatf("ray_ready high at edge R + %0d, low through R + C + 9 = R + %0d", after,
+                       READY_AFTER - 1));
+      if (after == READY_AFTER && !ray_ready)
+        miss($sformatf("ray_ready low at edge R + C + 10 = R + %0d", READY_AFTER));
+      if (after == ACCESS_AFTER) begin
+        core_access_time = $realtime;
+        core_wait = 1'b0;
+      end
+    end
 
-      // after a core reset, nothing is requested or returned before a ray is taken
-      if (core_resets > 0 && core_low_edges == 0 && accepted_since_reset == 0 && (l1_req_valid || hit_valid))
-        fail($sformatf("l1_req_valid %b hit_valid %b after the core reset and before a ray was taken",
-                       l1_req_valid, hit_valid));
+    // hit_valid and l1_req_valid stay low until a ray taken after the reset, up to the edge that takes it
+    if (core_resets > 0 && core_low_edges == 0 && accepted_since_reset == 0 && (l1_req_valid || hit_valid))
+      fail($sformatf("l1_req_valid %b hit_valid %b after the core reset and before a ray was taken",
+                     l1_req_valid, hit_valid));
+
+    if (engine_on) begin
 
       // ray handshake
       if (ray_valid && ray_ready) begin
@@ -611,6 +660,7 @@ module rtu_top_tb;
         if (trace)
           $display("cycle %0d: hit %h tag %h", edge_count, hit_data, hit_tag);
         check_hit();
+        core_transfers++;
         hits_total++;
         hits_since_reset++;
         last_hit_edge = int'(edge_count);
@@ -618,15 +668,19 @@ module rtu_top_tb;
       end
 
       // request handshake
-      if (l1_req_valid && l1_req_ready)
+      if (l1_req_valid && l1_req_ready) begin
         check_request();
+        core_transfers++;
+      end
 
       // beat sampled now
       if (l1_ret_valid) begin
         if (core_low_edges >= 3)
           stale_beats++;
-        if (core_low_edges == 0)
+        if (core_low_edges == 0) begin
           beats_since_reset++;
+          core_transfers++;
+        end
       end
 
       // next ray
@@ -760,17 +814,29 @@ module rtu_top_tb;
   assert property (csr_ack_held)
     else fail("csr_ack fell while csr_req was high");
 
+  // REGISTER PORT RESET
+  // Edge C1 is the first csr_clk edge that samples csr_rst_n low and CR the first that samples it high
+  // again. csr_ack is low from C4 until the next access, which is taken at CR + 2 at the earliest, so it is
+  // low from C4 through CR + 2.
   int unsigned csr_edge_count = 0;
-  always @(posedge csr_clk)
-    csr_edge_count = csr_edge_count + 1;
+  int csr_low_edges = 0;
+  int csr_release_edge = -1;
 
-  // csr_ack is low from the fourth edge that samples csr_rst_n low
-  property csr_quiet_in_reset;
-    @(posedge csr_clk) (csr_edge_count >= 4 && !$past(csr_rst_n_pin, 1) && !$past(csr_rst_n_pin, 2) &&
-                        !$past(csr_rst_n_pin, 3)) |-> !csr_ack;
-  endproperty
-  assert property (csr_quiet_in_reset)
-    else fail("csr_ack high during csr_rst_n");
+  always @(posedge csr_clk) begin
+    csr_edge_count = csr_edge_count + 1;
+    if (!csr_rst_n_pin) begin
+      csr_low_edges++;
+    end else if (csr_low_edges > 0) begin
+      csr_low_edges = 0;
+      csr_release_edge = int'(csr_edge_count);
+    end
+    if (csr_ack !== 1'b0 && csr_low_edges >= 4)
+      miss($sformatf("csr_ack %b at edge C%0d of csr_rst_n, low from C4", csr_ack, csr_low_edges));
+    if (csr_ack !== 1'b0 && csr_low_edges == 0 && csr_release_edge >= 0 &&
+        int'(csr_edge_count) - csr_release_edge <= 2)
+      miss($sformatf("csr_ack %b at edge CR + %0d, low through CR + 2", csr_ack,
+                     int'(csr_edge_count) - csr_release_edge));
+  end
 
   // No register access completes while the core is in reset. An access done before the reset took hold
   // (edge 3) may still raise csr_ack through the done synchronizer and the ack register, three csr_clk
@@ -796,6 +862,8 @@ module rtu_top_tb;
   task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             input bit immediate, output logic [31:0] read_data, output bit completed);
     int cycles;
+    bit waits;
+    int generation;
     completed = 1'b0;
     read_data = '0;
     if (!immediate) begin
@@ -808,6 +876,8 @@ module rtu_top_tb;
     csr_addr <= address;
     csr_wdata <= data;
     csr_request_time = $realtime;
+    waits = core_wait;
+    generation = core_wait_generation;
     cycles = 0;
     do begin
       @(posedge csr_clk);
@@ -824,6 +894,16 @@ module rtu_top_tb;
     end while (!csr_ack);
     csr_ack_time = $realtime;
     read_data = csr_rdata;
+
+    // Raised after edge 2 of a core reset, the access is performed at edge R + C + 9 and acknowledged
+    // after it. csr_ack is seen here one csr_clk edge after the edge that raised it.
+    if (waits && generation == core_wait_generation) begin
+      if (core_wait)
+        miss($sformatf("access to %h raised in a core reset acknowledged before edge R + C + 9", address));
+      else if (csr_ack_time - CSR_PERIOD_NS <= core_access_time)
+        miss($sformatf("access to %h raised in a core reset acknowledged at %0t, edge R + C + 9 at %0t",
+                       address, csr_ack_time - CSR_PERIOD_NS, core_access_time));
+    end
     csr_req <= 1'b0;
     csr_write <= 1'b0;
     csr_wdata <= random_word();
@@ -870,13 +950,14 @@ module rtu_top_tb;
   endtask
 
   // RESETS
-  // The L1 model stops its stale beats two edges before the rise, so that none is sampled with rst_n high.
+  // The L1 model's stale beats go on up to the last edge that samples rst_n low, and none is sampled with
+  // rst_n high.
   task automatic core_reset_pulse(input int cycles);
     @(posedge clk);
     rst_n <= 1'b0;
-    repeat (cycles - 2) @(posedge clk);
+    repeat (cycles - 1) @(posedge clk);
     core_releasing = 1'b1;
-    repeat (2) @(posedge clk);
+    @(posedge clk);
     rst_n <= 1'b1;
   endtask
 
@@ -1202,32 +1283,56 @@ module rtu_top_tb;
     check_counters();
   endtask
 
-  // rst_n alone in mid-traffic, with L1 returns slower than the reset
-  task automatic test_reset_core(input int resets);
-    bit loaded;
-    logic [31:0] value;
-    bit completed;
-    phase = "core reset";
-    clear_image();
-    clear_returned();
+  // A second copy of the scene lies above the first, so that every request shows which ROOT its ray took.
+  task automatic load_copies(output bit loaded);
     load_scene(0, "workload", 0, loaded);
     if (!loaded)
       return;
     if (scene_root[0] != 32'h0)
       fail("scene not placed at the ROOT reset value");
+    copy_low[0] = 0;
+    copy_high[0] = image_free;
+    copy_low[1] = align_up(image_free, 32'h10000);
+    load_scene(1, "workload", copy_low[1], loaded);
+    copy_high[1] = image_free;
+  endtask
+
+  // rst_n alone in mid-traffic, with L1 returns slower than the reset. Each reset in four has a register
+  // access of its own kind: a HITS read raised before the reset, a ROOT write raised in it, and a ROOT read or
+  // write raised in the first csr_clk cycle after it. The ray port presents a ray throughout.
+  task automatic test_reset_core(input int resets);
+    bit loaded;
+    logic [31:0] value;
+    bit completed;
+    int kind;
+    phase = "core reset";
+    clear_image();
+    clear_returned();
+    load_copies(loaded);
+    if (!loaded)
+      return;
+    root_copy = 0;
     enqueue_scene(0, 0, rays_of(0));
 
     for (int r = 0; r < resets; r++) begin
       phase = $sformatf("core reset %0d", r);
+      kind = r % 4;
+      completed = 1'b1;
       repeat (random_range(150, 700)) @(posedge clk);
       if (hits_since_reset == 0)
         repeat (400) @(posedge clk);
 
-      // a read of HITS is waiting when the reset arrives and completes against the reset value
       fork
         begin
-          repeat (random_range(0, 6)) @(posedge csr_clk);
-          csr_access(1'b0, ADDRESS_HITS, '0, 1'b0, value, completed);
+          if (kind == 0) begin
+            // a read of HITS is waiting when the reset arrives and completes against the reset value
+            repeat (random_range(0, 6)) @(posedge csr_clk);
+            csr_access(1'b0, ADDRESS_HITS, '0, 1'b0, value, completed);
+          end else if (kind == 1) begin
+            // a write raised after edge 3 lands at edge R + C + 9, before the first ray is taken
+            wait (core_low_edges >= 3);
+            csr_access(1'b1, ADDRESS_ROOT, scene_root[1], 1'b0, value, completed);
+          end
         end
         begin
           repeat (random_range(2, 12)) @(posedge clk);
@@ -1243,16 +1348,26 @@ module rtu_top_tb;
           core_reset_pulse(CORE_RESET_CYCLES);
           l1_hold_low = 1'b0;
           hit_hold_low = 1'b0;
+          root_copy = (kind == 1 || kind == 3) ? 1 : 0;
+
+          // an access raised in the first csr_clk cycle after edge R waits for edge R + C + 9
+          if (kind >= 2) begin
+            @(posedge clk);
+            @(posedge csr_clk);
+            csr_access(kind == 3, ADDRESS_ROOT, scene_root[1], 1'b1, value, completed);
+            if (kind == 2 && completed && value != 32'h0)
+              fail($sformatf("ROOT read in the first cycle after the core reset returned %h, reset value 0",
+                             value));
+          end
         end
       join
       if (!completed)
-        fail("HITS read across the core reset did not complete");
-      else if (after_reset_took_hold(csr_ack_time) && value != 32'h0)
+        fail("register access across the core reset did not complete");
+      else if (kind == 0 && after_reset_took_hold(csr_ack_time) && value != 32'h0)
         fail($sformatf("HITS read across the core reset returned %0d, reset value 0", value));
 
-      // an access in the first cycle after the reset: the ray port is already presenting
       csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
-      csr_read_checked(ADDRESS_ROOT, 32'h0, 32'hffffffff);
+      csr_read_checked(ADDRESS_ROOT, scene_root[root_copy], 32'hffffffff);
       while (waiting_ready)
         @(posedge clk);
       $display("%s: ray_ready %0d cycles after the first edge with rst_n high", phase, ready_after_reset);
@@ -1269,20 +1384,63 @@ module rtu_top_tb;
       fail("no ray was inside at a core reset");
   endtask
 
-  // first access after csr_rst_n, raised in the cycle after the reset ends
-  task automatic access_after_csr_reset(input int step);
+  // First access after csr_rst_n. Steps 0 and 1 raise it in the first cycle after the reset ends, step 2
+  // raises it from edge C5, while the reset is still held, and keeps it up. The block takes either at edge
+  // CR + 2, and the csr_clk monitor holds csr_ack low until then.
+  task automatic access_after_csr_reset(input int step, input bit write_root);
     logic [31:0] value;
     bit completed;
-    if (step % 2 == 0) begin
+    if (step % 3 == 2) begin
+      csr_access_in_reset(value, completed);
+      if (!completed || value != ID_VALUE)
+        fail($sformatf("read raised during csr_rst_n: completed %b, ID %h", completed, value));
+    end else if (step % 3 == 0) begin
       csr_access(1'b0, ADDRESS_ID, '0, 1'b1, value, completed);
       if (!completed || value != ID_VALUE)
         fail($sformatf("first read after csr_rst_n: completed %b, ID %h", completed, value));
+    end else if (write_root) begin
+      csr_access(1'b1, ADDRESS_ROOT, scene_root[1], 1'b1, value, completed);
+      if (!completed)
+        fail("first write after csr_rst_n did not complete");
     end else begin
       csr_access(1'b1, ADDRESS_CTRL, 32'h1, 1'b1, value, completed);
       if (!completed)
         fail("first write after csr_rst_n did not complete");
       csr_read_checked(ADDRESS_CTRL, 32'h1, 32'h1);
     end
+  endtask
+
+  // An ID read raised from edge C5 of a csr_rst_n and held through it. Called beside csr_reset_pulse.
+  task automatic csr_access_in_reset(output logic [31:0] read_data, output bit completed);
+    int cycles;
+    completed = 1'b0;
+    read_data = '0;
+    while (csr_low_edges < 5)
+      @(posedge csr_clk);
+    csr_req <= 1'b1;
+    csr_write <= 1'b0;
+    csr_addr <= ADDRESS_ID;
+    cycles = 0;
+    do begin
+      @(posedge csr_clk);
+      cycles++;
+      if (cycles > CSR_TIMEOUT) begin
+        fail("no csr_ack for a read raised during csr_rst_n");
+        csr_req <= 1'b0;
+        return;
+      end
+    end while (!csr_ack);
+    read_data = csr_rdata;
+    csr_req <= 1'b0;
+    do begin
+      @(posedge csr_clk);
+      cycles++;
+      if (cycles > 2 * CSR_TIMEOUT) begin
+        fail("csr_ack stays high after a read raised during csr_rst_n");
+        return;
+      end
+    end while (csr_ack);
+    completed = 1'b1;
   endtask
 
   // csr_rst_n alone, started in each csr_clk cycle of a ROOT write, with the core carrying rays
@@ -1292,6 +1450,9 @@ module rtu_top_tb;
     logic [31:0] written;
     bit completed;
     int length;
+    int rays_in;
+    int moved;
+    int start;
     phase = "csr reset";
     clear_image();
     clear_returned();
@@ -1315,8 +1476,22 @@ module rtu_top_tb;
         begin
           @(posedge csr_clk);
           repeat (k) @(posedge csr_clk);
-          csr_reset_pulse(CSR_RESET_CYCLES);
-          access_after_csr_reset(k);
+          rays_in = owner_of_tag.size();
+          moved = core_transfers;
+          start = int'(edge_count);
+          fork
+            csr_reset_pulse(CSR_RESET_CYCLES);
+            if (k % 3 == 2)
+              access_after_csr_reset(k, 1'b0);
+          join
+          if (k % 3 != 2)
+            access_after_csr_reset(k, 1'b0);
+
+          // the core goes on as before: every ray inside has a beat due within latency_max
+          while (int'(edge_count) < start + latency_max + 50)
+            @(posedge clk);
+          if (rays_in > 0 && core_transfers == moved)
+            fail($sformatf("no hit, request or beat moved in a csr_rst_n with %0d rays inside", rays_in));
         end
       join
 
@@ -1336,7 +1511,9 @@ module rtu_top_tb;
     check_counters();
   endtask
 
-  // rst_n and csr_rst_n together, started in each csr_clk cycle of a ROOT write, in mid-traffic
+  // rst_n and csr_rst_n together, started in each csr_clk cycle of a ROOT write, in mid-traffic. csr_rst_n
+  // ends first, so the first access after it waits for the core. Every other step writes ROOT to the second
+  // copy there, which lands at edge R + C + 9, so every ray after the reset takes it.
   task automatic test_reset_both(input int steps);
     bit loaded;
     logic [31:0] value;
@@ -1344,12 +1521,14 @@ module rtu_top_tb;
     bit completed;
     int length;
     int step;
+    bit write_root;
     phase = "both resets";
     clear_image();
     clear_returned();
-    load_scene(0, "workload", 0, loaded);
+    load_copies(loaded);
     if (!loaded)
       return;
+    root_copy = 0;
     length = csr_handshake_cycles;
     if (steps <= 0)
       steps = length + 3;
@@ -1357,6 +1536,7 @@ module rtu_top_tb;
 
     for (int k = 0; k < steps; k++) begin
       step = k % (length + 3);
+      write_root = (k % 3 == 1);
       phase = $sformatf("both resets at cycle %0d of a write", step);
       repeat (random_range(60, 200)) @(posedge clk);
       written = (random_word() | 32'h40) & 32'hffffffc0;
@@ -1370,26 +1550,33 @@ module rtu_top_tb;
           repeat (step) @(posedge csr_clk);
           $display("%s: resets at cycle %0d with %0d rays inside", phase, edge_count, owner_of_tag.size());
           sender_pause = 1'b0;
-
-          // csr_rst_n ends first, so its first access waits for the core
           fork
-            core_reset_pulse(CORE_RESET_CYCLES);
             begin
-              csr_reset_pulse(CSR_RESET_CYCLES);
-              access_after_csr_reset(k);
+              core_reset_pulse(CORE_RESET_CYCLES);
+              root_copy = write_root ? 1 : 0;
+            end
+            begin
+              fork
+                csr_reset_pulse(CSR_RESET_CYCLES);
+                if (k % 3 == 2)
+                  access_after_csr_reset(k, 1'b0);
+              join
+              if (k % 3 != 2)
+                access_after_csr_reset(k, write_root);
             end
           join
         end
       join
 
-      // the write was abandoned or cleared by the core reset
+      // the interrupted write was abandoned or cleared by the core reset
       csr_read(ADDRESS_ROOT, value);
-      if (value != 32'h0) begin
-        fail($sformatf("ROOT reads %h after both resets during a write of %h", value, written));
+      if (value != scene_root[root_copy]) begin
+        fail($sformatf("ROOT reads %h after both resets during a write of %h, %h expected", value, written,
+                       scene_root[root_copy]));
         sender_pause = 1'b1;
         while (presenting)
           @(posedge clk);
-        csr_write_checked(ADDRESS_ROOT, 32'h0);
+        csr_write_checked(ADDRESS_ROOT, scene_root[root_copy]);
         sender_pause = 1'b0;
       end
       while (waiting_ready)
@@ -1596,10 +1783,12 @@ module rtu_top_tb;
     $display("%0d clk cycles, %0d rays accepted, %0d hits", edge_count, accepted_total, hits_total);
     if (ready_after_reset >= 0)
       $display("ray_ready rose %0d cycles after the last core reset", ready_after_reset);
-    if (errors == 0)
+    if (edge_misses > 0)
+      $display("%0d port edges after a reset differ from the specification", edge_misses);
+    if (errors + edge_misses == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors + edge_misses);
     $finish;
   end
 
