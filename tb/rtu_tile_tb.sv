@@ -313,25 +313,31 @@ module rtu_tile_tb;
   // core resets in mid-traffic
   int resets_per_case = 0;
   bit in_reset = 1'b0;
+  bit reset_request = 1'b0;
   int reset_low_edges = 0;
   bit quiet_until_ray = 1'b0;
+  bit input_noise = 1'b0;                // the inputs sampled at this edge are noise
   int resend [$];
   int resend_ray;
   int dropped_rays = 0;
+  int noise_edges = 0;
+  int resets_done = 0;
+  int first_edge_rays = 0;               // rays sampled at TR + 1
 
-  // The tile takes no transfer while it is in reset. Every ray without a result is dropped and sent again
-  // after the reset, and the L1 returns nothing for a request taken before it.
+  // The engine drives rst_n, so that the edges around the reset are exact. Edge T1 is the first that samples
+  // rst_n low and TR the first that samples it high again. The tile may still take inputs at T1 and T1 + 1,
+  // which then belong to the traffic that the reset drops. It ignores them from T1 + 2 through TR, where the
+  // bench drives noise on every input, and takes them again from TR + 1, where the first ray is sent.
   task automatic core_reset();
     in_reset = 1'b1;
-    @(posedge clk);
-    rst_n = 1'b0;
-    $display("case %s cycle %0d: rst_n low with %0d rays inside, %0d beats pending", current_case, edge_count,
-             rays_sent - hits_received, l1_pending.size());
-    repeat (RESET_CYCLES) @(posedge clk);
-    rst_n = 1'b1;
+    reset_request = 1'b1;
+    while (in_reset)
+      @(posedge clk);
+  endtask
 
-    // the first ray is sampled in the cycle after the edge that first samples rst_n high
-    @(posedge clk);
+  // at edge TR: every ray without a result is dropped and sent again, and the L1 returns nothing for a
+  // request taken before the reset
+  task automatic reset_ended();
     l1_pending.delete();
     credit_due.delete();
     foreach (fetch_open[i])
@@ -341,6 +347,7 @@ module rtu_tile_tb;
     hit_held = 1'b0;
     ack_due = NEVER;
     gap_left = 0;
+    resend.delete();
     for (int i = 0; i < rays_to_send; i++) begin
       if (send_edge[i] >= 0 && !received[i]) begin
         resend.push_back(i);
@@ -350,6 +357,32 @@ module rtu_tile_tb;
     rays_sent = hits_received;
     quiet_until_ray = 1'b1;
     in_reset = 1'b0;
+    resets_done++;
+    if (resend.size() > 0)
+      first_edge_rays++;
+  endtask
+
+  // Rays with tags outside the case, beats on landing places that the next requests will use, credits and
+  // acks. Any of them taken shows up as a hit with an unknown tag, a request beyond two credits, a wrong
+  // hit or a hang.
+  task automatic drive_noise();
+    logic [377:0] ray;
+    logic [15:0] tag;
+    logic [31:0] coin;
+    ray = 378'({random_beat(), random_beat()});
+    do
+      tag = 16'(random_word());
+    while (index_of_tag.exists(int'(tag)));
+    ray[367:352] = tag;
+    coin = random_word();
+    ray_in_valid <= coin[0];
+    ray_in_data <= ray;
+    ret_valid <= coin[1];
+    ret_data <= random_beat();
+    ret_tag <= {coin[15:10], 6'd0};
+    req_credit <= coin[2];
+    hit_out_ack <= coin[3];
+    noise_edges++;
   endtask
 
   // Parked rays fill the lowest slots first and get no beats until the other rays of the case are done,
@@ -628,21 +661,26 @@ module rtu_tile_tb;
     if (engine_on) begin
 
       // core reset as the tile samples it
-      if (!rst_n_pin)
+      if (!rst_n_pin) begin
         reset_low_edges++;
-      else
+      end else if (reset_low_edges > 0) begin
         reset_low_edges = 0;
+        reset_ended();
+      end
       if (reset_low_edges == 1) begin
         hit_held = 1'b0;
         ack_due = NEVER;
         ack_edge = 0;
       end
-      if ((reset_low_edges >= 4 || quiet_until_ray) && (req_valid || hit_out_valid || slot_free))
+
+      // the outputs are low from T1 + 2 through TR, and until a ray is sent after the reset
+      if ((reset_low_edges >= 3 || quiet_until_ray) && (req_valid || hit_out_valid || slot_free))
         fail($sformatf("req_valid %b hit_out_valid %b slot_free %b %s", req_valid, hit_out_valid, slot_free,
-                       quiet_until_ray ? "after the reset and before a ray" : "during reset"));
+                       quiet_until_ray ? "after the reset and before a ray" :
+                       $sformatf("at edge T1 + %0d of the reset", reset_low_edges - 1)));
 
       // beat that the tile samples now
-      if (ret_valid) begin
+      if (ret_valid && !input_noise) begin
         beats_total++;
         fetch_open[landing_key({4'h0, ret_tag})] = 1'b0;
         if (measuring)
@@ -655,7 +693,7 @@ module rtu_tile_tb;
         check_request();
         last_activity = int'(edge_count);
       end
-      if (req_credit)
+      if (req_credit && !input_noise)
         req_credits++;
       if (req_credits > 2)
         fail("request credits above two");
@@ -672,7 +710,7 @@ module rtu_tile_tb;
       end
 
       // hits
-      if (hit_out_ack)
+      if (hit_out_ack && !input_noise)
         ack_edge = int'(edge_count);
       if (hit_held && int'(edge_count) <= ack_edge) begin
         if (!hit_out_valid || {hit_out_tag, hit_out_data} !== hit_held_value)
@@ -692,12 +730,20 @@ module rtu_tile_tb;
         last_activity = int'(edge_count);
       end
 
-      // inputs are quiet while the tile is in reset
-      if (in_reset) begin
-        ray_in_valid <= 1'b0;
-        ret_valid <= 1'b0;
-        req_credit <= 1'b0;
-        hit_out_ack <= 1'b0;
+      // rst_n for the next edge
+      if (reset_request) begin
+        reset_request = 1'b0;
+        rst_n <= 1'b0;
+        $display("case %s cycle %0d: rst_n low with %0d rays inside, %0d beats pending", current_case, edge_count,
+                 rays_sent - hits_received, l1_pending.size());
+      end else if (reset_low_edges == RESET_CYCLES) begin
+        rst_n <= 1'b1;
+      end
+
+      // inputs sampled from T1 + 2 through TR are noise
+      input_noise <= (reset_low_edges >= 2);
+      if (reset_low_edges >= 2) begin
+        drive_noise();
       end else begin
 
         // next ray
@@ -1038,9 +1084,12 @@ module rtu_tile_tb;
     end
 
     if (resets_per_case > 0) begin
-      $display("%0d rays dropped by core resets and sent again", dropped_rays);
+      $display("%0d rays dropped by core resets and sent again, %0d of %0d resets with a ray at TR + 1, %0d edges of noise",
+               dropped_rays, first_edge_rays, resets_done, noise_edges);
       if (dropped_rays == 0)
         fail("no ray was inside at a core reset");
+      if (first_edge_rays == 0)
+        fail("no ray was sent at the first edge after a reset");
     end
     if (errors == 0)
       $display("BENCH PASS");
