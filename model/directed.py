@@ -716,7 +716,46 @@ def tmin_edges():
     return scene.Case("tmin_edges", tree, rays, base=0x34000, first_id=0x1200, expect_ids=expect)
 
 
+# A RESTART AFTER A LATE LEAF HIT
+
+def late_hit_restart(copies=8):
+    # The root holds leaf Y near the origin, node X behind it and leaf Z off the ray, which makes the
+    # root's z step 4, so X's box starts at 4.5 while its children start at 6. Y's last triangle hits
+    # at 4.75, after X and X's first child have been tested, and X's first child pushes three leaves,
+    # which drops two of X's children. The restart then reaches X with its recorded child index beyond
+    # every child that the shortened extent leaves, and X is finished without a child.
+    a, b, c, d, e = (-1, -1, 0.5), (1, -1, 0.5), (1, -0.875, 1.5), (-1, 1, 1.5), (-0.875, 1, 0.5)
+    h1, h2, h3 = (-0.15, -0.1, 4.75), (0.15, -0.1, 4.75), (0, 0.2, 4.75)
+    near = block([(a, b, c), (a, d, e), (a, b, h1), (a, b, h2), (b, c, h2), (a, d, h1), (d, e, h3), (h1, h2, h3)])
+    first = node(*[block(slab_pair(6 + i, 6.5 + i)) for i in range(4)])
+    behind = node(first, *[block(slab_pair(10 + i, 10.5 + i)) for i in range(3)])
+    aside = block([((9, -1, 1000), (11, -1, 1000), (9, 1, 1001))])
+    tree = node(near, behind, aside)
+    tags = Tags(0x2400)
+    rays = [ray((0, 0, 0), (0, 0, 1), tags()) for _ in range(copies)]
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("late_hit_restart", tree, rays, base=0x38000, first_id=0x1300, expect_ids=expect)
+
+
+# A POPPED NODE AT AN ODD LEVEL
+
+def odd_level_pop(copies=8):
+    # The root's nearest child is a leaf, so node N at level 1 is popped and not descended into. N's
+    # first child pushes three leaves and drops N's two farther children, and the hit in the second of
+    # them is found only by the restart that N's record at level 1 and its child's at level 2 give.
+    near = block(slab_pair(1, 2))
+    first = node(*[block(slab_pair(3 + i, 3.5 + i)) for i in range(4)])
+    hit = [((-0.15, -0.1, 8.25), (0.15, -0.1, 8.25), (0, 0.2, 8.25))]
+    popped = node(first, block(slab_pair(7, 7.5)), block(slab_pair(8, 8.5) + hit), block(slab_pair(9, 9.5)))
+    tree = node(near, popped, block(slab_pair(12, 12.5)))
+    tags = Tags(0x2500)
+    rays = [ray((0, 0, 0), (0, 0, 1), tags()) for _ in range(copies)]
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("odd_level_pop", tree, rays, base=0x3C000, first_id=0x1400, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
-            deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges()]
+            deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
+            odd_level_pop()]

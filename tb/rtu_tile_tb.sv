@@ -9,6 +9,7 @@ module rtu_tile_tb;
   localparam int HIT_DELAY = 2;           // hit_out_valid may rise this long after the closest-hit update
   localparam int RESET_CYCLES = 64;
   localparam int STALL_LIMIT = 20000;     // cycles without port activity while rays are inside
+  localparam int RESULT_LIMIT = 100000;   // cycles without a result while rays are inside
   localparam int RUN_LIMIT = 4000000;
   localparam int NEVER = 32'h7fffffff;
 
@@ -295,6 +296,7 @@ module rtu_tile_tb;
   int unsigned edge_count = 0;
   bit          engine_on = 1'b0;
   int          last_activity = 0;
+  int          last_result = 0;
 
   // ray port
   int ray_credits = 4;
@@ -728,6 +730,7 @@ module rtu_tile_tb;
         ack_due = int'(edge_count) + random_range(ack_delay_min, ack_delay_max);
         ack_edge = NEVER;
         last_activity = int'(edge_count);
+        last_result = int'(edge_count);
       end
 
       // rst_n for the next edge
@@ -822,10 +825,13 @@ module rtu_tile_tb;
         end
       end
 
-      // watchdog
-      if (rays_sent != hits_received && int'(edge_count) - last_activity > STALL_LIMIT) begin
-        $display("ERROR case %s cycle %0d: no progress for %0d cycles, %0d rays inside, %0d beats pending",
-                 current_case, edge_count, STALL_LIMIT, rays_sent - hits_received, l1_pending.size());
+      // watchdog, also for a slot that keeps fetching without ending its ray
+      if (rays_sent == hits_received)
+        last_result = int'(edge_count);
+      if (rays_sent != hits_received &&
+          (int'(edge_count) - last_activity > STALL_LIMIT || int'(edge_count) - last_result > RESULT_LIMIT)) begin
+        $display("ERROR case %s cycle %0d: no progress for %0d cycles or no result for %0d, %0d rays inside, %0d beats pending",
+                 current_case, edge_count, STALL_LIMIT, RESULT_LIMIT, rays_sent - hits_received, l1_pending.size());
         for (int i = 0; i < rays_to_send; i++) begin
           if (send_edge[i] >= 0 && !received[i])
             $display("  ray %0d tag %h sent at cycle %0d has no hit", i, hits[i][143:128], send_edge[i]);
@@ -848,7 +854,8 @@ module rtu_tile_tb;
     random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
     case (test_name)
       "latency": begin
-        case_list = "lat_node_tri,r4_late_vertices,r2_far_deep,deep_restart,r1_shared_edge,r1_coplanar,r5_axis_rays,workload";
+        case_list = "lat_node_tri,late_hit_restart,r4_late_vertices,odd_level_pop,r2_far_deep,deep_restart,r1_shared_edge,";
+        case_list = {case_list, "r1_coplanar,r5_axis_rays,workload"};
         latency_min = 2;
         latency_max = 2;
         single_ray = 1'b1;
@@ -991,6 +998,7 @@ module rtu_tile_tb;
     clear_measurement();
     start_edge = int'(edge_count);
     last_activity = int'(edge_count);
+    last_result = int'(edge_count);
     engine_on = 1'b1;
 
     fork
