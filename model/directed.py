@@ -754,8 +754,23 @@ def odd_level_pop(copies=8):
     return scene.Case("odd_level_pop", tree, rays, base=0x3C000, first_id=0x1400, expect_ids=expect)
 
 
+# A RAY THAT ENDS ON A LEAF AFTER A RESTART
+
+def restart_leaf_end(copies=8):
+    # The root's nearest child A pushes four leaves, which drops the root's farthest child L2. Leaf L1 is
+    # popped last and is still tested when the restart reaches L2, which L1's hit then culls. The ray
+    # ends with L1's last result, although node fetches of the restart follow L1's own.
+    first = node(*[block(slab_pair(1 + i, 1.5 + i)) for i in range(4)])
+    hit = [((-0.15, -0.1, 6), (0.15, -0.1, 6), (0, 0.2, 6))]
+    tree = node(first, block(slab_pair(5, 5.5) + hit), block(slab_pair(10, 10.5)))
+    tags = Tags(0x2600)
+    rays = [ray((0, 0, 0), (0, 0, 1), tags()) for _ in range(copies)]
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("restart_leaf_end", tree, rays, base=0x40000, first_id=0x1500, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
             deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
-            odd_level_pop()]
+            odd_level_pop(), restart_leaf_end()]

@@ -116,6 +116,8 @@ module rtu_tile_tb;
   bit    measure_latency = 1'b0;
   bit    tight = 1'b0;
   bit    park_rotate = 1'b0;
+  string leaf_end_cases = "";            // cases whose rays end on the leaf that was fetched last
+  bit    ends_on_last_leaf = 1'b0;
   int    park_count = 0;
 
   // RANDOM NUMBERS
@@ -546,7 +548,7 @@ module rtu_tile_tb;
     int latency;
     if (active_slot < 0)
       return;
-    if (leaf_measured[active_slot] && !leaf_followed[active_slot]) begin
+    if (leaf_measured[active_slot] && (!leaf_followed[active_slot] || ends_on_last_leaf)) begin
       latency = int'(edge_count) - HIT_DELAY - leaf_start[active_slot] - 8 * (leaf_triangles[active_slot] - 1);
       triangle_samples++;
       if (latency > triangle_worst) begin
@@ -854,8 +856,9 @@ module rtu_tile_tb;
     random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
     case (test_name)
       "latency": begin
-        case_list = "lat_node_tri,late_hit_restart,r4_late_vertices,odd_level_pop,r2_far_deep,deep_restart,r1_shared_edge,";
-        case_list = {case_list, "r1_coplanar,r5_axis_rays,workload"};
+        case_list = "lat_node_tri,late_hit_restart,r4_late_vertices,odd_level_pop,restart_leaf_end,r2_far_deep,";
+        case_list = {case_list, "deep_restart,r1_shared_edge,r1_coplanar,r5_axis_rays,workload"};
+        leaf_end_cases = ",restart_leaf_end,";
         latency_min = 2;
         latency_max = 2;
         single_ray = 1'b1;
@@ -959,6 +962,11 @@ module rtu_tile_tb;
     int start_edge;
     int next;
     current_case = name;
+    ends_on_last_leaf = 1'b0;
+    for (int i = 0; i + name.len() + 2 <= leaf_end_cases.len(); i++) begin
+      if (leaf_end_cases.substr(i, i + name.len() + 1) == {",", name, ","})
+        ends_on_last_leaf = 1'b1;
+    end
     load_case(name, loaded);
     if (!loaded)
       return;
