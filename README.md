@@ -82,7 +82,8 @@ Open:
   causes.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
-  R + 16 in doc/interface.rst. The bench prints the figure but does not check it.
+  R + 16 in doc/interface.rst. The top bench checks the edge at every core reset, so every one of its runs
+  fails on it (signoff/pending). The gate-level reset run still only prints it.
 - The items in signoff/pending.
 
 The sign-off's `rtl` check does not pair `fetch.select_hot_q[1]` with `fetch.select_q`, into which
