@@ -9,6 +9,7 @@ module rtu_tile_tb;
   localparam int HIT_DELAY = 2;           // hit_out_valid may rise this long after the closest-hit update
   localparam int RESET_CYCLES = 64;
   localparam int STALL_LIMIT = 20000;     // cycles without port activity while rays are inside
+  localparam int RESULT_LIMIT = 100000;   // cycles without a result while rays are inside
   localparam int RUN_LIMIT = 4000000;
   localparam int NEVER = 32'h7fffffff;
 
@@ -115,6 +116,8 @@ module rtu_tile_tb;
   bit    measure_latency = 1'b0;
   bit    tight = 1'b0;
   bit    park_rotate = 1'b0;
+  string leaf_end_cases = "";            // cases whose rays end on the leaf that was fetched last
+  bit    ends_on_last_leaf = 1'b0;
   int    park_count = 0;
 
   // RANDOM NUMBERS
@@ -295,6 +298,7 @@ module rtu_tile_tb;
   int unsigned edge_count = 0;
   bit          engine_on = 1'b0;
   int          last_activity = 0;
+  int          last_result = 0;
 
   // ray port
   int ray_credits = 4;
@@ -313,25 +317,31 @@ module rtu_tile_tb;
   // core resets in mid-traffic
   int resets_per_case = 0;
   bit in_reset = 1'b0;
+  bit reset_request = 1'b0;
   int reset_low_edges = 0;
   bit quiet_until_ray = 1'b0;
+  bit input_noise = 1'b0;                // the inputs sampled at this edge are noise
   int resend [$];
   int resend_ray;
   int dropped_rays = 0;
+  int noise_edges = 0;
+  int resets_done = 0;
+  int first_edge_rays = 0;               // rays sampled at TR + 1
 
-  // The tile takes no transfer while it is in reset. Every ray without a result is dropped and sent again
-  // after the reset, and the L1 returns nothing for a request taken before it.
+  // The engine drives rst_n, so that the edges around the reset are exact. Edge T1 is the first that samples
+  // rst_n low and TR the first that samples it high again. The tile may still take inputs at T1 and T1 + 1,
+  // which then belong to the traffic that the reset drops. It ignores them from T1 + 2 through TR, where the
+  // bench drives noise on every input, and takes them again from TR + 1, where the first ray is sent.
   task automatic core_reset();
     in_reset = 1'b1;
-    @(posedge clk);
-    rst_n = 1'b0;
-    $display("case %s cycle %0d: rst_n low with %0d rays inside, %0d beats pending", current_case, edge_count,
-             rays_sent - hits_received, l1_pending.size());
-    repeat (RESET_CYCLES) @(posedge clk);
-    rst_n = 1'b1;
+    reset_request = 1'b1;
+    while (in_reset)
+      @(posedge clk);
+  endtask
 
-    // the first ray is sampled in the cycle after the edge that first samples rst_n high
-    @(posedge clk);
+  // at edge TR: every ray without a result is dropped and sent again, and the L1 returns nothing for a
+  // request taken before the reset
+  task automatic reset_ended();
     l1_pending.delete();
     credit_due.delete();
     foreach (fetch_open[i])
@@ -341,6 +351,7 @@ module rtu_tile_tb;
     hit_held = 1'b0;
     ack_due = NEVER;
     gap_left = 0;
+    resend.delete();
     for (int i = 0; i < rays_to_send; i++) begin
       if (send_edge[i] >= 0 && !received[i]) begin
         resend.push_back(i);
@@ -350,6 +361,32 @@ module rtu_tile_tb;
     rays_sent = hits_received;
     quiet_until_ray = 1'b1;
     in_reset = 1'b0;
+    resets_done++;
+    if (resend.size() > 0)
+      first_edge_rays++;
+  endtask
+
+  // Rays with tags outside the case, beats on landing places that the next requests will use, credits and
+  // acks. Any of them taken shows up as a hit with an unknown tag, a request beyond two credits, a wrong
+  // hit or a hang.
+  task automatic drive_noise();
+    logic [377:0] ray;
+    logic [15:0] tag;
+    logic [31:0] coin;
+    ray = 378'({random_beat(), random_beat()});
+    do
+      tag = 16'(random_word());
+    while (index_of_tag.exists(int'(tag)));
+    ray[367:352] = tag;
+    coin = random_word();
+    ray_in_valid <= coin[0];
+    ray_in_data <= ray;
+    ret_valid <= coin[1];
+    ret_data <= random_beat();
+    ret_tag <= {coin[15:10], 6'd0};
+    req_credit <= coin[2];
+    hit_out_ack <= coin[3];
+    noise_edges++;
   endtask
 
   // Parked rays fill the lowest slots first and get no beats until the other rays of the case are done,
@@ -511,7 +548,7 @@ module rtu_tile_tb;
     int latency;
     if (active_slot < 0)
       return;
-    if (leaf_measured[active_slot] && !leaf_followed[active_slot]) begin
+    if (leaf_measured[active_slot] && (!leaf_followed[active_slot] || ends_on_last_leaf)) begin
       latency = int'(edge_count) - HIT_DELAY - leaf_start[active_slot] - 8 * (leaf_triangles[active_slot] - 1);
       triangle_samples++;
       if (latency > triangle_worst) begin
@@ -628,21 +665,26 @@ module rtu_tile_tb;
     if (engine_on) begin
 
       // core reset as the tile samples it
-      if (!rst_n_pin)
+      if (!rst_n_pin) begin
         reset_low_edges++;
-      else
+      end else if (reset_low_edges > 0) begin
         reset_low_edges = 0;
+        reset_ended();
+      end
       if (reset_low_edges == 1) begin
         hit_held = 1'b0;
         ack_due = NEVER;
         ack_edge = 0;
       end
-      if ((reset_low_edges >= 4 || quiet_until_ray) && (req_valid || hit_out_valid || slot_free))
+
+      // the outputs are low from T1 + 2 through TR, and until a ray is sent after the reset
+      if ((reset_low_edges >= 3 || quiet_until_ray) && (req_valid || hit_out_valid || slot_free))
         fail($sformatf("req_valid %b hit_out_valid %b slot_free %b %s", req_valid, hit_out_valid, slot_free,
-                       quiet_until_ray ? "after the reset and before a ray" : "during reset"));
+                       quiet_until_ray ? "after the reset and before a ray" :
+                       $sformatf("at edge T1 + %0d of the reset", reset_low_edges - 1)));
 
       // beat that the tile samples now
-      if (ret_valid) begin
+      if (ret_valid && !input_noise) begin
         beats_total++;
         fetch_open[landing_key({4'h0, ret_tag})] = 1'b0;
         if (measuring)
@@ -655,7 +697,7 @@ module rtu_tile_tb;
         check_request();
         last_activity = int'(edge_count);
       end
-      if (req_credit)
+      if (req_credit && !input_noise)
         req_credits++;
       if (req_credits > 2)
         fail("request credits above two");
@@ -672,7 +714,7 @@ module rtu_tile_tb;
       end
 
       // hits
-      if (hit_out_ack)
+      if (hit_out_ack && !input_noise)
         ack_edge = int'(edge_count);
       if (hit_held && int'(edge_count) <= ack_edge) begin
         if (!hit_out_valid || {hit_out_tag, hit_out_data} !== hit_held_value)
@@ -690,14 +732,23 @@ module rtu_tile_tb;
         ack_due = int'(edge_count) + random_range(ack_delay_min, ack_delay_max);
         ack_edge = NEVER;
         last_activity = int'(edge_count);
+        last_result = int'(edge_count);
       end
 
-      // inputs are quiet while the tile is in reset
-      if (in_reset) begin
-        ray_in_valid <= 1'b0;
-        ret_valid <= 1'b0;
-        req_credit <= 1'b0;
-        hit_out_ack <= 1'b0;
+      // rst_n for the next edge
+      if (reset_request) begin
+        reset_request = 1'b0;
+        rst_n <= 1'b0;
+        $display("case %s cycle %0d: rst_n low with %0d rays inside, %0d beats pending", current_case, edge_count,
+                 rays_sent - hits_received, l1_pending.size());
+      end else if (reset_low_edges == RESET_CYCLES) begin
+        rst_n <= 1'b1;
+      end
+
+      // inputs sampled from T1 + 2 through TR are noise
+      input_noise <= (reset_low_edges >= 2);
+      if (reset_low_edges >= 2) begin
+        drive_noise();
       end else begin
 
         // next ray
@@ -776,10 +827,13 @@ module rtu_tile_tb;
         end
       end
 
-      // watchdog
-      if (rays_sent != hits_received && int'(edge_count) - last_activity > STALL_LIMIT) begin
-        $display("ERROR case %s cycle %0d: no progress for %0d cycles, %0d rays inside, %0d beats pending",
-                 current_case, edge_count, STALL_LIMIT, rays_sent - hits_received, l1_pending.size());
+      // watchdog, also for a slot that keeps fetching without ending its ray
+      if (rays_sent == hits_received)
+        last_result = int'(edge_count);
+      if (rays_sent != hits_received &&
+          (int'(edge_count) - last_activity > STALL_LIMIT || int'(edge_count) - last_result > RESULT_LIMIT)) begin
+        $display("ERROR case %s cycle %0d: no progress for %0d cycles or no result for %0d, %0d rays inside, %0d beats pending",
+                 current_case, edge_count, STALL_LIMIT, RESULT_LIMIT, rays_sent - hits_received, l1_pending.size());
         for (int i = 0; i < rays_to_send; i++) begin
           if (send_edge[i] >= 0 && !received[i])
             $display("  ray %0d tag %h sent at cycle %0d has no hit", i, hits[i][143:128], send_edge[i]);
@@ -802,7 +856,9 @@ module rtu_tile_tb;
     random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
     case (test_name)
       "latency": begin
-        case_list = "lat_node_tri,r4_late_vertices,r2_far_deep,deep_restart,r1_shared_edge,r1_coplanar,r5_axis_rays,workload";
+        case_list = "lat_node_tri,late_hit_restart,r4_late_vertices,odd_level_pop,restart_leaf_end,r2_far_deep,";
+        case_list = {case_list, "deep_restart,r1_shared_edge,r1_coplanar,r5_axis_rays,workload"};
+        leaf_end_cases = ",restart_leaf_end,";
         latency_min = 2;
         latency_max = 2;
         single_ray = 1'b1;
@@ -906,6 +962,11 @@ module rtu_tile_tb;
     int start_edge;
     int next;
     current_case = name;
+    ends_on_last_leaf = 1'b0;
+    for (int i = 0; i + name.len() + 2 <= leaf_end_cases.len(); i++) begin
+      if (leaf_end_cases.substr(i, i + name.len() + 1) == {",", name, ","})
+        ends_on_last_leaf = 1'b1;
+    end
     load_case(name, loaded);
     if (!loaded)
       return;
@@ -945,6 +1006,7 @@ module rtu_tile_tb;
     clear_measurement();
     start_edge = int'(edge_count);
     last_activity = int'(edge_count);
+    last_result = int'(edge_count);
     engine_on = 1'b1;
 
     fork
@@ -1038,9 +1100,12 @@ module rtu_tile_tb;
     end
 
     if (resets_per_case > 0) begin
-      $display("%0d rays dropped by core resets and sent again", dropped_rays);
+      $display("%0d rays dropped by core resets and sent again, %0d of %0d resets with a ray at TR + 1, %0d edges of noise",
+               dropped_rays, first_edge_rays, resets_done, noise_edges);
       if (dropped_rays == 0)
         fail("no ray was inside at a core reset");
+      if (first_edge_rays == 0)
+        fail("no ray was sent at the first edge after a reset");
     end
     if (errors == 0)
       $display("BENCH PASS");

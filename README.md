@@ -83,8 +83,9 @@ Open:
   longer holds any of them. The tile's check passes on the placed tile of the new RTL (run r16), the top's on
   its synthesized netlist; neither has been run on a routed database since.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- The top bench prints the edge at which `ray_ready` rises after a core reset (R + 15, as doc/interface.rst
-  now states) but does not check it, nor the other first-transfer edges of the interface's reset section.
+- `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
+  R + 16 in doc/interface.rst. The top bench checks the edge at every core reset, so every one of its runs
+  fails on it (signoff/pending). The gate-level reset run still only prints it.
 - Scan chain 13 of r15's routed top holds 67 `csr_clk` flops of the register port between `clk` flops, with no
   lockup latch, because `flow/scan.tcl` took every `csr_clk` flop whose name has a bus index for a `clk`
   flop. The stitch now compares unescaped names and stops on a flop of no clock; the top has not been
