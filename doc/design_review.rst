@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the
 requirements and the plan. Rows R1 to R10 come from that review. A second review of the revised plan gave
-rows S1 to S5. Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
+rows S1 to S5. Rows P1 to P5 are design faults that the project found in its own runs and tests after
+the first full sign-off run (r15). Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
 run that covers the case. The bench runs are selected with ``+test=NAME``. Every bench run named below
 passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile these are ``latency``,
 ``r1``, ``r2``, ``r4``, ``r5``, ``backpressure``, ``random`` and ``workload``, and at the top ``workload``,
@@ -146,3 +147,46 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - The widening is scaled by the node's plane-distance magnitudes, w = 2^-16 × max(\|base\| +
        255\|step\|) (plan, Why the node test is widened).
      - tile bench ``random`` (case ``floor_large``), tile bench ``r1``, both passing
+   * - P1
+     - The node tester's start and operand selects were decoded in the same cycle from the return register's
+       valid, through the landing buffer's ready, the round-robin pick and the 12-way operand selects, 18 to
+       20 gates into ``node_tester.origin_q``. That path was the tile's worst from r09 on and stood at
+       −98.3 ps after r15's routing and repair.
+     - high
+     - The pick is registered and the node starts from it one cycle later, so start and the selects come
+       from flops. The node path has the cycle to spare (15 of 16). ``hit_out_valid`` gets its own port
+       register (plan, RTL freeze).
+     - placed and tree timing of run r16 (the path at +509.4 and +478.9 ps), tile bench ``latency`` with
+       ``bench_node_latency_cycles=15``
+   * - P2
+     - The sign-off ``rtl`` check found 31 tile outputs and 513 registers differing from the RTL in r15, and
+       72 random differences at the tiles' ``ray_in_data[325:320]`` at the top. The tile's request register
+       has no reset and holds constants on 31 bits, ``fetch.select_hot_q[1]`` duplicated ``fetch.select_q``,
+       and three dispatch registers without reset carried the six constant bits below the root address.
+     - medium
+     - Only the live request bits are registered, the duplicate is removed, and the dispatch bus carries only
+       the 372 live ray bits, with the constant bits tied at the tile pins (plan, RTL freeze).
+     - sign-off ``rtl`` check on the placed tile of run r16 and on the synthesized top, both passing
+   * - P3
+     - ``ray_ready`` rose at edge R + 15 after a core reset while doc/interface.rst gave R + C + 10 = R + 16,
+       and no test checked it. Tracing the reset pipeline shows the farthest tiles run from R + C + 4, so the
+       port may accept from R + C + 9 without a transfer meeting logic in reset.
+     - medium
+     - doc/interface.rst gives R + C + 9 and a table of the first transfer at every port after each reset.
+     - top bench reset runs ``reset_core``, ``reset_both`` and ``reset_sweep``, which assert each edge
+   * - P4
+     - The scan stitch looked up each flop's clock by its database name, whose bus brackets are escaped,
+       among the timer's names, which are not. r15's top chain 13 held 67 ``csr_clk`` flops between ``clk``
+       flops with no lockup latch. Shift timing checks no hold between the two clocks and the shift
+       simulation has no delays, so neither saw it.
+     - high
+     - The stitch compares unescaped names and stops on a flop of no clock (plan, Scan).
+     - ``scripts/check_floorplan.tcl`` holds every chain to one clock, and fails on r15's placed and routed
+       top; the top has not been placed again since the fix
+   * - P5
+     - The top's column taps at the two ends of the die arrived 123 to 133 ps apart after routing, though
+       ``flow/trunk.tcl`` had balanced them to about 10 ps on placement estimates with delay buffers on ribs
+       of unequal length. That skew gave the top's worst setup (−123.0 ps) and flat timing's (−206.7 ps) in r15.
+     - high
+     - A balanced trunk of equal spokes and repeaters (plan, Clocking), reviewed on its own (rows C1 to C11).
+     - spread check of the top's tree and global route (run r18)
