@@ -769,8 +769,38 @@ def restart_leaf_end(copies=8):
     return scene.Case("restart_leaf_end", tree, rays, base=0x40000, first_id=0x1500, expect_ids=expect)
 
 
+# A FAR CHILD KEPT BY ITS SHORT ENTRY
+
+def short_entry_keep(groups=4):
+    # Each pair node holds leaf A, entered first with its triangle at the far end of its box, and leaf B,
+    # entered later and popped after A's hit, whose triangle is closer. B is tested only if its entry,
+    # kept in BF16 on the stack, is at most A's hit distance, so an entry that comes out two binades high
+    # culls B and the ray ends on A. The pairs differ in depth and size, which moves the leading one of
+    # B's entry through the bit positions of the node scale.
+    def moved(triangles, dx):
+        return [tuple((p[0] + dx, p[1], p[2]) for p in tri) for tri in triangles]
+
+    def small(z):
+        return [((-0.25, -0.125, z), (0.25, -0.125, z), (0, 0.25, z))]
+
+    depths = [0, 0.5, 2, 6, 13, 27, 60, 120, 0.25, 3, 9, 40, 1, 18, 80, 250]
+    sizes = [1, 0.5, 0.25, 2, 1.5, 0.75, 3, 1.25, 0.125, 0.375, 4, 2.5, 0.0625, 6, 1.75, 8]
+    pairs = []
+    rays = []
+    tags = Tags(0x2700)
+    for k, (d, s) in enumerate(zip(depths, sizes)):
+        dx = 3 * k
+        first = block(moved(slab_pair(d + s, d + 6 * s) + small(d + 5.5 * s), dx))
+        second = block(moved(slab_pair(d + 4 * s, d + 5 * s) + small(d + 4.5 * s), dx))
+        pairs.append(node(first, second))
+        rays.append(ray((dx, 0, 0), (0, 0, 1), tags()))
+    tree = node(*[node(*pairs[4 * g:4 * g + 4]) for g in range(groups)])
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("short_entry_keep", tree, rays, base=0x44000, first_id=0x1600, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
             deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
-            odd_level_pop(), restart_leaf_end()]
+            odd_level_pop(), restart_leaf_end(), short_entry_keep()]
