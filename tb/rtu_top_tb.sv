@@ -5,8 +5,12 @@ module rtu_top_tb;
   localparam int N_TILES = 12;            // the design's default, read back from STATUS
   localparam int SLOTS = 4 * N_TILES;
   localparam int COLUMNS = N_TILES / 2;   // C of the reset timing
-  localparam int READY_AFTER = COLUMNS + 10;  // ray_ready first high at edge R + C + 10
-  localparam int ACCESS_AFTER = COLUMNS + 9;  // a waiting register access is performed at edge R + C + 9
+  localparam int READY_AFTER = COLUMNS + 9;   // ray_ready first high at edge R + C + 9
+  localparam int ACCESS_AFTER = COLUMNS + 8;  // a waiting register access is performed at edge R + C + 8
+  localparam int INVALID_HIT_AFTER = 22;      // first hit at edge A + 22 for an invalid first ray
+  localparam int REQUEST_AFTER = COLUMNS + 23;  // first L1 request at edge A + C + 23 for a valid first ray
+  localparam int HIT_EARLIEST = COLUMNS + 31;   // first hit at edge R + C + 31 at the earliest
+  localparam int REQUEST_EARLIEST = 2 * COLUMNS + 32;  // first L1 request at edge R + 2C + 32 at the earliest
   localparam int MEMORY_BEATS = 1 << 16;
   localparam int MAX_RAYS = 16384;
   localparam int CORE_RESET_CYCLES = 64;
@@ -429,7 +433,16 @@ module rtu_top_tb;
   bit  core_releasing = 1'b0;
   bit  waiting_ready = 1'b0;
 
-  // From edge 2 of a core reset until edge R + C + 9, a register access raised at the pins is not yet
+  // first transfers after the last core reset, edges counted from R
+  int  first_ray_edge = -1;
+  bit  first_ray_invalid = 1'b0;
+  bit  first_hit_seen = 1'b0;
+  bit  first_request_seen = 1'b0;
+  bit  core_accepts = 1'b0;
+  int  first_hits_checked = 0;
+  int  first_requests_checked = 0;
+
+  // From edge 2 of a core reset until edge R + C + 8, a register access raised at the pins is not yet
   // performed and must wait for the core.
   bit  core_wait = 1'b0;
   int  core_wait_generation = 0;
@@ -480,6 +493,35 @@ module rtu_top_tb;
   function automatic int ray_id(int scene, int index);
     return scene * MAX_RAYS + index;
   endfunction
+
+  // Invalid rays by the rule of the plan (section Numerics): a NaN anywhere, an infinity in the origin,
+  // the direction or tmin, or a direction that is zero after the flush of subnormals.
+  function automatic bit ray_is_invalid(input logic [255:0] data);
+    bit direction_zero;
+    direction_zero = 1'b1;
+    for (int f = 0; f < 8; f++) begin
+      if (data[32*f+23 +: 8] == 8'hFF && data[32*f +: 23] != 23'h0)
+        return 1'b1;
+      if (f < 7 && data[32*f+23 +: 8] == 8'hFF)
+        return 1'b1;
+      if (f >= 3 && f < 6 && data[32*f+23 +: 8] != 8'h00)
+        direction_zero = 1'b0;
+    end
+    return direction_zero;
+  endfunction
+
+  // An invalid ray that the reset tests present first after some resets. It takes the last ray place of
+  // scene 1, which no test enqueues.
+  localparam int INVALID_INDEX = MAX_RAYS - 1;
+  localparam logic [255:0] INVALID_RAY = {32'h7F800000, 32'h0, 32'h3F800000, 64'h0, 64'h0, 32'h7FC00000};
+  localparam logic [127:0] MISS_HIT = {32'h0, 32'h0, 32'hFFFFFFFF, 32'h7F800000};
+  bit inject_invalid = 1'b0;
+  int invalid_first_resets = 0;
+
+  task automatic set_invalid_ray();
+    scene_rays[1][INVALID_INDEX] = {16'h0, INVALID_RAY};
+    scene_hits[1][INVALID_INDEX] = {16'h0, MISS_HIT};
+  endtask
 
   function automatic int landing_key(input logic [15:0] tag);
     if (tag[9])
@@ -596,6 +638,11 @@ module rtu_top_tb;
         accepted_since_reset = 0;
         hits_since_reset = 0;
         beats_since_reset = 0;
+        if (engine_on && inject_invalid && presenting) begin
+          send_queue.push_front(presented_ray);
+          presenting = 1'b0;
+          gap_left = 1;
+        end
       end
     end else if (core_low_edges > 0) begin
       core_low_edges = 0;
@@ -603,6 +650,9 @@ module rtu_top_tb;
       core_release_edge = int'(edge_count);
       core_resets++;
       waiting_ready = 1'b1;
+      first_ray_edge = -1;
+      first_hit_seen = 1'b0;
+      first_request_seen = 1'b0;
 
       // the L1 returns nothing, after the rise, for a request issued before it
       if (l1_ret_valid)
@@ -618,21 +668,60 @@ module rtu_top_tb;
     end
 
     // PORTS AFTER A CORE RESET
-    // ray_ready is low through edge R + C + 9 and high at R + C + 10, since CTRL[0] is 1 after every
+    // ray_ready is low through edge R + C + 8 and high at R + C + 9, since CTRL[0] is 1 after every
     // reset of this bench. Edges up to R are checked by core_ports_quiet.
     if (core_release_edge >= 0 && core_low_edges == 0) begin
       int after;
       after = int'(edge_count) - core_release_edge;
       if (after >= 1 && after < READY_AFTER && ray_ready)
-        miss($sformatf("ray_ready high at edge R + %0d, low through R + C + 9 = R + %0d", after,
+        miss($sformatf("ray_ready high at edge R + %0d, low through R + C + 8 = R + %0d", after,
                        READY_AFTER - 1));
       if (after == READY_AFTER && !ray_ready)
-        miss($sformatf("ray_ready low at edge R + C + 10 = R + %0d", READY_AFTER));
+        miss($sformatf("ray_ready low at edge R + C + 9 = R + %0d", READY_AFTER));
       if (after == ACCESS_AFTER) begin
         core_access_time = $realtime;
         core_wait = 1'b0;
       end
+
+      // The first hit is presented at A + 22 if the first ray taken at edge A is invalid, and the first
+      // L1 request at A + C + 23 if it is valid. Neither comes before its earliest edge from R.
+      if (hit_valid && !first_hit_seen) begin
+        first_hit_seen = 1'b1;
+        if (after < HIT_EARLIEST)
+          miss($sformatf("first hit presented at edge R + %0d, R + C + 31 = R + %0d at the earliest", after,
+                         HIT_EARLIEST));
+        if (first_ray_edge >= 0 && first_ray_invalid)
+          first_hits_checked++;
+        if (first_ray_edge >= 0 && first_ray_invalid &&
+            int'(edge_count) != first_ray_edge + INVALID_HIT_AFTER)
+          miss($sformatf("first hit presented at edge A + %0d for an invalid first ray taken at A, A + 22",
+                         int'(edge_count) - first_ray_edge));
+      end
+      if (!first_hit_seen && first_ray_edge >= 0 && first_ray_invalid &&
+          int'(edge_count) == first_ray_edge + INVALID_HIT_AFTER)
+        miss("hit_valid low at edge A + 22 for an invalid first ray taken at A");
+      if (l1_req_valid && !first_request_seen) begin
+        first_request_seen = 1'b1;
+        if (after < REQUEST_EARLIEST)
+          miss($sformatf("first L1 request presented at edge R + %0d, R + 2C + 32 = R + %0d at the earliest",
+                         after, REQUEST_EARLIEST));
+        if (first_ray_edge >= 0 && !first_ray_invalid)
+          first_requests_checked++;
+        if (first_ray_edge >= 0 && !first_ray_invalid && int'(edge_count) != first_ray_edge + REQUEST_AFTER)
+          miss($sformatf("first L1 request presented at edge A + %0d for a valid first ray taken at A, A + C + 23 = A + %0d",
+                         int'(edge_count) - first_ray_edge, REQUEST_AFTER));
+      end
+      if (!first_request_seen && first_ray_edge >= 0 && !first_ray_invalid &&
+          int'(edge_count) == first_ray_edge + REQUEST_AFTER)
+        miss($sformatf("l1_req_valid low at edge A + C + 23 = A + %0d for a valid first ray taken at A",
+                       REQUEST_AFTER));
     end
+
+    // the clk side performs register accesses except from edge 3 of a core reset until edge R + C + 8
+    core_accepts = (core_low_edges == 1 || core_low_edges == 2) ||
+                   (core_low_edges == 0 && core_release_edge >= 0 &&
+                    int'(edge_count) - core_release_edge >= ACCESS_AFTER);
+    access_clk_edge();
 
     // hit_valid and l1_req_valid stay low until a ray taken after the reset, up to the edge that takes it
     if (core_resets > 0 && core_low_edges == 0 && accepted_since_reset == 0 && (l1_req_valid || hit_valid))
@@ -649,6 +738,10 @@ module rtu_top_tb;
         presenting = 1'b0;
         accepted_total++;
         accepted_since_reset++;
+        if (first_ray_edge < 0 && core_low_edges == 0) begin
+          first_ray_edge = int'(edge_count);
+          first_ray_invalid = ray_is_invalid(ray_data);
+        end
         if (first_accept_edge < 0)
           first_accept_edge = int'(edge_count);
         gap_left = random_range(0, ray_gap_max);
@@ -690,6 +783,15 @@ module rtu_top_tb;
         ray_tag <= idle_noise ? 16'(random_word()) : '0;
         if (gap_left > 0) begin
           gap_left--;
+        end else if (inject_invalid && core_low_edges >= 3) begin
+          inject_invalid = 1'b0;
+          invalid_first_resets++;
+          returned[1][INVALID_INDEX] = 1'b0;
+          presented_ray = ray_id(1, INVALID_INDEX);
+          presenting = 1'b1;
+          ray_valid <= 1'b1;
+          ray_data <= INVALID_RAY;
+          ray_tag <= next_tag();
         end else if (!sender_pause && send_queue.size() > 0) begin
           presented_ray = send_queue.pop_front();
           presenting = 1'b1;
@@ -836,7 +938,92 @@ module rtu_top_tb;
         int'(csr_edge_count) - csr_release_edge <= 2)
       miss($sformatf("csr_ack %b at edge CR + %0d, low through CR + 2", csr_ack,
                      int'(csr_edge_count) - csr_release_edge));
+    access_csr_edge();
   end
+
+  // REGISTER ACCESS EDGES
+  // An access is taken at csr_clk edge K, the first that samples csr_req high with csr_rst_n high, from
+  // edge CR + 2 after a csr_rst_n. It is performed at the third clk edge after K, or at clk edge R + C + 8
+  // if that edge falls from edge 3 of a core reset until then, and csr_ack is first sampled high at the
+  // fourth csr_clk edge after the access. The two clocks drift, so the edges are found by their times.
+  // An edge at the same time as the one it follows does not count, since a flop samples the old value.
+  localparam real SAME_TIME_NS = 0.0005;
+  typedef enum {ACCESS_IDLE, ACCESS_TAKEN, ACCESS_PERFORMED, ACCESS_ACKED} access_state_t;
+  access_state_t access_state = ACCESS_IDLE;
+  real access_taken_time = 0.0;
+  real access_time = 0.0;
+  int  access_taken_edge = 0;
+  int  access_clk_edges = 0;
+  int  access_csr_edges = 0;
+  bit  access_deferred = 1'b0;
+  int  accesses_checked = 0;
+  int  accesses_deferred = 0;
+  int  accesses_after_csr_reset = 0;
+
+  task automatic access_clk_edge();
+    if (access_state == ACCESS_TAKEN && $realtime > access_taken_time + SAME_TIME_NS) begin
+      if (access_clk_edges < 3)
+        access_clk_edges++;
+      if (access_clk_edges == 3) begin
+        if (core_accepts) begin
+          access_time = $realtime;
+          access_csr_edges = 0;
+          access_state = ACCESS_PERFORMED;
+        end else begin
+          access_deferred = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic access_csr_edge();
+    if (!csr_rst_n_pin) begin
+      access_state = ACCESS_IDLE;
+    end else begin
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (csr_req_pin && (csr_release_edge < 0 || int'(csr_edge_count) - csr_release_edge >= 2)) begin
+            access_state = ACCESS_TAKEN;
+            access_taken_time = $realtime;
+            access_taken_edge = int'(csr_edge_count);
+            access_clk_edges = 0;
+            access_deferred = 1'b0;
+            if (csr_release_edge >= 0 && access_taken_edge == csr_release_edge + 2)
+              accesses_after_csr_reset++;
+          end
+        end
+        ACCESS_TAKEN: begin
+          if (csr_ack === 1'b1) begin
+            miss($sformatf("csr_ack sampled high at csr_clk edge K + %0d before the access, request taken at K",
+                           int'(csr_edge_count) - access_taken_edge));
+            access_state = ACCESS_ACKED;
+          end
+        end
+        ACCESS_PERFORMED: begin
+          string access_edge;
+          access_edge = access_deferred ? "clk edge R + C + 8" : "the third clk edge after K";
+          if ($realtime > access_time + SAME_TIME_NS)
+            access_csr_edges++;
+          if (csr_ack === 1'b1 && access_csr_edges < 4)
+            miss($sformatf("csr_ack sampled high at csr_clk edge %0d after the access at %s (%0.3f ns), K + %0d",
+                           access_csr_edges, access_edge, access_time, int'(csr_edge_count) - access_taken_edge));
+          else if (csr_ack !== 1'b1 && access_csr_edges == 4)
+            miss($sformatf("csr_ack %b at the fourth csr_clk edge after the access at %s (%0.3f ns), K + %0d",
+                           csr_ack, access_edge, access_time, int'(csr_edge_count) - access_taken_edge));
+          if (csr_ack === 1'b1 || access_csr_edges >= 4) begin
+            accesses_checked++;
+            if (access_deferred)
+              accesses_deferred++;
+            access_state = ACCESS_ACKED;
+          end
+        end
+        ACCESS_ACKED: begin
+          if (!csr_req_pin)
+            access_state = ACCESS_IDLE;
+        end
+      endcase
+    end
+  endtask
 
   // No register access completes while the core is in reset. An access done before the reset took hold
   // (edge 3) may still raise csr_ack through the done synchronizer and the ack register, three csr_clk
@@ -895,13 +1082,13 @@ module rtu_top_tb;
     csr_ack_time = $realtime;
     read_data = csr_rdata;
 
-    // Raised after edge 2 of a core reset, the access is performed at edge R + C + 9 and acknowledged
+    // Raised after edge 2 of a core reset, the access is performed at edge R + C + 8 and acknowledged
     // after it. csr_ack is seen here one csr_clk edge after the edge that raised it.
     if (waits && generation == core_wait_generation) begin
       if (core_wait)
-        miss($sformatf("access to %h raised in a core reset acknowledged before edge R + C + 9", address));
+        miss($sformatf("access to %h raised in a core reset acknowledged before edge R + C + 8", address));
       else if (csr_ack_time - CSR_PERIOD_NS <= core_access_time)
-        miss($sformatf("access to %h raised in a core reset acknowledged at %0t, edge R + C + 9 at %0t",
+        miss($sformatf("access to %h raised in a core reset acknowledged at %0t, edge R + C + 8 at %0t",
                        address, csr_ack_time - CSR_PERIOD_NS, core_access_time));
     end
     csr_req <= 1'b0;
@@ -1312,6 +1499,7 @@ module rtu_top_tb;
     if (!loaded)
       return;
     root_copy = 0;
+    set_invalid_ray();
     enqueue_scene(0, 0, rays_of(0));
 
     for (int r = 0; r < resets; r++) begin
@@ -1329,7 +1517,7 @@ module rtu_top_tb;
             repeat (random_range(0, 6)) @(posedge csr_clk);
             csr_access(1'b0, ADDRESS_HITS, '0, 1'b0, value, completed);
           end else if (kind == 1) begin
-            // a write raised after edge 3 lands at edge R + C + 9, before the first ray is taken
+            // a write raised after edge 3 lands at edge R + C + 8, before the first ray is taken
             wait (core_low_edges >= 3);
             csr_access(1'b1, ADDRESS_ROOT, scene_root[1], 1'b0, value, completed);
           end
@@ -1345,12 +1533,15 @@ module rtu_top_tb;
           end
           $display("%s: rst_n low at cycle %0d with %0d rays inside, %0d beats pending", phase, edge_count,
                    owner_of_tag.size(), l1_pending.size());
+
+          // every other reset is followed by an invalid ray, which gives the first hit its exact edge
+          inject_invalid = (r % 2 == 0);
           core_reset_pulse(CORE_RESET_CYCLES);
           l1_hold_low = 1'b0;
           hit_hold_low = 1'b0;
           root_copy = (kind == 1 || kind == 3) ? 1 : 0;
 
-          // an access raised in the first csr_clk cycle after edge R waits for edge R + C + 9
+          // an access raised in the first csr_clk cycle after edge R waits for edge R + C + 8
           if (kind >= 2) begin
             @(posedge clk);
             @(posedge csr_clk);
@@ -1382,6 +1573,8 @@ module rtu_top_tb;
       fail("no stale beat arrived during a core reset");
     if (dropped_rays == 0)
       fail("no ray was inside at a core reset");
+    if (resets > 0 && invalid_first_resets == 0)
+      fail("no invalid ray was the first after a core reset");
   endtask
 
   // First access after csr_rst_n. Steps 0 and 1 raise it in the first cycle after the reset ends, step 2
@@ -1513,7 +1706,7 @@ module rtu_top_tb;
 
   // rst_n and csr_rst_n together, started in each csr_clk cycle of a ROOT write, in mid-traffic. csr_rst_n
   // ends first, so the first access after it waits for the core. Every other step writes ROOT to the second
-  // copy there, which lands at edge R + C + 9, so every ray after the reset takes it.
+  // copy there, which lands at edge R + C + 8, so every ray after the reset takes it.
   task automatic test_reset_both(input int steps);
     bit loaded;
     logic [31:0] value;
@@ -1529,6 +1722,7 @@ module rtu_top_tb;
     if (!loaded)
       return;
     root_copy = 0;
+    set_invalid_ray();
     length = csr_handshake_cycles;
     if (steps <= 0)
       steps = length + 3;
@@ -1550,6 +1744,7 @@ module rtu_top_tb;
           repeat (step) @(posedge csr_clk);
           $display("%s: resets at cycle %0d with %0d rays inside", phase, edge_count, owner_of_tag.size());
           sender_pause = 1'b0;
+          inject_invalid = (k % 2 == 1);
           fork
             begin
               core_reset_pulse(CORE_RESET_CYCLES);
@@ -1783,6 +1978,14 @@ module rtu_top_tb;
     $display("%0d clk cycles, %0d rays accepted, %0d hits", edge_count, accepted_total, hits_total);
     if (ready_after_reset >= 0)
       $display("ray_ready rose %0d cycles after the last core reset", ready_after_reset);
+    $display("register accesses with their acknowledge edge checked: %0d, %0d of them performed at R + C + 8, %0d taken at CR + 2",
+             accesses_checked, accesses_deferred, accesses_after_csr_reset);
+    $display("first transfers after a core reset with an exact edge: %0d hits of an invalid first ray, %0d L1 requests of a valid one",
+             first_hits_checked, first_requests_checked);
+    if (invalid_first_resets > 0)
+      $display("core resets with an invalid first ray: %0d", invalid_first_resets);
+    if (accesses_checked == 0)
+      fail("no register access had its acknowledge edge checked");
     if (edge_misses > 0)
       $display("%0d port edges after a reset differ from the specification", edge_misses);
     if (errors + edge_misses == 0)
