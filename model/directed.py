@@ -799,8 +799,36 @@ def short_entry_keep(groups=4):
     return scene.Case("short_entry_keep", tree, rays, base=0x44000, first_id=0x1600, expect_ids=expect)
 
 
+# A SMALL ENTRY UNDER A LARGE NODE SCALE
+
+def short_entry_far(groups=4):
+    # As in short_entry_keep, but each pair node also holds leaf C far along the ray and beside it, which
+    # makes the node's scale 2^5.5 to 2^13 times B's entry. B's entry then has its leading one low in the
+    # fixed-point word, where the BF16 conversion counts many leading zeros.
+    def moved(triangles, dx):
+        return [tuple((p[0] + dx, p[1], p[2]) for p in tri) for tri in triangles]
+
+    def small(z):
+        return [((-0.25, -0.125, z), (0.25, -0.125, z), (0, 0.25, z))]
+
+    pairs = []
+    rays = []
+    tags = Tags(0x2800)
+    for k in range(16):
+        far = round(4 * 2 ** (5.5 + k / 2))
+        dx = 3 * k
+        first = block(moved(slab_pair(1, 6) + small(5.5), dx))
+        second = block(moved(slab_pair(4, 5) + small(4.5), dx))
+        beside = block(moved([((0.5, 0.5, far), (0.75, 0.5, far), (0.5, 0.75, far))], dx))
+        pairs.append(node(first, second, beside))
+        rays.append(ray((dx, 0, 0), (0, 0, 1), tags()))
+    tree = node(*[node(*pairs[4 * g:4 * g + 4]) for g in range(groups)])
+    expect = {i: "hit" for i in range(len(rays))}
+    return scene.Case("short_entry_far", tree, rays, base=0x48000, first_id=0x1700, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
             deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
-            odd_level_pop(), restart_leaf_end(), short_entry_keep()]
+            odd_level_pop(), restart_leaf_end(), short_entry_keep(), short_entry_far()]

@@ -873,7 +873,7 @@ module rtu_tile_tb;
         idle_noise = 1'b1;
       end
       "r2": begin
-        case_list = "r2_far_deep,short_entry_keep";
+        case_list = "r2_far_deep,short_entry_keep,short_entry_far";
         latency_min = 1;
         latency_max = 40;
         shuffle_returns = 1'b1;
@@ -909,7 +909,8 @@ module rtu_tile_tb;
       end
       "random": begin
         case_list = "inf_tmax,invalid_rays,floor_large,tie_vertex,deep_restart,lat_node_tri,workload";
-        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges,short_entry_keep"};
+        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges"};
+        case_list = {case_list, ",short_entry_keep,short_entry_far"};
         latency_min = 1;
         latency_max = 100;
         credit_delay_min = 1;
