@@ -61,7 +61,8 @@ ci-early:
 # top the tiles are stubs, and chain t below N_TILES runs through the stub's
 # model of the tile's eight chains, with the lengths of the tile's
 # scan_chains.txt. reset-sim applies both resets at their minimum length from
-# an unknown start and fails on any unknown control output. The -bad targets
+# an unknown start and fails on any unknown control output, and on the top on a
+# ray_ready that does not first rise at edge R + C + 9. The -bad targets
 # pass only if the same checks fail, on a netlist with the chains in
 # SCAN_CUT_CHAINS cut and on a run in which no reset is asserted. On the top
 # one cut chain runs through a tile and one holds the top's own flops. These

@@ -76,6 +76,11 @@ module reset_sim_tb;
   localparam int CONTROLS = 4;
   wire [CONTROLS-1:0] control = {csr_ack, l1_req_valid, hit_valid, ray_ready};
   string control_name [CONTROLS] = '{"ray_ready", "hit_valid", "l1_req_valid", "csr_ack"};
+
+  // ray_ready is sampled low through edge R + C + 8 and high at R + C + 9 (C = N_TILES / 2), so the edge
+  // that raises it is R + C + 8. It is seen here after that edge.
+  int columns = 6;
+  int ready_misses = 0;
 `else
   wire slot_free;
   wire req_valid;
@@ -122,6 +127,9 @@ module reset_sim_tb;
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("csr_reset_cycles=%d", csr_reset_cycles));
+`ifdef RTU_TOP
+    void'($value$plusargs("columns=%d", columns));
+`endif
     data_unknown = $test$plusargs("data_unknown");
     data_level = data_unknown ? 1'bx : 1'b0;
     if (reset_cycles == 0) rst_n = 1'b1;
@@ -184,6 +192,15 @@ module reset_sim_tb;
       if (value !== previous[index]) last_change[index] = clk_edges;
     end
     previous = control;
+`ifdef RTU_TOP
+    if (core_done && release_edge > 0 && clk_edges >= release_edge && clk_edges <= release_edge + columns + 8) begin
+      if (ray_ready !== (clk_edges == release_edge + columns + 8)) begin
+        ready_misses++;
+        $display("FAIL ray_ready is %b after edge R + %0d, low through R + C + 8 = R + %0d and high at R + %0d",
+                 ray_ready, clk_edges - release_edge, columns + 8, columns + 9);
+      end
+    end
+`endif
     if (core_done && csr_done) begin
       checked++;
       if (checked == CHECK_CYCLES) finish_check();
@@ -208,6 +225,12 @@ module reset_sim_tb;
       $fatal(1, "reset_sim: %0d unknown control output samples in %0d cycles after the resets (%s)",
              unknown, CHECK_CYCLES, resets);
     end
+`ifdef RTU_TOP
+    if (ready_misses > 0 || release_edge == 0) begin
+      $fatal(1, "reset_sim: ray_ready differs from the specification at %0d edges after R (%s)", ready_misses,
+             resets);
+    end
+`endif
     $display("reset_sim: passed, %0d control outputs known for %0d cycles after the resets (%s, data inputs %s, R at edge %0d)",
              CONTROLS, CHECK_CYCLES, resets, data_unknown ? "X" : "0", release_edge);
     $finish;
