@@ -412,8 +412,7 @@ Open items
 ----------
 
 The block is not signed off. The tile's sign-off of run r15 ended OPEN and the top's FAIL. Every row below
-stands in signoff/pending with its figure, except the register fanout and the reset release, which the
-README lists as open.
+stands in signoff/pending with its figure, except the register fanout, which the README lists as open.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +458,4 @@ README lists as open.
      - r15
    * - scan chain 13
      - 67 ``csr_clk`` flops inside a ``clk`` chain, without lockup latches (Scan)
-     - r15
-   * - reset release
-     - ``ray_ready`` rises at edge R + 15 against R + 16 in "Digby-RTU interface", Core reset, and the bench
-       does not check it
      - r15

@@ -15,20 +15,21 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 RTL is frozen at commit 730180a (doc/plan.rst, RTL freeze). The routed figures of both levels are from run
 r15 (runs/r15_clean_signoff.rst), `make THREADS=10 signoff` from a clean checkout of commit 5589201, whose
-flow this commit keeps. The run of each figure is named (runs/README.rst). Coverage and mutants are from
-`make test` at commit 730180a. The top's RTL changed after r15 (doc/plan.rst, RTL freeze), and the top's
-coverage and mutants, measured again on the change, gave the same figures.
+flow this commit keeps. The run of each figure is named (runs/README.rst). Coverage, mutants, the tile
+latencies and the sustained rate are from `signoff run signoff/LEVEL.toml -j 3 --only
+design,bench,coverage,mutants` at both levels on commit 699d77a, which holds the RTL changed after r15
+(doc/plan.rst, RTL freeze) and the top bench's checks of the first transfers after every reset.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | routed and repaired in the ECO stage: setup -98.3 ps (1,120 endpoints), hold met (sign-off) | r15 | open |
 | clock, top | 1.111 ns at SS | routed, no repair after routing: setup -123.0 ps (`u_pass_west` to `u_pass_east`, 174 endpoints), hold -48.9 ps at FF and -56.4 ps at SS on input ports (sign-off) | r15 | open |
-| node latency at the tile ports | 16 cycles | 14 | tile bench `test=latency` | met |
-| triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency` | met, no margin |
-| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.614 | top bench `test=workload` | met |
+| node latency at the tile ports | 16 cycles | 15 | tile bench `test=latency`, commit 699d77a | met |
+| triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency`, commit 699d77a | met, no margin |
+| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.610 over 9,939 cycles | top bench `test=workload`, commit 699d77a | met |
 | bit-exact hits against the model | every case | every case | both benches, all runs | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.6% and 99.0% | `make test` | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% and 75%, top 90% and 90% | `make test` | met |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, commit 699d77a | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% (29 of 30) and 90% (18 of 20), top 93.3% (28 of 30) and 90% (18 of 20) | sign-off `mutants`, commit 699d77a | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,746 synthesized (sign-off count) | r15 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,172 (sign-off count) | r15 | met |
 | tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die; 57% routed | r15 | met |
@@ -83,9 +84,11 @@ Open:
   longer holds any of them. The tile's check passes on the placed tile of the new RTL (run r16), the top's on
   its synthesized netlist; neither has been run on a routed database since.
 - The tile is 74,746 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- `ray_ready` rises at edge R + 15 in both the RTL bench and the gate-level reset run, against R + C + 10 =
-  R + 16 in doc/interface.rst. The top bench checks the edge at every core reset, so every one of its runs
-  fails on it (signoff/pending). The gate-level reset run still only prints it.
+- The top bench holds every port to the first transfer after each reset that doc/interface.rst gives
+  (First transfer after a reset), and every one of its runs passes at commit 699d77a. The gate-level reset
+  run holds `ray_ready` to edge R + C + 9 = R + 15 too. It passed on the placed top and tile of r15
+  (`make reset-sim` with `rtu_top_GATE_DB` and `rtu_tile_GATE_DB` set to r15's `4_place.odb`), and it has
+  not been run on a database of the present RTL, which has not been placed.
 - Scan chain 13 of r15's routed top holds 67 `csr_clk` flops of the register port between `clk` flops, with no
   lockup latch, because `flow/scan.tcl` took every `csr_clk` flop whose name has a bus index for a `clk`
   flop. The stitch now compares unescaped names and stops on a flop of no clock; the top has not been
