@@ -739,19 +739,217 @@ so the mean arrivals of the gates' register groups lay 256 to 339 ps apart in ru
 within about 18 ps of the latest. That brought the mean insertion delay to about 400 ps at SS, which the
 top's trunk allows for.
 
+Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
+group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
+
 Top
 ~~~
 
-``clk`` enters the west edge at the spine's centre line. The tiles leave the tree builder's clock net, which
-is built for the top's own registers alone and balanced group by group as in the tile. A script
-(``flow/trunk.tcl``) then lays a repeated trunk from the port to a hub at the middle of the die, and a
-fishbone with one arm buffer in each half and one tap per tile column on the spine's centre line. Each tile's
-clock pin is at the middle of its spine edge, so the north and south tiles of a column share their tap. The
-register tree hangs from the hub through its own feed buffer. The script reads the tile's insertion delay from
-the tile's timing-view session (``rtu_tile_latency_slow.txt``) and puts delay buffers ahead of the earlier
-branch at the hub, and ahead of each early tap, until the tiles' registers and the top's meet within one
-small stage. Flat timing across the hierarchy is the check. ``csr_clk`` has a tree of its own from the
+``clk`` enters the west edge at the spine's centre line. A tree of our own (``flow/trunk.tcl``) takes it
+through a hub midway between the outer columns to one node on the centre line at the middle of each tile
+column, the column's spoke end. Every path from the hub to a spoke end has the same repeaters, the same length
+of wire, the same layers and the same rule, so the spoke ends are balanced by their structure and not by delay
+cells, and they stay balanced after routing and at every corner. At its spoke end each column splits into its
+tile tap, which drives the clock pins of its north and south tiles, and its register branch, which carries the
+top's own registers of that column and, at the two outer columns, those of the die's edges. Delay for balance
+is added only in the register branches, below the spoke ends. ``csr_clk`` has a tree of its own from the
 builder.
+
+.. list-table:: Trunk of ``clk`` with 12 tiles (columns at x = 99.909 + 200.448 c um)
+   :header-rows: 1
+   :widths: 14 38 28 20
+
+   * - segment
+     - from and to
+     - wire
+     - repeaters
+   * - trunk
+     - port (x = 0) to the hub (x = 601.03, midway between the outer columns)
+     - 601 um on M6
+     - 6 BUFx12f, one every 100 um
+   * - arms
+     - hub to a half-hub at columns 1 and 4, the middle column of each half
+     - 2 × 300.7 um on M6
+     - 2 × 3 BUFx12f, the first at the hub
+   * - half-hubs
+     - one buffer driving the three spokes of its half
+     - a few um
+     - 2 BUFx12f
+   * - spokes
+     - half-hub to the spoke end of each column of its half
+     - 6 × 200.4 um on M6
+     - 6 × 2 BUFx12f, the first at the half-hub
+   * - taps
+     - spoke end to the clock pins of the column's two tiles
+     - 6 × 2 × 80.6 um on M7
+     - 6 BUFx12f
+   * - register branches
+     - spoke end to the root of the column's register tree
+     - 6 × 200.4 um on M6
+     - 6 × (3 BUFx12f and about 3 BUFx4)
+
+The spoke of a half-hub's own column runs 100.2 um toward the die's edge and back, on a second track 5.4 um off
+the first so that the two legs do not couple, and the register branches are laid the same way. Every spoke
+end drives the same two loads, its tap and its register head. From the port to any tile clock pin the clock
+passes 13 BUFx12f and 1,183 um of wire (601 + 300.7 + 200.4 + 80.6). The trunk, arms, spokes, taps and
+register branches take 4.6 mm of wire and 50 BUFx12f, against 3.0 mm in run r15. With 14 or 16 tiles the
+path from the hub to every column is made as long as that to an outer column, with the nearer spokes
+detoured in the same way.
+
+Every net from the port to the taps is routed on M6 (horizontal) and M7 (vertical) under a non-default rule
+of double width and double spacing (0.064 um on both layers), which halves its resistance and keeps the
+spine's signal wires away from it. The tree stage estimates clock wires with M6's resistance and capacitance
+(``set_wire_rc -clock -layer M6``). An error in that estimate moves every spoke end alike, since the spokes
+are the same, and leaves their spread as it is.
+
+The trunk from the port to the hub is shared by every register, so the timer's reconvergence credit removes
+it from OCV. Below the hub nothing is shared between the two halves, and below a half-hub nothing between its
+three columns.
+
+Register branches
+^^^^^^^^^^^^^^^^^
+
+The register branch of a column must reach the top's registers when the tap reaches the tiles' registers.
+Below the spoke end the tile side is the tap stage (about 50 ps at SS and 35 ps at FF) and the tile's own
+insertion delay, which the tile's timing-view sessions write (``rtu_tile_latency_slow.txt`` and
+``rtu_tile_latency_fast.txt``, 269.6 and 171.5 ps in run r15). That is about 320 ps at SS and 206 ps at FF,
+a ratio of 0.64. The builder's tree over one column's registers takes about 150 ps at SS, so about 150 ps
+more goes ahead of it. We make that delay of two repeated M6 stages like a spoke's (about 85 ps) and BUFx4
+delay cells (about 65 ps), because in run r15 the wire stages scaled by 0.71 from SS to FF and the BUFx4
+chains by 0.58, and this mix scales as the tile side does. The gated groups of a column then get BUFx4 delay
+cells ahead of their clock gate, as in the tile, until every group of the column lies within 10 ps of the
+column's tile registers at SS and at FF.
+
+The registers on port paths stand at the two edges. Those of the west edge (``u_pass_west`` and the registers
+of the ray and hit ports) hang from column 0's register branch, and those of the east edge (``u_pass_east``,
+the L1 ports and the return distributor's input stage) from column 5's, each through an edge feed of its own
+with a tree from the builder over the edge group. The edge group is balanced like any other group of its
+column, so every port register lies within 30 ps of the mean arrival, against the 55.6 ps (5% of the period)
+that sign-off allows at each corner.
+
+.. list-table:: Expected clock arrival, midway between early and late (ps)
+   :header-rows: 1
+
+   * - point
+     - SS
+     - FF
+   * - hub (the trunk of run r15)
+     - 308
+     - 211
+   * - half-hub
+     - 434
+     - 301
+   * - spoke end
+     - 538
+     - 375
+   * - tile clock pin
+     - 588
+     - 410
+   * - tile registers and the top's registers (the mean)
+     - 858
+     - 582
+
+The stage figures come from run r15's routed ribs, where a BUFx12f driving 100 um of M6 took 41 to 49 ps at
+SS and 29 to 35 ps at FF. The rule's lower resistance should make them a little shorter. The mean insertion
+falls from 893 ps at SS in run r15 to about 858 ps.
+
+Run r15
+^^^^^^^
+
+Run r15 took the clock from the hub to each column on a rib of 0 to 500 um and evened the ribs with 0 to 8
+BUFx4 delay cells ahead of each tap and column head, balanced at SS on placement estimates with the clock
+wires on M5. We measured its databases at SS and FF, the tree stage (``5_cts.odb``) with placement
+parasitics and the routed top (``6_final.odb``) with its SPEF, taking the arrival midway between early and
+late as sign-off's mean does.
+
+.. list-table:: Run r15, tile clock pins (ps)
+   :header-rows: 1
+
+   * - database
+     - SS
+     - FF
+   * - tree stage
+     - 658.0 to 662.5, 4.5 apart
+     - 438.2 to 464.4, 26.2 apart
+   * - routed
+     - 603.8 to 632.1, 28.4 apart
+     - 410.8 to 435.0, 24.2 apart
+
+The ribs were routed on M6 (98% of each 100 um segment) and five of the six taps on M7, none of them under a
+rule. After routing the outer columns, whose delay was nearly all wire, came 41 and 54 ps earlier than
+estimated, and the middle columns 2 and 3, whose delay was mostly BUFx4 cells, 35 and 31 ps. Because the cells
+and the wire also scale differently between corners, the order of the columns changed between SS and FF. Column
+0 reached its tiles 5 ps before column 2 at SS and 23 ps after it at FF. Ribs 0 and 5, of the same length and
+buffers, differed by 16 ps at SS. Inside a column the top's registers lay up to 96 ps apart (column 5 at SS),
+and one register of the return distributor's input stage came 74.2 ps before the mean, which sign-off reports.
+
+The setup miss on the pass-through in run r15 is not a skew between columns. The two registers of bit 562 lie
+6 ps apart at SS, midway. The path launches at 964.0 ps, late, and captures at 841.4 ps, early, with 37.5 ps
+of credit for the shared trunk, so 79 ps of the clock's cost is OCV on about 595 ps of unshared clock path on
+each side. That is 6.6% a side, since the derate also slows the edges. Flat timing's worst path into tile 11
+is of the same kind. The pass-through's data path takes 1,081 ps (72.9 ps from clock to output and 1,008 ps
+for 1,198 um through eleven buffers), which misses by 37.8 ps even with ideal clocks.
+
+Targets
+^^^^^^^
+
+After routing, at SS and at FF, with arrivals taken midway between early and late:
+
+* the twelve tile clock pins lie within 20 ps of each other;
+* each column's tile registers (its clock pins plus the tile's insertion delay at that corner) lie within
+  10 ps of the mean of that column's top registers;
+* every register group of the top lies within 10 ps of the mean, and every port register within 30 ps of it
+  (also at TT).
+
+The spread counts once in every path between columns, and OCV counts on the unshared part of the clock. Two
+budgets are tight. The first is the pass-through's one-cycle crossing from the west edge to the east edge,
+whose clocks part at the hub.
+
+.. list-table:: Pass-through crossing at SS (ps)
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty, 3%
+     - −33
+   * - register setup (SDFHx1 in run r15)
+     - −34
+   * - OCV, 6.6% of 550 ps on each side
+     - −73
+   * - spread between the two edge groups
+     - −20
+   * - left for clock to output and 1,198 um of wire
+     - 951
+
+The crossing therefore closes only with its data path at 951 ps or less, 130 ps below run r15's, that is
+about 73 ps for each 100 um after the clock to output, while the clock's own stages take 41 to 49 ps for each
+100 um of M6. This belongs to the pass-through's repeaters and layers. If they cannot reach it, the east edge
+group may be clocked up to 15 ps after the mean and the west group 15 ps before it, which stays within the
+port window and gives the crossing 30 ps at SS.
+
+The second is hold at FF into the tile ports. The tile's constraints give each input a minimum delay of 0
+from the tile's mean arrival, so the tile covers its own hold uncertainty of 8 ps. In the top, a register
+that feeds a tile port has only its clock to output and its wire to set against the tile registers' offset
+and against OCV below the spoke end (6.6% of about 207 ps on each side at FF, 27 ps). Run r15's flat timing
+read −7.5 ps at such a port with the tiles 9 to 17 ps late at FF, so a column's tiles may be at most about
+10 ps off its registers. That is the 10 ps of a column, and between two columns it gives the 20 ps. The setup
+of the tile ports has room. The top side has 65% of the period (722 ps) against about 380 ps planned (80 ps
+of clock to output and 300 ps for up to 400 um of wire), less 73 ps of OCV and 20 ps of spread. Run r15's
+worst tile port path (−206.7 ps in flat timing) spends 796 ps in one stage, a long top wire into a hold
+buffer of tile 11, which no clock can recover.
+
+Flat timing (``scripts/flat_timing.tcl``), run at slow and at fast on the routed netlists with each level's
+SPEF, is the check. It reports the arrival at the twelve tile clock pins, the mean at each tile's registers,
+at each column's top registers and at each edge group, and it fails where a target above is missed. It must
+fail on run r15's databases (28.4 ps between tile clock pins at SS). Sign-off's port-skew check covers the
+port registers at SS, TT and FF. Before routing, ``flow/trunk.tcl`` prints the same figures at both corners
+from the tree stage's estimates, and the global route stage prints them from its parasitics together with
+each trunk net's share of M6 and M7, which must be at least 95%.
+
+Port budgets
+^^^^^^^^^^^^
 
 Port budgets count from the mean clock arrival at the registers. The inside budget of a port is the period
 minus the outside share and the setup uncertainty.
@@ -793,17 +991,14 @@ minus the outside share and the setup uncertainty.
 The planned use of an output is the register's arrival up to 30 ps after the mean, about 80 ps of clock to
 output, about 40 ps of wire from a register within 20 um of its pin, and about 40 ps for the port buffer into
 10 fF. An input uses the same with setup in place of clock to output and the arrival up to 30 ps before the
-mean. The registers on port paths must lie within the window that sign-off allows around the mean, so we take
-their clock from a branch near their edge (the trunk near the entry for the west edge and the east end of the
-fishbone for the east edge) and balance that branch to the mean. The second review found that ``tex_out``
-needed about 510 ps against 467 ps with its register at two thirds of the width, once the insertion delay was
-counted (S4). With the register at the edge the wire term falls from several hundred picoseconds to about 40.
+mean. The registers on port paths must lie within the window that sign-off allows around the mean, so they hang
+from the edge feeds of the outer columns and are balanced to the mean (Register branches). The second review
+found that ``tex_out`` needed about 510 ps against 467 ps with its register at two thirds of the width, once
+the insertion delay was counted (S4). With the register at the edge the wire term falls from several hundred
+picoseconds to about 40.
 
 Inside the tile, every port is registered at the pin, and the tile's constraints leave 65% of the period to
 the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
-
-Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
-group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
 
 Power grid
 ----------
