@@ -785,14 +785,14 @@ builder.
      - 6 BUFx12f
    * - register branches
      - spoke end to the root of the column's register tree
-     - 6 × 200.4 um on M6
-     - 6 × (3 BUFx12f and about 3 BUFx4)
+     - 6 × 300.7 um on M6
+     - 6 × (4 BUFx12f and about 2 BUFx4)
 
 The spoke of a half-hub's own column runs 100.2 um toward the die's edge and back, on a second track 5.4 um off
 the first so that the two legs do not couple, and the register branches are laid the same way. Every spoke
 end drives the same two loads, its tap and its register head. From the port to any tile clock pin the clock
 passes 13 BUFx12f and 1,183 um of wire (601 + 300.7 + 200.4 + 80.6). The trunk, arms, spokes, taps and
-register branches take 4.6 mm of wire and 50 BUFx12f, against 3.0 mm in run r15. With 14 or 16 tiles the
+register branches take 5.2 mm of wire and 56 BUFx12f, against 3.0 mm in run r15. With 14 or 16 tiles the
 path from the hub to every column is made as long as that to an outer column, with the nearer spokes
 detoured in the same way.
 
@@ -809,16 +809,16 @@ three columns.
 Register branches
 ^^^^^^^^^^^^^^^^^
 
-The register branch of a column must reach the top's registers when the tap reaches the tiles' registers.
-Below the spoke end the tile side is the tap stage (about 50 ps at SS and 35 ps at FF) and the tile's own
-insertion delay, which the tile's timing-view sessions write (``rtu_tile_latency_slow.txt`` and
-``rtu_tile_latency_fast.txt``, 269.6 and 171.5 ps in run r15). That is about 320 ps at SS and 206 ps at FF,
-a ratio of 0.64. The builder's tree over one column's registers takes about 150 ps at SS, so about 150 ps
-more goes ahead of it. We make that delay of two repeated M6 stages like a spoke's (about 85 ps) and BUFx4
-delay cells (about 65 ps), because in run r15 the wire stages scaled by 0.71 from SS to FF and the BUFx4
-chains by 0.58, and this mix scales as the tile side does. The gated groups of a column then get BUFx4 delay
-cells ahead of their clock gate, as in the tile, until every group of the column lies within 10 ps of the
-column's tile registers at SS and at FF.
+The register branch of a column must reach the top's registers when the tap reaches the tiles' registers. Below
+the spoke end the tile side is the tap stage (about 70 ps at SS and 52 ps at FF) and the tile's own insertion
+delay, which the tile's timing-view sessions write (``rtu_tile_latency_slow.txt`` and
+``rtu_tile_latency_fast.txt``, 269.6 and 171.5 ps in run r15). That is about 340 ps at SS and 223 ps at FF, a
+ratio of 0.66. The head and the builder's tree over one column's registers take about 170 ps at SS, so about
+170 ps more goes ahead of the tree. We make that delay of three repeated M6 stages like a spoke's (about 125
+ps) and BUFx4 delay cells (about 45 ps), because in run r15 the wire stages scaled by 0.71 from SS to FF and
+the BUFx4 chains by 0.58, and this mix scales as the tile side does. The gated groups of a column then get
+BUFx4 delay cells ahead of their clock gate, as in the tile, until every group of the column lies within 10 ps
+of the column's tile registers at SS and at FF.
 
 The registers on port paths stand at the two edges. Those of the west edge (``u_pass_west`` and the registers
 of the ray and hit ports) hang from column 0's register branch, and those of the east edge (``u_pass_east``,
@@ -843,15 +843,18 @@ that sign-off allows at each corner.
      - 538
      - 375
    * - tile clock pin
-     - 588
-     - 410
+     - 608
+     - 427
    * - tile registers and the top's registers (the mean)
-     - 858
-     - 582
+     - 878
+     - 598
 
 The stage figures come from run r15's routed ribs, where a BUFx12f driving 100 um of M6 took 41 to 49 ps at
-SS and 29 to 35 ps at FF. The rule's lower resistance should make them a little shorter. The mean insertion
-falls from 893 ps at SS in run r15 to about 858 ps.
+SS and 29 to 35 ps at FF, and the tap stage from a scratch placement of this trunk on run r15's placed top
+(placement estimates). The rule's lower resistance should make the stages a little shorter. The mean
+insertion falls from 893 ps at SS in run r15 to about 878 ps. In the same scratch placement, without the
+port's driving cell, the six spoke ends lay within 2.5 ps of each other and the twelve tile clock pins within
+3.3 ps at SS and 2.8 ps at FF with the clock wires estimated on M6, and within 4.7 and 3.9 ps on M5.
 
 Run r15
 ^^^^^^^
@@ -916,14 +919,14 @@ whose clocks part at the hub.
      - −33
    * - register setup (SDFHx1 in run r15)
      - −34
-   * - OCV, 6.6% of 550 ps on each side
-     - −73
+   * - OCV, 6.6% of 570 ps on each side
+     - −75
    * - spread between the two edge groups
      - −20
    * - left for clock to output and 1,198 um of wire
-     - 951
+     - 948
 
-The crossing therefore closes only with its data path at 951 ps or less, 130 ps below run r15's, that is
+The crossing therefore closes only with its data path at 948 ps or less, 133 ps below run r15's, that is
 about 73 ps for each 100 um after the clock to output, while the clock's own stages take 41 to 49 ps for each
 100 um of M6. This belongs to the pass-through's repeaters and layers. If they cannot reach it, the east edge
 group may be clocked up to 15 ps after the mean and the west group 15 ps before it, which stays within the
@@ -932,11 +935,11 @@ port window and gives the crossing 30 ps at SS.
 The second is hold at FF into the tile ports. The tile's constraints give each input a minimum delay of 0
 from the tile's mean arrival, so the tile covers its own hold uncertainty of 8 ps. In the top, a register
 that feeds a tile port has only its clock to output and its wire to set against the tile registers' offset
-and against OCV below the spoke end (6.6% of about 207 ps on each side at FF, 27 ps). Run r15's flat timing
+and against OCV below the spoke end (6.6% of about 223 ps on each side at FF, 29 ps). Run r15's flat timing
 read −7.5 ps at such a port with the tiles 9 to 17 ps late at FF, so a column's tiles may be at most about
 10 ps off its registers. That is the 10 ps of a column, and between two columns it gives the 20 ps. The setup
 of the tile ports has room. The top side has 65% of the period (722 ps) against about 380 ps planned (80 ps
-of clock to output and 300 ps for up to 400 um of wire), less 73 ps of OCV and 20 ps of spread. Run r15's
+of clock to output and 300 ps for up to 400 um of wire), less 75 ps of OCV and 20 ps of spread. Run r15's
 worst tile port path (−206.7 ps in flat timing) spends 796 ps in one stage, a long top wire into a hold
 buffer of tile 11, which no clock can recover.
 
