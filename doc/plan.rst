@@ -796,8 +796,8 @@ register branches take 5.2 mm of wire and 56 BUFx12f, against 3.0 mm in run r15.
 path from the hub to every column is made as long as that to an outer column, with the nearer spokes
 detoured in the same way.
 
-Every net from the port to the taps is routed on M6 (horizontal) and M7 (vertical) under a non-default rule
-of double width and double spacing (0.064 um on both layers), which halves its resistance and keeps the
+Every net of the table is routed on M6 (horizontal) and M7 (vertical) under a non-default rule of double
+width and double spacing (0.064 um on both layers), which halves its resistance and keeps the
 spine's signal wires away from it. The tree stage estimates clock wires with M6's resistance and capacitance
 (``set_wire_rc -clock -layer M6``). An error in that estimate moves every spoke end alike, since the spokes
 are the same, and leaves their spread as it is.
