@@ -230,6 +230,18 @@ design-figures-bad:
 	! $(FIGURES_TOP_ENV) FIGURES_ODB=$(FIGURES_RUN)/bad/rtu_top.odb $(FIGURES_OPENROAD) > $(FIGURES_RUN)/bad/rtu_top_figures.log 2>&1
 	grep '^FAIL  ports on the edge of their interface' $(FIGURES_RUN)/bad/rtu_top_figures.log
 
+# CLOCK SPREAD
+# The top's clock arrivals at SS and FF against the plan's spread targets, on
+# the database of FIGURES_STAGE with its SPEF (placement estimates before
+# routing). The global route stage runs the same check and fails on it.
+.PHONY: clock-spread
+clock-spread:
+	@mkdir -p $(FIGURES_RUN)
+	$(FIGURES_ENV) SPREAD_ODB=$(FLOW_BUILD)/rtu_top/$(FIGURES_STAGE).odb SPREAD_SPEF=$(FIGURES_TOP_SPEF) \
+	  TILE_DIR=$(FLOW_BUILD)/rtu_tile $(OPENROAD) -exit -no_init scripts/clock_spread.tcl \
+	  > $(FIGURES_RUN)/clock_spread.log 2>&1; status=$$?; \
+	grep '^clock\|^FIGURE\|^Error' $(FIGURES_RUN)/clock_spread.log; exit $$status
+
 # SIGN-OFF
 # Both levels from the checkout to GDS and their hand-off views, then the
 # sign-off command at both levels and the project's own checks on the routed
@@ -262,7 +274,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
 	$(MAKE) -k GATE_STAGE=6_final scan-shift reset-sim || status=1; \
-	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures || status=1; \
+	$(MAKE) -k FIGURES_STAGE=6_final flat-timing design-figures clock-spread || status=1; \
 	$(MAKE) -k MITER_STAGE=6_final rtl-miter rtl-miter-bad || status=1; \
 	exit $$status
 
