@@ -5,19 +5,24 @@ set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FILE)
 
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# The top's trunk is routed on M6 and M7 (run r15: 98% of each rib on M6), so
+# its clock wires are estimated on M6.
 if {$design eq "rtu_tile"} {
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M6 -clock M4-M6
 } else {
+  set_wire_rc -clock -layer M6
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 # CLOCK TREE
 # BUFx12 at the root and BUFx4 to BUFx12 in the tree keep the clock-pin slew
 # within 60 ps at the typical corner. The tile's tree is SLVT, which took its
-# register groups from 256-339 ps to 224-291 ps before the balance.
+# register groups from 256-339 ps to 224-291 ps before the balance. The top's
+# register trees are SLVT too, so that they scale from SS to FF nearer to the
+# tile side that they must meet at both corners.
 if {$design eq "rtu_top"} {
-  set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   source flow/trunk.tcl
 } else {
   set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -82,4 +87,10 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $out_dir/5_cts_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $out_dir/5_cts_hold.rpt
+
+# CLOCK SPREAD
+# Reported here on placement estimates; the global route stage fails on it.
+if {$design eq "rtu_top"} {
+  clock_spread_check {slow fast} 10.0
+}
 write_db $out_dir/5_cts.odb

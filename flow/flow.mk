@@ -70,7 +70,11 @@ rtu_tile_VIEWS :=
 rtu_top_VIEWS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib $(FLOW_BUILD)/rtu_tile/rtu_tile_fast.lib
 rtu_tile_TYPICAL_VIEW := $(FLOW_BUILD)/rtu_tile/rtu_tile_typical.lib
 rtu_tile_LATENCY :=
-rtu_top_LATENCY := $(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt
+rtu_top_LATENCY := $(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt $(FLOW_BUILD)/rtu_tile/rtu_tile_latency_fast.txt
+rtu_tile_CTS_FILES := flow/clock_balance.tcl flow/gate_balance.tcl
+rtu_top_CTS_FILES := flow/clock_balance.tcl flow/clock_spread.tcl flow/trunk.tcl
+rtu_tile_GROUTE_FILES :=
+rtu_top_GROUTE_FILES := flow/clock_spread.tcl
 
 FLOW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_GROWTH=$(TILE_GROWTH) TILE_ASPECT=$(TILE_ASPECT) \
@@ -168,7 +172,7 @@ $(1)-gds: $$($(1)_DIR)/6_final.gds
 
 $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow/common.tcl flow/cts.tcl \
-	  flow/clock_balance.tcl flow/gate_balance.tcl flow/trunk.tcl \
+	  $$($(1)_CTS_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
@@ -177,7 +181,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	@flow/check_log.sh $$($(1)_DIR)/logs/5_cts.log
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/groute.tcl \
+	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/groute.tcl $$($(1)_GROUTE_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) \
 	  GRT_RESISTANCE_AWARE=$$($(1)_GRT_RESISTANCE_AWARE)
 
@@ -245,6 +249,7 @@ $(FLOW_BUILD)/rtu_tile/rtu_tile_%.lib: $(FLOW_BUILD)/rtu_tile/$(ABSTRACT_STAGE).
 
 $(FLOW_BUILD)/rtu_tile/rtu_tile.lef: $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib
 $(FLOW_BUILD)/rtu_tile/rtu_tile_latency_slow.txt: $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib
+$(FLOW_BUILD)/rtu_tile/rtu_tile_latency_fast.txt: $(FLOW_BUILD)/rtu_tile/rtu_tile_fast.lib
 
 # FLOORPLAN AND SCAN CHECK
 # check-floorplan holds the placed tile to its targets. check-floorplan-bad

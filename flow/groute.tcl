@@ -55,4 +55,24 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+
+# CLOCK SPREAD
+# The top's trunk is balanced by its structure, which only routed wires
+# confirm, so the stage fails when the tile clock pins lie more than 10 ps
+# apart, when a pass-through bit launches more than 15 ps after its capture or
+# when a trunk net leaves M6 and M7. The other targets are reported here and
+# checked on the routed top (make clock-spread).
+if {$design eq "rtu_top"} {
+  source flow/clock_spread.tcl
+  set misses [clock_spread_layers]
+  foreach miss [clock_spread_check {slow fast} 10.0] {
+    if {[regexp {^(tile clock pins|pass-through bit)} $miss]} {
+      lappend misses $miss
+    }
+  }
+  if {[llength $misses] > 0} {
+    write_db $out_dir/6_global_route_spread.odb
+    error "clock spread at global route: [join $misses {; }]"
+  }
+}
 write_db $out_dir/6_global_route.odb

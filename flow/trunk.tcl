@@ -1,6 +1,72 @@
 source flow/clock_balance.tcl
+source flow/clock_spread.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# PLACEMENT GRID
+# Trunk buffers are fixed at their planned sites. A site already held by a
+# fixed cell (a tap cell) moves the buffer to the nearest free site of the
+# same row.
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+lassign [$first_row getOrigin] grid_x grid_y
+set first_orient [$first_row getOrient]
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc site_free {y x0 x1} {
+  global fixed_spans
+  if {![dict exists $fixed_spans $y]} {
+    return 1
+  }
+  foreach span [dict get $fixed_spans $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A fixed buffer centred at x um, spine_row + row_offset rows.
+proc add_fixed_buffer {name master x row_offset input output} {
+  global block dbu site_width row_height grid_x grid_y first_orient spine_row fixed_spans
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set row [expr {$spine_row + $row_offset}]
+  set y [expr {$grid_y + $row * $row_height}]
+  set site [expr {round(($x * $dbu - $width / 2.0 - $grid_x) / $site_width)}]
+  for {set step 0} {$step < 200} {incr step} {
+    set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
+    set x0 [expr {$grid_x + ($site + $shift) * $site_width}]
+    if {[site_free $y $x0 [expr {$x0 + $width}]]} break
+  }
+  if {$step == 200} {
+    error "trunk: no free site for $name near x $x um"
+  }
+  dict lappend fixed_spans $y [list $x0 [expr {$x0 + $width}]]
+  $inst setOrient [expr {$row % 2 ? ($first_orient eq "R0" ? "MX" : "R0") : $first_orient}]
+  $inst setLocation $x0 $y
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_clock_net {name} {
+  global trunk_rule
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  if {[info exists trunk_rule]} {
+    $net setNonDefaultRule $trunk_rule
+  }
+  return $net
+}
 
 proc add_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -13,21 +79,33 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
-proc add_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 proc pin_centre {object} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# TILE CLOCK PINS AND COLUMNS
+# TRUNK RULE
+# Width stays at the minimum, since sign-off's extraction gives a wider M6 or
+# M7 wire no lower resistance and the DRC deck bars even multiples of the
+# minimum width. Spacing of 0.072 um, what a wider wire would need, takes the
+# coupling capacitance of 100 um of M6 from 26.7 to 14.8 fF.
+set trunk_rule [$block findNonDefaultRule clk_trunk_rule]
+if {$trunk_rule eq "NULL"} {
+  set trunk_rule [odb::dbTechNonDefaultRule_create $block clk_trunk_rule]
+  set tech [[ord::get_db] getTech]
+  foreach name {M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+    $rule setWidth [$layer getWidth]
+    $rule setSpacing [expr {$name in {M6 M7} ? round(0.072 * $dbu) : [$layer getSpacing]}]
+  }
+}
+
+# SINKS OF CLK
 # Each tile column's north and south clock pins share an x, which names the
-# column. Every other sink of clk joins the column nearest to it.
+# column. Clock gates and registers join the column nearest to them, except
+# the two pass-through stages, which get a branch of their own.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set columns {}
@@ -42,15 +120,25 @@ foreach iterm [$clock_net getITerms] {
 }
 set column_keys [lsort -integer [dict keys $columns]]
 set column_count [llength $column_keys]
-puts "trunk: $column_count tile columns, [llength $sinks] other sinks of clk"
+set column_x [lmap key $column_keys {expr {$key / 1000.0}}]
+if {$column_count < 2 || $column_count % 2} {
+  error "trunk: $column_count tile columns, an even number is needed"
+}
+puts "trunk: $column_count tile columns at x [join $column_x {, }] um, [llength $sinks] other sinks of clk"
 
 set column_sinks {}
+set pass_sinks {west {} east {}}
 foreach iterm $sinks {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_pass_(west|east)\.} $name -> side]} {
+    dict lappend pass_sinks $side $iterm
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
+  set x [expr {$x / double($dbu)}]
   set best 0
   for {set column 1} {$column < $column_count} {incr column} {
-    if {abs($x / double($dbu) - [lindex $column_keys $column] / 1000.0)
-        < abs($x / double($dbu) - [lindex $column_keys $best] / 1000.0)} {
+    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $best])} {
       set best $column
     }
   }
@@ -59,85 +147,168 @@ foreach iterm $sinks {
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
+$clock_net setNonDefaultRule $trunk_rule
 
-# Repeaters every 120 um along the spine's centre line from x0 to x1, from
-# net; returns the last net.
-proc repeated_link {net x0 x1 y name} {
-  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / 120.0)))}]
-  for {set index 1} {$index <= $steps} {incr index} {
-    set next [add_clock_net ${name}_$index]
-    add_buffer ${name}_buf_$index BUFx12f_ASAP7_75t_L [expr {$x0 + ($x1 - $x0) * $index / $steps}] $y $net $next
-    set net $next
-  }
-  return $net
-}
+# GEOMETRY
+# The port lies on the spine's centre line. The hub is midway between the
+# outer columns, each half-hub at the middle column of its half.
+lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x spine_y
+set spine_row [expr {round(($spine_y * $dbu - $grid_y) / $row_height)}]
+set hub_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
+set half [expr {$column_count / 2}]
+set middle_west [expr {($half - 1) / 2}]
+set middle_east [expr {$column_count - 1 - $middle_west}]
+set spoke_length [expr {[lindex $column_x 1] - [lindex $column_x 0]}]
+set stage_count [expr {max(1, round(($hub_x - $port_x) / 100.0))}]
+puts [format "trunk: hub at x %.3f um, spine centre line y %.3f um, spoke %.1f um" $hub_x $spine_y $spoke_length]
+
+# Rows of each part, counted from the spine's centre line. 20 rows are
+# 5.4 um, about 84 M6 tracks.
+set rows {trunk 0 tap 1 head -1 feed -2 gate_feed -3 arm 20 spoke 40 own_spoke -40 pass_chain 200 pass_split 60 \
+  pass_leg 120 branch_first -5 early -7 branch -80}
 
 # TRUNK
-# The port sits on the west edge at the spine's centre line. A repeated trunk
-# takes the clock to the hub at the die's centre.
-set die [$block getDieArea]
-set die_w [expr {double([$die xMax]) / $dbu}]
-lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x spine_y
-set hub_x [expr {$die_w / 2.0}]
-set hub_net [repeated_link $clock_net $port_x $hub_x $spine_y clk_trunk]
+set net $clock_net
+for {set index 1} {$index <= $stage_count} {incr index} {
+  set next [add_clock_net clk_trunk_$index]
+  add_fixed_buffer clk_trunk_buf_$index BUFx12f_ASAP7_75t_L \
+    [expr {$port_x + ($hub_x - $port_x) * $index / $stage_count}] [dict get $rows trunk] $net $next
+  set net $next
+}
+set hub_net $net
 
-# FISHBONE
-# From the hub a repeated rib runs to each column along the spine's centre
-# line. There a tap drives the column's north and south tiles, and a head
-# drives the column's own sinks through two feeds, one for its registers and
-# one for its clock gates, whose trees the tree builder makes. The ribs differ
-# in length, and the balance below evens them.
-set heads {}
-set groups {}
-set offsets {}
-set column_nets {}
-foreach key $column_keys {
-  set column [lsearch $column_keys $key]
-  set x [expr {$key / 1000.0}]
-  set rib_net [repeated_link $hub_net $hub_x $x [expr {$spine_y + 1.08 * ($column % 2)}] clk_rib_$column]
-  set tap_input [add_clock_net clk_tap_in_$column]
-  set tap_net [add_clock_net clk_tap_$column]
-  set feed [add_buffer clk_tap_feed_$column BUFx4_ASAP7_75t_L $x [expr {$spine_y + 2.16}] $rib_net $tap_input]
-  add_buffer clk_tap_buf_$column BUFx12f_ASAP7_75t_L $x [expr {$spine_y + 3.24}] $tap_input $tap_net
-  set pins {}
-  foreach iterm [dict get $columns $key] {
-    $iterm connect $tap_net
-    lappend pins [get_pins [[$iterm getInst] getName]/clk]
+# ARMS, SPOKES AND TAPS
+# Each arm is three repeated stages from the hub to its half-hub, and every
+# spoke two stages of half a column pitch. The spoke of the half-hub's own
+# column runs out toward the die's edge and back on the south side, so that
+# it has the same length and stages as the others.
+set spoke_ends {}
+foreach side {west east} sign {-1 1} middle [list $middle_west $middle_east] {
+  set middle_x [lindex $column_x $middle]
+  set net $hub_net
+  for {set index 0} {$index < 3} {incr index} {
+    set x [expr {$index == 0 ? $hub_x + $sign * 0.6 : $hub_x + ($middle_x - $hub_x) * $index / 3.0}]
+    set next [add_clock_net clk_arm_${side}_$index]
+    add_fixed_buffer clk_arm_${side}_buf_$index BUFx12f_ASAP7_75t_L $x [dict get $rows arm] $net $next
+    set net $next
   }
-  dict set groups tiles_$column $pins
-  dict set heads tiles_$column [list $feed A]
-  if {![dict exists $column_sinks $column]} continue
+  set half_hub [add_clock_net clk_half_hub_$side]
+  add_fixed_buffer clk_half_hub_buf_$side BUFx12f_ASAP7_75t_L $middle_x [dict get $rows arm] $net $half_hub
 
-  # The gates get a feed apart from the registers, so that a delay for the
-  # registers does not also move every gated group of the column.
-  set node_net [add_clock_net clk_column_node_$column]
-  add_buffer clk_column_head_$column BUFx12f_ASAP7_75t_L $x [expr {$spine_y - 1.08}] $rib_net $node_net
+  set members [expr {$side eq "west" ? [lrange {0 1 2 3 4 5 6 7} 0 [expr {$half - 1}]] \
+    : [lrange {0 1 2 3 4 5 6 7} $half [expr {$column_count - 1}]]}]
+  set offset 0
+  foreach column $members {
+    set x [lindex $column_x $column]
+    if {$column == $middle} {
+      set row [dict get $rows own_spoke]
+      set turn [expr {$middle_x + $sign * $spoke_length / 2.0}]
+    } else {
+      set row [expr {[dict get $rows spoke] + $offset}]
+      incr offset
+      set turn [expr {($middle_x + $x) / 2.0}]
+    }
+    set first [add_clock_net clk_spoke_${column}_0]
+    add_fixed_buffer clk_spoke_buf_${column}_0 BUFx12f_ASAP7_75t_L $middle_x $row $half_hub $first
+    set end [add_clock_net clk_spoke_end_$column]
+    add_fixed_buffer clk_spoke_buf_${column}_1 BUFx12f_ASAP7_75t_L $turn $row $first $end
+    dict set spoke_ends $column $end
+
+    set tap [add_clock_net clk_tap_$column]
+    add_fixed_buffer clk_tap_buf_$column BUFx12f_ASAP7_75t_L $x [dict get $rows tap] $end $tap
+    foreach iterm [dict get $columns [lindex $column_keys $column]] {
+      $iterm connect $tap
+    }
+  }
+}
+
+# REGISTER HEADS AND FEEDS
+# The head of a column takes the spoke end to the column's feeds, one for its
+# registers and one for its clock gates, whose trees the tree builder makes.
+# The balance below puts the register branch's stages ahead of the head. A
+# second head, the column's early head, feeds the groups whose own trees are
+# so deep that they must skip the branch.
+set tree_nets {}
+set feeds {}
+for {set column 0} {$column < $column_count} {incr column} {
+  set x [lindex $column_x $column]
+  set node [add_clock_net clk_column_node_$column]
+  add_fixed_buffer clk_column_head_$column BUFx12f_ASAP7_75t_L $x [dict get $rows head] [dict get $spoke_ends $column] $node
+  set early [odb::dbNet_create $block clk_column_early_node_$column]
+  $early setSigType CLOCK
+  add_fixed_buffer clk_column_early_$column BUFx12f_ASAP7_75t_L $x [dict get $rows early] [dict get $spoke_ends $column] $early
+  if {![dict exists $column_sinks $column]} continue
   set feed_nets {}
   foreach iterm [dict get $column_sinks $column] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       set kind gates
       set feed_name clk_gate_feed_$column
-      set offset 3.24
+      set row [dict get $rows gate_feed]
     } else {
       set kind column
       set feed_name clk_column_feed_$column
-      set offset 2.16
+      set row [dict get $rows feed]
     }
     if {![dict exists $feed_nets $kind]} {
-      set net [add_clock_net clk_${kind}_$column]
-      add_buffer $feed_name BUFx12f_ASAP7_75t_L $x [expr {$spine_y - $offset}] $node_net $net
+      set net [odb::dbNet_create $block clk_${kind}_$column]
+      $net setSigType CLOCK
+      add_buffer $feed_name BUFx12f_ASAP7_75t_L $x [expr {($grid_y + ($spine_row + $row) * $row_height) / double($dbu)}] $node $net
       dict set feed_nets $kind $net
-      lappend column_nets $net
+      lappend tree_nets [$net getName]
+      dict set feeds $column $kind [$block findInst $feed_name]
     }
     $iterm connect [dict get $feed_nets $kind]
   }
 }
+
+# PASS-THROUGH BRANCH
+# The pass-through registers take their delay at the hub, where both stages
+# share it, and then part into two mirrored legs of repeated stages to the
+# two fences. Each leg ends beside its fence, since a fence admits only its
+# own cells.
+set fence_west 0.0
+set fence_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$region getName] eq "fence_u_pass_west"} {
+      set fence_west [expr {max($fence_west, [$box xMax] / double($dbu))}]
+    } elseif {[$region getName] eq "fence_u_pass_east"} {
+      set fence_east [expr {min($fence_east, [$box xMin] / double($dbu))}]
+    }
+  }
+}
+set leg_length [expr {min($hub_x - $fence_west, $fence_east - $hub_x) - 3.0}]
+set leg_stages [expr {max(1, round($leg_length / 100.0))}]
+puts [format "trunk: pass-through legs of %.1f um in %d stages" $leg_length $leg_stages]
+set split [add_clock_net clk_pass_split]
+add_fixed_buffer clk_pass_split_buf BUFx12f_ASAP7_75t_L $hub_x [dict get $rows pass_split] $hub_net $split
+set pass_heads {}
+foreach side {west east} sign {-1 1} {
+  set net $split
+  for {set index 0} {$index <= $leg_stages} {incr index} {
+    set x [expr {$index == 0 ? $hub_x + $sign * 0.6 : $hub_x + $sign * $leg_length * $index / $leg_stages}]
+    if {$index == $leg_stages} {
+      set next [odb::dbNet_create $block clk_pass_$side]
+      $next setSigType CLOCK
+    } else {
+      set next [add_clock_net clk_pass_${side}_$index]
+    }
+    set buffer [add_fixed_buffer clk_pass_${side}_buf_$index BUFx12f_ASAP7_75t_L $x [dict get $rows pass_leg] $net $next]
+    if {$index == 0} {
+      dict set pass_heads u_pass_$side [list $buffer A]
+    }
+    set net $next
+  }
+  foreach iterm [dict get $pass_sinks $side] {
+    $iterm connect $net
+  }
+  lappend tree_nets clk_pass_$side
+}
 detailed_placement
 
 # REGISTER TREES
-# Each column's feed net and every gated net below it gets a tree of its own.
+# Each feed net and every gated net below it gets a tree of its own.
 # csr_clk keeps the builder's tree from its port.
-set tree_nets [lmap net $column_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -148,7 +319,7 @@ foreach inst [$block getInsts] {
 }
 set csr_net [[$block findBTerm csr_clk] getNet]
 lappend tree_nets [$csr_net getName]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers \
   -sink_clustering_enable -apply_ndr none
 
 # A gated net that the builder left without a tree (a gate that the builder
@@ -191,7 +362,8 @@ foreach name $bare {
       incr sum_x [lindex $member 0]
       incr sum_y [lindex $member 1]
     }
-    set leaf_net [add_clock_net ${name}_leaf_$leaf]
+    set leaf_net [odb::dbNet_create $block ${name}_leaf_$leaf]
+    $leaf_net setSigType CLOCK
     foreach member $members {
       set iterm [lindex $member 2]
       $iterm disconnect
@@ -209,85 +381,129 @@ estimate_parasitics -placement
 write_db $out_dir/5_cts_tree.odb
 
 # BALANCE
-# The tiles' registers see the tap arrival plus the tile's own insertion
-# delay, which the tile's timing view session writes. Register groups hang
-# from a clock gate or from their column's register feed. Every group, tiles
-# included, is brought within about 10 ps of the latest by delay buffers.
-set channel [open $::env(TILE_LATENCY_FILE)]
-set tile_insertion [string trim [read $channel]]
-close $channel
-puts [format "trunk: tile insertion delay %.1f ps (slow)" $tile_insertion]
-for {set column 0} {$column < $column_count} {incr column} {
-  dict set offsets tiles_$column $tile_insertion
+# Each column's tile registers arrive at its tile clock pins plus the tile's
+# own insertion delay, at each corner. The column's register groups are
+# brought to that arrival at SS and at FF, first the column as a whole by
+# repeated M6 stages and cells ahead of its head, then each group by cells
+# ahead of its feed or gate. Wire stages scale from SS to FF about as the
+# tile side does and cells less, so a mix of the two and of cell sizes can
+# meet both corners. The pass-through stages are brought to the mean of the
+# columns' arrivals by stages and cells ahead of the split, which both share,
+# and each leg is trimmed by cells.
+set balance_corners {slow fast}
+set insertion {}
+foreach corner $balance_corners {
+  dict set insertion $corner [spread_tile_insertion $corner]
 }
-set outside {}
-foreach pin [sta::all_registers -clock_pins] {
-  set group [clock_group_of [sta::sta_to_db_pin $pin]]
-  if {$group in {other none}} {
-    dict incr outside $group
-    continue
-  }
-  dict lappend groups $group $pin
-  if {![dict exists $heads $group]} {
-    if {[string match clk_column_* $group]} {
-      set column [string range $group [string length clk_column_] end]
-      set head [$block findInst clk_column_feed_$column]
-    } else {
-      set head [$block findInst $group]
-    }
-    if {$head eq "NULL"} {
-      error "trunk: no head instance for group $group"
-    }
-    dict set heads $group [list $head [expr {[string match clk_column_* $group] ? "A" : "CLK"}]]
-  }
-}
-puts "trunk: registers left out of the balance: $outside"
+puts [format "trunk: tile insertion delay %.1f ps at SS, %.1f ps at FF" [dict get $insertion slow] [dict get $insertion fast]]
 
-puts "trunk: [dict size $groups] groups"
-sta::worst_slack_cmd max
-for {set column 0} {$column < $column_count} {incr column} {
-  foreach pin [dict get $groups tiles_$column] {
-    if {[slow_arrival $pin] <= 0.0} {
-      error "trunk: no clock arrival at [get_full_name $pin]"
-    }
+# Delay cells and their delay at {SS FF} in ps, updated from the cells
+# placed in each round.
+set cell_delays {BUFx2_ASAP7_75t_L {23.1 13.0} BUFx4_ASAP7_75t_L {27.2 16.1} BUFx2_ASAP7_75t_SL {16.7 10.0}
+  BUFx4_ASAP7_75t_SL {25.9 16.5}}
+
+# {group {ss ff}} for groups of {group iterms}.
+proc balance_means {groups} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict set times [[[sta::sta_to_db_pin $pin] getInst] getName] \
+      [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
   }
+  set result {}
+  dict for {group iterms} $groups {
+    set slow 0.0
+    set fast 0.0
+    foreach iterm $iterms {
+      lassign [dict get $times [[$iterm getInst] getName]] ss ff
+      set slow [expr {$slow + $ss}]
+      set fast [expr {$fast + $ff}]
+    }
+    dict set result $group [list [expr {$slow / [llength $iterms]}] [expr {$fast / [llength $iterms]}]]
+  }
+  return $result
 }
 
-# Every group hangs below its column's head. The early groups of each column
-# are first brought to that column's latest by delay ahead of their own feed
-# or gate, and then the columns and the tile taps to the latest of all by
-# delay ahead of the heads, which a column's groups share. One pass over
-# nested groups delays a gated group twice, through its column's feed and its
-# own gate, and in run r06 the gated groups ended 225 to 390 ps late.
-proc column_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+proc pin_times {name} {
+  set times [spread_pin_arrival [get_pins $name]]
+  return [list [dict get $times slow] [dict get $times fast]]
+}
+
+# The cells (and, with wire {ss ff}, the even number of wire stages up to
+# four) whose sum comes nearest {gap_ss gap_ff}, the worse corner counting.
+proc choose_delay {gap_ss gap_ff {wire {}}} {
+  global cell_delays
+  set masters [dict keys $cell_delays]
+  set best {}
+  set best_cost [expr {max(abs($gap_ss), abs($gap_ff))}]
+  set stage_choices [expr {$wire eq "" ? {0} : {0 2 4}}]
+  foreach stages $stage_choices {
+    set base_ss [expr {$stages ? $stages * [lindex $wire 0] : 0.0}]
+    set base_ff [expr {$stages ? $stages * [lindex $wire 1] : 0.0}]
+    foreach a {0 1 2 3 4 5 6} {
+      foreach b {0 1 2 3} {
+        foreach c {0 1 2 3 4 5 6} {
+          foreach d {0 1 2 3} {
+            if {$a + $b + $c + $d > 8} continue
+            set counts [list $a $b $c $d]
+            set ss $base_ss
+            set ff $base_ff
+            foreach master $masters count $counts {
+              set ss [expr {$ss + $count * [lindex [dict get $cell_delays $master] 0]}]
+              set ff [expr {$ff + $count * [lindex [dict get $cell_delays $master] 1]}]
+            }
+            set cost [expr {max(abs($gap_ss - $ss), abs($gap_ff - $ff)) + 0.2 * ($a + $b + $c + $d + $stages)}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $stages $counts]
+            }
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      break
-    }
-    if {[regexp {^clk_column_head_([0-9]+)$} [$driver getName] -> column]} {
-      return $column
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
   }
-  error "trunk: no column head above [[$iterm getInst] getName]"
+  if {$best eq ""} {
+    return {0 {0 0 0 0}}
+  }
+  return $best
 }
 
-# balance_groups numbers its delay buffers from 1 on every call, so those of
-# a column are renamed before the next call.
+# Puts count cells of each master ahead of {inst pin}; returns the new head.
+proc add_cells {head counts prefix} {
+  global cell_delays balance_cells
+  lassign $head inst pin_name
+  foreach master [dict keys $cell_delays] count $counts {
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [delay_ahead $inst $pin_name $master]
+      lappend balance_cells $buffer
+      set inst $buffer
+      set pin_name A
+    }
+  }
+  return [list $inst $pin_name]
+}
+
+# Puts an even number of repeated stages ahead of {inst A}, folded between x
+# and x + direction × 100 um, and returns the new head. The first stage sits
+# on first_row, the others on the rows from row down.
+proc add_stages {head stages x direction first_row row prefix} {
+  lassign $head inst pin_name
+  for {set index $stages} {$index >= 1} {incr index -1} {
+    set input [$inst findITerm $pin_name]
+    set net [$input getNet]
+    set between [add_clock_net ${prefix}_$index]
+    $input disconnect
+    $input connect $between
+    set stage_x [expr {$index % 2 ? $x : $x + $direction * 100.0}]
+    set stage_row [expr {$index == 1 ? $first_row : $row - 20 * ($index - 2)}]
+    set inst [add_fixed_buffer ${prefix}_buf_$index BUFx12f_ASAP7_75t_L $stage_x $stage_row $net $between]
+    set pin_name A
+  }
+  return [list $inst $pin_name]
+}
+
+# delay_ahead numbers its buffers from 1 on every call of the balance, so
+# they are renamed after each round.
 proc rename_delay_buffers {prefix} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_balance_buf_([0-9]+)$} [$inst getName] -> index]} {
@@ -297,43 +513,202 @@ proc rename_delay_buffers {prefix} {
   }
 }
 
-set column_groups {}
-dict for {group pins} $groups {
-  if {![string match tiles_* $group]} {
-    dict set column_groups [column_of [sta::sta_to_db_pin [lindex $pins 0]]] $group $pins
+# Groups of registers and the head ahead of which each group's cells go.
+set groups {}
+set heads {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_pass_(west|east)\.} $name -> side]} {
+    dict lappend groups u_pass_$side $iterm
+    continue
+  }
+  set group [spread_group_of $iterm]
+  if {$group in {other csr_clk}} continue
+  set column [spread_column_of $iterm]
+  if {$column eq ""} continue
+  dict lappend groups $group $iterm
+  if {![dict exists $heads $group]} {
+    if {[regexp {^clk_(column|gates)_([0-9]+)$} $group -> kind]} {
+      dict set heads $group [list [dict get $feeds $column [expr {$kind eq "column" ? "column" : "gates"}]] A]
+    } else {
+      dict set heads $group [list [$block findInst $group] CLK]
+    }
+    dict set group_columns $group $column
   }
 }
-foreach column [lsort -integer [dict keys $column_groups]] {
-  set members [dict get $column_groups $column]
-  puts "trunk: column $column, [dict size $members] groups"
-  balance_groups $members $heads {} 16
-  rename_delay_buffers clk_trim_$column
+dict for {group head} $pass_heads {
+  dict set heads $group $head
 }
+puts "trunk: [dict size $groups] register groups"
 
-set shared_groups {}
-set shared_heads {}
-for {set column 0} {$column < $column_count} {incr column} {
-  dict set shared_groups tiles_$column [dict get $groups tiles_$column]
-  dict set shared_heads tiles_$column [dict get $heads tiles_$column]
-}
-dict for {column members} $column_groups {
-  dict set shared_groups column_$column [concat {*}[dict values $members]]
-  dict set shared_heads column_$column [list [$block findInst clk_column_head_$column] A]
-}
-balance_groups $shared_groups $shared_heads $offsets 16
-
-# The balance reports only the early side, so the spread is measured here
-# over every group, late ones included.
+# Wire stage delay at {SS FF}: the second stage of spoke 0.
 sta::worst_slack_cmd max
-set means {}
-dict for {group pins} $groups {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
-  dict set means $group [expr {$sum / [llength $pins] + $offset}]
+lassign [pin_times clk_spoke_buf_0_1/A] spoke_ss spoke_ff
+lassign [pin_times clk_tap_buf_0/A] end_ss end_ff
+set wire_stage [list [expr {$end_ss - $spoke_ss}] [expr {$end_ff - $spoke_ff}]]
+puts [format "trunk: one repeated M6 stage %.1f ps at SS, %.1f ps at FF" {*}$wire_stage]
+
+set column_heads {}
+for {set column 0} {$column < $column_count} {incr column} {
+  dict set column_heads $column [list [$block findInst clk_column_head_$column] A]
 }
-set sorted [lsort -real -stride 2 -index 1 $means]
-puts [format "trunk: group means from %.1f ps (%s) to %.1f ps (%s)" [lindex $sorted 1] [lindex $sorted 0] \
-  [lindex $sorted end] [lindex $sorted end-1]]
+set pass_head [list [$block findInst clk_pass_split_buf] A]
+set balance_cells {}
+for {set round 0} {$round < 6} {incr round} {
+  sta::worst_slack_cmd max
+  set means [balance_means $groups]
+
+  # Targets: each column's tile registers, and their mean for the pass-through.
+  set targets {}
+  set sum_ss 0.0
+  set sum_ff 0.0
+  for {set column 0} {$column < $column_count} {incr column} {
+    set pins [dict get $columns [lindex $column_keys $column]]
+    set tile_ss 0.0
+    set tile_ff 0.0
+    foreach iterm $pins {
+      lassign [pin_times [[$iterm getInst] getName]/clk] ss ff
+      set tile_ss [expr {$tile_ss + $ss / [llength $pins]}]
+      set tile_ff [expr {$tile_ff + $ff / [llength $pins]}]
+    }
+    dict set targets $column [list [expr {$tile_ss + [dict get $insertion slow]}] [expr {$tile_ff + [dict get $insertion fast]}]]
+    set sum_ss [expr {$sum_ss + $tile_ss + [dict get $insertion slow]}]
+    set sum_ff [expr {$sum_ff + $tile_ff + [dict get $insertion fast]}]
+  }
+  dict set targets pass [list [expr {$sum_ss / $column_count}] [expr {$sum_ff / $column_count}]]
+
+  # The cells placed so far give the delay table.
+  if {[llength $balance_cells] > 0} {
+    set observed {}
+    foreach buffer $balance_cells {
+      if {[catch {
+        lassign [pin_times [$buffer getName]/A] in_ss in_ff
+        lassign [pin_times [$buffer getName]/Y] out_ss out_ff
+      }]} continue
+      dict lappend observed [[$buffer getMaster] getName] [list [expr {$out_ss - $in_ss}] [expr {$out_ff - $in_ff}]]
+    }
+    dict for {master values} $observed {
+      set ss [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 0}]] / [llength $values]}]
+      set ff [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / [llength $values]}]
+      dict set cell_delays $master [list $ss $ff]
+    }
+    puts "trunk: delay cells at {SS FF} ps: [dict map {master value} $cell_delays {lmap time $value {format %.1f $time}}]"
+  }
+
+  # Gaps of every group to its target.
+  set gaps {}
+  set worst 0.0
+  dict for {group mean} $means {
+    set target [dict get $targets [expr {[string match u_pass_* $group] ? "pass" : [dict get $group_columns $group]}]]
+    set gap [list [expr {[lindex $target 0] - [lindex $mean 0]}] [expr {[lindex $target 1] - [lindex $mean 1]}]]
+    dict set gaps $group $gap
+    set worst [expr {max($worst, abs([lindex $gap 0]), abs([lindex $gap 1]))}]
+  }
+  puts [format "trunk: balance round %d, worst group %.1f ps from its target" $round $worst]
+  set tolerance 4.0
+  if {$round > 0} {
+    dict for {group gap} $gaps {
+      if {max(abs([lindex $gap 0]), abs([lindex $gap 1])) > $tolerance} {
+        puts [format "trunk:   %s %+.1f ps at SS, %+.1f at FF to its target" $group {*}$gap]
+      }
+    }
+  }
+  if {$worst <= $tolerance} break
+
+  # Whole columns and the pass-through's shared part, in the first round.
+  if {$round == 0} {
+    for {set column 0} {$column < $column_count} {incr column} {
+      # The latest group within 45 ps of the column's median sets the
+      # column's delay, 4 ps short so that the rounds after can pad up to the
+      # target. Earlier groups are padded, and later ones move to the early
+      # head and are padded from there.
+      set members {}
+      dict for {group gap} $gaps {
+        if {![string match u_pass_* $group] && [dict get $group_columns $group] == $column} {
+          dict set members $group $gap
+        }
+      }
+      if {[dict size $members] == 0} continue
+      set sorted [lsort -real [lmap gap [dict values $members] {lindex $gap 0}]]
+      set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+      set late_ss 1e9
+      set late_ff 1e9
+      set skipping {}
+      dict for {group gap} $members {
+        if {[lindex $gap 0] < $median - 45.0} {
+          lappend skipping $group
+          continue
+        }
+        set late_ss [expr {min($late_ss, [lindex $gap 0] - 4.0)}]
+        set late_ff [expr {min($late_ff, [lindex $gap 1] - 4.0)}]
+      }
+      foreach group $skipping {
+        lassign [dict get $heads $group] inst pin_name
+        set input [$inst findITerm $pin_name]
+        $input disconnect
+        $input connect [$block findNet clk_column_early_node_$column]
+        puts [format "trunk: group %s (%.1f ps after the median) moves to column %d's early head" $group \
+          [expr {$median - [lindex [dict get $members $group] 0]}] $column]
+      }
+      lassign [choose_delay $late_ss $late_ff $wire_stage] stages counts
+      puts [format "trunk: column %d needs %.1f ps at SS and %.1f at FF: %d stages, cells %s" $column $late_ss \
+        $late_ff $stages $counts]
+      set head [dict get $column_heads $column]
+      set head [add_cells $head $counts clk_branch_$column]
+      set direction [expr {$column < $half ? ($column == 0 ? 1 : -1) : ($column == $column_count - 1 ? -1 : 1)}]
+      set head [add_stages $head $stages [lindex $column_x $column] $direction [dict get $rows branch_first] \
+        [expr {[dict get $rows branch] - 60 * ($column % 2)}] clk_branch_$column]
+      dict set column_heads $column $head
+    }
+    set late_ss [expr {min([lindex [dict get $gaps u_pass_west] 0], [lindex [dict get $gaps u_pass_east] 0]) - 4.0}]
+    set late_ff [expr {min([lindex [dict get $gaps u_pass_west] 1], [lindex [dict get $gaps u_pass_east] 1]) - 4.0}]
+    lassign [choose_delay $late_ss $late_ff $wire_stage] stages counts
+    puts [format "trunk: pass-through needs %.1f ps at SS and %.1f at FF: %d stages, cells %s" $late_ss $late_ff \
+      $stages $counts]
+    set pass_head [add_cells $pass_head $counts clk_pass_shared]
+    set pass_head [add_stages $pass_head $stages $hub_x 1 [dict get $rows pass_chain] [dict get $rows pass_chain] \
+      clk_pass_shared]
+    rename_delay_buffers clk_trim_0
+    # The groups moved to an early head can be far from it, and the repair
+    # of their long wires must come before the rounds that measure them.
+    estimate_parasitics -placement
+    repair_clock_nets
+    detailed_placement
+    estimate_parasitics -placement
+    continue
+  }
+
+  # Each group by cells ahead of its own head.
+  set placed 0
+  dict for {group gap} $gaps {
+    if {max(abs([lindex $gap 0]), abs([lindex $gap 1])) <= $tolerance} continue
+    lassign [choose_delay {*}$gap] stages counts
+    if {[tcl::mathop::+ {*}$counts] == 0} continue
+    dict set heads $group [add_cells [dict get $heads $group] $counts clk_trim]
+    incr placed [tcl::mathop::+ {*}$counts]
+  }
+  rename_delay_buffers clk_trim_$round
+  puts "trunk: round $round placed $placed cells"
+  if {$placed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "trunk: [llength $balance_cells] delay cells in the balance"
+
+# The trunk's cells and nets keep their sizes and wires in every later repair.
+# Their supplies are connected first, since a global connection skips a cell
+# that may not be touched.
+global_connect
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
