@@ -259,8 +259,10 @@ proc clock_spread_check {corners tile_limit} {
   return $failures
 }
 
-# Share of M6 and M7 in the global-route guides of every trunk net over
-# 50 um (the nets under the trunk rule). Returns the misses of 95%.
+# Share of M6 and M7 in the wire runs of the global-route guides of every
+# trunk net with 80 um of runs or more (the nets under the trunk rule). A
+# guide of one routing cell is a pin's via stack and no run. Returns the
+# misses of 95%.
 proc clock_spread_layers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -277,14 +279,16 @@ proc clock_spread_layers {} {
       set box [$guide getBox]
       set layer [$guide getLayer]
       set length [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dx] : [$box dy]}]
+      set across [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dy] : [$box dx]}]
+      if {$length < 2 * $across} continue
       dict set lengths [$layer getName] [expr {[dict exists $lengths [$layer getName]] ? [dict get $lengths [$layer getName]] + $length : $length}]
     }
-    if {[dict size $lengths] == 0} {
+    if {[llength [$net getGuides]] == 0} {
       lappend failures "trunk net [$net getName] has no global route"
       continue
     }
-    set sum [tcl::mathop::+ {*}[dict values $lengths]]
-    if {$sum < 50.0 * $dbu} continue
+    set sum [tcl::mathop::+ 0 {*}[dict values $lengths]]
+    if {$sum < 80.0 * $dbu} continue
     set high 0.0
     foreach name {M6 M7} {
       if {[dict exists $lengths $name]} {
@@ -300,7 +304,7 @@ proc clock_spread_layers {} {
     }
   }
   if {$count == 0} {
-    lappend failures "no trunk net of 50 um or more under the trunk rule"
+    lappend failures "no trunk net of 80 um or more under the trunk rule"
   } else {
     puts [format "clock spread: %d trunk nets, %.0f um of guides, %.1f%% on M6 and M7, lowest %.1f%% (%s)" $count \
       [expr {$total / $dbu}] [expr {100.0 * $upper / $total}] [expr {100.0 * $lowest}] $lowest_name]

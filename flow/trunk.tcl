@@ -58,6 +58,10 @@ proc add_fixed_buffer {name master x row_offset input output} {
   return $inst
 }
 
+proc compare_pin_y {first second} {
+  return [expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}]
+}
+
 proc add_clock_net {name} {
   global trunk_rule
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -89,16 +93,17 @@ proc pin_centre {object} {
 # Width stays at the minimum, since sign-off's extraction gives a wider M6 or
 # M7 wire no lower resistance and the DRC deck bars even multiples of the
 # minimum width. Spacing of 0.072 um, what a wider wire would need, takes the
-# coupling capacitance of 100 um of M6 from 26.7 to 14.8 fF.
+# coupling capacitance of 100 um of M6 from 26.7 to 14.8 fF. The rule names
+# every routing layer, since the global router's parasitics stop with a
+# segmentation fault on a layer that the rule leaves out.
 set trunk_rule [$block findNonDefaultRule clk_trunk_rule]
 if {$trunk_rule eq "NULL"} {
   set trunk_rule [odb::dbTechNonDefaultRule_create $block clk_trunk_rule]
-  set tech [[ord::get_db] getTech]
-  foreach name {M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
     set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
     $rule setWidth [$layer getWidth]
-    $rule setSpacing [expr {$name in {M6 M7} ? round(0.072 * $dbu) : [$layer getSpacing]}]
+    $rule setSpacing [expr {[$layer getName] in {M6 M7} ? round(0.072 * $dbu) : [$layer getSpacing]}]
   }
 }
 
@@ -214,10 +219,15 @@ foreach side {west east} sign {-1 1} middle [list $middle_west $middle_east] {
     add_fixed_buffer clk_spoke_buf_${column}_1 BUFx12f_ASAP7_75t_L $turn $row $first $end
     dict set spoke_ends $column $end
 
-    set tap [add_clock_net clk_tap_$column]
-    add_fixed_buffer clk_tap_buf_$column BUFx12f_ASAP7_75t_L $x [dict get $rows tap] $end $tap
-    foreach iterm [dict get $columns [lindex $column_keys $column]] {
+    # One tap a tile: a tap shared by a column's two tiles gave 115 ps of TT
+    # slew at their clock pins on placement estimates, one a tile 105 ps.
+    set tap_row [dict get $rows tap]
+    foreach iterm [lsort -command compare_pin_y [dict get $columns [lindex $column_keys $column]]] {
+      set side [expr {$tap_row == [dict get $rows tap] ? "south" : "north"}]
+      set tap [add_clock_net clk_tap_${column}_$side]
+      add_fixed_buffer clk_tap_buf_${column}_$side BUFx12f_ASAP7_75t_L $x $tap_row $end $tap
       $iterm connect $tap
+      incr tap_row
     }
   }
 }
@@ -513,6 +523,37 @@ proc rename_delay_buffers {prefix} {
   }
 }
 
+# The tap wire to a tile clock pin, as the Elmore delay of its length on the
+# clock wire's resistance and capacitance into the pin's capacitance from the
+# tile's view. The placement estimate gave this 80 um wire 33 ps at both
+# corners and global routing 15.7 ps, and the Elmore figure is 15.6 ps, so the
+# targets count the wire from its length.
+set channel [open [file dirname $::env(TILE_LATENCY_FILE)]/rtu_tile_slow.lib]
+set tile_view [read $channel]
+close $channel
+if {![regexp {pin\("clk"\)\s*\{[^\}]*?capacitance\s*:\s*([0-9.]+)} $tile_view -> tile_pin_cap]} {
+  error "trunk: no capacitance of the tile's clk pin in its slow view"
+}
+puts [format "trunk: tile clock pin %.2f fF" $tile_pin_cap]
+proc tap_of {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  error "trunk: no tap drives [[$iterm getInst] getName]"
+}
+proc tap_wire_delay {tap iterm} {
+  global tile_pin_cap dbu
+  lassign [pin_centre [$tap findITerm Y]] x0 y0
+  lassign [pin_centre $iterm] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set scene [sta::cmd_scene]
+  set resistance [expr {[::est::wire_clk_resistance $scene] * 1e-6 * $length}]
+  set capacitance [expr {[::est::wire_clk_capacitance $scene] * 1e-6 * $length}]
+  return [expr {$resistance * ($capacitance / 2.0 + $tile_pin_cap * 1e-15) * 1e12}]
+}
+
 # Groups of registers and the head ahead of which each group's cells go.
 set groups {}
 set heads {}
@@ -546,7 +587,7 @@ puts "trunk: [dict size $groups] register groups"
 # Wire stage delay at {SS FF}: the second stage of spoke 0.
 sta::worst_slack_cmd max
 lassign [pin_times clk_spoke_buf_0_1/A] spoke_ss spoke_ff
-lassign [pin_times clk_tap_buf_0/A] end_ss end_ff
+lassign [pin_times clk_tap_buf_0_south/A] end_ss end_ff
 set wire_stage [list [expr {$end_ss - $spoke_ss}] [expr {$end_ff - $spoke_ff}]]
 puts [format "trunk: one repeated M6 stage %.1f ps at SS, %.1f ps at FF" {*}$wire_stage]
 
@@ -569,9 +610,11 @@ for {set round 0} {$round < 6} {incr round} {
     set tile_ss 0.0
     set tile_ff 0.0
     foreach iterm $pins {
-      lassign [pin_times [[$iterm getInst] getName]/clk] ss ff
-      set tile_ss [expr {$tile_ss + $ss / [llength $pins]}]
-      set tile_ff [expr {$tile_ff + $ff / [llength $pins]}]
+      set tap [tap_of $iterm]
+      lassign [pin_times [$tap getName]/Y] ss ff
+      set wire [tap_wire_delay $tap $iterm]
+      set tile_ss [expr {$tile_ss + ($ss + $wire) / [llength $pins]}]
+      set tile_ff [expr {$tile_ff + ($ff + $wire) / [llength $pins]}]
     }
     dict set targets $column [list [expr {$tile_ss + [dict get $insertion slow]}] [expr {$tile_ff + [dict get $insertion fast]}]]
     set sum_ss [expr {$sum_ss + $tile_ss + [dict get $insertion slow]}]
