@@ -10,6 +10,10 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
 ``directed``, ``stress``, ``root_switch``, ``registers``, ``reset_core``, ``reset_csr``, ``reset_both`` and
 ``reset_sweep``. R10 and S4 are covered by the routed runs r09 and r10.
 
+The top's clock architecture was then replaced by the balanced trunk of the plan (Clocking, Top), and that
+plan was reviewed in the same way. Rows C1 to C11 come from that review, and run r18
+(runs/r18_top_trunk.rst), the trunk on run r15's placed top to global route, covers them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 28 27
@@ -146,3 +150,104 @@ passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile 
      - The widening is scaled by the node's plane-distance magnitudes, w = 2^-16 × max(\|base\| +
        255\|step\|) (plan, Why the node test is widened).
      - tile bench ``random`` (case ``floor_large``), tile bench ``r1``, both passing
+   * - C1
+     - The pass-through budget took 20 ps for the spread between the two edge groups' means, while each
+       port register could lie 30 ps from the mean. Bit b launched at +30 ps in ``u_pass_west`` and captured
+       at −30 ps in ``u_pass_east`` meets every target, and with the data path at the 948 ps budget its slack
+       is −40 ps. The check reported only group means.
+     - high
+     - Both pass-through stages hang from a branch of their own (C9), every one of their registers must lie
+       within 5 ps of its stage's mean, and a bit's launch may come at most 15 ps after its capture. The
+       spread check reports the worst launch and capture pair over the 576 bits and fails on a miss (plan,
+       Targets). The budget is redone with that pair and with repeaters every 100 um on the data side
+       (plan, Pass-through crossing).
+     - run r18: worst pair 6.5 ps at SS and 5.9 ps at FF at global route; the stages' registers lie within 7.1 and 5.9 ps of their means, over the 5 ps target (listed open); the same check on run r15's routed top reads 26.0 ps at SS and fails
+   * - C2
+     - The tile's insertion delay was given as about 400 ps at SS in the tile's section and as 269.6 ps in
+       the top's. With 400 ps the crossing's OCV is 92 ps, not 75, the register branches need about 300 ps
+       ahead of their trees, and hold OCV at FF is 40 ps, not 29.
+     - medium
+     - The figure is the tile's timing views of run r15: 269.6 ps at SS, 206.6 ps at TT and 171.5 ps at FF.
+       The trunk reads the SS and FF views at run time and balances each column to its tile registers at
+       both corners. The branches, the crossing and the hold room are redone from it (plan, Clocking).
+     - run r18: each column's tile registers within 7.1 ps of its registers at SS and 3.7 ps at FF at global route
+   * - C3
+     - A spine bus has one register every two columns, so a register also feeds the neighbouring column's
+       tiles. Between columns 2 and 3 the clocks part at the hub, 387 ps above each side's tile registers at
+       FF, so OCV is 51 ps and the targets allow 30 ps more. That path needs 81 ps of clock to output and
+       wire, against 39 to 47 ps from an SDFHx1.
+     - medium
+     - RTL is frozen, so the buses keep their registers. The plan budgets 51 ps of OCV and the measured
+       spread for those paths, and the tree stage's hold repair at both corners puts delay on them (plan,
+       Hold into the tile ports).
+     - run r18: hold at global route −2.0 ps (run r15: −48.1 ps); flat timing at fast on a routed top, not run in r18
+   * - C4
+     - Padding with whole BUFx4 cells (about 22.5 ps at SS) cannot bring a group 34 ps early within ±10 ps.
+       At FF a cell gives 0.58 of its SS delay while the tile side scales by 0.64 to 0.71, so a group padded
+       by four cells ends 6 to 12 ps early at FF.
+     - medium
+     - The balance picks cells from BUFx2 and BUFx4 in LVT and SLVT (about 11 to 17 ps at FF, 18 to 27 ps at
+       SS) for the worse of SS and FF, learns their delays from the cells placed, and sets each column's
+       mix of repeated M6 stages and cells against its tile registers at both corners. The register trees
+       are SLVT, as the tile's are, so they scale nearer to the tile side (plan, Register branches).
+     - run r18: 235 cells; at global route every group within 7.1 ps of the mean at FF and all but one within 10 ps at SS (``clk_column_1``, 31 registers, −11.4 ps, listed open)
+   * - C5
+     - The sign-off manual gives the port-skew bound as "5% or 30", which could mean 30 ps and leave a 30 ps
+       target no margin.
+     - medium
+     - Sign-off's port-skew report on run r15's top reads 74.2 ps "at most 0.05555" ns at SS, so the bound is
+       5% of the period, 55.6 ps, at every corner. The reserve that shifted the edge groups is gone (C9).
+     - sign-off run of r15 (port skew at SS, TT and FF)
+   * - C6
+     - "Balanced by structure after routing" rested on placement estimates. In run r15 ribs 0 and 5 had the
+       same length and buffers and still differed by 16 ps at SS after routing, and the tile pins went from
+       4.5 ps at the tree stage to 28.4 ps routed. The trunk script and the global route stage only printed.
+     - medium
+     - The trunk's buffers are fixed at mirrored sites found by query and marked do-not-touch with their
+       nets, so no later repair resizes or rebuffers them. The global route stage fails when the tile clock
+       pins lie more than 10 ps apart, when any other target is missed or when a trunk net has less than
+       95% of its guides on M6 and M7 (``flow/clock_spread.tcl``). The global router takes every net in one
+       pass, so the trunk nets are not routed ahead of the others.
+     - run r18: tile clock pins 4.1 and 3.8 ps apart at the tree stage, 3.5 and 3.3 ps at global route (run r15: 4.5 and 26.2, 31.7 and 5.3 ps), and the stage's check passes
+   * - C7
+     - With the platform's extraction rules 100 um of M6 has 1,188 ohm at 0.032, 0.064 or 0.16 um width, so a
+       double-width rule halves nothing that sign-off sees, and 0.064 um is not an allowed width of M6 or M7.
+     - low
+     - The trunk's rule keeps the minimum width and sets 0.072 um spacing on M6 and M7, which takes 100 um of
+       M6 from 26.7 to 14.8 fF (plan, Top).
+     - run r18: global route with the rule on every trunk net; a DRC run of the routed trunk, not run in r18
+   * - C8
+     - The trunk's figures did not match the floorplan section (column pitch, tap length, the column 0
+       position inside the margin), a folded branch of 150 um toward the die's edge did not fit at columns 0
+       and 5, and 5.4 um is not a multiple of M6's 0.064 um pitch.
+     - low
+     - The trunk takes the columns from the tile clock pins, the hub midway between the outer columns, the
+       spine's centre line from the port and the legs' ends from the fences, all by query. The outer
+       columns' branches fold inward. Parallel legs stand 20 rows (5.4 um) apart, so their wires lie about
+       84 M6 tracks (5.376 um) apart.
+     - run r18: the trunk laid on run r15's placed top, with 69 fixed BUFx12f
+   * - C9
+     - Shifting the edge groups by ±15 ps for the crossing moved every edge register: paths from the east
+       group lost 15 ps of setup and paths from the west group about 9 ps of hold at FF.
+     - low
+     - The pass-through stages have a branch of their own from the hub. It takes its delay at the hub, where
+       both stages share it, and then parts into two mirrored legs to the fences. The other edge registers
+       stay in their columns' groups.
+     - run r18: the worst bit's clock costs 50.6 ps at global route, against 79 ps in run r15
+   * - C10
+     - One BUFx12f drives 2 × 80.6 um of M7 and two tile clock pins. At about 15 fF a pin the TT slew at the
+       pins is about 60 ps, the limit.
+     - low
+     - The tile's typical view gives its clock pin 9.5 fF. A shared tap still gave 115 ps of TT slew at the
+       pins on placement estimates, so each tile has a tap of its own (6 more BUFx12f).
+     - run r18: TT slew at the tile clock pins 52.7 ps at global route (run r15: 69.2 ps); 3 register clock
+       pins over 60 ps at TT (worst 121.4 ps), listed open
+   * - C11
+     - With seven columns the middle column sits under the hub, and the plan gave no detour for it. With 16
+       tiles the crossing is about 1,604 um and closes neither with LVT nor with SLVT BUFx12f every 100 um.
+     - low
+     - The plan states that 14 or 16 tiles need spokes detoured to the outer columns' length, and that
+       16 tiles need SLVT repeaters on wider-spaced wires for the pass-through (plan, Top). The trunk script
+       stops on an odd column count, and with four columns a half its spokes to the far column would be
+       twice as long, which the spread check would report.
+     - not run; only 12 tiles were built

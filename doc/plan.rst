@@ -749,22 +749,27 @@ Top
 through a hub midway between the outer columns to one node on the centre line at the middle of each tile
 column, the column's spoke end. Every path from the hub to a spoke end has the same repeaters, the same length
 of wire, the same layers and the same rule, so the spoke ends are balanced by their structure and not by delay
-cells, and they stay balanced after routing and at every corner. At its spoke end each column splits into its
-tile tap, which drives the clock pins of its north and south tiles, and its register branch, which carries the
-top's own registers of that column and, at the two outer columns, those of the die's edges. Delay for balance
-is added only in the register branches, below the spoke ends. ``csr_clk`` has a tree of its own from the
-builder.
+cells. At its spoke end each column splits into its two tile taps, one for the clock pin of its north tile
+and one for its south tile, its column head, which carries the top's own registers of that column through the register
+branch, and its early head (Register branches). The two pass-through stages have a branch of their own from
+the hub. Delay for balance is added only below the spoke ends and in the pass-through branch. ``csr_clk``
+has a tree of its own from the builder.
 
-.. list-table:: Trunk of ``clk`` with 12 tiles (columns at x = 99.909 + 200.448 c um)
+Every position is taken from the database: the columns from the tile clock pins, the hub midway between the
+outer columns, the centre line from the port, and the ends of the pass-through legs from the two fences. In
+run r15's floorplan the columns lie at x = 99.909 to 1,102.149 um, 200.448 um apart, and the hub at
+x = 601.029 um.
+
+.. list-table:: Trunk of ``clk`` with 12 tiles, on run r15's floorplan
    :header-rows: 1
-   :widths: 14 38 28 20
+   :widths: 16 38 26 20
 
    * - segment
      - from and to
      - wire
      - repeaters
    * - trunk
-     - port (x = 0) to the hub (x = 601.03, midway between the outer columns)
+     - port (x = 0) to the hub
      - 601 um on M6
      - 6 BUFx12f, one every 100 um
    * - arms
@@ -780,81 +785,125 @@ builder.
      - 6 × 200.4 um on M6
      - 6 × 2 BUFx12f, the first at the half-hub
    * - taps
-     - spoke end to the clock pins of the column's two tiles
-     - 6 × 2 × 80.6 um on M7
-     - 6 BUFx12f
+     - spoke end to the clock pin of each tile
+     - 12 × 80.6 um on M7
+     - 12 BUFx12f
+   * - column heads
+     - spoke end to the column's register feed and gate feed, and to the early head's groups
+     - a few um
+     - 6 × 2 BUFx12f
    * - register branches
-     - spoke end to the root of the column's register tree
-     - 6 × 300.7 um on M6
-     - 6 × (4 BUFx12f and about 2 BUFx4)
+     - ahead of the column head
+     - 0 or 2 stages of 100 um on M6, folded
+     - 0 or 2 BUFx12f and cells, set by the balance
+   * - pass-through branch
+     - hub to a split, then two mirrored legs to the fences
+     - shared part folded at the hub, 2 × 583.6 um on M6
+     - split, 2 × 7 BUFx12f, and the shared part's stages and cells
 
-The spoke of a half-hub's own column runs 100.2 um toward the die's edge and back, on a second track 5.4 um off
-the first so that the two legs do not couple, and the register branches are laid the same way. Every spoke
-end drives the same two loads, its tap and its register head. From the port to any tile clock pin the clock
-passes 13 BUFx12f and 1,183 um of wire (601 + 300.7 + 200.4 + 80.6). The trunk, arms, spokes, taps and
-register branches take 5.2 mm of wire and 56 BUFx12f, against 3.0 mm in run r15. With 14 or 16 tiles the
-path from the hub to every column is made as long as that to an outer column, with the nearer spokes
-detoured in the same way.
+The spoke of a half-hub's own column runs half a pitch toward the die's edge on the south side and back, so
+that it has the same length and stages as the others. Legs that run side by side stand 20 rows (5.4 um)
+apart, so their wires lie about 84 M6 tracks (5.376 um) apart. Every spoke end drives the same four
+BUFx12f (two taps, the column head or its branch, and the early head). One tap a tile is used because a tap
+shared by a column's two tiles gave 115 ps of TT slew at their pins on placement estimates, against 60 ps
+allowed at the registers' clock pins; with one a tile the pins reach 52.7 ps at global route. From the port to any tile clock pin the clock passes 13 BUFx12f and about 1,183 um of wire
+(601 + 300.7 + 200.4 + 80.6). With 14 or 16 tiles the spokes to the nearer columns must be detoured to the
+outer columns' length, and with 16 tiles the pass-through needs SLVT repeaters on more widely spaced wires,
+since its crossing of about 1,604 um misses with LVT and with SLVT BUFx12f every 100 um. The script stops on
+an odd column count and lays no such detour yet, so with four columns a half its spokes to the far column
+would be twice as long, which the spread check would report.
 
-Every net of the table is routed on M6 (horizontal) and M7 (vertical) under a non-default rule of double
-width and double spacing (0.064 um on both layers), which halves its resistance and keeps the
-spine's signal wires away from it. The tree stage estimates clock wires with M6's resistance and capacitance
-(``set_wire_rc -clock -layer M6``). An error in that estimate moves every spoke end alike, since the spokes
-are the same, and leaves their spread as it is.
+The trunk's buffers are fixed at their sites (the nearest free site of their row, since tap cells hold some),
+and they and their nets are marked do-not-touch, so that no later repair resizes or rebuffers them. Every
+net of the table except the feeds is routed under a non-default rule of minimum width and 0.072 um spacing
+on M6 and M7. The platform's extraction gives a wider M6 or M7 wire no lower resistance, and the DRC deck
+forbids even multiples of the minimum width, so the rule widens the spacing only, which takes the coupling
+of 100 um of M6 from 26.7 to 14.8 fF. The tree stage estimates clock wires with M6's resistance and
+capacitance (``set_wire_rc -clock -layer M6``).
 
 The trunk from the port to the hub is shared by every register, so the timer's reconvergence credit removes
 it from OCV. Below the hub nothing is shared between the two halves, and below a half-hub nothing between its
-three columns.
+three columns. The pass-through's shared part sits above its split, so only its legs and trees count for OCV
+between the two stages.
 
 Register branches
 ^^^^^^^^^^^^^^^^^
 
-The register branch of a column must reach the top's registers when the tap reaches the tiles' registers. Below
-the spoke end the tile side is the tap stage (about 70 ps at SS and 52 ps at FF) and the tile's own insertion
-delay, which the tile's timing-view sessions write (``rtu_tile_latency_slow.txt`` and
-``rtu_tile_latency_fast.txt``, 269.6 and 171.5 ps in run r15). That is about 340 ps at SS and 223 ps at FF, a
-ratio of 0.66. The head and the builder's tree over one column's registers take about 170 ps at SS, so about
-170 ps more goes ahead of the tree. We make that delay of three repeated M6 stages like a spoke's (about 125
-ps) and BUFx4 delay cells (about 45 ps), because in run r15 the wire stages scaled by 0.71 from SS to FF and
-the BUFx4 chains by 0.58, and this mix scales as the tile side does. The gated groups of a column then get
-BUFx4 delay cells ahead of their clock gate, as in the tile, until every group of the column lies within 10 ps
-of the column's tile registers at SS and at FF.
+The tile side of a column is its tap and the tile's own insertion delay, which the tile's timing-view
+sessions write (``rtu_tile_latency_slow.txt``, ``_typical.txt`` and ``_fast.txt``, 269.6, 206.6 and
+171.5 ps in run r15). The column's register groups, the registers of each clock gate and the column's ungated
+registers, must reach the tile registers at SS and at FF. From SS to FF the tile side scales by about 0.65, a
+repeated M6 stage by 0.73 and a buffer cell by 0.56 to 0.64, so the balance mixes them.
 
-The registers on port paths stand at the two edges. Those of the west edge (``u_pass_west`` and the registers
-of the ray and hit ports) hang from column 0's register branch, and those of the east edge (``u_pass_east``,
-the L1 ports and the return distributor's input stage) from column 5's, each through an edge feed of its own
-with a tree from the builder over the edge group. The edge group is balanced like any other group of its
-column, so every port register lies within 30 ps of the mean arrival, against the 55.6 ps (5% of the period)
-that sign-off allows at each corner.
+* The builder makes the trees below each feed and gate with SLVT buffers, as in the tile, since they scale
+  nearer to the tile side than LVT ones.
+* The latest group within 45 ps of the column's median sets the column's delay, which goes ahead of the
+  column head as 0 or 2 repeated stages, folded 100 um out and back (inward at the outer columns,
+  outward at the others), and cells, whichever comes nearest at the worse corner. In run r18 column 3 took
+  two stages and the others cells alone. A later group, under a gate with a deep tree such as a dispatch
+  stage's 378 registers, moves to the early head, which skips the branch.
+* Every group is then padded ahead of its feed or gate with BUFx2 and BUFx4 cells in LVT and SLVT, chosen
+  for the worse of SS and FF, with the cells' delays learnt from those already placed, until it lies within
+  4 ps of its target at both corners or no cell brings it nearer.
 
-.. list-table:: Expected clock arrival, midway between early and late (ps)
+The pass-through branch is balanced in the same way to the mean of the columns' tile registers, by repeated
+stages and cells in its shared part and by cells ahead of each leg. The registers of the other port paths
+stay in their columns' groups.
+
+.. list-table:: Clock arrival in run r18, midway between early and late (ps)
    :header-rows: 1
 
    * - point
-     - SS
-     - FF
-   * - hub (the trunk of run r15)
-     - 308
-     - 211
-   * - half-hub
-     - 434
-     - 301
-   * - spoke end
-     - 538
-     - 375
-   * - tile clock pin
-     - 608
-     - 427
-   * - tile registers and the top's registers (the mean)
-     - 878
-     - 598
+     - SS, tree
+     - FF, tree
+     - SS, global route
+     - FF, global route
+   * - hub
+     - 281
+     - 182
+     - 285
+     - 185
+   * - half-hubs
+     - 429 to 430
+     - 278 to 280
+     - 435 to 437
+     - 285 to 286
+   * - spoke ends
+     - 516 to 518
+     - 341 to 344
+     - 524 to 526
+     - 349 to 352
+   * - tile clock pins
+     - 579 to 583
+     - 390 to 394
+     - 571 to 575
+     - 381 to 385
+   * - tile registers (pins and the tile's insertion delay)
+     - 849 to 852
+     - 562 to 565
+     - 841 to 844
+     - 553 to 556
+   * - mean of the top's registers
+     - 834
+     - 542
+     - 846
+     - 553
+   * - pass-through split
+     - 470
+     - 302
+     - 474
+     - 306
+   * - pass-through stages (their means)
+     - 834 to 838
+     - 542 to 545
+     - 846 to 849
+     - 552 to 555
 
-The stage figures come from run r15's routed ribs, where a BUFx12f driving 100 um of M6 took 41 to 49 ps at
-SS and 29 to 35 ps at FF, and the tap stage from a scratch placement of this trunk on run r15's placed top
-(placement estimates). The rule's lower resistance should make the stages a little shorter. The mean
-insertion falls from 893 ps at SS in run r15 to about 878 ps. In the same scratch placement, without the
-port's driving cell, the six spoke ends lay within 2.5 ps of each other and the twelve tile clock pins within
-3.3 ps at SS and 2.8 ps at FF with the clock wires estimated on M6, and within 4.7 and 3.9 ps on M5.
+Run r18 is the balanced trunk on run r15's placed top (runs/r18_top_trunk.rst), at the tree stage with
+placement estimates and at global route with its parasitics. The mean insertion at SS falls from 878 ps at
+global route (893 ps routed) in run r15 to 846 ps. The placement estimate gives each 80 um tap wire 33 ps
+against 15.7 ps at global route, so the tile registers stand about 17 ps later at the tree stage than after
+routing, and the balance counts the tap wire from its length (an Elmore delay, 15.6 ps) instead.
 
 Run r15
 ^^^^^^^
@@ -896,17 +945,21 @@ for 1,198 um through eleven buffers), which misses by 37.8 ps even with ideal cl
 Targets
 ^^^^^^^
 
-After routing, at SS and at FF, with arrivals taken midway between early and late:
+After routing, at SS and at FF, with arrivals taken midway between early and late as sign-off's mean counts
+them:
 
-* the twelve tile clock pins lie within 20 ps of each other;
+* the twelve tile clock pins lie within 20 ps of each other (10 ps at global route);
 * each column's tile registers (its clock pins plus the tile's insertion delay at that corner) lie within
   10 ps of the mean of that column's top registers;
-* every register group of the top lies within 10 ps of the mean, and every port register within 30 ps of it
-  (also at TT).
+* every register group of the top lies within 10 ps of the mean of the top's registers;
+* every register of each pass-through stage lies within 5 ps of its stage's mean, and for every bit the
+  launch in ``u_pass_west`` comes at most 15 ps after the capture in ``u_pass_east``;
+* every port register lies within sign-off's port-skew bound of the mean at SS, TT and FF. Sign-off's report
+  on run r15's top gives that bound as 0.05555 ns, 5% of the period.
 
 The spread counts once in every path between columns, and OCV counts on the unshared part of the clock. Two
 budgets are tight. The first is the pass-through's one-cycle crossing from the west edge to the east edge,
-whose clocks part at the hub.
+whose clocks part at the split of their own branch.
 
 .. list-table:: Pass-through crossing at SS (ps)
    :header-rows: 1
@@ -919,37 +972,42 @@ whose clocks part at the hub.
      - −33
    * - register setup (SDFHx1 in run r15)
      - −34
-   * - OCV, 6.6% of 570 ps on each side
-     - −75
-   * - spread between the two edge groups
-     - −20
+   * - OCV, 6.6% of 352 ps on each side
+     - −46
+   * - a bit's launch after its capture, at most
+     - −15
    * - left for clock to output and 1,198 um of wire
-     - 948
+     - 983
 
-The crossing therefore closes only with its data path at 948 ps or less, 133 ps below run r15's, that is
-about 73 ps for each 100 um after the clock to output, while the clock's own stages take 41 to 49 ps for each
-100 um of M6. This belongs to the pass-through's repeaters and layers. If they cannot reach it, the east edge
-group may be clocked up to 15 ps after the mean and the west group 15 ps before it, which stays within the
-port window and gives the crossing 30 ps at SS.
+The crossing therefore closes only with its data path at 983 ps or less, 98 ps below run r15's
+1,081 ps. That belongs to the pass-through's repeaters and layers. As an estimate, a BUFx12f (LVT) every
+100 um of densely packed M6 gives about 62 ps for each 100 um at SS with the derate, which with 73 ps of clock
+to output comes to about 813 ps, so the clock leaves the data path about 170 ps. In run r18 at global route
+the worst bit's clock cost 50.6 ps (launch at 906.7 ps, capture at 796.6 ps, 59.5 ps of credit for the shared
+part) and its data path 1,107 ps, for a slack of −112.6 ps.
 
 The second is hold at FF into the tile ports. The tile's constraints give each input a minimum delay of 0
 from the tile's mean arrival, so the tile covers its own hold uncertainty of 8 ps. In the top, a register
-that feeds a tile port has only its clock to output and its wire to set against the tile registers' offset
-and against OCV below the spoke end (6.6% of about 223 ps on each side at FF, 29 ps). Run r15's flat timing
-read −7.5 ps at such a port with the tiles 9 to 17 ps late at FF, so a column's tiles may be at most about
-10 ps off its registers. That is the 10 ps of a column, and between two columns it gives the 20 ps. The setup
-of the tile ports has room. The top side has 65% of the period (722 ps) against about 380 ps planned (80 ps
-of clock to output and 300 ps for up to 400 um of wire), less 75 ps of OCV and 20 ps of spread. Run r15's
-worst tile port path (−206.7 ps in flat timing) spends 796 ps in one stage, a long top wire into a hold
-buffer of tile 11, which no clock can recover.
+that feeds a tile port of its own column has only its clock to output and its wire to set against the tile
+registers' offset and against OCV below the spoke end, 6.6% of about 204 ps on each side at FF
+(27 ps). A spine bus has one register every two columns, so a register also feeds the neighbouring
+column's tiles, and between columns 2 and 3 the clocks part at the hub, about 369 ps above the tile
+registers at FF, for 49 ps of OCV. Clock to output of an SDFHx1 at FF is only 39 to 47 ps, so those paths
+rest on the tree stage's hold repair at both corners, which puts delay on them, and on flat timing at fast.
+The RTL is frozen, so the buses keep one register every two columns. The setup of the tile ports has room.
+The top side has 65% of the period (722 ps) against about 380 ps planned (80 ps of clock to output and 300 ps
+for up to 400 um of wire), less 74 ps of OCV and 10 ps of spread. Run r15's worst tile port path
+(−206.7 ps in flat timing) spends 796 ps in one stage, a long top wire into a hold buffer of tile 11, which
+no clock can recover.
 
-Flat timing (``scripts/flat_timing.tcl``), run at slow and at fast on the routed netlists with each level's
-SPEF, is the check. It reports the arrival at the twelve tile clock pins, the mean at each tile's registers,
-at each column's top registers and at each edge group, and it fails where a target above is missed. It must
-fail on run r15's databases (28.4 ps between tile clock pins at SS). Sign-off's port-skew check covers the
-port registers at SS, TT and FF. Before routing, ``flow/trunk.tcl`` prints the same figures at both corners
-from the tree stage's estimates, and the global route stage prints them from its parasitics together with
-each trunk net's share of M6 and M7, which must be at least 95%.
+The spread check (``flow/clock_spread.tcl``) measures these targets at SS and FF, except the port skew,
+which sign-off's check covers. The tree stage reports it on placement estimates. The global route stage
+fails when the tile clock pins lie more than 10 ps apart, when a pass-through bit launches more than 15 ps
+after its capture, or when a trunk net with 80 um of wire runs or more has less than 95% of them on M6 and
+M7, and it reports the other targets. ``make clock-spread`` (``scripts/clock_spread.tcl``) runs the whole
+check on the routed top with its SPEF, also in ``make signoff``. On run r15's routed top it fails on 15
+counts, among them the tile clock pins 28.3 ps apart at SS and a pass-through bit launched 26.0 ps after its
+capture. Flat timing (``scripts/flat_timing.tcl``) times the paths across the tile ports.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -994,8 +1052,9 @@ minus the outside share and the setup uncertainty.
 The planned use of an output is the register's arrival up to 30 ps after the mean, about 80 ps of clock to
 output, about 40 ps of wire from a register within 20 um of its pin, and about 40 ps for the port buffer into
 10 fF. An input uses the same with setup in place of clock to output and the arrival up to 30 ps before the
-mean. The registers on port paths must lie within the window that sign-off allows around the mean, so they hang
-from the edge feeds of the outer columns and are balanced to the mean (Register branches). The second review
+mean. The registers on port paths must lie within the window that sign-off allows around the mean, so the
+pass-through stages have a branch of their own and the other port registers are balanced to the mean with
+their columns' groups (Register branches). The second review
 found that ``tex_out`` needed about 510 ps against 467 ps with its register at two thirds of the width, once
 the insertion delay was counted (S4). With the register at the edge the wire term falls from several hundred
 picoseconds to about 40.
