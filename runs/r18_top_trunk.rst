@@ -183,7 +183,9 @@ bit 562. Its data path takes 1,107 ps (78.7 ps from clock to output), 124 ps ove
 leaves it, and that belongs to the pass-through's repeaters and layers. Hold at global route went from
 -48.1 to -2.0 ps, and the tree stage's TNS from -11.9 to -2.2 ns.
 
-That run on r15's routed top fails with 15 misses (exit status 1) in 67 s, among them::
+That run on r15's routed top fails with 15 misses (exit status 1) in 67 s. ``make clock-spread
+FIGURES_STAGE=6_final`` in this build, whose ``6_final.odb`` and SPEF are r15's unchanged, fails in the same
+way in 63 s, among them::
 
     clock spread slow: tile clock pins 603.8 to 632.1 ps, 28.3 apart (limit 20.0)
     clock spread slow: pass-through worst pair bit 537, launch 26.0 ps after capture (limit 15)
