@@ -233,6 +233,18 @@ design-figures-bad:
 	! $(FIGURES_TOP_ENV) FIGURES_ODB=$(FIGURES_RUN)/bad/rtu_top.odb $(FIGURES_OPENROAD) > $(FIGURES_RUN)/bad/rtu_top_figures.log 2>&1
 	grep '^FAIL  ports on the edge of their interface' $(FIGURES_RUN)/bad/rtu_top_figures.log
 
+# CLOCK SPREAD
+# The top's clock arrivals at SS and FF against the plan's spread targets, on
+# the database of FIGURES_STAGE with its SPEF (placement estimates before
+# routing). The global route stage runs the same check and fails on it.
+.PHONY: clock-spread
+clock-spread:
+	@mkdir -p $(FIGURES_RUN)
+	$(FIGURES_ENV) SPREAD_ODB=$(FLOW_BUILD)/rtu_top/$(FIGURES_STAGE).odb SPREAD_SPEF=$(FIGURES_TOP_SPEF) \
+	  TILE_DIR=$(FLOW_BUILD)/rtu_tile $(OPENROAD) -exit -no_init scripts/clock_spread.tcl \
+	  > $(FIGURES_RUN)/clock_spread.log 2>&1; status=$$?; \
+	grep '^clock\|^FIGURE\|^Error' $(FIGURES_RUN)/clock_spread.log; exit $$status
+
 # SIGN-OFF
 # Both levels from the checkout to GDS and their hand-off views, the sign-off
 # command at both levels and the project's own checks on the routed netlists.
@@ -270,5 +282,5 @@ signoff-own-tile: $(TILE_HANDOFF_FILES)
 	$(MAKE) $(SIGNOFF_OWN_FLAGS) scan-shift-rtu_tile reset-sim-rtu_tile
 
 signoff-own-top: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
-	$(MAKE) $(SIGNOFF_OWN_FLAGS) STA='choom -n 500 -- $(STA)' scan-shift-rtu_top reset-sim-rtu_top flat-timing design-figures \
+	$(MAKE) $(SIGNOFF_OWN_FLAGS) STA='choom -n 500 -- $(STA)' scan-shift-rtu_top reset-sim-rtu_top flat-timing design-figures clock-spread \
 	  check-floorplan-top check-floorplan-top-bad

@@ -798,19 +798,278 @@ so the mean arrivals of the gates' register groups lay 256 to 339 ps apart in ru
 within about 18 ps of the latest. That brought the mean insertion delay to about 400 ps at SS, which the
 top's trunk allows for.
 
+Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
+group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
+
 Top
 ~~~
 
-``clk`` enters the west edge at the spine's centre line. The tiles leave the tree builder's clock net, which
-is built for the top's own registers alone and balanced group by group as in the tile. A script
-(``flow/trunk.tcl``) then lays a repeated trunk from the port to a hub at the middle of the die, and a
-fishbone with one arm buffer in each half and one tap per tile column on the spine's centre line. Each tile's
-clock pin is at the middle of its spine edge, so the north and south tiles of a column share their tap. The
-register tree hangs from the hub through its own feed buffer. The script reads the tile's insertion delay from
-the tile's timing-view session (``rtu_tile_latency_slow.txt``) and puts delay buffers ahead of the earlier
-branch at the hub, and ahead of each early tap, until the tiles' registers and the top's meet within one
-small stage. Flat timing across the hierarchy is the check. ``csr_clk`` has a tree of its own from the
-builder.
+``clk`` enters the west edge at the spine's centre line. A tree of our own (``flow/trunk.tcl``) takes it
+through a hub midway between the outer columns to one node on the centre line at the middle of each tile
+column, the column's spoke end. Every path from the hub to a spoke end has the same repeaters, the same length
+of wire, the same layers and the same rule, so the spoke ends are balanced by their structure and not by delay
+cells. At its spoke end each column splits into its two tile taps, one for the clock pin of its north tile
+and one for its south tile, its column head, which carries the top's own registers of that column through the register
+branch, and its early head (Register branches). The two pass-through stages have a branch of their own from
+the hub. Delay for balance is added only below the spoke ends and in the pass-through branch. ``csr_clk``
+has a tree of its own from the builder.
+
+Every position is taken from the database: the columns from the tile clock pins, the hub midway between the
+outer columns, the centre line from the port, and the ends of the pass-through legs from the two fences. In
+run r15's floorplan the columns lie at x = 99.909 to 1,102.149 um, 200.448 um apart, and the hub at
+x = 601.029 um.
+
+.. list-table:: Trunk of ``clk`` with 12 tiles, on run r15's floorplan
+   :header-rows: 1
+   :widths: 16 38 26 20
+
+   * - segment
+     - from and to
+     - wire
+     - repeaters
+   * - trunk
+     - port (x = 0) to the hub
+     - 601 um on M6
+     - 6 BUFx12f, one every 100 um
+   * - arms
+     - hub to a half-hub at columns 1 and 4, the middle column of each half
+     - 2 × 300.7 um on M6
+     - 2 × 3 BUFx12f, the first at the hub
+   * - half-hubs
+     - one buffer driving the three spokes of its half
+     - a few um
+     - 2 BUFx12f
+   * - spokes
+     - half-hub to the spoke end of each column of its half
+     - 6 × 200.4 um on M6
+     - 6 × 2 BUFx12f, the first at the half-hub
+   * - taps
+     - spoke end to the clock pin of each tile
+     - 12 × 80.6 um on M7
+     - 12 BUFx12f
+   * - column heads
+     - spoke end to the column's register feed and gate feed, and to the early head's groups
+     - a few um
+     - 6 × 2 BUFx12f
+   * - register branches
+     - ahead of the column head
+     - 0 or 2 stages of 100 um on M6, folded
+     - 0 or 2 BUFx12f and cells, set by the balance
+   * - pass-through branch
+     - hub to a split, then two mirrored legs to the fences
+     - shared part folded at the hub, 2 × 583.6 um on M6
+     - split, 2 × 7 BUFx12f, and the shared part's stages and cells
+
+The spoke of a half-hub's own column runs half a pitch toward the die's edge on the south side and back, so
+that it has the same length and stages as the others. Legs that run side by side stand 20 rows (5.4 um)
+apart, so their wires lie about 84 M6 tracks (5.376 um) apart. Every spoke end drives the same four
+BUFx12f (two taps, the column head or its branch, and the early head). One tap a tile is used because a tap
+shared by a column's two tiles gave 115 ps of TT slew at their pins on placement estimates, against 60 ps
+allowed at the registers' clock pins; with one a tile the pins reach 52.7 ps at global route. From the port to any tile clock pin the clock passes 13 BUFx12f and about 1,183 um of wire
+(601 + 300.7 + 200.4 + 80.6). With 14 or 16 tiles the spokes to the nearer columns must be detoured to the
+outer columns' length, and with 16 tiles the pass-through needs SLVT repeaters on more widely spaced wires,
+since its crossing of about 1,604 um misses with LVT and with SLVT BUFx12f every 100 um. The script stops on
+an odd column count and lays no such detour yet, so with four columns a half its spokes to the far column
+would be twice as long, which the spread check would report.
+
+The trunk's buffers are fixed at their sites (the nearest free site of their row, since tap cells hold some),
+and they and their nets are marked do-not-touch, so that no later repair resizes or rebuffers them. Every
+net of the table except the feeds is routed under a non-default rule of minimum width and 0.072 um spacing
+on M6 and M7. The platform's extraction gives a wider M6 or M7 wire no lower resistance, and the DRC deck
+forbids even multiples of the minimum width, so the rule widens the spacing only, which takes the coupling
+of 100 um of M6 from 26.7 to 14.8 fF. The tree stage estimates clock wires with M6's resistance and
+capacitance (``set_wire_rc -clock -layer M6``).
+
+The trunk from the port to the hub is shared by every register, so the timer's reconvergence credit removes
+it from OCV. Below the hub nothing is shared between the two halves, and below a half-hub nothing between its
+three columns. The pass-through's shared part sits above its split, so only its legs and trees count for OCV
+between the two stages.
+
+Register branches
+^^^^^^^^^^^^^^^^^
+
+The tile side of a column is its tap and the tile's own insertion delay, which the tile's timing-view
+sessions write (``rtu_tile_latency_slow.txt``, ``_typical.txt`` and ``_fast.txt``, 269.6, 206.6 and
+171.5 ps in run r15). The column's register groups, the registers of each clock gate and the column's ungated
+registers, must reach the tile registers at SS and at FF. From SS to FF the tile side scales by about 0.65, a
+repeated M6 stage by 0.73 and a buffer cell by 0.56 to 0.64, so the balance mixes them.
+
+* The builder makes the trees below each feed and gate with SLVT buffers, as in the tile, since they scale
+  nearer to the tile side than LVT ones.
+* The latest group within 45 ps of the column's median sets the column's delay, which goes ahead of the
+  column head as 0 or 2 repeated stages, folded 100 um out and back (inward at the outer columns,
+  outward at the others), and cells, whichever comes nearest at the worse corner. In run r18 column 3 took
+  two stages and the others cells alone. A later group, under a gate with a deep tree such as a dispatch
+  stage's 378 registers, moves to the early head, which skips the branch.
+* Every group is then padded ahead of its feed or gate with BUFx2 and BUFx4 cells in LVT and SLVT, chosen
+  for the worse of SS and FF, with the cells' delays learnt from those already placed, until it lies within
+  4 ps of its target at both corners or no cell brings it nearer.
+
+The pass-through branch is balanced in the same way to the mean of the columns' tile registers, by repeated
+stages and cells in its shared part and by cells ahead of each leg. The registers of the other port paths
+stay in their columns' groups.
+
+.. list-table:: Clock arrival in run r18, midway between early and late (ps)
+   :header-rows: 1
+
+   * - point
+     - SS, tree
+     - FF, tree
+     - SS, global route
+     - FF, global route
+   * - hub
+     - 281
+     - 182
+     - 285
+     - 185
+   * - half-hubs
+     - 429 to 430
+     - 278 to 280
+     - 435 to 437
+     - 285 to 286
+   * - spoke ends
+     - 516 to 518
+     - 341 to 344
+     - 524 to 526
+     - 349 to 352
+   * - tile clock pins
+     - 579 to 583
+     - 390 to 394
+     - 571 to 575
+     - 381 to 385
+   * - tile registers (pins and the tile's insertion delay)
+     - 849 to 852
+     - 562 to 565
+     - 841 to 844
+     - 553 to 556
+   * - mean of the top's registers
+     - 834
+     - 542
+     - 846
+     - 553
+   * - pass-through split
+     - 470
+     - 302
+     - 474
+     - 306
+   * - pass-through stages (their means)
+     - 834 to 838
+     - 542 to 545
+     - 846 to 849
+     - 552 to 555
+
+Run r18 is the balanced trunk on run r15's placed top (runs/r18_top_trunk.rst), at the tree stage with
+placement estimates and at global route with its parasitics. The mean insertion at SS falls from 878 ps at
+global route (893 ps routed) in run r15 to 846 ps. The placement estimate gives each 80 um tap wire 33 ps
+against 15.7 ps at global route, so the tile registers stand about 17 ps later at the tree stage than after
+routing, and the balance counts the tap wire from its length (an Elmore delay, 15.6 ps) instead.
+
+Run r15
+^^^^^^^
+
+Run r15 took the clock from the hub to each column on a rib of 0 to 500 um and evened the ribs with 0 to 8
+BUFx4 delay cells ahead of each tap and column head, balanced at SS on placement estimates with the clock
+wires on M5. We measured its databases at SS and FF, the tree stage (``5_cts.odb``) with placement
+parasitics and the routed top (``6_final.odb``) with its SPEF, taking the arrival midway between early and
+late as sign-off's mean does.
+
+.. list-table:: Run r15, tile clock pins (ps)
+   :header-rows: 1
+
+   * - database
+     - SS
+     - FF
+   * - tree stage
+     - 658.0 to 662.5, 4.5 apart
+     - 438.2 to 464.4, 26.2 apart
+   * - routed
+     - 603.8 to 632.1, 28.4 apart
+     - 410.8 to 435.0, 24.2 apart
+
+The ribs were routed on M6 (98% of each 100 um segment) and five of the six taps on M7, none of them under a
+rule. After routing the outer columns, whose delay was nearly all wire, came 41 and 54 ps earlier than
+estimated, and the middle columns 2 and 3, whose delay was mostly BUFx4 cells, 35 and 31 ps. Because the cells
+and the wire also scale differently between corners, the order of the columns changed between SS and FF. Column
+0 reached its tiles 5 ps before column 2 at SS and 23 ps after it at FF. Ribs 0 and 5, of the same length and
+buffers, differed by 16 ps at SS. Inside a column the top's registers lay up to 96 ps apart (column 5 at SS),
+and one register of the return distributor's input stage came 74.2 ps before the mean, which sign-off reports.
+
+The setup miss on the pass-through in run r15 is not a skew between columns. The two registers of bit 562 lie
+6 ps apart at SS, midway. The path launches at 964.0 ps, late, and captures at 841.4 ps, early, with 37.5 ps
+of credit for the shared trunk, so 79 ps of the clock's cost is OCV on about 595 ps of unshared clock path on
+each side. That is 6.6% a side, since the derate also slows the edges. Flat timing's worst path into tile 11
+is of the same kind. The pass-through's data path takes 1,081 ps (72.9 ps from clock to output and 1,008 ps
+for 1,198 um through eleven buffers), which misses by 37.8 ps even with ideal clocks.
+
+Targets
+^^^^^^^
+
+After routing, at SS and at FF, with arrivals taken midway between early and late as sign-off's mean counts
+them:
+
+* the twelve tile clock pins lie within 20 ps of each other (10 ps at global route);
+* each column's tile registers (its clock pins plus the tile's insertion delay at that corner) lie within
+  10 ps of the mean of that column's top registers;
+* every register group of the top lies within 10 ps of the mean of the top's registers;
+* every register of each pass-through stage lies within 5 ps of its stage's mean, and for every bit the
+  launch in ``u_pass_west`` comes at most 15 ps after the capture in ``u_pass_east``;
+* every port register lies within sign-off's port-skew bound of the mean at SS, TT and FF. Sign-off's report
+  on run r15's top gives that bound as 0.05555 ns, 5% of the period.
+
+The spread counts once in every path between columns, and OCV counts on the unshared part of the clock. Two
+budgets are tight. The first is the pass-through's one-cycle crossing from the west edge to the east edge,
+whose clocks part at the split of their own branch.
+
+.. list-table:: Pass-through crossing at SS (ps)
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty, 3%
+     - −33
+   * - register setup (SDFHx1 in run r15)
+     - −34
+   * - OCV, 6.6% of 352 ps on each side
+     - −46
+   * - a bit's launch after its capture, at most
+     - −15
+   * - left for clock to output and 1,198 um of wire
+     - 983
+
+The crossing therefore closes only with its data path at 983 ps or less, 98 ps below run r15's
+1,081 ps. That belongs to the pass-through's repeaters and layers. As an estimate, a BUFx12f (LVT) every
+100 um of densely packed M6 gives about 62 ps for each 100 um at SS with the derate, which with 73 ps of clock
+to output comes to about 813 ps, so the clock leaves the data path about 170 ps. In run r18 at global route
+the worst bit's clock cost 50.6 ps (launch at 906.7 ps, capture at 796.6 ps, 59.5 ps of credit for the shared
+part) and its data path 1,107 ps, for a slack of −112.6 ps.
+
+The second is hold at FF into the tile ports. The tile's constraints give each input a minimum delay of 0
+from the tile's mean arrival, so the tile covers its own hold uncertainty of 8 ps. In the top, a register
+that feeds a tile port of its own column has only its clock to output and its wire to set against the tile
+registers' offset and against OCV below the spoke end, 6.6% of about 204 ps on each side at FF
+(27 ps). A spine bus has one register every two columns, so a register also feeds the neighbouring
+column's tiles, and between columns 2 and 3 the clocks part at the hub, about 369 ps above the tile
+registers at FF, for 49 ps of OCV. Clock to output of an SDFHx1 at FF is only 39 to 47 ps, so those paths
+rest on the tree stage's hold repair at both corners, which puts delay on them, and on flat timing at fast.
+The RTL is frozen, so the buses keep one register every two columns. The setup of the tile ports has room.
+The top side has 65% of the period (722 ps) against about 380 ps planned (80 ps of clock to output and 300 ps
+for up to 400 um of wire), less 74 ps of OCV and 10 ps of spread. Run r15's worst tile port path
+(−206.7 ps in flat timing) spends 796 ps in one stage, a long top wire into a hold buffer of tile 11, which
+no clock can recover.
+
+The spread check (``flow/clock_spread.tcl``) measures these targets at SS and FF, except the port skew,
+which sign-off's check covers. The tree stage reports it on placement estimates. The global route stage
+fails when the tile clock pins lie more than 10 ps apart, when a pass-through bit launches more than 15 ps
+after its capture, or when a trunk net with 80 um of wire runs or more has less than 95% of them on M6 and
+M7, and it reports the other targets. ``make clock-spread`` (``scripts/clock_spread.tcl``) runs the whole
+check on the routed top with its SPEF, also in ``make signoff``. On run r15's routed top it fails on 15
+counts, among them the tile clock pins 28.3 ps apart at SS and a pass-through bit launched 26.0 ps after its
+capture. Flat timing (``scripts/flat_timing.tcl``) times the paths across the tile ports.
+
+Port budgets
+^^^^^^^^^^^^
 
 Port budgets count from the mean clock arrival at the registers. The inside budget of a port is the period
 minus the outside share and the setup uncertainty.
@@ -852,17 +1111,15 @@ minus the outside share and the setup uncertainty.
 The planned use of an output is the register's arrival up to 30 ps after the mean, about 80 ps of clock to
 output, about 40 ps of wire from a register within 20 um of its pin, and about 40 ps for the port buffer into
 10 fF. An input uses the same with setup in place of clock to output and the arrival up to 30 ps before the
-mean. The registers on port paths must lie within the window that sign-off allows around the mean, so we take
-their clock from a branch near their edge (the trunk near the entry for the west edge and the east end of the
-fishbone for the east edge) and balance that branch to the mean. The second review found that ``tex_out``
-needed about 510 ps against 467 ps with its register at two thirds of the width, once the insertion delay was
-counted (S4). With the register at the edge the wire term falls from several hundred picoseconds to about 40.
+mean. The registers on port paths must lie within the window that sign-off allows around the mean, so the
+pass-through stages have a branch of their own and the other port registers are balanced to the mean with
+their columns' groups (Register branches). The second review
+found that ``tex_out`` needed about 510 ps against 467 ps with its register at two thirds of the width, once
+the insertion delay was counted (S4). With the register at the edge the wire term falls from several hundred
+picoseconds to about 40.
 
 Inside the tile, every port is registered at the pin, and the tile's constraints leave 65% of the period to
 the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
-
-Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
-group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
 
 Power grid
 ----------
