@@ -725,6 +725,34 @@ handshake. After the clock tree the worst slack is −85 ps (run r05). The tree'
 hold, and hold repair inserted about 10,000 buffers. The top's clock reaches about 1.1 ns because it must
 meet the tiles' 400 ps after about 600 ps of repeated wire (run r06). Timing at sign-off is open.
 
+Each stage repairs setup to a margin that covers what the next stage costs, so that no stage hands on a
+miss that only a later stage can see. The tile of run r15 gives the costs:
+
+.. list-table:: Tile setup margins (ps)
+   :header-rows: 1
+
+   * - stage
+     - cost measured in run r15
+     - margin
+   * - placement
+     - legalization 5 (-47.0 to -52.3), tree 55 (placed to repaired tree)
+     - 60
+   * - clock tree
+     - global and detailed routing 45 (-85 to -130.1)
+     - 45
+   * - global route
+     - slew from the estimate to extraction, up to 1.52 times
+     - slew 35% below the limit
+   * - ECO
+     - none after it but the reroute of changed nets
+     - 5
+
+The margins are ``rtu_tile_PLACE_SETUP_MARGIN`` and ``rtu_tile_CTS_SETUP_MARGIN`` in ``flow/flow.mk``. The
+top keeps 20 and 15 ps until its own stages are measured again. The estimates before routing use the
+length-weighted layer mix of the routed tile's nets over 50 um (``rtu_tile_WIRE_RC``). Signal nets lie
+mostly on M3 and M4 with 15% on M6, 0.0259 kohm/um against the platform's 0.0323, which averages every net.
+Clock nets lie 46% on M4 and 21% on M5, 0.0253 kohm/um, where M5 alone (0.0193) had been assumed.
+
 Clocking
 --------
 
@@ -732,7 +760,8 @@ Tile
 ~~~~
 
 The tile's tree is built by OpenROAD's tree builder from the clock pin at the middle of the spine edge, with
-BUFx4 to BUFx12 buffers and the clock wires estimated on M5 (``flow/cts.tcl``). The tile has 96 clock gates.
+BUFx4 to BUFx12 buffers and the clock wires estimated from the layers of the routed tile's clock nets
+(``flow/cts.tcl``, ``rtu_tile_WIRE_RC``). The tile has 96 clock gates.
 The builder balances the gates against each other at their clock pins and not at the registers below them,
 so the mean arrivals of the gates' register groups lay 256 to 339 ps apart in run r05. A script of our own
 (``flow/gate_balance.tcl``) then puts delay buffers ahead of each early group's gate until every group lies

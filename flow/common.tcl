@@ -54,6 +54,19 @@ proc on_strap {position strap clearance} {
   return [expr {$phase > $pitch - $clearance || $phase < $span + $clearance}]
 }
 
+# Wire estimates of the level (WIRE_RC in flow/flow.mk) over the platform's
+# layer figures: each kind takes {R C} per um or the figures of one layer.
+proc set_wire_estimates {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  dict for {kind value} $::env(WIRE_RC) {
+    if {[llength $value] == 2} {
+      set_wire_rc -$kind -resistance [lindex $value 0] -capacitance [lindex $value 1]
+    } else {
+      set_wire_rc -$kind -layer $value
+    }
+  }
+}
+
 # Stops on endpoints that no constraint reaches.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report

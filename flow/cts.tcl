@@ -4,8 +4,7 @@ read_db $out_dir/4_place.odb
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FILE)
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_estimates
 if {$design eq "rtu_tile"} {
   set_routing_layers -signal M2-M6 -clock M4-M6
 } else {
@@ -53,19 +52,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-# Setup repair works on the worst fifth of the failing endpoints and clones no
-# gate, since a copied clock gate leaves its registers without a tree. Hold is
-# repaired at both corners with 5 ps over the 8 ps uncertainty for the
-# flat-timing difference. A 12 ps margin doubled the tile's hold endpoints,
+# Setup repair works on the worst fifth of the failing endpoints, with a
+# margin for what routing takes back (CTS_SETUP_MARGIN in flow/flow.mk), and
+# clones no gate, since a copied clock gate leaves its registers without a
+# tree. Hold is repaired at both corners with 5 ps over the 8 ps uncertainty
+# for the flat-timing difference. A 12 ps margin doubled the tile's hold endpoints,
 # most of them the scan inputs of neighbouring flops.
-repair_timing -setup -setup_margin 15 -repair_tns 20 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 20 -skip_gate_cloning
 # Hold repair stops at the buffer limit rather than failing the stage, and
 # what it leaves is in the reports below.
 # It may use the kit's delay cells, which the *xp* pattern bars elsewhere:
 # HB4xp67 gives 2.6 times the delay of BUFx2 at FF in 1.4 times its area, and
 # r09's 9,994 hold buffers were all BUFx2.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -skip_gate_cloning} message]} {
   puts "cts: hold repair stopped: $message"
 }
 set_dont_use $dont_use_cells

@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_estimates
 if {$design eq "rtu_tile"} {
   set top_layer M6
 } else {
@@ -62,7 +61,7 @@ if {$::env(ECO_REPAIR)} {
 
   # Delay cells for hold, as in the tree stage
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin 5 -skip_gate_cloning} message]} {
     puts "eco: hold repair stopped: $message"
   }
   set_dont_use $dont_use_cells

@@ -28,8 +28,46 @@ PLACE_DENSITY ?= 0.68
 TILE_SCAN_CHAINS ?= 8
 TOP_SCAN_CHAINS ?= 16
 CLONE_FANOUT ?= 16
-CLONE_WINDOW ?= 0.10
 PLACE_SETUP_REPAIR ?= 1
+
+# PARASITIC ESTIMATES
+# Each level's estimate through global routing, as kind {R C} in kohm/um and
+# fF/um, or kind LAYER. In the routed tile of run r15 the signal nets over
+# 50 um (1,730 nets, 129 mm) lie 9% on M2, 28% on M3, 37% on M4, 10% on M5 and
+# 15% on M6, and the clock nets over 50 um (176 nets) 9%, 20%, 46%, 21% and
+# 4%. Their length-weighted layer averages are below; the platform's signal
+# figure (0.0323) is the average of every net, short ones included, whose
+# delay does not depend on R. The top keeps the platform's signal figure and
+# M5 for its clock until its own routed nets are read.
+rtu_tile_WIRE_RC ?= signal {0.0259 0.1752} clock {0.0253 0.1776}
+rtu_top_WIRE_RC ?= clock M5
+
+# CLONING WINDOW
+# Registers are cloned before any timing repair, when the tile's worst slack
+# is about -250 ps. The routed check counts a register as near-critical within
+# 0.10 of the period of the routed worst slack. Between the two, repair gains
+# about 150 ps on the worst path and up to 200 ps if the routed tile nears
+# -50 ps, while paths it leaves alone lose the tree's and routing's 100 ps, so
+# a register 0.10 from the routed worst stood up to 0.37 of the period from
+# the placed worst. In run r15, leaf_path.launch (20 loads) stood 327 ps above
+# the worst slack at placement and 96 ps above it when routed. The tile clones
+# within 0.40; the top has not been measured and keeps 0.10. Loads are counted
+# through buffers (flow/clone.tcl), since in r15 the repairs moved loads from
+# the buffers onto the register: leaf_path.launch drove 11 loads when placed.
+rtu_tile_CLONE_WINDOW ?= 0.40
+rtu_top_CLONE_WINDOW ?= 0.10
+
+# SETUP MARGINS
+# Each stage repairs setup to a margin that covers what the next stage costs.
+# In run r15 the tile lost 5 ps in legalization after the placement repair
+# (-47.0 to -52.3 ps), 55 ps from placement to the repaired tree, and 45 ps
+# from the tree to the routed tile (-85 to -130 ps), so placement repairs to
+# 60 ps and the tree to 45 ps. The top keeps 20 and 15 ps until its own
+# stages are read again.
+rtu_tile_PLACE_SETUP_MARGIN ?= 60
+rtu_tile_CTS_SETUP_MARGIN ?= 45
+rtu_top_PLACE_SETUP_MARGIN ?= 20
+rtu_top_CTS_SETUP_MARGIN ?= 15
 
 # ROUTING
 # The router's own limit is 64 iterations. The top's routing of run r10 held
@@ -76,7 +114,7 @@ FLOW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) 
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_GROWTH=$(TILE_GROWTH) TILE_ASPECT=$(TILE_ASPECT) \
   TILE_CHANNEL_UM=$(TILE_CHANNEL_UM) TOP_MARGIN_UM=$(TOP_MARGIN_UM) N_TILES=$(N_TILES) \
   PLACE_DENSITY=$(PLACE_DENSITY) TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
-  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) CLONE_FANOUT=$(CLONE_FANOUT) CLONE_WINDOW=$(CLONE_WINDOW) \
+  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) CLONE_FANOUT=$(CLONE_FANOUT) \
   PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR)
 
 FLOW_ENV = env FLOW_HOME=$(FLOW_HOME) LIB_DIR=$(FLOW_LIB_DIR) THREADS=$(THREADS) $(FLOW_SETTINGS) \
@@ -113,7 +151,9 @@ rtu_top_GDS := $(FLOW_BUILD)/rtu_tile/6_final.gds
 define flow_level
 $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_FLOW_SDC := constraints/$(1).flow.sdc
-$(1)_ENV = $$(FLOW_ENV) DESIGN=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_FLOW_SDC) BLOCK_LEFS="$$($(1)_BLOCKS)"
+$(1)_SETTINGS = "WIRE_RC=$$($(1)_WIRE_RC)" CLONE_WINDOW=$$($(1)_CLONE_WINDOW) \
+  PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN) CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN)
+$(1)_ENV = $$(FLOW_ENV) $$($(1)_SETTINGS) DESIGN=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_FLOW_SDC) BLOCK_LEFS="$$($(1)_BLOCKS)"
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -151,7 +191,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_DIR)/sync_first.txt flow/common.tcl flow/place.tcl \
-	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl $$($(1)_PLACE_FILES) constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  flow/scan.tcl flow/sweep.tcl flow/clone.tcl $$($(1)_PLACE_FILES) constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	$$($(1)_ENV) FLOW_STAGE=flow/place.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/4_place.log 2>&1 \
@@ -169,7 +209,7 @@ $(1)-gds: $$($(1)_DIR)/6_final.gds
 $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEWS) $$($(1)_LATENCY) flow/common.tcl flow/cts.tcl \
 	  flow/clock_balance.tcl flow/gate_balance.tcl flow/trunk.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	$$($(1)_ENV) FLOW_STAGE=flow/cts.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/5_cts.log 2>&1 \
@@ -178,7 +218,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb flow/common.tcl flow/groute.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) \
 	  GRT_RESISTANCE_AWARE=$$($(1)_GRT_RESISTANCE_AWARE)
 
 $$($(1)_DIR)/6_global_route.odb: $$($(1)_DIR)/6_groute.stamp
@@ -188,7 +228,7 @@ $$($(1)_DIR)/6_global_route.odb: $$($(1)_DIR)/6_groute.stamp
 
 $$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/6_global_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_global_route.odb flow/common.tcl flow/route.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 	$$($(1)_ENV) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/route.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_route.log 2>&1 \
@@ -197,7 +237,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
 	  ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp

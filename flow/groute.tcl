@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_estimates
 if {$design eq "rtu_tile"} {
   set top_layer M6
 } else {

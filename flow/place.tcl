@@ -5,10 +5,8 @@ set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FILE)
 
 # PARASITIC ESTIMATES
-# Clock nets are estimated on M5, whose resistance is well below the
-# platform's average wire.
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# The layer mix of the level's routed long nets (flow/flow.mk, WIRE_RC).
+set_wire_estimates
 if {$design eq "rtu_tile"} {
   set_routing_layers -signal M2-M6 -clock M4-M6
   set ::env(SCAN_CHAINS) $::env(TILE_SCAN_CHAINS)
@@ -45,8 +43,9 @@ source flow/scan.tcl
 estimate_parasitics -placement
 
 # CLONING
-# Fanout is counted before the chains add SE and SI and before repair_design
-# hides it behind buffer trees. Copies join the chains like any other flop.
+# Fanout is counted before the chains add SE and SI, and through the buffers
+# that timing-driven placement has already put in. Copies join the chains
+# like any other flop.
 source flow/clone.tcl
 
 # SCAN CHAINS
@@ -64,12 +63,14 @@ report_checks -path_delay max -digits 1 -group_path_count 20 -endpoint_path_coun
 write_db $out_dir/4_place_unrepaired.odb
 
 # SETUP REPAIR
-# Only the worst path of each endpoint is repaired here, with 20 ps for what
-# legalization takes back, so that the pass stays short. TNS is repaired
-# after the clock tree.
+# Only the worst path of each endpoint is repaired here, with a margin for
+# what legalization and the clock tree take back (PLACE_SETUP_MARGIN in
+# flow/flow.mk), so that the pass stays short. TNS is repaired after the clock
+# tree. No gate is cloned, since a copied clock gate leaves its registers
+# without a tree.
 # CI places without it, since it checks constraints and supplies only.
 if {$::env(PLACE_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 20 -repair_tns 0
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 0 -skip_gate_cloning
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
 }
