@@ -38,14 +38,24 @@ global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow
 # REPAIR AT GLOBAL ROUTE
 # Only electrical repair here. Timing repair at global route took 15 minutes
 # for the tile's setup and did not end in 45 for its hold (run r05), so timing
-# is repaired in the ECO stage on extracted parasitics.
+# is repaired in the ECO stage on extracted parasitics. Slew and capacitance
+# are repaired here and not after routing, where repair_design stops with
+# RSZ-0074 (run r14).
+# The margins cover the rise from this estimate to extraction. The pins of the
+# tile of run r15 that ended over the 320 ps limit read 1.02 to 1.52 times
+# their slew at global route (median 1.46), most of them loads of one 64-pin
+# buffer net, so slew is held 35% below the limit. The total capacitance of
+# their 13 nets rose by at most 1.18 times, so capacitance is held 15% below.
+# The incremental start comes first, so that the router sees the nets that
+# repair changes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+report_check_types -max_slew -max_capacitance
+global_route -start_incremental
+repair_design -slew_margin 35 -cap_margin 15
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
   -congestion_report_file $out_dir/6_congestion_repair.rpt
 
@@ -54,4 +64,6 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance
+puts "groute: [sta::max_slew_violation_count] pins over the slew limit"
 write_db $out_dir/6_global_route.odb
