@@ -50,13 +50,52 @@ foreach inst [$block getInsts] {
 # the routed tile within an hour, and clones no gate, since a cloned clock
 # gate leaves its registers off the tree. repair_design ahead of it left the
 # global routes of the nets it changed behind, and repair then stopped again
-# with RSZ-0074 (run r14), so slew is not repaired here.
+# with RSZ-0074 (run r14), so slew is repaired at global route with a margin
+# and only kept here.
 if {$::env(ECO_REPAIR)} {
   estimate_parasitics -global_routing
   foreach corner $corners {
     read_spef -corner $corner $out_dir/6_route.spef
   }
   repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+  report_worst_slack -max -digits 1
+
+  # SLEW AFTER THE SWAPS
+  # A faster flavour or a larger size raises a cell's input capacitance, and
+  # the swaps of run r15's repair left 12 more pins over the slew limit. Each
+  # load that the repair changed on a net that is now over the limit gets its
+  # old cell back, until no such load is left.
+  for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -violators > $out_dir/6_eco_slew.rpt
+    set channel [open $out_dir/6_eco_slew.rpt]
+    set slow_nets {}
+    foreach line [split [read $channel] \n] {
+      if {![string match {*(VIOLATED)} $line]} continue
+      set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        dict set slow_nets [$net getName] $net
+      }
+    }
+    close $channel
+    set restored 0
+    dict for {name net} $slow_nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $before [$load getName]]} continue
+        set old_master [dict get $before [$load getName]]
+        if {[[$load getMaster] getName] ne $old_master} {
+          $load swapMaster [[ord::get_db] findMaster $old_master]
+          incr restored
+        }
+      }
+    }
+    puts "eco: [dict size $slow_nets] nets over the slew limit, $restored changed loads restored"
+    if {$restored == 0} break
+  }
   report_worst_slack -max -digits 1
 
   # Delay cells for hold, as in the tree stage
