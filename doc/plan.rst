@@ -735,10 +735,10 @@ miss that only a later stage can see. The tile of run r15 gives the costs:
      - cost measured in run r15
      - margin
    * - placement
-     - legalization 5 (-47.0 to -52.3), tree 55 (placed to repaired tree)
+     - legalization 5 (-47.0 to -52.3), tree 50 (-52.3 placed to -102.8 before the tree's repair)
      - 60
    * - clock tree
-     - global and detailed routing 45 (-85 to -130.1)
+     - global and detailed routing 50 (-79.9 after the tree's repair to -130.1 routed)
      - 45
    * - global route
      - slew from the estimate to extraction, up to 1.52 times
@@ -752,6 +752,9 @@ top keeps 20 and 15 ps until its own stages are measured again. The estimates be
 length-weighted layer mix of the routed tile's nets over 50 um (``rtu_tile_WIRE_RC``). Signal nets lie
 mostly on M3 and M4 with 15% on M6, 0.0259 kohm/um against the platform's 0.0323, which averages every net.
 Clock nets lie 46% on M4 and 21% on M5, 0.0253 kohm/um, where M5 alone (0.0193) had been assumed.
+With them the tile of run r17 read -3.9 ps placed, +2.7 ps after the tree, -50.5 ps at global route and
+-75.9 ps routed, so the tree still loses more than its margin, since its repair ends near 0 ps and not at
+45 ps.
 
 Clocking
 --------

@@ -60,10 +60,11 @@ rtu_top_CLONE_WINDOW ?= 0.10
 # SETUP MARGINS
 # Each stage repairs setup to a margin that covers what the next stage costs.
 # In run r15 the tile lost 5 ps in legalization after the placement repair
-# (-47.0 to -52.3 ps), 55 ps from placement to the repaired tree, and 45 ps
-# from the tree to the routed tile (-85 to -130 ps), so placement repairs to
-# 60 ps and the tree to 45 ps. The top keeps 20 and 15 ps until its own
-# stages are read again.
+# (-47.0 to -52.3 ps), 50 ps from placement to the tree before its repair
+# (-102.8 ps), and 50 ps from the repaired tree to the routed tile (-79.9 to
+# -130.1 ps), so placement repairs to 60 ps and the tree to 45 ps. In run r17
+# the tree's repair ended at +2.7 ps, short of its margin, and routing then
+# took 79 ps. The top keeps 20 and 15 ps until its own stages are read again.
 rtu_tile_PLACE_SETUP_MARGIN ?= 60
 rtu_tile_CTS_SETUP_MARGIN ?= 45
 rtu_top_PLACE_SETUP_MARGIN ?= 20
@@ -90,8 +91,11 @@ rtu_top_GRT_RESISTANCE_AWARE ?= 1
 # -98.3 ps and its hold to +0.1 ps, and routed clean (run r14). On the
 # routed top of run r14 it took the flow's worst setup from -161.9 to -189.0 ps
 # before the reroute, and its extracted figure was not read, so the top keeps
-# 0 until it is.
-rtu_tile_ECO_REPAIR ?= 1
+# 0 until it is. On the tile with the stage margins of run r17 the repair took
+# the flow's setup from -75.9 to -26.9 ps, and the reroute of its 188 nets then
+# stopped with DRT-1231 (a scan-enable pin without access point), so the tile
+# keeps 0 until the reroute is mended.
+rtu_tile_ECO_REPAIR ?= 0
 rtu_top_ECO_REPAIR ?= 0
 
 # LEVELS
