@@ -14,9 +14,8 @@ set limit [expr {$worst + $::env(CLONE_WINDOW) * $period}]
 set max_loads $::env(CLONE_FANOUT)
 
 # Loads that a net reaches through buffers. Timing-driven placement has
-# already buffered some register outputs, and later repair takes such buffers
-# out again: in run r15 leaf_path.launch drove 11 loads here and 20 when
-# routed.
+# already buffered some register outputs, and later repair can take such
+# buffers out again.
 proc leaf_loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {

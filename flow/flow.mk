@@ -52,8 +52,9 @@ rtu_top_WIRE_RC ?= clock M5
 # the placed worst. In run r15, leaf_path.launch (20 loads) stood 327 ps above
 # the worst slack at placement and 96 ps above it when routed. The tile clones
 # within 0.40; the top has not been measured and keeps 0.10. Loads are counted
-# through buffers (flow/clone.tcl), since in r15 the repairs moved loads from
-# the buffers onto the register: leaf_path.launch drove 11 loads when placed.
+# through buffers (flow/clone.tcl), since timing-driven placement buffers some
+# register outputs first: in run r17 leaf_path.launch drove 11 loads directly
+# when placed, and 20 unbuffered in r15.
 rtu_tile_CLONE_WINDOW ?= 0.40
 rtu_top_CLONE_WINDOW ?= 0.10
 
