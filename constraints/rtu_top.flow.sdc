@@ -18,3 +18,10 @@ set_multicycle_path -hold 8 -to [get_ports {scan_out[*]}]
 # changes only between shift and capture. Shift mode times those flops at the
 # 10 ns shift clock, and their hold checks stay.
 set_false_path -setup -from [get_ports scan_enable] -to [get_clocks csr_clk]
+
+# The tile's timing view gives its input pins no transition limit, and its
+# checks are scalar at a sharp edge, so repair left long wires into tile pins
+# with edges of 1 ns and more (run r15: 1,517 of 7,956 tile inputs over 320 ps
+# at placement). The design limit holds the tile pins to the same 320 ps as
+# every cell pin.
+set_max_transition 320 [current_design]

@@ -31,6 +31,13 @@ if {$stage eq "4_place"} {
     estimate_parasitics -placement
   }
 }
+# The view's checks are scalar, taken at one input edge. Setup is taken at
+# the 320 ps slew limit and hold at a sharp edge, so that both hold for any
+# edge that the level above delivers within the limit. At a sharp edge the
+# tile's view had ray_in_data[34] 107 ps faster than a 320 ps edge gives
+# (run r15).
+set_input_transition -max 320 [all_inputs -no_clocks]
+set_input_transition -min 0 [all_inputs -no_clocks]
 write_timing_model -library_name ${design}_$corners $out_dir/${design}_$corners.lib
 
 # INSERTION DELAY
