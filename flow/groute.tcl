@@ -50,6 +50,49 @@ global_route -start_incremental
 global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
   -congestion_report_file $out_dir/6_congestion_repair.rpt
 
+# PASS-THROUGH LAYERS
+# The texture bus crosses the die from u_pass_west to u_pass_east in one
+# cycle, which a repeated wire on M2 (0.83 ps/um at SS) cannot do and one on
+# M6 (0.43 ps/um) can. Layer assignment left 41% of the bus on M2 (run r15),
+# so its nets are routed again on M6 and M7 alone. The incremental router
+# takes up only nets whose pins moved to another cell of its grid, so each net
+# is made anew with the same name and pins.
+if {$design eq "rtu_top"} {
+  set pass_nets {}
+  foreach path [find_timing_paths -from [get_cells u_pass_west.*] -to [get_cells u_pass_east.*] \
+    -path_delay max -group_path_count [expr {2 * [llength [get_cells u_pass_east.*]]}] -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend pass_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set pass_nets [lsort -unique $pass_nets]
+  if {[llength $pass_nets] < 576} {
+    error "groute: [llength $pass_nets] pass-through nets found, at least 576 expected"
+  }
+  global_route -start_incremental
+  set_routing_layers -signal M6-$top_layer -clock M4-$top_layer
+  set block [ord::get_db_block]
+  foreach net $pass_nets {
+    set name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  puts "groute: [llength $pass_nets] pass-through nets routed again on M6 and $top_layer"
+  global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
+    -congestion_report_file $out_dir/6_congestion_pass.rpt
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
 estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max -digits 1
