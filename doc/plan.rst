@@ -725,6 +725,53 @@ handshake. After the clock tree the worst slack is −85 ps (run r05). The tree'
 hold, and hold repair inserted about 10,000 buffers. The top's clock reaches about 1.1 ns because it must
 meet the tiles' 400 ps after about 600 ps of repeated wire (run r06). Timing at sign-off is open.
 
+Pass-through crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The 576 wires of the texture bus run 1,198 um from ``u_pass_west`` to ``u_pass_east`` in one cycle. With
+the balanced trunk, the data path from the launch clock pin to D may take 1,111 − 33 (setup uncertainty)
+− 34 (setup) − 75 (5% OCV on the clock that the two stages do not share) − 20 (spread) = 948 ps at SS.
+The flop's clock to output and its first buffer take about 115 ps before the first long segment, so the
+wire may take 833 ps, or 0.70 ps/um.
+
+We measured repeated wires at SS on chains of LVT buffers at fixed spacings, with each layer's resistance
+and capacitance from the platform, placement parasitics and the 5% late derate:
+
+.. list-table:: Repeated wire at SS
+   :header-rows: 1
+
+   * - layer
+     - best repeater and spacing
+     - ps/um
+     - 1,198 um (ps)
+   * - M2
+     - BUFx12f, 75 um
+     - 0.83
+     - 997
+   * - M4
+     - BUFx12f, 100 to 125 um
+     - 0.57
+     - 680
+   * - M6
+     - BUFx12f, 125 to 150 um
+     - 0.43
+     - 512
+   * - M7
+     - BUFx12f, 150 um
+     - 0.39
+     - 472
+
+BUFx16f is 4 to 7% slower per um than BUFx12f on every layer, because its input loads the stage before it,
+and BUFx6f at 125 to 150 um on M6 gives 0.49 ps/um. M7 runs north to south in this kit, so it carries only
+the short vertical hops of the bus. Only M4 and M6 meet 0.70 ps/um, and M6 with margin: 115 + 1,198 × 0.49
+≈ 700 ps with the BUFx6f repeaters that repair inserts.
+
+In run r15 layer assignment put 41% of the bus's wire on M2, 11% on M4 and 47% on M6, and the worst bit,
+with 61% of its wire on M2, took 1,081 ps. Global routing therefore routes the bus again on M6 and M7 alone
+(``flow/groute.tcl``), and both stages stay at their edges. Moving the stages inward instead would have
+needed about 100 um on each side at the M2 rate, with no margin, taken from the 277 ps margin of ``tex_in`` and
+``tex_out``, and would have left the cause in place.
+
 Clocking
 --------
 
@@ -801,6 +848,13 @@ counted (S4). With the register at the edge the wire term falls from several hun
 
 Inside the tile, every port is registered at the pin, and the tile's constraints leave 65% of the period to
 the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
+
+The tile's timing view has scalar checks, taken at one input edge, so it charges the top nothing for a slow
+edge at a tile pin. The view therefore takes setup at a 320 ps edge, the slew limit, and hold at a sharp
+edge (``flow/abstract.tcl``), and the top's flow holds every tile pin to 320 ps
+(``constraints/rtu_top.flow.sdc``). In run r15 one BUFx3 drove ``ray_in_data[34]`` of tiles 9 and 11
+through about 360 um of wire (60 fF), with a 1,059 ps edge at tile 11's pin, and the path from that pin to
+its register took 485 ps where the view had counted 148 ps.
 
 Clock gates are ``rtu_clock_gate`` instances (the ASAP7 ICG cell behind a wrapper), one per slot register
 group, landing buffer and tester stage group, with the test enable on ``scan_enable``.
