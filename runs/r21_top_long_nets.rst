@@ -174,7 +174,9 @@ Both changes cost something that the next run has to take up:
   placement, repaired with the old views, reads -33.1 ps with them and -126.3 ps with the new ones. A
   transition limit written into the view's input pins, with setup taken at that limit, would let the top
   trade repeaters against that margin, for example 100 ps for 34 ps of pessimism at ``ray_in_data[34]``.
-  That was not tried.
+  That was not tried. On the new placement's clock tree the views account for about 18 ns of TNS
+  (-53.6 ns with the new views, -35.6 ns with the old, placement parasitics), though the worst path there
+  is not at a tile pin (below).
 - The new placement puts 44 cells in the channels between tiles, where r15 had none, and the top's
   floorplan check fails on them (``FAIL  logic in the spine and the end margins only (44 cells in
   channels...)``). 43 of them are repair buffers that drive a tile pin near a tile's corner, legalized
@@ -204,10 +206,24 @@ command that ``make -n`` prints for it:
   route;
 - the top's placement from r15's ``3_pdn.odb``, at 2 threads, which also carries the scan swap's fence
   fix (b5fec7e). It read the tile's old views, since the views were made again while it ran.
+- the top's clock tree on the new placement, at 3 threads, with ``flow/cts.tcl`` and ``flow/trunk.tcl``
+  as in r15 and the new views. It ends at -121.2 ps and -52.1 ns (r15's tree: -55.3 ps and -11.9 ns), with
+  the worst path into the clock gate of ``u_return_dist.g_pair[2].g_input``; it started from -217.8 ps on
+  ``g_tile[1].u_tile/ret_data[107]``. The placement differs from r15's in its fenced flops, its tile-pin
+  repeaters and the views, and we did not separate their shares beyond the views' TNS above;
+- the top's global route stage on that tree, from 06:50. Its first global route took 13 min 24 s and ended
+  with 17 overflowed edges, M6 at 8.2% and M2 at 34.1% of their resources (r15: 18.4% and 27.3%, no
+  overflow), and worst setup -326.9 ps before repair. We stopped it at 07:17, 13 minutes into its
+  ``repair_design`` with no progress line, in the same incremental routing for each repeater, so the bus
+  pass never ran on this tree.
+
+The runtime of ``repair_design`` at global route under the new limit is therefore open. Both stopped runs
+point at the repeaters that it makes on tile-pin nets, each of which reroutes the dirty nets over the whole
+grid. The next run needs that stage's time measured before the change goes into ``make signoff``.
 
 ``make`` itself was not used for the top's stages, because the tile's placement stamp changed with
 ``flow/scan.tcl`` in b5fec7e and would have rebuilt the tile, which has no fence and is unchanged by it.
-Not run: the clock tree, detailed route and extraction of the new placement, any sign-off run, and flat
+Not run: detailed route and extraction of the new placement, any sign-off run, and flat
 timing, so the crossing and the dispatch path have no extracted or flat figure after the change. The top's
 ECO stage keeps ``ECO_REPAIR`` 0. Detailed routing of the bus on M6, with a via stack at every pin, was
 not tried.
