@@ -1202,9 +1202,9 @@ the top, so a tile port has 0.35 × 1,111 − 33 = 356 ps inside the tile.
 
 
 The tile's timing view has scalar checks, taken at one input edge, so it charges the top nothing for a slow
-edge at a tile pin. The view therefore takes setup at a 320 ps edge, the slew limit, and hold at a sharp
-edge (``flow/abstract.tcl``), and the top's flow holds every tile pin to 320 ps
-(``constraints/rtu_top.flow.sdc``). In run r15 one BUFx3 drove ``ray_in_data[34]`` of tiles 9 and 11
+edge at a tile pin. The top's flow holds every tile pin to 320 ps (``constraints/rtu_top.flow.sdc``).
+The view still takes setup at a sharp edge: taken at 320 ps it would cost up to 107 ps at inputs whose
+real edge is sharp, so flat timing, with the tiles' netlists, is the check of the slower edges. In run r15 one BUFx3 drove ``ray_in_data[34]`` of tiles 9 and 11
 through about 360 um of wire (60 fF), with a 1,059 ps edge at tile 11's pin, and the path from that pin to
 its register took 485 ps where the view had counted 148 ps.
 

@@ -146,8 +146,8 @@ With ``set_max_transition 320`` on the design in ``constraints/rtu_top.flow.sdc`
 to the specification's limit like any cell pin. On r15's routed top 886 tile inputs exceed 320 ps (worst
 5,458 ps at ``g_tile[10].u_tile/scan_in[0]``); the sign-off's electrical list of 293 pins holds none of them.
 On r15's placed top 1,517 of 7,956 tile inputs exceed it, and ``repair_design`` with the limit leaves 84
-(``RSZ-0034`` 899 slew violations, 1,807 buffers in 899 nets). The tile's view now takes setup at a 320 ps
-edge and hold at a sharp edge (``flow/abstract.tcl``), which moves the setup of the 647 checked tile inputs
+(``RSZ-0034`` 899 slew violations, 1,807 buffers in 899 nets). A tile view that takes setup at a 320 ps
+edge and hold at a sharp edge (tried in ``flow/abstract.tcl``, and not kept, for the pessimism below) moves the setup of the 647 checked tile inputs
 by 36 to 105 ps at SS (``ray_in_data[34]`` from -113.1 to -10.8 ps) and leaves hold as it was. The tile's
 insertion delay and its LEF are unchanged.
 
