@@ -30,6 +30,30 @@ if {$design eq "rtu_top"} {
   source flow/fence.tcl
 }
 
+# CHANNEL BLOCKAGES
+# The channels between tiles carry no signal. Without a blockage, repair put
+# 43 buffers that drive tile pins at the tiles' corners into them (run r21).
+if {$design eq "rtu_top"} {
+  set block [ord::get_db_block]
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend tile_boxes [$inst getBBox]
+    }
+  }
+  set channel_count 0
+  foreach left $tile_boxes {
+    foreach right $tile_boxes {
+      if {[$right xMin] > [$left xMax] && [$right xMin] - [$left xMax] < 20 * [$block getDbUnitsPerMicron]
+          && [$right yMin] == [$left yMin]} {
+        odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
+        incr channel_count
+      }
+    }
+  }
+  puts "place: $channel_count channel blockages"
+}
+
 # GLOBAL PLACEMENT
 # Routability-driven placement inflates cells where the estimated routing
 # demand exceeds the tracks.
