@@ -170,12 +170,63 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 router violations at both levels
      - tile 12,055 um², 57%; top 267,695 um², 55%
+   * - r16
+     - rtu_tile
+     - b91a7fd
+     - clock tree (new RTL: registered node pick)
+     - -40.5 (placed), -57.7 (tree)
+     - -7.43 (placed), -8.48 (tree)
+     - -0.2 (placed), +4.8 (tree)
+     - not run
+     - not run
+     - 11,600 um², 55% (placed); 12,030 um², 57% (tree)
+   * - r17
+     - rtu_tile
+     - ecd5ab3, on r15's netlist
+     - routed and final without ECO repair (stage margins, slew repair at global route, cloning window 0.40)
+     - -3.9 (placed), +2.7 (tree), -50.5 (global route), -75.9 (sign-off)
+     - -0.03 (placed), -3.6 (global route), -6.84 (sign-off)
+     - +1.5 at FF (sign-off)
+     - 0 at global route
+     - 0 router violations
+     - 12,150 um², 57%
+   * - r18
+     - rtu_top
+     - 5bbd87d, on r15's placed top
+     - clock tree and global route (balanced trunk); detailed route not run
+     - -17.8 (tree), -112.6 (global route)
+     - -2.18 (tree), -20.74 (global route)
+     - +2.6 (tree), -2.0 (global route)
+     - 0 at global route
+     - not run
+     - 267,637 um², 55%
+   * - r21
+     - rtu_top
+     - 753d2d7 to a636b66, scratch on r15's databases
+     - placement and tree; global route stopped in repair_design; bus pass scratch on r15's tree
+     - -33.1 (placed), -121.2 (tree); crossing 861.8 ps at global route on r15's tree (scratch)
+     - -2.12 (placed), -52.1 (tree)
+     - -33.9 (placed), -21.2 (tree)
+     - 17 edges at the new tree's first global route; 0 on r15's tree with the bus pass
+     - not run
+     - 267,134 um², 55%
+   * - r22
+     - rtu_tile
+     - e44b940 (new RTL, r15's flow)
+     - detailed route; ECO stopped in the reroute (DRT-1231)
+     - -40.5 (placed), -57.7 (tree), -92.1 (global route), -93.1 (routed)
+     - -7.43 (placed), -24.8 (global route), -25.6 (routed)
+     - -2.6 (routed)
+     - 0 at global route
+     - 0 router violations
+     - 12,030 um², 57% (tree)
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
 r10_top_route.rst, r11_tile_route.rst,
 r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
-r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15), and top_floorplan_check.rst
-(the floorplan check of the top on r15's databases).
+r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15), top_floorplan_check.rst
+(the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
+r18_top_trunk.rst, r21_top_long_nets.rst and r22_tile_new_rtl.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
