@@ -809,16 +809,52 @@ Power grid
 ----------
 
 The tile grid has M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, and its supply pins on M6. Its
-static drop budget is 1.0% of the supply. The top has the same grid in the spine, and an M8 and M9 mesh over
-the whole die joined to the tiles' M6 pins through M7 vias. M8 and M9 carry no signal. The top's budget is
-2.0%, so the drops of the two levels add to 3%.
+static drop budget is 1.0% of the supply. The top has the same grid in the spine, M7 straps across the die
+that join the tiles' M6 pins, and an M8 and M9 mesh over the whole die. M8 and M9 carry no signal. The top's
+budget is 2.0%, so the drops of the two levels add to 3%.
 
 The top is fed at the cluster's bump pattern and not along whole straps, because a grid fed over all its top
-straps shows almost no drop. Each bump is modelled as source points on the M9 straps under its pad. The
-current comes from the workload run's activity. The bump pattern gives each rail a bump every 50 um in x and
-y, with VSS half a pitch east of VDD, and a 16 um pad. ``scripts/power_sources.tcl`` writes the source points,
-on each M9 strap of the bump's net under its pad, to ``signoff/rtu_top.power.toml``. The routed tile drops
-0.22% at its workload power of 17.68 mW (run r09).
+straps shows almost no drop. The bump pattern gives each rail a bump every 50 um in x and y, with VSS half a
+pitch east of VDD, and a 16 um pad. Each bump is modelled as source points on the M9 straps of its net under
+its pad, which ``scripts/power_sources.tcl`` writes from the routed top to ``signoff/rtu_top.power.toml``.
+The current comes from the workload run's activity, and each tile counts with its own run's power. The
+routed tile drops 0.21% at its workload power of 17.44 mW (run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each rail
+     - resistance
+   * - M6, tile pins
+     - 0.288 um every 5.4 um, 21 a tile
+     - 1.32 ohm/um
+   * - M7
+     - 0.544 um every 10.8 um
+     - 0.74 ohm/um
+   * - M8, M9
+     - 1.6 um every 5.4 um
+     - 0.25 ohm/um, 1.35 ohm a square as a mesh
+
+The sheet resistance is the kit's 0.4 ohm a square on M7 to M9. The drop at a tile is made of three parts:
+
+- Tile pins. Sign-off feeds a tile's current at the middle of its M6 pins. In ``g_tile[3]`` that point lies
+  5.0 and 5.8 um from the nearest M7 joins on either side, so 42 paths of about 7 ohm carry its 24.9 mA
+  (17.44 mW at 0.7 V). That is about 4.2 mV, whatever the mesh.
+- M7. Each strap carries the current of its joins to the nearest M8 strap, at most 2.7 um away at an M8
+  pitch of 5.4 um, so this part stays under 1 mV.
+- Mesh and bumps. A bump over a tile serves 2,500 um² and about 2.9 mA. Taken as a disk of the same area
+  (radius R = 28 um) fed at a radius r0, the drop to its edge is ρI/2π × (ln(R/r0) − 1/2), with ρ the mesh's
+  sheet resistance. At a pitch of 5.4 um (ρ = 1.35 ohm), three straps of each rail lie under every pad and
+  spread the feed over about r0 = 5 um, which gives about 1 mV.
+
+The expected drop is therefore about 6 mV (0.9%) at a tile. With the M8 and M9 straps 21.6 um apart (run
+r15) the mesh had four times the resistance and often one strap under a pad, and the drop was 18.8 mV
+(2.68%) on VDD and 16.3 mV (2.32%) on VSS, 12 to 16 mV of it in M7, the mesh and the bumps. With the mesh at
+5.4 um, run r20 measured 1.10% on VDD and 1.04% on VSS. The worst tile drops 7.3 mV, 4.1 mV of it in its
+pins. The worst point of each rail is at the east edge's output buffers (7.7 and 7.3 mV), which lie 4 um past the
+last M5 strap and are fed along the follow-pins. M7 straps every 5.4 um over the tiles would halve the pin
+part, but they would take a quarter of the M7 tracks there instead of an eighth.
 
 Scan
 ----
