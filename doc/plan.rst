@@ -848,13 +848,13 @@ The sheet resistance is the kit's 0.4 ohm a square on M7 to M9. The drop at a ti
   sheet resistance. At a pitch of 5.4 um (ρ = 1.35 ohm), three straps of each rail lie under every pad and
   spread the feed over about r0 = 5 um, which gives about 1 mV.
 
-The expected drop is therefore about 6 mV (0.9%) at a tile. With the M8 and M9 straps 21.6 um apart (run
-r15) the mesh had four times the resistance and often one strap under a pad, and the drop was 18.8 mV
-(2.68%) on VDD and 16.3 mV (2.32%) on VSS, 12 to 16 mV of it in M7, the mesh and the bumps. With the mesh at
-5.4 um, run r20 measured 1.10% on VDD and 1.04% on VSS. The worst tile drops 7.3 mV, 4.1 mV of it in its
-pins. The worst point of each rail is at the east edge's output buffers (7.7 and 7.3 mV), which lie 4 um past the
-last M5 strap and are fed along the follow-pins. M7 straps every 5.4 um over the tiles would halve the pin
-part, but they would take a quarter of the M7 tracks there instead of an eighth.
+The expected drop is therefore about 6 mV (0.9%) at a tile. With the M8 and M9 straps 21.6 um apart (run r15)
+the mesh had four times the resistance and often one strap under a pad, and the drop was 18.8 mV (2.68%) on
+VDD and 16.3 mV (2.32%) on VSS, 12 to 16 mV of it in M7, the mesh and the bumps. With the mesh at 5.4 um, run
+r20 measured 1.10% on VDD and 1.04% on VSS. The worst tile drops 7.3 mV, 4.1 mV of it in its pins. The worst
+point of each rail is at the east edge's output buffers (7.7 and 7.3 mV), which lie 4 um past the last M5
+strap and are fed along the follow-pins. M7 straps every 5.4 um over the tiles would halve the pin part, but
+they would take a quarter of the M7 tracks there instead of an eighth.
 
 Scan
 ----
