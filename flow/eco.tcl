@@ -52,20 +52,34 @@ foreach inst [$block getInsts] {
 # gate leaves its registers off the tree. repair_design ahead of it left the
 # global routes of the nets it changed behind, and repair then stopped again
 # with RSZ-0074 (run r14), so slew is not repaired here.
-if {$::env(ECO_REPAIR)} {
+set eco_repair $::env(ECO_REPAIR)
+if {$eco_repair ne "0"} {
   estimate_parasitics -global_routing
   foreach corner $corners {
     read_spef -corner $corner $out_dir/6_route.spef
   }
-  repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
-  report_worst_slack -max -digits 1
+  if {$eco_repair ne "hold"} {
+    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+    report_worst_slack -max -digits 1
+  }
 
   # Delay cells for hold, as in the tree stage
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  # ECO_REPAIR=hold repairs hold alone, with plain buffers that leave 10 ps of
+  # setup slack on every path they lengthen. The top's misses are input ports
+  # whose setup slack at SS is 65 to 110 ps, and HB4xp67 costs 2.7 times its
+  # FF rise delay in SS fall delay (BUFx2 1.9 times), so repair refused it
+  # there and stopped at -20.5 ps (run r19).
+  set hold_setup_margin 0
+  if {$eco_repair eq "hold"} {
+    set hold_setup_margin 10
+  } else {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  }
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -verbose} message]} {
     puts "eco: hold repair stopped: $message"
   }
   set_dont_use $dont_use_cells
+  report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
 

@@ -51,10 +51,11 @@ rtu_top_GRT_RESISTANCE_AWARE ?= 1
 # routed tile of run r11 the repair took extracted setup from -130.1 to
 # -98.3 ps and its hold to +0.1 ps, and routed clean (run r14). On the
 # routed top of run r14 it took the flow's worst setup from -161.9 to -189.0 ps
-# before the reroute, and its extracted figure was not read, so the top keeps
-# 0 until it is.
+# before the reroute, and its extracted figure was not read. The top's misses
+# after routing are hold at its input ports, so ECO_REPAIR=hold repairs hold
+# alone there (run r19).
 rtu_tile_ECO_REPAIR ?= 1
-rtu_top_ECO_REPAIR ?= 0
+rtu_top_ECO_REPAIR ?= hold
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
