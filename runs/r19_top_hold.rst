@@ -57,6 +57,22 @@ sign-off counts 164.
 Not measured
 ------------
 
-The reroute of those 1,366 nets was killed twice by the machine's memory limit (the router at 15.6 GB,
-with other jobs beside it), once 45 minutes in. The routed and extracted result and the sign-off's slack
-after the repair are not read yet, so ``rtu_top:slack`` stays as in r15.
+The reroute of those 1,366 nets was killed four times by the machine's memory limit, the router being the
+largest process at 15.6 to 16.1 GB beside other jobs, once 45 minutes in (at its first iteration, 960 and
+then 350 violations left). The routed and extracted result and the sign-off's slack after the repair were
+not read, so ``rtu_top:slack`` stays as in r15. The hold repair itself ran the same way each time (685
+buffers, +1.4 ps, setup -123.0 ps in the flow's view). Re-routing in a session of its own, without the
+full global route's data in memory, would need less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15 (sign-off)
+     - r19 (flow, after repair, before the reroute)
+   * - setup at SS
+     - -123.0 ps, 174 endpoints, 3.55 ns
+     - -123.0 ps
+   * - hold at SS, TT, FF
+     - -56.4, -50.0 and -48.9 ps (3, 7 and 164 endpoints)
+     - +1.4 ps at the worse of slow and fast (TT not timed)
