@@ -54,25 +54,43 @@ FF delay at SS, HB4xp67 2.7 times. Without the HB cells the repair took the flow
 The flow's view leaves ``scan_enable`` free and repairs 5 ps past 0, so it found 601 endpoints, where
 sign-off counts 164.
 
-Not measured
-------------
+Routed result
+-------------
 
-The reroute of those 1,366 nets was killed four times by the machine's memory limit, the router being the
-largest process at 15.6 to 16.1 GB beside other jobs, once 45 minutes in (at its first iteration, 960 and
-then 350 violations left). The routed and extracted result and the sign-off's slack after the repair were
-not read, so ``rtu_top:slack`` stays as in r15. The hold repair itself ran the same way each time (685
-buffers, +1.4 ps, setup -123.0 ps in the flow's view). Re-routing in a session of its own, without the
-full global route's data in memory, would need less.
+The reroute was killed four times by the machine's memory limit (the router at 15.6 to 16.1 GB beside
+other jobs). The fifth attempt, at 4 threads from 06:41, routed the 1,366 nets to 0 violations in four
+iterations (960, 96, 85, 0) and ended at 07:30, with no antenna violation. The final stage's extraction
+then read::
+
+    Design area 267745 um^2 56% utilization.
+    worst slack max -123.3
+    tns max -3675.8
+    worst slack min -0.4
+    tns min -0.4
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - r15 (sign-off)
-     - r19 (flow, after repair, before the reroute)
-   * - setup at SS
-     - -123.0 ps, 174 endpoints, 3.55 ns
-     - -123.0 ps
-   * - hold at SS, TT, FF
+     - r15
+     - r19
+   * - setup at SS (flow, extracted)
+     - -123.0 ps, TNS -3.4 ns
+     - -123.3 ps, TNS -3.68 ns
+   * - hold (flow, extracted, slow and fast)
+     - -57.2 ps
+     - -0.4 ps
+   * - hold at SS, TT, FF (sign-off)
      - -56.4, -50.0 and -48.9 ps (3, 7 and 164 endpoints)
-     - +1.4 ps at the worse of slow and fast (TT not timed)
+     - not run
+   * - router violations
+     - 0
+     - 0
+
+Not run
+-------
+
+The sign-off's slack (``signoff run signoff/rtu_top.toml -j 4 --only slack``) was not run on this database
+before the session's end, so ``rtu_top:slack`` stays as in r15. The flow's -0.4 ps on one endpoint and the
+0.3 ps of setup lost are within what the repair's 5 ps hold margin and 10 ps setup margin were meant to cover,
+but the reroute's own wires moved them, and only sign-off can say whether TT and FF meet.
