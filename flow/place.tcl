@@ -30,9 +30,19 @@ if {$design eq "rtu_top"} {
   source flow/fence.tcl
 }
 
+# GLOBAL PLACEMENT
+# Routability-driven placement inflates cells where the estimated routing
+# demand exceeds the tracks.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
 # CHANNEL BLOCKAGES
 # The channels between tiles carry no signal. Without a blockage, repair put
 # 43 buffers that drive tile pins at the tiles' corners into them (run r21).
+# They are made after global placement, because the global placer counts
+# every blockage as fixed area in each region, fences too, and diverged on
+# the fences' negative free area (GPL-0305, run r25).
 if {$design eq "rtu_top"} {
   set block [ord::get_db_block]
   set tile_boxes {}
@@ -53,13 +63,6 @@ if {$design eq "rtu_top"} {
   }
   puts "place: $channel_count channel blockages"
 }
-
-# GLOBAL PLACEMENT
-# Routability-driven placement inflates cells where the estimated routing
-# demand exceeds the tracks.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
 
 # SCAN FLOPS
 set scan_step swap
