@@ -21,9 +21,13 @@ if {$design eq "rtu_top"} {
   set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   source flow/trunk.tcl
 } else {
+  # The tile's clusters keep a diameter of 25. At 40 the builder joined the
+  # copies of cloned registers at the west edge with registers 69 um east of
+  # them on one leaf of 20 sinks, whose far pins reached 60.2 ps at TT after
+  # routing (run r17). At 25 that leaf splits and the tree gains 7 leaf nets.
   set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -apply_ndr none
 }
 set_propagated_clock [all_clocks]
 repair_clock_nets

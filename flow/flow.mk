@@ -95,8 +95,9 @@ rtu_top_GRT_RESISTANCE_AWARE ?= 1
 # before the reroute, and its extracted figure was not read. On the tile with
 # the stage margins of run r17 the repair took the flow's setup from -75.9 to
 # -26.9 ps, and the reroute of its 188 nets then stopped with DRT-1231 (a
-# scan-enable pin without access point), so the tile keeps 0 until the reroute
-# is mended. The top's misses after routing are hold at its input ports, so
+# scan-enable pin without access point). It stopped again on that pin in run
+# r24 with the wires of 1,973 nets around the new cells destroyed, so the tile
+# keeps 0 until a reroute passes. The top's misses after routing are hold at its input ports, so
 # ECO_REPAIR=hold repairs hold alone there (run r19).
 rtu_tile_ECO_REPAIR ?= 0
 rtu_top_ECO_REPAIR ?= hold
