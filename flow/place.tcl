@@ -37,33 +37,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-# CHANNEL BLOCKAGES
-# The channels between tiles carry no signal. Without a blockage, repair put
-# 43 buffers that drive tile pins at the tiles' corners into them (run r21).
-# They are made after global placement, because the global placer counts
-# every blockage as fixed area in each region, fences too, and diverged on
-# the fences' negative free area (GPL-0305, run r25).
-if {$design eq "rtu_top"} {
-  set block [ord::get_db_block]
-  set tile_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend tile_boxes [$inst getBBox]
-    }
-  }
-  set channel_count 0
-  foreach left $tile_boxes {
-    foreach right $tile_boxes {
-      if {[$right xMin] > [$left xMax] && [$right xMin] - [$left xMax] < 20 * [$block getDbUnitsPerMicron]
-          && [$right yMin] == [$left yMin]} {
-        odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
-        incr channel_count
-      }
-    }
-  }
-  puts "place: $channel_count channel blockages"
-}
-
 # SCAN FLOPS
 set scan_step swap
 source flow/scan.tcl
