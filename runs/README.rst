@@ -200,6 +200,26 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - not run
      - 267,637 um², 55%
+   * - r19
+     - rtu_top
+     - 1d2a705, on r15's routed top
+     - ECO hold repair alone, reroute clean, final extraction; sign-off not run
+     - -123.3 (flow, extracted)
+     - -3.68 (flow, extracted)
+     - -0.4 (flow, extracted)
+     - not applicable
+     - 0 router violations
+     - 267,745 um², 56%
+   * - r20
+     - rtu_top
+     - ed4bc5f, on r15's routed top
+     - M8 and M9 mesh at a 5.4 um pitch, sign-off IR only
+     - r15's
+     - r15's
+     - r15's
+     - not applicable
+     - not run
+     - die unchanged
    * - r21
      - rtu_top
      - 753d2d7 to a636b66, scratch on r15's databases
@@ -220,6 +240,26 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 router violations
      - 12,030 um², 57% (tree)
+   * - r23
+     - rtu_tile
+     - 39027f8 (new RTL and flow)
+     - GDS, views and the tile's whole sign-off run
+     - -25.7 (placed), -38.8 (tree), -70.4 (global route), -79.5 (sign-off)
+     - -1.43 (placed), -11.0 (global route), -11.47 (sign-off)
+     - -1.5 at FF (sign-off)
+     - 0 at global route
+     - 0 router violations; sign-off finds one short to VSS on M4
+     - 12,118 um² of cells, 57%
+   * - r24
+     - rtu_tile
+     - 48404fd, 554f8a1, on r17's route
+     - ECO repair (reroute stopped twice with DRT-1231); tree again at a cluster diameter of 25 um
+     - -26.9 (flow, ECO repair, not routed); -0.6 (tree)
+     - 0.0 (tree)
+     - +5.0 (tree)
+     - 0 (r17)
+     - ECO route stopped
+     - 12,145 um² (tree)
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -227,6 +267,7 @@ r10_top_route.rst, r11_tile_route.rst,
 r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
 r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15), top_floorplan_check.rst
 (the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
-r18_top_trunk.rst, r21_top_long_nets.rst and r22_tile_new_rtl.rst.
+r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
+r23_tile_new_flow.rst and r24_tile_eco.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
