@@ -32,7 +32,9 @@ What the sign-off run found:
 - ``rtl``: 2,665 of 11,658 registers differ or are unmatched, against a pass on the placed tile of r16,
   which had no clones. Of the points, 2,608 are unmatched registers all over the tile, 57 differ in
   ``leaf_path.offset_0`` and ``axes_pick``, and 496 registers are on one side only. This run is the first
-  with clones (305 copies named ``NAME_cloneN``). The cause was not found in this run.
+  with clones (305 copies named ``NAME_cloneN``). A scratch copy of r16's placed tile with
+  ``leaf_path.since_launch[0]`` cloned by hand, four of its eight loads on the copy, passes the ``rtl`` check
+  (``signoff run --only rtl``), so one clone alone does not cause it. The cause was not found.
 - One short of a signal wire to VSS on M4 at (168.18, 49.13) um, ``slot_level[6]``, seen by routing, DRC
   (``M4.AUX.3``) and LVS. The router's own last iteration reported 0 violations.
 - ``record`` fails because this run was not started with ``--record``: the figures differ from
