@@ -411,8 +411,10 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's sign-off of run r15 ended OPEN and the top's FAIL. Every row below
-stands in signoff/pending with its figure, except the register fanout, which the README lists as open.
+The block is not signed off. The tile's latest sign-off run (r23, on the RTL and flow of this release
+candidate) ended FAIL and the top's last one (r15) FAIL. Every row below stands in signoff/pending with its
+figure. The top has not been built on the tile of r23, so its rows are r15's, with the runs that have
+changed their causes since.
 
 .. list-table::
    :header-rows: 1
@@ -422,40 +424,37 @@ stands in signoff/pending with its figure, except the register fanout, which the
      - figure
      - run
    * - tile setup
-     - −98.3 ps at SS on 1,120 endpoints after the ECO repair, hold met at every corner
-     - r15
-   * - tile slew
-     - 153 pins over the 320 ps limit at SS (worst 375 ps)
-     - r15
-   * - tile register fanout
-     - four near-critical registers drive 17 to 20 loads against 16
-     - r15
+     - −79.5 ps at SS on 537 endpoints, with no repair after routing, whose reroute stops with ``DRT-1231``
+     - r23
+   * - tile hold
+     - −1.5 ps at FF on 7 endpoints
+     - r23
    * - tile ``rtl`` check
-     - constant ``req_data`` bits and a merged register that the check did not pair; both were removed
-       from the RTL, and the check passes on the placed tile of the new RTL
-     - r15, r16
+     - 2,665 registers unmatched or differing on the routed tile with clones; the placed tile without clones
+       passes
+     - r23, r16
+   * - tile short
+     - one M4 wire of ``slot_level[6]`` shorted to VSS (routing, DRC, LVS)
+     - r23
    * - top setup
-     - −123.0 ps at SS between the two pass-through registers, from 123 ps of skew between the end taps
-     - r15
+     - −123.0 ps at SS across the pass-through; the balanced trunk leaves the data path alone in it at
+       global route (−112.6 ps), and the bus on M6 and M7 takes that path to 861.8 ps against 983 ps
+     - r15, r18, r21
    * - top hold
-     - −56.4 ps at SS and −48.9 ps at FF on ``l1_ret_tag``, ``tex_in`` and ``csr_wdata`` into their first
-       registers
-     - r15
+     - −56.4 ps at SS and −48.9 ps at FF on ``l1_ret_tag`` and ``tex_in``; the ECO stage's hold repair reads
+       −0.4 ps in the flow's extraction
+     - r15, r19
    * - top slew
-     - 293 pins over the 320 ps limit at SS (worst 611 ps)
-     - r15
+     - 293 pins over the 320 ps limit at SS (worst 611 ps); the tile pins are held to 320 ps in the top's flow
+       since
+     - r15, r21
    * - top clocks
      - port skew 74.2 ps against 55.6 ps on one port register, and one clock pin at 61.2 ps against 60 ps at TT
-     - r15
-   * - top drop
-     - ``VDD`` 2.68% and ``VSS`` 2.32% against 2.0%
-     - r15
-   * - top ``rtl`` check
-     - the tiles' unread ``ray_in_data[325:320]`` held in registers without reset
      - r15
    * - flat timing
      - setup −206.7 ps at SS from the dispatch stage into the far tile, hold −48.1 ps at SS and −33.8 ps at FF
      - r15
-   * - scan chain 13
-     - 67 ``csr_clk`` flops inside a ``clk`` chain, without lockup latches (Scan)
+   * - scan chain 13 and the pass-through fences
+     - 67 ``csr_clk`` flops inside a ``clk`` chain (Scan), and the pass-through flops outside their fences;
+       both are fixed in the flow and wait for a placed top
      - r15
