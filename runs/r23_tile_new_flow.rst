@@ -72,3 +72,10 @@ What the sign-off run found:
 
 Not run: the project's own checks on this tile (scan shift, reset simulation, design figures) and the top
 on its views, which run r25 takes up.
+
+.. image:: r23_tile_route.png
+
+The routed tile of r23, cells coloured by unit (``scripts/layout_picture.py``): the leaf path (orange) in the
+west half, the node tester (blue) in the north-east, the ray slots (green) and landing buffers (light blue)
+along the pin edge at the south. Grey cells belong to no named unit: repair, hold and clock buffers and the
+cells that synthesis flattened out of the named units. The band along the north edge holds no cell.
