@@ -456,5 +456,8 @@ changed their causes since.
      - r15
    * - scan chain 13 and the pass-through fences
      - 67 ``csr_clk`` flops inside a ``clk`` chain (Scan), and the pass-through flops outside their fences;
-       both are fixed in the flow and wait for a placed top
-     - r15
+       both hold on the placed top of r25, which is not routed
+     - r15, r25
+   * - channel cells
+     - 40 repair buffers at tile pins in the channels between tiles
+     - r25

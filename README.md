@@ -17,7 +17,7 @@ The top has not been routed since.*
 The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze): the node tester starts from
 a registered pick, and the constant and duplicate registers that the `rtl` check found are gone. The tile's
 figures are from run r23 (runs/r23_tile_new_flow.rst): that RTL with the present tile flow, to GDS and
-through the tile's whole `signoff run`, at commit 39027f8. The top has not been built on that tile yet.
+through the tile's whole `signoff run`, at commit 39027f8. The top of the new RTL is placed only (run r25).
 Its routed figures are still those of run r15 (`make signoff` from a clean checkout of 5589201), and its
 new clock trunk (r18), ECO hold repair (r19), power grid (r20) and pass-through routing (r21) were each
 judged on r15's databases. The function figures are from `signoff run signoff/LEVEL.toml --only
@@ -39,7 +39,7 @@ figure is named (runs/README.rst).
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,180 synthesized | commit 3d157d8 | met |
 | tile outline, utilization | 5:3 at 58% | 188.784 x 113.940 um die (21,510 um², goal 21,600); 57% routed | r23 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r15 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains and all 16 routed top chains (r15); r15's top chain 13 mixes `clk` and `csr_clk` flops, which the stitch no longer does | r15 | tile met, top open until placed again |
+| scan chains | tile 8, top 16 | shift simulation passes on all 8 routed tile chains and all 16 routed top chains (r15); every chain of the placed top on one clock (r25), where r15's chain 13 mixed `clk` and `csr_clk` | r15, r25 | met, top not yet routed |
 | SLVT share | at most 35% | routed: tile 10.8%, top 7.2% of cells | r15 (`make design-figures`) | met |
 | register fanout on near-critical paths | 16 | routed tile: at most 14 loads | r17 (`scripts/design_figures.tcl`) | met on r15's netlist |
 | slew | 320 ps | tile: 0 pins over at SS, TT and FF (r23); top: 293 pins over at SS (r15), not measured since | r23, r15 | tile met, top open |
@@ -69,15 +69,16 @@ Open:
   triangle tester's first adder stage, which has no cycle to spare (r22, r23). The tile's ECO repair took the
   flow's estimate from -75.9 to -26.9 ps, but its reroute stops with `DRT-1231` on a scan-enable pin that it
   did not touch (r17, r24), so it is off and the tile also misses hold by 1.5 ps at FF.
-- The top on the new tile: its placement (r25) is under way. The balanced trunk holds the tile clock pins
+- The top on the new tile: it is placed (r25, -40.6 ps), with the pass-through fences and every scan chain
+  on one clock passing the floorplan check, and not yet taken through the tree. The balanced trunk holds the tile clock pins
   within 3.5 ps at global route (r18, 28.3 ps in r15's routed top), the pass-through bus is routed on M6 and
   M7 (r21), and the ECO stage repairs hold alone (r19). None of them has been routed together or signed off.
 - The tile's `rtl` check on the routed tile with clones (r23), and one M4 short in the same tile.
-- The top's slew (293 pins at r15), its port skew and one clock pin at 61.2 ps (r15), flat timing (-206.7 ps
-  at r15), and the top's pass-through fences and scan chain 13, whose fixes in the flow await a placed top.
+- The top's slew (293 pins at r15), its port skew and one clock pin at 61.2 ps (r15), and flat timing
+  (-206.7 ps at r15). The fixes for the fences and chain 13 hold on the placed top of r25.
 - Repair buffers in the channels between tiles. With the tile pins held to 320 ps at the top, repair placed 43
-  buffers there (r21). A placement blockage over the channels cut the rows under their end caps (r25), so
-  none is in the flow.
+  buffers there (r21). Placement blockages over the channels made the global placer diverge or cut the rows
+  under their end caps (r25), so none is in the flow, and the placed top has 40 there.
 - The tile is 74,596 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12, and
   `rtu_top` does not elaborate at 16 tiles.
 - The items in signoff/pending.
