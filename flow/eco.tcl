@@ -169,6 +169,17 @@ foreach inst $changed {
     }
   }
 }
+# ECO_REROUTE=all takes the wires of every signal and clock net, and keeps the
+# guides. With only the changed nets unwired, the router stopped at its pin
+# access with DRT-1231 on a pin of an untouched flop (runs r17, r24), with the
+# wires of 1,973 nets around the new cells taken as well.
+if {$::env(ECO_REROUTE) eq "all" && [dict size $nets] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -99,8 +99,12 @@ rtu_top_GRT_RESISTANCE_AWARE ?= 1
 # r24 with the wires of 1,973 nets around the new cells destroyed, so the tile
 # keeps 0 until a reroute passes. The top's misses after routing are hold at its input ports, so
 # ECO_REPAIR=hold repairs hold alone there (run r19).
-rtu_tile_ECO_REPAIR ?= 0
+rtu_tile_ECO_REPAIR ?= 1
 rtu_top_ECO_REPAIR ?= hold
+# ECO_REROUTE=all routes every net again from its guide after the repair, where
+# a reroute of the changed nets alone stopped with DRT-1231 (runs r17, r24).
+rtu_tile_ECO_REROUTE ?= all
+rtu_top_ECO_REROUTE ?= changed
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -250,10 +254,10 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
-	  ROUTE_END_ITER=$$(ROUTE_END_ITER)
+	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 

@@ -375,6 +375,7 @@ module rtu_tile (
   wire [31:0] leaf_shear_x = leaf_ray[223:192];
   wire [31:0] leaf_shear_y = leaf_ray[255:224];
   wire [5:0]  leaf_axes    = leaf_ray[261:256];
+  wire [5:0]  leaf_start_axes = slot_axes[6*leaf_start_slot +: 6];
   wire [31:0] leaf_shear_z = (leaf_axes[5:4] == 2'd0) ? leaf_inv_dir[31:0] :
                              ((leaf_axes[5:4] == 2'd1) ? leaf_inv_dir[63:32] : leaf_inv_dir[95:64]);
   wire [767:0] leaf_block;
@@ -395,7 +396,7 @@ module rtu_tile (
     .start_block   (leaf_block),
     .start_origin  (leaf_origin),
     .start_shear   ({leaf_shear_z, leaf_shear_y, leaf_shear_x}),
-    .start_axes    (leaf_axes),
+    .start_axes    (leaf_start_axes),
     .block_release (leaf_block_release),
     .result_valid  (leaf_result_valid),
     .result_slot   (leaf_result_slot),
