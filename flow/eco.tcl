@@ -59,7 +59,10 @@ if {$eco_repair ne "0"} {
     read_spef -corner $corner $out_dir/6_route.spef
   }
   if {$eco_repair ne "hold"} {
-    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+    # No buffer is removed: on r23's routed tile the first removal stopped the
+    # incremental global route (GRT-0013, a merged net missing from its
+    # structures).
+    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal
     report_worst_slack -max -digits 1
   }
 
