@@ -1328,6 +1328,28 @@ and the report line that called for it:
   read addressed by a 5-bit level could fall outside levels 1 to 24. Both trail reads now compare the level
   with each record, so every read is driven, and a level outside the range reads 0.
 
+After run r23 the tile's RTL changed once more, in the leaf start (run r26):
+
+* Leaf ray select. Of the 537 endpoints that failed setup in r23's sign-off, 279 started at the leaf path's
+  ready register, through ``start``, the ray operand select ``leaf_select_slot`` (``start ? select_slot_q :
+  ray_slot_q``) and a buffer tree of 65 loads, into the origin and shear muxes of the adders and multipliers:
+
+  ::
+
+      Startpoint: leaf_path.start_ready$_SDFF_PN0_
+      Endpoint: leaf_path.u_fa1.addend[0]$_DFF_P_
+              -0.0795   slack (VIOLATED)                    (r23, sign-off at SS)
+
+  The leaf path samples only the start axes in the start cycle; it reads origin and shear from t = 0 of the
+  new leaf's first triangle, which launches in the next cycle. The ray operands now select from
+  ``ray_slot_q``, which takes the new slot with the start, and the start axes come from
+  ``leaf_start_slot``. The timetable has the multipliers read Sz at t = 6, and a start can fall at t = 6 of
+  the previous leaf's last triangle, so in that cycle the old select gave that triangle the new slot's Sz;
+  the registered select keeps the old slot there. The node and triangle latencies (15 and 32 cycles) and the
+  bench cycle count (62,515) are unchanged. Tile bench 15 of 15, coverage 97.7% of lines and 96.2% of
+  branches, mutants 96.7% (control 90%; survivors 2, 95 and 102), as before the change (``signoff run signoff/rtu_tile.toml
+  -j 3 --only lock,design,bench,coverage,mutants``); top bench 16 of 16 (0.61 triangle tests a cycle).
+
 The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
 of that commit:
 
