@@ -1343,9 +1343,12 @@ After run r23 the tile's RTL changed once more, in the leaf start (run r26):
   The leaf path samples only the start axes in the start cycle; it reads origin and shear from t = 0 of the
   new leaf's first triangle, which launches in the next cycle. The ray operands now select from
   ``ray_slot_q``, which takes the new slot with the start, and the start axes come from
-  ``leaf_start_slot``. The timetable has the multipliers read Sz at t = 6, and a start can fall at t = 6 of
-  the previous leaf's last triangle, so in that cycle the old select gave that triangle the new slot's Sz;
-  the registered select keeps the old slot there. The node and triangle latencies (15 and 32 cycles) and the
+  ``leaf_start_slot``. Triangles read the ray operands at t = 1 to 6, and the fetch holds the next start
+  until the block is released at t = 7 of the last triangle, so a start comes at t = 14 or later and no
+  triangle reads the operands in a start cycle: the change moves no read. The tile bench's case
+  ``shear_switch`` starts leaves of rays with four different Sz back to back (31 of its 32 starts at t = 14
+  with another slot in run ``r4``), with each leaf's last triangle the closest hit, so that a wrong Sz
+  changes the returned distance. The node and triangle latencies (15 and 32 cycles) and the
   bench cycle count (62,515) are unchanged. Tile bench 15 of 15, coverage 97.7% of lines and 96.2% of
   branches, mutants 96.7% (control 90%; survivors 2, 95 and 102), as before the change (``signoff run signoff/rtu_tile.toml
   -j 3 --only lock,design,bench,coverage,mutants``); top bench 16 of 16 (0.61 triangle tests a cycle).

@@ -277,9 +277,8 @@ module rtu_fetch (
   assign leaf_select      = {select_q, select_n_q};
   // The ray operands stay on the started leaf's slot until the next start, because the
   // leaf path reads them after it has released the block. The select leaves a register and
-  // turns to the new slot in the cycle after the start: the leaf path samples only the
-  // axes at the start, from leaf_start_slot, and its last triangle of the previous leaf
-  // still reads the old slot's shear in the start cycle (t = 6).
+  // turns to the new slot in the cycle after the start: in the start cycle the leaf path
+  // samples only the axes, from leaf_start_slot, and no triangle reads the ray operands.
   reg  [1:0] ray_slot_q;
 
   assign leaf_select_slot = ray_slot_q;
