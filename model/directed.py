@@ -827,8 +827,77 @@ def short_entry_far(groups=4):
     return scene.Case("short_entry_far", tree, rays, base=0x48000, first_id=0x1700, expect_ids=expect)
 
 
+# LEAVES OF RAYS WITH DIFFERENT SHEAR BACK TO BACK
+
+def sheared_z_with(ray, vertex, sz):
+    """A vertex sheared into the ray's space with sz in place of the ray's own Sz."""
+    a = [fp32.fsub(vertex[i], ray.origin[i]) for i in range(3)]
+    x = fp32.fsub(a[ray.kx], fp32.fmul(ray.sx, a[ray.kz]))
+    y = fp32.fsub(a[ray.ky], fp32.fmul(ray.sy, a[ray.kz]))
+    return x, y, fp32.fmul(sz, a[ray.kz])
+
+
+def shear_switch(copies=8):
+    # Four kinds of ray with pairwise different Sz, two on kz = z (Sz 1 and 1/2.5), one on x and one on
+    # -y, each with its own leaf under the root, sent in turn so that their leaves start back to back in
+    # different slots. Each leaf's last triangle is the ray's closest hit, on the near face of a box
+    # whose far face is also hit. Its t comes from the z terms, which read the ray's Sz at t = 6 of
+    # that triangle. The case is built so that every ray's t changes if its last triangle took the Sz
+    # of any other kind.
+    kinds = [
+        ((0, 0, 0), (0.125, -0.0625, 1), (0, 1)),
+        ((20, 0, 0), (-0.1875, 0.125, 2.5), (0, 1)),
+        ((0, 20, 0), (1.5, 0.25, -0.125), (1, 2)),
+        ((0, 0, 30), (0.0625, -3, 0.375), (2, 0)),
+    ]
+    spots = [(0.3, -0.45), (0.5, -0.1), (0.7, -0.8), (0.1, -0.3), (0.85, 0.6), (-0.5, -0.75), (0.2, -0.9),
+             (0.6, 0.25)]
+    leaves = []
+    for k, (origin, direction, (p, q)) in enumerate(kinds):
+        near = 4.375 + 0.5 * k
+        far = near + 1.125
+
+        def corner(s, dp, dq):
+            v = [origin[a] + s * direction[a] for a in range(3)]
+            v[p] += dp
+            v[q] += dq
+            return tuple(v)
+        n = {c: corner(near, *c) for c in ((-1, -1), (1, -1), (1, 1), (-1, 1))}
+        f = {c: corner(far, *c) for c in ((-1, -1), (1, -1), (1, 1), (-1, 1))}
+        # far face, two side faces, near face; the last triangle holds every ray of its kind
+        triangles = [(f[-1, -1], f[1, 1], f[-1, 1]), (f[-1, -1], f[1, -1], f[1, 1]),
+                     (n[-1, 1], f[-1, 1], f[1, 1]), (n[-1, 1], f[1, 1], n[1, 1]),
+                     (n[-1, -1], f[-1, -1], f[-1, 1]), (n[-1, -1], f[-1, 1], n[-1, 1]),
+                     (n[-1, -1], n[1, 1], n[-1, 1]), (n[-1, -1], n[1, -1], n[1, 1])]
+        leaves.append(block(triangles, first_id=0x1800 + 8 * k))
+    tree = node(*leaves)
+
+    tags = Tags(0x2900)
+    rays = []
+    expect = {}
+    for j in range(copies):
+        for k, (origin, direction, (p, q)) in enumerate(kinds):
+            start = list(origin)
+            start[p] += spots[j][0]
+            start[q] += spots[j][1]
+            expect[len(rays)] = 0x1800 + 8 * k + 7
+            rays.append(ray(start, direction, tags()))
+
+    sz = [rays[k].sz for k in range(len(kinds))]
+    assert len(set(sz)) == len(kinds), "Sz must differ between kinds"
+    for i, r in enumerate(rays):
+        leaf = leaves[i % len(kinds)]
+        last = [leaf.decoded[j] for j in leaf.triangles[7]]
+        _, t, _, _ = rtu.triangle_test(*[sheared_z_with(r, v, r.sz) for v in last])
+        for other in sz:
+            if other != r.sz:
+                hit, wrong, _, _ = rtu.triangle_test(*[sheared_z_with(r, v, other) for v in last])
+                assert not hit or wrong != t, f"ray {i}: t does not depend on Sz"
+    return scene.Case("shear_switch", tree, rays, base=0x4C000, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
             deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
-            odd_level_pop(), restart_leaf_end(), short_entry_keep(), short_entry_far()]
+            odd_level_pop(), restart_leaf_end(), short_entry_keep(), short_entry_far(), shear_switch()]

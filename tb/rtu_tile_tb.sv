@@ -880,7 +880,7 @@ module rtu_tile_tb;
         idle_noise = 1'b1;
       end
       "r4": begin
-        case_list = "r4_late_vertices";
+        case_list = "r4_late_vertices,shear_switch";
         latency_min = 1;
         latency_max = 40;
         shuffle_returns = 1'b1;
@@ -895,7 +895,7 @@ module rtu_tile_tb;
       end
       "backpressure": begin
         case_list = "r1_shared_edge,r2_far_deep,deep_restart,r5_axis_rays,workload";
-        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,tmin_edges"};
+        case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,tmin_edges,shear_switch"};
         latency_min = 1;
         latency_max = 60;
         credit_delay_min = 1;
