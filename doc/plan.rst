@@ -232,6 +232,25 @@ the same fixed timetable of eight cycles, and triangles launched eight cycles ap
 Each triangle shears its own three vertices, and there is no vertex store. With a fixed timetable a store
 would only save power, and it would cost about 770 flops plus read multiplexers.
 
+A triangle reads the ray operands (origin and shear) up to t = 6, where the three multipliers take Sz for
+the z terms of t (t counts from the cycle after the launch). The leaf path can take a start at t = 6
+of a leaf's last triangle, but the fetch holds the next leaf until the block is released at t = 7, so a
+new leaf starts at t = 14 at the earliest and no triangle reads the ray operands in a start cycle. The ray
+operand select is registered and turns to the new slot in the cycle after the start, and the start takes
+its axes from the new slot directly. Should the fetch ever start a leaf before the release, the last
+triangle of the previous leaf still reads its own ray's Sz. A select that followed the start in its own
+cycle, as at commit b0de5bd, would give that triangle the next ray's Sz and a wrong t.
+
+The tile bench's case ``shear_switch`` (runs ``r4`` and ``backpressure``) covers this. Four rays with
+pairwise different Sz (kz on z twice, on x and on −y) each reach one leaf of eight triangles, and the last
+triangle of each leaf is the ray's closest hit. The generator checks that every ray's t changes if that
+triangle takes another ray's Sz. We checked the timing with a simulation monitor outside the bench. In the
+``r4`` run, 31 of the case's 32 leaf starts fall at t = 14 of the previous leaf's last triangle with another
+slot and another Sz, and the RTL of b0de5bd and the present RTL give the same leaf results in every cycle
+of every tile bench run. With the fetch changed, outside the repository, to start a leaf at t = 6, the
+select of b0de5bd fails ``r4`` on this case alone, whose first error is ray 0 with t ``40b00000`` against
+``408c0000``. The present select passes every run with that change.
+
 Cell count
 ----------
 
