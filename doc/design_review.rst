@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the
 requirements and the plan. Rows R1 to R10 come from that review. A second review of the revised plan gave
-rows S1 to S5. Rows P1 to P5 are design faults that the project found in its own runs and tests after
+rows S1 to S5. Rows P1 to P6 are design faults that the project found in its own runs and tests after
 the first full sign-off run (r15). Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
 run that covers the case. The bench runs are selected with ``+test=NAME``. Every bench run named below
 passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile these are ``latency``,
@@ -194,6 +194,16 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - high
      - A balanced trunk of equal spokes and repeaters (plan, Clocking), reviewed on its own (rows C1 to C11).
      - spread check of the top's tree and global route (run r18)
+   * - P6
+     - The ray operand select of the leaf path followed the start in its own cycle (commit b0de5bd). The
+       multipliers read Sz at t = 6, so a start at t = 6 of a leaf's last triangle would give that triangle
+       the next ray's Sz and a wrong distance. The fetch holds a start until the block's release at t = 7,
+       so the earliest start is t = 14 and no port sequence reaches the fault.
+     - low (not reachable at the ports)
+     - The select is registered and the start axes come from ``leaf_start_slot`` (plan, Triangle path, and
+       RTL freeze).
+     - tile bench ``r4`` and ``backpressure`` (case ``shear_switch``), which fails the old select once the
+       fetch is changed to start at t = 6
    * - C1
      - The pass-through budget took 20 ps for the spread between the two edge groups' means, while each
        port register could lie 30 ps from the mean. Bit b launched at +30 ps in ``u_pass_west`` and captured
