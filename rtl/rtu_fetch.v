@@ -31,7 +31,6 @@ module rtu_fetch (
   output         leaf_start_valid,
   output [1:0]   leaf_start_slot,
   output [1:0]   leaf_select,
-  output [1:0]   leaf_select_slot,
   input          leaf_block_release
 );
 
@@ -275,13 +274,6 @@ module rtu_fetch (
   assign leaf_start_valid = start;
   assign leaf_start_slot  = select_slot_q;
   assign leaf_select      = {select_q, select_n_q};
-  // The ray operands stay on the started leaf's slot until the next start, because the
-  // leaf path reads them after it has released the block. The select leaves a register and
-  // turns to the new slot in the cycle after the start: in the start cycle the leaf path
-  // samples only the axes, from leaf_start_slot, and no triangle reads the ray operands.
-  reg  [1:0] ray_slot_q;
-
-  assign leaf_select_slot = ray_slot_q;
 
   integer b;
 
@@ -298,7 +290,6 @@ module rtu_fetch (
       select_q          <= 1'b0;
       select_n_q        <= 1'b1;
       select_slot_q     <= 2'd0;
-      ray_slot_q        <= 2'd0;
     end else begin
       for (b = 0; b < 2; b = b + 1) begin
         buffer_have_q[b] <= buffer_have_q[b] | leaf_beat_write[3*b +: 3];
@@ -316,7 +307,6 @@ module rtu_fetch (
       end
       if (start) begin
         prefer_q   <= ~select_q;
-        ray_slot_q <= select_slot_q;
       end
       if (held_next) begin
         pending_q <= 1'b0;

@@ -206,7 +206,6 @@ module rtu_tile (
   wire        leaf_start_valid;
   wire [1:0]  leaf_start_slot;
   wire [1:0]  leaf_select;
-  wire [1:0]  leaf_select_slot;
   wire        leaf_block_release;
 
   rtu_fetch fetch (
@@ -233,7 +232,6 @@ module rtu_tile (
     .leaf_start_valid   (leaf_start_valid),
     .leaf_start_slot    (leaf_start_slot),
     .leaf_select        (leaf_select),
-    .leaf_select_slot   (leaf_select_slot),
     .leaf_block_release (leaf_block_release)
   );
 
@@ -352,8 +350,10 @@ module rtu_tile (
   );
 
   // LEAF PATH
-  // The block and the ray operands stay selected from the start of a leaf until the next start.
-  wire [3:0]    leaf_slot_hot = 4'd1 << leaf_select_slot;
+  // The block stays selected from the start of a leaf until the next start. The ray operands
+  // are loaded from the started leaf's slot in the start cycle and held until the next start,
+  // so that the leaf path reads them from registers. No triangle reads them in a start cycle.
+  wire [3:0]    leaf_slot_hot = 4'd1 << leaf_start_slot;
   wire [1047:0] leaf_ray_all;
   wire [261:0]  leaf_ray;
 
@@ -370,14 +370,27 @@ module rtu_tile (
     .result (leaf_ray)
   );
 
-  wire [95:0] leaf_origin  = leaf_ray[95:0];
-  wire [95:0] leaf_inv_dir = leaf_ray[191:96];
-  wire [31:0] leaf_shear_x = leaf_ray[223:192];
-  wire [31:0] leaf_shear_y = leaf_ray[255:224];
-  wire [5:0]  leaf_axes    = leaf_ray[261:256];
-  wire [5:0]  leaf_start_axes = slot_axes[6*leaf_start_slot +: 6];
-  wire [31:0] leaf_shear_z = (leaf_axes[5:4] == 2'd0) ? leaf_inv_dir[31:0] :
-                             ((leaf_axes[5:4] == 2'd1) ? leaf_inv_dir[63:32] : leaf_inv_dir[95:64]);
+  wire [95:0] start_inv_dir   = leaf_ray[191:96];
+  wire [5:0]  leaf_start_axes = leaf_ray[261:256];
+  wire [31:0] start_shear_z   = (leaf_start_axes[5:4] == 2'd0) ? start_inv_dir[31:0] :
+                                ((leaf_start_axes[5:4] == 2'd1) ? start_inv_dir[63:32] : start_inv_dir[95:64]);
+  wire        clk_leaf_ray;
+  reg  [95:0] leaf_origin;
+  reg  [31:0] leaf_shear_x;
+  reg  [31:0] leaf_shear_y;
+  reg  [31:0] leaf_shear_z;
+
+  rtu_clock_gate u_gate_leaf_ray (
+    .clk (clk), .enable (leaf_start_valid), .test_enable (scan_enable), .gated_clk (clk_leaf_ray)
+  );
+
+  always @(posedge clk_leaf_ray) begin
+    leaf_origin  <= leaf_ray[95:0];
+    leaf_shear_x <= leaf_ray[223:192];
+    leaf_shear_y <= leaf_ray[255:224];
+    leaf_shear_z <= start_shear_z;
+  end
+
   wire [767:0] leaf_block;
 
   rtu_select #(.WIDTH(768), .COUNT(2)) leaf_block_select (
