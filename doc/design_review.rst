@@ -200,8 +200,8 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
        the next ray's Sz and a wrong distance. The fetch holds a start until the block's release at t = 7,
        so the earliest start is t = 14 and no port sequence reaches the fault.
      - low (not reachable at the ports)
-     - The select is registered and the start axes come from ``leaf_start_slot`` (plan, Triangle path, and
-       RTL freeze).
+     - The ray operands are registers loaded in the start cycle, and the start axes come from the same
+       select (plan, Triangle path, and RTL freeze).
      - tile bench ``r4`` and ``backpressure`` (case ``shear_switch``), which fails the old select once the
        fetch is changed to start at t = 6
    * - C1

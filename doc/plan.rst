@@ -236,20 +236,22 @@ A triangle reads the ray operands (origin and shear) up to t = 6, where the thre
 the z terms of t (t counts from the cycle after the launch). The leaf path can take a start at t = 6
 of a leaf's last triangle, but the fetch holds the next leaf until the block is released at t = 7, so a
 new leaf starts at t = 14 at the earliest and no triangle reads the ray operands in a start cycle. The ray
-operand select is registered and turns to the new slot in the cycle after the start, and the start takes
-its axes from the new slot directly. Should the fetch ever start a leaf before the release, the last
-triangle of the previous leaf still reads its own ray's Sz. A select that followed the start in its own
-cycle, as at commit b0de5bd, would give that triangle the next ray's Sz and a wrong t.
+operands are registers, loaded from the new leaf's slot in the start cycle, and the start takes its axes
+from that slot directly. Should the fetch ever start a leaf before the release, the last triangle of the
+previous leaf would read the next ray's Sz. A select that followed the start in its own cycle, as at
+commit b0de5bd, would do the same.
 
 The tile bench's case ``shear_switch`` (runs ``r4`` and ``backpressure``) covers this. Four rays with
 pairwise different Sz (kz on z twice, on x and on −y) each reach one leaf of eight triangles, and the last
 triangle of each leaf is the ray's closest hit. The generator checks that every ray's t changes if that
 triangle takes another ray's Sz. We checked the timing with a simulation monitor outside the bench. In the
 ``r4`` run, 31 of the case's 32 leaf starts fall at t = 14 of the previous leaf's last triangle with another
-slot and another Sz, and the RTL of b0de5bd and the present RTL give the same leaf results in every cycle
-of every tile bench run. With the fetch changed, outside the repository, to start a leaf at t = 6, the
-select of b0de5bd fails ``r4`` on this case alone, whose first error is ray 0 with t ``40b00000`` against
-``408c0000``. The present select passes every run with that change.
+slot and another Sz, and the RTL of b0de5bd and that of 6236114 (a registered select, the step before the
+operand registers) give the same leaf results in every cycle of every tile bench run. With the fetch
+changed, outside the repository, to start a leaf at t = 6, the select of b0de5bd fails ``r4`` on this case
+alone, whose first error is ray 0 with t ``40b00000`` against ``408c0000``, and the registered select
+passes every run. The operand registers of the present RTL pass the tile bench, and were not run with
+that changed fetch.
 
 Cell count
 ----------
@@ -1349,9 +1351,9 @@ and the report line that called for it:
 
 After run r23 the tile's RTL changed once more, in the leaf start (run r26):
 
-* Leaf ray select. Of the 537 endpoints that failed setup in r23's sign-off, 279 started at the leaf path's
-  ready register, through ``start``, the ray operand select ``leaf_select_slot`` (``start ? select_slot_q :
-  ray_slot_q``) and a buffer tree of 65 loads, into the origin and shear muxes of the adders and multipliers:
+* Leaf ray operands. Of the 537 endpoints that failed setup in r23's sign-off, 279 started at the leaf
+  path's ready register, through ``start``, the ray operand select (``start ? select_slot_q : ray_slot_q``)
+  and a buffer tree of 65 loads, into the origin and shear muxes of the adders and multipliers:
 
   ::
 
@@ -1359,18 +1361,25 @@ After run r23 the tile's RTL changed once more, in the leaf start (run r26):
       Endpoint: leaf_path.u_fa1.addend[0]$_DFF_P_
               -0.0795   slack (VIOLATED)                    (r23, sign-off at SS)
 
-  The leaf path samples only the start axes in the start cycle; it reads origin and shear from t = 0 of the
-  new leaf's first triangle, which launches in the next cycle. The ray operands now select from
-  ``ray_slot_q``, which takes the new slot with the start, and the start axes come from
-  ``leaf_start_slot``. Triangles read the ray operands at t = 1 to 6, and the fetch holds the next start
-  until the block is released at t = 7 of the last triangle, so a start comes at t = 14 or later and no
-  triangle reads the operands in a start cycle: the change moves no read. The tile bench's case
-  ``shear_switch`` starts leaves of rays with four different Sz back to back (31 of its 32 starts at t = 14
-  with another slot in run ``r4``), with each leaf's last triangle the closest hit, so that a wrong Sz
-  changes the returned distance. The node and triangle latencies (15 and 32 cycles) and the
-  bench cycle count (62,515) are unchanged. Tile bench 15 of 15, coverage 97.7% of lines and 96.2% of
-  branches, mutants 96.7% (control 90%; survivors 2, 95 and 102), as before the change (``signoff run signoff/rtu_tile.toml
-  -j 3 --only lock,design,bench,coverage,mutants``); top bench 16 of 16 (0.61 triangle tests a cycle).
+  A registered select (run r26) took ``start`` off the path, but the select still fanned out to 1,048 mux
+  inputs through four buffer levels (about 245 ps), and it was the worst start point of r26's routed tile,
+  with 181 of its failing endpoints::
+
+      Startpoint: fetch.leaf_select_slot[0]$_SDFFE_PN0P_
+      Endpoint: leaf_path.u_fm1.sum_s1[19]$_DFF_P_
+                             -64.8   slack (VIOLATED)       (r26, routed, before the ECO repair)
+
+  The ray operands (origin and the three shears, 192 bits) are now registers behind their own clock gate,
+  loaded from the started leaf's slot in the start cycle, and the start axes come from the same select.
+  Triangles read the operands at t = 1 to 6, and the fetch holds the next start until the block is
+  released at t = 7 of the last triangle, so a start comes at t = 14 or later and no triangle reads the
+  operands in a start cycle. The tile bench's case ``shear_switch`` starts leaves of rays with four
+  different Sz back to back (31 of its 32 starts at t = 14 with another slot in run ``r4``), with each
+  leaf's last triangle the closest hit, so that a wrong Sz changes the returned distance. The node and
+  triangle latencies (15 and 32 cycles) and the bench cycle count (62,515) are unchanged. Tile bench 15 of
+  15, coverage 97.7% of lines and 96.2% of branches, mutants 96.7% (control 90%; survivors 2, 95 and 102,
+  as before the change), from ``signoff run signoff/rtu_tile.toml -j 3 --only
+  lock,design,bench,coverage,mutants``; top bench 16 of 16 (0.61 triangle tests a cycle).
 
 The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
 of that commit:
