@@ -270,7 +270,7 @@ DRC have no figure before the clock tree and routing.
      - not run
      - not run
      - 40 cells in the channels; fences and chains pass
-   * - r26
+   * - r29
      - rtu_tile
      - b0de5bd, on r23's and r16's databases
      - sign-off ``rtl`` check only, by stage and with copies merged back or added
@@ -288,6 +288,6 @@ r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
 r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15), top_floorplan_check.rst
 (the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
-r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst and r26_tile_rtl_check.rst.
+r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst and r29_tile_rtl_check.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.

@@ -1,4 +1,4 @@
-r26: the tile's rtl check on registers with copies
+r29: the tile's rtl check on registers with copies
 ==================================================
 
 Run r23's tile failed the sign-off ``rtl`` check (2,665 of 11,658 registers differing or unmatched), while
@@ -190,7 +190,7 @@ needs a new synthesis and placement.
 
 Proposed text for the row ``rtu_tile:rtl`` of signoff/pending::
 
-    rtu_tile:rtl          tool: the check fails on register copies that equal the RTL. Run r23: 2,665 of 11,658 registers differ or are unmatched on the routed tile, whose equiv proves all 11,902 registers, copies included, equal to the synthesized netlist, which passes rtl (r23's 3_pdn.odb, run r26). r23's placed and routed tiles with their 305 copies merged back pass. Smallest cases (run r26) on r16's placed tile of the same netlist, which passes: two copies of fetch.candidate[0] (the RTL's fetch.pointer_q[0]) and one of leaf_path.age[0] from r23, each on its original's D and clock, fail 429 of 11,520 registers as unmatched, while either register's copies alone pass; one copy of slot[0].ray_slot.best_t_n_q[31] (no reset, gated clock) passes the proof and fails the random runs, slot[0].ray_slot.top_beyond in cycle 0. Stands in: equiv on the routed tile and rtl on the synthesized netlist
+    rtu_tile:rtl          tool: the check fails on register copies that equal the RTL. Run r23: 2,665 of 11,658 registers differ or are unmatched on the routed tile, whose equiv proves all 11,902 registers, copies included, equal to the synthesized netlist, which passes rtl (r23's 3_pdn.odb, run r29). r23's placed and routed tiles with their 305 copies merged back pass. Smallest cases (run r29) on r16's placed tile of the same netlist, which passes: two copies of fetch.candidate[0] (the RTL's fetch.pointer_q[0]) and one of leaf_path.age[0] from r23, each on its original's D and clock, fail 429 of 11,520 registers as unmatched, while either register's copies alone pass; one copy of slot[0].ray_slot.best_t_n_q[31] (no reset, gated clock) passes the proof and fails the random runs, slot[0].ray_slot.top_beyond in cycle 0. Stands in: equiv on the routed tile and rtl on the synthesized netlist
 
 Not run: ``rtl`` on ``2_floorplan.odb`` (its netlist is that of ``3_pdn.odb``), any flow run, and the
 project's own checks. The random runs' differences in the last 80 registers were not reduced beyond the one
