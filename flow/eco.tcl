@@ -77,11 +77,19 @@ if {$eco_repair ne "0"} {
     set slow_nets {}
     foreach line [split [read $channel] \n] {
       if {![string match {*(VIOLATED)} $line]} continue
-      set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+      # The database escapes the brackets of instance names, not of pin names.
+      set name [lindex $line 0]
       set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$slash < 0} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $name in the database"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $name in the database"
+      }
+      set net [$iterm getNet]
       if {$net ne "NULL"} {
         dict set slow_nets [$net getName] $net
       }
@@ -104,14 +112,14 @@ if {$eco_repair ne "0"} {
   }
   report_worst_slack -max -digits 1
 
-  # Delay cells for hold, as in the tree stage
-  # ECO_REPAIR=hold repairs hold alone, with plain buffers that leave 10 ps of
-  # setup slack on every path they lengthen. The top's misses are input ports
-  # whose setup slack at SS is 65 to 110 ps, and HB4xp67 costs 2.7 times its
-  # FF rise delay in SS fall delay (BUFx2 1.9 times), so repair refused it
-  # there and stopped at -20.5 ps (run r19).
+  # Delay cells for hold, as in the tree stage, in the tile. The top repairs
+  # hold with plain buffers that leave 10 ps of setup slack on every path they
+  # lengthen: its misses are input ports whose setup slack at SS is 65 to
+  # 110 ps, and HB4xp67 costs 2.7 times its FF rise delay in SS fall delay
+  # (BUFx2 1.9 times), so repair refused it there and stopped at -20.5 ps
+  # (run r19). ECO_REPAIR=hold repairs hold alone.
   set hold_setup_margin 0
-  if {$eco_repair eq "hold"} {
+  if {$design eq "rtu_top"} {
     set hold_setup_margin 10
   } else {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
