@@ -53,6 +53,13 @@ set scan_step stitch
 source flow/scan.tcl
 estimate_parasitics -placement
 
+# CONSTANT PINS
+# At the top only, where tie nets reach tile pins across the die.
+if {$design eq "rtu_top"} {
+  source flow/ties.tcl
+  split_tie_nets
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports
 repair_design
