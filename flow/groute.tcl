@@ -52,12 +52,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance
-global_route -start_incremental
-repair_design -slew_margin 35 -cap_margin 15
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
-  -congestion_report_file $out_dir/6_congestion_repair.rpt
+# At the top, the incremental router ran again for each repeater that repair
+# placed, and repair_design printed no progress past its start on 62,798 nets in 40
+# minutes (run r27). There, repair reads the global routes as they are, and
+# the whole design is routed globally again after it.
+if {$design eq "rtu_top"} {
+  repair_design -slew_margin 35 -cap_margin 15
+  detailed_placement
+  check_placement -verbose
+  global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow_congestion \
+    {*}$grt_args -congestion_report_file $out_dir/6_congestion_repair.rpt
+} else {
+  global_route -start_incremental
+  repair_design -slew_margin 35 -cap_margin 15
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -guide_file $out_dir/6_route.guide -allow_congestion \
+    -congestion_report_file $out_dir/6_congestion_repair.rpt
+}
 
 # PASS-THROUGH LAYERS
 # The texture bus crosses the die from u_pass_west to u_pass_east in one
