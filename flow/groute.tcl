@@ -52,12 +52,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance
-# At the top, the incremental router ran again for each repeater that repair
-# placed, and repair_design printed no progress past its start on 62,798 nets in 40
-# minutes (run r27). There, repair reads the global routes as they are, and
-# the whole design is routed globally again after it.
+# At the top, the global router ran again for each repeater that repair
+# placed, with or without the incremental start, and repair_design printed no
+# progress past its start on 62,798 nets in 40 minutes (run r27). There,
+# repair works on placement estimates with M2's figures for every signal net,
+# the highest resistance of the layers that global route gives the top's
+# signals (M2 carries 29% of its tracks' use), and the whole design is routed
+# globally again after it.
 if {$design eq "rtu_top"} {
+  set_wire_rc -signal -layer M2
+  estimate_parasitics -placement
   repair_design -slew_margin 35 -cap_margin 15
+  set_wire_estimates
   detailed_placement
   check_placement -verbose
   global_route -guide_file $out_dir/6_route.guide -congestion_iterations 30 -allow_congestion \
