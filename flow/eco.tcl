@@ -59,7 +59,10 @@ if {$eco_repair ne "0"} {
     read_spef -corner $corner $out_dir/6_route.spef
   }
   if {$eco_repair ne "hold"} {
-    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning
+    # No buffer is removed: on r23's routed tile the first removal stopped the
+    # incremental global route (GRT-0013, a merged net missing from its
+    # structures).
+    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal
     report_worst_slack -max -digits 1
   }
 
@@ -74,11 +77,19 @@ if {$eco_repair ne "0"} {
     set slow_nets {}
     foreach line [split [read $channel] \n] {
       if {![string match {*(VIOLATED)} $line]} continue
-      set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+      # The database escapes the brackets of instance names, not of pin names.
+      set name [lindex $line 0]
       set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$slash < 0} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $name in the database"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $name in the database"
+      }
+      set net [$iterm getNet]
       if {$net ne "NULL"} {
         dict set slow_nets [$net getName] $net
       }
@@ -101,14 +112,14 @@ if {$eco_repair ne "0"} {
   }
   report_worst_slack -max -digits 1
 
-  # Delay cells for hold, as in the tree stage
-  # ECO_REPAIR=hold repairs hold alone, with plain buffers that leave 10 ps of
-  # setup slack on every path they lengthen. The top's misses are input ports
-  # whose setup slack at SS is 65 to 110 ps, and HB4xp67 costs 2.7 times its
-  # FF rise delay in SS fall delay (BUFx2 1.9 times), so repair refused it
-  # there and stopped at -20.5 ps (run r19).
+  # Delay cells for hold, as in the tree stage, in the tile. The top repairs
+  # hold with plain buffers that leave 10 ps of setup slack on every path they
+  # lengthen: its misses are input ports whose setup slack at SS is 65 to
+  # 110 ps, and HB4xp67 costs 2.7 times its FF rise delay in SS fall delay
+  # (BUFx2 1.9 times), so repair refused it there and stopped at -20.5 ps
+  # (run r19). ECO_REPAIR=hold repairs hold alone.
   set hold_setup_margin 0
-  if {$eco_repair eq "hold"} {
+  if {$design eq "rtu_top"} {
     set hold_setup_margin 10
   } else {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -165,6 +176,17 @@ foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# ECO_REROUTE=all takes the wires of every signal and clock net, and keeps the
+# guides. With only the changed nets unwired, the router stopped at its pin
+# access with DRT-1231 on a pin of an untouched flop (runs r17, r24), with the
+# wires of 1,973 nets around the new cells taken as well.
+if {$::env(ECO_REROUTE) eq "all" && [dict size $nets] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }

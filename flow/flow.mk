@@ -88,19 +88,25 @@ rtu_tile_GRT_RESISTANCE_AWARE ?= 0
 rtu_top_GRT_RESISTANCE_AWARE ?= 1
 
 # ECO
-# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill. On the
-# routed tile of run r11 the repair took extracted setup from -130.1 to
-# -98.3 ps and its hold to +0.1 ps, and routed clean (run r14). On the
-# routed top of run r14 it took the flow's worst setup from -161.9 to -189.0 ps
-# before the reroute, and its extracted figure was not read. On the tile with
-# the stage margins of run r17 the repair took the flow's setup from -75.9 to
-# -26.9 ps, and the reroute of its 188 nets then stopped with DRT-1231 (a
-# scan-enable pin without access point). It stopped again on that pin in run
-# r24 with the wires of 1,973 nets around the new cells destroyed, so the tile
-# keeps 0 until a reroute passes. The top's misses after routing are hold at its input ports, so
-# ECO_REPAIR=hold repairs hold alone there (run r19).
-rtu_tile_ECO_REPAIR ?= 0
-rtu_top_ECO_REPAIR ?= hold
+# ECO_REPAIR=0 keeps the ECO stage to the dead-cell sweep and the fill, =hold
+# repairs hold alone and =1 setup and then hold. On the routed tile of run r11
+# the repair took extracted setup from -130.1 to -98.3 ps and its hold to
+# +0.1 ps, and routed clean (run r14). On the tile of run r17 the repair took
+# the flow's setup from -75.9 to -26.9 ps, and the reroute of its 188 nets
+# then stopped with DRT-1231 (a scan-enable pin without access point), again
+# in run r24 with the wires of 1,973 nets around the new cells destroyed. With
+# every net routed again (ECO_REROUTE=all) the reroute has no DRT-1231 (runs
+# r26, r28): in r28 the repair took the routed tile from -40.3 to +6.2 ps and
+# its hold from -2.8 to +5.0 ps. The routed top of run r27 missed setup by
+# 21.1 ps inside the setup block and hold by 27.1 ps at its input ports, so it
+# repairs both; its reroute takes the changed nets alone, since the top's full
+# route takes 45 minutes.
+rtu_tile_ECO_REPAIR ?= 1
+rtu_top_ECO_REPAIR ?= 1
+# ECO_REROUTE=all routes every net again from its guide after the repair, where
+# a reroute of the changed nets alone stopped with DRT-1231 (runs r17, r24).
+rtu_tile_ECO_REROUTE ?= all
+rtu_top_ECO_REROUTE ?= changed
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -250,10 +256,10 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
-	  ROUTE_END_ITER=$$(ROUTE_END_ITER)
+	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 
