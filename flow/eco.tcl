@@ -59,10 +59,11 @@ if {$eco_repair ne "0"} {
     read_spef -corner $corner $out_dir/6_route.spef
   }
   if {$eco_repair ne "hold"} {
-    # No buffer is removed: on r23's routed tile the first removal stopped the
+    # The margin (ECO_SETUP_MARGIN in flow/flow.mk) covers what the reroute
+    # takes back. No buffer is removed: on r23's routed tile the first removal stopped the
     # incremental global route (GRT-0013, a merged net missing from its
     # structures).
-    repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_gate_cloning -skip_buffer_removal
     report_worst_slack -max -digits 1
   }
 

@@ -107,6 +107,12 @@ rtu_top_ECO_REPAIR ?= 1
 # a reroute of the changed nets alone stopped with DRT-1231 (runs r17, r24).
 rtu_tile_ECO_REROUTE ?= all
 rtu_top_ECO_REROUTE ?= changed
+# The ECO repairs setup to a margin over what its reroute takes back. In run
+# r28 the repair ended at +6.2 ps against a margin of 5, and the tile read
+# -15.2 ps after routing every net again, 21.4 ps less, so the tile repairs to
+# 25 ps. The top reroutes only its changed nets and keeps 5.
+rtu_tile_ECO_SETUP_MARGIN ?= 25
+rtu_top_ECO_SETUP_MARGIN ?= 5
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -256,10 +262,10 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
-	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER)
+	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 
