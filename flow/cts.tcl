@@ -67,11 +67,19 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 20 -skip_gate_cloning
 # Hold repair stops at the buffer limit rather than failing the stage, and
 # what it leaves is in the reports below.
-# It may use the kit's delay cells, which the *xp* pattern bars elsewhere:
-# HB4xp67 gives 2.6 times the delay of BUFx2 at FF in 1.4 times its area, and
-# r09's 9,994 hold buffers were all BUFx2.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -skip_gate_cloning} message]} {
+# In the tile it may use the kit's delay cells, which the *xp* pattern bars
+# elsewhere: HB4xp67 gives 2.6 times the delay of BUFx2 at FF in 1.4 times its
+# area, and r09's 9,994 hold buffers were all BUFx2. The top's misses are
+# input ports, where two HB4xp67 on tex_in[474] took 283 ps at SS and the
+# sign-off of run r27 missed setup there by 12.9 ps, so the top repairs hold
+# with plain buffers and 10 ps of setup margin, as in its ECO.
+set hold_setup_margin 0
+if {$design eq "rtu_top"} {
+  set hold_setup_margin 10
+} else {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -skip_gate_cloning} message]} {
   puts "cts: hold repair stopped: $message"
 }
 set_dont_use $dont_use_cells
