@@ -86,10 +86,16 @@ if {$design eq "rtu_tile"} {
 
   # TILE OUTLINE
   # 5:3, long edge along the spine, rows in pairs so that both rails alternate.
+  # TILE_CORE_UM (WIDTHxHEIGHT) holds the core at the outline of the RTL
+  # freeze; without it the outline follows the netlist.
   lassign [split $::env(TILE_ASPECT) :] aspect_w aspect_h
-  set core_area [expr {($cell_area + $scan_extra) * (1.0 + $::env(TILE_GROWTH)) / $::env(TILE_UTILIZATION)}]
-  set height [snap_up [expr {sqrt($core_area * $aspect_h / $aspect_w)}] $y_grid]
-  set width [expr {round($height * $aspect_w / $aspect_h / $x_grid) * $x_grid}]
+  if {$::env(TILE_CORE_UM) ne ""} {
+    lassign [split $::env(TILE_CORE_UM) x] width height
+  } else {
+    set core_area [expr {($cell_area + $scan_extra) * (1.0 + $::env(TILE_GROWTH)) / $::env(TILE_UTILIZATION)}]
+    set height [snap_up [expr {sqrt($core_area * $aspect_h / $aspect_w)}] $y_grid]
+    set width [expr {round($height * $aspect_w / $aspect_h / $x_grid) * $x_grid}]
+  }
   puts [format "tile %.3f x %.3f um, planned utilization %.3f" $width $height \
     [expr {($cell_area + $scan_extra) / ($width * $height)}]]
   initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $x_grid}] [expr {$height + 2 * $y_grid}]] \

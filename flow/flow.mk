@@ -20,6 +20,12 @@ SYNTH_MODE ?= noabc
 TILE_UTILIZATION ?= 0.58
 TILE_GROWTH ?= 0.10
 TILE_ASPECT ?= 5:3
+# The tile's core is held at the outline of the RTL freeze (doc/plan.rst),
+# whose die of 21,510 um2 the locked goal bounds at 21,600 um2. The RTL of run
+# r28 has 0.6% more cell area, and the outline computed from it (core 189.216
+# x 113.400 um, die 21,760 um2) broke the goal. An empty value computes the
+# outline from the netlist at TILE_UTILIZATION.
+TILE_CORE_UM ?= 187.920x112.860
 TILE_CHANNEL_UM ?= 12
 TOP_MARGIN_UM ?= 6
 
@@ -136,7 +142,7 @@ rtu_top_GROUTE_FILES := flow/clock_spread.tcl
 
 FLOW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_GROWTH=$(TILE_GROWTH) TILE_ASPECT=$(TILE_ASPECT) \
-  TILE_CHANNEL_UM=$(TILE_CHANNEL_UM) TOP_MARGIN_UM=$(TOP_MARGIN_UM) N_TILES=$(N_TILES) \
+  TILE_CORE_UM=$(TILE_CORE_UM) TILE_CHANNEL_UM=$(TILE_CHANNEL_UM) TOP_MARGIN_UM=$(TOP_MARGIN_UM) N_TILES=$(N_TILES) \
   PLACE_DENSITY=$(PLACE_DENSITY) TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
   TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) CLONE_FANOUT=$(CLONE_FANOUT) \
   PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR)
