@@ -270,6 +270,36 @@ DRC have no figure before the clock tree and routing.
      - not run
      - not run
      - 40 cells in the channels; fences and chains pass
+   * - r26
+     - rtu_tile
+     - 6236114, 82dfc95
+     - route; ECO repair and its full reroute, stopped in the reroute
+     - +12.2 (placed), +17.4 (tree), -54.2 (global route), -64.8 (routed), +3.7 (ECO repair, not routed)
+     - 0.0 (tree), -3.83 (global route), -6.08 (routed)
+     - +2.7 (global route), +0.7 (routed), +5.0 (ECO repair)
+     - 0 at global route
+     - 0 router violations (route)
+     - 12,169 um², 57% (global route)
+   * - r27
+     - rtu_top
+     - 726175b with the global-route and ECO changes of branch top-r27, on r25's placement and r23's tile views
+     - tree, global route, route, ECO, final, GDS and the top's sign-off
+     - -42.1 (tree), -71.6 (global route), -21.1 (routed), -0.4 (final), -12.9 (sign-off, tex_in)
+     - -5.14 (tree), -2.14 (global route), -0.30 (routed), -0.07 (sign-off)
+     - -27.1 (routed), +4.4 (final), met (sign-off)
+     - 0 at global route
+     - 0 router violations
+     - 269,522 um² of cells, 56%
+   * - r28
+     - rtu_tile
+     - 94f6f3d (operand registers)
+     - GDS, views and the tile's whole sign-off run
+     - +19.6 (placed), +30.6 (tree), -16.1 (global route), -40.3 (routed), +6.2 (ECO repair), -15.2 (sign-off)
+     - 0.0 (tree), -0.41 (global route), -2.06 (routed), -0.05 (sign-off)
+     - -2.8 (routed), met (sign-off)
+     - 0 at global route
+     - 0 router violations; sign-off routing, DRC and LVS clean
+     - 12,053 um², 56%; die 21,760 um² against the goal of 21,600
    * - r29
      - rtu_tile
      - b0de5bd, on r23's and r16's databases
@@ -288,6 +318,7 @@ r12_top_groute.rst, r13_clean_signoff.rst, r14_layers_and_eco.rst,
 r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15), top_floorplan_check.rst
 (the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
-r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst and r29_tile_rtl_check.rst.
+r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
+r28_tile_ray_registers.rst, r29_tile_rtl_check.rst and r30_tile_eco_margin.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
