@@ -78,17 +78,18 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
      - run
    * - ``rtu_tile``
      - 1.0%
-     - 0.21% (1.48 mV)
-     - 17.44 mW (0.25 mW leakage)
-     - r15, met
+     - 0.33% (2.31 mV)
+     - 17.20 mW (0.21 mW leakage)
+     - r30, met
    * - ``rtu_top``
      - 2.0%
-     - ``VDD`` 2.68% (18.8 mV at ``g_tile[3]``), ``VSS`` 2.32% (16.3 mV at ``g_tile[8]``)
-     - 245.6 mW, of which 209.3 mW in the twelve tiles
-     - r15, open
+     - ``VDD`` 1.10%, ``VSS`` 1.04% with the 5.4 um mesh (r15's routed top had 2.68% and 2.32% with 21.6 um)
+     - 245.6 mW, of which 209.3 mW in the twelve tiles (r15)
+     - r20, met
 
-The top's drop is over its budget. The bumps over the tile rows need a closer pitch or the straps above the
-tiles need to be wider (Open items).
+With the mesh of M8 and M9 at a pitch of 5.4 um (run r20, on r15's routed top and its 245.6 mW) the top
+drops 1.10% on ``VDD`` and 1.04% on ``VSS``, within its share. The top of run r27 reads 0.96% and 1.03% at
+40.8 mW, which leaves out the tiles' power, since that run's build held no sign-off run of its tile.
 
 Clocks
 ------
@@ -214,9 +215,9 @@ with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 ``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
 ``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
-The routed top of r15 misses hold on three input buses by up to 56.4 ps at SS and 48.9 ps at FF (Open
-items). Until that is repaired inside the block, the chip must hold ``l1_ret_tag``, ``tex_in`` and
-``csr_wdata`` for at least 57 ps after the mean clock arrival.
+The routed top of r15 missed hold on three input buses by up to 56.4 ps at SS and 48.9 ps at FF. The top
+of run r27, whose ECO stage repairs hold with plain buffers, meets hold at every corner, so the budgets
+above hold as written.
 
 Resets
 ------
@@ -411,10 +412,11 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's latest sign-off run (r23, on the RTL and flow of this release
-candidate) ended FAIL and the top's last one (r15) FAIL. Every row below stands in signoff/pending with its
-figure. The top has not been built on the tile of r23, so its rows are r15's, with the runs that have
-changed their causes since.
+The block is not signed off. The tile's latest sign-off run (r30, RTL of commit 94f6f3d) ended FAIL on its
+die area and on pending rows that it no longer needed, with timing, electrical, clocks, IR drop, routing,
+DRC and LVS passing; the top's (r27, on the tile views of r23) had no verdict yet when this was written, with its routing and
+DRC checks still running, and setup and slew open. Every row below
+stands in signoff/pending with its figure, or is one of the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -423,41 +425,29 @@ changed their causes since.
    * - item
      - figure
      - run
-   * - tile setup
-     - −79.5 ps at SS on 537 endpoints, with no repair after routing, whose reroute stops with ``DRT-1231``
-     - r23
-   * - tile hold
-     - −1.5 ps at FF on 7 endpoints
-     - r23
+   * - tile outline
+     - die 21,760 um² against the goal of 21,600, from an outline computed on a netlist 0.6% larger than at
+       the freeze; the flow now holds the freeze outline (188.784 x 113.940 um), not yet signed off
+     - r28, r30
    * - tile ``rtl`` check
-     - 2,665 registers unmatched or differing on the routed tile with clones; the placed tile without clones
-       passes
-     - r23, r16
-   * - tile short
-     - one M4 wire of ``slot_level[6]`` shorted to VSS (routing, DRC, LVS)
-     - r23
+     - fails on the routed tile's register copies, which ``equiv`` proves equal to the synthesized netlist,
+       which passes (a fault of the check, ``tool:``)
+     - r29
    * - top setup
-     - −123.0 ps at SS across the pass-through; the balanced trunk leaves the data path alone in it at
-       global route (−112.6 ps), and the bus on M6 and M7 takes that path to 861.8 ps against 983 ps
-     - r15, r18, r21
-   * - top hold
-     - −56.4 ps at SS and −48.9 ps at FF on ``l1_ret_tag`` and ``tex_in``; the ECO stage's hold repair reads
-       −0.4 ps in the flow's extraction
-     - r15, r19
+     - −12.9 ps at SS on 13 ``tex_in`` endpoints, through two delay cells from the tree stage's hold repair;
+       the top's tree now repairs hold with plain buffers, not yet run
+     - r27
    * - top slew
-     - 293 pins over the 320 ps limit at SS (worst 611 ps); the tile pins are held to 320 ps in the top's flow
-       since
-     - r15, r21
-   * - top clocks
-     - port skew 74.2 ps against 55.6 ps on one port register, and one clock pin at 61.2 ps against 60 ps at TT
-     - r15
+     - 18 pins over 320 ps at SS (worst 492 ps), every one a buffer on a zero bit of the return tag that drives
+       four tiles; the placement stage now gives each constant load its own tie cell, not yet run
+     - r27
    * - flat timing
-     - setup −206.7 ps at SS from the dispatch stage into the far tile, hold −48.1 ps at SS and −33.8 ps at FF
+     - setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF, not run since
      - r15
-   * - scan chain 13 and the pass-through fences
-     - 67 ``csr_clk`` flops inside a ``clk`` chain (Scan), and the pass-through flops outside their fences;
-       both hold on the placed top of r25, which is not routed
-     - r15, r25
    * - channel cells
-     - 40 repair buffers at tile pins in the channels between tiles
-     - r25
+     - 40 repair buffers at tile pins in the channels between tiles (project's floorplan check)
+     - r25, r27
+   * - clock spread, finer targets
+     - pass-through groups 15 to 26 ps before the mean of the top's registers, three columns' tile registers
+       11 to 21 ps after their own (``make clock-spread``); the tile clock pins lie 10.0 ps apart at SS
+     - r27

@@ -824,8 +824,8 @@ miss that only a later stage can see. The tile of run r15 gives the costs:
      - slew from the estimate to extraction, up to 1.52 times
      - slew 35% below the limit
    * - ECO
-     - none after it but the reroute of changed nets
-     - 5
+     - the reroute of every net after the repair: -21.4 ps in run r28 (+6.2 to -15.2), +0.1 ps in run r30
+     - 25 (top 5, which reroutes only its changed nets)
 
 The margins are ``rtu_tile_PLACE_SETUP_MARGIN`` and ``rtu_tile_CTS_SETUP_MARGIN`` in ``flow/flow.mk``. The
 top keeps 20 and 15 ps until its own stages are measured again. The estimates before routing use the
@@ -834,7 +834,10 @@ mostly on M3 and M4 with 15% on M6, 0.0259 kohm/um against the platform's 0.0323
 Clock nets lie 46% on M4 and 21% on M5, 0.0253 kohm/um, where M5 alone (0.0193) had been assumed.
 With them the tile of run r17 read -3.9 ps placed, +2.7 ps after the tree, -50.5 ps at global route and
 -75.9 ps routed, so the tree still loses more than its margin, since its repair ends near 0 ps and not at
-45 ps.
+45 ps. With the leaf ray operands in registers (RTL freeze) the tile of run r28 read +19.6 ps placed, +30.6
+ps after the tree, -16.1 ps at global route and -40.3 ps routed, and the ECO's repair to 25 ps, which ended
+at +12.1 ps, gave +12.2 ps at sign-off after every net was routed again (run r30). The ECO margins are
+``rtu_tile_ECO_SETUP_MARGIN`` and ``rtu_top_ECO_SETUP_MARGIN``.
 
 Pass-through crossing
 ~~~~~~~~~~~~~~~~~~~~~

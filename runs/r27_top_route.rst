@@ -109,7 +109,27 @@ Sign-off
 - Bench, coverage, mutants, equivalence, gate-level simulation, crossings, placement, power, parasitics and
   corners pass.
 
-REST_OF_SIGNOFF
+The remaining checks, run again with ``--only`` into ``build/signoff/rtu_top_rest`` at ``-j 6``:
+
+::
+
+    PASS  grid         7 of 7 items passed, 454 s
+    PASS  macros       7 of 7 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 1566 s
+    FAIL  clocks       16 of 17 items passed, 2950 s
+            fail pending/*: nothing fails under the pending row rtu_top:clocks: remove the row
+    PASS  exceptions   3 of 3 items passed, 2951 s
+    PASS  constrained  19 of 19 items passed, 2951 s
+    PASS  sdc          21 of 21 items passed, 2954 s
+    PASS  ir           2 of 2 items passed, 3292 s
+
+- Clocks pass every item: r15's port skew (74.2 ps against 55.6 ps) and its clock pin at 61.2 ps are gone,
+  and the row goes from signoff/pending.
+- IR drop passes with 0.96% on ``VDD`` and 1.03% on ``VSS``, but at 40.8 mW, the top's own power: the build
+  folder held no sign-off run of the tile, so the check had no power for the twelve tiles (r20 read 1.10%
+  and 1.04% at 245.6 mW with them).
+- The routing and DRC checks had done 13 routing tiles and 304 of 993 DRC windows after 50 minutes, and were
+  still running when this record was written; their result is not in it.
 
 Clock spread after routing
 --------------------------
