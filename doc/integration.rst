@@ -414,8 +414,8 @@ Open items
 
 The block is not signed off. The tile's latest sign-off run (r30, RTL of commit 94f6f3d) ended FAIL on its
 die area and on pending rows that it no longer needed, with timing, electrical, clocks, IR drop, routing,
-DRC and LVS passing; the top's (r27, on the tile views of r23) had no verdict yet when this was written, with its routing and
-DRC checks still running, and setup and slew open. Every row below
+DRC and LVS passing; the top's (r27, on the tile views of r23) ended FAIL with setup and slew open and routing, DRC, LVS, clocks
+and ``rtl`` passing. Every row below
 stands in signoff/pending with its figure, or is one of the project's own checks.
 
 .. list-table::

@@ -128,8 +128,17 @@ The remaining checks, run again with ``--only`` into ``build/signoff/rtu_top_res
 - IR drop passes with 0.96% on ``VDD`` and 1.03% on ``VSS``, but at 40.8 mW, the top's own power: the build
   folder held no sign-off run of the tile, so the check had no power for the twelve tiles (r20 read 1.10%
   and 1.04% at 245.6 mW with them).
-- The routing and DRC checks had done 13 routing tiles and 304 of 993 DRC windows after 50 minutes, and were
-  still running when this record was written; their result is not in it.
+- Routing passes (6 of 6 items, after 92 minutes) and DRC passes (3 of 3, after 159 minutes, on 993 of the
+  die's 4,961 windows, with 874,500 markers in 20 rules that stock blocks break too, which are not judged).
+- ``levels`` is open, since no sign-off run of r23's tile lay in this build folder, and ``goals`` could not be
+  judged in the second run, which measured neither the die area nor the bench figure (``error die_area_um2:
+  this run measured no figure die_area_um2``); the die is r15's, 484,060 um², against 485,000.
+
+::
+
+    PASS  routing      6 of 6 items passed, 5512 s
+    PASS  drc          3 of 3 items passed, 9528 s
+    SIGNOFF FAIL rtu_top (not signed off): 9 passed; failed: clocks, goals, record; open: levels; ...
 
 Clock spread after routing
 --------------------------
