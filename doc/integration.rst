@@ -78,9 +78,9 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
      - run
    * - ``rtu_tile``
      - 1.0%
-     - 0.33% (2.31 mV)
-     - 17.20 mW (0.21 mW leakage)
-     - r30, met
+     - 0.29% (2.01 mV)
+     - 17.27 mW (0.21 mW leakage)
+     - r32, met
    * - ``rtu_top``
      - 2.0%
      - ``VDD`` 1.10%, ``VSS`` 1.04% with the 5.4 um mesh (r15's routed top had 2.68% and 2.32% with 21.6 um)
@@ -412,9 +412,9 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's latest sign-off run (r30, RTL of commit 94f6f3d) ended FAIL on its
-die area and on pending rows that it no longer needed, with timing, electrical, clocks, IR drop, routing,
-DRC and LVS passing; the top's (r27, on the tile views of r23) ended FAIL with setup and slew open and routing, DRC, LVS, clocks
+The block is not signed off. The tile's latest sign-off run (r32, commit e41af0f) ended FAIL only on
+``record`` and on a pending row that it no longer needed, with ``rtl`` open under its ``tool:`` row and every
+other check passing; the top's (r27, on the tile views of r23) ended FAIL with setup and slew open and routing, DRC, LVS, clocks
 and ``rtl`` passing. Every row below
 stands in signoff/pending with its figure, or is one of the project's own checks.
 
@@ -425,10 +425,6 @@ stands in signoff/pending with its figure, or is one of the project's own checks
    * - item
      - figure
      - run
-   * - tile outline
-     - die 21,760 um² against the goal of 21,600, from an outline computed on a netlist 0.6% larger than at
-       the freeze; the flow now holds the freeze outline (188.784 x 113.940 um), not yet signed off
-     - r28, r30
    * - tile ``rtl`` check
      - fails on the routed tile's register copies, which ``equiv`` proves equal to the synthesized netlist,
        which passes (a fault of the check, ``tool:``)

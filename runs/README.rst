@@ -310,6 +310,26 @@ DRC have no figure before the clock tree and routing.
      - not applicable
      - not applicable
      - unchanged
+   * - r30
+     - rtu_tile
+     - 01fff5a, on r28's route
+     - ECO (margin 25 ps), final, views and the tile's whole sign-off run
+     - +12.1 (ECO repair), +12.2 (sign-off)
+     - 0.0 (sign-off)
+     - +4.2 at FF (sign-off)
+     - not run
+     - routing, DRC and LVS clean
+     - 12,053 um², die 21,760 um²
+   * - r32
+     - rtu_tile
+     - e41af0f (freeze outline)
+     - GDS, views and the tile's whole sign-off run
+     - +8.8 (placed), +23.0 (tree), -61.0 (global route), -81.4 (routed), +22.9 (ECO repair), +22.1 (sign-off)
+     - -3.51 (global route), -5.72 (routed), 0.0 (sign-off)
+     - -1.3 (routed), +4.5 at FF (sign-off)
+     - 0 at global route
+     - routing, DRC and LVS clean
+     - 12,062 um², 57%, die 21,510 um²
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -319,6 +339,7 @@ r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15
 (the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
-r28_tile_ray_registers.rst, r29_tile_rtl_check.rst and r30_tile_eco_margin.rst.
+r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst and
+r32_tile_freeze_outline.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.

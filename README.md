@@ -15,19 +15,18 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze): the node tester starts from
 a registered pick, the constant and duplicate registers that the `rtl` check found are gone, and the leaf
-path reads the ray operands from registers loaded at each leaf's start. The tile's figures are from run r30
-(runs/r30_tile_eco_margin.rst): the RTL of commit 94f6f3d through the tile flow of run r28 to routing, and
-the ECO, final stage, views and the tile's whole `signoff run` at commit 01fff5a. The top's are from run r27
+path reads the ray operands from registers loaded at each leaf's start. The tile's figures are from run r32
+(runs/r32_tile_freeze_outline.rst): the tile flow of commit e41af0f, whose RTL and flow this commit keeps,
+to GDS and through the tile's whole `signoff run`. The top's are from run r27
 (runs/r27_top_route.rst): the top of the new RTL, placed in r25, on the tile views of r23, routed with
 the flow of branch top-r27 (merged) and run through the sign-off command. The function figures are from
 CI's `signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,coverage,mutants` at commit e41af0f, whose RTL and benches
-this commit keeps. This commit's flow has three changes that no full run has yet taken: the tile's
-core at the freeze outline (`TILE_CORE_UM`), the top's tie cells (`flow/ties.tcl`) and the top's hold repair
-at the tree with plain buffers. The run of each figure is named (runs/README.rst).
+this commit keeps. Two changes of this flow have not yet been in a full run of the top: its tie cells
+(`flow/ties.tcl`) and its hold repair at the tree with plain buffers. The run of each figure is named (runs/README.rst).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | setup +12.2 ps at SS, hold +4.2 ps at FF (sign-off, both modes, every corner) | r30 | met |
+| clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r32 | met |
 | clock, top | 1.111 ns at SS | setup -12.9 ps at SS on 13 `tex_in` endpoints (two delay cells of the tree's hold repair), hold met at every corner (sign-off) | r27 | open |
 | node latency at the tile ports | 16 cycles | 15 | tile bench `test=latency`, commit e41af0f | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency`, commit e41af0f | met, no margin |
@@ -36,25 +35,26 @@ at the tree with plain buffers. The run of each figure is named (runs/README.rst
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top bench, commit e41af0f | met |
 | coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, commit e41af0f | met |
 | mutants caught, all and control | 85% and 70% | tile 96.7% (29 of 30) and 90% (18 of 20), top 93.3% (28 of 30) and 90% (18 of 20) | sign-off `mutants`, commit e41af0f | met |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r30 | under the cap, over the plan |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r32 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,180 synthesized | commit 3d157d8 | met |
-| tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | r28's netlist in a computed outline: 190.080 x 114.480 um die, 21,760 um²; the flow now holds the freeze outline (188.784 x 113.940 um, 21,510 um²) | r30 | open |
+| tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r32 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r27 | met |
 | scan chains | tile 8, top 16 | shift simulation passes on all routed chains (r15); the routed top has 16 complete chains, each on one clock, every tile chain on a top chain (floorplan check, r27) | r15, r27 | met |
 | SLVT share | at most 35% | routed: tile 10.8%, top 7.2% of cells | r15 (`make design-figures`) | met, not measured since |
 | register fanout on near-critical paths | 16 | routed tile: at most 14 loads | r17 (`scripts/design_figures.tcl`) | met on r15's netlist, not measured since |
-| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r30); top: 18 pins over at SS, every one a buffer of a zero tag bit (r27) | r30, r27 | tile met, top open |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 53.6 ps (r30); top: sign-off `clocks` passes every item (r15 had one pin at 61.2 ps and one port register 74.2 ps off) | r30, r27 | met |
+| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 18 pins over at SS, every one a buffer of a zero tag bit (r27) | r32, r27 | tile met, top open |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps (r32); top: sign-off `clocks` passes every item (r15 had one pin at 61.2 ps and one port register 74.2 ps off) | r32, r27 | met |
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | 10.0 ps at SS and 6.1 ps at FF after routing (123 to 133 ps in r15); pass-through pair 11.6 ps against 15; 11 finer targets of `make clock-spread` miss by up to 26 ps | r27 | met; finer targets open |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.33% (r30); top 1.10% on VDD and 1.04% on VSS at 245.6 mW with the tiles (r20, on r15's routed top); r27 reads 0.96% and 1.03% without the tiles' power, since its build held no tile sign-off run | r30, r20, r27 | met |
-| routing, LVS, DRC | clean | tile clean (r30); top clean (r27, DRC on 993 of 4,961 windows) | r30, r27 | met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW (r32); top 1.10% on VDD and 1.04% on VSS at 245.6 mW with the tiles (r20, on r15's routed top); r27 reads 0.96% and 1.03% without the tiles' power, since its build held no tile sign-off run | r32, r20, r27 | met |
+| routing, LVS, DRC | clean | tile clean (r32); top clean (r27, DRC on 993 of 4,961 windows) | r32, r27 | met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
-| RTL against netlist | every point | top: passes on the routed top (r27); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r27, r30, r29 | tile open (`tool:`) |
+| RTL against netlist | every point | top: passes on the routed top (r27); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r27, r32, r29 | tile open (`tool:`) |
 
-The design is not signed off. The tile's whole `signoff run` (r30) ended `SIGNOFF FAIL` on its die area
-(goals), on `record` (the run did not record its figures) and on four pending rows that it no longer needed,
-with `rtl` open under its `tool:` row; timing, electrical, clocks, IR drop, power, routing, DRC, LVS,
-equivalence, gate-level simulation, crossings, coverage and mutants pass. The top's (r27) ends
+The design is not signed off. The tile's whole `signoff run` (r32) ended `SIGNOFF FAIL` only on `record`
+(the run did not record its figures) and on the `goals` row of the pending list, which it no longer needed
+and which is gone, with `rtl` open under its `tool:` row; timing, die area, electrical, clocks, IR drop,
+power, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants pass. The
+top's (r27) ends
 `SIGNOFF FAIL` in two parts, since the first was stopped out of memory: setup (-12.9 ps) and slew (18
 pins) open, `clocks` failed only on its pending row from r15, now removed, `levels` open with no tile run
 in its build, and `goals` not judged in the second part. `rtl`, routing, DRC, LVS, IR drop, equivalence,
@@ -66,15 +66,13 @@ been run.
 Closed: the specification, the reference model and its cases, the RTL of both levels at full size, both
 testbenches with every run passing and every port's first transfer after each reset checked, the latency
 bounds, the sustained rate, constraints for `func` and `shift`, the flow from synthesis to GDS and the
-hand-off views at both levels (`make handoff`, on r15's databases), the tile's timing, slew, fanout,
-clock-pin slew, IR drop, routing, DRC and LVS (r30), the top's hold, `rtl`, clocks, LVS and tile clock
+hand-off views at both levels (`make handoff`, on r15's databases), the tile's timing, outline, slew,
+clock-pin slew, IR drop, routing, DRC and LVS (r32), the top's hold, `rtl`, clocks, LVS and tile clock
 spread, routing and DRC (r27) and its IR drop (r20), and the project's own
 checks (scan shift through every chain, the four-state reset simulation, flat timing, design figures, the
 floorplan checks of both levels, the clock spread).
 
 Open:
-- The tile's outline: r28's netlist, 0.6% larger than at the freeze, gave a die of 21,760 um² against the
-  goal of 21,600. The flow now holds the freeze outline; a tile in it is not yet signed off.
 - The top's setup at SS, -12.9 ps on `tex_in` through the tree stage's delay cells, and its 18 slew misses
   on the buffers of the zero tag bits (r27). Both causes are changed in the flow (plain hold buffers at the
   top's tree, one tie cell per constant load) and not yet run.
