@@ -306,13 +306,19 @@ module rtu_top #(
   // SCAN
   // The chains above the tiles' hold the top's own flops, which the flow
   // stitches, so the RTL leaves those ports open. Up to 14 tiles leave one clk
-  // chain and one csr_clk chain.
+  // chain and one csr_clk chain. At 15 and 16 tiles the RTL elaborates, but
+  // no top chain is left for the top's own flops: the flow's scan stitching
+  // is built and run for 12 tiles only.
   generate
     for (tile = 0; tile < N_TILES; tile = tile + 1) begin : g_tile_scan
       assign scan_out[tile] = tile_scan_out[8*tile + 7];
     end
   endgenerate
 
-  assign scan_out[15:N_TILES] = {(16 - N_TILES){1'b0}};
+  generate
+    if (N_TILES < 16) begin : g_scan_spare
+      assign scan_out[15:N_TILES] = {(16 - N_TILES){1'b0}};
+    end
+  endgenerate
 
 endmodule
