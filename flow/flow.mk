@@ -402,6 +402,9 @@ $(FLOW_BUILD)/$(1)/$(1)_scan.stil: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/
 	@grep '^scan_map: ' $(FLOW_BUILD)/$(1)/logs/scan_map.log
 
 $(FLOW_BUILD)/$(1)/$(1)_scan_chains.txt: $(FLOW_BUILD)/$(1)/$(1)_scan.stil ;
+
+# The placement stage's scan stitching (flow/scan.tcl) writes the record.
+$(FLOW_BUILD)/$(1)/scan_chains.txt: $(FLOW_BUILD)/$(1)/4_place.odb ;
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call scan_map_level,$(level))))
 
