@@ -67,20 +67,33 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 20 -skip_gate_cloning
 # Hold repair stops at the buffer limit rather than failing the stage, and
 # what it leaves is in the reports below.
-# In the tile it may use the kit's delay cells, which the *xp* pattern bars
-# elsewhere: HB4xp67 gives 2.6 times the delay of BUFx2 at FF in 1.4 times its
-# area, and r09's 9,994 hold buffers were all BUFx2. The top's misses are
-# input ports, where two HB4xp67 on tex_in[474] took 283 ps at SS and the
-# sign-off of run r27 missed setup there by 12.9 ps, so the top repairs hold
-# with plain buffers and 10 ps of setup margin, as in its ECO.
-set hold_setup_margin 0
+# The kit's delay cells, which the *xp* pattern bars elsewhere, give 2.6 times
+# the delay of BUFx2 at FF in 1.4 times its area (HB4xp67), and r09's 9,994
+# hold buffers in the tile were all BUFx2, so the tile repairs with them.
+# The top's misses are its input ports. There two HB4xp67 on tex_in[474] took
+# 283 ps at SS, and the sign-off of run r27 missed setup by 12.9 ps on them;
+# with plain buffers and 10 ps of setup margin alone the repair put 7,830
+# buffers at the ports of r25's placed top, most of them one a load, and
+# global route overflowed at the west end (2,129 overflows, the trunk tap of
+# column 0 off M6 and M7); HB1xp67 and HB2xp67 alone put 3,942 and failed the
+# same way (run r33). So the top repairs first with the delay cells where they
+# leave 40 ps of setup slack, and then with plain buffers and 10 ps. On r25's
+# placed top the first pass put the 17 delay cells of r27 and left the second
+# nothing to repair.
 if {$design eq "rtu_top"} {
-  set hold_setup_margin 10
+  set hold_passes {{40 1} {10 0}}
 } else {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set hold_passes {{0 1}}
 }
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -skip_gate_cloning} message]} {
-  puts "cts: hold repair stopped: $message"
+foreach pass $hold_passes {
+  lassign $pass hold_setup_margin delay_cells
+  if {$delay_cells} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  }
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -skip_gate_cloning} message]} {
+    puts "cts: hold repair stopped: $message"
+  }
+  set_dont_use $dont_use_cells
 }
 set_dont_use $dont_use_cells
 detailed_placement

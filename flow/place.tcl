@@ -30,6 +30,16 @@ if {$design eq "rtu_top"} {
   source flow/fence.tcl
 }
 
+# CONSTANT PINS
+# At the top only, where tie nets reach tile pins across the die. The step
+# edits the database behind the timer's back, so it comes before any parasitic
+# estimate: after placement it stopped the stage with EST-0104 (inconsistent
+# parasitics state, run r34). The placer then places the new tie cells.
+if {$design eq "rtu_top"} {
+  source flow/ties.tcl
+  split_tie_nets
+}
+
 # GLOBAL PLACEMENT
 # Routability-driven placement inflates cells where the estimated routing
 # demand exceeds the tracks.
@@ -52,13 +62,6 @@ source flow/clone.tcl
 set scan_step stitch
 source flow/scan.tcl
 estimate_parasitics -placement
-
-# CONSTANT PINS
-# At the top only, where tie nets reach tile pins across the die.
-if {$design eq "rtu_top"} {
-  source flow/ties.tcl
-  split_tie_nets
-}
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports
