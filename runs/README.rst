@@ -330,6 +330,18 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - routing, DRC and LVS clean
      - 12,062 um², 57%, die 21,510 um²
+   * - r33
+     - rtu_top
+     - 9543107 and two variants of its tree-stage hold repair, on r25's placement and r23's tile views; the
+       clean ``make signoff`` of cbcf6ac, stopped in the tile's routing
+     - tree and global route (the top); the tile to global route (the clean run, byte for byte as r32)
+     - plain buffers: -62.7 (tree), -228.6 (global route); delay cells at 40 ps, then plain buffers: -42.1
+       (tree), -71.6 (global route)
+     - plain buffers: -5.31 (tree); delay cells: -5.13 (tree)
+     - plain buffers: 7,830 hold buffers; delay cells: 17
+     - plain buffers: 2,129; HB1xp67 and HB2xp67: 15; delay cells: 0
+     - 
+     - 
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -339,7 +351,7 @@ r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15
 (the floorplan check of the top on r15's databases), r16_tile_retime.rst, r17_tile_margins.rst,
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
-r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst and
-r32_tile_freeze_outline.rst.
+r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
+r32_tile_freeze_outline.rst and r33_top_hold_repair.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
