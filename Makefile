@@ -48,7 +48,7 @@ ci-function-top:
 	$(SIGNOFF) run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants
 
 ci-flow-tile:
-	$(MAKE) THREADS=4 PLACE_SETUP_REPAIR=0 ABSTRACT_STAGE=4_place rtu_tile-place rtu_top-pdn $(rtu_tile_TYPICAL_VIEW)
+	$(MAKE) THREADS=4 rtu_tile_THREADS=4 rtu_top_THREADS=4 PLACE_SETUP_REPAIR=0 ABSTRACT_STAGE=4_place rtu_tile-place rtu_top-pdn $(rtu_tile_TYPICAL_VIEW)
 
 ci-early:
 	$(SIGNOFF) run signoff/rtu_tile.toml --early build/rtu_tile/4_place.odb

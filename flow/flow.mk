@@ -3,6 +3,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build
 FLOW_LIB_DIR := $(FLOW_BUILD)/flow/lib
 THREADS ?= 4
+# Each level's stages run at a pinned thread count, so that a run repeats the
+# one that made the level's figures (the tile of run r32 at 6 threads, the top
+# of run r34 at 8). The detailed router shares its work out by thread, so
+# another count can give other wires. THREADS sets the other tools.
+rtu_tile_THREADS ?= 6
+rtu_top_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 STAMP := flow/stamp.sh
@@ -183,7 +189,7 @@ $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_FLOW_SDC := constraints/$(1).flow.sdc
 $(1)_SETTINGS = "WIRE_RC=$$($(1)_WIRE_RC)" CLONE_WINDOW=$$($(1)_CLONE_WINDOW) \
   PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN) CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN)
-$(1)_ENV = $$(FLOW_ENV) $$($(1)_SETTINGS) DESIGN=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_FLOW_SDC) BLOCK_LEFS="$$($(1)_BLOCKS)"
+$(1)_ENV = $$(FLOW_ENV) THREADS=$$($(1)_THREADS) $$($(1)_SETTINGS) DESIGN=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_FLOW_SDC) BLOCK_LEFS="$$($(1)_BLOCKS)"
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place
 $(1)-synth: $$($(1)_DIR)/1_synth.v
