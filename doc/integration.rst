@@ -38,7 +38,7 @@ so it changes with every change of the tile. Both levels have their origin at th
      - M1 to M6
      - ``VDD``, ``VSS`` on M6 straps
      - M1 to M6 over the whole outline
-     - r15
+     - r32
 
 The chip routes no signal over the block. Inside the top, tile ``2c`` of column ``c`` is placed R0 in the
 north row and tile ``2c + 1`` MX in the south row, so every tile's pin edge faces the spine between the rows.
@@ -148,10 +148,10 @@ tile's registers inside the top are balanced to the top's own by the trunk ("Dig
      - r15
    * - ``clk`` of ``rtu_tile``, from the tile's pin
      - ideal edge
-     - 269.6
-     - 206.6
-     - 171.5
-     - r15
+     - 283.5
+     - 217.0
+     - 179.8
+     - r32
 
 The ideal-edge figures come from the timing-view sessions of ``flow/abstract.tcl``, one corner each, whose
 constraints have no driving cell. The others come from the ``func`` sessions of ``flow/mode_sdc.tcl``, whose

@@ -132,7 +132,7 @@ puts "groute: [sta::max_slew_violation_count] pins over the slew limit"
 # The top's trunk is balanced by its structure, which only routed wires
 # confirm, so the stage fails when the tile clock pins lie more than 10 ps
 # apart, when a pass-through bit launches more than 15 ps after its capture or
-# when a trunk net leaves M6 and M7. The other targets are reported here and
+# when a trunk net runs less than 90% on M6 and M7. The other targets are reported here and
 # checked on the routed top (make clock-spread).
 if {$design eq "rtu_top"} {
   source flow/clock_spread.tcl

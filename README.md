@@ -89,6 +89,25 @@ Open:
 - No release: a clean `make signoff` of one commit, its records and `VERSION` are still to come.
 - The items in signoff/pending.
 
+## Release 1.0
+
+`VERSION` holds `1.0`. The release is this repository at the commit named above; nothing built is
+committed. Each deliverable and where it is:
+
+| deliverable | where |
+|---|---|
+| RTL of both levels, one module per file | `rtl/` (`rtu_top` with `N_TILES` = 12 copies of `rtu_tile`) |
+| constraints for `func` and `shift` | `constraints/LEVEL.func.sdc`, `constraints/LEVEL.shift.sdc`, and the flow's `constraints/LEVEL.flow.sdc` |
+| the flow, synthesis to GDS, and its settings | `Makefile`, `flow/` (one script a stage, `flow/flow.mk`) |
+| hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, scan-inserted netlist, SPEF, SDC for `func` and `shift`, scan chains (STIL and table) | `make handoff` after `make signoff`, into `build/handoff/LEVEL` (not committed) |
+| integration notes | doc/integration.rst, with the pin tables in doc/pins.rst |
+| interface specification: ports, register map, resets | doc/interface.rst |
+| design plan, margins, RTL freeze, reference model | doc/plan.rst; the design review and its coverage in doc/design_review.rst |
+| reference model and its cases | `model/`, `tests/cases/` (`make cases`, `make check-cases`) |
+| testbenches | `tb/`, run by `make test` and by the sign-off command |
+| sign-off configurations, locked limits, open items | `signoff/` (`signoff/pending` lists every open item) |
+| run records | runs/README.rst and one record a run |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and
