@@ -23,6 +23,56 @@ foreach corner $corners {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# HOLD DELAY CELLS ON SETUP-CRITICAL PATHS
+# The top's tree stage puts the kit's delay cells on input ports for hold
+# misses measured before the trunk is trimmed and the die routed. After routing
+# the two HB4xp67 on tex_in[474] left 63.4 ps of hold slack at FF and setup at
+# -0.4 ps in this stage, -12.9 ps at sign-off (run r27). At the top, each delay
+# cell whose output has less setup slack than the margin becomes the fastest of
+# BUFx2, HB1xp67, HB2xp67 and HB3xp67 that keeps the hold margin, or stays.
+# The hold repair below takes what remains. It runs on the routing stage's
+# SPEF before the session's own estimates: after them the repair that
+# followed stopped with EST-0104 (inconsistent parasitics state, run r34). The
+# cells it changes count as resized below. On r27's routed top all 42 delay
+# cells under 25 ps became BUFx2 with at least 13.2 ps of hold slack, and
+# tex_in[474] went from -0.4 to +114.1 ps (run r34).
+proc shrink_hold_cells {setup_margin hold_margin} {
+  set shrunk {}
+  set kept 0
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    set cell [get_full_name [get_lib_cells -of_objects $inst]]
+    if {![string match HB*xp67_ASAP7_75t_* [file tail $cell]]} continue
+    set out [get_pins $name/Y]
+    if {[get_property $out slack_max] >= $setup_margin} continue
+    set vt [lindex [split [file tail $cell] _] end]
+    set done 0
+    foreach candidate [list BUFx2_ASAP7_75t_$vt HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt] {
+      set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+      if {$lib_cell eq ""} continue
+      replace_cell $inst $lib_cell
+      if {[get_property $out slack_min] >= $hold_margin} {
+        puts "eco: $name [file tail $cell] -> $candidate, setup [format %.1f [get_property $out slack_max]] ps, hold [format %.1f [get_property $out slack_min]] ps"
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      dict set shrunk $name [file tail $cell]
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */[file tail $cell]] 0]
+      incr kept
+    }
+  }
+  puts "eco: [dict size $shrunk] delay cells made faster on setup-critical paths, $kept kept"
+  return $shrunk
+}
+
+set shrunk_cells {}
+if {$design eq "rtu_top" && $::env(ECO_REPAIR) ne "0"} {
+  set shrunk_cells [shrink_hold_cells 25 5]
+}
+
 # REPAIR
 # Every cell that is there now is locked, so only new and resized cells move
 # in legalization. Fillers go first and come back after. Repair builds the
@@ -46,47 +96,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# HOLD DELAY CELLS ON SETUP-CRITICAL PATHS
-# The top's tree stage puts the kit's delay cells on input ports for hold
-# misses measured before the trunk is trimmed and the die routed. After routing
-# the two HB4xp67 on tex_in[474] left 63.4 ps of hold slack at FF and setup at
-# -0.4 ps in this stage, -12.9 ps at sign-off (run r27). At the top, each delay
-# cell whose output has less setup slack than the margin becomes the fastest of
-# BUFx2, HB1xp67, HB2xp67 and HB3xp67 that keeps the hold margin, or stays.
-# The hold repair below takes what remains. On r27's routed top all 42 delay
-# cells under 25 ps became BUFx2 with at least 13.2 ps of hold slack, and
-# tex_in[474] went from -0.4 to +114.1 ps (run r34).
-proc shrink_hold_cells {setup_margin hold_margin} {
-  set shrunk 0
-  set kept 0
-  foreach inst [get_cells -quiet hold*] {
-    set name [get_full_name $inst]
-    set cell [get_full_name [get_lib_cells -of_objects $inst]]
-    if {![string match HB*xp67_ASAP7_75t_* [file tail $cell]]} continue
-    set out [get_pins $name/Y]
-    if {[get_property $out slack_max] >= $setup_margin} continue
-    set vt [lindex [split [file tail $cell] _] end]
-    set done 0
-    foreach candidate [list BUFx2_ASAP7_75t_$vt HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt] {
-      set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
-      if {$lib_cell eq ""} continue
-      replace_cell $inst $lib_cell
-      if {[get_property $out slack_min] >= $hold_margin} {
-        puts "eco: $name [file tail $cell] -> $candidate, setup [format %.1f [get_property $out slack_max]] ps, hold [format %.1f [get_property $out slack_min]] ps"
-        set done 1
-        break
-      }
-    }
-    if {$done} {
-      incr shrunk
-    } else {
-      replace_cell $inst [lindex [get_lib_cells */[file tail $cell]] 0]
-      incr kept
-    }
-  }
-  puts "eco: $shrunk delay cells made faster on setup-critical paths, $kept kept"
+dict for {name master} $shrunk_cells {
+  dict set before $name $master
 }
-
 # Setup repair takes the worst path of each endpoint, which keeps a pass over
 # the routed tile within an hour, and clones no gate, since a cloned clock
 # gate leaves its registers off the tree. repair_design ahead of it left the
@@ -98,9 +110,6 @@ if {$eco_repair ne "0"} {
   estimate_parasitics -global_routing
   foreach corner $corners {
     read_spef -corner $corner $out_dir/6_route.spef
-  }
-  if {$design eq "rtu_top"} {
-    shrink_hold_cells 25 5
   }
   if {$eco_repair ne "hold"} {
     # The margin (ECO_SETUP_MARGIN in flow/flow.mk) covers what the reroute
