@@ -5,12 +5,12 @@ Digby-RTU is integrated as one hard block, ``rtu_top``, which holds ``N_TILES`` 
 hardened ``rtu_tile``. The chip connects only to the top's ports. Their function, the register map and the
 behaviour across resets are specified in "Digby-RTU interface", and the design in "Digby-RTU plan".
 
-The block is not signed off (Open items). Every figure below names the run that made it. The figures of run
-r15 come from ``make signoff`` on a clean checkout (runs/r15_clean_signoff.rst) and from ``make handoff`` on
-that run's routed databases (runs/r15_handoff.rst). The top's clock tree, its power grid and its timing are
-still open, so the insertion delays, the drop figures and the slack will change. Each of them stands in a
-table with a run column, and the pin tables are generated, so that a later run replaces them without other
-edits.
+The block is not signed off (Open items). Every figure below names the run that made it. The tile's
+figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of commit e41af0f. The top's
+come from run r34 (runs/r34_top_signoff.rst), the top routed on that tile with the flow of the commit
+that the README names, and from ``make handoff`` on r34's databases. Figures of earlier runs are named as
+such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
+generated, so that a later run replaces them without other edits.
 
 Outline
 -------
@@ -32,7 +32,7 @@ so it changes with every change of the tile. Both levels have their origin at th
      - M1 to M7
      - ``VDD``, ``VSS``, fed on the M9 straps (the abstract lists the whole grid, M1 to M9)
      - M1 to M9 over the whole outline
-     - r15
+     - r34
    * - ``rtu_tile``
      - 188.784 x 113.940
      - M1 to M6
@@ -83,13 +83,13 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
      - r32, met
    * - ``rtu_top``
      - 2.0%
-     - ``VDD`` 1.10%, ``VSS`` 1.04% with the 5.4 um mesh (r15's routed top had 2.68% and 2.32% with 21.6 um)
-     - 245.6 mW, of which 209.3 mW in the twelve tiles (r15)
-     - r20, met
+     - ``VDD`` 1.03%, ``VSS`` 0.93%
+     - 248 mW, of which 207.3 mW in the twelve tiles (17.27 mW each, the tile's own run)
+     - r34, met
 
-With the mesh of M8 and M9 at a pitch of 5.4 um (run r20, on r15's routed top and its 245.6 mW) the top
-drops 1.10% on ``VDD`` and 1.04% on ``VSS``, within its share. The top of run r27 reads 0.96% and 1.03% at
-40.8 mW, which leaves out the tiles' power, since that run's build held no sign-off run of its tile.
+The top's drop is computed with the tiles' power, from the tile's sign-off run in the same build. With the
+mesh of M8 and M9 at a pitch of 5.4 um (run r20) the top drops 1.03% on ``VDD`` and 0.93% on ``VSS``, within
+its share.
 
 Clocks
 ------
@@ -130,22 +130,22 @@ tile's registers inside the top are balanced to the top's own by the trunk ("Dig
      - run
    * - ``clk``, the top's registers
      - ideal edge
-     - 869.0
-     - 681.7
-     - 572.4
-     - r15
+     - 780.4
+     - 620.3
+     - 528.7
+     - r34
    * - ``clk``, the top's registers
      - behind ``BUFx4``
-     - 893.3
-     - 695.7
-     - 581.5
-     - r15
+     - 806.5
+     - 635.5
+     - 538.5
+     - r34
    * - ``csr_clk``, the top's registers
      - behind ``BUFx4``
-     - 68.0
-     - 50.3
-     - 40.1
-     - r15
+     - 61.4
+     - 46.8
+     - 38.5
+     - r34
    * - ``clk`` of ``rtu_tile``, from the tile's pin
      - ideal edge
      - 283.5
@@ -155,8 +155,8 @@ tile's registers inside the top are balanced to the top's own by the trunk ("Dig
 
 The ideal-edge figures come from the timing-view sessions of ``flow/abstract.tcl``, one corner each, whose
 constraints have no driving cell. The others come from the ``func`` sessions of ``flow/mode_sdc.tcl``, whose
-constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds about 24 ps
-at SS.
+constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds 26.1 ps
+at SS at the top (r34).
 
 The Liberty views count every arc from the clock port, so they carry the insertion delay. A chip that
 balances its own registers against the block treats ``clk`` as a sink with the insertion delay of the
@@ -215,9 +215,9 @@ with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 ``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
 ``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
-The routed top of r15 missed hold on three input buses by up to 56.4 ps at SS and 48.9 ps at FF. The top
-of run r27, whose ECO stage repairs hold with plain buffers, meets hold at every corner, so the budgets
-above hold as written.
+The routed top of run r34 meets hold at every corner at sign-off, the input ports included, so the
+budgets above hold as written for hold. Its setup misses lie inside the block, on the pass-through bus
+(Open items).
 
 Resets
 ------
@@ -261,40 +261,27 @@ cells of each chain in shift order, traced on the routed database.
      - run
    * - 0 to 11
      - ``clk``
-     - 11,527
-     - the 8 chains of tile n in series (1,440 and seven of 1,441)
-     - r15
-   * - 12, 14
+     - 12,129
+     - the 8 chains of tile n in series (seven of 1,516 and one of 1,517)
+     - r34
+   * - 12, 13, 14
      - ``clk``
-     - 2,597, 2,598
+     - 2,569, 2,569, 2,570
      - the top's own ``clk`` flops
-     - r15
-   * - 13
-     - ``clk``, then ``csr_clk`` on cells 1,654 to 1,720, then ``clk``
-     - 2,598
-     - the top's own ``clk`` flops and 67 ``csr_clk`` flops of the register port
-     - r15
+     - r34
    * - 15
      - ``csr_clk``
-     - 7
-     - the other ``csr_clk`` flops
-     - r15
+     - 74
+     - the ``csr_clk`` flops of the register port
+     - r34
 
-A load of the longest chain takes 11,527 shifts, 115.3 us at 100 MHz. The data inverts at every cell, so
+A load of the longest chain takes 12,129 shifts, 121.3 us at 100 MHz. The data inverts at every cell, so
 stage k of a chain holds the bit shifted in inverted k − 1 times, and ``scan_out`` gives it inverted once for
-each cell of the chain. We ran a shift simulation through every chain of both routed netlists (``make
-scan-shift``, run r15). No test patterns are part of the hand-off.
-
-Chain 13 of r15 is not what "Digby-RTU plan", Scan, gives. The stitching took the ``csr_clk`` flops whose names carry a bus
-index for ``clk`` flops, so the address, write data and read data registers of the register port sit inside
-a ``clk`` chain, with no lockup latch at either change of clock (Open items). The shift constraints check no
-hold between the two clocks, and the shift simulation has no delays, so neither shows it. With both clocks
-pulsed together, cell 1,721 takes its clock about 0.8 ns after cell 1,720 at SS (the insertion delays
-above), so it would capture the bit that cell 1,720 has just launched. A delay of ``csr_clk`` at the tester
-meets hold at both changes only within about one clock-to-output of the difference of the two insertion
-delays, which is 0.83 ns at SS and 0.55 ns at FF in ``shift``, so no single delay serves every corner.
-These are estimates from the mean arrivals, not a timed check. Until the chain is stitched again, chain 13
-cannot be relied on.
+each cell of the chain. Every chain keeps to one clock, so no lockup latch is needed: ``scripts/scan_map.tcl``
+traced the 16 chains of r34's routed top (153,330 cells) and reported no change of clock, and the top's
+floorplan check holds each chain to one clock. We ran the shift simulation through every chain of the
+routed tile of r32 (``make scan-shift``, run r34); on r34's routed top it was run as listed in
+runs/r34_top_signoff.rst. No test patterns are part of the hand-off.
 
 Views
 -----
@@ -367,7 +354,8 @@ carry no ``set_units``.
 The timing views leave out driving cells because ``write_timing_model`` counts the clock port's driving
 cell into every arc.
 
-Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
+``make handoff`` on the databases of r34 wrote all 22 views, and the check passed them. The read-back
+below was made on r15's views and was not repeated on r34's. Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
 slack of sign-off at both levels (−98.3 ps at the tile, −123.0 ps at the top). The top's hold reads
 −55.1 ps against sign-off's −56.4 ps. The written file names one reference register, chosen over all three
 corners at once, and we did not trace the 1.3 ps further.
@@ -396,14 +384,14 @@ Threshold voltage and power
      - 87.0%
      - 2.2%
      - 10.8%
-     - 17.44 mW
-     - r15
+     - 17.27 mW (r32)
+     - r15 (shares)
    * - ``rtu_top``, own cells
      - 78.4%
      - 14.4%
      - 7.2%
-     - 36.3 mW
-     - r15
+     - 40.7 mW (r34: 248 mW less the twelve tiles)
+     - r15 (shares)
 
 Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
 is sign-off's, from the activity of the top testbench's workload run, and the top's own figure is its total
@@ -412,11 +400,10 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's latest sign-off run (r32, commit e41af0f) ended FAIL only on
-``record`` and on a pending row that it no longer needed, with ``rtl`` open under its ``tool:`` row and every
-other check passing; the top's (r27, on the tile views of r23) ended FAIL with setup and slew open and routing, DRC, LVS, clocks
-and ``rtl`` passing. Every row below
-stands in signoff/pending with its figure, or is one of the project's own checks.
+The block is not signed off. The tile's sign-off run in r34's build (on r32's databases) ended OPEN on
+``rtl`` alone, under its ``tool:`` row, with every other check passing. The top's (r34) failed ``slack`` and
+``clocks``, with hold, electrical, ``rtl``, IR drop and power passing. Every row below stands in
+signoff/pending with its figure, or is one of the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +417,22 @@ stands in signoff/pending with its figure, or is one of the project's own checks
        which passes (a fault of the check, ``tool:``)
      - r29
    * - top setup
-     - −12.9 ps at SS on 13 ``tex_in`` endpoints, through two delay cells from the tree stage's hold repair;
-       the top's tree now repairs hold with plain buffers, not yet run
-     - r27
-   * - top slew
-     - 18 pins over 320 ps at SS (worst 492 ps), every one a buffer on a zero bit of the return tag that drives
-       four tiles; the placement stage now gives each constant load its own tie cell, not yet run
-     - r27
+     - −18.9 ps at SS on 3 of 23,379 endpoints: two bits of the pass-through bus whose nets the ECO routed
+       again on every layer, and ``u_csr.rays_inside[4]`` (−3.0 ps); run r36 tries the ECO with them on M6 and M7, and a 30 ps ECO margin alone left −1.1 ps
+       in the flow (r35)
+     - r34
+   * - top clock-pin slew
+     - one flop's clock pin at 63.3 ps at TT (limit 60), behind a repeater that the tree stage put on a
+       clock net
+     - r34
    * - flat timing
      - setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF, not run since
      - r15
    * - channel cells
-     - 40 repair buffers at tile pins in the channels between tiles (project's floorplan check)
-     - r25, r27
+     - 55 cells in the channels between tiles on the routed top (project's floorplan check; 40 in r25 and
+       r27)
+     - r34
    * - clock spread, finer targets
-     - pass-through groups 15 to 26 ps before the mean of the top's registers, three columns' tile registers
-       11 to 21 ps after their own (``make clock-spread``); the tile clock pins lie 10.0 ps apart at SS
-     - r27
+     - at r34's global route one register group 16.2 ps before the mean and one pass-through register
+       5.0 ps from its group; the tile clock pins lie 4.0 ps apart at SS
+     - r34

@@ -342,6 +342,16 @@ DRC have no figure before the clock tree and routing.
      - plain buffers: 2,129; HB1xp67 and HB2xp67: 15; delay cells: 0
      - 
      - 
+   * - r34
+     - rtu_top
+     - 0cbc104 and 253386b (the flow at 8 threads), on r32's routed tile
+     - synthesis to GDS, views, the top's sign-off; the tile's sign-off again on r32's databases
+     - +4.6 (placed), -20.8 (tree), -71.8 (global route), -60.0 (routed), +5.9 (ECO repair), -18.9 (final)
+     - -1.16 (tree), -3.08 (global route), -0.58 (routed), -0.03 (final)
+     - -11.2 (global route), -24.3 (routed), +1.6 (final)
+     - 0 at global route
+     - 0 router violations
+     - 269,476 um² of cells, 56%
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -352,6 +362,7 @@ r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
-r32_tile_freeze_outline.rst and r33_top_hold_repair.rst.
+r32_tile_freeze_outline.rst, r33_top_hold_repair.rst and r34_top_signoff.rst.
 
-runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy is from r15.
+runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
+tile's figures from its recorded run in r34's build (on r32's databases) and the top's from r15.

@@ -1,19 +1,19 @@
 name,figure,value
-rtu_tile,bench_cycles,62413
-rtu_tile,bench_node_latency_cycles,14
+rtu_tile,bench_cycles,62515
+rtu_tile,bench_node_latency_cycles,15
 rtu_tile,bench_triangle_latency_cycles,32
-rtu_tile,cell_area_um2,11987.4
+rtu_tile,cell_area_um2,11994.7
 rtu_tile,core_area_um2,21208.7
 rtu_tile,die_area_um2,21510
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,0.000113
+rtu_tile,hold_slack_ns,0.004461
 rtu_tile,period_ns,1.111
-rtu_tile,power_mw,17.4406
-rtu_tile,setup_slack_ns,-0.098314
-rtu_tile,synth_cells,74746
-rtu_tile,timed_endpoints,46612
-rtu_tile,wire_length_um,477704
+rtu_tile,power_mw,17.2727
+rtu_tile,setup_slack_ns,0.022146
+rtu_tile,synth_cells,74931
+rtu_tile,timed_endpoints,49022
+rtu_tile,wire_length_um,479315
 rtu_top,bench_cycles,9872
 rtu_top,bench_triangle_tests_per_cycle,0.6142
 rtu_top,cell_area_um2,8751.65

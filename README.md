@@ -7,92 +7,89 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Routed top: two rows of six tiles around the spine](runs/r27_top_route.png)
+![Routed top: two rows of six tiles around the spine](runs/r34_top_route.png)
 
-*Routed top, run r27 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).*
+*Routed top, run r34 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).*
 
 ## Targets and results
 
-The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze): the node tester starts from
-a registered pick, the constant and duplicate registers that the `rtl` check found are gone, and the leaf
-path reads the ray operands from registers loaded at each leaf's start. The tile's figures are from run r32
-(runs/r32_tile_freeze_outline.rst): the tile flow of commit e41af0f, whose RTL and flow this commit keeps,
-to GDS and through the tile's whole `signoff run`. The top's are from run r27
-(runs/r27_top_route.rst): the top of the new RTL, placed in r25, on the tile views of r23, routed with
-the flow of branch top-r27 (merged) and run through the sign-off command. The function figures are from
-CI's `signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,coverage,mutants` at commit e41af0f, whose RTL and benches
-this commit keeps. Two changes of this flow have not yet been in a full run of the top: its tie cells
-(`flow/ties.tcl`) and its hold repair at the tree with plain buffers. The run of each figure is named (runs/README.rst).
+The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). The tile's figures are from
+run r32 (runs/r32_tile_freeze_outline.rst): the tile flow of commit e41af0f to GDS and through the tile's
+whole `signoff run`. Run r34 ran that sign-off again, with `--record`, in the build of the top, on r32's
+databases, and gave the same figures. Since e41af0f the tile's RTL and its branch of every flow script
+are unchanged. The top's figures are from run r34 (runs/r34_top_signoff.rst): the top from synthesis on
+r32's tile, with the flow of this commit. The function figures are from the sign-off runs of r34. The run
+of each figure is named (runs/README.rst).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r32 | met |
-| clock, top | 1.111 ns at SS | setup -12.9 ps at SS on 13 `tex_in` endpoints (two delay cells of the tree's hold repair), hold met at every corner (sign-off) | r27 | open |
-| node latency at the tile ports | 16 cycles | 15 | tile bench `test=latency`, commit e41af0f | met |
-| triangle latency at the tile ports | 32 cycles | 32 | tile bench `test=latency`, commit e41af0f | met, no margin |
+| clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r32, r34 | met |
+| clock, top | 1.111 ns at SS | setup -18.9 ps at SS on 3 of 23,379 endpoints (TNS -30.3 ps): two bits of the pass-through bus after the ECO's reroute and `u_csr.rays_inside[4]` (-3.0 ps); hold met at every corner; `tex_in` met (sign-off) | r34 | open |
+| node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench` | met |
+| triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench` | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top bench `test=workload`, commit e41af0f | met |
-| bit-exact hits against the model | every case | every case | both benches, all runs, commit e41af0f | met |
-| first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top bench, commit e41af0f | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, commit e41af0f | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% (29 of 30) and 90% (18 of 20), top 93.3% (28 of 30) and 90% (18 of 20) | sign-off `mutants`, commit e41af0f | met |
+| bit-exact hits against the model | every case | every case | both sign-off runs' `bench` (15 and 16 items passed) | met |
+| first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2% | tile sign-off `coverage` (r34); the top's passes (r34) | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% (29 of 30) and 90% (18 of 20) | tile sign-off `mutants` (r34); the top's passes (r34) | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r32 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | 28,180 synthesized | commit 3d157d8 | met |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,363 synthesized (the tiles not counted) | r34 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r32 | met |
-| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r27 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on all routed chains (r15); the routed top has 16 complete chains, each on one clock, every tile chain on a top chain (floorplan check, r27) | r15, r27 | met |
-| SLVT share | at most 35% | routed: tile 10.8%, top 7.2% of cells | r15 (`make design-figures`) | met, not measured since |
-| register fanout on near-critical paths | 16 | routed tile: at most 14 loads | r17 (`scripts/design_figures.tcl`) | met on r15's netlist, not measured since |
-| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 18 pins over at SS, every one a buffer of a zero tag bit (r27) | r32, r27 | tile met, top open |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps (r32); top: sign-off `clocks` passes every item (r15 had one pin at 61.2 ps and one port register 74.2 ps off) | r32, r27 | met |
-| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | 10.0 ps at SS and 6.1 ps at FF after routing (123 to 133 ps in r15); pass-through pair 11.6 ps against 15; 11 finer targets of `make clock-spread` miss by up to 26 ps | r27 | met; finer targets open |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW (r32); top 1.10% on VDD and 1.04% on VSS at 245.6 mW with the tiles (r20, on r15's routed top); r27 reads 0.96% and 1.03% without the tiles' power, since its build held no tile sign-off run | r32, r20, r27 | met |
-| routing, LVS, DRC | clean | tile clean (r32); top clean (r27, DRC on 993 of 4,961 windows) | r32, r27 | met |
+| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r34 | met |
+| scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells); top: 16 chains traced on the routed top, each on one clock (153,330 cells) | r34 | met |
+| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r32, r34 | met |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps; top: one pin at 63.3 ps at TT behind a repeater of the tree (``wire61724``), every other item of `clocks` passes | r32, r34 | tile met, top open |
+| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | 4.0 ps at SS and 3.4 ps at FF at global route; pass-through pair 1.8 ps against 15 | r34 (global route) | met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% on VDD and 0.93% on VSS at 248 mW with the twelve tiles | r32, r34 | met |
+| routing, LVS, DRC | clean | tile clean (r32); top: see the verdict below | r32, r34 | tile met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
-| RTL against netlist | every point | top: passes on the routed top (r27); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r27, r32, r29 | tile open (`tool:`) |
+| SLVT share, register fanout | at most 35%; 16 | tile 10.8%, top 7.2% of cells; at most 14 loads | r15, r17 (`make design-figures`), not run since | met on r15's netlists |
+| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r34, r29 | tile open (`tool:`) |
 
-The design is not signed off. The tile's whole `signoff run` (r32) ended `SIGNOFF FAIL` only on `record`
-(the run did not record its figures) and on the `goals` row of the pending list, which it no longer needed
-and which is gone, with `rtl` open under its `tool:` row; timing, die area, electrical, clocks, IR drop,
-power, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants pass. The
-top's (r27) ends
-`SIGNOFF FAIL` in two parts, since the first was stopped out of memory: setup (-12.9 ps) and slew (18
-pins) open, `clocks` failed only on its pending row from r15, now removed, `levels` open with no tile run
-in its build, and `goals` not judged in the second part. `rtl`, routing, DRC, LVS, IR drop, equivalence,
-gate-level simulation, crossings, coverage and mutants pass. A clean `make signoff` of this commit has not
-been run.
+The design is not signed off. The tile's `signoff run --record` in r34's build ended `SIGNOFF OPEN
+rtu_tile (not signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row. Timing, die area,
+electrical, clocks, IR drop, power, routing, DRC, LVS, equivalence, gate-level simulation, crossings,
+coverage and mutants pass. The top's `signoff run --record` (r34) fails `slack` (-18.9 ps, on two
+pass-through bits and one register of the register port) and `clocks` (one clock pin at 63.3 ps at TT). Electrical (the tie cells), `rtl`, IR
+drop, power, grid, equivalence, gate-level simulation, crossings, coverage and mutants pass.
+Both causes are diagnosed in runs/r34_top_signoff.rst, with the fixes and the trials that
+followed (r35, r36). No clean `make signoff` of one commit has completed: run r33 started one, and it was
+stopped when the top's flow had to change. The top's DRC, LVS, routing, `levels` and `goals` checks of r34 were still running at this commit.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL of both levels at full size, both
-testbenches with every run passing and every port's first transfer after each reset checked, the latency
-bounds, the sustained rate, constraints for `func` and `shift`, the flow from synthesis to GDS and the
-hand-off views at both levels (`make handoff`, on r15's databases), the tile's timing, outline, slew,
-clock-pin slew, IR drop, routing, DRC and LVS (r32), the top's hold, `rtl`, clocks, LVS and tile clock
-spread, routing and DRC (r27) and its IR drop (r20), and the project's own
-checks (scan shift through every chain, the four-state reset simulation, flat timing, design figures, the
-floorplan checks of both levels, the clock spread).
+Closed: the specification, the reference model and its cases, the RTL of both levels at full size (it
+elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both testbenches with every run
+passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
+constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
+(`make handoff`), the tile at sign-off apart from its `rtl` row (r32, r34), the top's hold, slew, `rtl`,
+IR drop, power and tile clock spread (r34), and the project's own checks (scan shift through every chain,
+the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
+clock spread).
 
 Open:
-- The top's setup at SS, -12.9 ps on `tex_in` through the tree stage's delay cells, and its 18 slew misses
-  on the buffers of the zero tag bits (r27). Both causes are changed in the flow (plain hold buffers at the
-  top's tree, one tie cell per constant load) and not yet run.
+- The top's setup at SS: -18.9 ps and -8.5 ps on two bits of the pass-through bus, whose nets the ECO
+  routed again on every layer, and -3.0 ps on `u_csr.rays_inside[4]` (r34). Run r36 tries the ECO with the nets it changes on the bus routed globally on M6 and M7, as the global route stage routes them.
+  With a 30 ps ECO margin alone the final stage read -1.1 ps (r35). Run r36 tries both.
+- One clock pin of the top at 63.3 ps at TT, behind a repeater that the tree stage put on a clock net (r34).
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- Flat timing, last run on r15 (-206.7 ps).
-- Repair buffers in the channels between tiles: 40 in the placed (r25) and routed (r27) top. Placement
+- Flat timing, design figures and the routed top's own checks, last run on r15's and r27's databases.
+- Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27). Placement
   blockages over the channels made the global placer diverge or cut the rows under their end caps, so none
   is in the flow.
-- The clock spread's finer targets: the pass-through groups 15 to 26 ps before the mean of the top's
-  registers, three columns' tile registers 11 to 21 ps after their own (r27).
-- The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12, and
-  `rtu_top` does not elaborate at 16 tiles.
-- No release: a clean `make signoff` of one commit, its records and `VERSION` are still to come.
+- The clock spread's finer targets, measured on r27 (r34's global route: one register group -16.2 ps
+  from the mean, one pass-through register 5.0 ps from its group).
+- The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
+- No release: the clean `make signoff` of one commit, its records and the `--release` runs are still to
+  come. `VERSION` holds 1.0 for it.
 - The items in signoff/pending.
 
 ## Release 1.0
 
-`VERSION` holds `1.0`. The release is this repository at the commit named above; nothing built is
-committed. Each deliverable and where it is:
+`VERSION` holds `1.0`, the version that the release will carry. The release itself, a clean `make
+signoff` of one commit with its records and the `--release` runs, has not been made (What is closed and
+what is open). Nothing built is committed. Each deliverable and where it is:
 
 | deliverable | where |
 |---|---|
