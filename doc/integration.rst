@@ -381,17 +381,17 @@ Threshold voltage and power
      - workload power at TT
      - run
    * - ``rtu_tile``
-     - 87.0%
-     - 2.2%
-     - 10.8%
-     - 17.27 mW (r32)
-     - r15 (shares)
+     - 91.6%
+     - 2.4%
+     - 6.1%
+     - 17.27 mW
+     - r32 (``make design-figures`` in r34's build)
    * - ``rtu_top``, own cells
-     - 78.4%
-     - 14.4%
-     - 7.2%
-     - 40.7 mW (r34: 248 mW less the twelve tiles)
-     - r15 (shares)
+     - 73.2%
+     - 19.1%
+     - 7.7%
+     - 40.7 mW (248 mW less the twelve tiles)
+     - r34
 
 Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
 is sign-off's, from the activity of the top testbench's workload run, and the top's own figure is its total
@@ -433,6 +433,6 @@ signoff/pending with its figure, or is one of the project's own checks.
        r27)
      - r34
    * - clock spread, finer targets
-     - at r34's global route one register group 16.2 ps before the mean and one pass-through register
-       5.0 ps from its group; the tile clock pins lie 4.0 ps apart at SS
+     - 8 targets of ``make clock-spread`` miss on the routed top, worst a register group 24.2 ps before the
+       mean; the tile clock pins lie 18.9 ps apart at SS (limit 20) and the pass-through pair 6.3 ps
      - r34

@@ -127,6 +127,27 @@ Hold was +1.3 ps.
 Run r36 does the same with the ECO's reroute of the pass-through nets on M6 and M7 (``flow/pass_nets.tcl``,
 shared with the global route stage). It was running when this record was written.
 
-Not run on r34: the top's scan shift and reset simulations, flat timing, design figures, the clock spread
-on the routed top and its floorplan check (``make signoff-own-top``). Its sign-off and the ECO trials took
-the memory.
+The project's own checks on the routed top (``make -j1 -k CHECK_TOP_STAGE=6_final FIGURES_STAGE=6_final
+check-floorplan-top clock-spread design-figures``, 22:48 to 22:53)::
+
+    FAIL  logic in the spine and the end margins only (55 cells in channels, 0 beside the rows, 0 unplaced)
+    pass  16 complete scan chains, 16 expected
+    pass  every chain on one clock (0 mixed: )
+    pass  every tile chain on a top chain (96 of 96, 0 more than once)
+    check_floorplan: 1 failed
+    clock spread slow: tile clock pins 517.4 to 536.4 ps, 18.9 apart (limit 20.0)
+    clock spread fast: tile clock pins 358.1 to 372.3 ps, 14.2 apart (limit 20.0)
+    clock spread slow: pass-through worst pair bit 437, launch 6.3 ps after capture (limit 15)
+    clock_spread: 8 targets missed
+    FIGURE rtu_tile_slvt_cells_pct 6.05
+    FIGURE rtu_tile_near_critical_max_loads 16
+    FIGURE rtu_top_slvt_cells_pct 7.67
+    FIGURE rtu_top_near_critical_max_loads 5
+
+The routed trunk holds the tile clock pins within 18.9 ps at SS, against 4.0 ps at global route. The other
+checks on the routed top pass, apart from the 55 channel cells (40 in r25 and r27) and eight of the clock
+spread's finer targets. The worst of those is ``clk_column_3``, 24.2 ps before the mean at SS, and both
+pass-through groups sit about 15 ps before it.
+
+Not run on r34: the top's scan shift and reset simulations and flat timing. The sign-off run and the ECO
+trials took the memory.

@@ -39,11 +39,11 @@ of each figure is named (runs/README.rst).
 | scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells); top: 16 chains traced on the routed top, each on one clock (153,330 cells) | r34 | met |
 | slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r32, r34 | met |
 | clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps; top: one pin at 63.3 ps at TT behind a repeater of the tree (``wire61724``), every other item of `clocks` passes | r32, r34 | tile met, top open |
-| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | 4.0 ps at SS and 3.4 ps at FF at global route; pass-through pair 1.8 ps against 15 | r34 (global route) | met |
+| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 18.9 ps at SS and 14.2 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 6.3 ps against 15; 8 finer targets of `make clock-spread` miss, worst a register group 24.2 ps before the mean | r34 (`make clock-spread`) | met; finer targets open |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% on VDD and 0.93% on VSS at 248 mW with the twelve tiles | r32, r34 | met |
 | routing, LVS, DRC | clean | tile clean (r32); top: see the verdict below | r32, r34 | tile met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
-| SLVT share, register fanout | at most 35%; 16 | tile 10.8%, top 7.2% of cells; at most 14 loads | r15, r17 (`make design-figures`), not run since | met on r15's netlists |
+| SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 7.7% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r34 (`make design-figures`, on r32's tile) | met, the tile's fanout at the limit |
 | RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r34, r29 | tile open (`tool:`) |
 
 The design is not signed off. The tile's `signoff run --record` in r34's build ended `SIGNOFF OPEN
@@ -74,12 +74,13 @@ Open:
 - One clock pin of the top at 63.3 ps at TT, behind a repeater that the tree stage put on a clock net (r34).
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- Flat timing, design figures and the routed top's own checks, last run on r15's and r27's databases.
+- Flat timing, last run on r15 (-206.7 ps), and the top's scan shift and reset simulations, last run on
+  r15's routed top. The floorplan check, clock spread and design figures ran on r34.
 - Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27). Placement
   blockages over the channels made the global placer diverge or cut the rows under their end caps, so none
   is in the flow.
-- The clock spread's finer targets, measured on r27 (r34's global route: one register group -16.2 ps
-  from the mean, one pass-through register 5.0 ps from its group).
+- The clock spread's finer targets: 8 miss on r34's routed top, worst a register group 24.2 ps before the
+  mean, the pass-through groups 15.8 and 14.7 ps before it.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - No release: the clean `make signoff` of one commit, its records and the `--release` runs are still to
   come. `VERSION` holds 1.0 for it.
