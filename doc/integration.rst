@@ -418,8 +418,8 @@ signoff/pending with its figure, or is one of the project's own checks.
      - r29
    * - top setup
      - −18.9 ps at SS on 3 of 23,379 endpoints: two bits of the pass-through bus whose nets the ECO routed
-       again on every layer, and ``u_csr.rays_inside[4]`` (−3.0 ps); run r36 tries the ECO with them on M6 and M7, and a 30 ps ECO margin alone left −1.1 ps
-       in the flow (r35)
+       again, and ``u_csr.rays_inside[4]`` (−3.0 ps). With the ECO margin of 30 ps, now the top's, the flow
+       read −1.1 ps (r35); routing the changed bus nets on M6 and M7 as well left −19.9 ps (r36)
      - r34
    * - top clock-pin slew
      - one flop's clock pin at 63.3 ps at TT (limit 60), behind a repeater that the tree stage put on a

@@ -825,7 +825,7 @@ miss that only a later stage can see. The tile of run r15 gives the costs:
      - slew 35% below the limit
    * - ECO
      - the reroute of every net after the repair: -21.4 ps in run r28 (+6.2 to -15.2), +0.1 ps in run r30
-     - 25 (top 5, which reroutes only its changed nets)
+     - 25 (top 30, which reroutes only its changed nets: at 5 the top read -18.9 ps after its reroute in run r34, at 30 -1.1 ps in r35)
 
 The margins are ``rtu_tile_PLACE_SETUP_MARGIN`` and ``rtu_tile_CTS_SETUP_MARGIN`` in ``flow/flow.mk``. The
 top keeps 20 and 15 ps until its own stages are measured again. The estimates before routing use the

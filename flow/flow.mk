@@ -122,9 +122,12 @@ rtu_top_ECO_REROUTE ?= changed
 # The ECO repairs setup to a margin over what its reroute takes back. In run
 # r28 the repair ended at +6.2 ps against a margin of 5, and the tile read
 # -15.2 ps after routing every net again, 21.4 ps less, so the tile repairs to
-# 25 ps. The top reroutes only its changed nets and keeps 5.
+# 25 ps. The top reroutes only its changed nets.
 rtu_tile_ECO_SETUP_MARGIN ?= 25
-rtu_top_ECO_SETUP_MARGIN ?= 5
+# The top's reroute took back 24.8 ps on two pass-through bits in run r34,
+# which its margin of 5 ps left at -18.9 ps; at 30 ps its repair stopped at
+# +10.4 ps on a clock gate's enable and the final stage read -1.1 ps (r35).
+rtu_top_ECO_SETUP_MARGIN ?= 30
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top

@@ -352,6 +352,26 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 router violations
      - 269,476 um² of cells, 56%
+   * - r35
+     - rtu_top
+     - r34's routed top with ``rtu_top_ECO_SETUP_MARGIN=30``
+     - ECO and final stage
+     - +10.4 (ECO repair), -1.1 (final)
+     - -0.00 (final)
+     - +1.3 (final)
+     - 
+     - 0 router violations
+     - 
+   * - r36
+     - rtu_top
+     - as r35, with the changed pass-through nets routed globally on M6 and M7 (not adopted)
+     - ECO and final stage
+     - +10.4 (ECO repair), -19.9 (final)
+     - -0.02 (final)
+     - +2.3 (final)
+     - 
+     - 0 router violations
+     - 
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,

@@ -124,8 +124,19 @@ The repair stopped at +10.4 ps, limited by the enable of a clock gate
 read -1.1 ps on the same two bits, ``u_pass_east.data_out[563]`` (-1.06 ps) and ``[570]`` (-0.01 ps).
 Hold was +1.3 ps.
 
-Run r36 does the same with the ECO's reroute of the pass-through nets on M6 and M7 (``flow/pass_nets.tcl``,
-shared with the global route stage). It was running when this record was written.
+Run r36 did the same, and the ECO also routed the pass-through nets it changed globally on M6 and M7 alone,
+as the global route stage does (a trial copy of the flow, not committed)::
+
+    eco: 400 nets to route again
+    eco: 12 pass-through nets routed globally again on M6 and M7
+    final:         worst slack max -19.9    tns max -19.9      worst slack min 2.3
+
+The one miss is ``u_pass_east.data_out[563]`` again, with the bus on the upper layers. So the layers of the
+ECO's guides are not the whole cause. The repeated bus loses 20 to 30 ps between the ECO's estimate from
+global routes and its detailed wires, and from one run to the next it misses by 0 to 20 ps. The layer
+change was dropped. The top's ECO margin is now 30 ps (r35), which is not enough on its own. What remains
+open is a repair of the bus after the reroute on its extracted wires, or a bus with more slack from
+placement.
 
 The project's own checks on the routed top (``make -j1 -k CHECK_TOP_STAGE=6_final FIGURES_STAGE=6_final
 check-floorplan-top clock-spread design-figures``, 22:48 to 22:53)::

@@ -52,8 +52,8 @@ electrical, clocks, IR drop, power, routing, DRC, LVS, equivalence, gate-level s
 coverage and mutants pass. The top's `signoff run --record` (r34) fails `slack` (-18.9 ps, on two
 pass-through bits and one register of the register port) and `clocks` (one clock pin at 63.3 ps at TT). Electrical (the tie cells), `rtl`, IR
 drop, power, grid, equivalence, gate-level simulation, crossings, coverage and mutants pass.
-Both causes are diagnosed in runs/r34_top_signoff.rst, with the fixes and the trials that
-followed (r35, r36). No clean `make signoff` of one commit has completed: run r33 started one, and it was
+The causes are in runs/r34_top_signoff.rst, with the trials that followed (r35, r36).
+No clean `make signoff` of one commit has completed: run r33 started one, and it was
 stopped when the top's flow had to change. The top's DRC, LVS, routing, `levels` and `goals` checks of r34 were still running at this commit.
 
 ## What is closed and what is open
@@ -69,9 +69,11 @@ clock spread).
 
 Open:
 - The top's setup at SS: -18.9 ps and -8.5 ps on two bits of the pass-through bus, whose nets the ECO
-  routed again on every layer, and -3.0 ps on `u_csr.rays_inside[4]` (r34). Run r36 tries the ECO with the nets it changes on the bus routed globally on M6 and M7, as the global route stage routes them.
-  With a 30 ps ECO margin alone the final stage read -1.1 ps (r35). Run r36 tries both.
+  routed again, and -3.0 ps on `u_csr.rays_inside[4]` (r34). The top's ECO margin is now 30 ps; with it
+  the final stage read -1.1 ps on the same bits (r35). Routing the changed bus nets on M6 and M7 in the
+  ECO still left -19.9 ps (r36), so that change was dropped.
 - One clock pin of the top at 63.3 ps at TT, behind a repeater that the tree stage put on a clock net (r34).
+  No fix has been tried.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
 - Flat timing, last run on r15 (-206.7 ps), and the top's scan shift and reset simulations, last run on
@@ -119,7 +121,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement) |
 | `make cases` | regenerates tests/cases from the model (doc/plan.rst, Reference model); `make check-cases` compares them, `make model-selftest` checks the model itself |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level; `rtu_tile_PLACE_SETUP_MARGIN` and `rtu_tile_CTS_SETUP_MARGIN` set the setup margins of placement and the tree, `rtu_tile_CLONE_WINDOW` the cloning window and `rtu_tile_WIRE_RC` the wire estimates before routing (likewise `rtu_top_`) |
-| `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router; `rtu_tile_ECO_REPAIR` (likewise `rtu_top_`) is 1 for setup and hold repair in the ECO stage (the default at both levels), `hold` for hold alone and 0 for the sweep and fill only, `rtu_tile_ECO_SETUP_MARGIN` its setup margin (tile 25 ps, top 5), and `rtu_tile_ECO_REROUTE` `all` to route every net again after the repair (the tile's default) or `changed` (the top's); `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing; `TILE_CORE_UM` the tile's core (default the freeze outline, empty to compute it) |
+| `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router; `rtu_tile_ECO_REPAIR` (likewise `rtu_top_`) is 1 for setup and hold repair in the ECO stage (the default at both levels), `hold` for hold alone and 0 for the sweep and fill only, `rtu_tile_ECO_SETUP_MARGIN` its setup margin (tile 25 ps, top 30), and `rtu_tile_ECO_REROUTE` `all` to route every net again after the repair (the tile's default) or `changed` (the top's); `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing; `TILE_CORE_UM` the tile's core (default the freeze outline, empty to compute it) |
 | `make rtu_tile-views` | the tile's LEF and one Liberty view a corner, from `ABSTRACT_STAGE` (default `6_final`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, and the scan chains (STIL and a table), then a check that fails on any view missing, empty or not of its kind (doc/integration.rst, Views) |
 | `make handoff-bad` | the same check on a copy of the hand-off with one view removed and one emptied, which passes only if the check fails on both |
