@@ -84,7 +84,7 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
    * - ``rtu_top``
      - 2.0%
      - ``VDD`` 1.03%, ``VSS`` 0.93%
-     - 248 mW, of which 207.3 mW in the twelve tiles (17.27 mW each, the tile's own run)
+     - 247.7 mW, of which 207.3 mW in the twelve tiles (17.27 mW each, the tile's own run)
      - r34, met
 
 The top's drop is computed with the tiles' power, from the tile's sign-off run in the same build. With the
@@ -390,7 +390,7 @@ Threshold voltage and power
      - 73.2%
      - 19.1%
      - 7.7%
-     - 40.7 mW (248 mW less the twelve tiles)
+     - 40.4 mW (247.7 mW less the twelve tiles)
      - r34
 
 Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
@@ -402,7 +402,8 @@ Open items
 
 The block is not signed off. The tile's sign-off run in r34's build (on r32's databases) ended OPEN on
 ``rtl`` alone, under its ``tool:`` row, with every other check passing. The top's (r34) failed ``slack`` and
-``clocks``, with hold, electrical, ``rtl``, IR drop and power passing. Every row below stands in
+``clocks`` and left ``levels`` open on the tile's row, with hold, electrical, ``rtl``, IR drop, power,
+routing, DRC and LVS passing. Every row below stands in
 signoff/pending with its figure, or is one of the project's own checks.
 
 .. list-table::

@@ -385,4 +385,4 @@ r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst and r34_top_signoff.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-tile's figures from its recorded run in r34's build (on r32's databases) and the top's from r15.
+figures of both recorded runs of r34 (the tile's on r32's databases).

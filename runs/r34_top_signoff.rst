@@ -98,8 +98,20 @@ top's views) with signoff/pending without the rows for the top's slack and slew:
     FAIL  clocks       14 of 16 items passed, 1978 s
             fail slew/func/TT: 63.277 ps (at most 60), u_hit_collector.g_column[2].g_next.u_merge.tile_ack[0]$_SDFF_PN0_/CLK; 1 of 7782 pins over
     PASS  rtl          7 of 7 items passed, 595 s
-    PASS  ir           2 of 2 items passed, 2486 s      (VDD 1.03%, VSS 0.93%, 248 mW with the twelve tiles)
-    (lvs, routing, drc, levels, goals and record still running when this record was written)
+    PASS  ir           2 of 2 items passed, 2486 s      (VDD 1.03%, VSS 0.93%, 247.7 mW with the twelve tiles)
+    PASS  lvs, routing
+    PASS  drc          3 of 3 items passed, 6596 s
+            note: the deck ran on 993 of the die's 4961 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rtu_tile: build/signoff/rtu_tile/report.json says OPEN [open: the tile's whole run in the same build ...]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rtu_top (not signed off): 26 passed; failed: slack, clocks; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 1 h 55 min (21:59 to 23:54), 110 minutes of it in DRC windows, beside the ECO trials. Its
+figures: setup -18.9 ps at SS, hold +1.6 ps at FF (+21.0 at SS, +11.7 at TT), 247.7 mW, IR drop 1.03%,
+28,174 synthesized cells, die 484,060 um², coverage 99.5% and 98.9%, mutants 93.3% and 90%, 0.61 triangle
+tests a cycle over 9,939 cycles.
 
 Electrical passes: the tie step removed the slew misses of r27 (18 pins at sign-off, worst 492 ps). Hold
 passes at every corner. ``tex_in``, where r27 missed by 12.9 ps, is off the list. Two of the three setup misses are the bits of the pass-through bus that the ECO touched (-18.9 and

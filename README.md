@@ -24,24 +24,24 @@ of each figure is named (runs/README.rst).
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r32, r34 | met |
-| clock, top | 1.111 ns at SS | setup -18.9 ps at SS on 3 of 23,379 endpoints (TNS -30.3 ps): two bits of the pass-through bus after the ECO's reroute and `u_csr.rays_inside[4]` (-3.0 ps); hold met at every corner; `tex_in` met (sign-off) | r34 | open |
+| clock, top | 1.111 ns at SS | setup -18.9 ps at SS on 3 of 23,379 endpoints (TNS -30.3 ps): two bits of the pass-through bus after the ECO's reroute and `u_csr.rays_inside[4]` (-3.0 ps); hold +1.6 ps at FF, met at every corner; `tex_in` met (sign-off) | r34 | open |
 | node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench` | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench` | met, no margin |
-| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top bench `test=workload`, commit e41af0f | met |
+| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r34 | met |
 | bit-exact hits against the model | every case | every case | both sign-off runs' `bench` (15 and 16 items passed) | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2% | tile sign-off `coverage` (r34); the top's passes (r34) | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% (29 of 30) and 90% (18 of 20) | tile sign-off `mutants` (r34); the top's passes (r34) | met |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, r34 | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, r34 | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r32 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | 28,363 synthesized (the tiles not counted) | r34 | met |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r34 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r32 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r34 | met |
 | scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells); top: 16 chains traced on the routed top, each on one clock (153,330 cells) | r34 | met |
 | slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r32, r34 | met |
 | clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps; top: one pin at 63.3 ps at TT behind a repeater of the tree (``wire61724``), every other item of `clocks` passes | r32, r34 | tile met, top open |
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 18.9 ps at SS and 14.2 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 6.3 ps against 15; 8 finer targets of `make clock-spread` miss, worst a register group 24.2 ps before the mean | r34 (`make clock-spread`) | met; finer targets open |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% on VDD and 0.93% on VSS at 248 mW with the twelve tiles | r32, r34 | met |
-| routing, LVS, DRC | clean | tile clean (r32); top: see the verdict below | r32, r34 | tile met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% on VDD and 0.93% on VSS at 247.7 mW with the twelve tiles | r32, r34 | met |
+| routing, LVS, DRC | clean | tile clean (r32); top clean (DRC on 993 of 4,961 windows) | r32, r34 | met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 7.7% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r34 (`make design-figures`, on r32's tile) | met, the tile's fanout at the limit |
 | RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r34, r29 | tile open (`tool:`) |
@@ -49,12 +49,14 @@ of each figure is named (runs/README.rst).
 The design is not signed off. The tile's `signoff run --record` in r34's build ended `SIGNOFF OPEN
 rtu_tile (not signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row. Timing, die area,
 electrical, clocks, IR drop, power, routing, DRC, LVS, equivalence, gate-level simulation, crossings,
-coverage and mutants pass. The top's `signoff run --record` (r34) fails `slack` (-18.9 ps, on two
-pass-through bits and one register of the register port) and `clocks` (one clock pin at 63.3 ps at TT). Electrical (the tie cells), `rtl`, IR
-drop, power, grid, equivalence, gate-level simulation, crossings, coverage and mutants pass.
+coverage and mutants pass. The top's `signoff run --record` (r34) ended `SIGNOFF FAIL rtu_top (not
+signed off): 26 passed; failed: slack, clocks; open: levels`: `slack` on -18.9 ps (two pass-through bits
+and one register of the register port), `clocks` on one clock pin at 63.3 ps at TT, and `levels` open
+on the tile's `rtl` row. Hold, electrical (the tie cells), `rtl`, IR drop, power, grid, routing, DRC, LVS,
+equivalence, gate-level simulation, crossings, coverage and mutants pass.
 The causes are in runs/r34_top_signoff.rst, with the trials that followed (r35, r36).
 No clean `make signoff` of one commit has completed: run r33 started one, and it was
-stopped when the top's flow had to change. The top's DRC, LVS, routing, `levels` and `goals` checks of r34 were still running at this commit.
+stopped when the top's flow had to change.
 
 ## What is closed and what is open
 
