@@ -18,7 +18,8 @@ run r32 (runs/r32_tile_freeze_outline.rst): the tile flow of commit e41af0f to G
 whole `signoff run`. Run r34 ran that sign-off again, with `--record`, in the build of the top, on r32's
 databases, and gave the same figures. Since e41af0f the tile's RTL and its branch of every flow script
 are unchanged. The top's figures are from run r34 (runs/r34_top_signoff.rst): the top from synthesis on
-r32's tile, with the flow of this commit. The function figures are from the sign-off runs of r34. The run
+r32's tile, with the flow of commit 253386b at 8 threads, which this commit keeps but for the top's ECO
+margin, now 30 ps (r35). The function figures are from the sign-off runs of r34. The run
 of each figure is named (runs/README.rst).
 
 | target | limit | measured | run | status |
@@ -65,7 +66,7 @@ elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both
 passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
 (`make handoff`), the tile at sign-off apart from its `rtl` row (r32, r34), the top's hold, slew, `rtl`,
-IR drop, power and tile clock spread (r34), and the project's own checks (scan shift through every chain,
+IR drop, power, routing, DRC, LVS and tile clock spread (r34), and the project's own checks (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread).
 
