@@ -99,6 +99,16 @@ foreach inst [$block getInsts] {
 dict for {name master} $shrunk_cells {
   dict set before $name $master
 }
+
+# STEPS OF ONE LEVEL
+# ECO_SCRIPTS (flow/flow.mk) names steps of one level that run here, after
+# the list above, so that the cells they add are new cells whose nets are
+# routed again below.
+if {[info exists ::env(ECO_SCRIPTS)]} {
+  foreach script $::env(ECO_SCRIPTS) {
+    source $script
+  }
+}
 # Setup repair takes the worst path of each endpoint, which keeps a pass over
 # the routed tile within an hour, and clones no gate, since a cloned clock
 # gate leaves its registers off the tree. repair_design ahead of it left the
@@ -270,3 +280,11 @@ global_connect
 check_supplies
 check_antennas -report_file $out_dir/6_eco_antennas.rpt
 write_db $out_dir/6_eco.odb
+
+# EXTRACTION
+# After the database is written, since extraction drops the router's patches
+# from the session. The final stage's own steps (FINAL_SCRIPTS) read this
+# SPEF.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_eco.spef

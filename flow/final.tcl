@@ -5,6 +5,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# STEPS OF ONE LEVEL
+# FINAL_SCRIPTS (flow/flow.mk) names steps of one level that change cells in
+# place, without new wires, ahead of the views. They read the ECO stage's SPEF.
+if {[info exists ::env(FINAL_SCRIPTS)]} {
+  foreach script $::env(FINAL_SCRIPTS) {
+    source $script
+  }
+}
+
 # HAND-OFF VIEWS
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.

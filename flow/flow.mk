@@ -128,6 +128,21 @@ rtu_tile_ECO_SETUP_MARGIN ?= 25
 # which its margin of 5 ps left at -18.9 ps; at 30 ps its repair stopped at
 # +10.4 ps on a clock gate's enable and the final stage read -1.1 ps (r35).
 rtu_top_ECO_SETUP_MARGIN ?= 30
+# Steps of one level inside the ECO stage (ECO_SCRIPTS) and the final stage
+# (FINAL_SCRIPTS), and the files that their stamps hash. The top's ECO puts a
+# repeater ahead of each clock pin over the slew bar at the typical corner,
+# which a session of its own lists from the routed database (the clock pin at
+# 63.3 ps at TT behind 128 um of leaf wire, run r34). Its final stage makes the
+# cells of paths under the setup margin faster by Vt, on the ECO's extracted
+# wires (-1.1 ps on two pass-through bits in run r35).
+rtu_tile_ECO_SCRIPTS :=
+rtu_top_ECO_SCRIPTS := flow/clock_repeaters.tcl
+rtu_tile_ECO_FILES :=
+rtu_top_ECO_FILES := flow/clock_repeaters.tcl flow/clock_pins.tcl $(FLOW_BUILD)/rtu_top/6_route_clock_pins.txt
+rtu_tile_FINAL_SCRIPTS :=
+rtu_top_FINAL_SCRIPTS := flow/vt_swap.tcl
+rtu_tile_FINAL_FILES :=
+rtu_top_FINAL_FILES := flow/vt_swap.tcl
 
 # LEVELS
 FLOW_LEVELS := rtu_tile rtu_top
@@ -274,22 +289,22 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 	  || { tail -20 $$($(1)_DIR)/logs/6_route.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
 
-$$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl \
+$$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb $$($(1)_ECO_FILES) flow-force
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl $$($(1)_ECO_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
 	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) ECO_SCRIPTS="$$($(1)_ECO_SCRIPTS)" ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_eco.odb flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/6_eco.odb flow/common.tcl flow/final.tcl \
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_eco.odb flow/common.tcl flow/final.tcl $$($(1)_FINAL_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$($(1)_ENV) FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
+	$$($(1)_ENV) FINAL_SCRIPTS="$$($(1)_FINAL_SCRIPTS)" FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_final.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_final.log
 
@@ -310,6 +325,13 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/klayout.lyt $$($
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The top's clock pins over the slew bar at the typical corner, from the routed
+# database in a session with that corner alone, for flow/clock_repeaters.tcl.
+$(rtu_top_DIR)/6_route_clock_pins.txt: $(rtu_top_DIR)/6_route.odb flow/clock_pins.tcl $(rtu_tile_TYPICAL_VIEW)
+	$(rtu_top_ENV) FLOW_CORNERS=typical CLOCK_PINS_STAGE=6_route FLOW_STAGE=flow/clock_pins.tcl $(OPENROAD) -exit -no_init flow/run_stage.tcl > $(rtu_top_DIR)/logs/6_route_clock_pins.log 2>&1 \
+	  || { tail -20 $(rtu_top_DIR)/logs/6_route_clock_pins.log; exit 1; }
+	@flow/check_log.sh $(rtu_top_DIR)/logs/6_route_clock_pins.log
 
 # TILE ABSTRACT
 # The top reads the tile as a block: its outline, pins and supply pins, and a

@@ -1,0 +1,158 @@
+# SETUP BY VT ON THE EXTRACTED WIRES
+# Sourced by flow/final.tcl (FINAL_SCRIPTS) ahead of the views. The ECO
+# stage's repair times the nets that it changes from global routes, and its
+# reroute took back 20 to 30 ps on the pass-through bus that crosses the die:
+# with a margin of 30 ps the final stage read -1.1 ps on two bits (run r35).
+# Here the wires are the ECO's own, extracted, so the figure is sign-off's
+# (r34: -18.9 ps in both). Each combinational cell on a path under the margin
+# becomes its SLVT twin, which has the same footprint and pins, so no wire
+# changes. A swap that leaves a hold path at the swapped cell under the hold
+# margin at any corner, or a pin over its slew or capacitance limit, is undone.
+set vt_spef $out_dir/6_eco.spef
+if {![file exists $vt_spef]} {
+  error "vt_swap: no $vt_spef from the ECO stage"
+}
+# A swap drops the annotation of the nets at the cell's pins from the session
+# (its setup read -931.9 ps after 21 swaps, and +26.5 ps on the same wires
+# extracted again), and the wires do not change, so the SPEF is read again
+# after each round of swaps.
+proc vt_annotate {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::vt_spef
+  }
+}
+vt_annotate
+set vt_setup_margin 5.0
+set vt_hold_margin 5.0
+set vt_block [ord::get_db_block]
+puts "vt_swap: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+proc vt_db_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
+proc vt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    return ""
+  }
+  return $twin_master
+}
+
+# A cell the swap may take: combinational, no clock net at its output.
+proc vt_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|FILLER|DECAP|TAP)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set vt_swapped {}
+set vt_barred {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $vt_setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} break
+    set round_swaps 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [vt_db_inst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} continue
+        set name [$inst getName]
+        if {[dict exists $vt_swapped $name] || [dict exists $vt_barred $name]} continue
+        if {![vt_swappable $inst]} continue
+        set twin [vt_twin $inst]
+        if {$twin eq ""} continue
+        dict set vt_swapped $name [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr round_swaps
+      }
+    }
+    if {$round_swaps > 0} {
+      vt_annotate
+    }
+    puts "vt_swap: pass $pass round $round, [llength $ends] endpoints under $vt_setup_margin ps, $round_swaps cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
+    if {$round_swaps == 0} break
+  }
+
+  # HOLD AND ELECTRICAL
+  set undone 0
+  dict for {name old_master} $vt_swapped {
+    set worst_hold ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($worst_hold eq "" || $slack < $worst_hold)} {
+        set worst_hold $slack
+      }
+    }
+    if {$worst_hold ne "" && $worst_hold < $vt_hold_margin} {
+      [$vt_block findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
+      dict unset vt_swapped $name
+      dict set vt_barred $name 1
+      incr undone
+      puts "vt_swap: $name back to $old_master, hold [format %.1f $worst_hold] ps"
+    }
+  }
+  if {$undone > 0} {
+    vt_annotate
+  }
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/6_final_vt_electrical.rpt
+  set channel [open $out_dir/6_final_vt_electrical.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![string match {*(VIOLATED)} $line]} continue
+    # The report escapes no bracket; the database escapes those of instance
+    # names.
+    set pin_name [lindex $line 0]
+    set slash [string last / $pin_name]
+    if {$slash < 0} continue
+    set inst [vt_db_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "vt_swap: no instance for $pin_name in the electrical report"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "vt_swap: no net at $pin_name in the electrical report"
+    }
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      set name [[$net_iterm getInst] getName]
+      if {[dict exists $vt_swapped $name]} {
+        [$net_iterm getInst] swapMaster [[ord::get_db] findMaster [dict get $vt_swapped $name]]
+        dict unset vt_swapped $name
+        dict set vt_barred $name 1
+        incr undone
+        puts "vt_swap: $name back, electrical limit at $pin_name"
+      }
+    }
+  }
+  close $channel
+  if {$undone == 0} break
+  vt_annotate
+}
+
+set channel [open $out_dir/6_final_vt_swaps.txt w]
+dict for {name old_master} $vt_swapped {
+  puts $channel "$name $old_master [[[$vt_block findInst $name] getMaster] getName]"
+}
+close $channel
+puts "vt_swap: [dict size $vt_swapped] cells to SLVT, [dict size $vt_barred] undone, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
