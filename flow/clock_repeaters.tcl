@@ -71,16 +71,27 @@ dict for {net_name pin_names} $far_pins {
   set count [llength $pin_names]
   set x [expr {($driver_x + $sink_x / $count) / 2.0 / $dbu}]
   set y [expr {($driver_y + $sink_y / $count) / 2.0 / $dbu}]
-  set buffer_name clk_repeater_$repeater_index
-  set net_out clk_repeater_net_$repeater_index
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
-    -buffer_name $buffer_name -net_name $net_out
-  set new_net [$block findNet $net_out]
-  if {$new_net eq "NULL"} {
-    error "clock_repeaters: insert_buffer made no net $net_out"
+  # The repeater is made in the database: insert_buffer stopped the ECO session
+  # (SIGFPE in the legalizer's pointOffMacro, after remove_fillers). The ECO's
+  # legalization places it, and its incremental global route routes its nets.
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clk_repeater_$repeater_index]
+  set new_net [odb::dbNet_create $block clk_repeater_net_$repeater_index]
+  if {$repeater eq "NULL" || $new_net eq "NULL"} {
+    error "clock_repeaters: could not make clk_repeater_$repeater_index"
   }
   $new_net setSigType CLOCK
-  puts "clock_repeaters: $buffer_name at [format {%.1f %.1f} $x $y] um on $net_name for $count pin(s): $pin_names"
+  $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $new_net
+  foreach pin_name $pin_names {
+    set slash [string last / $pin_name]
+    set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  lassign [$repeater getLocation] repeater_x repeater_y
+  puts "clock_repeaters: [$repeater getName] [[$repeater getMaster] getName] at [format {%.1f %.1f} [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}]] um, net [$new_net getName], on $net_name for $count pin(s): $pin_names"
   incr repeater_index
 }
 puts "clock_repeaters: $repeater_index repeaters"

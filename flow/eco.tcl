@@ -102,12 +102,16 @@ dict for {name master} $shrunk_cells {
 
 # STEPS OF ONE LEVEL
 # ECO_SCRIPTS (flow/flow.mk) names steps of one level that run here, after
-# the list above, so that the cells they add are new cells whose nets are
-# routed again below.
-if {[info exists ::env(ECO_SCRIPTS)]} {
+# the list of cells above, so that the cells they add are new cells whose nets
+# are routed again below. Their nets get global routes at once, since the
+# estimates below need a route on every net (EST-0005), and stop on nets that
+# change after them (EST-0104).
+if {[info exists ::env(ECO_SCRIPTS)] && [llength $::env(ECO_SCRIPTS)] > 0} {
   foreach script $::env(ECO_SCRIPTS) {
     source $script
   }
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
 }
 # Setup repair takes the worst path of each endpoint, which keeps a pass over
 # the routed tile within an hour, and clones no gate, since a cloned clock
