@@ -129,16 +129,17 @@ rtu_tile_ECO_SETUP_MARGIN ?= 25
 # +10.4 ps on a clock gate's enable and the final stage read -1.1 ps (r35).
 rtu_top_ECO_SETUP_MARGIN ?= 30
 # Steps of one level inside the ECO stage (ECO_SCRIPTS) and the final stage
-# (FINAL_SCRIPTS), and the files that their stamps hash. The top's ECO puts a
-# repeater ahead of each clock pin over the slew bar at the typical corner,
-# which a session of its own lists from the routed database (the clock pin at
-# 63.3 ps at TT behind 128 um of leaf wire, run r34). Its final stage makes the
-# cells of paths under the setup margin faster by Vt, on the ECO's extracted
-# wires (-1.1 ps on two pass-through bits in run r35).
+# (FINAL_SCRIPTS), and the files that their stamps hash. The top's final stage
+# makes the cells of paths under the setup margin faster by Vt, on the ECO's
+# extracted wires (-1.1 ps on two pass-through bits in run r35). A repeater
+# that the top's ECO put ahead of the clock pin at 63.3 ps (run r34) met the
+# slew, but the reroute of its leaf net cost another register on it 13 ps of
+# clock wire and its hold (run r37); the tree stage puts it in now
+# (flow/trunk.tcl), and no level has ECO steps.
 rtu_tile_ECO_SCRIPTS :=
-rtu_top_ECO_SCRIPTS := flow/clock_repeaters.tcl
+rtu_top_ECO_SCRIPTS :=
 rtu_tile_ECO_FILES :=
-rtu_top_ECO_FILES := flow/clock_repeaters.tcl flow/clock_pins.tcl $(FLOW_BUILD)/rtu_top/6_route_clock_pins.txt
+rtu_top_ECO_FILES :=
 rtu_tile_FINAL_SCRIPTS :=
 rtu_top_FINAL_SCRIPTS := flow/vt_swap.tcl
 rtu_tile_FINAL_FILES :=
@@ -325,13 +326,6 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/klayout.lyt $$($
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-
-# The top's clock pins over the slew bar at the typical corner, from the routed
-# database in a session with that corner alone, for flow/clock_repeaters.tcl.
-$(rtu_top_DIR)/6_route_clock_pins.txt: $(rtu_top_DIR)/6_route.odb flow/clock_pins.tcl $(rtu_tile_TYPICAL_VIEW)
-	$(rtu_top_ENV) FLOW_CORNERS=typical CLOCK_PINS_STAGE=6_route FLOW_STAGE=flow/clock_pins.tcl $(OPENROAD) -exit -no_init flow/run_stage.tcl > $(rtu_top_DIR)/logs/6_route_clock_pins.log 2>&1 \
-	  || { tail -20 $(rtu_top_DIR)/logs/6_route_clock_pins.log; exit 1; }
-	@flow/check_log.sh $(rtu_top_DIR)/logs/6_route_clock_pins.log
 
 # TILE ABSTRACT
 # The top reads the tile as a block: its outline, pins and supply pins, and a
