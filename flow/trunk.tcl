@@ -384,64 +384,8 @@ foreach name $bare {
   }
   puts "trunk: $name gets $count leaf buffers"
 }
-
 set_propagated_clock [all_clocks]
 repair_clock_nets
-
-# FAR SINKS
-# The builder hung u_hit_collector.g_column[2].g_next.u_merge.tile_ack[0] on a
-# leaf net, and after the clock net repair it lay 128 um from its driver, a
-# BUFx16f. After routing its clock pin read 63.3 ps at TT against the limit of
-# 60, all of it in the leaf wire, with 16.9 ps at the driver (run r34). The
-# register clock pins 75 to 93 um from their drivers read at most 53.1 ps. So
-# each register clock pin more than 100 um from its net's driver gets a BUFx4
-# halfway along, which halves each wire and quarters its RC. A repeater put in
-# by the ECO on the routed top met the slew there, but the ECO's reroute of
-# the leaf net took another register on it from 16.4 to 29.6 ps of wire delay
-# and its hold to -9.6 ps (run r37), so the repeater comes here, ahead of the
-# repair and of routing. insert_buffer keeps the session's estimates: a
-# repeater made in the database stopped the stage (EST-0104).
-set far_limit [expr {100.0 * $dbu}]
-set far_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $far_limit} {
-      lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName] \
-        [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] [expr {$distance / double($dbu)}]]
-    }
-  }
-}
-foreach far $far_pins {
-  lassign $far net_name inst pin_name x y distance
-  set pin [get_pins -quiet [$inst getName]/$pin_name]
-  if {[llength $pin] != 1} {
-    error "trunk: no single pin [$inst getName]/$pin_name"
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin -location [list $x $y] \
-    -buffer_name clk_far_buf -net_name clk_far
-  set far_net [[$inst findITerm $pin_name] getNet]
-  if {[$far_net getName] eq $net_name} {
-    error "trunk: [$inst getName]/$pin_name is still on $net_name"
-  }
-  $far_net setSigType CLOCK
-  puts [format "trunk: a repeater at %.1f %.1f um for %s/%s, %.1f um from the driver of %s" $x $y \
-    [$inst getName] $pin_name $distance $net_name]
-}
-puts "trunk: [llength $far_pins] register clock pins over 100 um from their drivers get a repeater"
 detailed_placement
 estimate_parasitics -placement
 write_db $out_dir/5_cts_tree.odb
@@ -795,6 +739,64 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 puts "trunk: [llength $balance_cells] delay cells in the balance"
+
+# FAR SINKS
+# The builder hung u_hit_collector.g_column[2].g_next.u_merge.tile_ack[0] on a
+# leaf net, and after the clock net repair it lay 128 um from its driver, a
+# BUFx16f. After routing its clock pin read 63.3 ps at TT against the limit of
+# 60, all of it in the leaf wire, with 16.9 ps at the driver (run r34). The
+# register clock pins 75 to 93 um from their drivers read at most 53.1 ps. So
+# each register clock pin more than 100 um from its net's driver gets a BUFx4
+# halfway along, which halves each wire and quarters its RC. A repeater put in
+# by the ECO on the routed top met the slew there, but the ECO's reroute of
+# the leaf net took another register on it from 16.4 to 29.6 ps of wire delay
+# and its hold to -9.6 ps (run r37), so the repeater comes here, ahead of the
+# repair and of routing. It comes after the balance: ahead of it, the one
+# register's 97 ps moved its column's mean, and the pass-through legs, which
+# are trimmed to the columns' mean, launched 9.3 ps after capture against
+# 3.0 (the tree stage on r35's placed top). insert_buffer keeps the session's
+# estimates: a repeater made in the database stopped the stage (EST-0104).
+set far_limit [expr {100.0 * $dbu}]
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_limit} {
+      lappend far_pins [list [$net getName] [$iterm getInst] [[$iterm getMTerm] getName] \
+        [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] [expr {$distance / double($dbu)}]]
+    }
+  }
+}
+foreach far $far_pins {
+  lassign $far net_name inst pin_name x y distance
+  set pin [get_pins -quiet [$inst getName]/$pin_name]
+  if {[llength $pin] != 1} {
+    error "trunk: no single pin [$inst getName]/$pin_name"
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin -location [list $x $y] \
+    -buffer_name clk_far_buf -net_name clk_far
+  set far_net [[$inst findITerm $pin_name] getNet]
+  if {[$far_net getName] eq $net_name} {
+    error "trunk: [$inst getName]/$pin_name is still on $net_name"
+  }
+  $far_net setSigType CLOCK
+  puts [format "trunk: a repeater at %.1f %.1f um for %s/%s, %.1f um from the driver of %s" $x $y \
+    [$inst getName] $pin_name $distance $net_name]
+}
+puts "trunk: [llength $far_pins] register clock pins over 100 um from their drivers get a repeater"
 
 # The trunk's cells and nets keep their sizes and wires in every later repair.
 # Their supplies are connected first, since a global connection skips a cell
