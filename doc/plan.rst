@@ -1443,3 +1443,31 @@ takes a transfer while the logic behind it is in reset. The interface had counte
 edge long and given R + C + 10, and R + C + 9 for the delayed register access, which the RTL performs at
 R + C + 8. The interface now gives the RTL's edges and a table of the first transfer at every port after
 each reset, and the RTL is unchanged.
+
+Top closure after r34
+~~~~~~~~~~~~~~~~~~~~~
+
+Run r34's top sign-off failed on two items, both at the top and neither in the RTL (runs/r34_top_signoff.rst,
+runs/r37_top_closure_trials.rst).
+
+*Setup on the pass-through bus.* The ECO repairs the nets it changes from their global-route estimates, and
+its reroute took 20 to 30 ps back on the bus that crosses the die (-18.9 ps with a margin of 5 ps, -1.1 ps
+with 30). The final stage now makes each combinational cell on a path under 5 ps of setup slack its SLVT
+twin (``flow/vt_swap.tcl``), on the ECO stage's extracted wires (``6_eco.spef``). The swap keeps the
+footprint, pins and wires, so its figure is the wires' own. A swap that leaves a cell's hold under 5 ps at
+any corner, or a pin over its slew or capacitance limit, is undone. On r35's ECO database it took 21
+buffers of the two bits to SLVT and setup from -1.1 to +26.5 ps, with hold unchanged (r37). SLVT stays far
+under its 35% (7.7% of the top's cells in r34).
+
+*Clock-pin slew.* One register, ``u_hit_collector.g_column[2].g_next.u_merge.tile_ack[0]``, hung on a leaf
+net 128 um from its driver, and its clock pin read 63.3 ps at TT against 60, all of it in the leaf wire. A
+repeater halfway along halves each wire and quarters its RC. Put in by the ECO on the routed top, it met the
+slew there, but the reroute of the leaf net lengthened another register's clock wire from 16.4 to 29.6 ps at
+FF, which broke that register's hold (-9.6 ps) and took its slew to 89.6 ps at TT (r37). So the tree stage
+puts the repeater in (``flow/trunk.tcl``, far sinks), after the balance and ahead of every repair and of
+routing: each register clock pin more than 100 um from its net's driver. In r34 the pins 75 to 93 um from
+their drivers read at most 53.1 ps after routing. On r35's placed top the tree stage then ended as r35's
+did (r39).
+
+*Channel cells.* The 55 repair buffers at the channels' mouths stay: three attempts, each recorded, missed
+(signoff/pending, ``check_floorplan``).

@@ -372,6 +372,36 @@ DRC have no figure before the clock tree and routing.
      - 
      - 0 router violations
      - 
+   * - r37
+     - rtu_top
+     - r35's routed top; the final stage's Vt swaps (6928ac3), the ECO's clock repeater (d363acf, dropped)
+     - final stage (Vt swaps on r35's ECO database); ECO and final stage (repeater)
+     - Vt swaps: -1.1 to +26.5 (final); repeater: +30.0 (ECO repair), +14.5 (final)
+     - 0.00 (final)
+     - Vt swaps: +1.3 (final); repeater: +5.0 (ECO repair), -9.6 (final)
+     - 
+     - 
+     - 21 cells to SLVT; one BUFx4
+   * - r38
+     - rtu_top
+     - r35's synthesized top, the channels' row pieces taken out (not adopted)
+     - placement, stopped in legalization (DPL-0008 on 62 fenced cells, DPL-0033)
+     - -323.5 (global placement), -152.9 (electrical repair), -8.8 (setup repair)
+     - 
+     - 
+     - 
+     - 
+     - 4,328 row pieces, 9,424 end caps and taps taken out
+   * - r39
+     - rtu_top
+     - r35's placed top, the tree stage of 6021cb8 (a repeater for each register clock pin over 100 um from its driver)
+     - tree stage
+     - -20.8 (tree)
+     - -1.16 (tree)
+     - -2.2 (tree)
+     - 
+     - 
+     - one BUFx4 for ``tile_ack[0]``, 127.9 um from its driver
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -382,7 +412,8 @@ r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
-r32_tile_freeze_outline.rst, r33_top_hold_repair.rst and r34_top_signoff.rst.
+r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst and r37_top_closure_trials.rst
+(r37 to r39).
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 figures of both recorded runs of r34 (the tile's on r32's databases).
