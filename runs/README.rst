@@ -402,6 +402,18 @@ DRC have no figure before the clock tree and routing.
      - 
      - 
      - one BUFx4 for ``tile_ack[0]``, 127.9 um from its driver
+   * - r40
+     - both
+     - ``make signoff`` from an empty build; the tile's stages from 6497dcf to d363acf, the rest at 6021cb8
+       (the record lists each move)
+     - the tile to sign-off and its release run; the top to its ECO at this commit
+     - tile: +22.1 (sign-off); top: +4.6 (placed), -20.8 (tree), -71.7 (global route), -61.6 (routed),
+       +10.5 (ECO repair)
+     - top: -3.08 (global route), -0.46 (routed)
+     - tile: +4.5 (sign-off); top: -11.2 (global route), -24.1 (routed), +5.1 (ECO repair)
+     - 0 at global route
+     - tile clean at sign-off; top 0 router violations
+     - tile: r32's databases byte for byte
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -412,8 +424,8 @@ r15_clean_signoff.rst, r15_handoff.rst (``make handoff`` on the databases of r15
 r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_tile_new_rtl.rst,
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
-r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst and r37_top_closure_trials.rst
-(r37 to r39).
+r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
+(r37 to r39) and r40_release.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 figures of both recorded runs of r34 (the tile's on r32's databases).

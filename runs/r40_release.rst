@@ -1,0 +1,77 @@
+r40: the release run, make signoff from an empty build
+======================================================
+
+A checkout under a cache folder, ``build`` linked to an empty folder there, and the project's commands
+only. The checkout began at commit 6497dcf, where ``make -j2 -k signoff-tile signoff-own-tile`` started at
+00:41 and built the tile. While it ran, the checkout moved to 6928ac3 (01:00), d363acf (01:49), 31123b5
+(02:45), 6021cb8 (02:50) and fbe9eaf (03:51). Each move changed only files of stages that had not run yet:
+the ECO and final scripts before the tile's ECO began (01:54), then the top's tree scripts, then
+signoff/pending and the records. Every stage's stamp holds the sha256 of its inputs, and no stage ran twice.
+At 02:52, as the tile's sign-off began, that make was stopped and ``make signoff`` took over at 6021cb8. It
+found the tile's stages up to date and ran the tile's sign-off and own checks, the top's flow, the top's
+sign-off and the top's own checks, with the threads of ``flow/flow.mk`` (tile 6, top 8) and the sign-off
+jobs of the Makefile (tile 4, top 12). The commits after fbe9eaf change records and documents only.
+
+The tile
+--------
+
+The tile's flow took 2 h 8 min (00:41 to 02:49). Its databases are those of r32 byte for byte: the
+sha256 of ``6_final.odb`` is that of r34's copy of r32's (``dcee31a5...``)::
+
+    worst slack max 18.9        (the final stage's report)
+    worst slack min 3.6
+
+Its sign-off (``signoff run signoff/rtu_tile.toml -j 4 --record``, 02:52 to 03:23)::
+
+    PASS  lock, placement, size, structure, design, lvs, grid, crossings, parasitics, electrical, ...
+    PASS  gatesim      24 of 24 items passed, 1584 s
+    PASS  drc          3 of 3 items passed, 1689 s
+    OPEN  rtl          4 of 5 items passed, 1707 s
+    PASS  mutants      2 of 2 items passed, 1868 s
+    SIGNOFF OPEN rtu_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures are r32's: setup +22.1 ps at SS, hold +4.5 ps at FF, 17.27 mW, IR drop 0.29%, 74,931
+synthesized cells, die 21,510 um², clock-pin slew 56.4 ps, coverage 97.7% and 96.2%, mutants 96.7% and
+90%, node latency 15 and triangle latency 32 cycles. The own checks on the routed tile::
+
+    scan_shift: 8 chains passed, 1677 shifts at 10.0 ns
+    reset_sim: rtu_tile passed in 28 s
+
+The tile's release run, ``signoff run signoff/rtu_tile.toml -j 3 --release --out
+build/signoff-release/rtu_tile`` (03:51 to 04:34), where a pending row does not count::
+
+    FAIL  rtl          4 of 5 items passed, 2340 s
+            fail registers: 2983 of 11841 registers' next states differ from the RTL: leaf_path.fa0_b_select, ...
+    SIGNOFF FAIL rtu_tile (not signed off): 27 passed; failed: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The ``rtl`` item is the fault of the check on register copies (runs/r29_tile_rtl_check.rst, signoff/pending).
+
+The top
+-------
+
+The top's flow began at 02:55 with synthesis, on the tile's views, and reproduced r34 up to the tree,
+where the far-sink repeater of r39 went in::
+
+    placement:     worst slack max -304.7 (global placement), -124.1 (electrical repair), +4.6 (setup repair)
+    tree:          trunk: a repeater at 428.4 211.8 um for u_hit_collector.g_column\[2\].g_next.u_merge.tile_ack\[0\]$_SDFF_PN0_/CLK, 127.9 um from the driver of net61719
+                   [INFO RSZ-0032] Inserted 692 hold buffers.
+                   worst slack max -20.8    worst slack min -2.2
+                   clock spread slow: tile clock pins 580.4 to 583.4 ps, 2.9 apart (limit 10.0)
+                   clock spread slow: pass-through worst pair bit 443, launch 3.0 ps after capture (limit 15)
+    global route:  Total  36123854  4645357  12.86%  0 / 0 / 0
+                   worst slack max -71.7    tns max -3078.2    worst slack min -11.2
+                   groute: 0 pins over the slew limit
+                   clock spread slow: tile clock pins 570.7 to 574.8 ps, 4.0 apart (limit 10.0)
+                   clock spread slow: pass-through worst pair bit 437, launch 1.8 ps after capture (limit 15)
+    route:         route: 0 violations after detailed routing
+                   worst slack max -61.6    tns max -459.5     worst slack min -24.1
+    ECO:           worst slack max 10.5 (repair, margin 30)    worst slack min 5.1
+                   eco: 345 Vt swaps
+                   eco: 187 new or resized cells
+                   eco: 395 nets to route again
+
+Placement took 1 h 15 min (beside the tile's sign-off and its release run), the tree 5 minutes, global
+route 20 and detailed route 48. Up to global route the figures are r34's to the tenth of a picosecond, apart
+from the repeater's register, which the clock spread reports as a group of its own (70.5 ps from the mean
+at SS on global-route estimates, a finer target, not a stop). The tile clock pins lie 4.0 ps apart and the
+pass-through pair 1.8 ps, as in r34.

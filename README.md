@@ -13,51 +13,54 @@ compressed shared-vertex leaves. There are no macros. The specification is in do
 
 ## Targets and results
 
-The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). The tile's figures are from
-run r32 (runs/r32_tile_freeze_outline.rst): the tile flow of commit e41af0f to GDS and through the tile's
-whole `signoff run`. Run r34 ran that sign-off again, with `--record`, in the build of the top, on r32's
-databases, and gave the same figures. Since e41af0f the tile's RTL and its branch of every flow script
-are unchanged. The top's figures are from run r34 (runs/r34_top_signoff.rst): the top from synthesis on
-r32's tile, with the flow of commit 253386b at 8 threads, which this commit keeps but for the top's ECO
-margin, now 30 ps (r35). The function figures are from the sign-off runs of r34. The run
-of each figure is named (runs/README.rst).
+The figures are from run r40 (runs/r40_release.rst), the release run: `make signoff` from an empty build
+folder, with the checkout at commit 6021cb8 for the top's flow and its sign-off (the tile's stages ran at
+commits whose tile files are the same; the record lists each). The tile's databases are those of run r32
+byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Figures
+marked r34 come from the top of run r34 (runs/r34_top_signoff.rst), the same top before the flow changes of
+r37 to r39 (runs/r37_top_closure_trials.rst); r40's own figures replace them as its top's sign-off reports
+them. The run of each figure is named (runs/README.rst).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r32, r34 | met |
+| clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r40 | met |
 | clock, top | 1.111 ns at SS | setup -18.9 ps at SS on 3 of 23,379 endpoints (TNS -30.3 ps): two bits of the pass-through bus after the ECO's reroute and `u_csr.rays_inside[4]` (-3.0 ps); hold +1.6 ps at FF, met at every corner; `tex_in` met (sign-off) | r34 | open |
-| node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench` | met |
-| triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench` | met, no margin |
+| node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench`, r40 | met |
+| triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench`, r40 | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r34 | met |
 | bit-exact hits against the model | every case | every case | both sign-off runs' `bench` (15 and 16 items passed) | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, r34 | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, r34 | met |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r32 | under the cap, over the plan |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, tile r40, top r34 | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, tile r40, top r34 | met |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r40 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r34 | met |
-| tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r32 | met |
+| tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r40 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r34 | met |
-| scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells); top: 16 chains traced on the routed top, each on one clock (153,330 cells) | r34 | met |
-| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r32); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r32, r34 | met |
+| scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells, r40); top: 16 chains traced on the routed top, each on one clock (153,330 cells, r34) | r40, r34 | met |
+| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r40); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r40, r34 | met |
 | clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps; top: one pin at 63.3 ps at TT behind a repeater of the tree (``wire61724``), every other item of `clocks` passes | r32, r34 | tile met, top open |
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 18.9 ps at SS and 14.2 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 6.3 ps against 15; 8 finer targets of `make clock-spread` miss, worst a register group 24.2 ps before the mean | r34 (`make clock-spread`) | met; finer targets open |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% on VDD and 0.93% on VSS at 247.7 mW with the twelve tiles | r32, r34 | met |
-| routing, LVS, DRC | clean | tile clean (r32); top clean (DRC on 993 of 4,961 windows) | r32, r34 | met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW (r40); top 1.03% on VDD and 0.93% on VSS at 247.7 mW with the twelve tiles (r34) | r40, r34 | met |
+| routing, LVS, DRC | clean | tile clean (r40); top clean (DRC on 993 of 4,961 windows, r34) | r40, r34 | met |
 | flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 7.7% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r34 (`make design-figures`, on r32's tile) | met, the tile's fanout at the limit |
-| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: fails on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29) | r34, r29 | tile open (`tool:`) |
+| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40) | r34, r40 | tile open (`tool:`) |
 
-The design is not signed off. The tile's `signoff run --record` in r34's build ended `SIGNOFF OPEN
-rtu_tile (not signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row. Timing, die area,
-electrical, clocks, IR drop, power, routing, DRC, LVS, equivalence, gate-level simulation, crossings,
-coverage and mutants pass. The top's `signoff run --record` (r34) ended `SIGNOFF FAIL rtu_top (not
-signed off): 26 passed; failed: slack, clocks; open: levels`: `slack` on -18.9 ps (two pass-through bits
-and one register of the register port), `clocks` on one clock pin at 63.3 ps at TT, and `levels` open
-on the tile's `rtl` row. Hold, electrical (the tie cells), `rtl`, IR drop, power, grid, routing, DRC, LVS,
-equivalence, gate-level simulation, crossings, coverage and mutants pass.
-The causes are in runs/r34_top_signoff.rst, with the trials that followed (r35, r36).
-No clean `make signoff` of one commit has completed: run r33 started one, and it was
-stopped when the top's flow had to change.
+The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
+signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
+FAIL rtu_tile (not signed off): 27 passed; failed: rtl`. Timing, die area, electrical, clocks, IR drop,
+power, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants pass.
+
+The top of r40 has the flow changes of r37 to r39 against r34's two sign-off misses: SLVT swaps in the
+final stage on paths under 5 ps, on the ECO's extracted wires (r37: -1.1 to +26.5 ps on r35's ECO
+database), and a repeater in the tree stage for the one register clock pin far from its driver (r34: 63.3
+ps at TT). Its flow reproduced r34 to routing (placed +4.6 ps, tree -20.8 ps, global route -71.7 ps with no
+overflow, routed -61.6 ps) and its ECO repaired to +10.5 ps of setup and +5.1 ps of hold. At this commit
+the top's ECO was rerouting its 395 changed nets, and the top's sign-off had not run. r34's top sign-off
+ended `SIGNOFF FAIL rtu_top (not signed off): 26 passed; failed: slack, clocks; open: levels` (-18.9 ps,
+one clock pin at 63.3 ps, and `levels` open on the tile's `rtl` row), with hold, electrical, `rtl`, IR
+drop, power, grid, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants
+passing. The top's `levels` item stays open while the tile's `rtl` row does.
 
 ## What is closed and what is open
 
@@ -65,37 +68,39 @@ Closed: the specification, the reference model and its cases, the RTL of both le
 elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both testbenches with every run
 passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
-(`make handoff`), the tile at sign-off apart from its `rtl` row (r32, r34), the top's hold, slew, `rtl`,
+(`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top's hold, slew, `rtl`,
 IR drop, power, routing, DRC, LVS and tile clock spread (r34), and the project's own checks (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread).
 
 Open:
-- The top's setup at SS: -18.9 ps and -8.5 ps on two bits of the pass-through bus, whose nets the ECO
-  routed again, and -3.0 ps on `u_csr.rays_inside[4]` (r34). The top's ECO margin is now 30 ps; with it
-  the final stage read -1.1 ps on the same bits (r35). Routing the changed bus nets on M6 and M7 in the
-  ECO still left -19.9 ps (r36), so that change was dropped.
-- One clock pin of the top at 63.3 ps at TT, behind a repeater that the tree stage put on a clock net (r34).
-  No fix has been tried.
+- The top's setup and clock-pin slew: r34 missed by -18.9 ps and with one clock pin at 63.3 ps at TT. The
+  release run r40 carries the fixes (Vt swaps on the ECO's wires, r37; a tree-stage repeater, r39); its
+  top's sign-off is the figure that decides them, and it had not run at this commit.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
 - Flat timing, last run on r15 (-206.7 ps), and the top's scan shift and reset simulations, last run on
-  r15's routed top. The floorplan check, clock spread and design figures ran on r34.
-- Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27). Placement
-  blockages over the channels made the global placer diverge or cut the rows under their end caps, so none
-  is in the flow.
+  r15's routed top; `make signoff` runs them on r40's routed top beside its sign-off. The floorplan check,
+  clock spread and design figures ran on r34.
+- Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27), repair buffers at
+  the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
+  the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
+  the fences (r38).
 - The clock spread's finer targets: 8 miss on r34's routed top, worst a register group 24.2 ps before the
   mean, the pass-through groups 15.8 and 14.7 ps before it.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- No release: the clean `make signoff` of one commit, its records and the `--release` runs are still to
-  come. `VERSION` holds 1.0 for it.
+- The release: r40's top sign-off and own checks, and the top's `--release` run (the tile's ended FAIL on
+  `rtl`, r40).
 - The items in signoff/pending.
 
 ## Release 1.0
 
-`VERSION` holds `1.0`, the version that the release will carry. The release itself, a clean `make
-signoff` of one commit with its records and the `--release` runs, has not been made (What is closed and
-what is open). Nothing built is committed. Each deliverable and where it is:
+`VERSION` holds `1.0`. The release run is r40 (runs/r40_release.rst), a `make signoff` from an empty build
+folder. Its tile ended `SIGNOFF OPEN rtu_tile (not signed off): 26 passed; open: rtl`, and the tile's
+`signoff run signoff/rtu_tile.toml --release` ended `SIGNOFF FAIL rtu_tile (not signed off): 27 passed;
+failed: rtl`, since a release run counts no pending row. The top's part of r40 is described in Targets and
+results; its `--release` run has not been made. Release 1.0 is therefore not signed off. Nothing built is
+committed. Each deliverable and where it is:
 
 | deliverable | where |
 |---|---|
