@@ -406,11 +406,11 @@ DRC have no figure before the clock tree and routing.
      - both
      - ``make signoff`` from an empty build; the tile's stages from 6497dcf to d363acf, the rest at 6021cb8
        (the record lists each move)
-     - the tile to sign-off and its release run; the top to its ECO at this commit
+     - the tile to sign-off and its release run; the top to GDS, its sign-off begun at this commit
      - tile: +22.1 (sign-off); top: +4.6 (placed), -20.8 (tree), -71.7 (global route), -61.6 (routed),
-       +10.5 (ECO repair)
-     - top: -3.08 (global route), -0.46 (routed)
-     - tile: +4.5 (sign-off); top: -11.2 (global route), -24.1 (routed), +5.1 (ECO repair)
+       +10.5 (ECO repair), +19.1 (final)
+     - top: -3.08 (global route), -0.46 (routed), 0.00 (final)
+     - tile: +4.5 (sign-off); top: -11.2 (global route), -24.1 (routed), +5.1 (ECO repair), +2.3 (final)
      - 0 at global route
      - tile clean at sign-off; top 0 router violations
      - tile: r32's databases byte for byte

@@ -75,3 +75,20 @@ route 20 and detailed route 48. Up to global route the figures are r34's to the 
 from the repeater's register, which the clock spread reports as a group of its own (70.5 ps from the mean
 at SS on global-route estimates, a finer target, not a stop). The tile clock pins lie 4.0 ps apart and the
 pass-through pair 1.8 ps, as in r34.
+
+The ECO's reroute ended with 0 violations (06:16), and the final stage read the ECO's extracted wires::
+
+    vt_swap: before, setup 19.1 ps, hold 2.3 ps
+    vt_swap: 0 cells to SLVT, 0 undone, setup 19.1 ps, hold 2.3 ps
+    worst slack max 19.1    tns max 0.0    worst slack min 2.3    tns min 0.0
+    Design area 269476 um^2 56% utilization.
+
+The reroute took back 10.5 - 19.1 = nothing here: the ECO's repair stopped at +10.5 ps on a clock gate's
+enable (as in r35), and the bus bits that r35 left at -1.1 ps read more than 19 ps after their reroute, so
+the Vt swaps had no path under their 5 ps margin. A session at the typical corner alone on the final
+database (the script of r37, not part of the flow) read the register and tile clock pins' slew::
+
+    clock_pins: 7866 clock pins, worst 53.4 ps, 0 over 55.0 ps
+
+``tile_ack[0]``, 63.3 ps in r34, is behind its repeater and under the worst. These are the flow's own
+figures; the top's sign-off began after the GDS and the views, at about 06:25.

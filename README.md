@@ -55,8 +55,11 @@ The top of r40 has the flow changes of r37 to r39 against r34's two sign-off mis
 final stage on paths under 5 ps, on the ECO's extracted wires (r37: -1.1 to +26.5 ps on r35's ECO
 database), and a repeater in the tree stage for the one register clock pin far from its driver (r34: 63.3
 ps at TT). Its flow reproduced r34 to routing (placed +4.6 ps, tree -20.8 ps, global route -71.7 ps with no
-overflow, routed -61.6 ps) and its ECO repaired to +10.5 ps of setup and +5.1 ps of hold. At this commit
-the top's ECO was rerouting its 395 changed nets, and the top's sign-off had not run. r34's top sign-off
+overflow, routed -61.6 ps) and its ECO repaired to +10.5 ps of setup and +5.1 ps of hold. After the
+ECO's reroute the final stage read +19.1 ps of setup and +2.3 ps of hold, with no path left for the Vt
+swaps, and the worst register clock pin at TT read 53.4 ps (tile_ack[0], 63.3 ps in r34, behind its
+repeater). These are the flow's figures: at this commit the top's sign-off had begun and not ended, so the
+top's rows below are still r34's. r34's top sign-off
 ended `SIGNOFF FAIL rtu_top (not signed off): 26 passed; failed: slack, clocks; open: levels` (-18.9 ps,
 one clock pin at 63.3 ps, and `levels` open on the tile's `rtl` row), with hold, electrical, `rtl`, IR
 drop, power, grid, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants
@@ -139,7 +142,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make flat-timing`, `make design-figures` | flat timing across the hierarchy, and utilization, Vt mix, register fanout and pin sides, at `FIGURES_STAGE` |
 | `make clock-spread` | the top's clock arrivals at SS and FF against the spread targets of doc/plan.rst (Clocking, Top), at `FIGURES_STAGE`; the global route stage runs the same check and fails on a miss |
 | `signoff run signoff/rtu_tile.toml` | sign-off of the tile (likewise `rtu_top`) |
-| `make signoff` | both levels to GDS and their hand-off views from the checkout, the sign-off command at both levels and the own checks beside it (6 h 20 min at `THREADS=10` in run r15, with the checks after the top's run; about 4 h 45 min estimated from r15's stage times for the present schedule, not yet run) |
+| `make signoff` | both levels to GDS and their hand-off views from the checkout, the sign-off command at both levels and the own checks beside it (6 h 20 min at `THREADS=10` in run r15, with the checks after the top's run; in r40 the tile's flow took 2 h 8 min and its sign-off 31 minutes, and the top's flow from 02:55 to its ECO at 05:35, beside the tile's sign-off and release run; the whole is longer than five hours) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
