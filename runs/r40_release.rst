@@ -83,9 +83,9 @@ The ECO's reroute ended with 0 violations (06:16), and the final stage read the 
     worst slack max 19.1    tns max 0.0    worst slack min 2.3    tns min 0.0
     Design area 269476 um^2 56% utilization.
 
-The reroute took back 10.5 - 19.1 = nothing here: the ECO's repair stopped at +10.5 ps on a clock gate's
-enable (as in r35), and the bus bits that r35 left at -1.1 ps read more than 19 ps after their reroute, so
-the Vt swaps had no path under their 5 ps margin. A session at the typical corner alone on the final
+The reroute took nothing back this time. The ECO's repair stopped at +10.5 ps on its estimates (as in
+r35, limited by a clock gate's enable), and after the reroute no path read under +19.1 ps, the two bus bits
+that r35 left at -1.1 ps included, so the Vt swaps had no path under their 5 ps margin. A session at the typical corner alone on the final
 database (the script of r37, not part of the flow) read the register and tile clock pins' slew::
 
     clock_pins: 7866 clock pins, worst 53.4 ps, 0 over 55.0 ps
