@@ -6,10 +6,11 @@ hardened ``rtu_tile``. The chip connects only to the top's ports. Their function
 behaviour across resets are specified in "Digby-RTU interface", and the design in "Digby-RTU plan".
 
 The block is not signed off (Open items). Every figure below names the run that made it. The tile's
-figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of commit e41af0f. The top's
-come from run r34 (runs/r34_top_signoff.rst), the top routed on that tile with the flow of the commit
-that the README names, and from ``make handoff`` on r34's databases. Figures of earlier runs are named as
-such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
+figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of commit e41af0f, which the
+release run r40 (runs/r40_release.rst) rebuilt byte for byte and signed off again. The top's come from run
+r34 (runs/r34_top_signoff.rst), the top routed on that tile, and from ``make handoff`` on r34's databases,
+except where a table names r40: r40's top has the flow of the commit that the README names, and its
+sign-off had not ended when this page was written. Figures of earlier runs are named as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
 generated, so that a later run replaces them without other edits.
 
 Outline
@@ -130,33 +131,33 @@ tile's registers inside the top are balanced to the top's own by the trunk ("Dig
      - run
    * - ``clk``, the top's registers
      - ideal edge
-     - 780.4
-     - 620.3
-     - 528.7
-     - r34
+     - 781.3
+     - 621.1
+     - 529.4
+     - r40
    * - ``clk``, the top's registers
      - behind ``BUFx4``
-     - 806.5
-     - 635.5
-     - 538.5
-     - r34
+     - 807.4
+     - 636.2
+     - 539.2
+     - r40
    * - ``csr_clk``, the top's registers
      - behind ``BUFx4``
-     - 61.4
-     - 46.8
+     - 61.5
+     - 46.9
      - 38.5
-     - r34
+     - r40
    * - ``clk`` of ``rtu_tile``, from the tile's pin
      - ideal edge
      - 283.5
      - 217.0
      - 179.8
-     - r32
+     - r32, r40
 
 The ideal-edge figures come from the timing-view sessions of ``flow/abstract.tcl``, one corner each, whose
 constraints have no driving cell. The others come from the ``func`` sessions of ``flow/mode_sdc.tcl``, whose
 constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds 26.1 ps
-at SS at the top (r34).
+at SS at the top (r40; r34: 26.1 ps as well).
 
 The Liberty views count every arc from the clock port, so they carry the insertion delay. A chip that
 balances its own registers against the block treats ``clk`` as a sink with the insertion delay of the
@@ -400,11 +401,14 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's sign-off run in r34's build (on r32's databases) ended OPEN on
-``rtl`` alone, under its ``tool:`` row, with every other check passing. The top's (r34) failed ``slack`` and
-``clocks`` and left ``levels`` open on the tile's row, with hold, electrical, ``rtl``, IR drop, power,
-routing, DRC and LVS passing. Every row below stands in
-signoff/pending with its figure, or is one of the project's own checks.
+The block is not signed off. The tile's sign-off run in r40 (on r32's databases, byte for byte) ended
+OPEN on ``rtl`` alone, under its ``tool:`` row, with every other check passing, and its ``--release`` run
+FAIL on ``rtl``. The top's of r34 failed ``slack`` and ``clocks`` and left ``levels`` open on the tile's
+row, with hold, electrical, ``rtl``, IR drop, power, routing, DRC and LVS passing. r40's top carries the
+fixes of both misses; its flow read +19.1 ps of setup, +2.3 ps of hold and a worst clock pin of 53.4 ps at
+TT, and its sign-off had not ended when this page was written. Every row below stands in
+signoff/pending with its figure, is one of the project's own checks, or (the top's setup and clock-pin
+slew) waits for r40's top sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +422,14 @@ signoff/pending with its figure, or is one of the project's own checks.
        which passes (a fault of the check, ``tool:``)
      - r29
    * - top setup
-     - −18.9 ps at SS on 3 of 23,379 endpoints: two bits of the pass-through bus whose nets the ECO routed
-       again, and ``u_csr.rays_inside[4]`` (−3.0 ps). With the ECO margin of 30 ps, now the top's, the flow
-       read −1.1 ps (r35); routing the changed bus nets on M6 and M7 as well left −19.9 ps (r36)
-     - r34
+     - r34: −18.9 ps at SS on 3 of 23,379 endpoints (two bits of the pass-through bus after the ECO's
+       reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took
+       r35's −1.1 ps to +26.5 ps (r37); r40's flow read +19.1 ps before sign-off
+     - r34, r40
    * - top clock-pin slew
-     - one flop's clock pin at 63.3 ps at TT (limit 60), behind a repeater that the tree stage put on a
-       clock net
-     - r34
+     - r34: one flop's clock pin at 63.3 ps at TT (limit 60) at the end of a 128 um leaf wire. The tree
+       stage now puts a repeater halfway (r39); r40's routed top read 53.4 ps at worst before sign-off
+     - r34, r40
    * - flat timing
      - setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF, not run since
      - r15
