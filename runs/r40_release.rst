@@ -92,3 +92,25 @@ database (the script of r37, not part of the flow) read the register and tile cl
 
 ``tile_ack[0]``, 63.3 ps in r34, is behind its repeater and under the worst. These are the flow's own
 figures; the top's sign-off began after the GDS and the views, at about 06:25.
+
+The top's sign-off (``signoff run signoff/rtu_top.toml -j 12 --record``), items as they ended::
+
+    PASS  size, design, equiv, structure
+    PASS  bench        16 of 16 items passed, 85 s
+    PASS  electrical   13 of 13 items passed, 985 s
+    PASS  slack        30 of 30 items passed, 986 s
+    PASS  corners      11 of 11 items passed, 990 s
+    PASS  power        4 of 4 items passed, 1017 s
+    PASS  exceptions   3 of 3 items passed, 1571 s
+    PASS  clocks       16 of 16 items passed, 1571 s
+    PASS  constrained  19 of 19 items passed, 1571 s
+    PASS  sdc          21 of 21 items passed, 1573 s
+
+Both items that failed in r34 pass. The worst paths of the sign-off's own reports in ``func``: setup
++15.5 ps at SS, +122.6 at TT and +179.2 at FF; hold +22.9 ps at SS, +11.6 at TT and +2.3 at FF.
+
+The own checks on the routed top, beside the sign-off::
+
+    scan_shift: 16 chains passed, 12289 shifts at 10.0 ns
+    scan_shift: rtu_top passed in 236 s
+    reset_sim: rtu_top passed in 43 s
