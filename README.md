@@ -24,7 +24,7 @@ them. The run of each figure is named (runs/README.rst).
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r40 | met |
-| clock, top | 1.111 ns at SS | setup -18.9 ps at SS on 3 of 23,379 endpoints (TNS -30.3 ps): two bits of the pass-through bus after the ECO's reroute and `u_csr.rays_inside[4]` (-3.0 ps); hold +1.6 ps at FF, met at every corner; `tex_in` met (sign-off) | r34 | open |
+| clock, top | 1.111 ns at SS | setup +15.5 ps at SS, hold +2.3 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items); r34 missed by -18.9 ps | r40 | met |
 | node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench`, r40 | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench`, r40 | met, no margin |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r34 | met |
@@ -38,7 +38,7 @@ them. The run of each figure is named (runs/README.rst).
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r34 | met |
 | scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells, r40); top: 16 chains traced on the routed top, each on one clock (153,330 cells, r34) | r40, r34 | met |
 | slew | 320 ps | tile: 0 pins over at SS, TT and FF (r40); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r40, r34 | met |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps; top: one pin at 63.3 ps at TT behind a repeater of the tree (``wire61724``), every other item of `clocks` passes | r32, r34 | tile met, top open |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps (r40); top: `clocks` passes, 16 of 16 items (r40; the worst pin 53.4 ps at TT in the flow's own session, against 63.3 ps in r34) | r40 | met |
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 18.9 ps at SS and 14.2 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 6.3 ps against 15; 8 finer targets of `make clock-spread` miss, worst a register group 24.2 ps before the mean | r34 (`make clock-spread`) | met; finer targets open |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW (r40); top 1.03% on VDD and 0.93% on VSS at 247.7 mW with the twelve tiles (r34) | r40, r34 | met |
 | routing, LVS, DRC | clean | tile clean (r40); top clean (DRC on 993 of 4,961 windows, r34) | r40, r34 | met |
@@ -58,8 +58,10 @@ ps at TT). Its flow reproduced r34 to routing (placed +4.6 ps, tree -20.8 ps, gl
 overflow, routed -61.6 ps) and its ECO repaired to +10.5 ps of setup and +5.1 ps of hold. After the
 ECO's reroute the final stage read +19.1 ps of setup and +2.3 ps of hold, with no path left for the Vt
 swaps, and the worst register clock pin at TT read 53.4 ps (tile_ack[0], 63.3 ps in r34, behind its
-repeater). These are the flow's figures: at this commit the top's sign-off had begun and not ended, so the
-top's rows below are still r34's. r34's top sign-off
+repeater). In the top's sign-off `slack` (30 of 30 items) and `clocks` (16 of 16) pass, with electrical,
+power, corners, constraints and the function items; at this commit it had not ended (IR drop, DRC, LVS,
+`rtl`, gate-level simulation, coverage and mutants were still running), so the rows without r40 below are
+still r34's. The top's scan shift through all 16 chains and its reset simulation pass on r40's routed top. r34's top sign-off
 ended `SIGNOFF FAIL rtu_top (not signed off): 26 passed; failed: slack, clocks; open: levels` (-18.9 ps,
 one clock pin at 63.3 ps, and `levels` open on the tile's `rtl` row), with hold, electrical, `rtl`, IR
 drop, power, grid, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants
@@ -77,14 +79,13 @@ the four-state reset simulation, flat timing, design figures, the floorplan chec
 clock spread).
 
 Open:
-- The top's setup and clock-pin slew: r34 missed by -18.9 ps and with one clock pin at 63.3 ps at TT. The
-  release run r40 carries the fixes (Vt swaps on the ECO's wires, r37; a tree-stage repeater, r39); its
-  top's sign-off is the figure that decides them, and it had not run at this commit.
+- The end of r40's top sign-off (IR drop, DRC, LVS, `rtl`, gate-level simulation, coverage, mutants,
+  `levels`) and its own checks not yet reported (flat timing, floorplan, clock spread, design figures).
+  Its `slack` and `clocks`, which failed in r34, pass.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- Flat timing, last run on r15 (-206.7 ps), and the top's scan shift and reset simulations, last run on
-  r15's routed top; `make signoff` runs them on r40's routed top beside its sign-off. The floorplan check,
-  clock spread and design figures ran on r34.
+- Flat timing, last run on r15 (-206.7 ps); `make signoff` runs it on r40's routed tops beside the
+  sign-off. The floorplan check, clock spread and design figures ran on r34.
 - Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27), repair buffers at
   the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
   the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
