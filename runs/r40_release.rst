@@ -114,3 +114,19 @@ The own checks on the routed top, beside the sign-off::
     scan_shift: 16 chains passed, 12289 shifts at 10.0 ns
     scan_shift: rtu_top passed in 236 s
     reset_sim: rtu_top passed in 43 s
+    FAIL  logic in the spine and the end margins only (55 cells in channels, 0 beside the rows, 0 unplaced)
+    check_floorplan: 1 failed                  (every other item of the top's floorplan check passes)
+    clock spread slow: tile clock pins 517.5 to 537.0 ps, 19.5 apart (limit 20.0)
+    clock spread fast: tile clock pins 358.1 to 372.8 ps, 14.6 apart (limit 20.0)
+    clock spread slow: pass-through worst pair bit 437, launch 4.5 ps after capture (limit 15)
+    clock spread slow: 81 register groups, worst 75.5 ps from the mean (clk_far61721)
+    clock_spread: 8 targets missed
+    FIGURE rtu_top_slvt_cells_pct 8.08         (tile 6.05)
+    FIGURE rtu_top_near_critical_max_loads 5   (tile 16, the limit)
+    flat_timing: 1038253 cells, 67458 in the top and 80890 in each tile
+    /bin/bash: line 1:  8295 Killed  ... scripts/flat_timing.tcl   (both corners)
+
+The 55 channel cells are r34's (signoff/pending). The clock spread's finer targets miss as in r34, and
+the worst group is now the repeater's one register, 75.5 ps after the mean at SS. Flat timing was stopped by
+the kernel for memory at both corners, as its raised OOM score intends when the top's sign-off needs the
+memory, so it has no figure from r40: the target failed, and it must run again once the sign-off is done.
