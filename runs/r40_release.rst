@@ -130,3 +130,28 @@ The 55 channel cells are r34's (signoff/pending). The clock spread's finer targe
 the worst group is now the repeater's one register, 75.5 ps after the mean at SS. Flat timing was stopped by
 the kernel for memory at both corners, as its raised OOM score intends when the top's sign-off needs the
 memory, so it has no figure from r40: the target failed, and it must run again once the sign-off is done.
+
+The top's sign-off ended at 07:52, 1 h 32 min after it began::
+
+    PASS  grid         7 of 7 items passed, 566 s
+    PASS  rtl          7 of 7 items passed, 757 s
+    PASS  gatesim      24 of 24 items passed, 286 s
+    PASS  mutants      3 of 3 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  lvs          7 of 7 items passed, 2803 s
+    PASS  ir           2 of 2 items passed, 3687 s
+    PASS  drc          3 of 3 items passed, 4996 s
+            note: the deck ran on 993 of the die's 4961 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 5280 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rtu_tile: build/signoff/rtu_tile/report.json says OPEN [open: ...]
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (report.json, recorded in runs/signoff.csv): setup +15.5 ps at SS (+122.6 at TT, +179.3 at
+FF), hold +2.3 ps at FF (+22.2 at SS, +11.6 at TT), clock-pin slew 53.3 ps, port skew 29.9 ps, IR drop
+1.03% at 247.7 mW with the twelve tiles, 28,174 synthesized cells, die 484,060 um², utilization 55.9%,
+coverage 99.5% and 98.9%, mutants 93.3% and 90%, 0.61 triangle tests a cycle over 9,939 cycles. The only
+open item is ``levels``, which follows the tile's ``rtl`` row. ``make signoff`` ended with rc 2, for the
+own checks that failed: flat timing (stopped for memory) and the top's floorplan check (the 55 channel
+cells).
