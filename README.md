@@ -27,24 +27,24 @@ them. The run of each figure is named (runs/README.rst).
 | clock, top | 1.111 ns at SS | setup +15.5 ps at SS, hold +2.3 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items); r34 missed by -18.9 ps | r40 | met |
 | node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench`, r40 | met |
 | triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench`, r40 | met, no margin |
-| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r34 | met |
+| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r40 | met |
 | bit-exact hits against the model | every case | every case | both sign-off runs' `bench` (15 and 16 items passed) | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, tile r40, top r34 | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, tile r40, top r34 | met |
+| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, r40 | met |
+| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, r40 | met |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r40 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r34 | met |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r40 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r40 | met |
-| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r34 | met |
-| scan chains | tile 8, top 16 | tile: shift simulation passes on all 8 routed chains (12,129 cells, r40); top: 16 chains traced on the routed top, each on one clock (153,330 cells, r34) | r40, r34 | met |
-| slew | 320 ps | tile: 0 pins over at SS, TT and FF (r40); top: 0 (sign-off `electrical`; r27 had 18 on the zero tag bits) | r40, r34 | met |
+| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um | r40 | met |
+| scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (12,129 cells), top 16 (12 through the tiles' 153,330 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`) | r40 | met |
+| slew | 320 ps | 0 pins over at SS, TT and FF at both levels (sign-off `electrical`) | r40 | met |
 | clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps (r40); top: `clocks` passes, 16 of 16 items (r40; the worst pin 53.4 ps at TT in the flow's own session, against 63.3 ps in r34) | r40 | met |
-| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 18.9 ps at SS and 14.2 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 6.3 ps against 15; 8 finer targets of `make clock-spread` miss, worst a register group 24.2 ps before the mean | r34 (`make clock-spread`) | met; finer targets open |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW (r40); top 1.03% on VDD and 0.93% on VSS at 247.7 mW with the twelve tiles (r34) | r40, r34 | met |
-| routing, LVS, DRC | clean | tile clean (r40); top clean (DRC on 993 of 4,961 windows, r34) | r40, r34 | met |
-| flat timing | 0 ps | setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast | r15 (`make flat-timing`), not run since | open |
-| SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 7.7% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r34 (`make design-figures`, on r32's tile) | met, the tile's fanout at the limit |
-| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40) | r34, r40 | tile open (`tool:`) |
+| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 19.5 ps at SS and 14.6 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 4.5 ps against 15; 8 finer targets of `make clock-spread` miss, worst the one register behind the tree's far-sink repeater, 75.5 ps after the mean | r40 (`make clock-spread`) | met; finer targets open |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% at 247.7 mW with the twelve tiles (r34: 1.03% on VDD, 0.93% on VSS) | r40 | met |
+| routing, LVS, DRC | clean | clean at both levels (the top's DRC on 993 of 4,961 windows) | r40 | met |
+| flat timing | 0 ps | r15: setup -206.7 ps at slow, hold -48.1 ps at slow and -33.8 ps at fast; in r40 the kernel stopped it for memory beside the top's sign-off | r15, r40 | open |
+| SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 8.1% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r40 (`make design-figures`) | met, the tile's fanout at the limit |
+| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles, r40); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40) | r34, r40 | tile open (`tool:`) |
 
 The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
@@ -52,20 +52,13 @@ FAIL rtu_tile (not signed off): 27 passed; failed: rtl`. Timing, die area, elect
 power, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants pass.
 
 The top of r40 has the flow changes of r37 to r39 against r34's two sign-off misses: SLVT swaps in the
-final stage on paths under 5 ps, on the ECO's extracted wires (r37: -1.1 to +26.5 ps on r35's ECO
-database), and a repeater in the tree stage for the one register clock pin far from its driver (r34: 63.3
-ps at TT). Its flow reproduced r34 to routing (placed +4.6 ps, tree -20.8 ps, global route -71.7 ps with no
-overflow, routed -61.6 ps) and its ECO repaired to +10.5 ps of setup and +5.1 ps of hold. After the
-ECO's reroute the final stage read +19.1 ps of setup and +2.3 ps of hold, with no path left for the Vt
-swaps, and the worst register clock pin at TT read 53.4 ps (tile_ack[0], 63.3 ps in r34, behind its
-repeater). In the top's sign-off `slack` (30 of 30 items) and `clocks` (16 of 16) pass, with electrical,
-power, corners, constraints and the function items; at this commit it had not ended (IR drop, DRC, LVS,
-`rtl`, gate-level simulation, coverage and mutants were still running), so the rows without r40 below are
-still r34's. The top's scan shift through all 16 chains and its reset simulation pass on r40's routed top. r34's top sign-off
-ended `SIGNOFF FAIL rtu_top (not signed off): 26 passed; failed: slack, clocks; open: levels` (-18.9 ps,
-one clock pin at 63.3 ps, and `levels` open on the tile's `rtl` row), with hold, electrical, `rtl`, IR
-drop, power, grid, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants
-passing. The top's `levels` item stays open while the tile's `rtl` row does.
+final stage on paths under 5 ps, on the ECO's extracted wires, and a repeater in the tree stage for the one
+register clock pin far from its driver. Its `signoff run --record` ended `SIGNOFF OPEN rtu_top (not signed
+off): 28 passed; open: levels`. Setup (+15.5 ps at SS), hold (+2.3 ps at FF), clocks (53.3 ps), electrical,
+IR drop, power, grid, routing, DRC, LVS, `rtl`, equivalence, gate-level simulation, crossings, coverage and
+mutants pass. `levels` stays open while the tile's `rtl` row does. Of the own checks on r40's routed top,
+scan shift, the reset simulation, the clock spread's tile-pin target and the design figures pass; the
+floorplan check fails on the 55 channel cells, and flat timing was stopped for memory and has no figure.
 
 ## What is closed and what is open
 
@@ -73,28 +66,25 @@ Closed: the specification, the reference model and its cases, the RTL of both le
 elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both testbenches with every run
 passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
-(`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top's hold, slew, `rtl`,
-IR drop, power, routing, DRC, LVS and tile clock spread (r34), and the project's own checks (scan shift through every chain,
+(`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top at sign-off apart from `levels`
+(r40), and the project's own checks (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread).
 
 Open:
-- The end of r40's top sign-off (IR drop, DRC, LVS, `rtl`, gate-level simulation, coverage, mutants,
-  `levels`) and its own checks not yet reported (flat timing, floorplan, clock spread, design figures).
-  Its `slack` and `clocks`, which failed in r34, pass.
+- The top's `levels` item, open on the tile's `rtl` row.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- Flat timing, last run on r15 (-206.7 ps); `make signoff` runs it on r40's routed tops beside the
-  sign-off. The floorplan check, clock spread and design figures ran on r34.
+- Flat timing: last figure r15 (-206.7 ps); in r40 the kernel stopped it for memory beside the top's
+  sign-off, and it is to be run again alone.
 - Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27), repair buffers at
   the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
   the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
   the fences (r38).
-- The clock spread's finer targets: 8 miss on r34's routed top, worst a register group 24.2 ps before the
-  mean, the pass-through groups 15.8 and 14.7 ps before it.
+- The clock spread's finer targets: 8 miss on r40's routed top, worst the repeater's one register, 75.5 ps
+  after the mean at SS, and the pass-through groups 16.6 and 13.8 ps before it.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- The release: r40's top sign-off and own checks, and the top's `--release` run (the tile's ended FAIL on
-  `rtl`, r40).
+- The release: the top's `--release` run has not been made (the tile's ended FAIL on `rtl`, r40).
 - The items in signoff/pending.
 
 ## Release 1.0
@@ -102,8 +92,8 @@ Open:
 `VERSION` holds `1.0`. The release run is r40 (runs/r40_release.rst), a `make signoff` from an empty build
 folder. Its tile ended `SIGNOFF OPEN rtu_tile (not signed off): 26 passed; open: rtl`, and the tile's
 `signoff run signoff/rtu_tile.toml --release` ended `SIGNOFF FAIL rtu_tile (not signed off): 27 passed;
-failed: rtl`, since a release run counts no pending row. The top's part of r40 is described in Targets and
-results; its `--release` run has not been made. Release 1.0 is therefore not signed off. Nothing built is
+failed: rtl`, since a release run counts no pending row. The top ended `SIGNOFF OPEN rtu_top (not signed off): 28
+passed; open: levels`; its `--release` run has not been made. Release 1.0 is therefore not signed off. Nothing built is
 committed. Each deliverable and where it is:
 
 | deliverable | where |
