@@ -7,19 +7,17 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Routed top: two rows of six tiles around the spine](runs/r34_top_route.png)
+![Routed top: two rows of six tiles around the spine](runs/r40_top_route.png)
 
-*Routed top, run r34 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).*
+*Routed top, run r40 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).*
 
 ## Targets and results
 
 The figures are from run r40 (runs/r40_release.rst), the release run: `make signoff` from an empty build
 folder, with the checkout at commit 6021cb8 for the top's flow and its sign-off (the tile's stages ran at
 commits whose tile files are the same; the record lists each). The tile's databases are those of run r32
-byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Figures
-marked r34 come from the top of run r34 (runs/r34_top_signoff.rst), the same top before the flow changes of
-r37 to r39 (runs/r37_top_closure_trials.rst); r40's own figures replace them as its top's sign-off reports
-them. The run of each figure is named (runs/README.rst).
+byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Every
+figure but flat timing is r40's; the runs are named in runs/README.rst.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -77,7 +75,7 @@ Open:
   synthesized netlist stand in.
 - Flat timing: last figure r15 (-206.7 ps); in r40 the kernel stopped it for memory beside the top's
   sign-off, and it is to be run again alone.
-- Cells in the channels between tiles: 55 on the routed top of r34 (40 in r25 and r27), repair buffers at
+- Cells in the channels between tiles: 55 on the routed tops of r34 and r40 (40 in r25 and r27), repair buffers at
   the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
   the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
   the fences (r38).
