@@ -10,7 +10,7 @@ figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of
 release run r40 (runs/r40_release.rst) rebuilt byte for byte and signed off again. The top's come from run
 r34 (runs/r34_top_signoff.rst), the top routed on that tile, and from ``make handoff`` on r34's databases,
 except where a table names r40: r40's top has the flow of the commit that the README names, and its
-sign-off had not ended when this page was written. Figures of earlier runs are named as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
+sign-off ended OPEN on ``levels`` alone. Figures of earlier runs are named as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
 generated, so that a later run replaces them without other edits.
 
 Outline
@@ -405,10 +405,10 @@ The block is not signed off. The tile's sign-off run in r40 (on r32's databases,
 OPEN on ``rtl`` alone, under its ``tool:`` row, with every other check passing, and its ``--release`` run
 FAIL on ``rtl``. The top's of r34 failed ``slack`` and ``clocks`` and left ``levels`` open on the tile's
 row, with hold, electrical, ``rtl``, IR drop, power, routing, DRC and LVS passing. r40's top carries the
-fixes of both misses; its flow read +19.1 ps of setup, +2.3 ps of hold and a worst clock pin of 53.4 ps at
-TT, and its sign-off had not ended when this page was written. Every row below stands in
-signoff/pending with its figure, is one of the project's own checks, or (the top's setup and clock-pin
-slew) waits for r40's top sign-off.
+fixes of both misses, and its sign-off ended ``SIGNOFF OPEN rtu_top (not signed off): 28 passed; open:
+levels``, with setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at
+247.7 mW. Every row below stands in signoff/pending with its figure or is one of the project's own checks,
+but the top's setup and clock-pin slew, which r40 closed.
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +424,11 @@ slew) waits for r40's top sign-off.
    * - top setup
      - r34: −18.9 ps at SS on 3 of 23,379 endpoints (two bits of the pass-through bus after the ECO's
        reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took
-       r35's −1.1 ps to +26.5 ps (r37); r40's flow read +19.1 ps before sign-off
+       r35's −1.1 ps to +26.5 ps (r37); r40's sign-off read +15.5 ps: closed
      - r34, r40
    * - top clock-pin slew
      - r34: one flop's clock pin at 63.3 ps at TT (limit 60) at the end of a 128 um leaf wire. The tree
-       stage now puts a repeater halfway (r39); r40's routed top read 53.4 ps at worst before sign-off
+       stage now puts a repeater halfway (r39); r40's sign-off read 53.3 ps at worst: closed
      - r34, r40
    * - flat timing
      - setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF, not run since

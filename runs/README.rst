@@ -406,13 +406,14 @@ DRC have no figure before the clock tree and routing.
      - both
      - ``make signoff`` from an empty build; the tile's stages from 6497dcf to d363acf, the rest at 6021cb8
        (the record lists each move)
-     - the tile to sign-off and its release run; the top to GDS, its sign-off begun at this commit
+     - both levels to sign-off (tile OPEN on rtl, top OPEN on levels); the tile's release run (FAIL on rtl)
      - tile: +22.1 (sign-off); top: +4.6 (placed), -20.8 (tree), -71.7 (global route), -61.6 (routed),
        +10.5 (ECO repair), +19.1 (final)
      - top: -3.08 (global route), -0.46 (routed), 0.00 (final)
-     - tile: +4.5 (sign-off); top: -11.2 (global route), -24.1 (routed), +5.1 (ECO repair), +2.3 (final)
+     - tile: +4.5 (sign-off); top: -11.2 (global route), -24.1 (routed), +5.1 (ECO repair), +2.3 (final),
+       +2.3 (sign-off, setup +15.5)
      - 0 at global route
-     - tile clean at sign-off; top 0 router violations
+     - clean at sign-off at both levels
      - tile: r32's databases byte for byte
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
@@ -428,4 +429,4 @@ r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_t
 (r37 to r39) and r40_release.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-figures of both recorded runs of r34 (the tile's on r32's databases).
+figures of both recorded runs of r40.
