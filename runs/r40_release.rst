@@ -155,3 +155,10 @@ coverage 99.5% and 98.9%, mutants 93.3% and 90%, 0.61 triangle tests a cycle ove
 open item is ``levels``, which follows the tile's ``rtl`` row. ``make signoff`` ended with rc 2, for the
 own checks that failed: flat timing (stopped for memory) and the top's floorplan check (the 55 channel
 cells).
+
+``make handoff`` in the same checkout and build, after the sign-off::
+
+    check_handoff: 22 views of rtu_tile rtu_top pass in build/handoff
+
+Flat timing was started again alone after the sign-off (``make FIGURES_STAGE=6_final FIGURES_THREADS=12
+flat-timing``, 07:53).

@@ -91,7 +91,8 @@ Open:
 folder. Its tile ended `SIGNOFF OPEN rtu_tile (not signed off): 26 passed; open: rtl`, and the tile's
 `signoff run signoff/rtu_tile.toml --release` ended `SIGNOFF FAIL rtu_tile (not signed off): 27 passed;
 failed: rtl`, since a release run counts no pending row. The top ended `SIGNOFF OPEN rtu_top (not signed off): 28
-passed; open: levels`; its `--release` run has not been made. Release 1.0 is therefore not signed off. Nothing built is
+passed; open: levels`; its `--release` run has not been made. `make handoff` on r40's build wrote every view,
+and its check passed 22 views of both levels. Release 1.0 is therefore not signed off. Nothing built is
 committed. Each deliverable and where it is:
 
 | deliverable | where |
