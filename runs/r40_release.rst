@@ -162,3 +162,16 @@ cells).
 
 Flat timing was started again alone after the sign-off (``make FIGURES_STAGE=6_final FIGURES_THREADS=12
 flat-timing``, 07:53).
+
+At the slow corner (07:53 to 08:1x)::
+
+    flat_timing: 1038253 cells, 67458 in the top and 80890 in each tile
+    FIGURE flat_setup_slack_slow_ps 2.8
+    FIGURE flat_setup_tns_slow_ns 0.000
+    FIGURE flat_hold_slack_slow_ps 14.6
+    FIGURE flat_tile_port_setup_slack_slow_ps 7.6
+    FIGURE flat_tile_port_hold_slack_slow_ps 40.8
+    flat_timing: all passed at slow
+
+The fast corner was still running when this record was written; its log is
+``build/figures/6_final/flat_fast.log`` of that build.
