@@ -234,7 +234,7 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - RTL is frozen, so the buses keep their registers. The plan budgets 51 ps of OCV and the measured
        spread for those paths, and the tree stage's hold repair at both corners puts delay on them (plan,
        Hold into the tile ports).
-     - run r18: hold at global route −2.0 ps (run r15: −48.1 ps); flat timing at fast on a routed top, not run in r18
+     - run r18: hold at global route −2.0 ps (run r15: −48.1 ps); run r40: flat timing of the routed top at FF, hold +2.3 ps, +19.5 ps across the tile ports
    * - C4
      - Padding with whole BUFx4 cells (about 22.5 ps at SS) cannot bring a group 34 ps early within ±10 ps.
        At FF a cell gives 0.58 of its SS delay while the tile side scales by 0.64 to 0.71, so a group padded

@@ -7,10 +7,10 @@ behaviour across resets are specified in "Digby-RTU interface", and the design i
 
 The block is not signed off (Open items). Every figure below names the run that made it. The tile's
 figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of commit e41af0f, which the
-release run r40 (runs/r40_release.rst) rebuilt byte for byte and signed off again. The top's come from run
-r34 (runs/r34_top_signoff.rst), the top routed on that tile, and from ``make handoff`` on r34's databases,
-except where a table names r40: r40's top has the flow of the commit that the README names, and its
-sign-off ended OPEN on ``levels`` alone. Figures of earlier runs are named as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
+release run r40 (runs/r40_release.rst) rebuilt byte for byte and signed off again. The top's come from
+r40, the top routed on that tile with the flow of the commit that the README names, and from ``make
+handoff`` on r40's databases. Its sign-off ended OPEN on ``levels`` alone. Figures of earlier runs are named
+as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
 generated, so that a later run replaces them without other edits.
 
 Outline
@@ -33,7 +33,7 @@ so it changes with every change of the tile. Both levels have their origin at th
      - M1 to M7
      - ``VDD``, ``VSS``, fed on the M9 straps (the abstract lists the whole grid, M1 to M9)
      - M1 to M9 over the whole outline
-     - r34
+     - r40
    * - ``rtu_tile``
      - 188.784 x 113.940
      - M1 to M6
@@ -81,16 +81,16 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
      - 1.0%
      - 0.29% (2.01 mV)
      - 17.27 mW (0.21 mW leakage)
-     - r32, met
+     - r32, r40, met
    * - ``rtu_top``
      - 2.0%
      - ``VDD`` 1.03%, ``VSS`` 0.93%
      - 247.7 mW, of which 207.3 mW in the twelve tiles (17.27 mW each, the tile's own run)
-     - r34, met
+     - r40, met
 
 The top's drop is computed with the tiles' power, from the tile's sign-off run in the same build. With the
-mesh of M8 and M9 at a pitch of 5.4 um (run r20) the top drops 1.03% on ``VDD`` and 0.93% on ``VSS``, within
-its share.
+mesh of M8 and M9 at a pitch of 5.4 um (run r20) the top drops 1.03% on ``VDD`` (7.19 mV, over tile
+``g_tile[3]``) and 0.93% on ``VSS`` (6.53 mV, over ``g_tile[2]``) in r40, within its share, as in r34.
 
 Clocks
 ------
@@ -216,9 +216,8 @@ with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 ``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
 ``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
-The routed top of run r34 meets hold at every corner at sign-off, the input ports included, so the
-budgets above hold as written for hold. Its setup misses lie inside the block, on the pass-through bus
-(Open items).
+The routed top of run r40 meets setup (+15.5 ps at SS) and hold (+2.3 ps at FF) at every corner at
+sign-off, the ports included, so the budgets above hold as written.
 
 Resets
 ------
@@ -264,25 +263,25 @@ cells of each chain in shift order, traced on the routed database.
      - ``clk``
      - 12,129
      - the 8 chains of tile n in series (seven of 1,516 and one of 1,517)
-     - r34
+     - r40
    * - 12, 13, 14
      - ``clk``
      - 2,569, 2,569, 2,570
      - the top's own ``clk`` flops
-     - r34
+     - r40
    * - 15
      - ``csr_clk``
      - 74
      - the ``csr_clk`` flops of the register port
-     - r34
+     - r40
 
 A load of the longest chain takes 12,129 shifts, 121.3 us at 100 MHz. The data inverts at every cell, so
 stage k of a chain holds the bit shifted in inverted k − 1 times, and ``scan_out`` gives it inverted once for
 each cell of the chain. Every chain keeps to one clock, so no lockup latch is needed: ``scripts/scan_map.tcl``
-traced the 16 chains of r34's routed top (153,330 cells) and reported no change of clock, and the top's
-floorplan check holds each chain to one clock. We ran the shift simulation through every chain of the
-routed tile of r32 (``make scan-shift``, run r34); on r34's routed top it was run as listed in
-runs/r34_top_signoff.rst. No test patterns are part of the hand-off.
+traced the 16 chains of r40's routed top (153,330 cells) for the hand-off's chain table, which gives one
+clock for each chain, and the top's floorplan check on that database passes "every chain on one clock". The
+shift simulation (``make scan-shift``) passes through every chain of both routed levels of r40: the tile's 8
+(1,677 shifts) and the top's 16 (12,289 shifts), at 10 ns. No test patterns are part of the hand-off.
 
 Views
 -----
@@ -355,8 +354,8 @@ carry no ``set_units``.
 The timing views leave out driving cells because ``write_timing_model`` counts the clock port's driving
 cell into every arc.
 
-``make handoff`` on the databases of r34 wrote all 22 views, and the check passed them. The read-back
-below was made on r15's views and was not repeated on r34's. Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
+``make handoff`` on the databases of r40 wrote all 22 views, and the check passed them. The read-back
+below was made on r15's views and was not repeated on r40's. Read back at SS on the routed databases of r15, each with its SPEF, the ``func`` SDC gives the setup
 slack of sign-off at both levels (−98.3 ps at the tile, −123.0 ps at the top). The top's hold reads
 −55.1 ps against sign-off's −56.4 ps. The written file names one reference register, chosen over all three
 corners at once, and we did not trace the 1.3 ps further.
@@ -386,13 +385,13 @@ Threshold voltage and power
      - 2.4%
      - 6.1%
      - 17.27 mW
-     - r32 (``make design-figures`` in r34's build)
+     - r32 (``make design-figures`` in r40's build)
    * - ``rtu_top``, own cells
-     - 73.2%
+     - 72.9%
      - 19.1%
-     - 7.7%
+     - 8.1%
      - 40.4 mW (247.7 mW less the twelve tiles)
-     - r34
+     - r40
 
 Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
 is sign-off's, from the activity of the top testbench's workload run, and the top's own figure is its total
@@ -403,12 +402,11 @@ Open items
 
 The block is not signed off. The tile's sign-off run in r40 (on r32's databases, byte for byte) ended
 OPEN on ``rtl`` alone, under its ``tool:`` row, with every other check passing, and its ``--release`` run
-FAIL on ``rtl``. The top's of r34 failed ``slack`` and ``clocks`` and left ``levels`` open on the tile's
-row, with hold, electrical, ``rtl``, IR drop, power, routing, DRC and LVS passing. r40's top carries the
-fixes of both misses, and its sign-off ended ``SIGNOFF OPEN rtu_top (not signed off): 28 passed; open:
-levels``, with setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at
-247.7 mW. Every row below stands in signoff/pending with its figure or is one of the project's own checks,
-but the top's setup and clock-pin slew, which r40 closed.
+FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels``, with
+setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
+``levels`` open on the tile's row. TOP_RELEASE_SENTENCE The first two rows below stand in signoff/pending;
+the last is one of the project's own checks whose finer targets are reported but not held. Items closed
+since r34 are listed after them.
 
 .. list-table::
    :header-rows: 1
@@ -417,27 +415,41 @@ but the top's setup and clock-pin slew, which r40 closed.
    * - item
      - figure
      - run
-   * - tile ``rtl`` check
-     - fails on the routed tile's register copies, which ``equiv`` proves equal to the synthesized netlist,
-       which passes (a fault of the check, ``tool:``)
-     - r29
+   * - tile ``rtl`` check, and with it the top's ``levels``
+     - 2,983 of 11,841 registers fail on the routed tile's register copies, which ``equiv`` proves equal to
+       the synthesized netlist, which passes (a fault of the check, ``tool:``; the same with signoff 1.6d
+       when run again alone after r40)
+     - r29, r40
+   * - channel cells
+     - 55 cells in the channels between tiles on the routed top (project's floorplan check; 40 in r25 and
+       r27), placement repair buffers at the mouths of three channels. Three attempts missed (r25, r38)
+     - r34, r40
+   * - clock spread, finer targets
+     - 8 targets of ``make clock-spread`` miss on the routed top, worst the one register behind the tree's
+       far-sink repeater, 75.5 ps after the mean at SS; the tile clock pins lie 19.5 ps apart at SS and
+       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass
+     - r40
+
+Closed since r34:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - item
+     - figure
+     - run
    * - top setup
      - r34: −18.9 ps at SS on 3 of 23,379 endpoints (two bits of the pass-through bus after the ECO's
        reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took
-       r35's −1.1 ps to +26.5 ps (r37); r40's sign-off read +15.5 ps: closed
+       r35's −1.1 ps to +26.5 ps (r37); r40's sign-off read +15.5 ps
      - r34, r40
    * - top clock-pin slew
      - r34: one flop's clock pin at 63.3 ps at TT (limit 60) at the end of a 128 um leaf wire. The tree
-       stage now puts a repeater halfway (r39); r40's sign-off read 53.3 ps at worst: closed
+       stage now puts a repeater halfway (r39); r40's sign-off read 53.3 ps at worst
      - r34, r40
    * - flat timing
-     - setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF, not run since
-     - r15
-   * - channel cells
-     - 55 cells in the channels between tiles on the routed top (project's floorplan check; 40 in r25 and
-       r27)
-     - r34
-   * - clock spread, finer targets
-     - 8 targets of ``make clock-spread`` miss on the routed top, worst a register group 24.2 ps before the
-       mean; the tile clock pins lie 18.9 ps apart at SS (limit 20) and the pass-through pair 6.3 ps
-     - r34
+     - r15: setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF. r40, each corner alone after the
+       sign-off: setup +2.8 ps at SS and +167.5 ps at FF, hold +14.6 ps at SS and +2.3 ps at FF, and across
+       the tile ports setup +7.6 ps at SS and hold +19.5 ps at FF
+     - r15, r40

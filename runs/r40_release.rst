@@ -173,5 +173,32 @@ At the slow corner (07:53 to 08:1x)::
     FIGURE flat_tile_port_hold_slack_slow_ps 40.8
     flat_timing: all passed at slow
 
-The fast corner was still running when this record was written; its log is
-``build/figures/6_final/flat_fast.log`` of that build.
+That run was stopped at the fast corner by the end of the session, while it wrote its port reports. The
+fast corner was run again alone in the same checkout and build, with the command that ``make flat-timing``
+runs for it (``FLAT_CORNER=fast``, ``-threads 12``), from 08:51 to 09:09 the next session, at 30.2 GB::
+
+    flat_timing: 1038253 cells, 67458 in the top and 80890 in each tile
+    pass  every loaded driver annotated (0 not: , 8291 unloaded or ideal clock, ...)
+    pass  every load of an annotated driver annotated (0 not: )
+    pass  setup worst slack 167.5 ps at fast
+    pass  hold worst slack 2.3 ps at fast
+    FIGURE flat_tile_port_setup_slack_fast_ps 427.9
+    FIGURE flat_tile_port_hold_slack_fast_ps 19.5
+    flat_timing: all passed at fast
+
+Flat timing therefore passes at both corners on r40's routed top: setup +2.8 ps (SS), hold +2.3 ps (FF),
+and across the tile ports setup +7.6 ps (SS) and hold +19.5 ps (FF). Its worst hold path at FF, from
+``u_pass_west.data_out[417]`` into the fetch arbiter's queue of column 0, is the sign-off's worst hold path
+at FF (+2.3 ps), so the tiles' netlists change nothing there. The ``flat_timing`` row was taken out of
+signoff/pending.
+
+The tile's ``rtl`` check run again alone (``signoff run signoff/rtu_tile.toml --only rtl``, signoff 1.6d,
+329 s) on the same routed tile gave the same result::
+
+    OPEN  rtl          4 of 5 items passed, 329 s
+            fail registers: 2983 of 11841 registers' next states differ from the RTL: leaf_path.fa0_b_select, ...
+            note: 130 registers of the RTL have no partner: leaf_path.since_launch[3], ...
+            note: 548 registers of the final netlist have no partner: fetch.buffer_sent_q[0][0], ...
+    SIGNOFF PARTIAL rtu_tile (not signed off): 0 passed; open: rtl; not run: ...
+
+Its ``tool:`` row stays (signoff/pending).

@@ -40,7 +40,7 @@ figure is r40's; the runs are named in runs/README.rst.
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 19.5 ps at SS and 14.6 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 4.5 ps against 15; 8 finer targets of `make clock-spread` miss, worst the one register behind the tree's far-sink repeater, 75.5 ps after the mean | r40 (`make clock-spread`) | met; finer targets open |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% at 247.7 mW with the twelve tiles (r34: 1.03% on VDD, 0.93% on VSS) | r40 | met |
 | routing, LVS, DRC | clean | clean at both levels (the top's DRC on 993 of 4,961 windows) | r40 | met |
-| flat timing | 0 ps | slow corner: setup +2.8 ps, hold +14.6 ps, all items pass (r15: -206.7 ps); the fast corner had not ended at this commit | r40 (`make flat-timing`, alone after the sign-off) | slow met, fast open |
+| flat timing | 0 ps | setup +2.8 ps at SS and +167.5 ps at FF, hold +14.6 ps at SS and +2.3 ps at FF; across the tile ports setup +7.6 ps and hold +19.5 ps at worst; every item passes at both corners (r15: -206.7 ps) | r40 (`make flat-timing` alone after the sign-off; the fast corner run again alone, as the record says) | met |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 8.1% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r40 (`make design-figures`) | met, the tile's fanout at the limit |
 | RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles, r40); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40) | r34, r40 | tile open (`tool:`) |
 
@@ -56,9 +56,8 @@ off): 28 passed; open: levels`. Setup (+15.5 ps at SS), hold (+2.3 ps at FF), cl
 IR drop, power, grid, routing, DRC, LVS, `rtl`, equivalence, gate-level simulation, crossings, coverage and
 mutants pass. `levels` stays open while the tile's `rtl` row does. Of the own checks on r40's routed top,
 scan shift, the reset simulation, the clock spread's tile-pin target and the design figures pass; the
-floorplan check fails on the 55 channel cells. Flat timing, stopped for memory beside the sign-off, passed
-at the slow corner when run alone (setup +2.8 ps, hold +14.6 ps); its fast corner had not ended at this
-commit.
+floorplan check fails on the 55 channel cells. Flat timing, stopped for memory beside the sign-off, passes
+at both corners when run alone (setup +2.8 ps at SS, hold +2.3 ps at FF).
 
 ## What is closed and what is open
 
@@ -75,8 +74,6 @@ Open:
 - The top's `levels` item, open on the tile's `rtl` row.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- Flat timing at the fast corner: run alone after r40's sign-off, it had not ended at this commit (the slow
-  corner passes, +2.8 ps).
 - Cells in the channels between tiles: 55 on the routed tops of r34 and r40 (40 in r25 and r27), repair buffers at
   the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
   the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
