@@ -406,7 +406,7 @@ DRC have no figure before the clock tree and routing.
      - both
      - ``make signoff`` from an empty build; the tile's stages from 6497dcf to d363acf, the rest at 6021cb8
        (the record lists each move)
-     - both levels to sign-off (tile OPEN on rtl, top OPEN on levels); the tile's release run (FAIL on rtl)
+     - both levels to sign-off (tile OPEN on rtl, top OPEN on levels); the release runs (tile FAIL on rtl, top FAIL on levels alone); flat timing passes at both corners
      - tile: +22.1 (sign-off); top: +4.6 (placed), -20.8 (tree), -71.7 (global route), -61.6 (routed),
        +10.5 (ECO repair), +19.1 (final)
      - top: -3.08 (global route), -0.46 (routed), 0.00 (final)

@@ -202,3 +202,26 @@ The tile's ``rtl`` check run again alone (``signoff run signoff/rtu_tile.toml --
     SIGNOFF PARTIAL rtu_tile (not signed off): 0 passed; open: rtl; not run: ...
 
 Its ``tool:`` row stays (signoff/pending).
+
+The top's release run
+---------------------
+
+``signoff run signoff/rtu_top.toml --release -j 12 --out build/signoff-release/rtu_top`` in the same
+checkout and build, alone but for the flat timing of the fast corner in its first 18 minutes, from 09:09 to
+10:46 the next session::
+
+    PASS  rtl          7 of 7 items passed, 671 s
+    PASS  slack        30 of 30 items passed, 993 s
+    PASS  clocks       16 of 16 items passed, 1568 s
+    PASS  lvs          7 of 7 items passed, 2968 s
+    PASS  ir           2 of 2 items passed, 3757 s
+    PASS  drc          3 of 3 items passed, 5399 s
+            note: the deck ran on 993 of the die's 4961 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 5794 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rtu_tile: .../signoff-release/rtu_tile/report.json says FAIL [open: ...]
+    SIGNOFF FAIL rtu_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but ``levels`` passed, with the figures of the recorded run (setup +15.5 ps, hold +2.3 ps,
+247.7 mW). ``levels`` reads the tile's release report, which failed on ``rtl``, so both levels' release runs
+fail on the one ``tool:`` row.

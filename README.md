@@ -81,7 +81,8 @@ Open:
 - The clock spread's finer targets: 8 miss on r40's routed top, worst the repeater's one register, 75.5 ps
   after the mean at SS, and the pass-through groups 16.6 and 13.8 ps before it.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
-- The release: the top's `--release` run has not been made (the tile's ended FAIL on `rtl`, r40).
+- The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
+  reads the tile's release report.
 - The items in signoff/pending.
 
 ## Release 1.0
@@ -90,7 +91,9 @@ Open:
 folder. Its tile ended `SIGNOFF OPEN rtu_tile (not signed off): 26 passed; open: rtl`, and the tile's
 `signoff run signoff/rtu_tile.toml --release` ended `SIGNOFF FAIL rtu_tile (not signed off): 27 passed;
 failed: rtl`, since a release run counts no pending row. The top ended `SIGNOFF OPEN rtu_top (not signed off): 28
-passed; open: levels`; its `--release` run has not been made. `make handoff` on r40's build wrote every view,
+passed; open: levels`, and its `signoff run signoff/rtu_top.toml --release` ended `SIGNOFF FAIL rtu_top (not
+signed off): 29 passed; failed: levels`: `levels` reads the tile's release report, which failed on `rtl`, and
+every other check of the top passed again. `make handoff` on r40's build wrote every view,
 and its check passed 22 views of both levels. Release 1.0 is therefore not signed off. Nothing built is
 committed. Each deliverable and where it is:
 
