@@ -423,7 +423,8 @@ since r34 are listed after them.
      - r29, r40
    * - channel cells
      - 55 cells in the channels between tiles on the routed top (project's floorplan check; 40 in r25 and
-       r27), placement repair buffers at the mouths of three channels. Three attempts missed (r25, r38)
+       r27), placement repair buffers at the mouths of three channels. Three attempts missed (r25, r38);
+       a fourth left the channels empty but stopped in the ECO's detailed route (r41)
      - r34, r40
    * - clock spread, finer targets
      - 8 targets of ``make clock-spread`` miss on the routed top, worst the one register behind the tree's

@@ -1470,4 +1470,9 @@ their drivers read at most 53.1 ps after routing. On r35's placed top the tree s
 did (r39).
 
 *Channel cells.* The 55 repair buffers at the channels' mouths stay: three attempts, each recorded, missed
-(signoff/pending, ``check_floorplan``).
+(signoff/pending, ``check_floorplan``). A fourth (r41) made hard placement blockages over the channels'
+free row sites at the placement stage's legalization, after global placement, leaving out the rows' fixed
+edge cells, and took them away just before the ECO's fill, since the filler placer keeps out of them too. It
+left the channels empty at placement, global route and routing, with r40's slack to within a picosecond up
+to global route, and the floorplan check passed every item on the routed database. The ECO's detailed
+route then stopped with DRT-1231 on a pin 130 um from any channel, so the change was not adopted.

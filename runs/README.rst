@@ -415,6 +415,18 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - clean at sign-off at both levels
      - tile: r32's databases byte for byte
+   * - r41
+     - rtu_top
+     - r40's tile and top to the power grid; placement to the ECO at 96d0484 with the channel blockages
+       (56b1a24)
+     - the fourth attempt at the channel cells: 0 in the channels, floorplan check passes on the routed top;
+       the ECO's detailed route stopped (DRT-1231), not adopted
+     - +4.6 (placed), -20.8 (tree), -71.4 (global route), -50.0 (routed), +9.6 (ECO repair)
+     - -3.05 (global route), -0.33 (routed)
+     - -46.3 (placed), -2.2 (tree), -11.0 (global route), -29.2 (routed), +5.1 (ECO repair)
+     - 0 at global route
+     - 0 after routing; the ECO stopped
+     - 
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -426,7 +438,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39) and r40_release.rst.
+(r37 to r39), r40_release.rst and r41_top_channels.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 figures of both recorded runs of r40.

@@ -77,7 +77,10 @@ Open:
 - Cells in the channels between tiles: 55 on the routed tops of r34 and r40 (40 in r25 and r27), repair buffers at
   the channels' mouths. Three attempts missed: placement blockages made the global placer diverge or cut
   the rows under the channels' end caps, and taking the channels' row pieces out stopped legalization on
-  the fences (r38).
+  the fences (r38). A fourth, blockages over the channels' free row sites from the placement stage's
+  legalization to the ECO's fill, left the channels empty with r40's timing, and the floorplan check passed
+  on its routed top, but the ECO's detailed route stopped with DRT-1231 on a pin away from the channels, so
+  it was not adopted (r41, runs/r41_top_channels.rst).
 - The clock spread's finer targets: 8 miss on r40's routed top, worst the repeater's one register, 75.5 ps
   after the mean at SS, and the pass-through groups 16.6 and 13.8 ps before it.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
