@@ -42,7 +42,7 @@ figure is r40's; the runs are named in runs/README.rst.
 | routing, LVS, DRC | clean | clean at both levels (the top's DRC on 993 of 4,961 windows) | r40 | met |
 | flat timing | 0 ps | setup +2.8 ps at SS and +167.5 ps at FF, hold +14.6 ps at SS and +2.3 ps at FF; across the tile ports setup +7.6 ps and hold +19.5 ps at worst; every item passes at both corners (r15: -206.7 ps) | r40 (`make flat-timing` alone after the sign-off; the fast corner run again alone, as the record says) | met |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 8.1% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r40 (`make design-figures`) | met, the tile's fanout at the limit |
-| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles, r40); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40) | r34, r40 | tile open (`tool:`) |
+| RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles, r40); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40 and alone after it) | r34, r40 | tile open (`tool:`) |
 
 The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
@@ -66,9 +66,9 @@ elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both
 passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
 (`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top at sign-off apart from `levels`
-(r40), and the project's own checks (scan shift through every chain,
+(r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
-clock spread).
+clock spread). On r40's routed levels all of them pass but the top's floorplan check (the channel cells).
 
 Open:
 - The top's `levels` item, open on the tile's `rtl` row.
