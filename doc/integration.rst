@@ -405,8 +405,9 @@ OPEN on ``rtl`` alone, under its ``tool:`` row, with every other check passing, 
 FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels``, with
 setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
 ``levels`` open on the tile's row. The release runs (``--release``, which count no pending row) failed at both levels, the tile's on ``rtl``
-and the top's on ``levels`` alone (29 passed). The first two rows below stand in signoff/pending;
-the last is one of the project's own checks whose finer targets are reported but not held. Items closed
+and the top's on ``levels`` alone (29 passed). Every row below stands in signoff/pending.
+The last is the project's clock spread check, which fails on 8 finer targets while its tile-pin target and
+the pass-through pair pass. Items closed
 since r34 are listed after them.
 
 .. list-table::

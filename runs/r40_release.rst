@@ -153,8 +153,9 @@ FF), hold +2.3 ps at FF (+22.2 at SS, +11.6 at TT), clock-pin slew 53.3 ps, port
 1.03% at 247.7 mW with the twelve tiles, 28,174 synthesized cells, die 484,060 um², utilization 55.9%,
 coverage 99.5% and 98.9%, mutants 93.3% and 90%, 0.61 triangle tests a cycle over 9,939 cycles. The only
 open item is ``levels``, which follows the tile's ``rtl`` row. ``make signoff`` ended with rc 2, for the
-own checks that failed: flat timing (stopped for memory) and the top's floorplan check (the 55 channel
-cells).
+own checks that failed: flat timing (stopped for memory), the clock spread (``make clock-spread``, exit
+status 1 on its 8 missed targets; the tile-pin target and the pass-through pair pass) and the top's
+floorplan check (the 55 channel cells).
 
 ``make handoff`` in the same checkout and build, after the sign-off::
 

@@ -37,7 +37,7 @@ figure is r40's; the runs are named in runs/README.rst.
 | scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (12,129 cells), top 16 (12 through the tiles' 153,330 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`) | r40 | met |
 | slew | 320 ps | 0 pins over at SS, TT and FF at both levels (sign-off `electrical`) | r40 | met |
 | clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 56.4 ps (r40); top: `clocks` passes, 16 of 16 items (r40; the worst pin 53.4 ps at TT in the flow's own session, against 63.3 ps in r34) | r40 | met |
-| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 19.5 ps at SS and 14.6 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 4.5 ps against 15; 8 finer targets of `make clock-spread` miss, worst the one register behind the tree's far-sink repeater, 75.5 ps after the mean | r40 (`make clock-spread`) | met; finer targets open |
+| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 19.5 ps at SS and 14.6 ps at FF (4.0 and 3.4 ps at global route); pass-through pair 4.5 ps against 15; 8 finer targets of `make clock-spread` miss, worst the one register behind the tree's far-sink repeater, 75.5 ps after the mean, so `make clock-spread` fails | r40 (`make clock-spread`) | tile pins and pass-through pair met; the check fails on 8 finer targets |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.29% at 17.3 mW; top 1.03% at 247.7 mW with the twelve tiles (r34: 1.03% on VDD, 0.93% on VSS) | r40 | met |
 | routing, LVS, DRC | clean | clean at both levels (the top's DRC on 993 of 4,961 windows) | r40 | met |
 | flat timing | 0 ps | setup +2.8 ps at SS and +167.5 ps at FF, hold +14.6 ps at SS and +2.3 ps at FF; across the tile ports setup +7.6 ps and hold +19.5 ps at worst; every item passes at both corners (r15: -206.7 ps) | r40 (`make flat-timing` alone after the sign-off; the fast corner run again alone, as the record says) | met |
@@ -55,8 +55,8 @@ register clock pin far from its driver. Its `signoff run --record` ended `SIGNOF
 off): 28 passed; open: levels`. Setup (+15.5 ps at SS), hold (+2.3 ps at FF), clocks (53.3 ps), electrical,
 IR drop, power, grid, routing, DRC, LVS, `rtl`, equivalence, gate-level simulation, crossings, coverage and
 mutants pass. `levels` stays open while the tile's `rtl` row does. Of the own checks on r40's routed top,
-scan shift, the reset simulation, the clock spread's tile-pin target and the design figures pass; the
-floorplan check fails on the 55 channel cells. Flat timing, stopped for memory beside the sign-off, passes
+scan shift, the reset simulation and the design figures pass; the floorplan check fails on the 55 channel
+cells, and the clock spread check on 8 finer targets (its tile-pin target and pass-through pair pass). Flat timing, stopped for memory beside the sign-off, passes
 at both corners when run alone (setup +2.8 ps at SS, hold +2.3 ps at FF).
 
 ## What is closed and what is open
@@ -68,7 +68,8 @@ constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-
 (`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top at sign-off apart from `levels`
 (r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
-clock spread). On r40's routed levels all of them pass but the top's floorplan check (the channel cells).
+clock spread). On r40's routed levels all of them pass but two at the top: the floorplan check (the channel cells) and the
+clock spread (8 finer targets).
 
 Open:
 - The top's `levels` item, open on the tile's `rtl` row.
