@@ -46,3 +46,14 @@ foreach {prefix side} {u_pass_west west u_pass_east east} {
     [expr {$x_low / double($units)}] [expr {$x_high / double($units)}] \
     [expr {($spine_low + $clearance) / double($units)}] [expr {($spine_high - $clearance) / double($units)}]]
 }
+
+# CHANNELS
+# Blockages over the channels' free row sites, made when the stage first
+# legalizes, after global placement (flow/channels.tcl).
+source flow/channels.tcl
+proc channel_blockages_at_legalization {args} {
+  if {[llength [[ord::get_db_block] getBlockages]] == 0} {
+    make_channel_blockages
+  }
+}
+trace add execution detailed_placement enter channel_blockages_at_legalization

@@ -137,9 +137,9 @@ rtu_top_ECO_SETUP_MARGIN ?= 30
 # clock wire and its hold (run r37); the tree stage puts it in now
 # (flow/trunk.tcl), and no level has ECO steps.
 rtu_tile_ECO_SCRIPTS :=
-rtu_top_ECO_SCRIPTS :=
+rtu_top_ECO_SCRIPTS := flow/channel_fill.tcl
 rtu_tile_ECO_FILES :=
-rtu_top_ECO_FILES :=
+rtu_top_ECO_FILES := flow/channel_fill.tcl flow/channels.tcl
 rtu_tile_FINAL_SCRIPTS :=
 rtu_top_FINAL_SCRIPTS := flow/vt_swap.tcl
 rtu_tile_FINAL_FILES :=
@@ -153,7 +153,7 @@ rtu_top_BLACKBOXES := rtu_tile
 rtu_top_PARAMS := N_TILES $(N_TILES)
 rtu_tile_BLOCKS :=
 rtu_tile_PLACE_FILES :=
-rtu_top_PLACE_FILES := flow/fence.tcl
+rtu_top_PLACE_FILES := flow/fence.tcl flow/channels.tcl
 rtu_top_BLOCKS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef
 rtu_tile_VIEWS :=
 rtu_top_VIEWS := $(FLOW_BUILD)/rtu_tile/rtu_tile.lef $(FLOW_BUILD)/rtu_tile/rtu_tile_slow.lib $(FLOW_BUILD)/rtu_tile/rtu_tile_fast.lib
