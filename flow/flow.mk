@@ -135,7 +135,8 @@ rtu_top_ECO_SETUP_MARGIN ?= 30
 # that the top's ECO put ahead of the clock pin at 63.3 ps (run r34) met the
 # slew, but the reroute of its leaf net cost another register on it 13 ps of
 # clock wire and its hold (run r37); the tree stage puts it in now
-# (flow/trunk.tcl), and no level has ECO steps.
+# (flow/trunk.tcl). The top's one ECO step takes the channels' placement
+# blockages (flow/channels.tcl) away ahead of its fill (flow/channel_fill.tcl).
 rtu_tile_ECO_SCRIPTS :=
 rtu_top_ECO_SCRIPTS := flow/channel_fill.tcl
 rtu_tile_ECO_FILES :=
