@@ -267,28 +267,15 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -guide_file $out_dir/6_eco.guide -allow_congestion
-if {[dict size $nets] > 0} {
-  detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
-}
-
-# FILL
-# Each Vt has its own implant, so every flavour of filler is offered.
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
+# ECO_REROUTE=changed routes in sessions of its own (flow/eco_route.sh), since
+# a router stopped by DRT-1231 leaves its partial wires in the session: run
+# r42 routed again in the same session after taking the stopped pin's net's
+# wires and ended with 2,070 violations (1,266 shorts) through 20 iterations.
+if {$::env(ECO_REROUTE) eq "changed"} {
+  write_db $out_dir/6_eco_groute.odb
+} else {
+  if {[dict size $nets] > 0} {
+    detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
   }
+  source flow/eco_fill.tcl
 }
-filler_placement $fill_cells
-global_connect
-check_supplies
-check_antennas -report_file $out_dir/6_eco_antennas.rpt
-write_db $out_dir/6_eco.odb
-
-# EXTRACTION
-# After the database is written, since extraction drops the router's patches
-# from the session. The final stage's own steps (FINAL_SCRIPTS) read this
-# SPEF.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_eco.spef

@@ -117,6 +117,11 @@ rtu_tile_ECO_REPAIR ?= 1
 rtu_top_ECO_REPAIR ?= 1
 # ECO_REROUTE=all routes every net again from its guide after the repair, where
 # a reroute of the changed nets alone stopped with DRT-1231 (runs r17, r24).
+# With =changed the route runs in sessions of its own (flow/eco_route.sh), and
+# an attempt that stops with DRT-1231 on a pin gives that pin's net to the
+# next attempt to route as well (run r42: the top's ECO stopped on a
+# scan-enable pin in run r41; a second route in the same session kept the
+# stopped attempt's partial wires and ended with 2,070 violations).
 rtu_tile_ECO_REROUTE ?= all
 rtu_top_ECO_REROUTE ?= changed
 # The ECO repairs setup to a margin over what its reroute takes back. In run
@@ -292,7 +297,8 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_route.log
 
 $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb $$($(1)_ECO_FILES) flow-force
-	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl $$($(1)_ECO_FILES) \
+	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl flow/eco_fill.tcl \
+	  flow/eco_route.tcl flow/eco_route.sh $$($(1)_ECO_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
 	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER)
 
@@ -300,6 +306,9 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
 	$$($(1)_ENV) ECO_SCRIPTS="$$($(1)_ECO_SCRIPTS)" ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
+	@if [ "$$($(1)_ECO_REROUTE)" = changed ]; then \
+	  $$($(1)_ENV) ECO_SCRIPTS="$$($(1)_ECO_SCRIPTS)" ROUTE_END_ITER=$$(ROUTE_END_ITER) OPENROAD_BIN="$$(OPENROAD)" flow/eco_route.sh $$($(1)_DIR); \
+	fi
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_eco.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_eco.odb flow/common.tcl flow/final.tcl $$($(1)_FINAL_FILES) \
