@@ -406,8 +406,7 @@ FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 pas
 setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
 ``levels`` open on the tile's row. The release runs (``--release``, which count no pending row) failed at both levels, the tile's on ``rtl``
 and the top's on ``levels`` alone (29 passed). Every row below stands in signoff/pending.
-The last is the project's clock spread check, which fails on 8 finer targets while its tile-pin target and
-the pass-through pair pass. Items closed
+The last is the project's clock spread check, which fails on 8 targets at r40 and at r42. Items closed
 since r34 are listed after them.
 
 .. list-table::
@@ -422,16 +421,13 @@ since r34 are listed after them.
        the synthesized netlist, which passes (a fault of the check, ``tool:``; the same with signoff 1.6d
        when run again alone after r40)
      - r29, r40
-   * - channel cells
-     - 55 cells in the channels between tiles on the routed top (project's floorplan check; 40 in r25 and
-       r27), placement repair buffers at the mouths of three channels. Three attempts missed (r25, r38);
-       a fourth left the channels empty but stopped in the ECO's detailed route (r41)
-     - r34, r40
    * - clock spread, finer targets
      - 8 targets of ``make clock-spread`` miss on the routed top, worst the one register behind the tree's
        far-sink repeater, 75.5 ps after the mean at SS; the tile clock pins lie 19.5 ps apart at SS and
-       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass
-     - r40
+       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass. On r42's top the
+       tile clock pins lie 23.4 ps apart at SS, since detailed routing parts the trunk's two arms (the west
+       half-hub 19.7 ps after the east), and miss too
+     - r40, r42
 
 Closed since r34:
 
@@ -442,6 +438,14 @@ Closed since r34:
    * - item
      - figure
      - run
+   * - channel cells
+     - r40: 55 cells in the channels between tiles on the routed top (project's floorplan check), placement
+       repair buffers at the mouths of three channels. Placement blockages over the channels' free row
+       sites from the placement stage's legalization to the ECO's fill (r41), with the ECO's reroute in
+       sessions of its own (r42), leave none on r42's final database, where the floorplan check passes
+       every item. r42 came after release 1.0, and its sign-off ended as r40's (OPEN on ``levels``, setup
+       +5.3 ps at SS, hold +4.4 ps at FF); the other figures of these notes are r40's
+     - r40, r42
    * - top setup
      - r34: −18.9 ps at SS on 3 of 23,379 endpoints (two bits of the pass-through bus after the ECO's
        reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took

@@ -1469,10 +1469,14 @@ routing: each register clock pin more than 100 um from its net's driver. In r34 
 their drivers read at most 53.1 ps after routing. On r35's placed top the tree stage then ended as r35's
 did (r39).
 
-*Channel cells.* The 55 repair buffers at the channels' mouths stay: three attempts, each recorded, missed
-(signoff/pending, ``check_floorplan``). A fourth (r41) made hard placement blockages over the channels'
-free row sites at the placement stage's legalization, after global placement, leaving out the rows' fixed
-edge cells, and took them away just before the ECO's fill, since the filler placer keeps out of them too. It
-left the channels empty at placement, global route and routing, with r40's slack to within a picosecond up
-to global route, and the floorplan check passed every item on the routed database. The ECO's detailed
-route then stopped with DRT-1231 on a pin 130 um from any channel, so the change was not adopted.
+*Channel cells.* Three attempts, each recorded, missed the 55 repair buffers at the channels' mouths. The
+fourth (r41) makes hard placement blockages over the channels' free row sites at the placement stage's
+legalization, after global placement, leaving out the rows' fixed edge cells (``flow/channels.tcl``,
+``flow/fence.tcl``), and takes them away just before the ECO's fill, since the filler placer keeps out of
+them too (``flow/channel_fill.tcl``). It left the channels empty at placement, global route and routing,
+with r40's slack to within a picosecond up to global route. The ECO's detailed route of the changed nets
+then stopped with DRT-1231 on a scan-enable pin 130 um from any channel. That route now runs in sessions of
+its own (``flow/eco_route.sh``), and an attempt that stops on such a pin gives that pin's net to the next
+attempt to route too: a second route in the stopped session had kept the stopped attempt's partial wires
+(2,070 violations). On r41's routed top the second attempt routed clean, and the final database holds no
+cell in the channels (r42).

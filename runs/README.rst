@@ -427,6 +427,17 @@ DRC have no figure before the clock tree and routing.
      - 0 at global route
      - 0 after routing; the ECO stopped
      - 
+   * - r42
+     - rtu_top
+     - r41's routed top; the ECO and final stages with the scripts of 8b46e75 (the ECO's reroute in sessions of its own)
+     - top to sign-off (OPEN on levels alone, 28 passed); 0 channel cells, the top's floorplan check passes; the clock spread check
+       misses 8 targets, the tile clock pins among them (23.4 ps at SS)
+     - +9.6 (ECO repair), +5.3 (final), +5.3 (sign-off)
+     - 0.00 (final)
+     - +5.1 (ECO repair), +4.2 (final), +4.4 (sign-off)
+     - 
+     - 0 after the ECO's second route attempt; clean at sign-off
+     - DRT-1231 on the first attempt, as in r41
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -438,7 +449,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst and r41_top_channels.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst and r42_top_eco_route.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 figures of both recorded runs of r40.
