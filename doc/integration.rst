@@ -426,8 +426,9 @@ since r34 are listed after them.
        far-sink repeater, 75.5 ps after the mean at SS; the tile clock pins lie 19.5 ps apart at SS and
        14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass. On r42's top the
        tile clock pins lie 23.4 ps apart at SS, since detailed routing parts the trunk's two arms (the west
-       half-hub 19.7 ps after the east), and miss too
-     - r40, r42
+       half-hub 19.7 ps after the east), and miss too. Evening the arms by Vt in the final stage took them
+       to 7.3 ps, but flat timing then failed at SS (-15.4 ps), so that run (r43) was not adopted
+     - r40, r42, r43
 
 Closed since r34:
 

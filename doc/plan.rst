@@ -1171,6 +1171,18 @@ check on the routed top with its SPEF, also in ``make signoff``. On run r15's ro
 counts, among them the tile clock pins 28.3 ps apart at SS and a pass-through bit launched 26.0 ps after its
 capture. Flat timing (``scripts/flat_timing.tcl``) times the paths across the tile ports.
 
+*The arms after routing.* The tree stage balances the trunk's two arms from the hub to the half-hubs on
+estimates, and detailed routing can part them: on r42's final wires the west half-hub's clock came 19.7 ps
+after the east's at SS (15.0 ps at FF), 13.1 ps of it between the west arm's second and third buffers, and
+the tile clock pins lay 23.4 ps apart against 20, where global route had put them 4.0 ps apart. Every
+register of a half, top and tile alike, carries its half-hub's offset, so it shows at the tile pins and not
+in the columns' own offsets. Evening the arms by Vt in the final stage, on the ECO's extracted wires (two
+east arm buffers to RVT, r43), took the tile clock pins to 7.3 ps at SS, but the later half took its cost
+out of the paths that cross between the halves and out of the input budgets, which count from the mean
+register arrival: sign-off setup fell from +5.3 to +0.9 ps, and flat timing failed at SS (-15.4 ps on a
+``tex_in`` input into ``u_pass_west``, -11.2 ps across the tile ports). So the arms stay as routed, and the
+tile-pin target stays open with them (signoff/pending, ``clock_spread``).
+
 Port budgets
 ^^^^^^^^^^^^
 

@@ -438,6 +438,19 @@ DRC have no figure before the clock tree and routing.
      - 
      - 0 after the ECO's second route attempt; clean at sign-off
      - DRT-1231 on the first attempt, as in r41
+   * - r43
+     - rtu_top
+     - r42's ECO database; the final stage of 3123d1e on the branch ``arm-trim`` (the trunk's arms evened
+       by Vt)
+     - top to sign-off (OPEN on levels alone, 28 passed); tile clock pins 7.3 ps apart at SS and 11.6 ps at
+       FF, the clock spread check misses 7 targets; flat timing fails at SS (-15.4 ps, tile ports
+       -11.2 ps); not adopted
+     - +5.3 (final), +0.9 (sign-off), -15.4 (flat, SS)
+     - 0.00 (final)
+     - +3.5 (final), +4.4 (sign-off)
+     - 
+     - clean at sign-off
+     - two east arm buffers to RVT
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -449,7 +462,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst, r41_top_channels.rst and r42_top_eco_route.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst and r43_top_arm_trim.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 figures of both recorded runs of r40.

@@ -65,9 +65,10 @@ figures differ from the table above:
 | flat timing | 0 ps | not run on r42; the figures above are r40's | not run |
 
 Its sign-off ended `SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels`, as r40's did. Run r43
-evens the trunk's arms by Vt in the final stage on r42's ECO database (`flow/clock_trim.tcl` on the branch
-`arm-trim`): the tile clock pins then lie 7.3 ps apart at SS and 11.6 ps at FF, with 7 of the clock spread
-check's targets still missed. Its sign-off had not ended when this was written, and it is not on main.
+(runs/r43_top_arm_trim.rst) evened the trunk's arms by Vt in the final stage on r42's ECO database
+(`flow/clock_trim.tcl` on the branch `arm-trim`): the tile clock pins then lay 7.3 ps apart at SS and 11.6 ps
+at FF, and its sign-off ended as r42's, but with setup at +0.9 ps, and flat timing failed at SS (-15.4 ps on a
+`tex_in` input, -11.2 ps across the tile ports). It is not on main.
 
 The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
@@ -105,8 +106,8 @@ Open:
 - The clock spread check: 8 targets miss on r42's routed top, the tile clock pins among them (23.4 ps at
   SS against 20; r40 met it at 19.5 ps), since detailed routing parts the trunk's two arms; also the far-sink
   repeater's one register (74.7 ps after the mean), the columns' tile registers (up to 11.3 ps against 10)
-  and a west pass-through register (6.7 ps against 5). r43's arm trim takes the tile clock pins to 7.3 ps,
-  and is not on main until its sign-off has ended.
+  and a west pass-through register (6.7 ps against 5). r43's arm trim took the tile clock pins to 7.3 ps
+  but failed flat timing at SS, and is not on main.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report.
