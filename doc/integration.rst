@@ -429,6 +429,12 @@ since r34 are listed after them.
        half-hub 19.7 ps after the east), and miss too. Evening the arms by Vt in the final stage took them
        to 7.3 ps, but flat timing then failed at SS (-15.4 ps), so that run (r43) was not adopted
      - r40, r42, r43
+   * - flat timing on r42
+     - setup -8.0 ps at SS on ``tex_in`` inputs into ``u_pass_west`` (sign-off +5.4 ps on the same path;
+       r40 +2.8 ps): flat timing counts the input budgets from the mean arrival over every register, which
+       the later west half moved 7.7 ps; FF passes. The figures of these notes are r40's, where flat timing
+       passes at both corners
+     - r42
 
 Closed since r34:
 

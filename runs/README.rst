@@ -431,8 +431,8 @@ DRC have no figure before the clock tree and routing.
      - rtu_top
      - r41's routed top; the ECO and final stages with the scripts of 8b46e75 (the ECO's reroute in sessions of its own)
      - top to sign-off (OPEN on levels alone, 28 passed); 0 channel cells, the top's floorplan check passes; the clock spread check
-       misses 8 targets, the tile clock pins among them (23.4 ps at SS)
-     - +9.6 (ECO repair), +5.3 (final), +5.3 (sign-off)
+       misses 8 targets, the tile clock pins among them (23.4 ps at SS); flat timing fails at SS (-8.0 ps)
+     - +9.6 (ECO repair), +5.3 (final), +5.3 (sign-off), -8.0 (flat, SS)
      - 0.00 (final)
      - +5.1 (ECO repair), +4.2 (final), +4.4 (sign-off)
      - 

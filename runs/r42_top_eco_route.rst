@@ -111,8 +111,26 @@ pass-through bit from ``u_pass_west.data_out[110]`` to ``u_pass_east.data_out[11
 of doc/plan.rst, followed by two ``tex_in`` bits into ``u_pass_west`` (+5.4 and +6.4 ps). Hold is 2.1 ps
 better; its worst path is a ``csr_wdata`` input into ``u_csr.wdata_hold`` at FF.
 
-Flat timing was not run on r42: the cores went to the sign-off of run r43 (the same database with its arms
-evened in the final stage), so the flat timing figures of the README stay r40's.
+Flat timing (``make FIGURES_STAGE=6_final FIGURES_THREADS=12 flat-timing``), alone after r43's sign-off,
+20:24 to 21:00::
+
+    FAIL  setup worst slack -8.0 ps at slow
+    FIGURE flat_hold_slack_slow_ps 14.6
+    FIGURE flat_tile_port_setup_slack_slow_ps 5.9
+    FIGURE flat_tile_port_hold_slack_slow_ps 41.0
+    flat_timing: 1 failed at slow
+    FIGURE flat_setup_slack_fast_ps 169.7
+    FIGURE flat_hold_slack_fast_ps 3.3
+    FIGURE flat_tile_port_hold_slack_fast_ps 20.3
+    flat_timing: all passed at fast
+
+Flat timing fails at SS, where r40 passed with +2.8 ps. The worst path is the same kind as r40's, a
+``tex_in`` input into ``u_pass_west`` (``tex_in[495]``, -8.0 ps; r40: ``tex_in[502]``, +2.8 ps). Flat
+timing counts the input budgets from the mean arrival over every register, the tiles' included, and here
+that reference lies 7.7 ps later than in r40 (1,493.1 against 1,485.4 ps of external delay), since the west
+half, whose arm detailed routing made 19.7 ps slower, comes later; the clock of ``u_pass_west`` comes from
+its own branch and did not move with it. Sign-off, which counts from the top's own registers and the tile
+views, reads the same path at +5.4 ps. Flat timing is open again (signoff/pending, ``flat_timing``).
 
 The picture is the final database ``6_final.odb``, with the channels empty:
 

@@ -62,7 +62,7 @@ figures differ from the table above:
 | routing, LVS, DRC | clean | 0 router violations after the ECO's second route attempt; LVS and DRC pass (993 of 4,961 windows) | met |
 | scan chains, reset | every chain; no unknown control output | shift passes on all 16 chains; the reset simulation passes with data inputs 0 and X | met |
 | SLVT share, register fanout | at most 35%; 16 | top 8.4% of cells, at most 5 loads on a near-critical register | met |
-| flat timing | 0 ps | not run on r42; the figures above are r40's | not run |
+| flat timing | 0 ps | setup -8.0 ps at SS on a `tex_in` input into `u_pass_west` (r40: +2.8 ps), +169.7 ps at FF; hold +14.6 ps at SS and +3.3 ps at FF; across the tile ports setup +5.9 ps and hold +20.3 ps | missed at SS |
 
 Its sign-off ended `SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels`, as r40's did. Run r43
 (runs/r43_top_arm_trim.rst) evened the trunk's arms by Vt in the final stage on r42's ECO database
@@ -84,7 +84,7 @@ mutants pass. `levels` stays open while the tile's `rtl` row does. Of the own ch
 scan shift, the reset simulation and the design figures pass; the floorplan check fails on the 55 channel
 cells, and the clock spread check on 8 finer targets (its tile-pin target and pass-through pair pass). Flat timing, stopped for memory beside the sign-off, passes
 at both corners when run alone (setup +2.8 ps at SS, hold +2.3 ps at FF). On r42's top the floorplan check
-passes, and the clock spread check fails on 8 targets, the tile clock pins among them.
+passes, flat timing fails at SS (-8.0 ps), and the clock spread check fails on 8 targets, the tile clock pins among them.
 
 ## What is closed and what is open
 
@@ -108,6 +108,9 @@ Open:
   repeater's one register (74.7 ps after the mean), the columns' tile registers (up to 11.3 ps against 10)
   and a west pass-through register (6.7 ps against 5). r43's arm trim took the tile clock pins to 7.3 ps
   but failed flat timing at SS, and is not on main.
+- Flat timing on r42's top: setup -8.0 ps at SS on the `tex_in` inputs into `u_pass_west`, whose input
+  budgets count from a mean register arrival that the later west half moved 7.7 ps (r40 passed with +2.8 ps);
+  the fast corner passes.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report.
