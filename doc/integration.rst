@@ -406,7 +406,7 @@ FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 pas
 setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
 ``levels`` open on the tile's row. The release runs (``--release``, which count no pending row) failed at both levels, the tile's on ``rtl``
 and the top's on ``levels`` alone (29 passed). Every row below stands in signoff/pending.
-The last is the project's clock spread check, which fails on 8 targets at r40 and at r42. Items closed
+The last two are the project's clock spread check, which fails on 8 targets at r40 and r42 (on 7 at r43), and flat timing on r42's top. Items closed
 since r34 are listed after them.
 
 .. list-table::
