@@ -2,6 +2,25 @@ source flow/common.tcl
 
 read_db $out_dir/6_route.odb
 set_dont_use $dont_use_cells
+
+# PORT BUDGETS AND EXTRACTED TIMING
+# The routing stage's SPEF, since extraction in this session would drop the
+# router's patches. The SDC's port budgets count from the register nearest
+# the mean clock arrival as the SDC is read. Read ahead of the wires, it took
+# another register at the top: tex_in[495] read +29.7 ps here, over the 25 ps
+# under which its delay cells are made faster below, and +6.0 ps on the same
+# wires with the register that sign-off takes (run r44). So the top reads its
+# SDC after the SPEF (SDC_AHEAD_OF_WIRES in flow/flow.mk). The tile keeps the
+# SDC ahead until it is built again: its databases are those of run r32, and
+# the later reading gave another tile (run r44).
+proc eco_read_spef {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::out_dir/6_route.spef
+  }
+}
+if {!$::env(SDC_AHEAD_OF_WIRES)} {
+  eco_read_spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -13,12 +32,8 @@ if {$design eq "rtu_tile"} {
   set top_layer M7
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-# EXTRACTED TIMING
-# The routing stage's SPEF, since extraction in this session would drop the
-# router's patches.
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/6_route.spef
+if {$::env(SDC_AHEAD_OF_WIRES)} {
+  eco_read_spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

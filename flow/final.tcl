@@ -1,6 +1,14 @@
 source flow/common.tcl
 
 read_db $out_dir/6_eco.odb
+# Where the SDC comes after the wires (SDC_AHEAD_OF_WIRES, flow/eco.tcl), the
+# ECO stage's SPEF comes first, so that the port budgets count from the
+# register that sign-off takes and 6_final.sdc names it (run r44).
+if {!$::env(SDC_AHEAD_OF_WIRES)} {
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/6_eco.spef
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -142,6 +142,10 @@ rtu_top_ECO_SETUP_MARGIN ?= 30
 # clock wire and its hold (run r37); the tree stage puts it in now
 # (flow/trunk.tcl). The top's one ECO step takes the channels' placement
 # blockages (flow/channels.tcl) away ahead of its fill (flow/channel_fill.tcl).
+# Whether the ECO and final stages read the SDC ahead of the wires (flow/eco.tcl,
+# run r44): the tile does until it is built again.
+rtu_tile_SDC_AHEAD_OF_WIRES := 1
+rtu_top_SDC_AHEAD_OF_WIRES := 0
 rtu_tile_ECO_SCRIPTS :=
 rtu_top_ECO_SCRIPTS := flow/channel_fill.tcl
 rtu_tile_ECO_FILES :=
@@ -300,10 +304,11 @@ $$($(1)_DIR)/6_eco.stamp: $$($(1)_DIR)/6_route.odb $$($(1)_ECO_FILES) flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/sweep.tcl flow/eco_fill.tcl \
 	  flow/eco_route.tcl flow/eco_route.sh $$($(1)_ECO_FILES) \
 	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) $$($(1)_SETTINGS) ECO_REPAIR=$$($(1)_ECO_REPAIR) \
-	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER)
+	  ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) \
+	  SDC_AHEAD_OF_WIRES=$$($(1)_SDC_AHEAD_OF_WIRES)
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
-	$$($(1)_ENV) ECO_SCRIPTS="$$($(1)_ECO_SCRIPTS)" ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
+	$$($(1)_ENV) SDC_AHEAD_OF_WIRES=$$($(1)_SDC_AHEAD_OF_WIRES) ECO_SCRIPTS="$$($(1)_ECO_SCRIPTS)" ECO_REPAIR=$$($(1)_ECO_REPAIR) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ROUTE_END_ITER=$$(ROUTE_END_ITER) FLOW_STAGE=flow/eco.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_eco.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_eco.log
 	@if [ "$$($(1)_ECO_REROUTE)" = changed ]; then \
@@ -312,10 +317,10 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.stamp
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_eco.odb flow-force
 	@$$(STAMP) $$@ $$($(1)_DIR)/6_eco.odb flow/common.tcl flow/final.tcl $$($(1)_FINAL_FILES) \
-	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS)
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- $$(FLOW_SETTINGS) SDC_AHEAD_OF_WIRES=$$($(1)_SDC_AHEAD_OF_WIRES)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$($(1)_ENV) FINAL_SCRIPTS="$$($(1)_FINAL_SCRIPTS)" FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
+	$$($(1)_ENV) SDC_AHEAD_OF_WIRES=$$($(1)_SDC_AHEAD_OF_WIRES) FINAL_SCRIPTS="$$($(1)_FINAL_SCRIPTS)" FLOW_STAGE=flow/final.tcl $$(OPENROAD) -exit -no_init flow/run_stage.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_final.log; exit 1; }
 	@flow/check_log.sh $$($(1)_DIR)/logs/6_final.log
 
