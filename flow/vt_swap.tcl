@@ -67,6 +67,80 @@ proc vt_swappable {inst} {
 
 set vt_swapped {}
 set vt_barred {}
+
+# INPUT PATHS AGAINST THE WHOLE BLOCK'S MEAN
+# Sign-off counts the port budgets from the mean clock arrival at the top's
+# own registers, and flat timing (scripts/flat_timing.tcl) at every register,
+# the tiles' included, whose mean lies later: an input path read 13.5 ps less
+# there in run r44 (l1_ret_tag[14] into the enable of a clock gate, +13.1 ps
+# here and -0.4 ps flat) and 16.4 ps less in run r43. Outputs gain by the same
+# offset. So paths from inputs under a margin of 20 ps take the swaps below
+# first, and a clock gate at the end of one takes its next faster flavour:
+# the RVT ICGx2 needs 81 ps of enable setup at SS, and its LVT twin 26 ps
+# less, for a clock 5.2 ps earlier at its output (run r44). These swaps stand
+# only if setup and hold over the whole design stay at their figures before
+# them or over the margins.
+set vt_input_margin 20.0
+proc vt_faster {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master ne "NULL"} {
+      return $twin_master
+    }
+  }
+  return ""
+}
+set vt_setup_before [worst_slack -max]
+set vt_hold_before [worst_slack -min]
+set input_swaps {}
+set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $vt_input_margin \
+  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+foreach end $ends {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [vt_db_inst [get_full_name $cell]]
+    if {$inst eq "NULL" || [dict exists $input_swaps [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[get_property $pin direction] eq "input" && [string match ICG* $master]
+        && [lindex [get_property $end points] end] eq $point} {
+      set twin [vt_faster $inst]
+    } elseif {[get_property $pin direction] eq "output" && [vt_swappable $inst]} {
+      set twin [vt_twin $inst]
+    } else {
+      continue
+    }
+    if {$twin eq ""} continue
+    dict set input_swaps [$inst getName] $master
+    $inst swapMaster $twin
+  }
+}
+if {[dict size $input_swaps] > 0} {
+  vt_annotate
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  set kept [expr {$setup_after >= min($vt_setup_before, $vt_setup_margin)
+    && $hold_after >= min($vt_hold_before, $vt_hold_margin)}]
+  puts [format "vt_swap: %d input paths under %.1f ps, %d cells faster, setup %.1f ps, hold %.1f ps, %s" \
+    [llength $ends] $vt_input_margin [dict size $input_swaps] $setup_after $hold_after [expr {$kept ? "kept" : "undone"}]]
+  dict for {name master} $input_swaps {
+    if {$kept} {
+      puts "vt_swap: input path cell $name $master -> [[[$vt_block findInst $name] getMaster] getName]"
+      dict set vt_swapped $name $master
+    } else {
+      [$vt_block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      dict set vt_barred $name 1
+    }
+  }
+  if {!$kept} {
+    vt_annotate
+  }
+} else {
+  puts [format "vt_swap: %d input paths under %.1f ps, no cell faster" [llength $ends] $vt_input_margin]
+}
+
 for {set pass 1} {$pass <= 3} {incr pass} {
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay max -slack_max $vt_setup_margin \
