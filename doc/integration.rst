@@ -406,8 +406,8 @@ FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 pas
 setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
 ``levels`` open on the tile's row. The release runs (``--release``, which count no pending row) failed at both levels, the tile's on ``rtl``
 and the top's on ``levels`` alone (29 passed). Every row below stands in signoff/pending.
-The last two are the project's clock spread check, which fails on 8 targets at r40 and r42 (on 7 at r43), and flat timing on r42's top. Items closed
-since r34 are listed after them.
+The last is the project's clock spread check, which fails on 8 targets at r40 and r42 and on 10 at r44 (on 7 at r43 and r45). Items closed
+since r34 are listed after it.
 
 .. list-table::
    :header-rows: 1
@@ -424,17 +424,12 @@ since r34 are listed after them.
    * - clock spread, finer targets
      - 8 targets of ``make clock-spread`` miss on the routed top, worst the one register behind the tree's
        far-sink repeater, 75.5 ps after the mean at SS; the tile clock pins lie 19.5 ps apart at SS and
-       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass. On r42's top the
-       tile clock pins lie 23.4 ps apart at SS, since detailed routing parts the trunk's two arms (the west
-       half-hub 19.7 ps after the east), and miss too. Evening the arms by Vt in the final stage took them
-       to 7.3 ps, but flat timing then failed at SS (-15.4 ps), so that run (r43) was not adopted
-     - r40, r42, r43
-   * - flat timing on r42
-     - setup -8.0 ps at SS on ``tex_in`` inputs into ``u_pass_west`` (sign-off +5.4 ps on the same path;
-       r40 +2.8 ps): flat timing counts the input budgets from the mean arrival over every register, which
-       the later west half moved 7.7 ps; FF passes. The figures of these notes are r40's, where flat timing
-       passes at both corners
-     - r42
+       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass. On r44's top the
+       tile clock pins lie 24.6 ps apart at SS, since detailed routing parts the trunk's two arms (the west
+       half-hub 20.9 ps after the east), and miss too, with 10 targets in all. Evening the arms by Vt took
+       them to 7.3 ps (r43, which failed flat timing at SS) and 7.4 ps (r45, which passed flat timing with
+       +1.0 ps of hold and has no sign-off); neither was adopted
+     - r40, r44, r43, r45
 
 Closed since r34:
 
@@ -453,6 +448,13 @@ Closed since r34:
        every item. r42 came after release 1.0, and its sign-off ended as r40's (OPEN on ``levels``, setup
        +5.3 ps at SS, hold +4.4 ps at FF); the other figures of these notes are r40's
      - r40, r42
+   * - flat timing on r42
+     - setup -8.0 ps at SS on ``tex_in[495]`` into ``u_pass_west``: the ECO and final stages read the SDC
+       ahead of the wires and counted the port budgets from another register than sign-off's, so two delay
+       cells stayed on the path. With the SDC after the wires, and a final-stage margin of 20 ps on input
+       paths (one clock gate to LVT), flat timing passes at both corners on r44 (setup +5.3 ps at SS, hold
+       +3.3 ps at FF), whose sign-off ended as r42's (setup +5.3 ps, hold +3.4 ps)
+     - r42, r44
    * - top setup
      - r34: −18.9 ps at SS on 3 of 23,379 endpoints (two bits of the pass-through bus after the ECO's
        reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took

@@ -1180,7 +1180,10 @@ in the columns' own offsets. Evening the arms by Vt in the final stage, on the E
 east arm buffers to RVT, r43), took the tile clock pins to 7.3 ps at SS, but the later half took its cost
 out of the paths that cross between the halves and out of the input budgets, which count from the mean
 register arrival: sign-off setup fell from +5.3 to +0.9 ps, and flat timing failed at SS (-15.4 ps on a
-``tex_in`` input into ``u_pass_west``, -11.2 ps across the tile ports). So the arms stay as routed, and the
+``tex_in`` input into ``u_pass_west``, -11.2 ps across the tile ports). Making the later (west) arm
+faster instead, by SLVT ahead of the ECO's repair (r45, branch ``arm-trim-eco``), took them to 7.4 ps at
+SS and 12.7 ps at FF, with the ECO's repair seeing the crossing paths, and flat timing passed at both corners,
+but hold was +1.0 ps in the final stage and in flat timing at FF, and no sign-off has run on it. So the arms stay as routed, and the
 tile-pin target stays open with them (signoff/pending, ``clock_spread``).
 
 Port budgets
@@ -1492,3 +1495,21 @@ its own (``flow/eco_route.sh``), and an attempt that stops on such a pin gives t
 attempt to route too: a second route in the stopped session had kept the stopped attempt's partial wires
 (2,070 violations). On r41's routed top the second attempt routed clean, and the final database holds no
 cell in the channels (r42).
+
+*Port budgets in the flow.* The SDC's port budgets count from the register nearest the mean clock arrival,
+which is chosen as the SDC is read. The ECO and final stages read it ahead of the wires, on arrivals
+without wire delay, and so took another register than sign-off does: ``tex_in[495]`` read +29.7 ps in the
+ECO's view and +6.0 ps on the same wires with sign-off's register. Its two delay cells (``HB4xp67``,
+266 ps at SS, for 57 ps of hold slack at FF) were therefore not made faster, and flat timing failed at SS
+(r42: -8.0 ps). The top's ECO and final stages now read the SDC after the SPEF (``SDC_AHEAD_OF_WIRES`` in
+``flow/flow.mk``). The tile keeps the old order while its databases are r32's: with the new order its ECO
+gave another tile. The tree and global-route stages still read the SDC ahead of their estimates, so their
+repairs of port paths count from another register; the ECO corrects that on the routed wires.
+
+Flat timing counts the input budgets from the mean over every register, the tiles' included, which lay
+13.5 ps after the mean over the top's own registers at SS in r44. The final stage therefore first treats
+paths from inputs under a margin of 20 ps: their cells take the SLVT swaps, and a clock gate at the end of
+such a path takes its next faster flavour, since the RVT ``ICGx2`` needs 81 ps of enable setup at SS. The
+swaps stand only if setup and hold over the design keep their figures. On r44 one gate went to LVT, and
+flat timing passed at SS (+5.3 ps). That gate's register group came 5.2 ps earlier, which took column 5's
+tile-register offset over its 10 ps target (r44).

@@ -451,6 +451,31 @@ DRC have no figure before the clock tree and routing.
      - 
      - clean at sign-off
      - two east arm buffers to RVT
+   * - r44
+     - rtu_top
+     - r41's routed top; the ECO and final stages of 5f9f0f8 (the SDC after the wires), then the final stage
+       of 637897a (input paths under 20 ps); the stages before the ECO held by their stamps
+     - top to sign-off (OPEN on levels alone, 28 passed); flat timing passes at both corners (+5.3 ps at SS,
+       +3.3 ps hold at FF); 0 channel cells; the clock spread check misses 10 targets, the tile clock pins
+       among them (24.6 ps at SS)
+     - +7.3 (ECO repair), +5.3 (final), +5.3 (sign-off), -0.4 then +5.3 (flat, SS)
+     - 0.00 (final)
+     - +5.1 (ECO repair), +3.9 (final), +3.4 (sign-off)
+     - 
+     - 0 after the ECO's second route attempt; clean at sign-off
+     - 71 delay cells made faster (r42: 32); one clock gate to LVT
+   * - r45
+     - rtu_top
+     - as r44's first final database, with 2fef834 on the branch ``arm-trim-eco`` (the later arm to SLVT ahead
+       of the ECO's repair); its final stage again at e4e2c26 (637897a's input-path step)
+     - final and clock spread: tile clock pins 7.4 ps at SS, 7 targets missed; hold +1.0 ps; flat timing
+       passes at SS (+5.3 ps, tile ports +14.2 ps), and at FF (hold +1.0 ps); no sign-off; not adopted
+     - +9.6 (ECO repair), +5.3 (final)
+     - 0.00 (final)
+     - +1.0 (final)
+     - 
+     - 0 after the ECO's second route attempt
+     - three west arm buffers to SLVT
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -462,7 +487,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst and r43_top_arm_trim.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst and r45_top_arm_trim_eco.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-figures of both recorded runs of r40.
+tile's figures of r40 and the top's of r44, whose sign-off was recorded after r40's.

@@ -16,16 +16,16 @@ rtu_tile,timed_endpoints,49022
 rtu_tile,wire_length_um,479315
 rtu_top,bench_cycles,9939
 rtu_top,bench_triangle_tests_per_cycle,0.61
-rtu_top,cell_area_um2,10536.1
+rtu_top,cell_area_um2,10526.3
 rtu_top,core_area_um2,482412
 rtu_top,die_area_um2,484060
 rtu_top,excepted_endpoints,416
 rtu_top,exceptions,20
-rtu_top,hold_slack_ns,0.004426
+rtu_top,hold_slack_ns,0.003448
 rtu_top,max_delays_ns,16.111
 rtu_top,period_ns,1.111
-rtu_top,power_mw,247.698
-rtu_top,setup_slack_ns,0.005296
+rtu_top,power_mw,247.715
+rtu_top,setup_slack_ns,0.005284
 rtu_top,synth_cells,28174
 rtu_top,timed_endpoints,48376
-rtu_top,wire_length_um,2.66033e+06
+rtu_top,wire_length_um,2.65987e+06

@@ -7,9 +7,9 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Routed top: two rows of six tiles around the spine](runs/r42_top_route.png)
+![Routed top: two rows of six tiles around the spine](runs/r44_top_route.png)
 
-*Routed top, run r42 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends; no
+*Routed top, run r44 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends; no
 cell in the channels between tiles). The release run r40's picture is runs/r40_top_route.png.*
 
 ## Targets and results
@@ -18,7 +18,7 @@ The figures are from run r40 (runs/r40_release.rst), the release run: `make sign
 folder, with the checkout at commit 6021cb8 for the top's flow and its sign-off (the tile's stages ran at
 commits whose tile files are the same; the record lists each). The tile's databases are those of run r32
 byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Every
-figure of this table is r40's; the top of main's flow since then follows it (run r42). The runs are named in runs/README.rst.
+figure of this table is r40's; the top of main's flow since then follows it (run r44). The runs are named in runs/README.rst.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -45,30 +45,37 @@ figure of this table is r40's; the top of main's flow since then follows it (run
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.1%, top 8.1% of cells; at most 16 loads on a near-critical register of the tile, 5 at the top | r40 (`make design-figures`) | met, the tile's fanout at the limit |
 | RTL against netlist | every point | top: passes (19 of 32,067 points on 20,000 random cycles, r40); tile: 2,983 of 11,841 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same with signoff 1.6d in r40 and alone after it) | r34, r40 | tile open (`tool:`) |
 
-### The top after release 1.0: run r42
+### The top after release 1.0: run r44
 
-Run r42 (runs/r42_top_eco_route.rst) is the top of main's flow since commit 8b46e75: r40's tile, and r41's
-placement blockages over the channels with the ECO's reroute in sessions of its own. Its ECO, final stage and
-sign-off ran with the scripts of 8b46e75 on r41's routed top; it is not a clean `make signoff`. Where its
+Run r44 (runs/r44_top_sdc_order.rst) is the top of main's flow since commit 637897a: r40's tile, r41's
+placement blockages over the channels, the ECO's reroute in sessions of its own (r42), and two changes of
+its own. The top's ECO and final stages read the SDC after the wires, so that the port budgets count from
+the register that sign-off takes; read ahead of them, they counted from another one, and the ECO left two
+delay cells on `tex_in[495]` that flat timing then failed on (r42: -8.0 ps at SS). The final stage gives
+paths from inputs a margin of 20 ps, since flat timing counts the input budgets from a mean 13.5 ps later;
+there one clock gate took its LVT twin. r44's ECO, final stage and sign-off ran on r41's routed top in a
+copy of r42's build, with the stamps of the earlier stages held; it is not a clean `make signoff`. Where its
 figures differ from the table above:
 
-| target | limit | measured in r42 | status |
+| target | limit | measured in r44 | status |
 |---|---|---|---|
-| clock, top | 1.111 ns at SS | setup +5.3 ps at SS (a pass-through bit's one-cycle crossing), hold +4.4 ps at FF; `slack` passes, 30 of 30 items | met |
+| clock, top | 1.111 ns at SS | setup +5.3 ps at SS (a pass-through bit's one-cycle crossing), hold +3.4 ps at FF; `slack` passes, 30 of 30 items | met |
 | cells in the channels between tiles | none (doc/plan.rst) | 0 on the final database; the top's floorplan check passes every item (r40: 55) | met |
-| top clock spread | about 20 ps between tile clock pins | 23.4 ps at SS and 17.9 ps at FF: detailed routing parts the trunk's two arms (the west half-hub 19.7 ps after the east at SS); `make clock-spread` fails on 8 targets | missed |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | 54.8 ps; port skew 30.9 ps; `clocks` passes, 16 of 16 items | met |
+| top clock spread | about 20 ps between tile clock pins | 24.6 ps at SS and 18.7 ps at FF: detailed routing parts the trunk's two arms (the west half-hub 20.9 ps after the east at SS); `make clock-spread` fails on 10 targets | missed |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | 54.8 ps; port skew 31.4 ps; `clocks` passes, 16 of 16 items | met |
 | static IR drop | top 2.0% | 1.03% at 247.7 mW with the twelve tiles | met |
 | routing, LVS, DRC | clean | 0 router violations after the ECO's second route attempt; LVS and DRC pass (993 of 4,961 windows) | met |
 | scan chains, reset | every chain; no unknown control output | shift passes on all 16 chains; the reset simulation passes with data inputs 0 and X | met |
-| SLVT share, register fanout | at most 35%; 16 | top 8.4% of cells, at most 5 loads on a near-critical register | met |
-| flat timing | 0 ps | setup -8.0 ps at SS on a `tex_in` input into `u_pass_west` (r40: +2.8 ps), +169.7 ps at FF; hold +14.6 ps at SS and +3.3 ps at FF; across the tile ports setup +5.9 ps and hold +20.3 ps | missed at SS |
+| SLVT share, register fanout | at most 35%; 16 | top 8.42% of cells, at most 5 loads on a near-critical register | met |
+| flat timing | 0 ps | setup +5.3 ps at SS and +174.5 ps at FF, hold +14.6 ps at SS and +3.3 ps at FF; across the tile ports setup +7.1 ps and hold +16.4 ps at worst; every item passes at both corners (r42: -8.0 ps at SS) | met |
 
-Its sign-off ended `SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels`, as r40's did. Run r43
-(runs/r43_top_arm_trim.rst) evened the trunk's arms by Vt in the final stage on r42's ECO database
-(`flow/clock_trim.tcl` on the branch `arm-trim`): the tile clock pins then lay 7.3 ps apart at SS and 11.6 ps
-at FF, and its sign-off ended as r42's, but with setup at +0.9 ps, and flat timing failed at SS (-15.4 ps on a
-`tex_in` input, -11.2 ps across the tile ports). It is not on main.
+Its sign-off ended `SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels`, as r40's and r42's
+did. Run r42 (runs/r42_top_eco_route.rst) had the same top with the SDC read ahead of the wires: the same
+sign-off verdict, flat timing -8.0 ps at SS, 8 clock spread misses. Runs r43 and r45 (runs/r43_top_arm_trim.rst,
+runs/r45_top_arm_trim_eco.rst) evened the trunk's arms by Vt, r43 by slowing the earlier arm in the final
+stage and r45 by making the later arm faster ahead of the ECO's repair. Both met the tile-pin target
+(7.3 and 7.4 ps at SS). r43 failed flat timing at SS (-15.4 ps); r45 passed flat timing at both corners, but with
++1.0 ps of hold at FF, and has no sign-off. Neither is on main.
 
 The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
@@ -83,8 +90,9 @@ IR drop, power, grid, routing, DRC, LVS, `rtl`, equivalence, gate-level simulati
 mutants pass. `levels` stays open while the tile's `rtl` row does. Of the own checks on r40's routed top,
 scan shift, the reset simulation and the design figures pass; the floorplan check fails on the 55 channel
 cells, and the clock spread check on 8 finer targets (its tile-pin target and pass-through pair pass). Flat timing, stopped for memory beside the sign-off, passes
-at both corners when run alone (setup +2.8 ps at SS, hold +2.3 ps at FF). On r42's top the floorplan check
-passes, flat timing fails at SS (-8.0 ps), and the clock spread check fails on 8 targets, the tile clock pins among them.
+at both corners when run alone (setup +2.8 ps at SS, hold +2.3 ps at FF). On r44's top the floorplan check,
+scan shift, the reset simulation, the design figures and flat timing pass, and the clock spread check fails
+on 10 targets, the tile clock pins among them.
 
 ## What is closed and what is open
 
@@ -96,21 +104,20 @@ constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-
 (r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread). On r40's routed levels all of them pass but two at the top: the floorplan check (the channel cells) and the
-clock spread (8 finer targets). The channel cells are closed in r42 (after release 1.0): its final database
-has none, and the top's floorplan check passes every item there.
+clock spread (8 finer targets). The channel cells are closed in r42 (after release 1.0), and flat timing
+on the same top in r44, where every own check passes but the clock spread.
 
 Open:
 - The top's `levels` item, open on the tile's `rtl` row.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
-- The clock spread check: 8 targets miss on r42's routed top, the tile clock pins among them (23.4 ps at
+- The clock spread check: 10 targets miss on r44's routed top, the tile clock pins among them (24.6 ps at
   SS against 20; r40 met it at 19.5 ps), since detailed routing parts the trunk's two arms; also the far-sink
-  repeater's one register (74.7 ps after the mean), the columns' tile registers (up to 11.3 ps against 10)
-  and a west pass-through register (6.7 ps against 5). r43's arm trim took the tile clock pins to 7.3 ps
-  but failed flat timing at SS, and is not on main.
-- Flat timing on r42's top: setup -8.0 ps at SS on the `tex_in` inputs into `u_pass_west`, whose input
-  budgets count from a mean register arrival that the later west half moved 7.7 ps (r40 passed with +2.8 ps);
-  the fast corner passes.
+  repeater's one register (75.4 ps after the mean), the columns' tile registers (up to 11.3 ps against 10,
+  column 5 since r44's LVT clock gate) and a west pass-through register (6.8 ps against 5). The arm trims
+  of r43 and r45 met the tile-pin target; r43 failed flat timing at SS; r45 passed it with +1.0 ps of hold and
+  has no sign-off. Neither is on main.
+- r42 and r44 are not clean `make signoff` runs: they ran from r41's routed top in copied builds.
 - The tile is 74,931 cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES` stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report.
@@ -155,7 +162,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (read in place, never copi
 | `make test` | the CI test: cases regenerated and compared, benches and mutants at both levels, the tile through placement and the top's floorplan and power grid on the placed tile's views, early checks, the floorplan and scan checks of both levels (the top's before placement) |
 | `make cases` | regenerates tests/cases from the model (doc/plan.rst, Reference model); `make check-cases` compares them, `make model-selftest` checks the model itself |
 | `make rtu_tile-place`, `make rtu_top-place` | synthesis, floorplan, power grid and placement of a level; `rtu_tile_PLACE_SETUP_MARGIN` and `rtu_tile_CTS_SETUP_MARGIN` set the setup margins of placement and the tree, `rtu_tile_CLONE_WINDOW` the cloning window and `rtu_tile_WIRE_RC` the wire estimates before routing (likewise `rtu_top_`) |
-| `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router; `rtu_tile_ECO_REPAIR` (likewise `rtu_top_`) is 1 for setup and hold repair in the ECO stage (the default at both levels), `hold` for hold alone and 0 for the sweep and fill only, `rtu_tile_ECO_SETUP_MARGIN` its setup margin (tile 25 ps, top 30), and `rtu_tile_ECO_REROUTE` `all` to route every net again after the repair (the tile's default) or `changed` (the top's), whose route runs in sessions of its own and, after a stop with DRT-1231, routes the stopped pin's net too (`flow/eco_route.sh`); `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing; `TILE_CORE_UM` the tile's core (default the freeze outline, empty to compute it) |
+| `make rtu_tile-cts`, `-groute`, `-route`, `-eco`, `-final`, `-gds` (likewise `rtu_top`) | the later stages of a level, each from the one before; `ROUTE_END_ITER` caps the detailed router; `rtu_tile_ECO_REPAIR` (likewise `rtu_top_`) is 1 for setup and hold repair in the ECO stage (the default at both levels), `hold` for hold alone and 0 for the sweep and fill only, `rtu_tile_ECO_SETUP_MARGIN` its setup margin (tile 25 ps, top 30), and `rtu_tile_ECO_REROUTE` `all` to route every net again after the repair (the tile's default) or `changed` (the top's), whose route runs in sessions of its own and, after a stop with DRT-1231, routes the stopped pin's net too (`flow/eco_route.sh`); `rtu_top_SDC_AHEAD_OF_WIRES` is 0 where the ECO and final stages read the SDC after the wires (the top) and 1 where they read it first (the tile, whose databases are r32's); `rtu_top_GRT_RESISTANCE_AWARE` sets resistance-aware global routing; `TILE_CORE_UM` the tile's core (default the freeze outline, empty to compute it) |
 | `make rtu_tile-views` | the tile's LEF and one Liberty view a corner, from `ABSTRACT_STAGE` (default `6_final`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, and the scan chains (STIL and a table), then a check that fails on any view missing, empty or not of its kind (doc/integration.rst, Views) |
 | `make handoff-bad` | the same check on a copy of the hand-off with one view removed and one emptied, which passes only if the check fails on both |
