@@ -5,7 +5,7 @@ This is what is seen at the ports of ``rtu_top`` and ``rtu_tile`` and in the reg
 and driven at the rising edge of its clock. The bit layouts of rays, hits, requests, tags, nodes and leaf
 blocks are given in the plan (section Data formats), and the arithmetic that decides a hit in the plan
 (section Numerics). A result at the hit port is checked bit for bit against the model's brute-force closest
-hit over the whole scene.
+hit over the whole scene, for every ray whose result the plan specifies (section Numerics, Ray setup).
 
 Top ports
 ---------
@@ -207,10 +207,11 @@ and ready are both sampled high. Once valid is high, the data and tag hold and v
 transfer. Ready may change at any time and does not wait for valid. The block follows this rule on its
 outputs except in a core reset, which withdraws them (section Resets).
 
-* Ray port. The block takes at most one ray a cycle. A ray is invalid (see the plan, section Numerics) when a
-  field is a NaN, when the origin, the direction or tmin holds an infinity, or when the direction is zero
-  after the flush of subnormals. Such a ray is taken like any other, makes no fetch and returns a miss.
-  While ``CTRL[0]`` is 0, ``ray_ready`` is low.
+* Ray port. The block takes at most one ray every four cycles and at most two in any 18 cycles. A ray is
+  invalid (see the plan, section Numerics) when a field is a NaN, when the origin, the direction or tmin holds
+  an infinity, or when the direction is zero after the flush of subnormals. Such a ray is taken like any
+  other, makes no fetch and returns a miss. A write to ``CTRL[0]`` performed at ``clk`` edge P acts on
+  ``ray_ready`` from edge P + 2.
 * Hit port. Every ray that is taken returns exactly one result, a hit or the miss encoding, with its tag.
   Results come back in any order. The scheduler must keep the tags of rays inside the block distinct, and
   results are matched to rays by tag alone.
@@ -220,8 +221,9 @@ outputs except in a core reset, which withdraws them (section Resets).
   refuses one. Every request that the L1 took gets exactly one return with the request's tag, in any order
   and after any delay. The L1 must not return, after ``rst_n`` rises, a beat for a request that it took
   before ``rst_n`` rose.
-* Pass-through. ``tex_out`` sampled at edge k equals ``tex_in`` sampled at edge k − 2, in every mode and
-  across every reset, because the two register stages have no reset and no logic between them.
+* Pass-through. ``tex_out`` sampled at edge k equals ``tex_in`` sampled at edge k − 2, in ``func`` and
+  across every reset, because the two register stages have no reset and no logic between them. In ``shift``
+  the two stages are scan cells of chains 12 to 14, and ``tex_out`` carries chain data.
 
 The L1 data that the block reads must not change while rays are inside, because the block keeps no
 coherence with it.
@@ -252,7 +254,7 @@ read 0 and ignore writes.
      - CTRL
      - RW
      - 0x00000001
-     - [0] ray port enable, 0 holds ``ray_ready`` low
+     - [0] ray port enable, 0 holds ``ray_ready`` low from the second edge after the write
    * - 0x08
      - ROOT
      - RW
@@ -280,8 +282,9 @@ read 0 and ignore writes.
      - beats that reached the west end of the return bus, wrapping
 
 A counter read returns the value held at the ``clk`` edge at which the read is performed, before any
-increment at that edge. BEATS counts a beat when it reaches the west end of the return bus, a few cycles
-after ``l1_ret_valid``, so a read can miss beats that are still on the bus. ``csr_addr`` is decoded on all
+increment at that edge. STATUS is read like the counters, before any transfer at the access edge. BEATS
+counts a beat when it reaches the west end of the return bus, a few cycles after ``l1_ret_valid``, so a read
+can miss beats that are still on the bus. ``csr_addr`` is decoded on all
 eight bits.
 
 Register handshake
@@ -304,6 +307,9 @@ request that is taken at ``csr_clk`` edge K (the first edge that samples ``csr_r
 the third ``clk`` edge after edge K, and ``csr_ack`` is sampled high at edge K + 4. That count assumes each
 synchronizer flop settles at the edge that samples its input, as in RTL simulation. In silicon each
 crossing can take one edge more, so a requester waits for ``csr_ack`` and does not count edges.
+
+Outside resets the handshake works at any ratio of the two clocks. The edge counts and minimum reset lengths
+hold at the periods of the clock table. ``csr_clk`` may stop between accesses while ``csr_rst_n`` is high.
 
 Resets
 ------
@@ -361,8 +367,9 @@ every later edge until the stated end.
    * - ``tex_out``
      - unaffected
 
-A core reset drops every ray inside the block without a result. Between edge 1 and edge 3 the outputs may
-still transfer, and such a transfer is part of the traffic that the reset discards. ``ray_ready`` rises only
+A core reset drops every ray inside the block without a result. Until edge 3 the outputs follow the transfer
+rule, so a result or request offered at edge 1 or 2 is held or transferred, and such a transfer is part of
+the traffic that the reset discards. ``ray_ready`` rises only
 once every tile and the spine have left reset. The farthest tile column runs from edge R + C + 3 (two edges
 of synchronizer, C column registers and the tile's pin register). The release counter counts C + 6 edges
 from edge R + 2, the first at which the synchronized reset is high, so the core is ready from edge
@@ -409,11 +416,12 @@ Which writes land
      - not yet performed when the request is cut at edge C3
      - does not land
    * - both together
-     - any write before both have ended
-     - does not land or is cleared, and every register holds its reset value
+     - dropped at the register port reset
+     - does not land or is cleared
    * - both together
-     - the first write after both have ended
-     - lands at the first ``clk`` edge at which the core is ready, and is acknowledged after it
+     - requested at edge CR + 2 or later
+     - performed at the later of ``clk`` edge R + C + 8 and the third ``clk`` edge after the ``csr_clk`` edge
+       that takes it, lands and is acknowledged
 
 A write lands whole or not at all. Since the requester cannot tell which applies to a write interrupted by
 ``csr_rst_n``, it repeats that write after the reset.
@@ -424,9 +432,10 @@ First transfer after a reset
 The table gives, for every port, the first edge at which a transfer can take place after each reset, so
 that a testbench can check it exactly. ``clk`` edges are counted as under Core reset and ``csr_clk`` edges as
 under Register port reset, and C = ``N_TILES``/2. A is the edge at which the first ray after the core reset
-is taken. Both resets together means that both are held at the same time, each for at least its minimum
-length, and released in either order. The register port's edges assume the clocks and synchronizers of the
-register handshake above.
+is taken. A result or request is presented at edge n when its valid is first sampled high at edge n. Both
+resets together means that both are held at the same time, each for at least its minimum length, and
+released in either order. The register port's edges assume the clocks and synchronizers of the register
+handshake above.
 
 .. list-table::
    :header-rows: 1
