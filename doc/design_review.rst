@@ -6,7 +6,8 @@ requirements and the plan. Rows R1 to R10 come from that review. A second review
 rows S1 to S5. Rows P1 to P6 are design faults that the project found in its own runs and tests after
 the first full sign-off run (r15). Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
 run that covers the case. The bench runs are selected with ``+test=NAME``. Every bench run named below
-passes, on ``signoff run --only lock,design,bench`` at both levels. At the tile these are ``latency``,
+passes on ``signoff run --only lock,design,bench`` at both levels, except the tile's ``latency``, which fails
+on the triangle latency (R4). At the tile these are ``latency``,
 ``r1``, ``r2``, ``r4``, ``r5``, ``backpressure``, ``random`` and ``workload``, and at the top ``workload``,
 ``directed``, ``stress``, ``root_switch``, ``registers``, ``reset_core``, ``reset_csr``, ``reset_both`` and
 ``reset_sweep``. R10 and S4 are covered by the routed runs r09 and r10.
@@ -50,16 +51,16 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - Latency counts from the later of the last beat and the tester being free. The base is computed while
        beat 1 arrives, planes are issued by axis and children are sorted as their intervals complete, for
        14 cycles pin to pin, and 15 since the tester's pick is registered for timing (plan, Pipelines).
-     - tile bench ``latency``, passing with ``bench_node_latency_cycles=15``; the same run on the routed
-       tile's netlist in sign-off's gatesim check passed at 14 cycles (r09) and has not run on the 15-cycle RTL
+     - tile bench ``latency``, which measures 15 cycles (it fails on the triangle latency, R4); on r09's
+       routed tile's netlist, in sign-off's gatesim check, the same run passed at 14 cycles
    * - R4
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
      - medium
-     - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 32 cycles at
-       the tile's ports (plan, Pipelines).
-     - tile bench ``r4`` (case ``r4_late_vertices``), tile bench ``latency``, both passing with
-       ``bench_triangle_latency_cycles=32``, on the RTL and on the routed tile's netlist (r09)
+     - Every triangle decompresses and shears its own three vertices on a fixed timetable, for 33 cycles at
+       the tile's ports (plan, Pipelines), one over the bound of 32 (signoff/pending).
+     - tile bench ``r4`` (case ``r4_late_vertices``), passing, and tile bench ``latency``, which measures 33
+       cycles on the RTL and fails on the bound
    * - R5
      - A ray along (0, 0, 1) from (0.5, 0.5, −5) through a box spanning [0, 1] in x and y gets 1/dx = +inf and
        a near distance of 0 × inf = NaN, which an integer compare ranks above +inf, so the box is culled.
@@ -160,8 +161,8 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - The pick is registered and the node starts from it one cycle later, so start and the selects come
        from flops. The node path has the cycle to spare (15 of 16). ``hit_out_valid`` gets its own port
        register (plan, RTL freeze).
-     - placed and tree timing of run r16 (the path at +509.4 and +478.9 ps), tile bench ``latency`` with
-       ``bench_node_latency_cycles=15``
+     - placed and tree timing of run r16 (the path at +509.4 and +478.9 ps), tile bench ``latency``, which
+       measures 15 cycles
    * - P2
      - The sign-off ``rtl`` check found 31 tile outputs and 513 registers differing from the RTL in r15, and
        72 random differences at the tiles' ``ray_in_data[325:320]`` at the top. The tile's request register
@@ -259,8 +260,9 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - medium
      - The trunk's buffers are fixed at mirrored sites found by query and marked do-not-touch with their
        nets, so no later repair resizes or rebuffers them. The global route stage fails when the tile clock
-       pins lie more than 10 ps apart, when any other target is missed or when a trunk net has less than
-       95% of its guides on M6 and M7 (``flow/clock_spread.tcl``). The global router takes every net in one
+       pins lie more than 10 ps apart, when a pass-through bit launches more than 15 ps after its capture
+       or when a trunk net has less than 90% of its guide runs on M6 and M7 (``flow/clock_spread.tcl``; plan,
+       Clocking). The global router takes every net in one
        pass, so the trunk nets are not routed ahead of the others.
      - run r18: tile clock pins 4.1 and 3.8 ps apart at the tree stage, 3.5 and 3.3 ps at global route (run r15: 4.5 and 26.2, 31.7 and 5.3 ps), and the stage's check passes
    * - C7

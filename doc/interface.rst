@@ -674,12 +674,12 @@ tile testbench's ``latency`` run.
      - bound
    * - node
      - ``req_valid`` of the first beat of the node's nearest hit child
-     - 15 (``bench_node_latency_cycles``)
+     - 15
      - 16
    * - triangle
      - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with
        ``hit_out_valid`` 1 cycle after the update
-     - 32 (``bench_triangle_latency_cycles``)
+     - 33 (the ``latency`` run fails on it)
      - 32
 
 Later triangles of a leaf follow at eight cycles each. The tile starts one node test every four cycles and

@@ -6,7 +6,8 @@ module rtu_tile_tb;
   localparam int MAX_RAYS = 16384;
   localparam int NODE_BOUND = 16;
   localparam int TRIANGLE_BOUND = 32;
-  localparam int HIT_DELAY = 2;           // hit_out_valid may rise this long after the closest-hit update
+  localparam int HIT_DELAY = 1;           // hit_out_valid rises this long after the closest-hit update
+  localparam int ACK_DROP = 2;            // hit_out_valid is low from this many edges after the ack's edge
   localparam int RESET_CYCLES = 64;
   localparam int STALL_LIMIT = 20000;     // cycles without port activity while rays are inside
   localparam int RESULT_LIMIT = 100000;   // cycles without a result while rays are inside
@@ -823,7 +824,7 @@ module rtu_tile_tb;
         if (ack_due != NEVER && ack_due <= int'(edge_count) + 1) begin
           hit_out_ack <= 1'b1;
           ack_due = NEVER;
-          hit_ignore_until = int'(edge_count) + 1 + HIT_DELAY;
+          hit_ignore_until = int'(edge_count) + 1 + ACK_DROP;
         end
       end
 

@@ -18,19 +18,22 @@ The figures are from run r40 (runs/r40_release.rst), the release run: `make sign
 folder, with the checkout at commit 6021cb8 for the top's flow and its sign-off (the tile's stages ran at
 commits whose tile files are the same; the record lists each). The tile's databases are those of run r32
 byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Every
-figure of this table is r40's; the top of main's flow since then follows it (run r44). The runs are named in runs/README.rst.
+figure of this table is r40's but those of the tile's bench, coverage and mutants, which are from the present
+tile bench (run r46): it counts `hit_out_valid` 1 cycle after the closest-hit update, as
+doc/interface.rst states, where r40's bench counted 2 and read a triangle latency of 32. The top of main's
+flow since r40 follows in run r44. The runs are named in runs/README.rst.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r40 | met |
 | clock, top | 1.111 ns at SS | setup +15.5 ps at SS, hold +2.3 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items); r34 missed by -18.9 ps | r40 | met |
-| node latency at the tile ports | 16 cycles | 15 | tile sign-off `bench`, r40 | met |
-| triangle latency at the tile ports | 32 cycles | 32 | tile sign-off `bench`, r40 | met, no margin |
+| node latency at the tile ports | 16 cycles | 15 | tile bench `latency`, r46 | met |
+| triangle latency at the tile ports | 32 cycles | 33: in case `lat_node_tri` the leaf's last beat is at the `ret_` inputs at edge 112 and the first triangle's closest-hit update comes at edge 145; both `latency` runs fail on it | tile bench `latency`, r46 | missed |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r40 | met |
-| bit-exact hits against the model | every case | every case | both sign-off runs' `bench` (15 and 16 items passed) | met |
+| bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items in r46, the two latency runs failing on the triangle bound alone; top 16 of 16 in r40) | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
-| coverage, lines and branches | 90% | tile 97.7% and 96.2%, top 99.5% and 98.9% | sign-off `coverage`, r40 | met |
-| mutants caught, all and control | 85% and 70% | tile 96.7% and 90%, top 93.3% and 90% | sign-off `mutants`, r40 | met |
+| coverage, lines and branches | 90% | top 99.5% and 98.9% (r40); tile not judged, since its latency runs fail (97.7% and 96.2% in r40 under the earlier count) | sign-off `coverage`, r40 and r46 | top met; tile open |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (r40); tile not judged, since its latency runs fail (96.7% and 90% in r40 under the earlier count) | sign-off `mutants`, r40 and r46 | top met; tile open |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r40 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r40 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r40 | met |
@@ -98,7 +101,8 @@ on 10 targets, the tile clock pins among them.
 
 Closed: the specification, the reference model and its cases, the RTL of both levels at full size (it
 elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both testbenches with every run
-passing and every port's first transfer after each reset checked, the latency bounds, the sustained rate,
+passing but the tile's two `latency` runs, and every port's first transfer after each reset checked, the
+node latency bound, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
 (`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top at sign-off apart from `levels`
 (r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
@@ -108,6 +112,10 @@ clock spread (8 finer targets). The channel cells are closed in r42 (after relea
 on the same top in r44, where every own check passes but the clock spread.
 
 Open:
+- The triangle latency: 33 cycles against 32 (run r46). The leaf path delivers its result 31 cycles after
+  `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
+  path). Both tile `latency` runs fail on it, so the tile's coverage and mutants are not judged, and a
+  cycle less needs a change of the RTL and new layouts of both levels.
 - The top's `levels` item, open on the tile's `rtl` row.
 - The tile's `rtl` check on its register copies (r29, `tool:`): `equiv` on the routed tile and `rtl` on its
   synthesized netlist stand in.
