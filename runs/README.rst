@@ -478,15 +478,16 @@ DRC have no figure before the clock tree and routing.
      - three west arm buffers to SLVT
    * - r46
      - rtu_tile
-     - the commit that adds its record
-     - bench alone: the tile bench counts ``hit_out_valid`` 1 cycle after the closest-hit update, as
-       stated; triangle latency 33 cycles against 32, both ``latency`` runs fail
+     - babe203 (flow as a1ff9eb)
+     - the tile bench counts ``hit_out_valid`` 1 cycle after the closest-hit update, as stated: triangle
+       latency 33 cycles against 32, both ``latency`` runs fail; the tile rebuilt from an empty build and
+       signed off, ``SIGNOFF OPEN`` on bench, coverage, mutants, gatesim, rtl and goals
+     - -81.4 (routed), +18.9 (final)
      - 
+     - +3.6 (final)
      - 
-     - 
-     - 
-     - 
-     - RTL and layouts unchanged
+     - 0 after the ECO's reroute
+     - RTL and layouts unchanged; r40's sign-off figures
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -501,4 +502,5 @@ r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_t
 (r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst and r46_tile_latency_count.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-tile's figures of r40 and the top's of r44, whose sign-off was recorded after r40's.
+tile's figures of r46 (r40's, without the two latency figures, which r46 did not measure) and the top's of
+r44.

@@ -54,6 +54,53 @@ lock,design,bench,coverage,mutants`` (the tile's part of ``make test``)::
 Coverage and mutants need every run to pass, so neither is judged on the tile while the latency runs fail.
 Without the rows the same run ends ``SIGNOFF FAIL`` on bench, coverage and mutants.
 
+The tile rebuilt and signed off
+-------------------------------
+
+This machine began with an empty build folder. ``make`` of the tile's hand-off files at commit a1ff9eb with
+the bench change, 6 threads (10:45 to 14:23, about twice r40's 2 h 8 min on this machine), then ``make -j2 -k
+signoff-tile signoff-own-tile`` at commit babe203 with the two rows for gatesim and goals below (14:23 to
+15:11). Detailed routing gave r32's violation counts at every iteration (31,691 after the first), the ECO's
+reroute too (32,573, 6,113, 5,014, 240, 9, 0)::
+
+    routed:  worst slack max -81.4     worst slack min -1.3
+    ECO:     eco: 627 Vt swaps         eco: 101 new or resized cells     eco: 80941 nets to route again
+    final:   worst slack max 18.9      worst slack min 3.6
+
+The final database's sha256 is ``8d1253ca...``, not r32's ``dcee31a5...``; the cause was not looked
+for. Its sign-off figures below are r40's (r32's) to the last digit shown.
+
+``signoff run signoff/rtu_tile.toml -j 4 --record``, the items as they ended::
+
+    PASS  lock, placement, size, structure, design, lvs, crossings, grid, parasitics, electrical, slack,
+          corners, power, routing, exceptions, constrained, clocks, sdc, ir, equiv, drc
+    OPEN  coverage     1 of 2 items passed
+    OPEN  bench        13 of 15 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      20 of 24 items passed
+            fail synth/test=latency: fails from seed1, seed2, seed3, ones: BENCH FAIL: ... triangle latency 33
+            fail synth/test=latency,park_rotate,seed=2: ...    (and the same two on final/)
+    OPEN  rtl          4 of 5 items passed
+            fail registers: 2983 of 11841 registers' next states differ from the RTL ... [open: tool: ...]
+    OPEN  goals        1 of 3 items passed
+            error bench_node_latency_cycles: this run measured no figure bench_node_latency_cycles
+            error bench_triangle_latency_cycles: this run measured no figure bench_triangle_latency_cycles
+    SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, goals;
+          not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +22.1 ps at SS, hold +4.5 ps at FF, 17.27 mW, IR drop 0.29%, clock-pin slew 56.4 ps, 74,931
+synthesized cells, 71,579 logic cells, die 21,510 um². The gate-level runs fail on the two latency runs
+alone, on both netlists and from every start; every other check that r40 passed passes again. The
+``--record`` left the two latency figures out of runs/signoff.csv, since the run measured none. The own
+checks beside it::
+
+    scan_shift: 8 chains passed, 1677 shifts at 10.0 ns
+    reset_sim: passed, 3 control outputs known for 200 cycles after the resets (data inputs 0, and X)
+
+The top was not signed off again: its RTL, bench, constraints, flow and layout are unchanged, and its
+``levels`` item was already open on the tile's ``rtl`` row. The top's flow started on this build at 14:24,
+at lower priority, and had not ended when this record was written.
+
 Cause
 -----
 

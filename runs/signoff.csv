@@ -1,7 +1,5 @@
 name,figure,value
 rtu_tile,bench_cycles,62515
-rtu_tile,bench_node_latency_cycles,15
-rtu_tile,bench_triangle_latency_cycles,32
 rtu_tile,cell_area_um2,11994.7
 rtu_tile,core_area_um2,21208.7
 rtu_tile,die_area_um2,21510

@@ -80,7 +80,11 @@ stage and r45 by making the later arm faster ahead of the ECO's repair. Both met
 (7.3 and 7.4 ps at SS). r43 failed flat timing at SS (-15.4 ps); r45 passed flat timing at both corners, but with
 +1.0 ps of hold at FF, and has no sign-off. Neither is on main.
 
-The design is not signed off. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
+The design is not signed off. With the present tile bench (r46, the tile rebuilt from an empty build) the
+tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench,
+coverage, mutants, gatesim, rtl, goals`: the two latency runs fail on the triangle latency on the RTL and on
+both netlists, so coverage, mutants and the two latency goals are not judged; every other item is as in r40,
+with r40's figures. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
 FAIL rtu_tile (not signed off): 27 passed; failed: rtl`. Timing, die area, electrical, clocks, IR drop,
 power, routing, DRC, LVS, equivalence, gate-level simulation, crossings, coverage and mutants pass.
@@ -104,7 +108,8 @@ elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both
 passing but the tile's two `latency` runs, and every port's first transfer after each reset checked, the
 node latency bound, the sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
-(`make handoff`), the tile at sign-off apart from its `rtl` row (r40, on r32's databases), the top at sign-off apart from `levels`
+(`make handoff`), the tile at sign-off apart from its `rtl` row and the items that the triangle latency
+leaves open (r46, rebuilt from an empty build, with r40's figures), the top at sign-off apart from `levels`
 (r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread). On r40's routed levels all of them pass but two at the top: the floorplan check (the channel cells) and the
