@@ -213,7 +213,7 @@ with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
      - one period of their own clock to the synchronizer's first stage, no hold check
      - the same at 10 ns
 
-``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
+In ``func``, ``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
 ``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
 The routed top of run r40 meets setup (+15.5 ps at SS) and hold (+2.3 ps at FF) at every corner at

@@ -694,11 +694,11 @@ The landing buffers must hold every beat that is in flight.
   cycle of nodes, and this scene needs about 2 × 3.3 / 6.6 = 1.0 node beats a test, so the rate would stop
   near 0.50 before any queueing. A slot waiting for the pooled buffer also missed the node bound (design
   review S3).
-* Leaf buffers. A leaf buffer is held from the request through the landing of its third beat (about 36 cycles
-  in column 0 with 12 tiles) until the leaf path has read the vertices of the leaf's last triangle, 6 cycles
-  after that triangle starts, because every triangle shears its own vertices. A leaf of 6.6 triangles holds
-  its buffer for about 36 + 8 × 5.6 + 7 = 88 cycles plus any wait for the leaf path. Two per tile give room for
-  24 / 88 = 0.27 leaves a cycle. The
+* Leaf buffers. A leaf buffer is held from the request through the landing of its third beat (about 39 cycles
+  in column 0 with 12 tiles, since the third request follows the first by five cycles) until the leaf path
+  has read the vertices of the leaf's last triangle, 6 cycles after that triangle starts, because every
+  triangle shears its own vertices. A leaf of 6.6 triangles holds its buffer for about 39 + 8 × 5.6 + 7 = 91
+  cycles plus any wait for the leaf path. Two per tile give room for 24 / 91 = 0.26 leaves a cycle. The
   required rate needs 0.5 / 6.6 = 0.08 leaves a cycle.
 * Request credits. A tile holds two credits. A credit comes back at the tile's pin two edges after its
   request and is counted the edge after that, and the next request reaches the pin two edges later, five
