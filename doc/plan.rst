@@ -54,7 +54,7 @@ Units
    * - node tester
      - base unit, per-node fixed-point plane distances, child intervals and tests, ranks, decide
      - one node every 4 cycles
-     - 15 cycles (bound 16)
+     - 15 cycles to an inner child, 18 to a leaf child (bound 16, missed)
    * - leaf path
      - offset conversion and decompression, shear of the triangle's three vertices, exact edge functions,
        tie rule, det, T, reciprocal, t, u and v
@@ -116,7 +116,12 @@ Node path
 ~~~~~~~~~
 
 A node result is the tile's request for the first beat of the node's nearest hit child, with a request
-credit available. The run measures 15 cycles pin to pin (bound 16).
+credit available. The run measures 15 cycles pin to pin where that child is a node, as the table shows, and
+18 where it is a leaf, over the bound of 16, and fails on it (signoff/pending). An inner child is requested
+by the fetch's bypass in the decide's cycle 14. A leaf child is requested only after the slot has entered
+its LEAF state on the registered decide (cycle 15), raised ``leaf_want`` and been granted a leaf buffer
+(cycle 16), and the buffer's first beat has won the round-robin pick of pending requests (cycle 17), so
+``req_valid`` comes at cycle 18.
 
 .. list-table:: Node path as built
    :header-rows: 1
@@ -679,10 +684,11 @@ tile of column c passes its column's request queue and one merge register per co
 C − c + 1 registers (7 for column 0 with 12 tiles, 8 with 14 and 9 with 16), and ``l1_req_valid`` is the last
 merge's register. A return passes ceil((C − c)/2) registers from ``l1_ret_valid`` to the tile's ``ret_``
 inputs (3, 4 and 4 for column 0). Measured with one ray on tile 0 and the L1 at 24 cycles, the edge that
-presents a child's request at ``l1_req_`` follows the edge that sampled its node's last beat at ``l1_ret_`` by
-25, 27 and 28 edges with 12, 14 and 16 tiles, and by 18 at the east column. The round trip of column 0 is
-therefore 34, 36 and 37 cycles, and with 12 tiles a node costs about 34 + 1 + 15 = 50 cycles of its slot's
-time from request to the next request.
+presents an inner child's request at ``l1_req_`` follows the edge that sampled its node's last beat at
+``l1_ret_`` by 25, 27 and 28 edges with 12, 14 and 16 tiles, and by 18 at the east column. The round trip of
+column 0 is therefore 34, 36 and 37 cycles, and with 12 tiles a node costs about 34 + 1 + 15 = 50 cycles of
+its slot's time from request to the next request. These turnarounds hold for inner children; a leaf child's
+request comes 3 cycles later (section Node path).
 
 The landing buffers must hold every beat that is in flight.
 
@@ -711,7 +717,7 @@ the west of column c carries 2c tiles and may win up to 2c times in a row, so ev
 share of the request port when it is full. Dispatch sends new rays to tiles with free slots.
 
 The top testbench's ``workload`` run measures 0.610 triangle tests a cycle (bound 0.5) over
-``bench_cycles`` = 9,939, with the 15-cycle node path. The RTL tests more triangles than the model (6,063
+``bench_cycles`` = 9,939, with the node path of 15 cycles to an inner child and 18 to a leaf. The RTL tests more triangles than the model (6,063
 against 5,851), because a pop compares its entry against an extent that a leaf still in flight has not yet
 shortened.
 

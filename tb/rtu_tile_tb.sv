@@ -501,15 +501,6 @@ module rtu_tile_tb;
         node_spoiled[s] = 1'b1;
     end
 
-    // a ray ends on its leaf only if nothing but that leaf's own beats follows it
-    if (tag[9] == 1'b1 && tag[8:7] == 2'd0) begin
-      leaf_busy_until[slot] = NEVER;
-      leaf_measured[slot] = 1'b0;
-      leaf_followed[slot] = 1'b0;
-    end else if (tag[9] == 1'b0) begin
-      leaf_followed[slot] = 1'b1;
-    end
-
     if (node_pending[slot]) begin
       if (tag[8:7] != 2'd0) begin
         node_spoiled[slot] = 1'b1;
@@ -541,6 +532,17 @@ module rtu_tile_tb;
           end
         end
       end
+    end
+
+    // A ray ends on its leaf only if nothing but that leaf's own beats follows
+    // it. Noted after the node's sample, which asks whether an earlier leaf of
+    // the slot was in flight when the node started, not this request's leaf.
+    if (tag[9] == 1'b1 && tag[8:7] == 2'd0) begin
+      leaf_busy_until[slot] = NEVER;
+      leaf_measured[slot] = 1'b0;
+      leaf_followed[slot] = 1'b0;
+    end else if (tag[9] == 1'b0) begin
+      leaf_followed[slot] = 1'b1;
     end
   endtask
 

@@ -19,21 +19,22 @@ folder, with the checkout at commit 6021cb8 for the top's flow and its sign-off 
 commits whose tile files are the same; the record lists each). The tile's databases are those of run r32
 byte for byte. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL freeze). Every
 figure of this table is r40's but those of the tile's bench, coverage and mutants, which are from the present
-tile bench (run r46): it counts `hit_out_valid` 1 cycle after the closest-hit update, as
-doc/interface.rst states, where r40's bench counted 2 and read a triangle latency of 32. The top of main's
+tile bench (runs r46 and r47): it counts `hit_out_valid` 1 cycle after the closest-hit update, as
+doc/interface.rst states, where r40's bench counted 2 and read a triangle latency of 32, and it takes the
+node latency of a leaf child, which r46's bench skipped. The top of main's
 flow since r40 follows in run r44. The runs are named in runs/README.rst.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +22.1 ps at SS, hold +4.5 ps at FF (sign-off, both modes, every corner) | r40 | met |
 | clock, top | 1.111 ns at SS | setup +15.5 ps at SS, hold +2.3 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items); r34 missed by -18.9 ps | r40 | met |
-| node latency at the tile ports | 16 cycles | 15 | tile bench `latency`, r46 | met |
+| node latency at the tile ports | 16 cycles | 18 where the nearest hit child is a leaf (in case `lat_node_tri` the root's last beat is at the `ret_` inputs at edge 88 and its leaf child's first request at 106), 15 where it is a node; both `latency` runs fail on it | tile bench `latency`, r47 | missed |
 | triangle latency at the tile ports | 32 cycles | 33: in case `lat_node_tri` the leaf's last beat is at the `ret_` inputs at edge 112 and the first triangle's closest-hit update comes at edge 145; both `latency` runs fail on it | tile bench `latency`, r46 | missed |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.61 over 9,939 cycles | top sign-off `bench` (`test=workload`), r40 | met |
-| bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items in r46, the two latency runs failing on the triangle bound alone; top 16 of 16 in r40) | met |
+| bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items in r47, the two latency runs failing on the latency bounds alone; top 16 of 16 in r40) | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench` | met |
-| coverage, lines and branches | 90% | top 99.5% and 98.9% (r40); tile not judged, since its latency runs fail (97.7% and 96.2% in r40 under the earlier count) | sign-off `coverage`, r40 and r46 | top met; tile open |
-| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (r40); tile not judged, since its latency runs fail (96.7% and 90% in r40 under the earlier count) | sign-off `mutants`, r40 and r46 | top met; tile open |
+| coverage, lines and branches | 90% | top 99.5% and 98.9% (r40); tile not judged, since its latency runs fail (97.7% and 96.2% in r40 under the earlier count) | sign-off `coverage`, r40 and r47 | top met; tile open |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (r40); tile not judged, since its latency runs fail (96.7% and 90% in r40 under the earlier count) | sign-off `mutants`, r40 and r47 | top met; tile open |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 74,931 synthesized, 71,579 logic cells routed | r40 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r40 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57% routed | r40 | met |
@@ -106,10 +107,10 @@ on 10 targets, the tile clock pins among them.
 Closed: the specification, the reference model and its cases, the RTL of both levels at full size (it
 elaborates from 12 to 16 tiles; the flow's scan stitching is built for 12), both testbenches with every run
 passing but the tile's two `latency` runs, and every port's first transfer after each reset checked, the
-node latency bound, the sustained rate,
+sustained rate,
 constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views at both levels
-(`make handoff`), the tile at sign-off apart from its `rtl` row and the items that the triangle latency
-leaves open (r46, rebuilt from an empty build, with r40's figures), the top at sign-off apart from `levels`
+(`make handoff`), the tile at sign-off apart from its `rtl` row and the items that the two latencies
+leave open (r46, rebuilt from an empty build, with r40's figures), the top at sign-off apart from `levels`
 (r40), and the project's own checks, each seen to fail on a bad input (scan shift through every chain,
 the four-state reset simulation, flat timing, design figures, the floorplan checks of both levels, the
 clock spread). On r40's routed levels all of them pass but two at the top: the floorplan check (the channel cells) and the
@@ -117,6 +118,10 @@ clock spread (8 finer targets). The channel cells are closed in r42 (after relea
 on the same top in r44, where every own check passes but the clock spread.
 
 Open:
+- The node latency where the nearest hit child is a leaf: 18 cycles against 16 (run r47; 15 to an inner
+  child). An inner child is requested by the fetch's bypass in the decide's cycle; a leaf child only after
+  the slot's LEAF state, a leaf buffer's grant and the round-robin pick, 3 cycles more (doc/plan.rst, Node
+  path). A mend is a change of the RTL and new layouts of both levels.
 - The triangle latency: 33 cycles against 32 (run r46). The leaf path delivers its result 31 cycles after
   `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
   path). Both tile `latency` runs fail on it, so the tile's coverage and mutants are not judged, and a
