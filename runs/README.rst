@@ -488,6 +488,18 @@ DRC have no figure before the clock tree and routing.
      - 
      - 0 after the ECO's reroute
      - RTL and layouts unchanged; r40's sign-off figures
+   * - r47
+     - rtu_tile
+     - 883bb59 (flow as a1ff9eb)
+     - the tile bench samples a leaf child's node latency: 18 cycles against 16 (15 to an inner child), both
+       ``latency`` runs fail on it; the sign-off on r46's tile ends ``SIGNOFF OPEN`` on bench, coverage,
+       mutants, gatesim, rtl and goals, as r46's
+     - +22.1 (sign-off)
+     - 
+     - +4.5 (sign-off)
+     - 
+     - 
+     - RTL and layouts unchanged; r40's sign-off figures
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -499,7 +511,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst and r46_tile_latency_count.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst and r47_node_latency_leaf.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
 tile's figures of r46 (r40's, without the two latency figures, which r46 did not measure) and the top's of

@@ -81,10 +81,10 @@ stage and r45 by making the later arm faster ahead of the ECO's repair. Both met
 (7.3 and 7.4 ps at SS). r43 failed flat timing at SS (-15.4 ps); r45 passed flat timing at both corners, but with
 +1.0 ps of hold at FF, and has no sign-off. Neither is on main.
 
-The design is not signed off. With the present tile bench (r46, the tile rebuilt from an empty build) the
-tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench,
-coverage, mutants, gatesim, rtl, goals`: the two latency runs fail on the triangle latency on the RTL and on
-both netlists, so coverage, mutants and the two latency goals are not judged; every other item is as in r40,
+The design is not signed off. With the present tile bench (r47, on the tile that r46 rebuilt from an empty
+build) the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench,
+coverage, mutants, gatesim, rtl, goals`: the two latency runs fail on the node latency of a leaf child and on
+the triangle latency, on the RTL and on both netlists, so coverage, mutants and the two latency goals are not judged; every other item is as in r40,
 with r40's figures. In r40 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 26 passed; open: rtl`, with `rtl` open under its `tool:` row, and its `--release` run `SIGNOFF
 FAIL rtu_tile (not signed off): 27 passed; failed: rtl`. Timing, die area, electrical, clocks, IR drop,
