@@ -7,7 +7,7 @@ rows S1 to S5. Rows P1 to P6 are design faults that the project found in its own
 the first full sign-off run (r15). Every fix is in the plan or doc/interface.rst. The last column names the testbench run or flow
 run that covers the case. The bench runs are selected with ``+test=NAME``. Every bench run named below
 passes on ``signoff run --only lock,design,bench`` at both levels, except the tile's ``latency``, which fails
-on the node latency of a leaf child (R3) and the triangle latency (R4). At the tile these are ``latency``,
+on the triangle latency (R4). At the tile these are ``latency``,
 ``r1``, ``r2``, ``r4``, ``r5``, ``backpressure``, ``random`` and ``workload``, and at the top ``workload``,
 ``directed``, ``stress``, ``root_switch``, ``registers``, ``reset_core``, ``reset_csr``, ``reset_both`` and
 ``reset_sweep``. R10 and S4 are covered by the routed runs r09 and r10.
@@ -51,10 +51,10 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - Latency counts from the later of the last beat and the tester being free. The base is computed while
        beat 1 arrives, planes are issued by axis and children are sorted as their intervals complete, for
        14 cycles pin to pin, and 15 since the tester's pick is registered for timing (plan, Pipelines). A
-       leaf child is requested 3 cycles later, 18 cycles pin to pin, over the bound (signoff/pending).
-     - tile bench ``latency``, which measures 15 cycles to an inner child and 18 to a leaf child and fails
-       on the bound (and on the triangle latency, R4); on r09's routed tile's netlist, in sign-off's gatesim
-       check, the same run passed at 14 cycles
+       leaf child leaves from the registered decide, with its buffer taken in the same cycle, for 16.
+     - tile bench ``latency``, which measures 15 cycles to an inner child and 16 to a leaf child (it fails on
+       the triangle latency, R4); on r09's routed tile's netlist, in sign-off's gatesim check, the same run
+       passed at 14 cycles
    * - R4
      - With the first triple (0, 6, 7) and vertices decompressed one a cycle in stored order, the first
        closest-hit update came 33 or 34 cycles after the last beat.
@@ -136,8 +136,7 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - high
      - One 512-bit node landing buffer per slot (plan, Throughput).
      - tile bench ``backpressure`` and top bench ``workload``, passing, and tile bench ``latency``, which
-       measures 15 cycles to an inner child and fails on the leaf child's 18 and the triangle latency (R3,
-       R4)
+       measures 15 cycles to an inner child and 16 to a leaf child and fails on the triangle latency (R4)
    * - S4
      - The top's port budgets left out clock insertion delay. ``tex_out`` from a register at two thirds of
        the width needed about 510 ps against an inside budget of about 467 ps.

@@ -674,7 +674,7 @@ tile testbench's ``latency`` run.
      - bound
    * - node
      - ``req_valid`` of the first beat of the node's nearest hit child
-     - 18 where that child is a leaf, 15 where it is a node (the ``latency`` run fails on it)
+     - 15 where that child is a node, 16 where it is a leaf
      - 16
    * - triangle
      - closest-hit update of the leaf's first triangle, seen at ``hit_out_`` when it ends the ray, with

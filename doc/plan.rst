@@ -54,7 +54,7 @@ Units
    * - node tester
      - base unit, per-node fixed-point plane distances, child intervals and tests, ranks, decide
      - one node every 4 cycles
-     - 15 cycles to an inner child, 18 to a leaf child (bound 16, missed)
+     - 15 cycles to an inner child, 16 to a leaf child (bound 16)
    * - leaf path
      - offset conversion and decompression, shear of the triangle's three vertices, exact edge functions,
        tie rule, det, T, reciprocal, t, u and v
@@ -116,12 +116,13 @@ Node path
 ~~~~~~~~~
 
 A node result is the tile's request for the first beat of the node's nearest hit child, with a request
-credit available. The run measures 15 cycles pin to pin where that child is a node, as the table shows, and
-18 where it is a leaf, over the bound of 16, and fails on it (signoff/pending). An inner child is requested
-by the fetch's bypass in the decide's cycle 14. A leaf child is requested only after the slot has entered
-its LEAF state on the registered decide (cycle 15), raised ``leaf_want`` and been granted a leaf buffer
-(cycle 16), and the buffer's first beat has won the round-robin pick of pending requests (cycle 17), so
-``req_valid`` comes at cycle 18.
+credit available. The run measures 15 cycles pin to pin where that child is a node and 16 where it is a leaf
+(bound 16). An inner child leaves by the fetch's bypass in the decide's cycle 14. A leaf child leaves from
+the registered decide in cycle 15: a slot with no leaf in flight takes a free leaf buffer in that cycle,
+unless a slot waiting in its LEAF state takes it, and the buffer's first beat goes into the request
+register ahead of the round-robin pick, so ``req_valid`` comes in cycle 16. A leaf child that finds its
+slot's earlier leaf in flight or no free buffer waits in the slot's LEAF state, and its beats go through
+the pick.
 
 .. list-table:: Node path as built
    :header-rows: 1
@@ -157,10 +158,14 @@ its LEAF state on the registered decide (cycle 15), raised ``leaf_want`` and bee
      - hit tests, ranks, conversion of the entries
    * - 14
      - node tester, ray table
-     - decide with the same-cycle filter, into the request register
+     - decide with the same-cycle filter; an inner child into the request register
    * - 15
+     - fetch, ray table
+     - ``req_valid`` at the pin for an inner child; for a leaf child the registered decide, the leaf buffer
+       taken and the first beat into the request register
+   * - 16
      - fetch
-     - ``req_valid`` at the pin
+     - ``req_valid`` at the pin for a leaf child
 
 Beat 0 may arrive first or last, and the count is the same in both cases because both beats are in the
 landing buffer when the node starts. The pick is registered so that the tester's start and its operand
@@ -688,7 +693,7 @@ presents an inner child's request at ``l1_req_`` follows the edge that sampled i
 ``l1_ret_`` by 25, 27 and 28 edges with 12, 14 and 16 tiles, and by 18 at the east column. The round trip of
 column 0 is therefore 34, 36 and 37 cycles, and with 12 tiles a node costs about 34 + 1 + 15 = 50 cycles of
 its slot's time from request to the next request. These turnarounds hold for inner children; a leaf child's
-request comes 3 cycles later (section Node path).
+request comes 1 cycle later (section Node path).
 
 The landing buffers must hold every beat that is in flight.
 
@@ -1420,6 +1425,12 @@ After run r23 the tile's RTL changed once more, in the leaf start (run r26):
   15, coverage 97.7% of lines and 96.2% of branches, mutants 96.7% (control 90%; survivors 2, 95 and 102,
   as before the change), from ``signoff run signoff/rtu_tile.toml -j 3 --only
   lock,design,bench,coverage,mutants``; top bench 16 of 16 (0.61 triangle tests a cycle).
+
+After run r47 the tile's RTL changed once more, in the leaf request (run r48):
+
+* Leaf child request. A leaf child is requested from the registered decide (section Node path). That path
+  starts at registers: the decide's, the slot's state and ``leaf_busy_q``, and the leaf buffers' states. The
+  wants of slots waiting in their LEAF state, to which it yields, come through the slots' extent compares.
 
 The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
 of that commit:

@@ -14,6 +14,8 @@ module rtu_fetch (
 
   input  [3:0]   leaf_want,
   input  [107:0] leaf_want_addr,
+  input  [3:0]   leaf_fresh,
+  input  [26:0]  leaf_fresh_addr,
   output [3:0]   leaf_grant,
 
   output         req_valid,
@@ -60,7 +62,8 @@ module rtu_fetch (
 
   // REQUEST ARBITRATION
   // The node tester's fresh request has first claim on the port, so that a node result
-  // leaves in the cycle it is decided. Other requests share the port round robin.
+  // leaves in the cycle it is decided. A fresh leaf child's first beat comes next, in the
+  // cycle its buffer is allocated. Other requests share the port round robin.
   wire [5:0] pending = {leaf_pending, node_pending_q};
   reg  [2:0] pointer_q;
   reg  [2:0] chosen;
@@ -82,9 +85,14 @@ module rtu_fetch (
     end
   end
 
+  wire        allocate_fresh;
+  wire        allocate_buffer;
+  wire [1:0]  fresh_slot;
+
   wire issue_bypass  = bypass_valid & credit_available;
-  wire issue_pending = chosen_valid & credit_available & ~bypass_valid;
-  wire issue         = issue_bypass | issue_pending;
+  wire issue_fresh   = allocate_fresh & credit_available & ~bypass_valid;
+  wire issue_pending = chosen_valid & credit_available & ~bypass_valid & ~allocate_fresh;
+  wire issue         = issue_bypass | issue_fresh | issue_pending;
 
   reg  [26:0] issue_addr;
   reg  [5:0]  issue_tag;                 // tag bits [11:6], the low six are 0
@@ -93,6 +101,9 @@ module rtu_fetch (
     if (bypass_valid) begin
       issue_addr = bypass_addr;
       issue_tag  = {bypass_slot, 1'b0, 2'd0, 1'b0};
+    end else if (allocate_fresh) begin
+      issue_addr = leaf_fresh_addr;
+      issue_tag  = {fresh_slot, 1'b1, 2'd0, allocate_buffer};
     end else if (chosen < 3'd4) begin
       issue_addr = {node_addr_q[chosen[1:0]][26:1], node_beat_q[chosen[1:0]]};
       issue_tag  = {chosen[1:0], 1'b0, 1'b0, node_beat_q[chosen[1:0]], 1'b0};
@@ -241,12 +252,16 @@ module rtu_fetch (
     .result (grant_addr)
   );
 
+  // A slot waiting in its LEAF state has the buffer before a fresh leaf child, which then
+  // waits in the LEAF state itself. At most one slot decides in a cycle.
   wire       allocate        = grant_any & (buffer_free != 2'd0);
-  wire       allocate_buffer = ~buffer_free[0];
+  assign     allocate_fresh  = (leaf_fresh != 4'd0) & ~grant_any & (buffer_free != 2'd0);
+  assign     fresh_slot      = {leaf_fresh[3] | leaf_fresh[2], leaf_fresh[3] | leaf_fresh[1]};
+  assign     allocate_buffer = ~buffer_free[0];
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : grant
-      assign leaf_grant[g] = allocate & (grant_slot == g);
+      assign leaf_grant[g] = (allocate & (grant_slot == g)) | (allocate_fresh & leaf_fresh[g]);
     end
   endgenerate
 
@@ -295,9 +310,9 @@ module rtu_fetch (
         buffer_have_q[b] <= buffer_have_q[b] | leaf_beat_write[3*b +: 3];
         if (issue_pending & (chosen == {2'b10, b[0]}))
           buffer_sent_q[b] <= buffer_sent_q[b] + 2'd1;
-        if (allocate & (allocate_buffer == b[0])) begin
+        if ((allocate | allocate_fresh) & (allocate_buffer == b[0])) begin
           buffer_state_q[b] <= BUFFER_FILL;
-          buffer_sent_q[b]  <= 2'd0;
+          buffer_sent_q[b]  <= {1'b0, issue_fresh};
           buffer_have_q[b]  <= 3'd0;
         end
         if (start & (select_q == b[0]))
@@ -325,6 +340,9 @@ module rtu_fetch (
     if (allocate) begin
       buffer_slot_q[allocate_buffer] <= grant_slot;
       buffer_addr_q[allocate_buffer] <= grant_addr;
+    end else if (allocate_fresh) begin
+      buffer_slot_q[allocate_buffer] <= fresh_slot;
+      buffer_addr_q[allocate_buffer] <= leaf_fresh_addr;
     end
   end
 

@@ -31,6 +31,7 @@ module rtu_ray_slot (
   output         node_load,
   output [26:0]  node_addr,
   output         leaf_want,
+  output         leaf_fresh,
   output [26:0]  leaf_addr,
   input          leaf_grant,
 
@@ -405,7 +406,10 @@ module rtu_ray_slot (
           if (decide_valid) begin
             if (decide_go) begin
               depth_q <= child_level;
-              if (decide_leaf) begin
+              if (decide_leaf & leaf_grant) begin
+                leaf_busy_q <= 1'b1;
+                state_q     <= POP;
+              end else if (decide_leaf) begin
                 state_q <= LEAF;
               end else begin
                 level_q <= child_level;
@@ -488,6 +492,9 @@ module rtu_ray_slot (
   assign node_load   = (state_q == ROOT) | (popping & ~top_beyond & ~top_leaf);
   assign node_addr   = (state_q == ROOT) ? {~root_n_q, 1'b0} : top_addr;
   assign leaf_want   = (state_q == LEAF) & ~leaf_busy_q & ~leaf_beyond;
+  // A leaf child decided while no leaf of the slot is in flight may take a buffer in the
+  // decide cycle itself, with the decide's registered address, and skip the LEAF state.
+  assign leaf_fresh  = deciding & decide_go & decide_leaf & ~leaf_busy_q;
   assign leaf_addr   = ~leaf_addr_n_q;
 
   assign free        = (state_q == FREE);

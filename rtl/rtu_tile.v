@@ -83,6 +83,7 @@ module rtu_tile (
   wire [3:0]   slot_node_load;
   wire [107:0] slot_node_addr;
   wire [3:0]   slot_leaf_want;
+  wire [3:0]   slot_leaf_fresh;
   wire [107:0] slot_leaf_addr;
   wire [3:0]   slot_leaf_grant;
   wire [3:0]   slot_done;
@@ -164,6 +165,7 @@ module rtu_tile (
         .node_load    (slot_node_load[s]),
         .node_addr    (slot_node_addr[27*s +: 27]),
         .leaf_want    (slot_leaf_want[s]),
+        .leaf_fresh   (slot_leaf_fresh[s]),
         .leaf_addr    (slot_leaf_addr[27*s +: 27]),
         .leaf_grant   (slot_leaf_grant[s]),
         .free         (slot_is_free[s]),
@@ -218,6 +220,8 @@ module rtu_tile (
     .node_load          (slot_node_load),
     .node_load_addr     (slot_node_addr),
     .leaf_want          (slot_leaf_want),
+    .leaf_fresh         (slot_leaf_fresh),
+    .leaf_fresh_addr    (decide_addr),
     .leaf_want_addr     (slot_leaf_addr),
     .leaf_grant         (slot_leaf_grant),
     .req_valid          (req_valid),
