@@ -136,7 +136,9 @@ rtu_top_ECO_SETUP_MARGIN ?= 30
 # Steps of one level inside the ECO stage (ECO_SCRIPTS) and the final stage
 # (FINAL_SCRIPTS), and the files that their stamps hash. The top's final stage
 # makes the cells of paths under the setup margin faster by Vt, on the ECO's
-# extracted wires (-1.1 ps on two pass-through bits in run r35). A repeater
+# extracted wires (-1.1 ps on two pass-through bits in run r35), and first
+# those of hold paths under 4 ps slower (-0.4 ps at FF on an input path in run
+# r48, -0.7 ps in sign-off's view). A repeater
 # that the top's ECO put ahead of the clock pin at 63.3 ps (run r34) met the
 # slew, but the reroute of its leaf net cost another register on it 13 ps of
 # clock wire and its hold (run r37); the tree stage puts it in now

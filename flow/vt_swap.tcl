@@ -1,4 +1,4 @@
-# SETUP BY VT ON THE EXTRACTED WIRES
+# SETUP AND HOLD BY VT ON THE EXTRACTED WIRES
 # Sourced by flow/final.tcl (FINAL_SCRIPTS) ahead of the views. The ECO
 # stage's repair times the nets that it changes from global routes, and its
 # reroute took back 20 to 30 ps on the pass-through bus that crosses the die:
@@ -68,6 +68,104 @@ proc vt_swappable {inst} {
 set vt_swapped {}
 set vt_barred {}
 
+# HOLD BY VT
+# The ECO's reroute can take back hold that its repair left: in run r48 an
+# input path (l1_ret_tag[14] into a register behind the far-sink repeater's
+# leaf) read +5.1 ps after the ECO's repair and -0.4 ps at FF on its extracted
+# wires, and sign-off, whose reference register for the port budgets lies
+# 2.0 ps earlier at FF, read -0.7 ps with the first round below alone. Each
+# combinational cell on a path under the hold margin, at any corner, becomes
+# its next slower twin (SLVT to LVT, LVT to RVT), which has the same footprint
+# and pins, so no wire changes. A round of swaps stands only if hold over the
+# design gets better, setup stays at its figure before the round or over the
+# setup margin, and no pin over its slew or capacitance limit is added. These
+# swaps come first: an input path that they leave under the input margin is
+# made faster below by its other cells, and the later swaps leave these cells
+# alone.
+set vt_hold_fix_margin 4.0
+proc vt_slower {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master ne "NULL"} {
+      return $twin_master
+    }
+  }
+  return ""
+}
+proc vt_electrical_count {} {
+  set file $::out_dir/6_final_vt_hold_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[string match {*(VIOLATED)} $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+set vt_slowed {}
+for {set round 1} {$round <= 2} {incr round} {
+  set hold_before [worst_slack -min]
+  if {$hold_before >= $vt_hold_fix_margin} break
+  set setup_before [worst_slack -max]
+  set electrical_before [vt_electrical_count]
+  set round_swaps {}
+  set ends [find_timing_paths -path_delay min -slack_max $vt_hold_fix_margin \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [vt_db_inst [get_full_name $cell]]
+      if {$inst eq "NULL"} continue
+      set name [$inst getName]
+      if {[dict exists $round_swaps $name]} continue
+      if {![vt_swappable $inst]} continue
+      set twin [vt_slower $inst]
+      if {$twin eq ""} continue
+      dict set round_swaps $name [[$inst getMaster] getName]
+      $inst swapMaster $twin
+    }
+  }
+  if {[dict size $round_swaps] == 0} {
+    puts [format "vt_swap: hold round %d, %d endpoints under %.1f ps, no cell slower" $round [llength $ends] $vt_hold_fix_margin]
+    break
+  }
+  vt_annotate
+  set hold_after [worst_slack -min]
+  set setup_after [worst_slack -max]
+  set electrical_after [vt_electrical_count]
+  set kept [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $vt_setup_margin)
+    && $electrical_after <= $electrical_before}]
+  puts [format "vt_swap: hold round %d, %d endpoints under %.1f ps, %d cells slower, hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d to %d electrical violations, %s" \
+    $round [llength $ends] $vt_hold_fix_margin [dict size $round_swaps] $hold_before $hold_after \
+    $setup_before $setup_after $electrical_before $electrical_after [expr {$kept ? "kept" : "undone"}]]
+  dict for {name master} $round_swaps {
+    if {$kept} {
+      puts "vt_swap: hold path cell $name $master -> [[[$vt_block findInst $name] getMaster] getName]"
+      if {![dict exists $vt_slowed $name]} {
+        dict set vt_slowed $name $master
+      }
+    } else {
+      [$vt_block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  if {!$kept} {
+    vt_annotate
+    break
+  }
+}
+set channel [open $out_dir/6_final_vt_hold.txt w]
+dict for {name old_master} $vt_slowed {
+  puts $channel "$name $old_master [[[$vt_block findInst $name] getMaster] getName]"
+}
+close $channel
+
 # INPUT PATHS AGAINST THE WHOLE BLOCK'S MEAN
 # Sign-off counts the port budgets from the mean clock arrival at the top's
 # own registers, and flat timing (scripts/flat_timing.tcl) at every register,
@@ -102,7 +200,7 @@ foreach end $ends {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     set inst [vt_db_inst [get_full_name $cell]]
-    if {$inst eq "NULL" || [dict exists $input_swaps [$inst getName]]} continue
+    if {$inst eq "NULL" || [dict exists $input_swaps [$inst getName]] || [dict exists $vt_slowed [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[get_property $pin direction] eq "input" && [string match ICG* $master]
         && [lindex [get_property $end points] end] eq $point} {
@@ -154,7 +252,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set inst [vt_db_inst [get_full_name [get_cells -of_objects $pin]]]
         if {$inst eq "NULL"} continue
         set name [$inst getName]
-        if {[dict exists $vt_swapped $name] || [dict exists $vt_barred $name]} continue
+        if {[dict exists $vt_swapped $name] || [dict exists $vt_barred $name] || [dict exists $vt_slowed $name]} continue
         if {![vt_swappable $inst]} continue
         set twin [vt_twin $inst]
         if {$twin eq ""} continue
@@ -229,4 +327,4 @@ dict for {name old_master} $vt_swapped {
   puts $channel "$name $old_master [[[$vt_block findInst $name] getMaster] getName]"
 }
 close $channel
-puts "vt_swap: [dict size $vt_swapped] cells to SLVT, [dict size $vt_barred] undone, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+puts "vt_swap: [dict size $vt_swapped] cells to SLVT, [dict size $vt_barred] undone, [dict size $vt_slowed] slower for hold, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
