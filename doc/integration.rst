@@ -5,12 +5,11 @@ Digby-RTU is integrated as one hard block, ``rtu_top``, which holds ``N_TILES`` 
 hardened ``rtu_tile``. The chip connects only to the top's ports. Their function, the register map and the
 behaviour across resets are specified in "Digby-RTU interface", and the design in "Digby-RTU plan".
 
-The block is not signed off (Open items). Every figure below names the run that made it. The tile's
-figures come from run r32 (runs/r32_tile_freeze_outline.rst), the routed tile of commit e41af0f, which the
-release run r40 (runs/r40_release.rst) rebuilt byte for byte and signed off again. The top's come from
-r40, the top routed on that tile with the flow of the commit that the README names, and from ``make
-handoff`` on r40's databases. Its sign-off ended OPEN on ``levels`` alone. Figures of earlier runs are named
-as such. The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
+The block is not signed off (Open items). Every figure below names the run that made it. The figures of
+both levels come from run r48 (runs/r48_leaf_request.rst), the tile and the top routed on it with the RTL
+and flow of commit c1716e9 (the top's final stage at 9d8161e); ``make handoff`` was not run on them. The
+top's sign-off ended
+`SIGNOFF FAIL rtu_top (not signed off): 27 passed; failed: clocks; open: levels`. Figures of earlier runs are named as such; release 1.0 is run r40 (runs/r40_release.rst). The insertion delays, drop figures and slack are in tables with a run column, and the pin tables are
 generated, so that a later run replaces them without other edits.
 
 Outline
@@ -33,13 +32,13 @@ so it changes with every change of the tile. Both levels have their origin at th
      - M1 to M7
      - ``VDD``, ``VSS``, fed on the M9 straps (the abstract lists the whole grid, M1 to M9)
      - M1 to M9 over the whole outline
-     - r40
+     - r48
    * - ``rtu_tile``
      - 188.784 x 113.940
      - M1 to M6
      - ``VDD``, ``VSS`` on M6 straps
      - M1 to M6 over the whole outline
-     - r32
+     - r48
 
 The chip routes no signal over the block. Inside the top, tile ``2c`` of column ``c`` is placed R0 in the
 north row and tile ``2c + 1`` MX in the south row, so every tile's pin edge faces the spine between the rows.
@@ -79,18 +78,18 @@ its pins to its cells. The drop is computed at TT (0.70 V) with the power of the
      - run
    * - ``rtu_tile``
      - 1.0%
-     - 0.29% (2.01 mV)
-     - 17.27 mW (0.21 mW leakage)
-     - r32, r40, met
+     - 0.24% (1.70 mV)
+     - 17.09 mW (0.21 mW leakage)
+     - r48, met
    * - ``rtu_top``
      - 2.0%
-     - ``VDD`` 1.03%, ``VSS`` 0.93%
-     - 247.7 mW, of which 207.3 mW in the twelve tiles (17.27 mW each, the tile's own run)
-     - r40, met
+     - ``VDD`` 1.02%, ``VSS`` 0.93%
+     - 246.4 mW, of which 205.1 mW in the twelve tiles (17.09 mW each, the tile's own run)
+     - r48, met
 
 The top's drop is computed with the tiles' power, from the tile's sign-off run in the same build. With the
-mesh of M8 and M9 at a pitch of 5.4 um (run r20) the top drops 1.03% on ``VDD`` (7.19 mV, over tile
-``g_tile[3]``) and 0.93% on ``VSS`` (6.53 mV, over ``g_tile[2]``) in r40, within its share, as in r34.
+mesh of M8 and M9 at a pitch of 5.4 um (run r20) the top drops 1.02% on ``VDD`` (7.11 mV, over tile
+``g_tile[3]``) and 0.93% on ``VSS`` (6.49 mV, at the east edge) in r48, within its share.
 
 Clocks
 ------
@@ -131,33 +130,33 @@ tile's registers inside the top are balanced to the top's own by the trunk ("Dig
      - run
    * - ``clk``, the top's registers
      - ideal edge
-     - 781.3
-     - 621.1
-     - 529.4
-     - r40
+     - 720.3
+     - 570.7
+     - 485.3
+     - r48
    * - ``clk``, the top's registers
      - behind ``BUFx4``
-     - 807.4
-     - 636.2
-     - 539.2
-     - r40
+     - 745.6
+     - 585.3
+     - 494.9
+     - r48
    * - ``csr_clk``, the top's registers
      - behind ``BUFx4``
-     - 61.5
-     - 46.9
-     - 38.5
-     - r40
+     - 61.1
+     - 46.5
+     - 38.2
+     - r48
    * - ``clk`` of ``rtu_tile``, from the tile's pin
      - ideal edge
-     - 283.5
-     - 217.0
-     - 179.8
-     - r32, r40
+     - 246.2
+     - 189.5
+     - 158.2
+     - r48
 
 The ideal-edge figures come from the timing-view sessions of ``flow/abstract.tcl``, one corner each, whose
 constraints have no driving cell. The others come from the ``func`` sessions of ``flow/mode_sdc.tcl``, whose
-constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds 26.1 ps
-at SS at the top (r40; r34: 26.1 ps as well).
+constraints drive every input with ``BUFx4_ASAP7_75t_L``, the clock ports included, which adds 25.3 ps
+at SS at the top (r48; r40: 26.1 ps).
 
 The Liberty views count every arc from the clock port, so they carry the insertion delay. A chip that
 balances its own registers against the block treats ``clk`` as a sink with the insertion delay of the
@@ -216,7 +215,7 @@ with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 In ``func``, ``tex_out`` is ``tex_in`` delayed by exactly two ``clk`` edges. The two crossings between ``clk`` and
 ``csr_clk`` are bounded by one ``clk`` period and have no hold check.
 
-The routed top of run r40 meets setup (+15.5 ps at SS) and hold (+2.3 ps at FF) at every corner at
+The routed top of run r48 meets setup (+29.7 ps at SS) and hold (+4.7 ps at FF) at every corner at
 sign-off, the ports included, so the budgets above hold as written.
 
 Resets
@@ -261,27 +260,27 @@ cells of each chain in shift order, traced on the routed database.
      - run
    * - 0 to 11
      - ``clk``
-     - 12,129
-     - the 8 chains of tile n in series (seven of 1,516 and one of 1,517)
-     - r40
+     - 12,146
+     - the 8 chains of tile n in series (six of 1,518 and two of 1,519)
+     - r48
    * - 12, 13, 14
      - ``clk``
      - 2,569, 2,569, 2,570
      - the top's own ``clk`` flops
-     - r40
+     - r48
    * - 15
      - ``csr_clk``
      - 74
      - the ``csr_clk`` flops of the register port
-     - r40
+     - r48
 
-A load of the longest chain takes 12,129 shifts, 121.3 us at 100 MHz. The data inverts at every cell, so
+A load of the longest chain takes 12,146 shifts, 121.5 us at 100 MHz. The data inverts at every cell, so
 stage k of a chain holds the bit shifted in inverted k − 1 times, and ``scan_out`` gives it inverted once for
 each cell of the chain. Every chain keeps to one clock, so no lockup latch is needed: ``scripts/scan_map.tcl``
-traced the 16 chains of r40's routed top (153,330 cells) for the hand-off's chain table, which gives one
+traced the 16 chains of r48's routed top (153,534 cells) for the hand-off's chain table, which gives one
 clock for each chain, and the top's floorplan check on that database passes "every chain on one clock". The
-shift simulation (``make scan-shift``) passes through every chain of both routed levels of r40: the tile's 8
-(1,677 shifts) and the top's 16 (12,289 shifts), at 10 ns. No test patterns are part of the hand-off.
+shift simulation (``make scan-shift``) passes through every chain of both routed levels of r48: the tile's 8
+(1,679 shifts) and the top's 16 (12,306 shifts), at 10 ns. No test patterns are part of the hand-off.
 
 Views
 -----
@@ -381,17 +380,17 @@ Threshold voltage and power
      - workload power at TT
      - run
    * - ``rtu_tile``
-     - 91.6%
-     - 2.4%
-     - 6.1%
-     - 17.27 mW
-     - r32 (``make design-figures`` in r40's build)
+     - 92.3%
+     - 2.3%
+     - 5.4%
+     - 17.09 mW
+     - r48
    * - ``rtu_top``, own cells
-     - 72.9%
-     - 19.1%
-     - 8.1%
-     - 40.4 mW (247.7 mW less the twelve tiles)
-     - r40
+     - 71.2%
+     - 18.7%
+     - 10.2%
+     - 41.3 mW (246.4 mW less the twelve tiles)
+     - r48
 
 Shares are of the placed logic cells, without taps, fillers and decaps (``make design-figures``). The power
 is sign-off's, from the activity of the top testbench's workload run, and the top's own figure is its total
@@ -400,14 +399,13 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. The tile's sign-off run in r40 (on r32's databases, byte for byte) ended
-OPEN on ``rtl`` alone, under its ``tool:`` row, with every other check passing, and its ``--release`` run
-FAIL on ``rtl``. The top's ended ``SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels``, with
-setup +15.5 ps at SS, hold +2.3 ps at FF, clock-pin slew 53.3 ps and IR drop 1.03% at 247.7 mW, and
-``levels`` open on the tile's row. The release runs (``--release``, which count no pending row) failed at both levels, the tile's on ``rtl``
-and the top's on ``levels`` alone (29 passed). Every row below stands in signoff/pending.
-The last is the project's clock spread check, which fails on 8 targets at r40 and r42 and on 10 at r44 (on 7 at r43 and r45). Items closed
-since r34 are listed after it.
+The block is not signed off. In run r48 the tile's sign-off ended ``SIGNOFF OPEN rtu_tile (not signed
+off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, goals``: the two ``latency`` runs of its bench
+fail on the triangle latency (33 cycles against 32), which leaves coverage, mutants and the latency goals
+unjudged, and ``rtl`` is open under its ``tool:`` row. The top's ended `SIGNOFF FAIL rtu_top (not signed off): 27 passed; failed: clocks; open: levels`, with setup +29.7 ps at SS,
+hold +4.7 ps at FF, clock-pin slew 67.1 ps at TT (3 of 7,782 pins over 60 ps) and IR drop 1.02% (VDD) at 246.4 mW, and ``levels`` open on the tile's items.
+Release 1.0 (run r40) failed its ``--release`` runs (which count no pending row) at both levels, the tile's
+on ``rtl`` and the top's on ``levels`` alone. Every row below stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -416,20 +414,29 @@ since r34 are listed after it.
    * - item
      - figure
      - run
+   * - triangle latency
+     - 33 cycles at the tile's ports against 32: the leaf path delivers its result 31 cycles after
+       ``start_valid``, and the pin register and the landing buffer take 2 cycles before it ("Digby-RTU
+       plan", Triangle path)
+     - r46, r48
    * - tile ``rtl`` check, and with it the top's ``levels``
-     - 2,983 of 11,841 registers fail on the routed tile's register copies, which ``equiv`` proves equal to
-       the synthesized netlist, which passes (a fault of the check, ``tool:``; the same with signoff 1.6d
-       when run again alone after r40)
-     - r29, r40
+     - 3,089 of 11,868 registers fail on the routed tile's register copies, which ``equiv`` proves equal to
+       the synthesized netlist, which passes (a fault of the check, ``tool:``)
+     - r29, r40, r48
+   * - top clock-pin slew
+     - 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps at ``g_dispatch[2].u_stage.data_out[77]`` on
+       a leaf net of 16 loads (``clocks`` fails on ``slew/func/TT`` and ``slew/shift/TT``). In r34 one pin
+       read 63.3 ps at the end of a 128 um leaf wire; the tree stage puts a repeater halfway on such wires
+       since r39, and r40's sign-off read 53.3 ps
+     - r34, r40, r48
    * - clock spread, finer targets
-     - 8 targets of ``make clock-spread`` miss on the routed top, worst the one register behind the tree's
-       far-sink repeater, 75.5 ps after the mean at SS; the tile clock pins lie 19.5 ps apart at SS and
-       14.6 ps at FF (limit 20) and the pass-through pair 4.5 ps (limit 15), which pass. On r44's top the
-       tile clock pins lie 24.6 ps apart at SS, since detailed routing parts the trunk's two arms (the west
-       half-hub 20.9 ps after the east), and miss too, with 10 targets in all. Evening the arms by Vt took
-       them to 7.3 ps (r43, which failed flat timing at SS) and 7.4 ps (r45, which passed flat timing with
-       +1.0 ps of hold and has no sign-off); neither was adopted
-     - r40, r44, r43, r45
+     - 13 targets of ``make clock-spread`` miss on the routed top: the one register behind the tree's
+       far-sink repeater, 38.0 ps from the mean at SS (target 10), the columns' tile registers, up to
+       21.2 ps at SS from the columns' own (target 10), and one pass-through register on each side, up to
+       6.2 ps from its group's mean (target 5). The tile clock pins lie 4.7 ps apart at SS and 3.9 ps at FF
+       (limit 20) and the pass-through pair 3.8 ps (limit 15), which pass. On r44's top the tile clock pins
+       lay 24.6 ps apart at SS
+     - r40, r44, r48
 
 Closed since r34:
 
@@ -440,14 +447,18 @@ Closed since r34:
    * - item
      - figure
      - run
+   * - node latency of a leaf child
+     - r47: 18 cycles at the tile's ports against 16, where the node's nearest hit child is a leaf (15 to an
+       inner child). A leaf child is now requested from the registered decide: 16 cycles (r48)
+     - r47, r48
    * - channel cells
      - r40: 55 cells in the channels between tiles on the routed top (project's floorplan check), placement
        repair buffers at the mouths of three channels. Placement blockages over the channels' free row
        sites from the placement stage's legalization to the ECO's fill (r41), with the ECO's reroute in
        sessions of its own (r42), leave none on r42's final database, where the floorplan check passes
        every item. r42 came after release 1.0, and its sign-off ended as r40's (OPEN on ``levels``, setup
-       +5.3 ps at SS, hold +4.4 ps at FF); the other figures of these notes are r40's
-     - r40, r42
+       +5.3 ps at SS, hold +4.4 ps at FF). On r48's final database the check passes every item as well
+     - r40, r42, r48
    * - flat timing on r42
      - setup -8.0 ps at SS on ``tex_in[495]`` into ``u_pass_west``: the ECO and final stages read the SDC
        ahead of the wires and counted the port budgets from another register than sign-off's, so two delay
@@ -460,12 +471,9 @@ Closed since r34:
        reroute, and ``u_csr.rays_inside[4]``). The final stage's Vt swaps on the ECO's extracted wires took
        r35's −1.1 ps to +26.5 ps (r37); r40's sign-off read +15.5 ps
      - r34, r40
-   * - top clock-pin slew
-     - r34: one flop's clock pin at 63.3 ps at TT (limit 60) at the end of a 128 um leaf wire. The tree
-       stage now puts a repeater halfway (r39); r40's sign-off read 53.3 ps at worst
-     - r34, r40
    * - flat timing
      - r15: setup −206.7 ps at SS, hold −48.1 ps at SS and −33.8 ps at FF. r40, each corner alone after the
        sign-off: setup +2.8 ps at SS and +167.5 ps at FF, hold +14.6 ps at SS and +2.3 ps at FF, and across
-       the tile ports setup +7.6 ps at SS and hold +19.5 ps at FF
-     - r15, r40
+       the tile ports setup +7.6 ps at SS and hold +19.5 ps at FF. On r48 both corners were stopped for
+       memory beside the top's sign-off and were not run alone, so r48 has no flat timing figure
+     - r15, r40, r48

@@ -500,6 +500,19 @@ DRC have no figure before the clock tree and routing.
      - 
      - 
      - RTL and layouts unchanged; r40's sign-off figures
+   * - r48
+     - both
+     - c1716e9, 9d8161e (the top's final stage)
+     - a leaf child requested from the registered decide: node latency 16 cycles (15 to an inner child);
+       both levels laid out again from an empty build and signed off: the tile ``SIGNOFF OPEN`` on bench,
+       coverage, mutants, gatesim, rtl and goals (the triangle latency and the ``tool:`` row), the top
+       ``SIGNOFF FAIL`` on clocks (3 clock pins over 60 ps at TT, 67.1 ps) and OPEN on levels
+     - tile +24.4, top +29.7 (sign-off)
+     - 
+     - tile +1.9, top +4.7 (sign-off)
+     - 0
+     - 0 after the ECO's reroute at both levels
+     - tile 12,030 um² of cells, 75,106 synthesized; top die 1,204.848 x 401.760 um
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -511,8 +524,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst and r47_node_latency_leaf.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst, r47_node_latency_leaf.rst and r48_leaf_request.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-tile's figures of r46 (r40's, without the two latency figures, which r46 did not measure) and the top's of
-r44.
+figures of r48 at both levels.

@@ -1,29 +1,29 @@
 name,figure,value
-rtu_tile,bench_cycles,62515
-rtu_tile,cell_area_um2,11994.7
+rtu_tile,bench_cycles,62490
+rtu_tile,cell_area_um2,12029.9
 rtu_tile,core_area_um2,21208.7
 rtu_tile,die_area_um2,21510
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,0.004461
+rtu_tile,hold_slack_ns,0.001924
 rtu_tile,period_ns,1.111
-rtu_tile,power_mw,17.2727
-rtu_tile,setup_slack_ns,0.022146
-rtu_tile,synth_cells,74931
-rtu_tile,timed_endpoints,49022
-rtu_tile,wire_length_um,479315
-rtu_top,bench_cycles,9939
-rtu_top,bench_triangle_tests_per_cycle,0.61
-rtu_top,cell_area_um2,10526.3
+rtu_tile,power_mw,17.0893
+rtu_tile,setup_slack_ns,0.02442
+rtu_tile,synth_cells,75106
+rtu_tile,timed_endpoints,49090
+rtu_tile,wire_length_um,485733
+rtu_top,bench_cycles,9795
+rtu_top,bench_triangle_tests_per_cycle,0.619
+rtu_top,cell_area_um2,10678.5
 rtu_top,core_area_um2,482412
 rtu_top,die_area_um2,484060
 rtu_top,excepted_endpoints,416
 rtu_top,exceptions,20
-rtu_top,hold_slack_ns,0.003448
+rtu_top,hold_slack_ns,0.004717
 rtu_top,max_delays_ns,16.111
 rtu_top,period_ns,1.111
-rtu_top,power_mw,247.715
-rtu_top,setup_slack_ns,0.005284
+rtu_top,power_mw,246.383
+rtu_top,setup_slack_ns,0.02971
 rtu_top,synth_cells,28174
 rtu_top,timed_endpoints,48376
-rtu_top,wire_length_um,2.65987e+06
+rtu_top,wire_length_um,2.65237e+06

@@ -84,11 +84,14 @@ run_bench() {
   echo "$bench: compiled $level from $netlist in $((SECONDS - start)) s"
 
   # SIMULATE
-  timeout 300 vvp -n "$work_dir/$bench.vvp" "$@" > "$work_dir/$bench.log" 2>&1
+  # The top's scan shift (12,306 cycles through 1.04 million cells) simulated
+  # in 296 s beside a sign-off run on a 15-core host and timed out at 300 s
+  # twice beside another (run r48), so the limit is 900 s.
+  timeout 900 vvp -n "$work_dir/$bench.vvp" "$@" > "$work_dir/$bench.log" 2>&1
   status=$?
   cat "$work_dir/$bench.log"
   if [ $status -eq 124 ]; then
-    echo "$bench: timed out after 300 s" >&2
+    echo "$bench: timed out after 900 s" >&2
     return 1
   fi
   if [ $status -ne 0 ] || ! grep -q "^$bench: .*passed" "$work_dir/$bench.log" || grep -q '^FAIL\|FATAL\|ERROR' "$work_dir/$bench.log"; then
