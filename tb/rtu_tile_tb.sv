@@ -114,7 +114,7 @@ module rtu_tile_tb;
   bit    single_ray = 1'b0;
   bit    shuffle_returns = 1'b0;
   bit    idle_noise = 1'b0;
-  bit    measure_latency = 1'b0;
+  bit    measure_triangle_latency = 1'b0;
   bit    tight = 1'b0;
   bit    park_rotate = 1'b0;
   string leaf_end_cases = "";            // cases whose rays end on the leaf that was fetched last
@@ -361,6 +361,8 @@ module rtu_tile_tb;
     end
     rays_sent = hits_received;
     quiet_until_ray = 1'b1;
+    clear_measurement();
+    clear_tile_model();
     in_reset = 1'b0;
     resets_done++;
     if (resend.size() > 0)
@@ -419,42 +421,255 @@ module rtu_tile_tb;
   int           ack_edge = 0;
 
   // LATENCY MEASUREMENT
-  int node_tester_free = 0;
-  int leaf_tester_free = 0;
+  // The bench follows the tile's node tester, leaf buffers, leaf path and request credits from the pins.
+  // Cycle n is the tile's clock cycle that ends at edge n. A beat sampled at edge n is written in cycle
+  // n + 1, and a request issued in cycle n is seen at edge n + 1. A node that starts at edge s (the bench's
+  // node_start) decides its leaf child in cycle s + 15, its fifteenth cycle.
+  localparam int MAX_LEAVES = 16384;
+  localparam int LONG_AGO = -100000;
+
   int node_worst = -1;
+  int inner_worst = -1;
+  int leaf_worst = -1;
   int triangle_worst = -1;
   int node_samples = 0;
   int node_skipped = 0;
+  int skipped_credit = 0;
+  int skipped_leaf_in_flight = 0;
+  int skipped_no_buffer = 0;
+  int skipped_tester_order = 0;
+  int skipped_undecided = 0;
   int triangle_samples = 0;
   int triangle_skipped = 0;
   string node_worst_where = "";
   string triangle_worst_where = "";
 
-  bit          node_pending [4];
-  int          node_start [4];
-  bit          node_spoiled [4];
-  logic [1:0]  node_child_type [4][4];
-  logic [31:0] node_child_address [4][4];
-  logic [1:0]  node_beats [4];
+  typedef enum int {TAKE, WAIT, SKIP_CREDIT, SKIP_LEAF_IN_FLIGHT, SKIP_NO_BUFFER, SKIP_TESTER_ORDER,
+                    SKIP_UNDECIDED} verdict_t;
+  typedef enum int {FREE, HELD, UNDECIDED, NOT_YET} holding_t;
+
+  // node tester
+  int node_tester_free = 0;
+  int last_node_start = LONG_AGO;
+  int last_node_slot = 0;
+
+  // node test of each slot
+  bit           node_pending [4];
+  int           node_start [4];
+  bit           node_order_free [4];       // another node waited for the tester with it
+  bit           node_sibling_seen [4];     // an inner child came late and a leaf child may be nearer
+  int           node_credits_inner [4];    // credits in the node's cycle 14
+  int           node_credits_leaf [4];     // credits in the node's cycle 15
+  logic [1:0]   node_child_type [4][4];
+  logic [31:0]  node_child_address [4][4];
+  logic [1:0]   node_beats [4];
   logic [255:0] node_first_beat [4];
 
+  // request credits and the idle request port
+  int tile_credits = 2;                  // credits that the tile holds in the cycle ending at this edge
+  bit credit_before = 1'b0;              // credit sampled at the previous edge
+  int last_idle = LONG_AGO;              // latest cycle with a credit in which nothing was issued
+
+  // leaf blocks, a record for each first-beat request
+  int         leaf_count = 0;
+  int         leaf_slot [MAX_LEAVES];
+  int         leaf_buffer [MAX_LEAVES];
+  int         leaf_request [MAX_LEAVES];        // edge of the first beat's request
+  int         leaf_idle_before [MAX_LEAVES];    // last idle cycle before that request
+  int         leaf_slot_before [MAX_LEAVES];    // the slot's previous leaf
+  int         leaf_buffer_before [MAX_LEAVES];  // the buffer's previous leaf
+  logic [2:0] leaf_landed [MAX_LEAVES];
+  int         leaf_full [MAX_LEAVES];           // edge of the last beat
+  int         leaf_size [MAX_LEAVES];           // triangles
+  bit         leaf_timed [MAX_LEAVES];
+  int         leaf_start_low [MAX_LEAVES];
+  int         leaf_start_high [MAX_LEAVES];
+  int         buffer_leaf [2];
+  int         slot_leaf [4];
+  int         start_queue [$];
+  int         launch_low = LONG_AGO;            // last launch of the leaf that started last
+  int         launch_high = LONG_AGO;
+
+  // leaf children that wait for a verdict
+  typedef struct {
+    int          slot;
+    int          start;
+    int          leaf;
+    int          credits;
+    bit          order_free;
+    logic [31:0] address;
+    logic [15:0] tag;
+    int          seen;
+  } leaf_sample_t;
+
+  leaf_sample_t leaf_samples [$];
+
+  // triangle latency, in the single-ray runs
+  int          leaf_tester_free = 0;
   logic [2:0]  leaf_beats [2];
   logic [3:0]  leaf_triangles_in_buffer [2];
   bit          leaf_measured [4];
   bit          leaf_followed [4];
   int          leaf_start [4];
   int          leaf_triangles [4];
-  int          leaf_busy_until [4];
 
   function automatic int max_of(int a, int b);
     return (a > b) ? a : b;
   endfunction
+
+  function automatic int min_of(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // LEAF PATH TIMING
+  // A leaf starts no earlier than 2 cycles after its last beat is sampled. After a leaf whose last
+  // triangle launched in cycle L, the next start comes in cycle L + 15 or L + 23, or in any cycle from
+  // L + 31 on, because the block is released in cycle L + 8 and the path takes a start only when its
+  // launch counter reads 6 modulo 8 or has run out. Triangles launch 1, 9, 17 ... cycles after the start,
+  // and the last result leaves 30 cycles after the last launch.
+  function automatic int leaf_start_after(int launch, int full);
+    int earliest;
+    earliest = full + 2;
+    if (launch + 15 >= earliest)
+      return launch + 15;
+    if (launch + 23 >= earliest)
+      return launch + 23;
+    return max_of(earliest, launch + 31);
+  endfunction
+
+  function automatic int last_launch(int leaf, int start);
+    return start + 8 * leaf_size[leaf] - 7;
+  endfunction
+
+  function automatic int release_low(int leaf);
+    return last_launch(leaf, leaf_start_low[leaf]) + 8;
+  endfunction
+
+  function automatic int release_high(int leaf);
+    return last_launch(leaf, leaf_start_high[leaf]) + 8;
+  endfunction
+
+  function automatic int done_low(int leaf);
+    return last_launch(leaf, leaf_start_low[leaf]) + 30;
+  endfunction
+
+  function automatic int done_high(int leaf);
+    return last_launch(leaf, leaf_start_high[leaf]) + 30;
+  endfunction
+
+  task automatic start_window(input int low, input int high, input int full, output int first, output int last);
+    int start;
+    if (high - low > 64) begin
+      first = max_of(full + 2, low + 15);
+      last = max_of(full + 2, high + 31);
+      return;
+    end
+    first = NEVER;
+    last = LONG_AGO;
+    for (int launch = low; launch <= high; launch++) begin
+      start = leaf_start_after(launch, full);
+      first = min_of(first, start);
+      last = max_of(last, start);
+    end
+  endtask
+
+  // A start is fixed once no later block can still compete for it. When both blocks wait for the path
+  // at once the order is free, and each gets the span of both orders.
+  task automatic time_leaf_starts();
+    int x;
+    int y;
+    int x_first [2];
+    int y_first [2];
+    int x_second [2];
+    int y_second [2];
+    while (start_queue.size() > 0) begin
+      x = start_queue[0];
+      start_window(launch_low, launch_high, leaf_full[x], x_first[0], x_first[1]);
+      if (start_queue.size() > 1 && leaf_full[start_queue[1]] + 2 <= x_first[1]) begin
+        y = start_queue[1];
+        start_window(last_launch(x, x_first[0]), last_launch(x, x_first[1]), leaf_full[y], y_second[0],
+                     y_second[1]);
+        start_window(launch_low, launch_high, leaf_full[y], y_first[0], y_first[1]);
+        start_window(last_launch(y, y_first[0]), last_launch(y, y_first[1]), leaf_full[x], x_second[0],
+                     x_second[1]);
+        leaf_start_low[x] = min_of(x_first[0], x_second[0]);
+        leaf_start_high[x] = max_of(x_first[1], x_second[1]);
+        leaf_start_low[y] = min_of(y_first[0], y_second[0]);
+        leaf_start_high[y] = max_of(y_first[1], y_second[1]);
+        leaf_timed[x] = 1'b1;
+        leaf_timed[y] = 1'b1;
+        launch_low = min_of(last_launch(y, y_second[0]), last_launch(x, x_second[0]));
+        launch_high = max_of(last_launch(y, y_second[1]), last_launch(x, x_second[1]));
+        start_queue.delete();
+      end else if (start_queue.size() > 1 || int'(edge_count) >= x_first[1] - 2) begin
+        leaf_start_low[x] = x_first[0];
+        leaf_start_high[x] = x_first[1];
+        leaf_timed[x] = 1'b1;
+        launch_low = last_launch(x, x_first[0]);
+        launch_high = last_launch(x, x_first[1]);
+        void'(start_queue.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  // TILE MODEL
+  task automatic clear_tile_model();
+    node_tester_free = 0;
+    last_node_start = LONG_AGO;
+    tile_credits = 2;
+    credit_before = 1'b0;
+    last_idle = LONG_AGO;
+    leaf_count = 0;
+    buffer_leaf[0] = -1;
+    buffer_leaf[1] = -1;
+    for (int s = 0; s < 4; s++) begin
+      slot_leaf[s] = -1;
+      node_beats[s] = 2'b00;
+      node_pending[s] = 1'b0;
+    end
+    start_queue.delete();
+    launch_low = LONG_AGO;
+    launch_high = LONG_AGO;
+  endtask
+
+  // first-beat request of a leaf block, sampled at this edge
+  task automatic note_leaf_request(input logic [15:0] tag);
+    int leaf;
+    int slot;
+    int buffer;
+    if (tag[9] != 1'b1 || tag[8:7] != 2'd0)
+      return;
+    if (leaf_count >= MAX_LEAVES) begin
+      fail("more leaf requests in the case than the latency records hold");
+      return;
+    end
+    slot = int'(tag[11:10]);
+    buffer = int'(tag[6]);
+    leaf = leaf_count;
+    leaf_count++;
+    leaf_slot[leaf] = slot;
+    leaf_buffer[leaf] = buffer;
+    leaf_request[leaf] = int'(edge_count);
+    leaf_idle_before[leaf] = last_idle;
+    leaf_slot_before[leaf] = slot_leaf[slot];
+    leaf_buffer_before[leaf] = buffer_leaf[buffer];
+    leaf_landed[leaf] = 3'b000;
+    leaf_full[leaf] = -1;
+    leaf_size[leaf] = 8;
+    leaf_timed[leaf] = 1'b0;
+    slot_leaf[slot] = leaf;
+    buffer_leaf[buffer] = leaf;
+  endtask
 
   // beat sampled by the tile at this edge
   task automatic note_return(input logic [11:0] tag, input logic [255:0] data);
     int slot;
     int buffer;
     int beat;
+    int start;
+    int leaf;
     slot = int'(tag[11:10]);
     beat = int'(tag[8:7]);
     buffer = int'(tag[6]);
@@ -464,81 +679,297 @@ module rtu_tile_tb;
         node_first_beat[slot] = data;
       if (node_beats[slot] == 2'b11) begin
         node_beats[slot] = 2'b00;
-        node_start[slot] = max_of(int'(edge_count), node_tester_free);
-        node_tester_free = node_start[slot] + 4;
-        node_pending[slot] = 1'b1;
-        node_spoiled[slot] = (req_credits == 0);
-        for (int c = 0; c < 4; c++) begin
-          node_child_type[slot][c] = node_first_beat[slot][128 + 32*c +: 2];
-          node_child_address[slot][c] = {node_first_beat[slot][128 + 32*c + 5 +: 27], 5'b0};
+        start = max_of(int'(edge_count), node_tester_free);
+        node_tester_free = start + 4;
+
+        // two nodes ready for the tester at one start, so either may go first
+        if (int'(edge_count) <= last_node_start && node_pending[last_node_slot] &&
+            node_start[last_node_slot] == last_node_start)
+          node_order_free[last_node_slot] = 1'b1;
+
+        if (measuring) begin
+          node_pending[slot] = 1'b1;
+          node_start[slot] = start;
+          node_order_free[slot] = (int'(edge_count) <= last_node_start);
+          node_sibling_seen[slot] = 1'b0;
+          node_credits_inner[slot] = -1;
+          node_credits_leaf[slot] = -1;
+          for (int c = 0; c < 4; c++) begin
+            node_child_type[slot][c] = node_first_beat[slot][128 + 32*c +: 2];
+            node_child_address[slot][c] = {node_first_beat[slot][128 + 32*c + 5 +: 27], 5'b0};
+          end
         end
+        last_node_start = start;
+        last_node_slot = slot;
       end
     end else begin
-      leaf_beats[buffer][beat] = 1'b1;
-      if (beat == 0)
-        leaf_triangles_in_buffer[buffer] = data[111:108];
-      if (leaf_beats[buffer] == 3'b111) begin
-        leaf_beats[buffer] = 3'b000;
-        leaf_start[slot] = max_of(int'(edge_count), leaf_tester_free);
-        leaf_triangles[slot] = int'(leaf_triangles_in_buffer[buffer]);
-        leaf_tester_free = leaf_start[slot] + 8 * leaf_triangles[slot];
-        leaf_measured[slot] = 1'b1;
-        leaf_busy_until[slot] = leaf_start[slot] + TRIANGLE_BOUND + 8 * (leaf_triangles[slot] - 1) + HIT_DELAY;
+      leaf = buffer_leaf[buffer];
+      if (leaf >= 0) begin
+        leaf_landed[leaf][beat] = 1'b1;
+        if (beat == 0)
+          leaf_size[leaf] = (data[110:108] == 3'd0) ? 8 : int'(data[110:108]);
+        if (leaf_landed[leaf] == 3'b111) begin
+          leaf_full[leaf] = int'(edge_count);
+          start_queue.push_back(leaf);
+        end
       end
+
+      if (measuring) begin
+        leaf_beats[buffer][beat] = 1'b1;
+        if (beat == 0)
+          leaf_triangles_in_buffer[buffer] = data[111:108];
+        if (leaf_beats[buffer] == 3'b111) begin
+          leaf_beats[buffer] = 3'b000;
+          leaf_start[slot] = max_of(int'(edge_count), leaf_tester_free);
+          leaf_triangles[slot] = int'(leaf_triangles_in_buffer[buffer]);
+          leaf_tester_free = leaf_start[slot] + 8 * leaf_triangles[slot];
+          leaf_measured[slot] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // after the returns, requests and credits of this edge
+  task automatic note_cycle(input bit credit_now);
+    if (!req_valid && tile_credits > 0)
+      last_idle = int'(edge_count) - 1;
+
+    // The tile counts a returned credit two edges after the bench samples it.
+    tile_credits = req_credits - int'(credit_now) - int'(credit_before);
+    credit_before = credit_now;
+    for (int s = 0; s < 4; s++) begin
+      if (node_pending[s] && int'(edge_count) == node_start[s] + 14)
+        node_credits_inner[s] = tile_credits;
+      if (node_pending[s] && int'(edge_count) == node_start[s] + 15)
+        node_credits_leaf[s] = tile_credits;
+    end
+
+    time_leaf_starts();
+    judge_leaf_samples(1'b0);
+  endtask
+
+  // LEAF CONDITIONS
+  // A buffer is held from the cycle after it is taken until its release. A block is taken at the latest
+  // in the cycle before its first request, and no earlier than the release of the buffer's previous block,
+  // the last result of the slot's previous leaf, or the last idle cycle before that request. A leaf child
+  // is taken no earlier than its node's cycle 15. With last_call set, every request has been seen.
+  function automatic holding_t buffer_holding(input int buffer, input int cycle, input int child,
+                                              input bit last_call);
+    int leaf;
+    int later;
+    int previous;
+    int low;
+    leaf = buffer_leaf[buffer];
+    later = -1;
+    while (leaf >= 0 && leaf_request[leaf] > cycle) begin
+      later = leaf;
+      leaf = leaf_buffer_before[leaf];
+    end
+
+    // block taken before the cycle
+    if (leaf >= 0) begin
+      if (!leaf_timed[leaf])
+        return last_call ? UNDECIDED : NOT_YET;
+      if (release_low(leaf) >= cycle)
+        return HELD;
+      if (release_high(leaf) >= cycle)
+        return UNDECIDED;
+    end
+
+    // next block
+    if (later < 0)
+      return (last_call || last_idle >= cycle) ? FREE : NOT_YET;
+    low = leaf_idle_before[later];
+    if (later == child)
+      low = max_of(low, cycle);
+    if (leaf >= 0)
+      low = max_of(low, release_low(leaf) + 1);
+    previous = leaf_slot_before[later];
+    if (previous >= 0) begin
+      if (!leaf_timed[previous])
+        return last_call ? UNDECIDED : NOT_YET;
+      low = max_of(low, done_low(previous) + 1);
+    end
+    return (low >= cycle) ? FREE : UNDECIDED;
+  endfunction
+
+  // the slot's previous leaf in flight in the cycle
+  function automatic holding_t slot_holding(input int child, input int cycle, input bit last_call);
+    int previous;
+    previous = leaf_slot_before[child];
+    if (previous < 0)
+      return FREE;
+    if (!leaf_timed[previous])
+      return last_call ? UNDECIDED : NOT_YET;
+    if (done_low(previous) >= cycle)
+      return HELD;
+    if (done_high(previous) >= cycle)
+      return UNDECIDED;
+    return FREE;
+  endfunction
+
+  function automatic verdict_t judge_leaf(input leaf_sample_t sample, input bit last_call);
+    int cycle;
+    holding_t slot;
+    holding_t buffer [2];
+    bit buffer_free;
+    cycle = sample.start + 15;
+    if (sample.order_free)
+      return SKIP_TESTER_ORDER;
+    if (sample.credits < 0)
+      return SKIP_UNDECIDED;
+    if (sample.credits == 0)
+      return SKIP_CREDIT;
+    slot = slot_holding(sample.leaf, cycle, last_call);
+    if (slot == HELD)
+      return SKIP_LEAF_IN_FLIGHT;
+    buffer[0] = buffer_holding(0, cycle, sample.leaf, last_call);
+    buffer[1] = buffer_holding(1, cycle, sample.leaf, last_call);
+    if (buffer[0] == HELD && buffer[1] == HELD)
+      return SKIP_NO_BUFFER;
+    buffer_free = (buffer[0] == FREE || buffer[1] == FREE);
+    if (slot == FREE && buffer_free)
+      return TAKE;
+    if (slot == NOT_YET || (!buffer_free && (buffer[0] == NOT_YET || buffer[1] == NOT_YET)))
+      return WAIT;
+    return SKIP_UNDECIDED;
+  endfunction
+
+  function automatic string describe_buffer(input int buffer, input int cycle, input int child, input bit last_call);
+    int leaf;
+    string text;
+    holding_t holding;
+    leaf = buffer_leaf[buffer];
+    while (leaf >= 0 && leaf_request[leaf] > cycle)
+      leaf = leaf_buffer_before[leaf];
+    holding = buffer_holding(buffer, cycle, child, last_call);
+    text = $sformatf("buffer %0d %s", buffer, holding.name());
+    if (leaf >= 0 && leaf_timed[leaf])
+      text = {text, $sformatf(" (slot %0d's block requested at edge %0d, released in cycle %0d to %0d)",
+                              leaf_slot[leaf], leaf_request[leaf], release_low(leaf), release_high(leaf))};
+    else if (leaf >= 0)
+      text = {text, $sformatf(" (slot %0d's block requested at edge %0d, not started)", leaf_slot[leaf],
+                              leaf_request[leaf])};
+    return text;
+  endfunction
+
+  // SAMPLES
+  task automatic count_sample(input verdict_t verdict, input int slot, input int start, input logic [31:0] address,
+                              input logic [15:0] tag, input int seen, input string detail);
+    int latency;
+    latency = seen - start;
+    case (verdict)
+      TAKE: begin
+        node_samples++;
+        if (tag[9])
+          leaf_worst = max_of(leaf_worst, latency);
+        else
+          inner_worst = max_of(inner_worst, latency);
+        if (latency > node_worst) begin
+          node_worst = latency;
+          node_worst_where = $sformatf("case %s, child %h requested at edge %0d", current_case, address, seen);
+        end
+        if (latency > NODE_BOUND)
+          $display("NOTE node latency %0d cycles: slot %0d, child at %h tag %h, node start %0d, requested at edge %0d%s",
+                   latency, slot, address, tag, start, seen, detail);
+      end
+      SKIP_CREDIT: skipped_credit++;
+      SKIP_LEAF_IN_FLIGHT: skipped_leaf_in_flight++;
+      SKIP_NO_BUFFER: skipped_no_buffer++;
+      SKIP_TESTER_ORDER: skipped_tester_order++;
+      default: skipped_undecided++;
+    endcase
+    if (verdict != TAKE)
+      node_skipped++;
+  endtask
+
+  task automatic judge_leaf_samples(input bit last_call);
+    verdict_t verdict;
+    leaf_sample_t sample;
+    string detail;
+    int cycle;
+    int i;
+    i = 0;
+    while (i < leaf_samples.size()) begin
+      sample = leaf_samples[i];
+      verdict = judge_leaf(sample, last_call);
+      if (verdict == WAIT) begin
+        i++;
+        continue;
+      end
+      cycle = sample.start + 15;
+      detail = $sformatf("; in cycle %0d %s, %s, %0d credits", cycle, describe_buffer(0, cycle, sample.leaf, last_call),
+                         describe_buffer(1, cycle, sample.leaf, last_call), sample.credits);
+      if (leaf_slot_before[sample.leaf] >= 0 && leaf_timed[leaf_slot_before[sample.leaf]])
+        detail = {detail, $sformatf(", the slot's previous leaf done in cycle %0d to %0d",
+                                    done_low(leaf_slot_before[sample.leaf]), done_high(leaf_slot_before[sample.leaf]))};
+      count_sample(verdict, sample.slot, sample.start, sample.address, sample.tag, sample.seen, detail);
+      leaf_samples.delete(i);
     end
   endtask
 
   // request sampled at this edge
   task automatic note_request(input logic [31:0] address, input logic [15:0] tag);
     int slot;
-    int latency;
-    bit is_child;
-    bit child_is_leaf;
+    int child;
+    bit has_leaf_child;
+    verdict_t verdict;
     slot = int'(tag[11:10]);
     active_slot = slot;
-    for (int s = 0; s < 4; s++) begin
-      if (node_pending[s] && s != slot)
-        node_spoiled[s] = 1'b1;
-    end
 
     if (node_pending[slot]) begin
-      if (tag[8:7] != 2'd0) begin
-        node_spoiled[slot] = 1'b1;
-      end else begin
+      child = -1;
+      has_leaf_child = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if ((node_child_type[slot][c] == 2'd1 || node_child_type[slot][c] == 2'd2) &&
+            node_child_address[slot][c] == address && tag[8:7] == 2'd0 &&
+            (tag[9] == 1'b1) == (node_child_type[slot][c] == 2'd2))
+          child = c;
+        if (node_child_type[slot][c] == 2'd2)
+          has_leaf_child = 1'b1;
+      end
+
+      // Only the bypass sends an inner child, 15 cycles after the start with a credit, so a later one
+      // follows a leaf child that waited and was handed over or culled. The next request of the slot
+      // then tells which.
+      if (node_sibling_seen[slot]) begin
         node_pending[slot] = 1'b0;
-        is_child = 1'b0;
-        child_is_leaf = 1'b0;
-        for (int c = 0; c < 4; c++) begin
-          if ((node_child_type[slot][c] == 2'd1 || node_child_type[slot][c] == 2'd2) &&
-              node_child_address[slot][c] == address) begin
-            is_child = 1'b1;
-            child_is_leaf = (node_child_type[slot][c] == 2'd2);
-          end
+        if (child >= 0 && tag[9] == 1'b1)
+          leaf_samples.push_back('{slot: slot, start: node_start[slot], leaf: slot_leaf[slot],
+                                   credits: node_credits_leaf[slot], order_free: node_order_free[slot],
+                                   address: address, tag: tag, seen: int'(edge_count)});
+        else
+          count_sample(SKIP_UNDECIDED, slot, node_start[slot], address, tag, int'(edge_count), "");
+      end else if (child >= 0 && tag[9] == 1'b0) begin
+        if (int'(edge_count) - node_start[slot] > 15 && has_leaf_child && node_credits_inner[slot] > 0 &&
+            !node_order_free[slot]) begin
+          node_sibling_seen[slot] = 1'b1;
+        end else begin
+          node_pending[slot] = 1'b0;
+          if (node_order_free[slot])
+            verdict = SKIP_TESTER_ORDER;
+          else if (node_credits_inner[slot] < 0)
+            verdict = SKIP_UNDECIDED;
+          else if (node_credits_inner[slot] == 0)
+            verdict = SKIP_CREDIT;
+          else
+            verdict = TAKE;
+          count_sample(verdict, slot, node_start[slot], address, tag, int'(edge_count),
+                       $sformatf("; %0d credits in cycle %0d", node_credits_inner[slot], node_start[slot] + 14));
         end
-        if (is_child) begin
-          latency = int'(edge_count) - node_start[slot];
-          if (node_spoiled[slot] || (child_is_leaf && leaf_busy_until[slot] > node_start[slot])) begin
-            node_skipped++;
-          end else begin
-            node_samples++;
-            if (latency > node_worst) begin
-              node_worst = latency;
-              node_worst_where = $sformatf("case %s, child %h requested at cycle %0d", current_case, address,
-                                           edge_count);
-            end
-            if (latency > NODE_BOUND)
-              $display("NOTE node latency %0d cycles: slot %0d, child at %h, cycle %0d", latency, slot,
-                       address, edge_count);
-          end
-        end
+      end else if (child >= 0) begin
+        node_pending[slot] = 1'b0;
+        leaf_samples.push_back('{slot: slot, start: node_start[slot], leaf: slot_leaf[slot],
+                                 credits: node_credits_leaf[slot], order_free: node_order_free[slot],
+                                 address: address, tag: tag, seen: int'(edge_count)});
+      end else if (tag[9] == 1'b0 && tag[8:7] == 2'd0) begin
+        // no hit child, or the nearest leaf child was culled while it waited
+        node_pending[slot] = 1'b0;
       end
     end
 
-    // A ray ends on its leaf only if nothing but that leaf's own beats follows
-    // it. Noted after the node's sample, which asks whether an earlier leaf of
-    // the slot was in flight when the node started, not this request's leaf.
+    // A ray ends on its leaf only if nothing but that leaf's own beats follows it.
     if (tag[9] == 1'b1 && tag[8:7] == 2'd0) begin
-      leaf_busy_until[slot] = NEVER;
       leaf_measured[slot] = 1'b0;
       leaf_followed[slot] = 1'b0;
     end else if (tag[9] == 1'b0) begin
@@ -566,14 +997,17 @@ module rtu_tile_tb;
     end
   endtask
 
+  // Samples still waiting when the traffic is cut by a reset can no longer be judged.
   task automatic clear_measurement();
     for (int s = 0; s < 4; s++) begin
       node_pending[s] = 1'b0;
-      node_beats[s] = 2'b00;
       leaf_measured[s] = 1'b0;
       leaf_followed[s] = 1'b0;
-      leaf_busy_until[s] = 0;
     end
+    foreach (leaf_samples[i])
+      count_sample(SKIP_UNDECIDED, leaf_samples[i].slot, leaf_samples[i].start, leaf_samples[i].address,
+                   leaf_samples[i].tag, leaf_samples[i].seen, "");
+    leaf_samples.delete();
     leaf_beats[0] = 3'b000;
     leaf_beats[1] = 3'b000;
   endtask
@@ -632,8 +1066,11 @@ module rtu_tile_tb;
                            tag: tag[11:0]});
     if (parking && slot < park_now)
       parked_requests++;
-    else if (measuring)
-      note_request(address, tag);
+    if (!in_reset && reset_low_edges == 0) begin
+      note_leaf_request(tag);
+      if (measuring && !(parking && slot < park_now))
+        note_request(address, tag);
+    end
   endtask
 
   task automatic check_hit(input logic [143:0] value);
@@ -690,7 +1127,7 @@ module rtu_tile_tb;
       if (ret_valid && !input_noise) begin
         beats_total++;
         fetch_open[landing_key({4'h0, ret_tag})] = 1'b0;
-        if (measuring)
+        if (!in_reset && reset_low_edges == 0)
           note_return(ret_tag, ret_data);
         last_activity = int'(edge_count);
       end
@@ -704,10 +1141,8 @@ module rtu_tile_tb;
         req_credits++;
       if (req_credits > 2)
         fail("request credits above two");
-      if (measuring && req_credits == 0) begin
-        for (int s = 0; s < 4; s++)
-          node_spoiled[s] = node_spoiled[s] | node_pending[s];
-      end
+      if (!in_reset && reset_low_edges == 0)
+        note_cycle(req_credit && !input_noise);
 
       // slot credits
       if (slot_free) begin
@@ -729,7 +1164,7 @@ module rtu_tile_tb;
       if (hit_out_valid && !hit_held && int'(edge_count) > hit_ignore_until && reset_low_edges == 0) begin
         hit_held = 1'b1;
         hit_held_value = {hit_out_tag, hit_out_data};
-        if (measuring)
+        if (measuring && measure_triangle_latency)
           note_hit_rise();
         check_hit(hit_held_value);
         ack_due = int'(edge_count) + random_range(ack_delay_min, ack_delay_max);
@@ -782,6 +1217,7 @@ module rtu_tile_tb;
           gap_left = (next_ray < park_now) ? 0 : random_range(0, ray_gap_max);
           if (single_ray && next_ray > park_now) begin
             active_slot = -1;
+            judge_leaf_samples(1'b1);
             clear_measurement();
           end
         end
@@ -865,7 +1301,7 @@ module rtu_tile_tb;
         latency_min = 2;
         latency_max = 2;
         single_ray = 1'b1;
-        measure_latency = 1'b1;
+        measure_triangle_latency = 1'b1;
         ray_limit = 64;
       end
       "r1": begin
@@ -1000,7 +1436,7 @@ module rtu_tile_tb;
     end
     parking = (park_now > 0);
     parked_requests = 0;
-    measuring = measure_latency;
+    measuring = 1'b1;
     resend.delete();
     foreach (fetch_open[i])
       fetch_open[i] = 1'b0;
@@ -1008,6 +1444,7 @@ module rtu_tile_tb;
     hits_received = 0;
     next_ray = 0;
     clear_measurement();
+    clear_tile_model();
     start_edge = int'(edge_count);
     last_activity = int'(edge_count);
     last_result = int'(edge_count);
@@ -1040,6 +1477,7 @@ module rtu_tile_tb;
       fail($sformatf("%0d request credits after the case, expected 2", req_credits));
     if (hit_held || hit_out_valid)
       fail("hit_out_valid still high after the last ray");
+    judge_leaf_samples(1'b1);
     $display("case %s: %0d rays, %0d parked, %0d requests, %0d beats, %0d cycles", name, rays_to_send, park_now,
              requests_total, beats_total, int'(edge_count) - start_edge);
     requests_total = 0;
@@ -1088,16 +1526,22 @@ module rtu_tile_tb;
 
     if (test_name == "workload")
       $display("FIGURE cycles %0d", edge_count);
-    if (measure_latency) begin
-      $display("node latency: %0d samples, %0d skipped; triangle latency: %0d samples, %0d skipped",
-               node_samples, node_skipped, triangle_samples, triangle_skipped);
-      $display("FIGURE node_latency_cycles %0d", node_worst);
+
+    $display("node latency: %0d samples, %0d skipped (%0d without a request credit, %0d with the slot's leaf in flight, %0d with no free leaf buffer, %0d in the tester's free order, %0d undecided); worst %0d to an inner child, %0d to a leaf child",
+             node_samples, node_skipped, skipped_credit, skipped_leaf_in_flight, skipped_no_buffer,
+             skipped_tester_order, skipped_undecided, inner_worst, leaf_worst);
+    $display("FIGURE node_latency_cycles %0d", node_worst);
+    if (node_samples == 0)
+      fail("no node latency sample");
+    if (node_worst > NODE_BOUND)
+      fail($sformatf("node latency %0d cycles, bound %0d, first at %s", node_worst, NODE_BOUND,
+                     node_worst_where));
+
+    if (measure_triangle_latency) begin
+      $display("triangle latency: %0d samples, %0d skipped", triangle_samples, triangle_skipped);
       $display("FIGURE triangle_latency_cycles %0d", triangle_worst);
-      if (node_samples == 0 || triangle_samples == 0)
-        fail("latency run measured no node or no triangle");
-      if (node_worst > NODE_BOUND)
-        fail($sformatf("node latency %0d cycles, bound %0d, first at %s", node_worst, NODE_BOUND,
-                       node_worst_where));
+      if (triangle_samples == 0)
+        fail("latency run measured no triangle");
       if (triangle_worst > TRIANGLE_BOUND)
         fail($sformatf("triangle latency %0d cycles, bound %0d, first at %s", triangle_worst, TRIANGLE_BOUND,
                        triangle_worst_where));
