@@ -110,7 +110,8 @@ counts from the later of two cycles, the one in which the last beat of the node 
 inputs and the first in which the tester is free to start it. A tester that starts one node every four
 cycles must queue a node that lands right behind another, and that wait is not latency. In the tables,
 cycle 0 is that later cycle, and cycle n is the cycle in which a stage works on the item. The tables are
-read from the RTL, and the figures are measured by the tile testbench's ``latency`` run.
+read from the RTL. The node figure is measured by every run of the tile testbench, and the triangle
+figure by its ``latency`` runs.
 
 Node path
 ~~~~~~~~~
@@ -118,9 +119,10 @@ Node path
 A node result is the tile's request for the first beat of the node's nearest hit child, with a request
 credit available. The run measures 15 cycles pin to pin where that child is a node and 16 where it is a leaf
 (bound 16). An inner child leaves by the fetch's bypass in the decide's cycle 14. A leaf child leaves from
-the registered decide in cycle 15: a slot with no leaf in flight takes a free leaf buffer in that cycle,
-unless a slot waiting in its LEAF state takes it, and the buffer's first beat goes into the request
-register ahead of the round-robin pick, so ``req_valid`` comes in cycle 16. A leaf child that finds its
+the registered decide in cycle 15: a slot with no leaf in flight takes the first free leaf buffer in that
+cycle, ahead of any slot waiting in its LEAF state, which takes the other buffer in the same cycle if that
+one is free too. The fresh buffer's first beat goes into the request register ahead of the round-robin
+pick, so ``req_valid`` comes in cycle 16. A leaf child that finds its
 slot's earlier leaf in flight or no free buffer waits in the slot's LEAF state, and its beats go through
 the pick.
 
@@ -1429,8 +1431,9 @@ After run r23 the tile's RTL changed once more, in the leaf start (run r26):
 After run r47 the tile's RTL changed once more, in the leaf request (run r48):
 
 * Leaf child request. A leaf child is requested from the registered decide (section Node path). That path
-  starts at registers: the decide's, the slot's state and ``leaf_busy_q``, and the leaf buffers' states. The
-  wants of slots waiting in their LEAF state, to which it yields, come through the slots' extent compares.
+  starts at registers: the decide's, the slot's state and ``leaf_busy_q``, and the leaf buffers' states. A
+  slot waiting in its LEAF state takes a buffer that the fresh child leaves free, so its grant waits on the
+  fresh child's decide as well as on its own extent compares.
 
 The outlines that the 58% planned utilization gives, from ``flow/floorplan.tcl`` on the synthesized netlists
 of that commit:

@@ -252,12 +252,15 @@ module rtu_fetch (
     .result (grant_addr)
   );
 
-  // A slot waiting in its LEAF state has the buffer before a fresh leaf child, which then
-  // waits in the LEAF state itself. At most one slot decides in a cycle.
-  wire       allocate        = grant_any & (buffer_free != 2'd0);
-  assign     allocate_fresh  = (leaf_fresh != 4'd0) & ~grant_any & (buffer_free != 2'd0);
+  // A fresh leaf child takes the first free buffer, and a slot waiting in its LEAF state
+  // takes the other one in the same cycle when both are free. At most one slot decides
+  // in a cycle.
+  wire       fresh_any       = (leaf_fresh != 4'd0);
+  assign     allocate_fresh  = fresh_any & (buffer_free != 2'd0);
   assign     fresh_slot      = {leaf_fresh[3] | leaf_fresh[2], leaf_fresh[3] | leaf_fresh[1]};
   assign     allocate_buffer = ~buffer_free[0];
+  wire       allocate        = grant_any & (fresh_any ? (buffer_free == 2'b11) : (buffer_free != 2'd0));
+  wire       grant_buffer    = fresh_any | ~buffer_free[0];
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : grant
@@ -310,7 +313,12 @@ module rtu_fetch (
         buffer_have_q[b] <= buffer_have_q[b] | leaf_beat_write[3*b +: 3];
         if (issue_pending & (chosen == {2'b10, b[0]}))
           buffer_sent_q[b] <= buffer_sent_q[b] + 2'd1;
-        if ((allocate | allocate_fresh) & (allocate_buffer == b[0])) begin
+        if (allocate & (grant_buffer == b[0])) begin
+          buffer_state_q[b] <= BUFFER_FILL;
+          buffer_sent_q[b]  <= 2'd0;
+          buffer_have_q[b]  <= 3'd0;
+        end
+        if (allocate_fresh & (allocate_buffer == b[0])) begin
           buffer_state_q[b] <= BUFFER_FILL;
           buffer_sent_q[b]  <= {1'b0, issue_fresh};
           buffer_have_q[b]  <= 3'd0;
@@ -338,9 +346,10 @@ module rtu_fetch (
 
   always @(posedge clk) begin
     if (allocate) begin
-      buffer_slot_q[allocate_buffer] <= grant_slot;
-      buffer_addr_q[allocate_buffer] <= grant_addr;
-    end else if (allocate_fresh) begin
+      buffer_slot_q[grant_buffer] <= grant_slot;
+      buffer_addr_q[grant_buffer] <= grant_addr;
+    end
+    if (allocate_fresh) begin
       buffer_slot_q[allocate_buffer] <= fresh_slot;
       buffer_addr_q[allocate_buffer] <= leaf_fresh_addr;
     end
