@@ -105,8 +105,8 @@ plan was reviewed in the same way. Rows C1 to C11 come from that review, and run
      - medium
      - The model measures beats per test and nodes per leaf on the named scene with the four-entry stack, and
        above about 1.6 beats a test the builder's leaf fill is raised (plan, Throughput).
-     - the model's report for case ``workload`` (``make cases``), top bench ``workload``, passing with
-       0.610 triangle tests a cycle
+     - the model's report for case ``workload`` (``make cases``), top bench ``workload``, passing at the
+       rate given in the plan (Throughput)
    * - R10
      - With ``scan_enable`` held at 1, the timer passes no edge through the clock gates, so the flow never
        repairs hold on shift paths and sign-off finds them.

@@ -661,8 +661,10 @@ Tile latency
 
 Both bounds count from the later of the cycle in which the last beat of the node or leaf is at the ``ret_``
 inputs and the first cycle in which the tester is free to start it, and hold with request credits
-available. The stage tables are in the plan (section Pipelines), and the measured figures come from the
-tile testbench's ``latency`` run.
+available. For a leaf child the node bound holds where, 15 cycles after that later cycle, its slot has no
+earlier leaf in flight and a leaf buffer is free. The stage tables are in the plan (section Pipelines). The
+node figure is measured by every run of the tile testbench, and the triangle figure by its ``latency``
+runs.
 
 .. list-table::
    :header-rows: 1

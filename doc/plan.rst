@@ -689,8 +689,8 @@ required rate and limits the rate to about 0.69.
 The round trip of a fetch decides how many requests must be in flight. With C columns, a request from a
 tile of column c passes its column's request queue and one merge register per column up to the east edge,
 C − c + 1 registers (7 for column 0 with 12 tiles, 8 with 14 and 9 with 16), and ``l1_req_valid`` is the last
-merge's register. A return passes ceil((C − c)/2) registers from ``l1_ret_valid`` to the tile's ``ret_``
-inputs (3, 4 and 4 for column 0). Measured with one ray on tile 0 and the L1 at 24 cycles, the edge that
+merge's register. A return passes ceil(C/2) − floor(c/2) registers, one for each pair of columns from the
+east end to the tile's own, from ``l1_ret_valid`` to the tile's ``ret_`` inputs (3, 4 and 4 for column 0). Measured with one ray on tile 0 and the L1 at 24 cycles, the edge that
 presents an inner child's request at ``l1_req_`` follows the edge that sampled its node's last beat at
 ``l1_ret_`` by 25, 27 and 28 edges with 12, 14 and 16 tiles, and by 18 at the east column. The round trip of
 column 0 is therefore 34, 36 and 37 cycles, and with 12 tiles a node costs about 34 + 1 + 15 = 50 cycles of
@@ -723,9 +723,9 @@ at least 11,700 cycles at the required rate. Each merge is a weighted round robi
 the west of column c carries 2c tiles and may win up to 2c times in a row, so every tile gets an equal
 share of the request port when it is full. Dispatch sends new rays to tiles with free slots.
 
-The top testbench's ``workload`` run measures 0.610 triangle tests a cycle (bound 0.5) over
-``bench_cycles`` = 9,939, with the node path of 15 cycles to an inner child and 18 to a leaf. The RTL tests more triangles than the model (6,063
-against 5,851), because a pop compares its entry against an extent that a leaf still in flight has not yet
+The top testbench's ``workload`` run measures 0.619 triangle tests a cycle (bound 0.5) over
+``bench_cycles`` = 9,795, with the node path of 15 cycles to an inner child and 16 to a leaf child. The RTL
+tests more triangles than the model (6,063 against 5,851), because a pop compares its entry against an extent that a leaf still in flight has not yet
 shortened.
 
 Reference model
