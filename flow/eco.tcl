@@ -9,10 +9,8 @@ set_dont_use $dont_use_cells
 # the mean clock arrival as the SDC is read. Read ahead of the wires, it took
 # another register at the top: tex_in[495] read +29.7 ps here, over the 25 ps
 # under which its delay cells are made faster below, and +6.0 ps on the same
-# wires with the register that sign-off takes (run r44). So the top reads its
-# SDC after the SPEF (SDC_AHEAD_OF_WIRES in flow/flow.mk). The tile keeps the
-# SDC ahead until it is built again: its databases are those of run r32, and
-# the later reading gave another tile (run r44).
+# wires with the register that sign-off takes (run r44). So both levels read
+# the SDC after the SPEF (SDC_AHEAD_OF_WIRES in flow/flow.mk).
 proc eco_read_spef {} {
   foreach corner $::corners {
     read_spef -corner $corner $::out_dir/6_route.spef
@@ -37,6 +35,14 @@ if {$::env(SDC_AHEAD_OF_WIRES)} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The column trim swaps clock cells ahead of the list of cells below, so
+# that their nets are not routed again.
+if {$design eq "rtu_top"} {
+  source flow/column_trim.tcl
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # HOLD DELAY CELLS ON SETUP-CRITICAL PATHS
 # The top's tree stage puts the kit's delay cells on input ports for hold

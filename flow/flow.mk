@@ -145,13 +145,15 @@ rtu_top_ECO_SETUP_MARGIN ?= 30
 # (flow/trunk.tcl). The top's one ECO step takes the channels' placement
 # blockages (flow/channels.tcl) away ahead of its fill (flow/channel_fill.tcl).
 # Whether the ECO and final stages read the SDC ahead of the wires (flow/eco.tcl,
-# run r44): the tile does until it is built again.
-rtu_tile_SDC_AHEAD_OF_WIRES := 1
+# run r44). Neither does: the tile read it ahead until run r49, and its final
+# stage then read hold -5.4 ps at FF on an input pin that sign-off read at
+# +1.9 ps (run r48).
+rtu_tile_SDC_AHEAD_OF_WIRES := 0
 rtu_top_SDC_AHEAD_OF_WIRES := 0
 rtu_tile_ECO_SCRIPTS :=
 rtu_top_ECO_SCRIPTS := flow/channel_fill.tcl
 rtu_tile_ECO_FILES :=
-rtu_top_ECO_FILES := flow/channel_fill.tcl flow/channels.tcl
+rtu_top_ECO_FILES := flow/channel_fill.tcl flow/channels.tcl flow/column_trim.tcl flow/clock_balance.tcl flow/clock_spread.tcl
 rtu_tile_FINAL_SCRIPTS :=
 rtu_top_FINAL_SCRIPTS := flow/vt_swap.tcl
 rtu_tile_FINAL_FILES :=

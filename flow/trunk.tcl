@@ -318,7 +318,10 @@ detailed_placement
 
 # REGISTER TREES
 # Each feed net and every gated net below it gets a tree of its own.
-# csr_clk keeps the builder's tree from its port.
+# csr_clk keeps the builder's tree from its port. The clusters keep the
+# tile's diameter of 25 um (flow/cts.tcl): with the builder's own, leaf nets
+# of 8 to 16 registers spread over 63 to 96 um, and three clock pins on them
+# read 61.5 to 67.1 ps at TT after routing against the limit of 60 (run r48).
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -330,7 +333,7 @@ foreach inst [$block getInsts] {
 set csr_net [[$block findBTerm csr_clk] getNet]
 lappend tree_nets [$csr_net getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -apply_ndr none
 
 # A gated net that the builder left without a tree (a gate that the builder
 # itself copied, with 372 registers, in run r06) gets one in a second pass.
