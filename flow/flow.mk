@@ -134,9 +134,11 @@ rtu_tile_ECO_SETUP_MARGIN ?= 25
 # +10.4 ps on a clock gate's enable and the final stage read -1.1 ps (r35).
 rtu_top_ECO_SETUP_MARGIN ?= 30
 # Steps of one level inside the ECO stage (ECO_SCRIPTS) and the final stage
-# (FINAL_SCRIPTS), and the files that their stamps hash. The top's final stage
-# makes the cells of paths under the setup margin faster by Vt, on the ECO's
-# extracted wires (-1.1 ps on two pass-through bits in run r35), and first
+# (FINAL_SCRIPTS), and the files that their stamps hash. Each level's final
+# stage makes the cells of paths under the setup margin faster by Vt, on the
+# ECO's extracted wires (the top: -1.1 ps on two pass-through bits in run r35;
+# the tile, whose ECO routes every net again: +15.6 ps after the repair and
+# -35.0 ps on the leaf select's paths after the reroute in run r49), and first
 # those of hold paths under 4 ps slower (-0.4 ps at FF on an input path in run
 # r48, -0.7 ps in sign-off's view). A repeater
 # that the top's ECO put ahead of the clock pin at 63.3 ps (run r34) met the
@@ -154,9 +156,9 @@ rtu_tile_ECO_SCRIPTS :=
 rtu_top_ECO_SCRIPTS := flow/channel_fill.tcl
 rtu_tile_ECO_FILES :=
 rtu_top_ECO_FILES := flow/channel_fill.tcl flow/channels.tcl flow/column_trim.tcl flow/clock_balance.tcl flow/clock_spread.tcl
-rtu_tile_FINAL_SCRIPTS :=
+rtu_tile_FINAL_SCRIPTS := flow/vt_swap.tcl
 rtu_top_FINAL_SCRIPTS := flow/vt_swap.tcl
-rtu_tile_FINAL_FILES :=
+rtu_tile_FINAL_FILES := flow/vt_swap.tcl
 rtu_top_FINAL_FILES := flow/vt_swap.tcl
 
 # LEVELS

@@ -318,10 +318,7 @@ detailed_placement
 
 # REGISTER TREES
 # Each feed net and every gated net below it gets a tree of its own.
-# csr_clk keeps the builder's tree from its port. The clusters keep the
-# tile's diameter of 25 um (flow/cts.tcl): with the builder's own, leaf nets
-# of 8 to 16 registers spread over 63 to 96 um, and three clock pins on them
-# read 61.5 to 67.1 ps at TT after routing against the limit of 60 (run r48).
+# csr_clk keeps the builder's tree from its port.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -333,7 +330,7 @@ foreach inst [$block getInsts] {
 set csr_net [[$block findBTerm csr_clk] getNet]
 lappend tree_nets [$csr_net getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -apply_ndr none
+  -sink_clustering_enable -apply_ndr none
 
 # A gated net that the builder left without a tree (a gate that the builder
 # itself copied, with 372 registers, in run r06) gets one in a second pass.
@@ -391,6 +388,108 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# LONG CLOCK NETS
+# The routed top of run r48 had 3 clock pins over the 60 ps limit at TT, the
+# worst 67.1 ps on a leaf net of 16 registers below a dispatch stage's gate.
+# In its tree stage the placement estimate read those nets at 93.0 to
+# 126.1 ps at SS, and it read 60.6 ps or more on every net whose routed pins
+# exceeded 40.6 ps at TT. The builder also hangs registers and leaf buffers
+# on nets that spread over up to 180 um of the spine (191.3 ps at TT, in a
+# tree stage on r48's placed top). So each net of the builder's tree
+# whose loads read over 60 ps at SS here gets a copy of its buffer on the same
+# input net, which takes the half of the loads across the longer side of
+# their box that lies away from the buffer, at that half's centroid. The
+# original stays where it is. Both halves stay one stage below the input
+# net, so the balance below measures them as before; one round is made,
+# since a copy adds a load to the net above.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set worst [expr {max($worst, [net_slew $net])}]
+    }
+  }
+  return $worst
+}
+
+set slew_limit 60.0
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || ![string match clkbuf_* [$driver getName]]} continue
+  set slew [net_slew $net]
+  if {$slew > $slew_limit} {
+    lappend long_nets [list $net $driver $loads $slew]
+  }
+}
+puts [format "trunk: %d nets of the builder's trees over %.0f ps at SS, worst %.1f ps on a clock net" \
+  [llength $long_nets] $slew_limit [worst_clock_slew]]
+set copy 0
+foreach long $long_nets {
+  lassign $long net driver loads slew
+  set keyed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lrange $keyed 0 [expr {$half - 1}]]
+  set high [lrange $keyed $half end]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_at [lindex [list $driver_x $driver_y] $axis]
+  set split_at [lindex [lindex $high 0] $axis]
+  set moved [expr {$driver_at < $split_at ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach item $moved {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set new_net [odb::dbNet_create $block clkbuf_copy_net_$copy]
+  $new_net setSigType CLOCK
+  foreach item $moved {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  add_buffer clkbuf_copy_$copy [[$driver getMaster] getName] [expr {$sum_x / [llength $moved] / double($dbu)}] \
+    [expr {$sum_y / [llength $moved] / double($dbu)}] [[$driver findITerm A] getNet] $new_net
+  puts [format "trunk: %s (%.1f ps, %d loads) gives %d loads to clkbuf_copy_%d" [$net getName] $slew \
+    [llength $keyed] [llength $moved] $copy]
+  incr copy
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "trunk: after the copies, worst %.1f ps on a clock net at SS" [worst_clock_slew]]
 write_db $out_dir/5_cts_tree.odb
 
 # BALANCE
