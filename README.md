@@ -14,6 +14,15 @@ The release run r40's picture is runs/r40_top_route.png.*
 
 ## Targets and results
 
+The RTL, the tile testbench and the flow have changed since run r48. The tile testbench (commit 42936e0)
+takes a node-latency sample wherever the definition's conditions hold, with other slots active, and on
+r48's RTL it fails the node bound in six runs (up to 385 cycles where a slot waiting in its LEAF state took
+the only free leaf buffer, 18 cycles with both free). Commit 8e5dbe2 gives a fresh leaf child the first free
+buffer, and the flow commits f4133ba and c58c455 change the top's tree (copies of long clock nets' buffers),
+trim its columns by Vt after routing and add the Vt step to the tile's final stage. Run r49, the layout of
+both levels on that RTL and flow, is not finished: no sign-off of r49 has ended. Every layout figure below
+is therefore r48's, on the RTL before 8e5dbe2, unless the row says otherwise.
+
 The figures are from run r48 (runs/r48_leaf_request.rst), on the RTL, flow and benches of commit c1716e9,
 with the top's final stage and what follows it at commit 9d8161e, which changes only that stage. Both levels
 were built from an empty build folder with the make targets of `make signoff`, the tile's hand-off files
@@ -26,9 +35,9 @@ freeze), last in run r48 (the leaf child's request). The runs are named in runs/
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +24.4 ps at SS, hold +1.9 ps at FF on an input port path (sign-off, both modes, every corner; r40: +22.1 and +4.5 ps) | r48 | met |
 | clock, top | 1.111 ns at SS | setup +29.7 ps at SS, hold +4.7 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items; r40: +15.5 and +2.3 ps) | r48 | met |
-| node latency at the tile ports | 16 cycles | 16 where the nearest hit child is a leaf, 15 where it is a node (r47, before the leaf child's request from the registered decide: 18 to a leaf child) | tile bench `latency`, r48 | met |
+| node latency at the tile ports | 16 cycles | RTL of 8e5dbe2: 16 where the nearest hit child is a leaf, 15 where it is a node, in all twelve tile bench runs; r48's RTL: up to 385 cycles under the bench of 42936e0 | tile bench, RTL of 8e5dbe2 | met on the RTL; its layout (r49) not signed off |
 | triangle latency at the tile ports | 32 cycles | 33: in case `lat_node_tri` the leaf's last beat is at the `ret_` inputs at edge 112 and the first triangle's closest-hit update comes at edge 145; both `latency` runs fail on it | tile bench `latency`, r48 | missed |
-| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r48 | met |
+| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles, the same on the RTL of 8e5dbe2 (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r48; top bench on 8e5dbe2 | met |
 | bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items, the two latency runs failing on the triangle latency alone; top 16 of 16), r48 | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench`, r48 | met |
 | coverage, lines and branches | 90% | top 99.5% and 98.9%; tile not judged, since its latency runs fail | sign-off `coverage`, r48 | top met; tile open |
@@ -77,6 +86,8 @@ flat timing was not measured (stopped for memory beside the top's sign-off). The
 twice at the former 300 s limit beside the sign-off and passed at the present 900 s.
 
 Open:
+- Run r49: the layout and sign-off of both levels on the RTL of 8e5dbe2 and the flow of c58c455. Until it
+  ends, the node latency is met on the RTL only, and r48's layout figures stand for an RTL that misses it.
 - The triangle latency: 33 cycles against 32. The leaf path delivers its result 31 cycles after
   `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
   path). Both tile `latency` runs fail on it, on the RTL and on both netlists, so the tile's coverage,
@@ -87,17 +98,20 @@ Open:
   routed tile and `rtl` on its synthesized netlist stand in.
 - The top's clock-pin slew: 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps
   (`g_dispatch[2].u_stage.data_out[77]`, on a leaf net of 16 loads), so the top's `clocks` item fails
-  (r48). A mend is a change of the top's tree stage and a new layout of the top from it.
+  (r48). The tree stage of c58c455 copies the buffer of each tree net over 60 ps at SS on its placement
+  estimate; its routed result (r49) has not been signed off.
 - The clock spread check: 13 finer targets miss on r48's routed top (the tile clock pins, 4.7 ps apart at
   SS, and the pass-through pair meet theirs): the one register behind the tree's far-sink repeater, 38.0 ps
   from the mean at SS (target 10), the columns' tile registers against the columns' own registers, up to
   21.2 ps at SS (column 4; target 10), and one pass-through register on each side, up to 6.2 ps from its
-  group's mean (target 5).
+  group's mean (target 5). The top's ECO stage of f4133ba trims the columns by Vt on the routed wires
+  (flow/column_trim.tcl); on r48's routed top, outside the flow, it took the column offsets to 7.9 ps or
+  less. Flat timing and `make handoff` were not run on r48.
 - The tile is 75,106 synthesized cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES`
   stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report. r48 had no `--release` run.
-- `make test`, the CI test, takes about 40 minutes on this machine (41 minutes for commit c1716e9's tree
+- `make test`, the CI test, takes about 40 minutes on this machine (37 minutes for commit f4133ba's tree
   from an empty build folder and home), against a target of about 20.
 - The items in signoff/pending.
 
