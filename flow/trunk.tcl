@@ -396,13 +396,16 @@ estimate_parasitics -placement
 # 126.1 ps at SS, and it read 60.6 ps or more on every net whose routed pins
 # exceeded 40.6 ps at TT. The builder also hangs registers and leaf buffers
 # on nets that spread over up to 180 um of the spine (191.3 ps at TT, in a
-# tree stage on r48's placed top). So each net of the builder's tree
-# whose loads read over 60 ps at SS here gets a copy of its buffer on the same
-# input net, which takes the half of the loads across the longer side of
-# their box that lies away from the buffer, at that half's centroid. The
-# original stays where it is. Both halves stay one stage below the input
-# net, so the balance below measures them as before; one round is made,
-# since a copy adds a load to the net above.
+# tree stage on r48's placed top). So each clock net driven by a placed
+# buffer outside the trunk (not named clk_*) whose loads read over 60 ps at
+# SS here gets a copy of its buffer on the same input net, which takes the
+# half of the loads across the longer side of their box that lies away from
+# the buffer, at that half's centroid. The original stays where it is. Both
+# halves stay one stage below the input net, so the balance below measures
+# them as before; one round is made, since a copy adds a load to the net
+# above. The first form took only the builder's buffers (clkbuf_*), and a
+# copy of a column's gate feed (clone_1_clk_gate_feed_4, 6 gates over
+# 106 um) read 70.9 ps at TT after routing (run r49).
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -417,37 +420,34 @@ proc net_slew {net} {
   return $worst
 }
 
-proc worst_clock_slew {} {
-  set worst 0.0
+# {net driver loads slew} of each such net over the limit.
+proc long_clock_nets {limit} {
+  set found {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      set worst [expr {max($worst, [net_slew $net])}]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    if {[string match clk_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[$driver getPlacementStatus] ne "PLACED"} continue
+    set slew [net_slew $net]
+    if {$slew > $limit} {
+      lappend found [list $net $driver $loads $slew]
     }
   }
-  return $worst
+  return $found
 }
 
 set slew_limit 60.0
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2 || ![string match clkbuf_* [$driver getName]]} continue
-  set slew [net_slew $net]
-  if {$slew > $slew_limit} {
-    lappend long_nets [list $net $driver $loads $slew]
-  }
-}
-puts [format "trunk: %d nets of the builder's trees over %.0f ps at SS, worst %.1f ps on a clock net" \
-  [llength $long_nets] $slew_limit [worst_clock_slew]]
+set long_nets [long_clock_nets $slew_limit]
+puts [format "trunk: %d clock nets over %.0f ps at SS" [llength $long_nets] $slew_limit]
 set copy 0
 foreach long $long_nets {
   lassign $long net driver loads slew
@@ -489,7 +489,10 @@ foreach long $long_nets {
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "trunk: after the copies, worst %.1f ps on a clock net at SS" [worst_clock_slew]]
+set left [long_clock_nets $slew_limit]
+puts [format "trunk: after the copies, %d clock nets over %.0f ps at SS%s" [llength $left] $slew_limit \
+  [join [lmap item $left {format ", %s %.1f ps" [[lindex $item 0] getName] [lindex $item 3]}] ""]]
+
 write_db $out_dir/5_cts_tree.odb
 
 # BALANCE
