@@ -513,6 +513,19 @@ DRC have no figure before the clock tree and routing.
      - 0
      - 0 after the ECO's reroute at both levels
      - tile 12,030 um² of cells, 75,106 synthesized; top die 1,204.848 x 401.760 um
+   * - r49
+     - both
+     - 8e5dbe2, f4133ba, c58c455, 73fbaa9 (the top's tree)
+     - a fresh leaf child takes the first free leaf buffer: node latency 16 in every tile bench run; the
+       tile laid out again and signed off ``SIGNOFF OPEN`` on bench, coverage, mutants, gatesim, rtl and
+       goals, as r48's; a first top on r48's tile views was routed and stopped before its ECO; the top runs
+       again from its tree stage on r49's tile, not yet signed off
+     - tile +5.4 (sign-off)
+     - 
+     - tile +3.5 (sign-off)
+     - 0
+     - 0 after the tile's ECO reroute
+     - tile 12,053 um² of cells, 75,182 synthesized
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -524,7 +537,7 @@ r18_top_trunk.rst, r19_top_hold.rst, r20_top_ir.rst, r21_top_long_nets.rst, r22_
 r23_tile_new_flow.rst, r24_tile_eco.rst, r25_top_place.rst, r26_tile_leaf_select.rst, r27_top_route.rst,
 r28_tile_ray_registers.rst, r29_tile_rtl_check.rst, r30_tile_eco_margin.rst,
 r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_top_closure_trials.rst
-(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst, r47_node_latency_leaf.rst and r48_leaf_request.rst.
+(r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst, r47_node_latency_leaf.rst, r48_leaf_request.rst and r49_leaf_buffer.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-figures of r48 at both levels.
+figures of r49's tile and r48's top.

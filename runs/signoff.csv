@@ -1,17 +1,18 @@
 name,figure,value
-rtu_tile,bench_cycles,62490
-rtu_tile,cell_area_um2,12029.9
+rtu_tile,bench_cycles,62544
+rtu_tile,bench_node_latency_cycles,16
+rtu_tile,cell_area_um2,12053.5
 rtu_tile,core_area_um2,21208.7
 rtu_tile,die_area_um2,21510
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,0.001924
+rtu_tile,hold_slack_ns,0.003498
 rtu_tile,period_ns,1.111
-rtu_tile,power_mw,17.0893
-rtu_tile,setup_slack_ns,0.02442
-rtu_tile,synth_cells,75106
-rtu_tile,timed_endpoints,49090
-rtu_tile,wire_length_um,485733
+rtu_tile,power_mw,17.1857
+rtu_tile,setup_slack_ns,0.005361
+rtu_tile,synth_cells,75182
+rtu_tile,timed_endpoints,48954
+rtu_tile,wire_length_um,487447
 rtu_top,bench_cycles,9795
 rtu_top,bench_triangle_tests_per_cycle,0.619
 rtu_top,cell_area_um2,10678.5

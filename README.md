@@ -19,9 +19,12 @@ takes a node-latency sample wherever the definition's conditions hold, with othe
 r48's RTL it fails the node bound in six runs (up to 385 cycles where a slot waiting in its LEAF state took
 the only free leaf buffer, 18 cycles with both free). Commit 8e5dbe2 gives a fresh leaf child the first free
 buffer, and the flow commits f4133ba and c58c455 change the top's tree (copies of long clock nets' buffers),
-trim its columns by Vt after routing and add the Vt step to the tile's final stage. Run r49, the layout of
-both levels on that RTL and flow, is not finished: no sign-off of r49 has ended. Every layout figure below
-is therefore r48's, on the RTL before 8e5dbe2, unless the row says otherwise.
+trim its columns by Vt after routing and add the Vt step to the tile's final stage. Run r49
+(runs/r49_leaf_buffer.rst) lays both levels out on that RTL and flow. Its tile is laid out and signed off
+(`signoff run --record`, ending `SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench, coverage,
+mutants, gatesim, rtl, goals`, as r48's), and the tile's rows below give its figures. Its top runs again
+from the tree stage on that tile and has no sign-off yet, so the top's rows are r48's, on the RTL before
+8e5dbe2 and r48's tile.
 
 The figures are from run r48 (runs/r48_leaf_request.rst), on the RTL, flow and benches of commit c1716e9,
 with the top's final stage and what follows it at commit 9d8161e, which changes only that stage. Both levels
@@ -33,28 +36,28 @@ freeze), last in run r48 (the leaf child's request). The runs are named in runs/
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, tile | 1.111 ns at SS | setup +24.4 ps at SS, hold +1.9 ps at FF on an input port path (sign-off, both modes, every corner; r40: +22.1 and +4.5 ps) | r48 | met |
+| clock, tile | 1.111 ns at SS | setup +5.4 ps at SS on the leaf select's paths, hold +3.5 ps at FF on an input port path (sign-off, both modes, every corner; r48: +24.4 and +1.9 ps) | r49 | met (setup worse than r48) |
 | clock, top | 1.111 ns at SS | setup +29.7 ps at SS, hold +4.7 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items; r40: +15.5 and +2.3 ps) | r48 | met |
-| node latency at the tile ports | 16 cycles | RTL of 8e5dbe2: 16 where the nearest hit child is a leaf, 15 where it is a node, in all twelve tile bench runs; r48's RTL: up to 385 cycles under the bench of 42936e0 | tile bench, RTL of 8e5dbe2 | met on the RTL; its layout (r49) not signed off |
+| node latency at the tile ports | 16 cycles | RTL of 8e5dbe2: 16 where the nearest hit child is a leaf, 15 where it is a node, in all twelve tile bench runs; r48's RTL: up to 385 cycles under the bench of 42936e0 | tile bench and tile sign-off `bench`, r49 | met at the tile; the top on r49's tile not yet signed off |
 | triangle latency at the tile ports | 32 cycles | 33: in case `lat_node_tri` the leaf's last beat is at the `ret_` inputs at edge 112 and the first triangle's closest-hit update comes at edge 145; both `latency` runs fail on it | tile bench `latency`, r48 | missed |
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles, the same on the RTL of 8e5dbe2 (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r48; top bench on 8e5dbe2 | met |
 | bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items, the two latency runs failing on the triangle latency alone; top 16 of 16), r48 | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench`, r48 | met |
 | coverage, lines and branches | 90% | top 99.5% and 98.9%; tile not judged, since its latency runs fail | sign-off `coverage`, r48 | top met; tile open |
 | mutants caught, all and control | 85% and 70% | top 93.3% and 90%; tile not judged, since its latency runs fail | sign-off `mutants`, r48 | top met; tile open |
-| tile cells (synthesis cap 81,000) | 54,000 planned | 75,106 synthesized, 71,680 logic cells routed | r48 | under the cap, over the plan |
+| tile cells (synthesis cap 81,000) | 54,000 planned | 75,182 synthesized (r48: 75,106 synthesized, 71,680 logic cells routed) | r49 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r48 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57.0% routed | r48 | met |
 | top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um, no cell in them | r48 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (12,146 cells, 1,679 shifts), top 16 (12 through the tiles' 145,752 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`; 12,306 shifts) | r48 | met |
+| scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (r49: 1,674 shifts; r48: 12,146 cells, 1,679 shifts), top 16 (12 through the tiles' 145,752 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`; 12,306 shifts) | r48 | met |
 | slew | 320 ps | 0 pins over at SS, TT and FF at both levels (sign-off `electrical`) | r48 | met |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 53.7 ps, port skew 12.8 ps at SS; top 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps, so `clocks` fails (14 of 16 items; r40: 53.3 ps) | r48 | tile met; top missed |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 48.4 ps, port skew 20.8 ps at SS (r49); top 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps, so `clocks` fails (14 of 16 items; r40: 53.3 ps) | r48 | tile met; top missed |
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 4.7 ps at SS and 3.9 ps at FF (r44: 24.6 and 18.7); pass-through pair 3.8 ps against 15; 13 finer targets of `make clock-spread` miss: the one register behind the tree's far-sink repeater (38.0 ps from the mean at SS), the columns' tile registers against the columns' own (up to 21.2 ps at SS, column 4; target 10) and a pass-through register on each side (6.2 ps against 5), so `make clock-spread` fails | r48 (`make clock-spread`) | tile pins and pass-through pair met; the check fails on 13 finer targets |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.24% at 17.09 mW; top 1.02% on `VDD` and 0.93% on `VSS` at 246.4 mW with the twelve tiles | r48 | met |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.26% at 17.19 mW (r49); top 1.02% on `VDD` and 0.93% on `VSS` at 246.4 mW with the twelve tiles | r48 | met |
 | routing, LVS, DRC | clean | router: 0 violations at both levels; sign-off `drc` and `lvs` pass at both levels | r48 | met |
 | flat timing | 0 ps | not measured on r48: both corners were stopped for memory beside the top's sign-off, as in r40, and were not run alone; r40 passed at both corners (setup +2.8 ps at SS, hold +2.3 ps at FF) | r48 (`make flat-timing`) | open (not run) |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 5.35%, top 10.16% of cells; at most 16 loads on a near-critical register of the tile, 8 at the top | r48 (`make design-figures`) | met, the tile's fanout at the limit |
-| RTL against netlist | every point | top: passes (19 of 7,783 registers not proved, 0 differences in 64 random runs of 20,000 cycles); tile: 3,089 of 11,868 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same in r40 and r48) | r48 | tile open (`tool:`) |
+| RTL against netlist | every point | top: passes (19 of 7,783 registers not proved, 0 differences in 64 random runs of 20,000 cycles); tile: 3,053 of 11,866 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same in r40, r48 and r49) | r48 (top), r49 (tile) | tile open (`tool:`) |
 
 The design is not signed off. In r48 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, goals`: the two latency runs fail on
@@ -86,15 +89,19 @@ flat timing was not measured (stopped for memory beside the top's sign-off). The
 twice at the former 300 s limit beside the sign-off and passed at the present 900 s.
 
 Open:
-- Run r49: the layout and sign-off of both levels on the RTL of 8e5dbe2 and the flow of c58c455. Until it
-  ends, the node latency is met on the RTL only, and r48's layout figures stand for an RTL that misses it.
+- Run r49's top: its layout on r49's tile with the flow of 73fbaa9, its sign-off, flat timing, the clock
+  spread check and `make handoff`. Until then the top's figures are r48's, on an RTL that misses the node
+  bound under the present bench.
+- Figures of r49's tile worse than r48's: setup +5.4 ps against +24.4 (the leaf select's paths lost 50 ps
+  in the ECO's reroute, and the final stage's Vt step took them from -35.0 ps to +5.4), 17.19 mW against
+  17.09, 75,182 synthesized cells against 75,106, IR drop 0.26% against 0.24%.
 - The triangle latency: 33 cycles against 32. The leaf path delivers its result 31 cycles after
   `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
   path). Both tile `latency` runs fail on it, on the RTL and on both netlists, so the tile's coverage,
   mutants and latency goals are not judged. A cycle less needs a change of the RTL and new layouts of both
   levels.
 - The top's `levels` item, open on the tile's `rtl` row.
-- The tile's `rtl` check on its register copies (`tool:`; 3,089 of 11,868 registers in r48): `equiv` on the
+- The tile's `rtl` check on its register copies (`tool:`; 3,053 of 11,866 registers in r49): `equiv` on the
   routed tile and `rtl` on its synthesized netlist stand in.
 - The top's clock-pin slew: 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps
   (`g_dispatch[2].u_stage.data_out[77]`, on a leaf net of 16 loads), so the top's `clocks` item fails
@@ -107,7 +114,7 @@ Open:
   group's mean (target 5). The top's ECO stage of f4133ba trims the columns by Vt on the routed wires
   (flow/column_trim.tcl); on r48's routed top, outside the flow, it took the column offsets to 7.9 ps or
   less. Flat timing and `make handoff` were not run on r48.
-- The tile is 75,106 synthesized cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES`
+- The tile is 75,182 synthesized cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES`
   stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report. r48 had no `--release` run.
