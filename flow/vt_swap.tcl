@@ -27,12 +27,19 @@ set vt_hold_margin 5.0
 set vt_block [ord::get_db_block]
 puts "vt_swap: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
+# The database escapes the slash in the names that synthesis gives some
+# registers after their source file, and the timer does not.
 proc vt_db_inst {name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst $name]
+  foreach candidate [list $name [string map {/ \\/} $name]] {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $candidate]]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $candidate]
+    }
+    if {$inst ne "NULL"} {
+      return $inst
+    }
   }
-  return $inst
+  return NULL
 }
 
 proc vt_twin {inst} {
@@ -81,7 +88,10 @@ set vt_barred {}
 # setup margin, and no pin over its slew or capacitance limit is added. These
 # swaps come first: an input path that they leave under the input margin is
 # made faster below by its other cells, and the later swaps leave these cells
-# alone.
+# alone. A path under 0 ps whose cells have no slower twin left takes one for
+# its capture register instead, whose own launch the setup condition then
+# covers: in run r49 scan_in[12], through a hold buffer and an input buffer
+# both in RVT, read -1.4 ps at FF into the SI pin of an SLVT register.
 set vt_hold_fix_margin 4.0
 proc vt_slower {inst} {
   set master [[$inst getMaster] getName]
@@ -116,6 +126,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $vt_hold_fix_margin \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   foreach end $ends {
+    set path_slowed 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
@@ -124,13 +135,26 @@ for {set round 1} {$round <= 2} {incr round} {
       set inst [vt_db_inst [get_full_name $cell]]
       if {$inst eq "NULL"} continue
       set name [$inst getName]
-      if {[dict exists $round_swaps $name]} continue
+      if {[dict exists $round_swaps $name]} {
+        set path_slowed 1
+        continue
+      }
       if {![vt_swappable $inst]} continue
       set twin [vt_slower $inst]
       if {$twin eq ""} continue
       dict set round_swaps $name [[$inst getMaster] getName]
       $inst swapMaster $twin
+      set path_slowed 1
     }
+
+    # Capture register of a miss with no slower cell left
+    if {$path_slowed || [get_property $end slack] >= 0.0} continue
+    set inst [vt_db_inst [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set twin [vt_slower $inst]
+    if {$twin eq "" || [dict exists $round_swaps [$inst getName]]} continue
+    dict set round_swaps [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $twin
   }
   if {[dict size $round_swaps] == 0} {
     puts [format "vt_swap: hold round %d, %d endpoints under %.1f ps, no cell slower" $round [llength $ends] $vt_hold_fix_margin]
