@@ -518,6 +518,21 @@ module rtu_top_tb;
   bit inject_invalid = 1'b0;
   int invalid_first_resets = 0;
 
+  // invalid rays of the arbiter phases fill scene 1 from index 0, by turns a NaN origin, a zero direction and
+  // an infinite tmin
+  localparam logic [255:0] ZERO_DIRECTION_RAY = {32'h7F800000, 32'h0, 96'h0, 96'h0};
+  localparam logic [255:0] INFINITE_TMIN_RAY = {32'h7F800000, 32'h7F800000, 32'h3F800000, 64'h0, 96'h0};
+
+  task automatic set_invalid_rays(input int count);
+    for (int i = 0; i < count; i++) begin
+      scene_rays[1][i] = {16'h0, (i % 3 == 0) ? INVALID_RAY : (i % 3 == 1) ? ZERO_DIRECTION_RAY : INFINITE_TMIN_RAY};
+      scene_hits[1][i] = {16'h0, MISS_HIT};
+      returned[1][i] = 1'b0;
+    end
+    scene_count[1] = count;
+    scene_name[1] = "invalid rays";
+  endtask
+
   task automatic set_invalid_ray();
     scene_rays[1][INVALID_INDEX] = {16'h0, INVALID_RAY};
     scene_hits[1][INVALID_INDEX] = {16'h0, MISS_HIT};
@@ -581,6 +596,8 @@ module rtu_top_tb;
   // SHARE OF THE REQUEST PORT
   bit share_counting = 1'b0;
   int share_count [16];
+  bit order_counting = 1'b0;
+  int order_tiles [$];          // tile of each request taken while order_counting is set
 
   task automatic check_request();
     logic [31:0] address;
@@ -591,6 +608,8 @@ module rtu_top_tb;
     requests_total++;
     if (share_counting)
       share_count[int'(tag[15:12])]++;
+    if (order_counting)
+      order_tiles.push_back(int'(tag[15:12]));
     if (l1_req_data[63:48] != 16'h0 || tag[5:0] != 6'h0 || address[4:0] != 5'h0)
       fail($sformatf("malformed request %h", l1_req_data));
     if (int'(tag[15:12]) >= N_TILES)
@@ -1331,6 +1350,111 @@ module rtu_top_tb;
     check_all_returned(0, rays_of(0));
   endtask
 
+  // ARBITERS UNDER A STALL
+  // The phases below steer rays to chosen tiles through the dispatch order: after a core reset the first ray
+  // goes to tile 0, and each later one to the next tile that has a free slot. Invalid rays free their slot
+  // at once and valid ones hold it while the L1 holds l1_req_ready low.
+  int valid_next = 0;
+  int invalid_next = 0;
+
+  task automatic send_valid(input int count);
+    repeat (count) begin
+      send_queue.push_back(ray_id(0, valid_next));
+      valid_next++;
+    end
+  endtask
+
+  task automatic send_invalid(input int count);
+    repeat (count) begin
+      send_queue.push_back(ray_id(1, invalid_next));
+      invalid_next++;
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || presenting)
+      @(posedge clk);
+  endtask
+
+  task automatic check_range_returned(input int scene, input int first, input int last);
+    int missing;
+    missing = 0;
+    for (int i = first; i < last; i++) begin
+      if (!returned[scene][i])
+        missing++;
+    end
+    if (missing > 0)
+      fail($sformatf("%0d rays of %s from %0d to %0d have no hit", missing, scene_name[scene], first, last - 1));
+  endtask
+
+  // Tiles 0 and 1 fill the spine with root requests while the L1 holds l1_req_ready low, and then a ray on
+  // tile 2 queues its own at column 1. lead invalid rays first bring the dispatch round to tile 0. The
+  // position of tile 2's first request after the L1 takes requests again is returned.
+  task automatic fetch_stall(input int lead, output int position);
+    int start;
+    l1_hold_low = 1'b1;
+    send_invalid(lead);
+    for (int r = 0; r < 4; r++) begin
+      send_valid(2);
+      send_invalid(N_TILES - 2);
+    end
+
+    // tiles 0 and 1 have no free slot left
+    send_valid(1);
+    wait_sent();
+    repeat (200) @(posedge clk);
+
+    order_tiles.delete();
+    order_counting = 1'b1;
+    l1_hold_low = 1'b0;
+    start = int'(edge_count);
+    position = NEVER;
+    while (position == NEVER && int'(edge_count) - start < 2000) begin
+      @(posedge clk);
+      foreach (order_tiles[i]) begin
+        if (order_tiles[i] == 2 && position == NEVER)
+          position = i + 1;
+      end
+    end
+    order_counting = 1'b0;
+    if (position == NEVER)
+      fail($sformatf("no request of tile 2 among %0d requests after the stall", order_tiles.size()));
+    wait_drained(phase);
+  endtask
+
+  // The same stall right after a core reset and once the round robin has served tile 2. The spine holds the
+  // same requests both times, and the stage from the west of column 1 may win at most twice in a row over a
+  // waiting tile there, so tile 2's request may come out at most two places later after the reset.
+  task automatic test_fetch_order();
+    int after_reset;
+    int settled;
+    int first;
+    phase = "fetch order after a core reset";
+    first = valid_next;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    while (waiting_ready)
+      @(posedge clk);
+    csr_write_checked(ADDRESS_ROOT, scene_root[0]);
+    fetch_stall(0, after_reset);
+
+    phase = "fetch order, settled";
+    fetch_stall(N_TILES - 3, settled);
+    $display("fetch order: tile 2's first request is number %0d after the stall that follows a core reset, %0d when settled",
+             after_reset, settled);
+    if (after_reset > settled + 2)
+      fail($sformatf("tile 2's first request is number %0d after the stall that follows a core reset and number %0d after the same stall later: the stage from the west of column 1 won more than twice in a row",
+                     after_reset, settled));
+    check_range_returned(0, first, valid_next);
+    check_counters();
+  endtask
+
+  task automatic start_arbiters();
+    clear_returned();
+    set_invalid_rays(MAX_RAYS / 2);
+    valid_next = 0;
+    invalid_next = 0;
+  endtask
+
   // Two scenes share the image. ROOT is switched while the array is full of rays of the other scene, with
   // hit_ready held low so that no slot frees and no ray is accepted during the write.
   int parked [$];
@@ -1968,8 +2092,11 @@ module rtu_top_tb;
       end
       "reset_sweep":
         test_reset_sweep();
-      "share":
+      "share": begin
         test_share(40);
+        start_arbiters();
+        test_fetch_order();
+      end
       default: ;
     endcase
 
