@@ -399,11 +399,12 @@ less the twelve tiles.
 Open items
 ----------
 
-The block is not signed off. In run r48 the tile's sign-off ended ``SIGNOFF OPEN rtu_tile (not signed
+The block is not signed off. In run r49 the tile's sign-off ended ``SIGNOFF OPEN rtu_tile (not signed
 off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, goals``: the two ``latency`` runs of its bench
 fail on the triangle latency (33 cycles against 32), which leaves coverage, mutants and the latency goals
-unjudged, and ``rtl`` is open under its ``tool:`` row. The top's ended `SIGNOFF FAIL rtu_top (not signed off): 27 passed; failed: clocks; open: levels`, with setup +29.7 ps at SS,
-hold +4.7 ps at FF, clock-pin slew 67.1 ps at TT (3 of 7,782 pins over 60 ps) and IR drop 1.02% (VDD) at 246.4 mW, and ``levels`` open on the tile's items.
+unjudged, and ``rtl`` is open under its ``tool:`` row. The top's ended ``SIGNOFF OPEN rtu_top (not signed
+off): 28 passed; open: levels``, with setup +22.4 ps at SS, hold +2.8 ps at FF, clock-pin slew 39.7 ps at
+TT and IR drop 1.02% (VDD) at 247.7 mW, and ``levels`` open on the tile's items.
 Release 1.0 (run r40) failed its ``--release`` runs (which count no pending row) at both levels, the tile's
 on ``rtl`` and the top's on ``levels`` alone. Every row below stands in signoff/pending.
 
@@ -418,25 +419,19 @@ on ``rtl`` and the top's on ``levels`` alone. Every row below stands in signoff/
      - 33 cycles at the tile's ports against 32: the leaf path delivers its result 31 cycles after
        ``start_valid``, and the pin register and the landing buffer take 2 cycles before it ("Digby-RTU
        plan", Triangle path)
-     - r46, r48
+     - r46, r48, r49
    * - tile ``rtl`` check, and with it the top's ``levels``
-     - 3,089 of 11,868 registers fail on the routed tile's register copies, which ``equiv`` proves equal to
+     - 3,053 of 11,866 registers fail on the routed tile's register copies, which ``equiv`` proves equal to
        the synthesized netlist, which passes (a fault of the check, ``tool:``)
-     - r29, r40, r48
-   * - top clock-pin slew
-     - 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps at ``g_dispatch[2].u_stage.data_out[77]`` on
-       a leaf net of 16 loads (``clocks`` fails on ``slew/func/TT`` and ``slew/shift/TT``). In r34 one pin
-       read 63.3 ps at the end of a 128 um leaf wire; the tree stage puts a repeater halfway on such wires
-       since r39, and r40's sign-off read 53.3 ps
-     - r34, r40, r48
+     - r29, r40, r48, r49
    * - clock spread, finer targets
-     - 13 targets of ``make clock-spread`` miss on the routed top: the one register behind the tree's
-       far-sink repeater, 38.0 ps from the mean at SS (target 10), the columns' tile registers, up to
-       21.2 ps at SS from the columns' own (target 10), and one pass-through register on each side, up to
-       6.2 ps from its group's mean (target 5). The tile clock pins lie 4.7 ps apart at SS and 3.9 ps at FF
-       (limit 20) and the pass-through pair 3.8 ps (limit 15), which pass. On r44's top the tile clock pins
-       lay 24.6 ps apart at SS
-     - r40, r44, r48
+     - 6 targets of ``make clock-spread`` miss on the routed top: two register groups off the mean, the
+       clock gate of the hit collector's column 4 merge 37.5 ps at SS and a data gate of the return
+       distributor's second pair 22.8 ps at FF (target 10), and one pass-through register on each side, up
+       to 7.3 ps from its group's mean (target 5). The columns' tile registers lie at most 7.1 ps from the
+       columns' own (target 10; r48: 21.2 ps), the tile clock pins 5.8 ps apart at SS (limit 20) and the
+       pass-through pair 11.5 ps (limit 15), which pass
+     - r40, r44, r48, r49
 
 Closed since r34:
 
@@ -449,8 +444,14 @@ Closed since r34:
      - run
    * - node latency of a leaf child
      - r47: 18 cycles at the tile's ports against 16, where the node's nearest hit child is a leaf (15 to an
-       inner child). A leaf child is now requested from the registered decide: 16 cycles (r48)
-     - r47, r48
+       inner child). A leaf child is now requested from the registered decide, and a fresh leaf child takes
+       the first free leaf buffer: 16 cycles in every tile bench run (r49)
+     - r47, r48, r49
+   * - top clock-pin slew
+     - r48: 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps on a leaf net of 16 loads. The top's
+       tree stage copies the buffer of each clock net over 60 ps at SS on its placement estimate: 39.7 ps,
+       0 pins over (r49)
+     - r48, r49
    * - channel cells
      - r40: 55 cells in the channels between tiles on the routed top (project's floorplan check), placement
        repair buffers at the mouths of three channels. Placement blockages over the channels' free row

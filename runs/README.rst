@@ -515,17 +515,19 @@ DRC have no figure before the clock tree and routing.
      - tile 12,030 um² of cells, 75,106 synthesized; top die 1,204.848 x 401.760 um
    * - r49
      - both
-     - 8e5dbe2, f4133ba, c58c455, 73fbaa9 (the top's tree)
+     - 8e5dbe2, f4133ba, c58c455, 73fbaa9 (the top's tree), 5e9a9be (the top's final stage)
      - a fresh leaf child takes the first free leaf buffer: node latency 16 in every tile bench run; the
        tile laid out again and signed off ``SIGNOFF OPEN`` on bench, coverage, mutants, gatesim, rtl and
-       goals, as r48's; a first top on r48's tile views was routed and stopped before its ECO; the top runs
-       again from its tree stage on r49's tile, not yet signed off
-     - tile +5.4 (sign-off)
+       goals, as r48's; the top laid out again from its tree stage on r49's tile, with copies of long clock
+       nets and the columns trimmed by Vt, and signed off ``SIGNOFF OPEN`` on levels alone (clock-pin slew
+       39.7 ps); a first top on r48's tile views was stopped before its ECO, and a first sign-off of the
+       top failed hold by 1.7 ps before 5e9a9be
+     - tile +5.4, top +22.4 (sign-off)
      - 
-     - tile +3.5 (sign-off)
+     - tile +3.5, top +2.8 (sign-off)
      - 0
-     - 0 after the tile's ECO reroute
-     - tile 12,053 um² of cells, 75,182 synthesized
+     - 0 at both levels
+     - tile 12,053 um² of cells, 75,182 synthesized; top 10,680 um² of cells, die unchanged
 
 Records: r01_first_synthesis.rst, r02_tile_place.rst, r03_top_place.rst, r04_tile_place.rst,
 r05_tile_route.rst, r06_top_clock.rst, r07_top_fence_trunk.rst, r08_tile_tree.rst, r09_tile_route.rst,
@@ -540,4 +542,4 @@ r32_tile_freeze_outline.rst, r33_top_hold_repair.rst, r34_top_signoff.rst, r37_t
 (r37 to r39), r40_release.rst, r41_top_channels.rst, r42_top_eco_route.rst, r43_top_arm_trim.rst, r44_top_sdc_order.rst, r45_top_arm_trim_eco.rst, r46_tile_latency_count.rst, r47_node_latency_leaf.rst, r48_leaf_request.rst and r49_leaf_buffer.rst.
 
 runs/signoff.csv holds the figures that `signoff run --record` writes in `make signoff`; this copy holds the
-figures of r49's tile and r48's top.
+figures of r49's tile and top.

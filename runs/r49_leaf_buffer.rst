@@ -130,6 +130,105 @@ of the copies did not take, read 70.9 ps at TT on its gates' clock pins; every o
 register or gate read 39.8 ps or less (a session outside the flow). Routed, it read setup -15.9 ps and hold
 -29.5 ps (r48: -38.6 and -13.5). Commit 73fbaa9 lets the copies take every placed buffer outside the trunk.
 
-The top runs again from its tree stage on r49's tile views (from 19:12), in the same checkout at the flow
-of 73fbaa9. It had not ended when this record was written, and no sign-off, own check, flat timing or
-``make handoff`` has run on r49's top.
+The top ran again from its tree stage on r49's tile views (19:12), in the same checkout at the flow of
+73fbaa9, with 8 threads. The tree stage copied the buffers of 37 clock nets that read over 60 ps at SS on
+its placement estimate, and 17 still read over 60 ps there after the copies (the worst 287.5 ps, on a leaf
+net of the return distributor's second pair)::
+
+    global route:  0 overflow   worst slack max -85.1   worst slack min -18.8   (r48: -69.9 and -8.3)
+    route:         0 violations worst slack max -36.0   worst slack min -42.7   (21:37)
+
+With the routing stage's SPEF every clock pin of a register or clock gate read 39.7 ps or less at TT (a
+session outside the flow). The ECO stage (22:14 to 23:31) first trimmed the columns by Vt
+(``flow/column_trim.tcl``, commit f4133ba)::
+
+    column_trim: column 1 before, tile registers +19.4 ps at SS, +13.8 at FF from its registers
+    column_trim: column 4 before, tile registers +19.6 ps at SS, +15.2 at FF from its registers
+    column_trim: column 5 before, tile registers +13.7 ps at SS, +13.5 at FF from its registers
+    column_trim: 17 cells one Vt step slower
+    column_trim: column 4 after, tile registers -3.2 ps at SS, +6.3 at FF from its registers
+    column_trim: column 5 after, tile registers -5.6 ps at SS, +4.2 at FF from its registers
+    eco: 666 Vt swaps    eco: 86 new or resized cells    eco: 171 nets to route again
+    worst slack max 1.3 (before the reroute)    worst slack min 5.1
+
+Its final stage read hold -1.4 ps at FF after its Vt step, and a first sign-off run on that database (from
+23:48, stopped at 00:46 once its timing had run) failed one item of ``slack``::
+
+    fail hold/func/FF: -0.001736 ns (at least 0), scan_in[12] to
+         u_setup.u_rcp.full_step$func$rtl/rtu_rcp.v:156$1064.$result[20]$_DFF_P_/SI
+    fail pending/slew/*: nothing fails under the pending row rtu_top:clocks:slew/*: remove the row
+
+The path runs from the port through a hold buffer and an input buffer, both RVT already, into an SLVT scan
+register, so the hold rounds had no slower cell left, and the register's name, which holds the slash of its
+source file, was not found in the database. Commit 5e9a9be gives such a path's capture register its next
+slower twin and finds those names. The final stage ran again from the same ECO database (00:38 to 00:56)::
+
+    vt_swap: hold round 2, 2 endpoints under 4.0 ps, 2 cells slower, hold -3.6 to 0.9 ps, setup 8.7 to 8.7 ps
+    vt_swap: hold path cell u_setup.u_rcp.full_step$func$rtl\/rtu_rcp.v:156$1064.$result\[20\]$_DFF_P_
+             SDFHx1_ASAP7_75t_SL -> SDFHx1_ASAP7_75t_L
+    vt_swap: 1 cells to SLVT, 0 undone, 9 slower for hold, setup 22.4 ps, hold 3.1 ps
+
+The clock-pin slew row left signoff/pending in the same commit.
+
+``signoff run signoff/rtu_top.toml -j 12 --record`` on that build, from the main checkout at 5e9a9be
+(00:56 to 03:36)::
+
+    PASS  slack        30 of 30 items passed
+          setup/func/SS   0.022417 ns, l1_ret_data[22] to u_return_dist.g_pair[2].g_input.u_stage.data_out[22]$_DFF_P_/D
+          hold/func/FF    0.0028 ns, l1_ret_tag[14] to u_return_dist.g_pair[2].g_input.u_stage.tile_out[2]$_DFF_P_/D
+    PASS  clocks       16 of 16 items passed
+          slew/func/TT    39.722 ps (at most 60), g_dispatch[2].u_stage.valid_out[0]$_SDFF_PN0_/CLK; 0 of 7782 pins over
+          port_skew/func/FF/clk  0.037497 ns (at most 0.05555)
+    PASS  ir           2 of 2 items passed      (VDD 1.0219 %, VSS 0.93614 %)
+    PASS  drc, lvs, routing, electrical, power, rtl, equiv, gatesim, bench, coverage, mutants, crossings, ...
+    OPEN  levels       0 of 1 items passed      (rtu_tile: build/signoff/rtu_tile/report.json says OPEN)
+    SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt,
+                 faults, record
+    figures: synth_cells=28174 cell_area_um2=10680.3 power_mw=247.709 setup_slack_ns=0.022417
+             hold_slack_ns=0.0028 wire_length_um=2.65358e+06 bench_cycles=9795
+
+Against r48's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r48
+     - r49
+   * - setup at SS (sign-off)
+     - +29.7 ps
+     - +22.4 ps
+   * - hold at FF (sign-off)
+     - +4.7 ps
+     - +2.8 ps
+   * - clock-pin slew at TT
+     - 67.1 ps (3 pins over 60)
+     - 39.7 ps
+   * - power
+     - 246.4 mW
+     - 247.7 mW
+   * - IR drop, VDD and VSS
+     - 1.02% and 0.93%
+     - 1.02% and 0.94%
+   * - column offsets at SS and FF (make clock-spread)
+     - 21.2 and 15.8 ps
+     - 5.6 and 7.1 ps
+   * - misses of make clock-spread
+     - 13
+     - 6
+
+The clock-pin slew and the column offsets are better; setup, hold, power and the drop on VSS are worse, and
+the pass-through pair's offset rose from 3.8 to 11.5 ps (limit 15). Own checks on the routed top (the flags
+of ``make signoff-own-top``)::
+
+    scan_shift: 16 chains passed, 12272 shifts at 10.0 ns
+    reset_sim: passed, 4 control outputs known for 200 cycles after the resets (data inputs 0, and X)
+    design_figures: all passed            (top 10.13% SLVT cells, at most 8 loads on a near-critical register)
+    check_floorplan: all passed           (and the -bad target fails on a moved tile and on the floorplan)
+    clock_spread: 6 targets missed        (groups 37.5 ps at SS and 22.8 ps at FF; pass-through registers 7.3 ps)
+    check_handoff: 22 views of rtu_tile rtu_top pass in build/handoff   (handoff-bad fails on both bad views)
+
+Flat timing ran beside the sign-off with the kernel told to stop it first, and both corners were killed
+for memory; it was not run alone, so r49 has no flat timing figure.
+
+.. image:: r49_top_route.png

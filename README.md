@@ -7,67 +7,59 @@ the cluster's L1 and returns one closest hit per ray. Each tile holds four rays 
 stack and a restart trail, a node tester for four-wide nodes and a watertight triangle tester for
 compressed shared-vertex leaves. There are no macros. The specification is in doc/.
 
-![Routed top: two rows of six tiles around the spine](runs/r48_top_route.png)
+![Routed top: two rows of six tiles around the spine](runs/r49_top_route.png)
 
-*Routed top, run r48 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).
+*Routed top, run r49 (tiles grey, cells of the spine coloured by unit, pass-through fences at both ends).
 The release run r40's picture is runs/r40_top_route.png.*
 
 ## Targets and results
 
-The RTL, the tile testbench and the flow have changed since run r48. The tile testbench (commit 42936e0)
-takes a node-latency sample wherever the definition's conditions hold, with other slots active, and on
-r48's RTL it fails the node bound in six runs (up to 385 cycles where a slot waiting in its LEAF state took
-the only free leaf buffer, 18 cycles with both free). Commit 8e5dbe2 gives a fresh leaf child the first free
-buffer, and the flow commits f4133ba and c58c455 change the top's tree (copies of long clock nets' buffers),
-trim its columns by Vt after routing and add the Vt step to the tile's final stage. Run r49
-(runs/r49_leaf_buffer.rst) lays both levels out on that RTL and flow. Its tile is laid out and signed off
-(`signoff run --record`, ending `SIGNOFF OPEN rtu_tile (not signed off): 21 passed; open: bench, coverage,
-mutants, gatesim, rtl, goals`, as r48's), and the tile's rows below give its figures. Its top runs again
-from the tree stage on that tile and has no sign-off yet, so the top's rows are r48's, on the RTL before
-8e5dbe2 and r48's tile.
-
-The figures are from run r48 (runs/r48_leaf_request.rst), on the RTL, flow and benches of commit c1716e9,
-with the top's final stage and what follows it at commit 9d8161e, which changes only that stage. Both levels
-were built from an empty build folder with the make targets of `make signoff`, the tile's hand-off files
-first and then the top's, whose detailed routing began again from its saved global route after a stop; the
-sign-off runs and the own checks then ran with the commands of `make signoff`. It is not one `make signoff`
-invocation. The RTL was changed after run r15 for the reasons in doc/plan.rst (RTL
-freeze), last in run r48 (the leaf child's request). The runs are named in runs/README.rst.
+The figures are from run r49 (runs/r49_leaf_buffer.rst), on the RTL of commit 8e5dbe2, which gives a fresh
+leaf child the first free leaf buffer so that the node latency of the tile bench of 42936e0 is met. The
+tile was built with the flow of c58c455 and signed off. The top was built on that tile's views with the
+flow of 73fbaa9, and its final stage and what follows it again at commit 5e9a9be, which changes only that
+stage (a hold miss with no slower cell left takes its capture register's slower twin). The tile was
+built from synthesis in r48's build folder, and the top from its tree stage on r48's placed top, whose
+synthesized netlist was unchanged, with the make targets of `make signoff`; the sign-off runs and the own checks ran with the commands of `make
+signoff`. It is not one `make signoff` invocation. The top's sign-off ran on the tree of 5e9a9be; commit
+4715b9e then adds a fetch-order check to the top bench's `share` run, which the sign-off's `bench`,
+`coverage` and `mutants` have not run (they pass under `make test` on 4715b9e). The RTL was changed after
+run r15 for the reasons in doc/plan.rst (RTL freeze), last in run r49 (the leaf buffer claim). The runs
+are named in runs/README.rst.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, tile | 1.111 ns at SS | setup +5.4 ps at SS on the leaf select's paths, hold +3.5 ps at FF on an input port path (sign-off, both modes, every corner; r48: +24.4 and +1.9 ps) | r49 | met (setup worse than r48) |
-| clock, top | 1.111 ns at SS | setup +29.7 ps at SS, hold +4.7 ps at FF (the worst paths of the sign-off's `func` reports; `slack` passes, 30 of 30 items; r40: +15.5 and +2.3 ps) | r48 | met |
-| node latency at the tile ports | 16 cycles | RTL of 8e5dbe2: 16 where the nearest hit child is a leaf, 15 where it is a node, in all twelve tile bench runs; r48's RTL: up to 385 cycles under the bench of 42936e0 | tile bench and tile sign-off `bench`, r49 | met at the tile; the top on r49's tile not yet signed off |
+| clock, top | 1.111 ns at SS | setup +22.4 ps at SS on an input path (`l1_ret_data[22]`), hold +2.8 ps at FF on an input path (`l1_ret_tag[14]`) (sign-off, both modes, every corner; `slack` 30 of 30 items; r48: +29.7 and +4.7 ps) | r49 | met (both worse than r48) |
+| node latency at the tile ports | 16 cycles | 16 where the nearest hit child is a leaf, 15 where it is a node, in all twelve tile bench runs (r48's RTL: up to 385 cycles under the bench of 42936e0) | tile bench and tile sign-off `bench`, r49 | met |
 | triangle latency at the tile ports | 32 cycles | 33: in case `lat_node_tri` the leaf's last beat is at the `ret_` inputs at edge 112 and the first triangle's closest-hit update comes at edge 145; both `latency` runs fail on it | tile bench `latency`, r48 | missed |
-| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles, the same on the RTL of 8e5dbe2 (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r48; top bench on 8e5dbe2 | met |
-| bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items, the two latency runs failing on the triangle latency alone; top 16 of 16), r48 | met |
-| first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench`, r48 | met |
-| coverage, lines and branches | 90% | top 99.5% and 98.9%; tile not judged, since its latency runs fail | sign-off `coverage`, r48 | top met; tile open |
-| mutants caught, all and control | 85% and 70% | top 93.3% and 90%; tile not judged, since its latency runs fail | sign-off `mutants`, r48 | top met; tile open |
+| sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r49 | met |
+| bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items, the two latency runs failing on the triangle latency alone; top 16 of 16), r49 | met |
+| first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench`, r49 | met |
+| coverage, lines and branches | 90% | top 99.5% and 98.9%; tile not judged, since its latency runs fail | sign-off `coverage`, r49 | top met; tile open |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (sign-off); 93.3% and 95% with the bench of 4715b9e (`make test`); tile not judged, since its latency runs fail | sign-off `mutants`, r49 | top met; tile open |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 75,182 synthesized (r48: 75,106 synthesized, 71,680 logic cells routed) | r49 | under the cap, over the plan |
-| top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r48 | met |
+| top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r49 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57.0% routed | r48 | met |
-| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um, no cell in them | r48 | met |
-| scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (r49: 1,674 shifts; r48: 12,146 cells, 1,679 shifts), top 16 (12 through the tiles' 145,752 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`; 12,306 shifts) | r48 | met |
-| slew | 320 ps | 0 pins over at SS, TT and FF at both levels (sign-off `electrical`) | r48 | met |
-| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 48.4 ps, port skew 20.8 ps at SS (r49); top 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps, so `clocks` fails (14 of 16 items; r40: 53.3 ps) | r48 | tile met; top missed |
-| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 4.7 ps at SS and 3.9 ps at FF (r44: 24.6 and 18.7); pass-through pair 3.8 ps against 15; 13 finer targets of `make clock-spread` miss: the one register behind the tree's far-sink repeater (38.0 ps from the mean at SS), the columns' tile registers against the columns' own (up to 21.2 ps at SS, column 4; target 10) and a pass-through register on each side (6.2 ps against 5), so `make clock-spread` fails | r48 (`make clock-spread`) | tile pins and pass-through pair met; the check fails on 13 finer targets |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.26% at 17.19 mW (r49); top 1.02% on `VDD` and 0.93% on `VSS` at 246.4 mW with the twelve tiles | r48 | met |
-| routing, LVS, DRC | clean | router: 0 violations at both levels; sign-off `drc` and `lvs` pass at both levels | r48 | met |
-| flat timing | 0 ps | not measured on r48: both corners were stopped for memory beside the top's sign-off, as in r40, and were not run alone; r40 passed at both corners (setup +2.8 ps at SS, hold +2.3 ps at FF) | r48 (`make flat-timing`) | open (not run) |
-| SLVT share, register fanout | at most 35%; 16 | routed: tile 5.35%, top 10.16% of cells; at most 16 loads on a near-critical register of the tile, 8 at the top | r48 (`make design-figures`) | met, the tile's fanout at the limit |
-| RTL against netlist | every point | top: passes (19 of 7,783 registers not proved, 0 differences in 64 random runs of 20,000 cycles); tile: 3,053 of 11,866 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same in r40, r48 and r49) | r48 (top), r49 (tile) | tile open (`tool:`) |
+| top outline, channels | 3:1, channels at most 12 um | 1,204.848 x 401.760 um die (484,060 um², goal 485,000), channels 11.664 um, no cell in them | r49 | met |
+| scan chains | tile 8, top 16 | shift simulation passes on every routed chain: tile 8 (1,674 shifts), top 16 (12 through the tiles' 145,344 cells, 3 of 2,569 to 2,570 and 74 on `csr_clk`; 12,272 shifts) | r49 | met |
+| slew | 320 ps | 0 pins over at SS, TT and FF at both levels (sign-off `electrical`) | r49 | met |
+| clock-pin slew, port skew | 60 ps at TT; doc/plan.rst | tile 48.4 ps, port skew 20.8 ps at SS; top 39.7 ps (0 of 7,782 pins over; r48: 67.1 ps), port skew 37.5 ps at FF against 55.6 | r49 | met |
+| top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 5.8 ps at SS and 5.2 ps at FF (r48: 4.7 and 3.9); pass-through pair 11.5 ps against 15 (r48: 3.8); 6 finer targets of `make clock-spread` miss: two register groups 37.5 ps at SS and 22.8 ps at FF from the mean (target 10) and a pass-through register on each side (7.3 ps against 5); the column offsets are at most 7.1 ps (target 10; r48: 21.2) | r49 (`make clock-spread`) | tile pins and pass-through pair met; the check fails on 6 finer targets |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.26% at 17.19 mW; top 1.02% on `VDD` and 0.94% on `VSS` at 247.7 mW with the twelve tiles (r48: 1.02% and 0.93% at 246.4 mW) | r49 | met |
+| routing, LVS, DRC | clean | router: 0 violations at both levels; sign-off `drc` and `lvs` pass at both levels | r49 | met |
+| flat timing | 0 ps | not measured on r49 or r48: both corners were stopped for memory beside the top's sign-off and were not run alone; r40 passed at both corners (setup +2.8 ps at SS, hold +2.3 ps at FF) | r49 (`make flat-timing`) | open (not run) |
+| SLVT share, register fanout | at most 35%; 16 | routed: tile 6.57%, top 10.13% of cells; at most 16 loads on a near-critical register of the tile, 8 at the top | r49 (`make design-figures`) | met, the tile's fanout at the limit |
+| RTL against netlist | every point | top: passes (19 of 7,783 registers not proved, 0 differences in 64 random runs of 20,000 cycles); tile: 3,053 of 11,866 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same in r40, r48 and r49) | r49 | tile open (`tool:`) |
 
-The design is not signed off. In r48 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
+The design is not signed off. In r49 the tile's `signoff run --record` ended `SIGNOFF OPEN rtu_tile (not
 signed off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, goals`: the two latency runs fail on
 the triangle latency, on the RTL and on both netlists, so coverage, mutants and the two latency goals are
 not judged, and `rtl` is open under its `tool:` row. Timing, die area, electrical, clocks, IR drop, power,
-routing, DRC, LVS, equivalence, crossings and the constraint checks pass. The top's ended `SIGNOFF FAIL rtu_top (not signed off): 27 passed; failed: clocks; open: levels`: setup +29.7 ps at SS,
-hold +4.7 ps at FF, electrical, IR drop, power, grid, routing, DRC, LVS, `rtl`, equivalence, gate-level
-simulation, crossings, coverage and mutants pass; `clocks` fails on 3 clock pins over the slew limit at TT
-(67.1 ps against 60), and `levels` is open on the tile's items. The `rtu_top:clocks:slew/*` row of
-signoff/pending, which lists that miss, was written after the run.
+routing, DRC, LVS, equivalence, crossings and the constraint checks pass. The top's ended `SIGNOFF OPEN
+rtu_top (not signed off): 28 passed; open: levels`: every check but `levels` passes, which reads the tile's
+report. A first sign-off run of r49's top, on its database before commit 5e9a9be, failed one hold item
+(-1.7 ps at FF on `scan_in[12]`) and was stopped; the record of r49 gives its lines.
 
 Before r48 the RTL requested a leaf child 18 cycles after its node's last beat (run r47, on the tile of r46,
 which rebuilt r40's tile from an empty build). The release run r40 and the top's later flow runs r41 to r45
@@ -81,20 +73,21 @@ passing but the tile's two `latency` runs, which fail on the triangle latency al
 transfer after each reset checked, the node latency and the sustained rate, constraints for `func` and
 `shift`, the flow from synthesis to GDS and the hand-off views at both levels (`make handoff`), the tile at
 sign-off apart from its `rtl` row and the items that the triangle latency leaves open, the top at
-sign-off apart from `levels` and the clock-pin slew item of `clocks` (r48), and the project's own checks, each seen to fail on a bad input (scan
+sign-off apart from `levels` (r49), and the project's own checks, each seen to fail on a bad input (scan
 shift through every chain, the four-state reset simulation, flat timing, design figures, the floorplan
-checks of both levels, the clock spread). On r48's routed levels scan shift, the reset simulation (data inputs 0 and
-X), the design figures and the floorplan checks pass; the clock spread check fails on 13 finer targets, and
-flat timing was not measured (stopped for memory beside the top's sign-off). The top's scan shift timed out
-twice at the former 300 s limit beside the sign-off and passed at the present 900 s.
+checks of both levels, the clock spread). On r49's routed levels scan shift, the reset simulation (data
+inputs 0 and X), the design figures, the floorplan checks and `make handoff` (22 views) pass; the clock
+spread check fails on 6 finer targets, and flat timing was not measured (stopped for memory beside the
+top's sign-off).
 
 Open:
-- Run r49's top: its layout on r49's tile with the flow of 73fbaa9, its sign-off, flat timing, the clock
-  spread check and `make handoff`. Until then the top's figures are r48's, on an RTL that misses the node
-  bound under the present bench.
-- Figures of r49's tile worse than r48's: setup +5.4 ps against +24.4 (the leaf select's paths lost 50 ps
+- Figures of r49 worse than r48's. Tile: setup +5.4 ps against +24.4 (the leaf select's paths lost 50 ps
   in the ECO's reroute, and the final stage's Vt step took them from -35.0 ps to +5.4), 17.19 mW against
-  17.09, 75,182 synthesized cells against 75,106, IR drop 0.26% against 0.24%.
+  17.09, 75,182 synthesized cells against 75,106, IR drop 0.26% against 0.24%. Top: setup +22.4 ps against
+  +29.7, hold +2.8 ps against +4.7, IR drop on `VSS` 0.94% against 0.93%, and the pass-through pair's
+  clock offset 11.5 ps against 3.8 (limit 15).
+- Flat timing of r49: both corners were stopped for memory beside the top's sign-off, as in r48, and were
+  not run alone.
 - The triangle latency: 33 cycles against 32. The leaf path delivers its result 31 cycles after
   `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
   path). Both tile `latency` runs fail on it, on the RTL and on both netlists, so the tile's coverage,
@@ -103,21 +96,24 @@ Open:
 - The top's `levels` item, open on the tile's `rtl` row.
 - The tile's `rtl` check on its register copies (`tool:`; 3,053 of 11,866 registers in r49): `equiv` on the
   routed tile and `rtl` on its synthesized netlist stand in.
-- The top's clock-pin slew: 3 of 7,782 clock pins over 60 ps at TT, the worst 67.1 ps
-  (`g_dispatch[2].u_stage.data_out[77]`, on a leaf net of 16 loads), so the top's `clocks` item fails
-  (r48). The tree stage of c58c455 copies the buffer of each tree net over 60 ps at SS on its placement
-  estimate; its routed result (r49) has not been signed off.
-- The clock spread check: 13 finer targets miss on r48's routed top (the tile clock pins, 4.7 ps apart at
-  SS, and the pass-through pair meet theirs): the one register behind the tree's far-sink repeater, 38.0 ps
-  from the mean at SS (target 10), the columns' tile registers against the columns' own registers, up to
-  21.2 ps at SS (column 4; target 10), and one pass-through register on each side, up to 6.2 ps from its
-  group's mean (target 5). The top's ECO stage of f4133ba trims the columns by Vt on the routed wires
-  (flow/column_trim.tcl); on r48's routed top, outside the flow, it took the column offsets to 7.9 ps or
-  less. Flat timing and `make handoff` were not run on r48.
+- The clock spread check: 6 finer targets miss on r49's routed top. Two register groups lie off the mean,
+  the clock gate of the hit collector's column 4 merge 37.5 ps at SS and a data gate of the return
+  distributor's second pair 22.8 ps at FF (target 10), and one pass-through register on each side lies up
+  to 7.3 ps from its group's mean (target 5). The column offsets (at most 7.1 ps; target 10), the tile clock
+  pins (5.8 ps apart at SS) and the pass-through pair (11.5 ps against 15) meet theirs.
+- Top mutant survivors 6, 12 and 101 (93.3% and 95% caught with the bench of 4715b9e). 6, bit 7 of the
+  multiplier's rounded exponent, cannot be reached from the ports, since a direction component is
+  multiplied by the reciprocal of the largest one. 12, the reset of column 4's queue count, leaves the
+  count at 0 after any reset of the minimum length, since the merge empties the queue during it. 101, a hit
+  merge that never turns back south, changes only the order of results, which the interface leaves free.
+  These are reasons found by reading and by a probe simulation of one merge, not proofs: the sign-off's
+  prover cannot model the design.
 - The tile is 75,182 synthesized cells against 27,000 estimated (doc/plan.rst, Cell count). `N_TILES`
   stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
-  reads the tile's release report. r48 had no `--release` run.
+  reads the tile's release report. r48 and r49 had no `--release` run.
+- The top bench's twelve runs took 42 s in all with the fetch-order check of 4715b9e, against the
+  bench's budget of 40 s (38 s before it).
 - `make test`, the CI test, takes about 40 minutes on this machine (37 minutes for commit f4133ba's tree
   from an empty build folder and home), against a target of about 20.
 - The items in signoff/pending.
