@@ -84,8 +84,9 @@ Open:
 - Figures of r49 worse than r48's. Tile: setup +5.4 ps against +24.4 (the leaf select's paths lost 50 ps
   in the ECO's reroute, and the final stage's Vt step took them from -35.0 ps to +5.4), 17.19 mW against
   17.09, 75,182 synthesized cells against 75,106, IR drop 0.26% against 0.24%. Top: setup +22.4 ps against
-  +29.7, hold +2.8 ps against +4.7, IR drop on `VSS` 0.94% against 0.93%, and the pass-through pair's
-  clock offset 11.5 ps against 3.8 (limit 15).
+  +29.7, hold +2.8 ps against +4.7, IR drop on `VSS` 0.94% against 0.93%, the pass-through pair's
+  clock offset 11.5 ps against 3.8 (limit 15), and the tile clock pins' spread 5.8 ps at SS against 4.7
+  (limit 20).
 - Flat timing of r49: both corners were stopped for memory beside the top's sign-off, as in r48, and were
   not run alone.
 - The triangle latency: 33 cycles against 32. The leaf path delivers its result 31 cycles after
