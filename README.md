@@ -48,7 +48,7 @@ are named in runs/README.rst.
 | top clock spread | about 20 ps between tile clock pins (doc/plan.rst) | routed: 5.8 ps at SS and 5.2 ps at FF (r48: 4.7 and 3.9); pass-through pair 11.5 ps against 15 (r48: 3.8); 6 finer targets of `make clock-spread` miss: two register groups 37.5 ps at SS and 22.8 ps at FF from the mean (target 10) and a pass-through register on each side (7.3 ps against 5); the column offsets are at most 7.1 ps (target 10; r48: 21.2) | r49 (`make clock-spread`) | tile pins and pass-through pair met; the check fails on 6 finer targets |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.26% at 17.19 mW; top 1.02% on `VDD` and 0.94% on `VSS` at 247.7 mW with the twelve tiles (r48: 1.02% and 0.93% at 246.4 mW) | r49 | met |
 | routing, LVS, DRC | clean | router: 0 violations at both levels; sign-off `drc` and `lvs` pass at both levels | r49 | met |
-| flat timing | 0 ps | not measured on r49 or r48: both corners were stopped for memory beside the top's sign-off and were not run alone; r40 passed at both corners (setup +2.8 ps at SS, hold +2.3 ps at FF) | r49 (`make flat-timing`) | open (not run) |
+| flat timing | 0 ps | not measured on r49 or r48: both corners were stopped for memory beside the top's sign-off, and r49's run alone did not finish within the session; r40 passed at both corners (setup +2.8 ps at SS, hold +2.3 ps at FF) | r49 (`make flat-timing`) | open (not run) |
 | SLVT share, register fanout | at most 35%; 16 | routed: tile 6.57%, top 10.13% of cells; at most 16 loads on a near-critical register of the tile, 8 at the top | r49 (`make design-figures`) | met, the tile's fanout at the limit |
 | RTL against netlist | every point | top: passes (19 of 7,783 registers not proved, 0 differences in 64 random runs of 20,000 cycles); tile: 3,053 of 11,866 registers fail on the routed tile's register copies, which `equiv` proves equal to the synthesized netlist that passes (a fault of the check, run r29; the same in r40, r48 and r49) | r49 | tile open (`tool:`) |
 
@@ -87,8 +87,9 @@ Open:
   +29.7, hold +2.8 ps against +4.7, IR drop on `VSS` 0.94% against 0.93%, the pass-through pair's
   clock offset 11.5 ps against 3.8 (limit 15), and the tile clock pins' spread 5.8 ps at SS against 4.7
   (limit 20).
-- Flat timing of r49: both corners were stopped for memory beside the top's sign-off, as in r48, and were
-  not run alone.
+- Flat timing of r49: both corners were stopped for memory beside the top's sign-off, as in r48. A run
+  alone at 12 threads, started after the sign-off, had not finished its slow corner after 17 minutes when
+  the session ended, so r49 has no flat timing figure.
 - The triangle latency: 33 cycles against 32. The leaf path delivers its result 31 cycles after
   `start_valid`, and the pin register and the landing buffer take 2 cycles before it (doc/plan.rst, Triangle
   path). Both tile `latency` runs fail on it, on the RTL and on both netlists, so the tile's coverage,
