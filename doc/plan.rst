@@ -507,6 +507,14 @@ beyond about 2^42). The model flags a direction component whose reciprocal flush
 not finite and a det that is not finite, and no test uses a ray that it flags. It does not flag the other
 cases of this paragraph.
 
+The case ``far_t`` (top bench ``directed`` runs, tile bench ``random`` runs) puts T of each of its
+triangles in the top binade of FP32 (biased exponent 254: 2^127, 1.5 × 2^127, the largest finite value and
+three more), where t = fmul(T, r) is still finite and the hit is kept; one more triangle has T in the
+binade below. A multiplier that takes an operand of exponent 254 for an infinity or a NaN drops these hits.
+The setup's multiplier meets no such operand in a ray whose results are specified: its operands d[kx] and
+d[ky] are at most \|d[kz]\| in magnitude, below 2^126, and a direction component of exponent 255 makes the
+ray invalid.
+
 Decompression and shear
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -896,8 +896,69 @@ def shear_switch(copies=8):
     return scene.Case("shear_switch", tree, rays, base=0x4C000, expect_ids=expect)
 
 
+# T AT THE TOP OF THE FINITE RANGE
+
+def far_t_value(ray, vertices):
+    """T of a triangle for a ray, from the model's own steps."""
+    a, b, c = [rtu.shear(ray, v) for v in vertices]
+    u_edge = fp32.exact_dpp(c[0], b[1], c[1], b[0])
+    v_edge = fp32.exact_dpp(a[0], c[1], a[1], c[0])
+    w_edge = fp32.exact_dpp(b[0], a[1], b[1], a[0])
+    return fp32.fadd(fp32.fadd(fp32.fmul(u_edge, a[2]), fp32.fmul(v_edge, b[2])), fp32.fmul(w_edge, c[2]))
+
+
+def far_t():
+    # Each ray meets one triangle far along it, whose T = fadd(fadd(U Az, V Bz), W Cz) lands in the top
+    # binade of FP32 (biased exponent 254): at 2^127, at 1.5 x 2^127 and at the largest finite value,
+    # on rays along each axis in both directions and on a sheared ray. t = fmul(T, rcp(det)) is then
+    # finite and the hit is kept. One triangle has T in the binade below, and two rays end at t itself
+    # or just before it.
+    kinds = [
+        # origin, direction, distance s, half width, T's biased exponent and fraction
+        ((0, 0, 0), (0, 0, 1), 2.0 ** 65, 2.0 ** 30, (254, 0)),
+        ((2.0 ** 34, 0, 0), (0, 0, 1), 1.5 * 2.0 ** 65, 2.0 ** 30, (254, 0x400000)),
+        ((-(2.0 ** 34), 0, 0), (0, 0, 1), (2 - 2.0 ** -23) * 2.0 ** 65, 2.0 ** 30, (254, 0x7FFFFF)),
+        ((0, 2.0 ** 34, 0), (1, 0, 0), 2.0 ** 65, 2.0 ** 30, (254, 0)),
+        ((0, 0, 2.0 ** 34), (0, -1, 0), 1.25 * 2.0 ** 65, 2.0 ** 30, (254, 0x200000)),
+        ((0, -(2.0 ** 34), 0), (0, 0, -1), 1.75 * 2.0 ** 65, 2.0 ** 30, (254, 0x600000)),
+        ((2.0 ** 34, 2.0 ** 34, 0), (0.25, -0.125, 1), 2.0 ** 55, 2.0 ** 35, (254, 0)),
+        ((-(2.0 ** 34), -(2.0 ** 34), 0), (0, 0, 1), 2.0 ** 64, 2.0 ** 30, (253, 0)),
+    ]
+    leaves = []
+    geometry = []
+    for k, (origin, direction, s, half, _) in enumerate(kinds):
+        axis = max(range(3), key=lambda a: (abs(direction[a]), a))
+        p, q = [a for a in range(3) if a != axis]
+
+        def corner(dp, dq):
+            v = [origin[a] + s * direction[a] for a in range(3)]
+            v[p] += dp
+            v[q] += dq
+            return tuple(v)
+        triangle = (corner(-half, -half), corner(half, -half), corner(0, half))
+        leaves.append(block([triangle], first_id=0x1900 + k))
+        geometry.append(triangle)
+    tree = node(node(*leaves[:4]), node(*leaves[4:]))
+
+    tags = Tags(0x2A00)
+    rays = []
+    expect = {}
+    for k, (origin, direction, s, _, (exponent, fraction)) in enumerate(kinds):
+        expect[len(rays)] = 0x1900 + k
+        rays.append(ray(origin, direction, tags()))
+        big_t = far_t_value(rays[-1], [point(v) for v in geometry[k]])
+        assert (big_t >> 23) & 0xFF == exponent and big_t & 0x7FFFFF == fraction, f"kind {k}: T {big_t:08x}"
+    # t = 2^65 on the first triangle against tmax: equal is a hit, the next value down a miss
+    expect[len(rays)] = 0x1900
+    rays.append(ray(kinds[0][0], kinds[0][1], tags(), tmax=2.0 ** 65))
+    expect[len(rays)] = "miss"
+    rays.append(ray(kinds[0][0], kinds[0][1], tags(), tmax=Raw(0x5FFFFFFF)))
+    return scene.Case("far_t", tree, rays, base=0x50000, expect_ids=expect)
+
+
 def make_cases():
     return [r1_shared_edge(), r1_coplanar(), r2_far_deep(), r4_late_vertices(), r5_axis_rays(), inf_tmax(),
             invalid_rays(), floor_large(), tie_vertex(), deep_restart(), leaf_rounding(), lat_node_tri(),
             deep_middle(), box_graze(), edge_cancel(), rcp_round(), leaf_range(), tmin_edges(), late_hit_restart(),
-            odd_level_pop(), restart_leaf_end(), short_entry_keep(), short_entry_far(), shear_switch()]
+            odd_level_pop(), restart_leaf_end(), short_entry_keep(), short_entry_far(), shear_switch(),
+            far_t()]

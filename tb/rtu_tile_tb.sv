@@ -1349,7 +1349,7 @@ module rtu_tile_tb;
       "random": begin
         case_list = "inf_tmax,invalid_rays,floor_large,tie_vertex,deep_restart,lat_node_tri,workload";
         case_list = {case_list, ",deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges"};
-        case_list = {case_list, ",short_entry_keep,short_entry_far"};
+        case_list = {case_list, ",short_entry_keep,short_entry_far,far_t"};
         latency_min = 1;
         latency_max = 100;
         credit_delay_min = 1;

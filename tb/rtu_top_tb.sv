@@ -2060,7 +2060,7 @@ module rtu_top_tb;
       "directed": begin
         cases = {"r1_shared_edge,r1_coplanar,r2_far_deep,r4_late_vertices,r5_axis_rays,inf_tmax,invalid_rays,",
                  "floor_large,tie_vertex,deep_restart,lat_node_tri,",
-                 "deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges"};
+                 "deep_middle,box_graze,edge_cancel,rcp_round,leaf_range,tmin_edges,far_t"};
         void'($value$plusargs("cases=%s", cases));
         test_cases(cases);
       end
