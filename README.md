@@ -23,7 +23,10 @@ built from synthesis in r48's build folder, and the top from its tree stage on r
 synthesized netlist was unchanged, with the make targets of `make signoff`; the sign-off runs and the own checks ran with the commands of `make
 signoff`. It is not one `make signoff` invocation. The top's sign-off ran on the tree of 5e9a9be; commit
 4715b9e then adds a fetch-order check to the top bench's `share` run, which the sign-off's `bench`,
-`coverage` and `mutants` have not run (they pass under `make test` on 4715b9e). The RTL was changed after
+`coverage` and `mutants` have not run (they pass under `make test` on 4715b9e). Commit e704bd3 adds the
+case `far_t`, whose T lies in FP32's top binade, to the top bench's `directed` runs and the tile bench's
+`random` runs, with no change to the RTL; the function checks of both levels (`make ci-function-top`,
+`make ci-function-tile`) ran on it, and the sign-off's figures are still r49's. The RTL was changed after
 run r15 for the reasons in doc/plan.rst (RTL freeze), last in run r49 (the leaf buffer claim). The runs
 are named in runs/README.rst.
 
@@ -36,8 +39,8 @@ are named in runs/README.rst.
 | sustained rate, 24-cycle L1 | 0.5 triangle tests a cycle | 0.619 over 9,795 cycles (r40: 0.61 over 9,939) | top sign-off `bench` (`test=workload`), r49 | met |
 | bit-exact hits against the model | every case | every case | `bench` at both levels (tile 13 of 15 items, the two latency runs failing on the triangle latency alone; top 16 of 16), r49 | met |
 | first transfer after each reset | doc/interface.rst | every port at its edge in every top bench run | top sign-off `bench`, r49 | met |
-| coverage, lines and branches | 90% | top 99.5% and 98.9%; tile not judged, since its latency runs fail | sign-off `coverage`, r49 | top met; tile open |
-| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (sign-off); 93.3% and 95% with the bench of 4715b9e (`make test`); tile not judged, since its latency runs fail | sign-off `mutants`, r49 | top met; tile open |
+| coverage, lines and branches | 90% | top 99.5% and 98.9% (sign-off); 99.6% and 99.0% with the bench of e704bd3 (`make ci-function-top`); tile not judged, since its latency runs fail | sign-off `coverage`, r49 | top met; tile open |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 90% (sign-off); 93.3% and 95% with the benches of 4715b9e (`make test`) and e704bd3 (`make ci-function-top`); tile not judged, since its latency runs fail | sign-off `mutants`, r49 | top met; tile open |
 | tile cells (synthesis cap 81,000) | 54,000 planned | 75,182 synthesized (r48: 75,106 synthesized, 71,680 logic cells routed) | r49 | under the cap, over the plan |
 | top cells (synthesis cap 48,000) | 32,000 planned | 28,174 synthesized (the tiles not counted) | r49 | met |
 | tile outline, utilization | 5:3 at 58%, die at most 21,600 um² | 188.784 x 113.940 um die (21,510 um²), the outline of the RTL freeze; 57.0% routed | r48 | met |
@@ -103,7 +106,7 @@ Open:
   distributor's second pair 22.8 ps at FF (target 10), and one pass-through register on each side lies up
   to 7.3 ps from its group's mean (target 5). The column offsets (at most 7.1 ps; target 10), the tile clock
   pins (5.8 ps apart at SS) and the pass-through pair (11.5 ps against 15) meet theirs.
-- Top mutant survivors 6, 12 and 101 (93.3% and 95% caught with the bench of 4715b9e). 6, bit 7 of the
+- Top mutant survivors 6, 12 and 101 (93.3% and 95% caught with the benches of 4715b9e and e704bd3). 6, bit 7 of the
   multiplier's rounded exponent, cannot be reached from the ports, since a direction component is
   multiplied by the reciprocal of the largest one. 12, the reset of column 4's queue count, leaves the
   count at 0 after any reset of the minimum length, since the merge empties the queue during it. 101, a hit
@@ -114,8 +117,10 @@ Open:
   stays at 12.
 - The release bars: both `--release` runs of r40 fail, the tile's on `rtl` and the top's on `levels`, which
   reads the tile's release report. r48 and r49 had no `--release` run.
-- The top bench's twelve runs took 42 s in all with the fetch-order check of 4715b9e, against the
-  bench's budget of 40 s (38 s before it).
+- The top bench's twelve runs against the bench's budget of 40 s: 42 s in all with the fetch-order check of
+  4715b9e (38 s before it), and 30.2 s (the sum of the runs' Verilator wall
+  times) with the bench of e704bd3 in `make ci-function-top`, beside the tile's function check. The figure
+  depends on the machine's load, and no run has measured it alone.
 - `make test`, the CI test, takes about 40 minutes on this machine (37 minutes for commit f4133ba's tree
   from an empty build folder and home), against a target of about 20.
 - The items in signoff/pending.
