@@ -121,8 +121,9 @@ Open:
   4715b9e (38 s before it), and 30.2 s (the sum of the runs' Verilator wall
   times) with the bench of e704bd3 in `make ci-function-top`, beside the tile's function check. The figure
   depends on the machine's load, and no run has measured it alone.
-- `make test`, the CI test, takes about 40 minutes on this machine (37 minutes for commit f4133ba's tree
-  from an empty build folder and home), against a target of about 20.
+- `make test`, the CI test, against a target of about 20 minutes: 23 minutes for commit d3bca7d's tree
+  from an empty build folder and home with nothing else running (`.ci/run`), and 37 to 44 minutes for
+  earlier trees beside other runs.
 - The items in signoff/pending.
 
 ## Release 1.0
