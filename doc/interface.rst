@@ -5,7 +5,8 @@ This is what is seen at the ports of ``rtu_top`` and ``rtu_tile`` and in the reg
 and driven at the rising edge of its clock. The bit layouts of rays, hits, requests, tags, nodes and leaf
 blocks are given in the plan (section Data formats), and the arithmetic that decides a hit in the plan
 (section Numerics). A result at the hit port is checked bit for bit against the model's brute-force closest
-hit over the whole scene, for every ray whose result the plan specifies (section Numerics, Ray setup).
+hit over the whole scene (any of them where hits tie on both t and id), for every ray whose result the plan
+specifies (section Numerics, Ray setup).
 
 Top ports
 ---------
@@ -501,7 +502,8 @@ Where requests meet
      - Cannot happen. The leaf path delivers at most one triangle result a cycle, and a slot has at most one
        leaf in flight.
    * - equal t for one ray
-     - The hit with the smaller triangle id is kept, whatever the order in which the hits arrive.
+     - The hit with the smaller triangle id is kept, whatever the order in which the hits arrive. Of hits with
+       equal t and equal id, the first to arrive is kept, and the order is free.
    * - several slots' nodes ready for the node tester in one cycle
      - One starts and the others wait for the tester. The order is free, and the wait is not counted as
        latency.

@@ -560,8 +560,9 @@ Closest hit
 
 Each slot starts with best_t = tmax, best_id = 0xFFFFFFFF and u = v = 0. A hit is accepted when t ≥ tmin and
 either t < best_t, or t = best_t and id < best_id (IEEE compares, so −0 equals +0). Equal t keeps the smaller
-id, so the result does not depend on the order of traversal. A slot that ends with best_id = 0xFFFFFFFF
-returns the miss encoding.
+id, so the result does not depend on the order of traversal where the ids differ. Of hits with equal t and
+equal id, the first to arrive is kept, and which one that is is free. A slot that ends with
+best_id = 0xFFFFFFFF returns the miss encoding.
 
 Node test
 ~~~~~~~~~
